@@ -1,0 +1,209 @@
+// Tap receiver and two-clock descriptor FIFO of 64 entries between a tap clock and the core clock.
+module tlc_tap_fifo (
+  input  logic         tap_clk,
+  input  logic         core_clk,
+  input  logic         tap_rst_n,
+  input  logic         core_rst_n,
+  input  logic         tap_valid,
+  output logic         tap_ready,
+  input  logic [191:0] tap_desc,
+  output logic         not_empty,
+  input  logic         read,
+  output logic [191:0] desc
+);
+
+  // The pointers of one side are cleared only after the other side has held its synchronizer in reset
+  localparam logic [2:0] TAP_HOLD = 3'd4;
+  localparam logic [3:0] CORE_HOLD = 4'd8;
+
+  logic reset_request_n;
+
+  assign reset_request_n = tap_rst_n & core_rst_n;
+
+  // TAP SIDE RESET
+  logic       tap_reset;
+  logic [2:0] tap_hold;
+  logic       tap_clear;
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_tap_reset (
+    .clk   (tap_clk),
+    .rst_n (reset_request_n),
+    .rst   (tap_reset)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    if (!tap_reset) begin
+      tap_hold <= '0;
+    end else if (!tap_clear) begin
+      tap_hold <= tap_hold + 3'd1;
+    end
+  end
+
+  assign tap_clear = tap_hold == TAP_HOLD;
+
+  // INPUT STAGE
+  logic         accept;
+  logic         stage_valid;
+  logic [191:0] stage_desc;
+  logic         write_enable;
+
+  assign accept = tap_valid & tap_ready;
+
+  always_ff @(posedge tap_clk) begin
+    if (tap_reset) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge tap_clk) begin
+    stage_desc <= tap_desc;
+  end
+
+  assign write_enable = stage_valid & ~tap_reset;
+
+  // WRITE POINTER
+  logic [6:0] write_pointer;
+  logic [6:0] write_next;
+  logic [6:0] write_gray;
+
+  assign write_next = write_pointer + 7'd1;
+
+  always_ff @(posedge tap_clk) begin
+    if (tap_clear) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_enable) begin
+      write_pointer <= write_next;
+      write_gray <= write_next ^ (write_next >> 1);
+    end
+  end
+
+  // READ POINTER IN THE TAP CLOCK
+  logic [6:0] read_gray;
+  logic [6:0] read_gray_tap;
+  logic [6:0] read_pointer_tap;
+  logic [6:0] used;
+
+  tlc_sync #(
+    .STAGES (2),
+    .WIDTH  (7)
+  ) u_read_sync (
+    .clk (tap_clk),
+    .rst (tap_reset),
+    .d   (read_gray),
+    .q   (read_gray_tap)
+  );
+
+  always_comb begin
+    for (int index = 0; index < 7; index++) begin
+      read_pointer_tap[index] = ^(read_gray_tap >> index);
+    end
+  end
+
+  // The staged descriptor already holds an entry, so it counts as used
+  assign used = write_pointer + {6'd0, stage_valid} - read_pointer_tap;
+
+  // READY
+  always_ff @(posedge tap_clk) begin
+    if (tap_reset) begin
+      tap_ready <= 1'b0;
+    end else if (accept) begin
+      tap_ready <= used < 7'd63;
+    end else begin
+      tap_ready <= used < 7'd64;
+    end
+  end
+
+  // CORE SIDE RESET
+  logic       core_reset;
+  logic [3:0] core_hold;
+  logic       core_clear;
+
+  tlc_reset_sync #(
+    .STAGES (3)
+  ) u_core_reset (
+    .clk   (core_clk),
+    .rst_n (reset_request_n),
+    .rst   (core_reset)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      core_hold <= '0;
+    end else if (!core_clear) begin
+      core_hold <= core_hold + 4'd1;
+    end
+  end
+
+  assign core_clear = core_hold == CORE_HOLD;
+
+  // WRITE POINTER IN THE CORE CLOCK
+  logic [6:0] write_gray_core;
+
+  tlc_sync #(
+    .STAGES (3),
+    .WIDTH  (7)
+  ) u_write_sync (
+    .clk (core_clk),
+    .rst (core_reset),
+    .d   (write_gray),
+    .q   (write_gray_core)
+  );
+
+  // READ POINTER
+  logic [6:0] read_pointer;
+  logic [6:0] read_next;
+
+  assign read_next = read_pointer + 7'd1;
+
+  always_ff @(posedge core_clk) begin
+    if (core_clear) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (read) begin
+      read_pointer <= read_next;
+      read_gray <= read_next ^ (read_next >> 1);
+    end
+  end
+
+  assign not_empty = ~core_reset & (write_gray_core != read_gray);
+
+  // DESCRIPTOR STORE
+  logic [191:0] read_data;
+
+  for (genvar part = 0; part < 3; part++) begin : g_part
+    tlc_rf_64x64 u_ram (
+      .write_clk     (tap_clk),
+      .write_enable  (write_enable),
+      .write_address (write_pointer[5:0]),
+      .write_data    (stage_desc[64*part +: 64]),
+      .read_clk      (core_clk),
+      .read_enable   (read),
+      .read_address  (read_pointer[5:0]),
+      .read_data     (read_data[64*part +: 64])
+    );
+  end
+
+  // Read data holds between reads, so the register needs no enable
+  always_ff @(posedge core_clk) begin
+    desc <= read_data;
+  end
+
+  // INTERFACE RULES
+  always_ff @(posedge tap_clk) begin
+    if (!tap_reset) begin
+      assert (!(write_enable && (write_pointer - read_pointer_tap) == 7'd64));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert (!(read && !not_empty));
+    end
+  end
+
+endmodule
