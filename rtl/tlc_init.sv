@@ -1,0 +1,24 @@
+// Sequencer that writes zero to every word of every memory after a core reset.
+module tlc_init
+  import tlc_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+  output logic       active,
+  output logic [7:0] address,
+  output logic       done
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b1;
+      address <= '0;
+    end else if (active) begin
+      active <= address != 8'(INIT_CYCLES - 1);
+      address <= address + 8'd1;
+    end
+  end
+
+  assign done = ~active;
+
+endmodule
