@@ -1,0 +1,808 @@
+==============================
+Whitethroat-TLC specification
+==============================
+
+Whitethroat-TLC correlates TCP retransmission and loss between two capture points of a network analyzer.
+Tap A sits upstream and tap B downstream. Each tap delivers one 192-bit segment descriptor per transfer. The
+block looks up the descriptor's flow in a shared flow table, updates that tap's list of covered sequence ranges
+for the flow, counts, and emits one 128-bit event per descriptor on an AXI4-Stream output. Tap B's engine also
+compares its holes against a per-flow high-water mark from tap A's engine, which splits tap B's loss into loss
+between the taps and loss upstream of tap A.
+
+The block is one flat level, ``whitethroat``, in ASAP7 at 1.41 GHz. It tracks 1,024 flows, holds about 78,000
+cells and 38 SRAM macros, and takes one descriptor per tap every two core cycles. The ports, the descriptor and
+event layouts, the register ring and every ordering rule seen at the ports are in the interface specification.
+This document covers what happens inside.
+
+Normal operation
+================
+
+A host first loads flows over the register ring. Each flow gets a slot (0 to 1,023) and an entry in one way of
+the flow table. From then on the block runs without the host:
+
+- The tap's parser writes descriptors into the tap's 64-deep two-clock FIFO.
+- The core issues tap A's descriptors on even core cycles and tap B's on odd ones, so the shared hash unit and
+  flow table see one lookup a cycle.
+- The hash unit turns the five-tuple into eight way indices and a tag. The flow table returns the flow's slot,
+  or a miss.
+- On a hit, the tap's interval engine reads the flow's range list and counters, classifies the segment as new,
+  retransmitted, out of order or control, updates the list and counts what was lost.
+- One event per descriptor, hit or miss, leaves in issue order.
+
+The host reads counters and registers over the ring, and moves or loads flows while traffic runs. Counters are
+16 bits, saturating, and cleared on read, so the host reads them often enough to keep them below saturation. A
+line-rate flow saturates a count in about 93 us.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - setup uncertainty (ps)
+     - relation
+   * - ``core_clk``
+     - chip PLL
+     - 0.709
+     - 25
+     - main clock
+   * - ``tapa_clk``
+     - port group A
+     - 1.111
+     - 30
+     - asynchronous
+   * - ``tapb_clk``
+     - port group B
+     - 1.111
+     - 30
+     - asynchronous
+   * - ``ring_clk``
+     - control ring
+     - 4.0
+     - 120
+     - asynchronous
+   * - ``scan_clk``
+     - test pad
+     - 10.0
+     - 120
+     - shift mode only
+
+Hold uncertainty is 8 ps on every clock. The 120 ps on ``scan_clk`` is our own figure, since the requirements
+leave it open.
+
+There are two modes, ``func`` and ``shift``. Each functional clock root (core, tap A, tap B, ring) has a clock
+mux (``tlc_clock_mux``) beside its port, and ``scan_mode`` drives the select of all four, so in ``shift``
+``scan_clk`` drives every tree. The constraints hold the muxes by case analysis. We create no virtual or
+generated clocks, and port delays are taken from the real clocks at their mean arrival at the registers.
+
+Core pipeline
+=============
+
+An op issues at edge E0 and moves one stage per core cycle. E\ *k* is the edge that starts cycle *k* of the op.
+Tap A's ops issue on even absolute cycles and tap B's on odd ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - step
+   * - E0
+     - FIFO read (the register file captures the read enable and address)
+   * - E1
+     - descriptor registered
+   * - c2
+     - hash from the descriptor's second register (for the long route to the centre)
+   * - E3
+     - flow table captures the eight way indices, or the ring's write in a ring op's tap A slot
+   * - c3
+     - eight entries out, registered at E4
+   * - c4
+     - tag compare, lowest hitting way, slot, registered at E5 (op, slot, hit, sequence, length, timestamp,
+       flags, tap)
+   * - E6
+     - interval, counter and (tap B) high-water read edges
+   * - c6
+     - read data registered at E7
+   * - c7
+     - bypass mux, classification and all serial comparisons
+   * - c8
+     - merge, trim and retirement, result at E9
+   * - c9
+     - counter update, event and mark formed, registered at E10
+   * - E11
+     - interval and counter write edges, event queue write
+   * - E12
+     - tap A's high-water write edge
+   * - c12
+     - ``evt_tvalid`` and ``evt_tdata`` from the output register
+   * - E13
+     - event leaves when ``evt_tready`` is high
+
+An event therefore leaves 13 cycles after its FIFO read when the output is not held up.
+
+Issue
+-----
+
+A descriptor op issues at E0 only when all of these hold:
+
+- the cycle is its tap's (even for tap A, odd for tap B),
+- its FIFO is not empty (as seen through the synchronized write pointer),
+- the event queue has a credit,
+- the init sequencer has finished,
+- no ring op claims the cycle.
+
+The event queue has 16 entries. Its credits are 16 minus the ops in flight that will write an event minus the
+events queued. A credit is held for at most 13 cycles when ``evt_tready`` stays high, and both taps together
+issue one descriptor a cycle, so 16 credits keep both taps at full rate. Only descriptor ops take a credit,
+because ring ops produce no event. No stall signal runs back through the pipeline.
+
+A ring op that uses the pipe claims a pair of cycles: an even cycle (tap A's slot) and the odd cycle after it
+(tap B's slot). It claims the first such pair after the core has captured the request and the init sequencer has
+finished, and it takes that pair ahead of any descriptor.
+
+Ops in the pipe
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - op
+     - what it does
+   * - 0
+     - NONE
+     - bubble
+   * - 1
+     - DESC
+     - lookup and engine update, exactly one event, hit or miss
+   * - 2
+     - CLEAR
+     - empties the slot's list and zeroes its counter half, tap A also writes mark 0
+   * - 3
+     - CREAD
+     - returns the slot's counter half (64 bits) to the ring bridge and writes it back as 0
+
+A LOAD_FLOW request sends CLEAR down tap A in the pair's tap A slot and down tap B in its tap B slot. A
+READ_COUNTERS request sends CREAD down the named tap's slot of the pair, and the other slot is a bubble.
+WRITE_ENTRY and LOAD_FLOW write the flow table at E3 of the tap A slot. Register reads do not use the pipe.
+
+Bypass
+------
+
+Each engine reads its single-port memories at E6 and writes them at E11. Tap A reads on even absolute edges and
+writes on odd ones, tap B the reverse, so the reads and writes of the two taps never collide in one macro. An
+op's read at E6 misses the writes of the same tap's ops issued 2 and 4 cycles earlier, because those write at
+E9 and E7 of this op. The engine therefore compares and forwards:
+
+- lists: on the slot, against every earlier op of the same tap that writes a list (DESC with a hit, CLEAR),
+- counters: on the counter word address (``slot[9:1]``), against every earlier op of the same tap that writes a
+  counter word (DESC with a hit, CLEAR, CREAD), and forwards the whole word, because two flows share a word.
+
+The newest matching op wins, and otherwise the read data is used. Every result equals that of the ops run one
+at a time in issue order. The loop from one result to the next is two cycles.
+
+Throughput
+==========
+
+Each tap issues one descriptor every two core cycles:
+
+.. math::
+
+   \frac{1}{2 \times 0.709\ \mathrm{ns}} = 705\ \mathrm{M\ descriptors/s\ per\ tap}
+
+At minimum frame size, 400GbE carries 64-byte frames with 20 bytes of preamble and gap, so 84 bytes a frame:
+
+.. math::
+
+   \frac{400 \times 10^{9}}{84 \times 8} = 595\ \mathrm{M\ frames/s}
+
+Each tap has 18% headroom over line rate. A tap link takes one transfer per ``tapX_clk`` cycle, 900 M/s, so a
+burst faster than 705 M/s fills the FIFO at 195 M/s. The 64 entries absorb a burst of about 295 descriptors at
+the link's full rate before ``tapX_ready`` drops.
+
+A ring request that uses the pipe takes one issue slot from each tap. The shortest is READ_COUNTERS, 3 bytes in
+and 9 out, and only one request is outstanding at a time, so a request takes at least 12 ring cycles (68 core
+cycles). The ring can therefore take at most one slot in 34 from each tap, which still leaves 684 M/s per
+tap.
+
+The events of both taps share one output, one event per core cycle at full rate.
+
+Memories
+========
+
+Every macro sits behind a wrapper with the macro's own pin names. The platform's behavioural models OR writes
+into the word or have the wrong ports, so simulation uses our own models (a write replaces the word). SRAM
+contents are random at power-up and survive every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - count
+     - organisation
+     - words and bits
+   * - descriptor FIFOs
+     - fakeregfile_64x64
+     - 6
+     - 3 per tap side by side, write on the tap clock, read on ``core_clk``, mask tied high
+     - 64 descriptors x 192 bits = 3 x 64 x 64 per tap
+   * - flow table
+     - fakeram7_128x64
+     - 8
+     - one per way, each way indexed by its own 7-bit hash
+     - 8 ways x 128 entries x 64 bits = 1,024 entries
+   * - high-water marks
+     - fakeregfile_128x64
+     - 4
+     - macro ``slot[9:8]``, address ``slot[7:1]``, half ``slot[0]``, mask picks the half
+     - 1,024 marks x 32 bits = 4 x 128 x 64
+   * - intervals
+     - fakeram_256x128
+     - 16
+     - per tap 4 banks (``slot[9:8]``) x INTERVALS/2 lanes, address ``slot[7:0]``
+     - 1,024 flows x 4 ranges x 64 bits = 8 x 256 x 128 per tap
+   * - counters
+     - fakeram_256x128
+     - 4
+     - per tap, macro ``slot[9]``, address ``slot[8:1]``, half ``slot[0]``
+     - 1,024 flows x 64 bits = 2 x 256 x 128 per tap
+
+The high-water regfiles have both ports on ``core_clk``. Lane *j* of the interval memory holds ranges 2\ *j*
+(bits 63:0) and 2\ *j*\ +1 (bits 127:64). In the counter and high-water words, ``slot[0]`` = 0 selects the
+lower half. The counter macro has no write mask, so every counter write is a read-modify-write of the whole
+word.
+
+Sizing parameter
+----------------
+
+``INTERVALS`` is the number of ranges kept per flow and tap. It may be 2, 4 or 6, and we build 4. A macro word
+holds two ranges, so the setting changes only the number of interval lanes. Throughput and the other memories
+stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - INTERVALS
+     - interval macros per tap
+     - macros in all
+     - macro area (um2)
+   * - 2
+     - 4
+     - 30
+     - 22,271
+   * - 4
+     - 8
+     - 38
+     - 33,507
+   * - 6
+     - 12
+     - 46
+     - 44,743
+
+At 2, about a third of the cells go with the eight macros. The floorplan below is derived for 4, and another
+setting needs its outline derived again.
+
+Per-flow state
+==============
+
+Flow table entry
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid
+   * - 62:53
+     - slot
+   * - 52:0
+     - tag
+
+A lookup reads way *w* at index ``idx_w`` for every way. A way hits when its entry is valid and its tag equals
+the descriptor's tag. The lowest hitting way gives the slot. With no hit the descriptor misses. The host places
+flows by cuckoo moves and gives every flow its own slot, so a move keeps the flow's state. The hash, tag and
+placement rules are in the interface specification.
+
+Range word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - ``u``, flag of the hole below this range (1 upstream, 0 between the taps)
+   * - 62:32
+     - ``len``, 31 bits
+   * - 31:0
+     - ``start``
+
+A range covers [start, end) with end = start + len modulo 2^32. A range with len = 0 is empty. Each list is
+kept sorted with the lowest range in position 0 and the empty ranges in the top positions. After every update
+len is at most 2^30, so 31 bits suffice. Storing the length rather than the end leaves bit 63 free for the flag.
+The flag of position 0 describes no hole and is kept as the rules below leave it.
+
+Counter half
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - tap A
+     - tap B
+   * - 15:0
+     - segments
+     - segments
+   * - 31:16
+     - retransmitted
+     - retransmitted
+   * - 47:32
+     - out of order
+     - lost between the taps
+   * - 63:48
+     - lost
+     - lost upstream
+
+Every count saturates at 0xFFFF and is cleared when read over the ring.
+
+High-water mark
+---------------
+
+Tap A's mark for a slot is the end of tap A's lowest range after tap A's latest op on the slot. A mark of 0 means
+none (empty list), and a true end of 0 is written as 1. Every tap A op that writes a list (DESC with a hit,
+CLEAR) writes the slot's mark at its E12. CLEAR writes 0.
+
+Serial arithmetic
+=================
+
+All sequence comparisons are modulo 2^32:
+
+- diff(x, y) = (x - y) mod 2^32
+- ahead_or_equal(x, y) holds when diff(x, y) < 2^31, that is when bit 31 of x - y is 0
+- behind(x, y) holds when diff(x, y) >= 2^31
+- le(x, y) = ahead_or_equal(y, x) and lt(x, y) = behind(x, y)
+
+At exactly 2^31 apart, x counts as behind y and y counts as behind x, so lt(x, y) and lt(y, x) both hold. The
+window below keeps every range and every segment inside the list well within 2^31 of each other, so this case
+arises only for a segment far from the list. min and max below use le.
+
+Engine update rule
+==================
+
+The rule applies to one DESC op with a hit, on one tap's list of its slot. The segment is [a, b) with
+a = sequence and b = sequence + length mod 2^32. L is the list after the bypass, with k non-empty ranges
+r_0 < ... < r_(k-1), where r_i = [s_i, e_i) with flag u_i. N = INTERVALS. M is the mark read by tap B.
+
+mark_flag(x) is 0 (between the taps) on tap B when M is not 0 and le(x, M), and 1 (upstream) otherwise. On tap A
+it is always 1.
+
+1. Control. If length = 0, the class is CONTROL (3). The list is unchanged and nothing is lost.
+2. Empty list. If k = 0, the class is NEW (0), and L becomes the single range [a, b) with u = 1.
+3. Classify. Let H = e_(k-1) and W = H - 2^30.
+
+   a. If le(b, W), the class is RETRANSMITTED (1) and the list is unchanged.
+   b. Else if some i has le(s_i, a) and le(b, e_i), the class is RETRANSMITTED and the list is unchanged.
+   c. Else the class is NEW if lt(H, b), and OUT_OF_ORDER (2) otherwise.
+
+4. Clamp. a' = W if lt(a, W), else a' = a.
+5. Merge or insert. The ranges with le(s_i, b) and le(a', e_i) touch [a', b). They are contiguous, r_f to r_l,
+   and become one range [min(a', s_f), max(b, e_l)) with flag u_f. If no range touches, the new range [a', b) is
+   inserted before r_j, where j is the first position with lt(b, s_j):
+
+   - 0 < j < k: the new range takes u_j, and r_j keeps u_j (the hole splits, both parts keep its flag),
+   - no such j (above all ranges): the new range takes mark_flag(a'),
+   - j = 0 (below all ranges): the new range takes u = 1, and r_0 takes u = mark_flag(s_0), because a new hole
+     opens below it.
+
+6. Trim. Let H' be the end of the new top range and W' = H' - 2^30. Every range with le(e_i, W') is dropped, and
+   the hole above it is counted as lost with the flag of the range above it. Several holes may be counted in one
+   update. Every remaining range with lt(s_i, W') gets s_i = W', with len reduced to match. Flags are not
+   changed.
+7. Retire. If the list now holds N + 1 ranges, the lowest hole (below r_1) is counted as lost with flag u_1, and
+   r_0 and r_1 merge into [s_0, e_1) with flag u_0.
+8. Count. Segments increments for every DESC with a hit. Retransmitted increments for class 1, and on tap A out of
+   order increments for class 2. Tap A adds every counted hole to lost. Tap B adds holes with flag 0 to lost
+   between the taps and holes with flag 1 to lost upstream. Counts saturate at 0xFFFF.
+
+Steps 4 to 8 run only for classes NEW and OUT_OF_ORDER. A step that leaves the list unchanged still writes it
+back. At most N holes are counted in one update, which fits the event's 3-bit fields.
+
+A miss updates neither list nor counters. Its event carries hit = 0, slot 0 and class 0, and the tap's miss
+register increments.
+
+Mark reads and their approximation
+----------------------------------
+
+Tap B reads the mark at E6 of its op, on odd absolute edges, and tap A writes it at E12 of its op, on even ones,
+so a word is never read and written on one edge. A tap B op issued at cycle t reads the mark as written by tap
+A's ops issued at cycle t - 7 or earlier. The tap A ops issued 1, 3 and 5 cycles before it are not seen yet. The
+wrapper asserts that the two ports never address the same word on one edge.
+
+The split between loss between the taps and loss upstream is approximate in three ways:
+
+- The flag of a hole is decided once, when tap B opens the hole, from tap A's mark at that time. The mark stops
+  at tap A's lowest hole, so a hole of tap B above a lower, still open hole of tap A counts as upstream even when
+  tap A saw those bytes.
+- The mark that tap B reads may be a few cycles old, and tap B's descriptors may run ahead of or behind tap A's by
+  the FIFOs' fill.
+- Tap A's mark also moves past holes that tap A has retired as lost. A hole that tap B opens only after that
+  counts as between the taps, although tap A did not see its bytes.
+- After LOAD_FLOW, tap B's descriptors issued 3 and 5 cycles after the pair's tap A slot still read the slot's
+  previous mark.
+
+Resets
+======
+
+The four resets are active low and synchronous in every domain. Each raw reset reaches the logic only through a
+synchronizer in each domain where it acts: two stages into a tap clock or ``ring_clk``, three into
+``core_clk``. Every flop is a scan flop without a reset pin. Every clock runs during reset, and resets may be
+asserted and released in any order and overlap.
+
+Each tap FIFO and the ring bridge have one reset request each, the OR of the two raw resets on their sides
+(``~tapX_rst_n | ~core_rst_n`` for FIFO X, ``~ring_rst_n | ~core_rst_n`` for the bridge), synchronized into both
+sides. The ring side (node and bridge) is reset by the bridge's request as a whole.
+
+What each reset does alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``tapa_rst_n`` or ``tapb_rst_n``
+     - FIFO X is emptied and its contents dropped. ``tapX_ready`` is low until the tap side is released. Ops
+       already issued complete and their events leave. The core, the other tap and the ring are untouched.
+   * - ``core_rst_n``
+     - Both FIFOs and the ring bridge are reset. The pipeline and event queue are dropped and ``evt_tvalid`` is
+       low. A ring request held by the bridge gets no response. The miss registers are cleared, and the init
+       sequencer zeroes every flow-table, interval, counter and high-water word after release, so the host must
+       load every flow again.
+   * - ``ring_rst_n``
+     - The ring node and bridge are reset and a partly received request is dropped. An op that the core has
+       already captured completes, and its response is dropped. ``ring_out_frame`` is low.
+
+Assertion and release
+---------------------
+
+Let S be the number of synchronizer stages of a side. The synchronizer output rises at most S + 1 edges after the
+raw reset falls (one edge for a metastable first stage). For a FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - at most S + 1 edges after assertion
+     - 4 cycles later
+     - on release
+   * - tap side (S = 2)
+     - ``tapX_ready`` register clears at the next edge, the read-pointer synchronizer is held in reset
+     - write pointer and its Gray copy reset
+     - out of reset at most 3 edges after the raw reset rises, ``tapX_ready`` rises at the next edge if the FIFO
+       is not full
+   * - core side (S = 3)
+     - FIFO X is no longer read, the write-pointer synchronizer is held in reset
+     - read pointer reset
+     - out of reset at most 4 edges after the raw reset rises
+
+Descriptors accepted before ``tapX_ready`` clears are part of the contents that the reset drops. A descriptor
+accepted just before the raw reset falls may still be read by the core before its side sees the reset, so it
+may produce its event or be dropped, and never produces two. The ring bridge follows the same pattern, with its
+request and response toggles and its core-side copy in place of the pointers.
+
+After ``core_rst_n`` the core side leaves reset, the init sequencer runs and the first op issues when it ends.
+The FIFOs fill meanwhile.
+
+Minimum reset lengths
+---------------------
+
+The synchronizer output rises at most S + 1 edges after the raw reset falls, and the side resets its pointers
+or toggles 4 edges later. The raw reset must last until then, S + 5 cycles of each side's clock, so that no side
+is released before every side has reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - sides
+     - needed
+     - specified minimum
+     - the minimum in cycles
+   * - ``tapX_rst_n``
+     - tap X (7 x 1.111 ns), core (8 x 0.709 ns)
+     - 7.8 ns
+     - 36 ns
+     - 32 tap, 50 core
+   * - ``core_rst_n``
+     - both taps, core, ring (7 x 4.0 ns)
+     - 28 ns
+     - 36 ns
+     - 32 tap, 50 core, 9 ring
+   * - ``ring_rst_n``
+     - ring (7 x 4.0 ns), core
+     - 28 ns
+     - 64 ns
+     - 16 ring, 90 core
+
+The margins are 28 ns on a tap reset, 8 ns (2 ring cycles) on a core reset and 36 ns on a ring reset. A shorter
+reset is outside this specification.
+
+Init sequencer
+--------------
+
+After the core side leaves reset, the init sequencer writes zero to every flow-table, interval, counter and
+high-water word for 256 cycles, all memories in parallel at the same address (the 128-word memories take the low
+seven bits). STATUS bit 0 rises when it ends, and issue may start at the next cycle. Ring ops that use the pipe wait
+for it, and register reads do not.
+
+Clock-domain crossings
+======================
+
+Every crossing has ``set_max_delay -ignore_clock_latency`` of the destination period and ``set_false_path
+-hold``, with its reason in the constraints. We plan no multicycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - ``tapX_clk``
+     - ``core_clk``
+     - FIFO X write pointer, 7 bits
+     - Gray code, 3-stage synchronizer
+   * - ``core_clk``
+     - ``tapX_clk``
+     - FIFO X read pointer, 7 bits
+     - Gray code, 2-stage synchronizer
+   * - ``tapX_clk``
+     - ``core_clk``
+     - FIFO X data, 192 bits
+     - written on ``tapX_clk``, read on ``core_clk`` only after the write pointer has passed the synchronizer
+   * - ``ring_clk``
+     - ``core_clk``
+     - request toggle and the held request (88 bits)
+     - toggle through a 3-stage synchronizer, the request captured when the toggle differs from the core's copy
+   * - ``core_clk``
+     - ``ring_clk``
+     - response toggle and the held response (72 bits)
+     - toggle through a 2-stage synchronizer, the response sent when the toggle differs from the ring's copy
+   * - raw resets
+     - each domain
+     - FIFO, bridge and core reset requests
+     - 2-stage synchronizer into the tap and ring clocks, 3-stage into ``core_clk``
+
+The ring bridge uses the toggle-and-compare strobe of Kemnitz, Entwurf digitaler Schaltungen, section 4.4 (input
+synchronization) in each direction. The request and response registers stay unchanged from the toggle flip until
+the other side has taken them. ``scan_mode`` is static within a mode.
+
+Floorplan
+=========
+
+Core size
+---------
+
+The outline is twice as wide as tall and sized so that macros and cells fill 62% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 20
+     - 28,089.6
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 8
+     - 2,889.2
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 4
+     - 1,123.6
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 6
+     - 1,404.5
+   * - all macros
+     -
+     - 38
+     - 33,506.9
+
+The cell area is an estimate until synthesis: 78,000 cells at about 0.14 um2 each, 11,000 um2. Then:
+
+.. math::
+
+   A_{core} = \frac{33\,507 + 11\,000}{0.62} = 71\,785\ \mathrm{um^2}, \qquad
+   h = \sqrt{A_{core} / 2} = 189.5\ \mathrm{um}, \qquad w = 2h = 378.9\ \mathrm{um}
+
+We take a core of 380.0 x 189.81 um (7,037 sites of 0.054 um by 703 rows of 0.27 um), which starts at 61.7%.
+The cells fill 28% of the 38,600 um2 left beside the macros.
+
+Placement from the data flow
+----------------------------
+
+Descriptors enter at the west and east edges, meet in the centre at the hash unit and flow table, go back out to
+each tap's engine and memories, and leave as events at the south centre. The floorplan follows that path:
+
+- Tap A's FIFOs stand in a column of three against the west edge at mid-height, by tap A's ports. Tap B's
+  mirror them at the east edge.
+- Tap A's 8 interval and 2 counter macros fill the west half in two rows, along the north and south edges. The
+  north row holds lane 0 of banks 0 to 3 and counter macro 0, the south row lane 1 and counter macro 1. Tap B's
+  rows mirror them in the east half.
+- The flow table (two columns of four) and the four high-water macros stand in the centre between the engines,
+  with the hash unit, issue logic and event queue.
+- The event queue and output register sit at the south centre, the ring node and bridge at the north centre.
+
+Every fakeram and fakeregfile has all its signal pins on its left edge, on M4. In each row the interval macros
+form pairs whose pin edges face each other across one channel, with the left macro of a pair mirrored (MY). The
+counter macro faces the centre. The FIFO column on the west edge is mirrored so that its pins face the core,
+and the east column is not. A pair's 534 signal pins turn onto M3, M5 and M7 in the channel, which give about 64
+vertical tracks per um before the straps, so a 12 um channel is about 70% full. A row is then about 126 um wide
+(two pairs of 45.4 um, a counter with its channel, and small gaps), starting about 20 um from the edge beside the
+FIFO column. The two 84 um rows leave a band of 22 um between them for the engine's logic, which also spreads
+into the 88 um wide centre region.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - tap A and its clock and reset
+     - 196
+     - M4, M6
+   * - east
+     - tap B and its clock and reset
+     - 196
+     - M4, M6
+   * - south
+     - events, ``core_clk``, ``core_rst_n``
+     - 132
+     - M5, M7
+   * - north
+     - ring, test
+     - 55
+     - M5, M7
+
+The tap pins face their FIFO column, and the event and ring pins stay within the centre third of their edges.
+
+Power grid and IR drop
+======================
+
+The grid uses the standard-cell rails on M1 and M2, straps on M5 and M6, and M8 and M9 for power only, fed over
+block pins on M9. Signals route on M1 to M7. The macros' supply pins are on M4 and are reached by the M5
+straps.
+
+Static IR drop must stay within 3% per rail, which is 21 mV on VDD and on VSS at 0.70 V. The macro power figures
+are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - power each (mW)
+     - total (mW)
+   * - fakeram_256x128
+     - 20
+     - 2.0
+     - 40.0
+   * - fakeram7_128x64, fakeregfile_128x64, fakeregfile_64x64
+     - 18
+     - 0.8
+     - 14.4
+   * - all macros
+     - 38
+     -
+     - 54.4
+
+The macros alone draw about 78 mA at 0.70 V. Cell power comes from the workload run's activity once the design
+is synthesized, and has not been computed yet. The densest load is the two rows of 256x128 macros in each half.
+
+Timing budgets
+==============
+
+Setup is met at SS (0.63 V, 100 C) in both modes, and hold at SS, TT and FF in both modes. Every cell and net
+carries a 5% derate, early and late. The fakeram and fakeregfile views are typical only, so they carry 10%, and
+every figure that rests on them is an estimate.
+
+At SS an RVT scan flop has about 90 ps clock-to-output and 39 ps setup. A fakeram has 218 ps clock-to-output and
+50 ps setup. We assume about 150 ps of clock path below the common point, which costs 15 ps at 5% early and late,
+and the SRAM clock pins arrive 35 ps before the register mean (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ps
+     - flop to flop
+     - flop to SRAM
+     - SRAM to flop
+   * - period
+     - 709
+     - 709
+     - 709
+   * - setup uncertainty
+     - -25
+     - -25
+     - -25
+   * - launch, derated
+     - -94
+     - -94
+     - -240
+   * - setup, derated
+     - -41
+     - -55
+     - -41
+   * - clock path derate
+     - -15
+     - -15
+     - -15
+   * - SRAM clock 35 ps early
+     -
+     - -35
+     - +35
+   * - left, derated
+     - 534
+     - 485
+     - 423
+   * - logic budget (left / 1.05, rounded down to 5 ps)
+     - 505
+     - 460
+     - 400
+
+SLVT scan flops on the engine loop buy about 60 ps where a path needs it. Placed WNS at SS must be within 35 ps
+before layout work goes on.
+
+Clock trees
+-----------
+
+- Insertion delay is at most 380 ps on ``core_clk``, ``tapa_clk`` and ``tapb_clk``, because the parsers and the
+  capture buffer share these roots.
+- Skew is within 60 ps per domain, SRAM and FIFO clock pins included.
+- SRAM and FIFO clock pins are placed 30 to 40 ps ahead of the register mean. That gives back most of their
+  inputs' 50 ps hold without buffers, and it launches read data earlier, which the 400 ps read budget relies
+  on. With the SRAM pins 40 ps early, the registers must stay within 20 ps above the mean.
+
+Hold, threshold voltage and area
+--------------------------------
+
+- Hold buffers and delay cells stay under 6% of standard-cell area at every corner, about 660 um2 on the cell
+  estimate. The main hold loads are SRAM inputs, scan shift and input ports.
+- At most 28% of cells are SLVT. RVT is the base library (its BUFx4 drives every port in the constraints), with
+  LVT and SLVT on critical paths and the clock trees.
+
+Scan
+----
+
+Scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``), stitched by placement and clock leaf after
+synthesis. A lockup latch is placed wherever a chain passes from one clock tree to another, because the trees'
+insertion delays differ in ``shift`` too. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND
+of the chain outputs with ``scan_mode``, so it is constant in ``func``. ``scan_en`` is held at 0 in ``func`` and
+at 1 in ``shift``.
+
+Open points
+===========
+
+- Not every set of 1,024 random flows fits the flow table. An entry (way, index) that no flow hashes to is left
+  with probability (127/128)^1024 = 0.000325, so 0.33 such entries are expected among the 1,024, and about 28% of
+  flow sets have at least one. The host then cannot place every flow, and reports the ones that it could not
+  place. A small overflow table of eight register entries is the planned fix and is not built.
+- The cell area, the timing budgets and the power figures above are estimates until synthesis and placement.
