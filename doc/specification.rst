@@ -473,30 +473,48 @@ What each reset does alone
 Assertion and release
 ---------------------
 
-Let S be the number of synchronizer stages of a side. The synchronizer output rises at most S + 1 edges after the
-raw reset falls (one edge for a metastable first stage). For a FIFO:
+Let S be the number of synchronizer stages of a side and D its pointer-reset delay. The synchronizer output rises
+at most S + 1 edges after the raw reset falls (one edge for a metastable first stage). The side then holds its
+pointers (or toggles) for D cycles, so that the other side has held its own synchronizer in reset first, and
+resets them at the edge after. The core side waits longer than the tap and ring sides for that reason.
 
 .. list-table::
    :header-rows: 1
 
    * - side
-     - at most S + 1 edges after assertion
-     - 4 cycles later
+     - S
+     - D
+     - when its synchronizer output rises
+     - D + 1 edges later
      - on release
-   * - tap side (S = 2)
-     - ``tapX_ready`` register clears at the next edge, the read-pointer synchronizer is held in reset
+   * - tap side of FIFO X
+     - 2
+     - 4
+     - ``tapX_ready`` clears at the next edge, the read-pointer synchronizer is held in reset
      - write pointer and its Gray copy reset
-     - out of reset at most 3 edges after the raw reset rises, ``tapX_ready`` rises at the next edge if the FIFO
-       is not full
-   * - core side (S = 3)
+     - out of reset at most 3 edges after the raw reset rises, ``tapX_ready`` rises at the next edge
+   * - core side of FIFO X
+     - 3
+     - 8
      - FIFO X is no longer read, the write-pointer synchronizer is held in reset
      - read pointer reset
      - out of reset at most 4 edges after the raw reset rises
+   * - ring side of the bridge
+     - 2
+     - 4
+     - no byte is taken and ``ring_out_frame`` is low, the response-toggle synchronizer is held in reset
+     - request toggle and the ring's copy of the response toggle reset
+     - out of reset at most 3 edges after the raw reset rises
+   * - core side of the bridge
+     - 3
+     - 8
+     - no request is captured, the request-toggle synchronizer is held in reset
+     - response toggle and the core's copy of the request toggle reset
+     - out of reset at most 4 edges after the raw reset rises
 
-Descriptors accepted before ``tapX_ready`` clears are part of the contents that the reset drops. A descriptor
-accepted just before the raw reset falls may still be read by the core before its side sees the reset, so it
-may produce its event or be dropped, and never produces two. The ring bridge follows the same pattern, with its
-request and response toggles and its core-side copy in place of the pointers.
+A descriptor accepted on the edge at which ``tapX_ready`` clears, or earlier but not yet written, is dropped with
+the FIFO's contents. A descriptor accepted just before the raw reset falls may still be read by the core before
+its side sees the reset, so it may produce its event or be dropped, and never produces two.
 
 After ``core_rst_n`` the core side leaves reset, the init sequencer runs and the first op issues when it ends.
 The FIFOs fill meanwhile.
@@ -504,36 +522,58 @@ The FIFOs fill meanwhile.
 Minimum reset lengths
 ---------------------
 
-The synchronizer output rises at most S + 1 edges after the raw reset falls, and the side resets its pointers
-or toggles 4 edges later. The raw reset must last until then, S + 5 cycles of each side's clock, so that no side
-is released before every side has reset.
+A raw reset must last until every side that it reaches has reset its pointers or toggles, S + D + 2 cycles of
+that side's clock, so that no side can be released before. The first extra cycle covers a metastable first
+stage and the second the resetting edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - S + D + 2
+     - time
+   * - tap side of a FIFO
+     - 8 tap cycles
+     - 8.9 ns
+   * - core side of a FIFO or the bridge
+     - 13 core cycles
+     - 9.2 ns
+   * - ring side of the bridge
+     - 8 ring cycles
+     - 32.0 ns
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - sides
+     - sides reached
      - needed
      - specified minimum
      - the minimum in cycles
+     - margin
    * - ``tapX_rst_n``
-     - tap X (7 x 1.111 ns), core (8 x 0.709 ns)
-     - 7.8 ns
+     - tap X, core
+     - 9.2 ns
      - 36 ns
      - 32 tap, 50 core
+     - 26.8 ns
    * - ``core_rst_n``
-     - both taps, core, ring (7 x 4.0 ns)
-     - 28 ns
+     - both taps, core, ring
+     - 32.0 ns
      - 36 ns
      - 32 tap, 50 core, 9 ring
+     - 4 ns, one ring cycle
    * - ``ring_rst_n``
-     - ring (7 x 4.0 ns), core
-     - 28 ns
+     - ring, core
+     - 32.0 ns
      - 64 ns
      - 16 ring, 90 core
+     - 32 ns
 
-The margins are 28 ns on a tap reset, 8 ns (2 ring cycles) on a core reset and 36 ns on a ring reset. A shorter
-reset is outside this specification.
+A core reset is bound by the ring side of the bridge, so its margin is one ring cycle, and the ring side's D must
+not grow. A shorter reset is outside this specification. Every reset also clears the pipeline and handshakes
+behind it within these lengths: the core pipeline and event queue reset at the first edge of the core's own
+synchronized reset, at most 4 core edges after assertion.
 
 Init sequencer
 --------------
