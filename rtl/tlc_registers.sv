@@ -1,0 +1,58 @@
+// Registers read over the ring, with the table miss counters of both taps.
+module tlc_registers
+  import tlc_pkg::*;
+#(
+  parameter int INTERVALS = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        init_done,
+  input  logic        miss_a,      // cycle 5
+  input  logic        miss_b,
+  input  logic        read,
+  input  logic [7:0]  address,
+  output logic [31:0] data
+);
+
+  // MISS COUNTERS
+  // A miss in the cycle of a clearing read is kept as the first count after it
+  logic [31:0] miss_a_count;
+  logic [31:0] miss_b_count;
+  logic        clear_a;
+  logic        clear_b;
+
+  assign clear_a = read && address == REG_MISS_A;
+  assign clear_b = read && address == REG_MISS_B;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_a_count <= '0;
+    end else if (clear_a) begin
+      miss_a_count <= {31'd0, miss_a};
+    end else if (miss_a && miss_a_count != '1) begin
+      miss_a_count <= miss_a_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      miss_b_count <= '0;
+    end else if (clear_b) begin
+      miss_b_count <= {31'd0, miss_b};
+    end else if (miss_b && miss_b_count != '1) begin
+      miss_b_count <= miss_b_count + 32'd1;
+    end
+  end
+
+  // READ
+  always_comb begin
+    case (address)
+      REG_ID: data = ID_VALUE;
+      REG_STATUS: data = {24'd0, 4'(INTERVALS), 3'd0, init_done};
+      REG_MISS_A: data = miss_a_count;
+      REG_MISS_B: data = miss_b_count;
+      default: data = '0;
+    endcase
+  end
+
+endmodule

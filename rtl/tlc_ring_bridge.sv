@@ -1,0 +1,220 @@
+// Core half of the ring bridge, which captures a held request, runs it and holds its response.
+module tlc_ring_bridge
+  import tlc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       ring_rst_n,
+  input  logic                       core_rst_n,
+  input  logic                       request_toggle,     // ring clock, held
+  input  logic [7:0]                 request_opcode,
+  input  logic [79:6]                request_payload,
+  output logic                       response_toggle,
+  output logic [71:0]                response_data,
+  output logic [3:0]                 response_length,
+  output logic                       ring_pending,
+  output logic [1:0]                 ring_a_op,
+  output logic [1:0]                 ring_b_op,
+  output logic                       ring_table_write,
+  input  logic                       ring_grant,
+  output logic [2:0]                 table_way,
+  output logic [WAY_INDEX_WIDTH-1:0] table_index,
+  output logic [63:0]                table_entry,
+  output logic [SLOT_WIDTH-1:0]      ring_slot,
+  input  logic                       cread_valid,        // cycle 10
+  input  logic [63:0]                cread_data,
+  output logic                       register_read,
+  output logic [7:0]                 register_address,
+  input  logic [31:0]                register_data
+);
+
+  // The response toggle is cleared only after the ring side has held its synchronizer in reset
+  localparam logic [5:0] HOLD = 6'd32;
+
+  // RESET
+  logic       reset;
+  logic [5:0] hold;
+  logic       clear;
+
+  tlc_reset_sync #(
+    .STAGES (3)
+  ) u_reset (
+    .clk   (clk),
+    .rst_n (ring_rst_n & core_rst_n),
+    .rst   (reset)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      hold <= '0;
+    end else if (!clear) begin
+      hold <= hold + 6'd1;
+    end
+  end
+
+  assign clear = hold == HOLD;
+
+  // REQUEST CAPTURE
+  typedef enum logic [1:0] {
+    IDLE,
+    EXECUTE,
+    WAIT_GRANT,
+    WAIT_DATA
+  } state_t;
+
+  state_t      state;
+  logic        request_sync;
+  logic        request_seen;
+  logic        capture;
+  logic [7:0]  opcode;
+  logic [79:6] payload;
+
+  tlc_sync #(
+    .STAGES (3)
+  ) u_request_sync (
+    .clk (clk),
+    .rst (reset),
+    .d   (request_toggle),
+    .q   (request_sync)
+  );
+
+  assign capture = state == IDLE && !reset && request_sync != request_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_seen <= 1'b0;
+    end else if (capture) begin
+      request_seen <= request_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      opcode <= request_opcode;
+      payload <= request_payload;
+    end
+  end
+
+  // REQUEST FIELDS
+  logic pipe_request;
+  logic cread_tap;
+
+  assign pipe_request = opcode == RING_WRITE_ENTRY || opcode == RING_LOAD_FLOW || opcode == RING_READ_COUNTERS;
+  assign cread_tap = payload[79];
+  assign table_way = payload[79:77];
+  assign table_index = payload[76:70];
+  assign table_entry = {payload[69], payload[68:59], payload[58:6]};
+  assign ring_slot = opcode == RING_READ_COUNTERS ? {payload[73:72], payload[71:64]} : payload[68:59];
+  assign register_address = payload[79:72];
+
+  always_comb begin
+    ring_a_op = OP_NONE;
+    ring_b_op = OP_NONE;
+    ring_table_write = 1'b0;
+    case (opcode)
+      RING_WRITE_ENTRY: begin
+        ring_table_write = 1'b1;
+      end
+      RING_LOAD_FLOW: begin
+        ring_a_op = OP_CLEAR;
+        ring_b_op = OP_CLEAR;
+        ring_table_write = 1'b1;
+      end
+      RING_READ_COUNTERS: begin
+        ring_a_op = cread_tap ? OP_NONE : OP_CREAD;
+        ring_b_op = cread_tap ? OP_CREAD : OP_NONE;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // EXECUTION
+  // Runs under the core reset alone, so an operation already captured completes after a ring reset
+  logic        respond;
+  logic [71:0] response_next;
+  logic [3:0]  length_next;
+
+  assign ring_pending = state == WAIT_GRANT;
+  assign register_read = state == EXECUTE && opcode == RING_READ_REG;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (capture) begin
+            state <= EXECUTE;
+          end
+        end
+        EXECUTE: begin
+          state <= pipe_request ? WAIT_GRANT : IDLE;
+        end
+        WAIT_GRANT: begin
+          if (ring_grant) begin
+            state <= opcode == RING_READ_COUNTERS ? WAIT_DATA : IDLE;
+          end
+        end
+        WAIT_DATA: begin
+          if (cread_valid) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    respond = 1'b0;
+    response_next = {RING_ERROR, 64'd0};
+    length_next = 4'd1;
+    case (state)
+      EXECUTE: begin
+        respond = !pipe_request;
+        if (opcode == RING_READ_REG) begin
+          response_next = {RING_READ_REG | RING_RESPONSE_BIT, register_data, 32'd0};
+          length_next = 4'd5;
+        end
+      end
+      WAIT_GRANT: begin
+        respond = ring_grant && opcode != RING_READ_COUNTERS;
+        response_next = {opcode | RING_RESPONSE_BIT, 64'd0};
+      end
+      WAIT_DATA: begin
+        respond = cread_valid;
+        response_next = {RING_READ_COUNTERS | RING_RESPONSE_BIT, cread_data};
+        length_next = 4'd9;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // RESPONSE
+  always_ff @(posedge clk) begin
+    if (respond) begin
+      response_data <= response_next;
+      response_length <= length_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      response_toggle <= 1'b0;
+    end else if (respond && !reset) begin
+      response_toggle <= ~response_toggle;
+    end
+  end
+
+  // INTERFACE RULES
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(cread_valid && state != WAIT_DATA));
+    end
+  end
+
+endmodule

@@ -1,0 +1,180 @@
+// Ring node that receives one request at a time and sends its response, with the ring half of the bridge.
+module tlc_ring_node
+  import tlc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        ring_rst_n,
+  input  logic        core_rst_n,
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_frame,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_frame,
+  output logic        request_toggle,
+  output logic [7:0]  request_opcode,
+  output logic [79:6] request_payload,
+  input  logic        response_toggle,
+  input  logic [71:0] response_data,
+  input  logic [3:0]  response_length
+);
+
+  localparam logic [2:0] HOLD = 3'd4;
+
+  // RESET
+  logic       reset;
+  logic [2:0] hold;
+  logic       clear;
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_reset (
+    .clk   (clk),
+    .rst_n (ring_rst_n & core_rst_n),
+    .rst   (reset)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      hold <= '0;
+    end else if (!clear) begin
+      hold <= hold + 3'd1;
+    end
+  end
+
+  assign clear = hold == HOLD;
+
+  // INPUT REGISTERS
+  logic [7:0] in_data;
+  logic       in_frame;
+  logic       frame_before;
+  logic       frame_start;
+  logic       frame_end;
+
+  always_ff @(posedge clk) begin
+    in_data <= ring_in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_frame <= 1'b0;
+      frame_before <= 1'b0;
+    end else begin
+      in_frame <= ring_in_frame;
+      frame_before <= in_frame;
+    end
+  end
+
+  assign frame_start = in_frame & ~frame_before;
+  assign frame_end = ~in_frame & frame_before;
+
+  // REQUEST
+  // A frame that starts while a request is outstanding is ignored to its end
+  logic       receiving;
+  logic [3:0] byte_count;
+  logic       busy;
+  logic [3:0] needed;
+  logic       complete;
+
+  always_comb begin
+    case (request_opcode)
+      RING_WRITE_ENTRY: needed = 4'd10;
+      RING_LOAD_FLOW: needed = 4'd10;
+      RING_READ_COUNTERS: needed = 4'd2;
+      RING_READ_REG: needed = 4'd1;
+      default: needed = 4'd0;
+    endcase
+  end
+
+  assign complete = frame_end & receiving & (byte_count > needed);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      receiving <= 1'b0;
+      byte_count <= '0;
+    end else if (frame_start) begin
+      receiving <= ~busy;
+      byte_count <= 4'd1;
+    end else if (frame_end) begin
+      receiving <= 1'b0;
+    end else if (receiving && in_frame && byte_count != 4'd11) begin
+      byte_count <= byte_count + 4'd1;
+    end
+  end
+
+  // The low six bits of the tenth byte are padding, and bytes after it are cut
+  always_ff @(posedge clk) begin
+    if (frame_start && !busy) begin
+      request_opcode <= in_data;
+    end
+    for (int index = 1; index <= 9; index++) begin
+      if (receiving && in_frame && byte_count == 4'(index)) begin
+        request_payload[87 - 8*index -: 8] <= in_data;
+      end
+    end
+    if (receiving && in_frame && byte_count == 4'd10) begin
+      request_payload[7:6] <= in_data[7:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      request_toggle <= 1'b0;
+    end else if (complete && !reset) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+  // RESPONSE
+  logic        response_sync;
+  logic        response_seen;
+  logic        response_arrived;
+  logic [71:0] send_data;
+  logic [3:0]  send_left;
+
+  tlc_sync #(
+    .STAGES (2)
+  ) u_response_sync (
+    .clk (clk),
+    .rst (reset),
+    .d   (response_toggle),
+    .q   (response_sync)
+  );
+
+  // A toggle that changes while no request is outstanding is taken up and ignored
+  assign response_arrived = busy & (response_sync != response_seen);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_seen <= 1'b0;
+      send_left <= '0;
+      busy <= 1'b0;
+      ring_out_frame <= 1'b0;
+    end else begin
+      response_seen <= response_sync;
+      if (response_arrived) begin
+        send_left <= response_length;
+      end else if (send_left != 4'd0) begin
+        send_left <= send_left - 4'd1;
+      end
+      ring_out_frame <= send_left != 4'd0;
+      if (complete) begin
+        busy <= 1'b1;
+      end else if (ring_out_frame && send_left == 4'd0) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // The response is held by the core until the next request, so it is taken once the toggle has been seen
+  always_ff @(posedge clk) begin
+    if (response_arrived) begin
+      send_data <= response_data;
+    end else if (send_left != 4'd0) begin
+      send_data <= {send_data[63:0], 8'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_out_data <= send_left != 4'd0 ? send_data[71:64] : 8'd0;
+  end
+
+endmodule
