@@ -504,7 +504,8 @@ resets them at the edge after. The core side waits longer than the tap and ring 
      - 4
      - no byte is taken and ``ring_out_frame`` is low, the response-toggle synchronizer is held in reset
      - request toggle and the ring's copy of the response toggle reset
-     - out of reset at most 3 edges after the raw reset rises
+     - out of reset at most 3 edges after the raw reset rises, then the first request begins after a cycle with
+       ``ring_in_frame`` low
    * - core side of the bridge
      - 3
      - 8
@@ -572,8 +573,8 @@ stage and the second the resetting edge.
 
 A core reset is bound by the ring side of the bridge, so its margin is one ring cycle, and the ring side's D must
 not grow. A shorter reset is outside this specification. Every reset also clears the pipeline and handshakes
-behind it within these lengths: the core pipeline and event queue reset at the first edge of the core's own
-synchronized reset, at most 4 core edges after assertion.
+behind it within these lengths. The core pipeline, event queue and registers clear at the edge after the core's
+own synchronized reset rises, at most 5 core edges after assertion.
 
 Init sequencer
 --------------
