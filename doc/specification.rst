@@ -476,7 +476,8 @@ Assertion and release
 Let S be the number of synchronizer stages of a side and D its pointer-reset delay. The synchronizer output rises
 at most S + 1 edges after the raw reset falls (one edge for a metastable first stage). The side then holds its
 pointers (or toggles) for D cycles, so that the other side has held its own synchronizer in reset first, and
-resets them at the edge after. The core side waits longer than the tap and ring sides for that reason.
+resets them at the edge after. The core side waits longer than the tap and ring sides for that reason, and the
+core side of the bridge longest, because the ring side's synchronizer needs up to 12 ns.
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +509,10 @@ resets them at the edge after. The core side waits longer than the tap and ring 
        ``ring_in_frame`` low
    * - core side of the bridge
      - 3
-     - 8
-     - no request is captured, the request-toggle synchronizer is held in reset
-     - response toggle and the core's copy of the request toggle reset
+     - 32
+     - no request is captured, the request-toggle synchronizer is held in reset, the core's copy of the request
+       toggle resets
+     - response toggle reset
      - out of reset at most 4 edges after the raw reset rises
 
 A descriptor accepted on the edge at which ``tapX_ready`` clears, or earlier but not yet written, is dropped with
@@ -536,9 +538,12 @@ stage and the second the resetting edge.
    * - tap side of a FIFO
      - 8 tap cycles
      - 8.9 ns
-   * - core side of a FIFO or the bridge
+   * - core side of a FIFO
      - 13 core cycles
      - 9.2 ns
+   * - core side of the bridge
+     - 37 core cycles
+     - 26.2 ns
    * - ring side of the bridge
      - 8 ring cycles
      - 32.0 ns
