@@ -412,8 +412,9 @@ it is always 1.
    order increments for class 2. Tap A adds every counted hole to lost. Tap B adds holes with flag 0 to lost
    between the taps and holes with flag 1 to lost upstream. Counts saturate at 0xFFFF.
 
-Steps 4 to 8 run only for classes NEW and OUT_OF_ORDER. A step that leaves the list unchanged still writes it
-back. At most N holes are counted in one update, which fits the event's 3-bit fields.
+Steps 4 to 7 run only for the classes NEW and OUT_OF_ORDER of step 3, and step 8 runs for every DESC with a
+hit. A list that is left unchanged is still written back. At most N holes are counted in one update, which
+fits the event's 3-bit fields.
 
 A miss updates neither list nor counters. Its event carries hit = 0, slot 0 and class 0, and the tap's miss
 register increments.
@@ -426,7 +427,7 @@ so a word is never read and written on one edge. A tap B op issued at cycle t re
 A's ops issued at cycle t - 7 or earlier. The tap A ops issued 1, 3 and 5 cycles before it are not seen yet. The
 wrapper asserts that the two ports never address the same word on one edge.
 
-The split between loss between the taps and loss upstream is approximate in three ways:
+The split between loss between the taps and loss upstream is approximate in these ways:
 
 - The flag of a hole is decided once, when tap B opens the hole, from tap A's mark at that time. The mark stops
   at tap A's lowest hole, so a hole of tap B above a lower, still open hole of tap A counts as upstream even when
