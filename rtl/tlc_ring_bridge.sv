@@ -29,12 +29,12 @@ module tlc_ring_bridge
 );
 
   // The response toggle is cleared only after the ring side has held its synchronizer in reset
-  localparam logic [5:0] HOLD = 6'd32;
+  localparam int HOLD = 32;
 
   // RESET
-  logic       reset;
-  logic [5:0] hold;
-  logic       clear;
+  logic            reset;
+  logic [HOLD-1:0] hold;
+  logic            clear;
 
   tlc_reset_sync #(
     .STAGES (3)
@@ -45,14 +45,14 @@ module tlc_ring_bridge
   );
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      hold <= {hold[HOLD-2:0], 1'b1};
+    end else begin
       hold <= '0;
-    end else if (!clear) begin
-      hold <= hold + 6'd1;
     end
   end
 
-  assign clear = hold == HOLD;
+  assign clear = hold[HOLD-1];
 
   // REQUEST CAPTURE
   typedef enum logic [1:0] {

@@ -17,12 +17,12 @@ module tlc_ring_node
   input  logic [3:0]  response_length
 );
 
-  localparam logic [2:0] HOLD = 3'd4;
+  localparam int HOLD = 4;
 
   // RESET
-  logic       reset;
-  logic [2:0] hold;
-  logic       clear;
+  logic            reset;
+  logic [HOLD-1:0] hold;
+  logic            clear;
 
   tlc_reset_sync #(
     .STAGES (2)
@@ -33,14 +33,14 @@ module tlc_ring_node
   );
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      hold <= {hold[HOLD-2:0], 1'b1};
+    end else begin
       hold <= '0;
-    end else if (!clear) begin
-      hold <= hold + 3'd1;
     end
   end
 
-  assign clear = hold == HOLD;
+  assign clear = hold[HOLD-1];
 
   // INPUT REGISTERS
   logic [7:0] in_data;

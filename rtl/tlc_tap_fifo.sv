@@ -12,18 +12,19 @@ module tlc_tap_fifo (
   output logic [191:0] desc
 );
 
-  // The pointers of one side are cleared only after the other side has held its synchronizer in reset
-  localparam logic [2:0] TAP_HOLD = 3'd4;
-  localparam logic [3:0] CORE_HOLD = 4'd8;
+  // The pointers of one side are cleared only after the other side has held its synchronizer in reset.
+  // A shift register of ones counts the cycles, so it reaches a known state in reset whatever it held before.
+  localparam int TAP_HOLD = 4;
+  localparam int CORE_HOLD = 8;
 
   logic reset_request_n;
 
   assign reset_request_n = tap_rst_n & core_rst_n;
 
   // TAP SIDE RESET
-  logic       tap_reset;
-  logic [2:0] tap_hold;
-  logic       tap_clear;
+  logic                tap_reset;
+  logic [TAP_HOLD-1:0] tap_hold;
+  logic                tap_clear;
 
   tlc_reset_sync #(
     .STAGES (2)
@@ -34,14 +35,14 @@ module tlc_tap_fifo (
   );
 
   always_ff @(posedge tap_clk) begin
-    if (!tap_reset) begin
+    if (tap_reset) begin
+      tap_hold <= {tap_hold[TAP_HOLD-2:0], 1'b1};
+    end else begin
       tap_hold <= '0;
-    end else if (!tap_clear) begin
-      tap_hold <= tap_hold + 3'd1;
     end
   end
 
-  assign tap_clear = tap_hold == TAP_HOLD;
+  assign tap_clear = tap_hold[TAP_HOLD-1];
 
   // INPUT STAGE
   logic         accept;
@@ -119,9 +120,9 @@ module tlc_tap_fifo (
   end
 
   // CORE SIDE RESET
-  logic       core_reset;
-  logic [3:0] core_hold;
-  logic       core_clear;
+  logic                 core_reset;
+  logic [CORE_HOLD-1:0] core_hold;
+  logic                 core_clear;
 
   tlc_reset_sync #(
     .STAGES (3)
@@ -132,14 +133,14 @@ module tlc_tap_fifo (
   );
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (core_reset) begin
+      core_hold <= {core_hold[CORE_HOLD-2:0], 1'b1};
+    end else begin
       core_hold <= '0;
-    end else if (!core_clear) begin
-      core_hold <= core_hold + 4'd1;
     end
   end
 
-  assign core_clear = core_hold == CORE_HOLD;
+  assign core_clear = core_hold[CORE_HOLD-1];
 
   // WRITE POINTER IN THE CORE CLOCK
   logic [6:0] write_gray_core;
