@@ -22,9 +22,11 @@ module tlc_event_queue
   logic [3:0]           read_pointer;
   logic [4:0]           occupancy;
   logic                 push;
+  logic [4:0]           occupancy_pushed;
   logic                 load;
 
   assign push = a_valid | b_valid;
+  assign occupancy_pushed = occupancy + {4'd0, push};
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -39,8 +41,8 @@ module tlc_event_queue
       occupancy <= '0;
     end else begin
       write_pointer <= write_pointer + {3'd0, push};
-      read_pointer <= read_pointer + {3'd0, pop};
-      occupancy <= occupancy + {4'd0, push} - {4'd0, pop};
+      read_pointer <= pop ? read_pointer + 4'd1 : read_pointer;
+      occupancy <= pop ? occupancy_pushed - 5'd1 : occupancy_pushed;
     end
   end
 
@@ -57,8 +59,10 @@ module tlc_event_queue
     end
   end
 
+  // The data register loads whenever it may, so tready meets only one gate before the enables. It then takes
+  // a stale entry while the queue is empty, which tvalid low covers.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (load) begin
       evt_tdata <= entry[read_pointer];
     end
   end

@@ -3,29 +3,47 @@ module tlc_flow_table
   import tlc_pkg::*;
 (
   input  logic                                 clk,
+  input  logic                                 rst,
   input  logic                                 init_active,
   input  logic [WAY_INDEX_WIDTH-1:0]           init_address,
-  input  logic                                 lookup,
-  input  logic [WAYS-1:0][WAY_INDEX_WIDTH-1:0] indices,
-  input  logic                                 write,
-  input  logic [2:0]                           write_way,
+  input  logic                                 write,        // cycle 1
+  input  logic [2:0]                           write_way,    // held by the bridge
   input  logic [WAY_INDEX_WIDTH-1:0]           write_index,
   input  logic [63:0]                          write_entry,
-  output logic [WAYS-1:0][63:0]                entries
+  input  logic                                 lookup,       // cycle 2
+  input  logic [WAYS-1:0][WAY_INDEX_WIDTH-1:0] indices,
+  output logic [WAYS-1:0][63:0]                entries       // cycle 3
 );
 
+  // WRITE SIDE
+  // The way decode and the zero of the init sequencer are registered a cycle ahead, so the SRAM inputs
+  // see only flops and the address mux.
+  logic [WAYS-1:0] way_write;
+  logic [63:0]     write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      way_write <= '0;
+    end else begin
+      for (int way = 0; way < WAYS; way++) begin
+        way_write[way] <= write && write_way == 3'(way);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data <= init_active ? 64'd0 : write_entry;
+  end
+
+  // WAYS
   for (genvar way = 0; way < WAYS; way++) begin : g_way
-    logic                       way_write;
     logic                       enable;
     logic                       write_enable;
     logic [WAY_INDEX_WIDTH-1:0] address;
-    logic [63:0]                write_data;
 
-    assign way_write = write & (write_way == 3'(way));
-    assign enable = init_active | lookup | way_write;
-    assign write_enable = init_active | way_write;
-    assign address = init_active ? init_address : (way_write ? write_index : indices[way]);
-    assign write_data = init_active ? 64'd0 : write_entry;
+    assign enable = init_active | lookup | way_write[way];
+    assign write_enable = init_active | way_write[way];
+    assign address = init_active ? init_address : (way_write[way] ? write_index : indices[way]);
 
     tlc_sram_128x64 u_ram (
       .clk          (clk),
@@ -35,6 +53,13 @@ module tlc_flow_table
       .write_data   (write_data),
       .read_data    (entries[way])
     );
+  end
+
+  // INTERFACE RULES
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(lookup && way_write != '0));
+    end
   end
 
 endmodule

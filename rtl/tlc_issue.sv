@@ -34,19 +34,22 @@ module tlc_issue
   end
 
   // EVENT CREDITS
-  // Every issued descriptor holds a queue entry until its event moves to the output register
+  // Every issued descriptor holds a queue entry until its event moves to the output register. The pop
+  // follows tready late in the cycle, so it only selects between two sums.
   logic [4:0] reserved;
+  logic [4:0] reserved_issued;
   logic       credit;
   logic       desc_issue;
 
   assign credit = reserved < 5'(QUEUE_DEPTH);
   assign desc_issue = a_read | b_read;
+  assign reserved_issued = reserved + {4'd0, desc_issue};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + {4'd0, desc_issue} - {4'd0, event_pop};
+      reserved <= event_pop ? reserved_issued - 5'd1 : reserved_issued;
     end
   end
 

@@ -47,16 +47,13 @@ module tlc_lookup
   // CYCLE 2
   logic [1:0]            op_2;
   logic                  tap_2;
-  logic                  table_write_2;
   logic [DESC_WIDTH-1:0] desc_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       op_2 <= OP_NONE;
-      table_write_2 <= 1'b0;
     end else begin
       op_2 <= op_1;
-      table_write_2 <= table_write_1;
     end
   end
 
@@ -79,14 +76,15 @@ module tlc_lookup
 
   tlc_flow_table u_table (
     .clk          (clk),
+    .rst          (rst),
     .init_active  (init_active),
     .init_address (init_address),
-    .lookup       (op_2 == OP_DESC),
-    .indices      (indices),
-    .write        (table_write_2),
+    .write        (table_write_1),
     .write_way    (table_way),
     .write_index  (table_index),
     .write_entry  (table_entry),
+    .lookup       (op_2 == OP_DESC),
+    .indices      (indices),
     .entries      (entries)
   );
 
