@@ -70,7 +70,6 @@ package tlc_pkg;
   localparam logic [7:0] RING_LOAD_FLOW = 8'h02;
   localparam logic [7:0] RING_READ_COUNTERS = 8'h03;
   localparam logic [7:0] RING_READ_REG = 8'h04;
-  localparam logic [7:0] RING_RESPONSE_BIT = 8'h80;
   localparam logic [7:0] RING_ERROR = 8'hFF;
 
   // REGISTER ADDRESSES

@@ -10,8 +10,7 @@ module tlc_ring_bridge
   input  logic [7:0]                 request_opcode,
   input  logic [79:6]                request_payload,
   output logic                       response_toggle,
-  output logic [71:0]                response_data,
-  output logic [3:0]                 response_length,
+  output logic [70:0]                response_data,      // response code without its top bit, then data
   output logic                       ring_pending,
   output logic [1:0]                 ring_a_op,
   output logic [1:0]                 ring_b_op,
@@ -132,8 +131,7 @@ module tlc_ring_bridge
   // EXECUTION
   // Runs under the core reset alone, so an operation already captured completes after a ring reset
   logic        respond;
-  logic [71:0] response_next;
-  logic [3:0]  length_next;
+  logic [70:0] response_next;
 
   assign ring_pending = state == WAIT_GRANT;
   assign register_read = state == EXECUTE && opcode == RING_READ_REG;
@@ -170,24 +168,21 @@ module tlc_ring_bridge
 
   always_comb begin
     respond = 1'b0;
-    response_next = {RING_ERROR, 64'd0};
-    length_next = 4'd1;
+    response_next = {RING_ERROR[6:0], 64'd0};
     case (state)
       EXECUTE: begin
         respond = !pipe_request;
         if (opcode == RING_READ_REG) begin
-          response_next = {RING_READ_REG | RING_RESPONSE_BIT, register_data, 32'd0};
-          length_next = 4'd5;
+          response_next = {RING_READ_REG[6:0], register_data, 32'd0};
         end
       end
       WAIT_GRANT: begin
         respond = ring_grant && opcode != RING_READ_COUNTERS;
-        response_next = {opcode | RING_RESPONSE_BIT, 64'd0};
+        response_next = {opcode[6:0], 64'd0};
       end
       WAIT_DATA: begin
         respond = cread_valid;
-        response_next = {RING_READ_COUNTERS | RING_RESPONSE_BIT, cread_data};
-        length_next = 4'd9;
+        response_next = {RING_READ_COUNTERS[6:0], cread_data};
       end
       default: begin
       end
@@ -198,7 +193,6 @@ module tlc_ring_bridge
   always_ff @(posedge clk) begin
     if (respond) begin
       response_data <= response_next;
-      response_length <= length_next;
     end
   end
 

@@ -13,8 +13,7 @@ module tlc_ring_node
   output logic [7:0]  request_opcode,
   output logic [79:6] request_payload,
   input  logic        response_toggle,
-  input  logic [71:0] response_data,
-  input  logic [3:0]  response_length
+  input  logic [70:0] response_data
 );
 
   localparam int HOLD = 4;
@@ -127,6 +126,7 @@ module tlc_ring_node
   logic        response_sync;
   logic        response_seen;
   logic        response_arrived;
+  logic [3:0]  response_length;
   logic [71:0] send_data;
   logic [3:0]  send_left;
 
@@ -141,6 +141,15 @@ module tlc_ring_node
 
   // A toggle that changes while no request is outstanding is taken up and ignored
   assign response_arrived = busy & (response_sync != response_seen);
+
+  // Every response code has its top bit set, and its low bits give the length
+  always_comb begin
+    case (response_data[70:64])
+      RING_READ_REG[6:0]: response_length = 4'd5;
+      RING_READ_COUNTERS[6:0]: response_length = 4'd9;
+      default: response_length = 4'd1;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -167,7 +176,7 @@ module tlc_ring_node
   // The response is held by the core until the next request, so it is taken once the toggle has been seen
   always_ff @(posedge clk) begin
     if (response_arrived) begin
-      send_data <= response_data;
+      send_data <= {1'b1, response_data};
     end else if (send_left != 4'd0) begin
       send_data <= {send_data[63:0], 8'd0};
     end

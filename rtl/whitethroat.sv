@@ -129,8 +129,7 @@ module whitethroat
   logic [7:0]  request_opcode;
   logic [79:6] request_payload;
   logic        response_toggle;
-  logic [71:0] response_data;
-  logic [3:0]  response_length;
+  logic [70:0] response_data;
 
   tlc_ring_node u_ring_node (
     .clk             (ring_clock),
@@ -144,8 +143,7 @@ module whitethroat
     .request_opcode  (request_opcode),
     .request_payload (request_payload),
     .response_toggle (response_toggle),
-    .response_data   (response_data),
-    .response_length (response_length)
+    .response_data   (response_data)
   );
 
   logic                       ring_pending;
@@ -175,7 +173,6 @@ module whitethroat
     .request_payload  (request_payload),
     .response_toggle  (response_toggle),
     .response_data    (response_data),
-    .response_length  (response_length),
     .ring_pending     (ring_pending),
     .ring_a_op        (ring_a_op),
     .ring_b_op        (ring_b_op),
