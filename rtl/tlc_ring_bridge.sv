@@ -4,8 +4,7 @@ module tlc_ring_bridge
 (
   input  logic                       clk,
   input  logic                       rst,
-  input  logic                       ring_rst_n,
-  input  logic                       core_rst_n,
+  input  logic                       bridge_reset,       // ring or core reset, synchronized into the core clock
   input  logic                       request_toggle,     // ring clock, held
   input  logic [7:0]                 request_opcode,
   input  logic [79:6]                request_payload,
@@ -30,21 +29,12 @@ module tlc_ring_bridge
   // The response toggle is cleared only after the ring side has held its synchronizer in reset
   localparam int HOLD = 32;
 
-  // RESET
-  logic            reset;
+  // RESET HOLD
   logic [HOLD-1:0] hold;
   logic            clear;
 
-  tlc_reset_sync #(
-    .STAGES (3)
-  ) u_reset (
-    .clk   (clk),
-    .rst_n (ring_rst_n & core_rst_n),
-    .rst   (reset)
-  );
-
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bridge_reset) begin
       hold <= {hold[HOLD-2:0], 1'b1};
     end else begin
       hold <= '0;
@@ -72,15 +62,15 @@ module tlc_ring_bridge
     .STAGES (3)
   ) u_request_sync (
     .clk (clk),
-    .rst (reset),
+    .rst (bridge_reset),
     .d   (request_toggle),
     .q   (request_sync)
   );
 
-  assign capture = state == IDLE && !reset && request_sync != request_seen;
+  assign capture = state == IDLE && !bridge_reset && request_sync != request_seen;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bridge_reset) begin
       request_seen <= 1'b0;
     end else if (capture) begin
       request_seen <= request_sync;
@@ -199,7 +189,7 @@ module tlc_ring_bridge
   always_ff @(posedge clk) begin
     if (clear) begin
       response_toggle <= 1'b0;
-    end else if (respond && !reset) begin
+    end else if (respond && !bridge_reset) begin
       response_toggle <= ~response_toggle;
     end
   end

@@ -3,8 +3,7 @@ module tlc_ring_node
   import tlc_pkg::*;
 (
   input  logic        clk,
-  input  logic        ring_rst_n,
-  input  logic        core_rst_n,
+  input  logic        reset,          // either raw reset, synchronized into the ring clock
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  ring_out_data,
@@ -18,18 +17,9 @@ module tlc_ring_node
 
   localparam int HOLD = 4;
 
-  // RESET
-  logic            reset;
+  // RESET HOLD
   logic [HOLD-1:0] hold;
   logic            clear;
-
-  tlc_reset_sync #(
-    .STAGES (2)
-  ) u_reset (
-    .clk   (clk),
-    .rst_n (ring_rst_n & core_rst_n),
-    .rst   (reset)
-  );
 
   always_ff @(posedge clk) begin
     if (reset) begin

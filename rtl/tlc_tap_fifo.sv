@@ -2,8 +2,8 @@
 module tlc_tap_fifo (
   input  logic         tap_clk,
   input  logic         core_clk,
-  input  logic         tap_rst_n,
-  input  logic         core_rst_n,
+  input  logic         tap_reset,    // either raw reset, synchronized into the tap clock
+  input  logic         core_reset,   // either raw reset, synchronized into the core clock
   input  logic         tap_valid,
   output logic         tap_ready,
   input  logic [191:0] tap_desc,
@@ -17,22 +17,9 @@ module tlc_tap_fifo (
   localparam int TAP_HOLD = 4;
   localparam int CORE_HOLD = 8;
 
-  logic reset_request_n;
-
-  assign reset_request_n = tap_rst_n & core_rst_n;
-
   // TAP SIDE RESET
-  logic                tap_reset;
   logic [TAP_HOLD-1:0] tap_hold;
   logic                tap_clear;
-
-  tlc_reset_sync #(
-    .STAGES (2)
-  ) u_tap_reset (
-    .clk   (tap_clk),
-    .rst_n (reset_request_n),
-    .rst   (tap_reset)
-  );
 
   always_ff @(posedge tap_clk) begin
     if (tap_reset) begin
@@ -120,17 +107,8 @@ module tlc_tap_fifo (
   end
 
   // CORE SIDE RESET
-  logic                 core_reset;
   logic [CORE_HOLD-1:0] core_hold;
   logic                 core_clear;
-
-  tlc_reset_sync #(
-    .STAGES (3)
-  ) u_core_reset (
-    .clk   (core_clk),
-    .rst_n (reset_request_n),
-    .rst   (core_reset)
-  );
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

@@ -66,8 +66,19 @@ module whitethroat
     .clk_out  (ring_clock)
   );
 
-  // CORE RESET
+  // RESET SYNCHRONIZERS
+  // Each raw reset has its own chain in every domain where it acts, and the chains of one domain are
+  // joined only after synchronization.
   logic core_reset;
+  logic tapa_reset_core;
+  logic tapb_reset_core;
+  logic ring_reset_core;
+  logic tapa_reset;
+  logic core_reset_tapa;
+  logic tapb_reset;
+  logic core_reset_tapb;
+  logic ring_reset;
+  logic core_reset_ring;
 
   tlc_reset_sync #(
     .STAGES (3)
@@ -75,6 +86,78 @@ module whitethroat
     .clk   (core_clock),
     .rst_n (core_rst_n),
     .rst   (core_reset)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (3)
+  ) u_tapa_reset_core (
+    .clk   (core_clock),
+    .rst_n (tapa_rst_n),
+    .rst   (tapa_reset_core)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (3)
+  ) u_tapb_reset_core (
+    .clk   (core_clock),
+    .rst_n (tapb_rst_n),
+    .rst   (tapb_reset_core)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (3)
+  ) u_ring_reset_core (
+    .clk   (core_clock),
+    .rst_n (ring_rst_n),
+    .rst   (ring_reset_core)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_tapa_reset (
+    .clk   (tapa_clock),
+    .rst_n (tapa_rst_n),
+    .rst   (tapa_reset)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_core_reset_tapa (
+    .clk   (tapa_clock),
+    .rst_n (core_rst_n),
+    .rst   (core_reset_tapa)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_tapb_reset (
+    .clk   (tapb_clock),
+    .rst_n (tapb_rst_n),
+    .rst   (tapb_reset)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_core_reset_tapb (
+    .clk   (tapb_clock),
+    .rst_n (core_rst_n),
+    .rst   (core_reset_tapb)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_ring_reset (
+    .clk   (ring_clock),
+    .rst_n (ring_rst_n),
+    .rst   (ring_reset)
+  );
+
+  tlc_reset_sync #(
+    .STAGES (2)
+  ) u_core_reset_ring (
+    .clk   (ring_clock),
+    .rst_n (core_rst_n),
+    .rst   (core_reset_ring)
   );
 
   // INIT SEQUENCER
@@ -101,8 +184,8 @@ module whitethroat
   tlc_tap_fifo u_tapa_fifo (
     .tap_clk    (tapa_clock),
     .core_clk   (core_clock),
-    .tap_rst_n  (tapa_rst_n),
-    .core_rst_n (core_rst_n),
+    .tap_reset  (tapa_reset | core_reset_tapa),
+    .core_reset (tapa_reset_core | core_reset),
     .tap_valid  (tapa_valid),
     .tap_ready  (tapa_ready),
     .tap_desc   (tapa_desc),
@@ -114,8 +197,8 @@ module whitethroat
   tlc_tap_fifo u_tapb_fifo (
     .tap_clk    (tapb_clock),
     .core_clk   (core_clock),
-    .tap_rst_n  (tapb_rst_n),
-    .core_rst_n (core_rst_n),
+    .tap_reset  (tapb_reset | core_reset_tapb),
+    .core_reset (tapb_reset_core | core_reset),
     .tap_valid  (tapb_valid),
     .tap_ready  (tapb_ready),
     .tap_desc   (tapb_desc),
@@ -133,8 +216,7 @@ module whitethroat
 
   tlc_ring_node u_ring_node (
     .clk             (ring_clock),
-    .ring_rst_n      (ring_rst_n),
-    .core_rst_n      (core_rst_n),
+    .reset           (ring_reset | core_reset_ring),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),
     .ring_out_data   (ring_out_data),
@@ -166,8 +248,7 @@ module whitethroat
   tlc_ring_bridge u_ring_bridge (
     .clk              (core_clock),
     .rst              (core_reset),
-    .ring_rst_n       (ring_rst_n),
-    .core_rst_n       (core_rst_n),
+    .bridge_reset     (ring_reset_core | core_reset),
     .request_toggle   (request_toggle),
     .request_opcode   (request_opcode),
     .request_payload  (request_payload),
