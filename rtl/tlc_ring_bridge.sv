@@ -26,7 +26,8 @@ module tlc_ring_bridge
   input  logic [31:0]                register_data
 );
 
-  // The response toggle is cleared only after the ring side has held its synchronizer in reset
+  // The response toggle is cleared only after the ring side has held its synchronizer in reset, which can
+  // take four ring cycles (23 core cycles), so the hold is 32 core cycles.
   localparam int HOLD = 32;
 
   // RESET HOLD

@@ -2,8 +2,8 @@
 module tlc_tap_fifo (
   input  logic         tap_clk,
   input  logic         core_clk,
-  input  logic         tap_reset,    // either raw reset, synchronized into the tap clock
-  input  logic         core_reset,   // either raw reset, synchronized into the core clock
+  input  logic         tap_reset,    // tap or core reset, synchronized into the tap clock
+  input  logic         core_reset,   // tap or core reset, synchronized into the core clock
   input  logic         tap_valid,
   output logic         tap_ready,
   input  logic [191:0] tap_desc,
