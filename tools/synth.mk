@@ -1,0 +1,23 @@
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SYNTH_SOURCES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
+SYNTH_SDC := constraints/func.sdc
+FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc) $(SYNTH_SDC))
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).sdc
+
+# The run record makes a failed constraint or a guessed input end the run
+# with a non-zero status, which gatesyn alone reports only as a warning.
+$(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(SYNTH_SOURCES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# The flow reads one file, so the shared part is copied into it in place of
+# its source line.
+$(SYNTH_DIR)/$(SYNTH_TOP).sdc: $(FLOW_SDC) constraints/common.sdc
+	mkdir -p $(SYNTH_DIR)
+	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' $(FLOW_SDC) > $@
