@@ -1,5 +1,5 @@
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(abspath $(BUILD))/synth
 SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 SYNTH_SOURCES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
 SYNTH_SDC := constraints/func.sdc
