@@ -260,6 +260,18 @@ package tlc_ref_model;
       return result;
     endfunction
 
+    // The list must stay sorted with every range inside the window, as the stored 31-bit length assumes
+    function string broken();
+      foreach (ranges[i]) begin
+        logic [31:0] length = ranges[i].stop - ranges[i].start;
+        if (length == 0 || length > WINDOW)
+          return $sformatf("range %0d is %08h bytes long", i, length);
+        if (i > 0 && !seq_lt(ranges[i-1].stop, ranges[i].start))
+          return $sformatf("ranges %0d and %0d are out of order", i - 1, i);
+      end
+      return "";
+    endfunction
+
     function string image();
       string text = "";
       foreach (ranges[i])

@@ -1,0 +1,1494 @@
+`timescale 1ns/1ps
+// Self-checking testbench of the correlator against the reference model.
+module whitethroat_tb;
+  import tlc_ref_model::*;
+  import tlc_ref_model_check::*;
+  import tlc_flow_placer_pkg::*;
+
+  localparam int INTERVALS = 4;
+  localparam real TAP_PERIOD = 1.111;
+  localparam real RING_PERIOD = 4.0;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int TAPS = 2;
+
+  // Ready falls within 4 tap edges of a reset, the event output clears within 5 core edges and the ring
+  // output within 4 ring edges (synchronizer plus a metastable first stage plus the clearing edge).
+  localparam int READY_FALL_EDGES = 4;
+  localparam int READY_RISE_EDGES = 4;
+  localparam int EVENT_CLEAR_EDGES = 5;
+  localparam int RING_CLEAR_EDGES = 4;
+  localparam int RING_RESPONSE_CYCLES = 16;
+
+  // Acceptance to departure when nothing else is in flight: one tap edge for the pointer, six core edges for
+  // the three-stage synchronizer, a metastable first stage and the issue parity, then the 13 pipeline cycles.
+  localparam int LATENCY_CORE_CYCLES = 13 + 6;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 0.709;
+  int errors = 0;
+  int trace_slot = -1;
+  string first_error = "";
+  longint core_cycles = 0;
+  longint ring_cycles = 0;
+
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return (limit == 0) ? 0 : random32() % limit;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (first_error == "")
+      first_error = message;
+    if (errors <= 40)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic tapa_clk = 1'b0;
+  logic tapb_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic tapa_rst_n = 1'b0;
+  logic tapb_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  real tap_phase[TAPS] = '{0.0, 0.0};
+
+  function automatic real rounded_half(real period);
+    return $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = rounded_half(core_period);
+    #(core_period - high);
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(core_period - high);
+    end
+  end
+
+  initial begin
+    #0.1;
+    #(tap_phase[0]);
+    forever begin
+      tapa_clk = 1'b1;
+      #(rounded_half(TAP_PERIOD));
+      tapa_clk = 1'b0;
+      #(TAP_PERIOD - rounded_half(TAP_PERIOD));
+    end
+  end
+
+  initial begin
+    #0.1;
+    #(tap_phase[1]);
+    forever begin
+      tapb_clk = 1'b1;
+      #(rounded_half(TAP_PERIOD));
+      tapb_clk = 1'b0;
+      #(TAP_PERIOD - rounded_half(TAP_PERIOD));
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  always @(posedge ring_clk)
+    ring_cycles <= ring_cycles + 1;
+
+  // DESIGN
+  logic tap_valid[TAPS] = '{1'b0, 1'b0};
+  logic [191:0] tap_desc[TAPS] = '{192'd0, 192'd0};
+  wire tapa_ready;
+  wire tapb_ready;
+  logic evt_tready = 1'b1;
+  wire evt_tvalid;
+  wire [127:0] evt_tdata;
+  logic [7:0] ring_in_data = 8'h00;
+  logic ring_in_frame = 1'b0;
+  wire [7:0] ring_out_data;
+  wire ring_out_frame;
+
+  whitethroat dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .tapa_clk       (tapa_clk),
+    .tapa_rst_n     (tapa_rst_n),
+    .tapa_valid     (tap_valid[0]),
+    .tapa_ready     (tapa_ready),
+    .tapa_desc      (tap_desc[0]),
+    .tapb_clk       (tapb_clk),
+    .tapb_rst_n     (tapb_rst_n),
+    .tapb_valid     (tap_valid[1]),
+    .tapb_ready     (tapb_ready),
+    .tapb_desc      (tap_desc[1]),
+    .evt_tvalid     (evt_tvalid),
+    .evt_tready     (evt_tready),
+    .evt_tdata      (evt_tdata),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // MODEL AND HOST STATE
+  tlc_model model;
+  tlc_flow_placer placer;
+
+  localparam int MAX_FLOWS = 1100;
+  logic [103:0] flow_tuple[MAX_FLOWS];
+  logic [9:0] flow_slot[MAX_FLOWS];
+  int flow_total = 0;
+
+  typedef struct {
+    descriptor_t desc;
+    int index;                             // acceptance number on its tap
+    bit maybe;                             // may be dropped by a reset
+    bit quiet;                             // nothing else in flight when accepted
+    int phase;
+    realtime accepted_at;
+  } sent_t;
+
+  typedef struct {
+    descriptor_t desc;
+    int phase;
+  } offer_t;
+
+  typedef struct {
+    int way;
+    int index;
+    logic [63:0] entry;
+    bit load;
+    int bound[TAPS];                       // acceptances before the response
+    bit bound_set;
+  } pending_write_t;
+
+  typedef struct {
+    bit miss_register;
+    int tap;
+    logic [9:0] slot;
+    longint low;                           // hits or misses already counted at the request
+    logic [63:0] value;
+    int bound[TAPS];
+    bit bound_set;
+  } pending_read_t;
+
+  offer_t offer_queue[TAPS][$];
+  sent_t in_flight[TAPS][$];
+  pending_write_t pending_writes[$];
+  pending_read_t pending_reads[$];
+
+  int accepted_count[TAPS] = '{0, 0};
+  int event_count[TAPS] = '{0, 0};
+  int hit_count[TAPS] = '{0, 0};
+  int dropped_count[TAPS] = '{0, 0};
+  bit skipped_maybe[TAPS] = '{1'b0, 1'b0};
+  int class_count[4] = '{0, 0, 0, 0};
+  int holes_seen = 0;
+  int between_seen = 0;
+  int quiet_checked = 0;
+  realtime latency_max = 0.0;
+  realtime latency_min = 1.0e9;
+  logic [127:0] last_event[TAPS];
+  realtime last_event_time[TAPS] = '{0.0, 0.0};
+  realtime previous_event_time[TAPS] = '{0.0, 0.0};
+  longint miss_base[TAPS] = '{0, 0};
+  longint popped_hits[TAPS][FLOWS];
+  int phase_left[TAPS][int];
+  int unsigned timestamp_next[TAPS] = '{0, 0};
+
+  // TAP LINKS
+  bit tap_taken[TAPS] = '{1'b0, 1'b0};
+  bit tap_hold[TAPS] = '{1'b0, 1'b0};
+  int tap_offer_phase[TAPS] = '{-1, -1};
+  bit maybe_window[TAPS] = '{1'b0, 1'b0};
+  int reset_edges[TAPS] = '{0, 0};
+  int release_edges[TAPS] = '{-1, -1};
+  bit measure_window = 1'b0;
+  int starved[TAPS] = '{0, 0};
+  int ready_low_seen[TAPS] = '{0, 0};
+  bit ring_active = 1'b0;
+  realtime tready_low_at = 0.0;
+
+  function automatic bit fifo_reset_request(int tap);
+    return !core_rst_n || (tap == 0 ? !tapa_rst_n : !tapb_rst_n);
+  endfunction
+
+  function automatic bit tap_ready(int tap);
+    return (tap == 0) ? tapa_ready : tapb_ready;
+  endfunction
+
+  // Values driven at a falling edge are what the next rising edge samples, and ready (a register) is already
+  // the value of that edge, so a transfer is known here.
+  function automatic void tap_edge(int tap);
+    logic ready = tap_ready(tap);
+    if (ready !== 1'b0 && ready !== 1'b1 && core_cycles > 0 && !fifo_reset_request(tap))
+      fail($sformatf("tap %0d ready is unknown", tap));
+    if (fifo_reset_request(tap) && reset_edges[tap] >= READY_FALL_EDGES && ready === 1'b1)
+      fail($sformatf("tap %0d ready high %0d edges into a FIFO reset", tap, reset_edges[tap]));
+    if (release_edges[tap] >= READY_RISE_EDGES && ready !== 1'b1) begin
+      fail($sformatf("tap %0d ready still low %0d edges after the reset ended", tap, release_edges[tap]));
+      release_edges[tap] = -1;
+    end
+    if (ready === 1'b1)
+      release_edges[tap] = -1;
+    if (ready !== 1'b1) begin
+      ready_low_seen[tap]++;
+      if (fifo_reset_request(tap))
+        maybe_window[tap] = 1'b0;
+    end
+
+    if (tap_taken[tap]) begin
+      tap_valid[tap] = 1'b0;
+      tap_taken[tap] = 1'b0;
+    end
+    if (tap_hold[tap] && tap_valid[tap]) begin
+      offer_queue[tap].push_front('{desc: tap_desc[tap], phase: tap_offer_phase[tap]});
+      tap_valid[tap] = 1'b0;
+    end
+    if (!tap_valid[tap] && !tap_hold[tap] && offer_queue[tap].size() > 0) begin
+      offer_t offer = offer_queue[tap].pop_front();
+      tap_desc[tap] = offer.desc;
+      tap_offer_phase[tap] = offer.phase;
+      tap_valid[tap] = 1'b1;
+    end
+    if (measure_window && !tap_valid[tap])
+      starved[tap]++;
+
+    if (tap_valid[tap] && ready === 1'b1) begin
+      sent_t sent;
+      sent.desc = tap_desc[tap];
+      sent.index = accepted_count[tap];
+      sent.maybe = maybe_window[tap] || fifo_reset_request(tap);
+      sent.quiet = in_flight[0].size() == 0 && in_flight[1].size() == 0 && !ring_active && evt_tready
+                   && core_rst_n && tapa_rst_n && tapb_rst_n && ring_rst_n;
+      sent.phase = tap_offer_phase[tap];
+      sent.accepted_at = $realtime + TAP_PERIOD / 2.0;
+      in_flight[tap].push_back(sent);
+      accepted_count[tap]++;
+      tap_taken[tap] = 1'b1;
+    end
+  endfunction
+
+  always @(negedge tapa_clk)
+    tap_edge(0);
+
+  always @(negedge tapb_clk)
+    tap_edge(1);
+
+  always @(posedge tapa_clk) begin
+    reset_edges[0] <= fifo_reset_request(0) ? reset_edges[0] + 1 : 0;
+    if (release_edges[0] >= 0)
+      release_edges[0] <= release_edges[0] + 1;
+  end
+
+  always @(posedge tapb_clk) begin
+    reset_edges[1] <= fifo_reset_request(1) ? reset_edges[1] + 1 : 0;
+    if (release_edges[1] >= 0)
+      release_edges[1] <= release_edges[1] + 1;
+  end
+
+  function automatic void offer(int tap, descriptor_t desc, int phase = -1);
+    offer_queue[tap].push_back('{desc: desc, phase: phase});
+    if (phase >= 0) begin
+      if (!phase_left[tap].exists(phase))
+        phase_left[tap][phase] = 0;
+      phase_left[tap][phase] = phase_left[tap][phase] + 1;
+    end
+  endfunction
+
+  // EVENT SINK AND SCOREBOARD
+  int tready_mode = 0;                     // 0 always, 1 random, 2 held low
+  int tready_percent = 50;
+  bit previous_valid = 1'b0;
+  bit previous_ready = 1'b0;
+  logic [127:0] previous_data = '0;
+  int core_reset_edges = 0;
+
+  always @(posedge core_clk)
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+
+  function automatic void settle_phase(int tap, int phase);
+    if (phase >= 0 && phase_left[tap].exists(phase))
+      phase_left[tap][phase] = phase_left[tap][phase] - 1;
+  endfunction
+
+  function automatic bit older_in_flight(int tap, int bound);
+    return in_flight[tap].size() > 0 && in_flight[tap][0].index < bound;
+  endfunction
+
+  function automatic void commit_write();
+    pending_write_t write = pending_writes.pop_front();
+    model.write_entry(write.way, write.index, write.entry);
+    if (write.load)
+      model.clear_slot(write.entry[62:53]);
+  endfunction
+
+  function automatic longint hits_total(int tap, logic [9:0] slot);
+    return popped_hits[tap][slot] + longint'(model.hits_since_read(tap[0], slot));
+  endfunction
+
+  // Reads and writes of the ring take effect at one point of the issue order, known once every descriptor
+  // accepted before the response has produced its event.
+  function automatic void settle_ring();
+    while (pending_writes.size() > 0 && pending_writes[0].bound_set
+           && !older_in_flight(0, pending_writes[0].bound[0]) && !older_in_flight(1, pending_writes[0].bound[1]))
+      commit_write();
+    while (pending_reads.size() > 0 && pending_reads[0].bound_set
+           && !older_in_flight(pending_reads[0].tap, pending_reads[0].bound[pending_reads[0].tap])) begin
+      pending_read_t read = pending_reads.pop_front();
+      if (read.miss_register) begin
+        longint high = longint'(model.misses[read.tap]);
+        longint total = miss_base[read.tap] + longint'(read.value[31:0]);
+        if (total < read.low || total > high)
+          fail($sformatf("MISS_%s read %0d, the model allows %0d to %0d", read.tap ? "B" : "A", read.value[31:0],
+                         read.low - miss_base[read.tap], high - miss_base[read.tap]));
+        else
+          miss_base[read.tap] = total;
+      end else begin
+        int low = int'(read.low - popped_hits[read.tap][read.slot]);
+        int high = model.hits_since_read(read.tap[0], read.slot);
+        int position = -1;
+        if (low < 0)
+          low = 0;
+        for (int candidate = low; candidate <= high && position < 0; candidate++)
+          if (model.counter_at(read.tap[0], read.slot, candidate) == read.value)
+            position = candidate;
+        if (position < 0)
+          fail($sformatf("READ_COUNTERS tap %0d slot %0d gave %016h, the model has %016h to %016h", read.tap,
+                         read.slot, read.value, model.counter_at(read.tap[0], read.slot, low),
+                         model.counter_at(read.tap[0], read.slot, high)));
+        else begin
+          model.counter_read(read.tap[0], read.slot, position);
+          popped_hits[read.tap][read.slot] += position;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void take_event(logic [127:0] word, realtime at);
+    int tap = int'(word[98]);
+    sent_t sent;
+    logic [127:0] expected;
+    logic [103:0] tuple;
+    logic hit_old;
+    logic hit_new;
+    logic [9:0] slot_old;
+    logic [9:0] slot_new;
+
+    while (in_flight[tap].size() > 0 && in_flight[tap][0].desc.timestamp != word[31:0] && in_flight[tap][0].maybe) begin
+      settle_phase(tap, in_flight[tap][0].phase);
+      void'(in_flight[tap].pop_front());
+      dropped_count[tap]++;
+      skipped_maybe[tap] = 1'b1;
+    end
+    if (in_flight[tap].size() == 0 || in_flight[tap][0].desc.timestamp != word[31:0]) begin
+      int found = -1;
+      foreach (in_flight[tap][i])
+        if (found < 0 && in_flight[tap][i].desc.timestamp == word[31:0])
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("event %032h matches no descriptor in flight on tap %0d", word, tap));
+        return;
+      end
+      fail($sformatf("tap %0d event for timestamp %08h overtook %0d earlier descriptors", tap, word[31:0], found));
+      for (int i = 0; i < found; i++) begin
+        settle_phase(tap, in_flight[tap][0].phase);
+        void'(in_flight[tap].pop_front());
+      end
+    end
+    sent = in_flight[tap].pop_front();
+    settle_phase(tap, sent.phase);
+    event_count[tap]++;
+    if (sent.maybe && skipped_maybe[tap])
+      fail($sformatf("tap %0d descriptor %08h left after an earlier one of the same reset was dropped", tap,
+                     sent.desc.timestamp));
+    if (!sent.maybe)
+      skipped_maybe[tap] = 1'b0;
+
+    // a pending table write shows where it took effect when the two tables disagree
+    tuple = tuple_of(sent.desc);
+    if (pending_writes.size() > 0) begin
+      model.lookup(tuple, hit_old, slot_old);
+      model.lookup_with(tuple, pending_writes[0].way, pending_writes[0].index, pending_writes[0].entry,
+                        hit_new, slot_new);
+      if ({hit_old, slot_old} != {hit_new, slot_new} && word[99] == hit_new && (!hit_new || word[97:88] == slot_new))
+        commit_write();
+    end
+
+    expected = model.process(tap[0], sent.desc);
+    if (trace_slot >= 0 && expected[99] && int'(expected[97:88]) == trace_slot)
+      $display("TRACE tap %0d [%08h,+%0d) class %0d lost %0d between %0d:%s", tap, sent.desc.seq_number,
+               sent.desc.length, expected[101:100], expected[104:102], expected[107:105],
+               model.lists[tap][trace_slot].image());
+    if (expected[99] && model.lists[tap][expected[97:88]].broken() != "")
+      fail($sformatf("tap %0d slot %0d: the update rule left a broken list (%s):%s", tap, expected[97:88],
+                     model.lists[tap][expected[97:88]].broken(), model.lists[tap][expected[97:88]].image()));
+    if (word !== expected) begin
+      logic hit;
+      logic [9:0] slot;
+      model.lookup(tuple, hit, slot);
+      fail($sformatf("tap %0d event %032h, expected %032h (slot %0d, list%s)", tap, word, expected, slot,
+                     hit ? model.lists[tap][slot].image() : " none"));
+    end
+    last_event[tap] = word;
+    previous_event_time[tap] = last_event_time[tap];
+    last_event_time[tap] = at;
+    if (word[99]) begin
+      hit_count[tap]++;
+      class_count[word[101:100]]++;
+      holes_seen += int'(word[104:102]);
+      between_seen += int'(word[107:105]);
+    end
+
+    // departure bound when nothing else was in flight
+    if (sent.quiet && tready_low_at < sent.accepted_at) begin
+      realtime latency = at - sent.accepted_at;
+      quiet_checked++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > TAP_PERIOD + LATENCY_CORE_CYCLES * core_period + 0.01)
+        fail($sformatf("tap %0d event left %0.3f ns after acceptance, the bound is %0.3f ns", tap, latency,
+                       TAP_PERIOD + LATENCY_CORE_CYCLES * core_period));
+    end
+    settle_ring();
+  endfunction
+
+  function automatic void event_edge();
+    bit ready_next;
+    if (!core_rst_n && core_reset_edges >= EVENT_CLEAR_EDGES && evt_tvalid !== 1'b0)
+      fail($sformatf("evt_tvalid high %0d edges into a core reset", core_reset_edges));
+    if (core_rst_n && core_cycles > 8 && evt_tvalid !== 1'b0 && evt_tvalid !== 1'b1)
+      fail("evt_tvalid is unknown");
+
+    // held until taken, except across a core reset
+    if (previous_valid && !previous_ready && core_rst_n && core_reset_edges == 0) begin
+      if (evt_tvalid !== 1'b1)
+        fail("evt_tvalid fell before the event was taken");
+      else if (evt_tdata !== previous_data)
+        fail($sformatf("evt_tdata changed from %032h to %032h before it was taken", previous_data, evt_tdata));
+    end
+
+    case (tready_mode)
+      0: ready_next = 1'b1;
+      1: ready_next = chance(tready_percent);
+      default: ready_next = 1'b0;
+    endcase
+    evt_tready = ready_next;
+    if (!ready_next)
+      tready_low_at = $realtime;
+
+    previous_valid = (evt_tvalid === 1'b1);
+    previous_ready = ready_next;
+    previous_data = evt_tdata;
+    if (evt_tvalid === 1'b1 && ready_next)
+      take_event(evt_tdata, $realtime + core_period / 2.0);
+    else
+      settle_ring();
+  endfunction
+
+  always @(negedge core_clk)
+    event_edge();
+
+  // RESET EFFECTS ON THE SCOREBOARD
+  bit init_done = 1'b0;
+  bit ring_reset_seen = 1'b0;
+
+  function automatic void mark_in_flight(int tap);
+    foreach (in_flight[tap][i])
+      in_flight[tap][i].maybe = 1'b1;
+    maybe_window[tap] = 1'b1;
+  endfunction
+
+  function automatic void purge_maybe(int tap);
+    while (in_flight[tap].size() > 0 && in_flight[tap][0].maybe) begin
+      settle_phase(tap, in_flight[tap][0].phase);
+      void'(in_flight[tap].pop_front());
+      dropped_count[tap]++;
+    end
+    skipped_maybe[tap] = 1'b0;
+  endfunction
+
+  always @(negedge tapa_rst_n)
+    if (core_cycles > 0)
+      mark_in_flight(0);
+
+  always @(negedge tapb_rst_n)
+    if (core_cycles > 0)
+      mark_in_flight(1);
+
+  always @(posedge tapa_rst_n)
+    if (core_rst_n)
+      release_edges[0] = 0;
+
+  always @(posedge tapb_rst_n)
+    if (core_rst_n)
+      release_edges[1] = 0;
+
+  always @(negedge core_rst_n) begin
+    if (core_cycles > 0) begin
+      mark_in_flight(0);
+      mark_in_flight(1);
+    end
+    init_done = 1'b0;
+    ring_reset_seen = 1'b1;
+  end
+
+  // The pipeline and queue are gone by now, so the model starts again from the init sequencer's zeros
+  always @(posedge core_rst_n) begin
+    purge_maybe(0);
+    purge_maybe(1);
+    pending_writes.delete();
+    pending_reads.delete();
+    model.reset();
+    placer.clear();
+    miss_base = '{0, 0};
+    foreach (popped_hits[tap, slot])
+      popped_hits[tap][slot] = 0;
+    if (tapa_rst_n)
+      release_edges[0] = 0;
+    if (tapb_rst_n)
+      release_edges[1] = 0;
+  end
+
+  always @(negedge ring_rst_n)
+    ring_reset_seen = 1'b1;
+
+  // Descriptors still marked a while after a tap reset ended were dropped with the FIFO
+  task automatic forget_dropped(int tap);
+    repeat (300)
+      @(posedge core_clk);
+    purge_maybe(tap);
+  endtask
+
+  // RING HOST
+  logic [7:0] ring_transmit[$];
+  logic [7:0] ring_received[$];
+  bit ring_receiving = 1'b0;
+  bit ring_expecting = 1'b0;
+  int ring_responses = 0;
+  longint ring_response_start = 0;
+  logic [7:0] ring_response[$];
+  int ring_reset_edges = 0;
+  longint ring_last_byte = 0;
+
+  always @(posedge ring_clk)
+    ring_reset_edges <= (ring_rst_n && core_rst_n) ? 0 : ring_reset_edges + 1;
+
+  function automatic void ring_edge();
+    if (ring_reset_edges >= RING_CLEAR_EDGES && ring_out_frame !== 1'b0)
+      fail($sformatf("ring_out_frame high %0d edges into a ring reset", ring_reset_edges));
+    if (ring_out_frame === 1'b1) begin
+      if (!ring_receiving)
+        ring_response_start = ring_cycles;
+      ring_received.push_back(ring_out_data);
+      ring_receiving = 1'b1;
+    end else if (ring_receiving) begin
+      ring_receiving = 1'b0;
+      if (!ring_expecting)
+        fail($sformatf("ring response %0d bytes, opcode %02h, with no request outstanding", ring_received.size(),
+                       ring_received[0]));
+      ring_response = ring_received;
+      ring_received.delete();
+      ring_responses++;
+      ring_expecting = 1'b0;
+    end
+    if (ring_transmit.size() > 0) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = ring_transmit.pop_front();
+      ring_last_byte = ring_cycles + 1;
+    end else begin
+      ring_in_frame = 1'b0;
+      ring_in_data = 8'h00;
+    end
+  endfunction
+
+  always @(negedge ring_clk)
+    ring_edge();
+
+  // Send one request and wait for its response; answered stays 0 when none came
+  task automatic ring_request(input logic [7:0] request[$], input int response_length, output bit answered,
+                              input int wait_cycles = 0);
+    int responses_before;
+    longint last_byte;
+    int limit;
+    answered = 1'b0;
+    while (ring_active)
+      @(negedge ring_clk);
+    ring_active = 1'b1;
+    @(negedge ring_clk);
+    ring_reset_seen = 1'b0;
+    responses_before = ring_responses;
+    ring_transmit = request;
+    while (ring_transmit.size() > 0)
+      @(negedge ring_clk);
+    last_byte = ring_last_byte;
+    ring_expecting = 1'b1;
+    @(negedge ring_clk);
+    limit = (wait_cycles > 0) ? wait_cycles : (init_done ? RING_RESPONSE_CYCLES + 2 : 2000);
+    for (int cycle = 0; cycle < limit && ring_responses == responses_before && !ring_reset_seen; cycle++)
+      @(negedge ring_clk);
+    while (ring_receiving)
+      @(negedge ring_clk);
+    if (ring_reset_seen) begin
+      ring_expecting = 1'b0;
+    end else if (ring_responses != responses_before) begin
+      answered = 1'b1;
+      if (ring_response.size() != response_length)
+        fail($sformatf("ring response to opcode %02h has %0d bytes, expected %0d", request[0],
+                       ring_response.size(), response_length));
+      if (init_done && wait_cycles == 0 && ring_response_start - last_byte > RING_RESPONSE_CYCLES)
+        fail($sformatf("ring response to opcode %02h began %0d cycles after the request", request[0],
+                       ring_response_start - last_byte));
+    end else if (wait_cycles == 0) begin
+      fail($sformatf("no ring response to opcode %02h", request[0]));
+    end
+    if (!answered)
+      ring_expecting = 1'b0;
+    ring_active = 1'b0;
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value, output bit answered);
+    logic [7:0] request[$] = '{8'h04, address};
+    bit miss_read = (address == 8'h02 || address == 8'h03);
+    pending_read_t read;
+    if (miss_read) begin
+      read.miss_register = 1'b1;
+      read.tap = (address == 8'h03);
+      read.slot = '0;
+      read.low = longint'(model.misses[read.tap]);
+      read.bound_set = 1'b0;
+    end
+    ring_request(request, 5, answered);
+    value = '0;
+    if (answered) begin
+      if (ring_response[0] != 8'h84)
+        fail($sformatf("READ_REG %02h answered %02h", address, ring_response[0]));
+      value = {ring_response[1], ring_response[2], ring_response[3], ring_response[4]};
+      if (miss_read) begin
+        read.value = {32'd0, value};
+        read.bound = accepted_count;
+        read.bound_set = 1'b1;
+        pending_reads.push_back(read);
+        settle_ring();
+      end
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    bit answered;
+    read_register(address, value, answered);
+    if (answered && value !== expected)
+      fail($sformatf("register %02h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  // The read takes effect between the request and the response, so the model's position is found later
+  task automatic read_counters(int tap, logic [9:0] slot, output logic [63:0] value, output bit answered);
+    logic [7:0] request[$] = '{8'h03, {tap[0], 5'd0, slot[9:8]}, slot[7:0]};
+    pending_read_t read;
+    read.miss_register = 1'b0;
+    read.tap = tap;
+    read.slot = slot;
+    read.low = hits_total(tap, slot);
+    read.bound_set = 1'b0;
+    ring_request(request, 9, answered);
+    value = '0;
+    if (answered) begin
+      if (ring_response[0] != 8'h83)
+        fail($sformatf("READ_COUNTERS answered %02h", ring_response[0]));
+      for (int i = 1; i <= 8; i++)
+        value = {value[55:0], ring_response[i]};
+      read.value = value;
+      read.bound = accepted_count;
+      read.bound_set = 1'b1;
+      pending_reads.push_back(read);
+      settle_ring();
+    end
+  endtask
+
+  task automatic check_counters(int tap, logic [9:0] slot);
+    logic [63:0] value;
+    bit answered;
+    read_counters(tap, slot, value, answered);
+  endtask
+
+  function automatic logic [79:0] entry_field(table_write_t write);
+    return {write.way[2:0], write.index[6:0], write.valid, write.slot, write.tag, 6'd0};
+  endfunction
+
+  // One table write; the host waits until the model has placed it in the issue order
+  task automatic table_request(table_write_t write, output bit answered);
+    logic [79:0] field = entry_field(write);
+    logic [7:0] request[$];
+    pending_write_t pending;
+    request.push_back(write.load ? 8'h02 : 8'h01);
+    for (int i = 9; i >= 0; i--)
+      request.push_back(field[8*i +: 8]);
+    pending.way = write.way;
+    pending.index = write.index;
+    pending.entry = table_entry(write.valid, write.slot, write.tag);
+    pending.load = write.load;
+    pending.bound_set = 1'b0;
+    pending_writes.push_back(pending);
+    ring_request(request, 1, answered);
+    if (answered) begin
+      if (ring_response[0] != (write.load ? 8'h82 : 8'h81))
+        fail($sformatf("%s answered %02h", write.load ? "LOAD_FLOW" : "WRITE_ENTRY", ring_response[0]));
+      if (pending_writes.size() > 0) begin
+        pending_writes[pending_writes.size()-1].bound = accepted_count;
+        pending_writes[pending_writes.size()-1].bound_set = 1'b1;
+      end
+      settle_ring();
+      for (int cycle = 0; cycle < 100000 && pending_writes.size() > 0; cycle++)
+        @(negedge core_clk);
+      if (pending_writes.size() > 0)
+        fail("a table write never found its place in the issue order");
+    end else if (pending_writes.size() > 0) begin
+      void'(pending_writes.pop_back());
+      note("table write lost to a reset, the host sends it again");
+    end
+  endtask
+
+  // Place a flow by cuckoo moves; returns 0 when the host gave up
+  task automatic load_flow(int flow, output bit placed);
+    table_write_t writes[$];
+    bit answered;
+    placed = placer.place(flow, flow_tuple[flow], flow_slot[flow], writes);
+    foreach (writes[i]) begin
+      table_request(writes[i], answered);
+      if (!answered)
+        fail($sformatf("flow %0d table write %0d not answered", flow, i));
+    end
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] value;
+    bit answered;
+    int polls = 0;
+    value = '0;
+    while (!value[0] && polls < 200) begin
+      read_register(8'h01, value, answered);
+      polls++;
+    end
+    if (!value[0])
+      fail("init sequencer never finished");
+    if (value !== {24'd0, 4'(INTERVALS), 3'd0, 1'b1})
+      fail($sformatf("STATUS reads %08h", value));
+    init_done = 1'b1;
+  endtask
+
+  // TRAFFIC
+  logic [31:0] send_top[TAPS][MAX_FLOWS];
+  logic [31:0] recent_start[TAPS][MAX_FLOWS];
+  logic [15:0] recent_length[TAPS][MAX_FLOWS];
+
+  localparam int MODE_CONTIGUOUS = 0;
+  localparam int MODE_WORKLOAD = 1;
+  localparam int MODE_RANDOM = 2;
+
+  function automatic logic [103:0] random_tuple();
+    logic [31:0] source = random32();
+    logic [31:0] destination = random32();
+    logic [31:0] ports = random32();
+    return {source, destination, ports, 8'd6};
+  endfunction
+
+  function automatic int new_flow(logic [31:0] isn);
+    int flow = flow_total;
+    logic [103:0] tuple;
+    do
+      tuple = random_tuple();
+    while (placer.conflicts(tuple));
+    flow_tuple[flow] = tuple;
+    flow_slot[flow] = 10'(flow);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      send_top[tap][flow] = isn;
+      recent_start[tap][flow] = isn;
+      recent_length[tap][flow] = 16'd0;
+    end
+    flow_total++;
+    return flow;
+  endfunction
+
+  function automatic descriptor_t make_descriptor(int tap, int flow, logic [31:0] seq, logic [15:0] length);
+    descriptor_t desc;
+    logic [31:0] flags = random32();
+    {desc.source_address, desc.destination_address, desc.source_port, desc.destination_port,
+     desc.protocol} = flow_tuple[flow];
+    desc.seq_number = seq;
+    desc.length = length;
+    desc.flags = flags[7:0];
+    desc.timestamp = {tap[0], timestamp_next[tap][30:0]};
+    timestamp_next[tap]++;
+    return desc;
+  endfunction
+
+  function automatic descriptor_t copy_descriptor(int tap, descriptor_t desc);
+    descriptor_t copy = desc;
+    copy.timestamp = {tap[0], timestamp_next[tap][30:0]};
+    timestamp_next[tap]++;
+    return copy;
+  endfunction
+
+  function automatic logic [15:0] segment_length(int mode);
+    if (mode == MODE_RANDOM && chance(5))
+      return 16'(1 + random_below(65535));
+    return 16'(64 + random_below(1397));
+  endfunction
+
+  // Next segment of one flow on one tap; the sender keeps its highest end
+  function automatic descriptor_t next_segment(int tap, int flow, int mode);
+    logic [31:0] top = send_top[tap][flow];
+    logic [31:0] seq = top;
+    logic [15:0] length = segment_length(mode);
+    int roll = random_below(100);
+    if (mode == MODE_CONTIGUOUS) begin
+      if (roll < 10 && recent_length[tap][flow] != 0) begin
+        seq = recent_start[tap][flow];
+        length = recent_length[tap][flow];
+      end
+    end else if (mode == MODE_WORKLOAD) begin
+      if (roll < 5 && recent_length[tap][flow] != 0) begin
+        seq = recent_start[tap][flow];
+        length = recent_length[tap][flow];
+      end else if (roll < 9) begin
+        seq = top + 32'(1 + random_below(3000));
+      end else if (roll < 12) begin
+        length = 16'd0;
+      end
+    end else begin
+      if (roll < 8 && recent_length[tap][flow] != 0) begin
+        seq = recent_start[tap][flow] + 32'(random_below(64));
+        length = recent_length[tap][flow];
+      end else if (roll < 18) begin
+        seq = top + 32'(1 + random_below(6000));
+      end else if (roll < 22) begin
+        length = 16'd0;
+      end else if (roll < 27) begin
+        seq = top + 32'(1 << 20) + random_below(1 << 28);
+      end else if (roll < 32) begin
+        seq = top - 32'h4000_0000 + 32'(random_below(6000)) - 32'd3000;
+      end else if (roll < 35) begin
+        seq = top + 32'h8000_0000 - 32'(length) + 32'(random_below(3)) - 32'd1;
+      end else if (roll < 38) begin
+        seq = top + 32'h4000_0000 - 32'(length) + (chance(50) ? 32'd1 : 32'hFFFF_FFFF);
+      end else if (roll < 45) begin
+        seq = top - 32'(random_below(4000));
+        length = 16'(1 + random_below(8000));
+      end
+    end
+    if (length != 0 && seq_lt(top, seq + 32'(length)) && seq_lt(seq + 32'(length) - top, 32'h4000_0000))
+      send_top[tap][flow] = seq + 32'(length);
+    if (length != 0) begin
+      recent_start[tap][flow] = seq;
+      recent_length[tap][flow] = length;
+    end
+    return make_descriptor(tap, flow, seq, length);
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles)
+      @(negedge core_clk);
+  endtask
+
+  // Offer one descriptor and wait until its event has left and 20 more core cycles have passed, which keeps
+  // every tap A update ahead of a later tap B descriptor of the same flow.
+  task automatic send_wait(int tap, descriptor_t desc);
+    int target = event_count[tap] + 1;
+    int limit = 0;
+    offer(tap, desc);
+    while (event_count[tap] < target && limit < 20000) begin
+      @(negedge core_clk);
+      limit++;
+    end
+    if (event_count[tap] < target)
+      fail($sformatf("tap %0d descriptor %08h produced no event", tap, desc.timestamp));
+    wait_core(20);
+  endtask
+
+  task automatic send_segment(int tap, int flow, logic [31:0] seq, logic [15:0] length);
+    send_wait(tap, make_descriptor(tap, flow, seq, length));
+  endtask
+
+  task automatic drain(int limit_cycles = 200000);
+    int cycles = 0;
+    while ((offer_queue[0].size() > 0 || offer_queue[1].size() > 0 || tap_valid[0] || tap_valid[1]
+            || in_flight[0].size() > 0 || in_flight[1].size() > 0 || ring_active || pending_writes.size() > 0
+            || pending_reads.size() > 0) && cycles < limit_cycles) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles % 400 == 0) begin
+        purge_stale(0);
+        purge_stale(1);
+      end
+    end
+    if (cycles >= limit_cycles)
+      fail($sformatf("traffic did not drain: offered %0d/%0d, in flight %0d/%0d, ring writes %0d, reads %0d",
+                     offer_queue[0].size(), offer_queue[1].size(), in_flight[0].size(), in_flight[1].size(),
+                     pending_writes.size(), pending_reads.size()));
+  endtask
+
+  // A marked descriptor that is still waiting long after its reset was dropped with the FIFO
+  function automatic void purge_stale(int tap);
+    if (in_flight[tap].size() > 0 && in_flight[tap][0].maybe && !fifo_reset_request(tap)
+        && $realtime - in_flight[tap][0].accepted_at > 300.0 * core_period)
+      purge_maybe(tap);
+  endfunction
+
+  // PHASED TRAFFIC
+  // Tap B takes a flow group only after every tap A event of that group has left, and tap A comes back to a
+  // group only after every tap B event of it has left, so tap B always reads the mark of tap A's last update.
+  int phase_group_count = 8;
+  int phase_group_size = 8;
+  int phase_segments = 16;
+  int phase_first_flow = 0;
+  int phase_mode = MODE_WORKLOAD;
+  int phase_drop_percent = 3;
+  int phase_swap_percent = 3;
+  offer_t staged_b[$];
+
+  function automatic bit phase_done(int tap, int phase);
+    return phase < 0 || (phase_left[tap].exists(phase) && phase_left[tap][phase] == 0);
+  endfunction
+
+  function automatic void build_phase(int phase);
+    int group = phase % phase_group_count;
+    int first = phase_first_flow + group * phase_group_size;
+    descriptor_t list_a[$];
+    descriptor_t list_b[$];
+    int last_b[int];
+    for (int segment = 0; segment < phase_segments; segment++)
+      for (int member = 0; member < phase_group_size; member++)
+        list_a.push_back(next_segment(0, first + member, phase_mode));
+    for (int i = 0; i + phase_group_size < list_a.size(); i++) begin
+      if (chance(phase_swap_percent)) begin
+        descriptor_t swap = list_a[i];
+        list_a[i] = list_a[i + phase_group_size];
+        list_a[i + phase_group_size] = swap;
+      end
+    end
+    foreach (list_a[i]) begin
+      int member = i % phase_group_size;
+      if (chance(phase_drop_percent) && last_b.exists(member))
+        list_b.push_back(copy_descriptor(1, list_b[last_b[member]]));
+      else
+        list_b.push_back(copy_descriptor(1, list_a[i]));
+      last_b[member] = list_b.size() - 1;
+    end
+    for (int i = 0; i + phase_group_size < list_b.size(); i++) begin
+      if (chance(phase_swap_percent)) begin
+        descriptor_t swap = list_b[i];
+        list_b[i] = list_b[i + phase_group_size];
+        list_b[i + phase_group_size] = swap;
+      end
+    end
+    foreach (list_a[i])
+      offer(0, list_a[i], phase);
+    foreach (list_b[i]) begin
+      staged_b.push_back('{desc: list_b[i], phase: phase});
+      if (!phase_left[1].exists(phase))
+        phase_left[1][phase] = 0;
+      phase_left[1][phase] = phase_left[1][phase] + 1;
+    end
+  endfunction
+
+  task automatic run_phases(int phases);
+    fork
+      begin : feed_a
+        for (int phase = 0; phase < phases; phase++) begin
+          while (!phase_done(1, phase - phase_group_count) || offer_queue[0].size() > 2 * phase_segments * phase_group_size)
+            @(negedge core_clk);
+          build_phase(phase);
+        end
+      end
+      begin : feed_b
+        for (int phase = 0; phase < phases; phase++) begin
+          while (!phase_done(0, phase) || (phase + 1 < phases && !phase_done(0, phase + 1) && phase == 0))
+            @(negedge core_clk);
+          wait_core(20);
+          while (staged_b.size() > 0 && staged_b[0].phase == phase)
+            offer_queue[1].push_back(staged_b.pop_front());
+        end
+      end
+    join
+  endtask
+
+  // TESTS
+  task automatic start_up();
+    tap_hold = '{1'b0, 1'b0};
+    core_rst_n = 1'b0;
+    tapa_rst_n = 1'b0;
+    tapb_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #100.0;
+    for (int i = 0; i < 4; i++) begin
+      #(0.1 + real'(random_below(3000)) / 1000.0);
+      case ((i + seed) % 4)
+        0: core_rst_n = 1'b1;
+        1: tapa_rst_n = 1'b1;
+        2: tapb_rst_n = 1'b1;
+        default: ring_rst_n = 1'b1;
+      endcase
+    end
+    wait_ring_ready();
+    expect_register(8'h00, REG_ID_VALUE);
+    wait_init();
+  endtask
+
+  // The ring side leaves reset at most 3 ring edges after the reset rises
+  task automatic wait_ring_ready();
+    repeat (4)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic load_flows(int first, int count);
+    bit placed;
+    for (int flow = first; flow < first + count; flow++) begin
+      load_flow(flow, placed);
+      if (!placed)
+        fail($sformatf("flow %0d could not be placed among %0d", flow, count));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint stop_cycle;
+    int start_count[TAPS];
+    int stop_count[TAPS];
+    real rate[TAPS];
+    int phases = 84;
+    start_up();
+    for (int i = 0; i < 64; i++)
+      void'(new_flow(random32()));
+    load_flows(0, 64);
+    phase_mode = MODE_WORKLOAD;
+    fork
+      run_phases(phases);
+      begin : measure
+        while (accepted_count[0] < 1500 || accepted_count[1] < 1500)
+          @(negedge core_clk);
+        start_cycle = core_cycles;
+        start_count = accepted_count;
+        starved = '{0, 0};
+        measure_window = 1'b1;
+        while (accepted_count[0] < phases * 128 - 700 && accepted_count[1] < phases * 128 - 700)
+          @(negedge core_clk);
+        measure_window = 1'b0;
+        stop_cycle = core_cycles;
+        stop_count = accepted_count;
+      end
+    join
+    drain();
+    for (int tap = 0; tap < TAPS; tap++)
+      rate[tap] = real'(stop_count[tap] - start_count[tap]) * 1000.0 / (real'(stop_cycle - start_cycle) * core_period);
+    if (starved[0] != 0 || starved[1] != 0)
+      fail($sformatf("a tap ran out of descriptors during the measurement (%0d, %0d edges)", starved[0], starved[1]));
+    $display("workload: %0d core cycles, tap A %0d and tap B %0d descriptors accepted, %0.2f and %0.2f M/s",
+             stop_cycle - start_cycle, stop_count[0] - start_count[0], stop_count[1] - start_count[1], rate[0],
+             rate[1]);
+    $display("FIGURE tap_rate_mps %0.2f", (rate[0] < rate[1]) ? rate[0] : rate[1]);
+    if (rate[0] < 705.0 || rate[1] < 705.0)
+      fail("sustained tap rate below 705 M descriptors/s");
+    for (int flow = 0; flow < 64; flow += 9) begin
+      check_counters(0, flow_slot[flow]);
+      check_counters(1, flow_slot[flow]);
+    end
+    drain();
+  endtask
+
+  // Offer a list of segments on one tap, one after another, each waiting for its event
+  task automatic send_list(int tap, int flow, logic [31:0] base, logic [31:0] offsets[$], logic [15:0] length);
+    foreach (offsets[i])
+      send_segment(tap, flow, base + offsets[i], length);
+  endtask
+
+  function automatic int field_lost(int tap);
+    return int'(last_event[tap][104:102]);
+  endfunction
+
+  function automatic int field_between(int tap);
+    return int'(last_event[tap][107:105]);
+  endfunction
+
+  function automatic int field_class(int tap);
+    return int'(last_event[tap][101:100]);
+  endfunction
+
+  task automatic expect_last(int tap, string name, int kind, int lost, int between);
+    if (field_class(tap) != kind || field_lost(tap) != lost || field_between(tap) != between || !last_event[tap][99])
+      fail($sformatf("%s: tap %0d event class %0d lost %0d between %0d, expected %0d %0d %0d", name, tap,
+                     field_class(tap), field_lost(tap), field_between(tap), kind, lost, between));
+  endtask
+
+  // Tap B opens a hole at `hole_end`, then three more ranges fill its list so that the hole retires
+  task automatic retire_hole_b(int flow, logic [31:0] hole_end, string name, int lost, int between);
+    send_segment(1, flow, hole_end - 32'd1000, 16'd100);
+    send_segment(1, flow, hole_end, 16'd100);
+    send_segment(1, flow, hole_end + 32'd200, 16'd100);
+    send_segment(1, flow, hole_end + 32'd400, 16'd100);
+    send_segment(1, flow, hole_end + 32'd600, 16'd100);
+    expect_last(1, name, CLASS_NEW, lost, between);
+  endtask
+
+  task automatic test_random();
+    int flow;
+    int first_random;
+    logic [31:0] top;
+    start_up();
+    for (int i = 0; i < 24; i++)
+      void'(new_flow(32'h0));
+    load_flows(0, 24);
+
+    // hand-worked list of the model checks, through the design
+    send_segment(0, 0, 1000, 100);
+    send_segment(0, 0, 1100, 100);
+    send_segment(0, 0, 1000, 50);
+    send_segment(0, 0, 5000, 0);
+    send_segment(0, 0, 1300, 100);
+    send_segment(0, 0, 1250, 20);
+    send_segment(0, 0, 1500, 10);
+    send_segment(0, 0, 1600, 10);
+    expect_last(0, "full list retires its lowest hole", CLASS_NEW, 1, 0);
+    // R2-5 window passing two holes, both lost
+    send_segment(0, 0, 32'h4000_05a0, 10);
+    expect_last(0, "window passes two holes", CLASS_NEW, 2, 0);
+    send_segment(0, 1, 0, 100);
+    send_segment(0, 1, 32'h3FFF_FFC0, 100);
+    send_segment(0, 1, 32'h4000_0064, 100);
+    expect_last(0, "window passes a hole", CLASS_NEW, 1, 0);
+    send_segment(0, 1, 150, 100);
+    send_segment(0, 1, 0, 200);
+    expect_last(0, "segment ending on the window", CLASS_RETRANSMITTED, 0, 0);
+    send_segment(0, 1, 0, 201);
+    send_segment(0, 1, 32'h8000_0100, 100);
+    expect_last(0, "segment far ahead", CLASS_RETRANSMITTED, 0, 0);
+
+    // DR-2 a range grows past the 2^30 window at full rate, on each tap, then probes near its top and bottom
+    top = 32'hF000_0000;
+    for (int i = 0; i < 16400; i++) begin
+      offer(0, make_descriptor(0, 2, top, 16'hFFFF));
+      offer(1, make_descriptor(1, 3, top, 16'hFFFF));
+      top = top + 32'hFFFF;
+    end
+    drain();
+    for (int tap = 0; tap < TAPS; tap++) begin
+      send_segment(tap, 2 + tap, top - 32'd1000, 500);
+      expect_last(tap, "DR-2 retransmission near the top", CLASS_RETRANSMITTED, 0, 0);
+      send_segment(tap, 2 + tap, top - 32'h4000_0000 - 32'd70000, 1000);
+      expect_last(tap, "DR-2 retransmission below the window", CLASS_RETRANSMITTED, 0, 0);
+      send_segment(tap, 2 + tap, top - 32'h4000_0000 + 32'd100, 50);
+      expect_last(tap, "DR-2 retransmission at the clamped start", CLASS_RETRANSMITTED, 0, 0);
+      send_segment(tap, 2 + tap, top - 32'h4000_0000 - 32'd500, 1000);
+      expect_last(tap, "DR-2 segment across the window edge", CLASS_OUT_OF_ORDER, 0, 0);
+    end
+
+    // tap B flags against tap A's mark of 5000
+    send_segment(0, 4, 4900, 100);
+    send_segment(1, 4, 4000, 100);
+    send_segment(1, 4, 4200, 100);
+    send_segment(1, 4, 5200, 100);
+    send_segment(1, 4, 3800, 100);
+    send_segment(1, 4, 6000, 100);
+    expect_last(1, "hole under the mark", CLASS_NEW, 0, 1);
+    send_segment(1, 4, 7000, 100);
+    send_segment(1, 4, 8000, 100);
+    expect_last(1, "hole over the mark", CLASS_NEW, 1, 0);
+
+    // DR-7 the mark compared at 2^31 - 1, 2^31 and 2^31 + 1
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] mark = 32'h1000_0000;
+      send_segment(0, 5 + i, mark - 32'd100, 100);
+      retire_hole_b(5 + i, mark + 32'h8000_0000 + 32'(i) - 32'd1, $sformatf("mark at 2^31 %s", i == 0 ? "- 1" : (i == 1 ? "" : "+ 1")),
+                    i == 2 ? 0 : 1, i == 2 ? 1 : 0);
+    end
+
+    // DR-7 initial sequence numbers in both halves, with no mark and with a mark
+    retire_hole_b(8, 32'h9000_0000, "upper half, no mark", 1, 0);
+    retire_hole_b(9, 32'h1000_0000, "lower half, no mark", 1, 0);
+    send_segment(0, 10, 32'h9000_0000 - 32'd2000, 3000);
+    retire_hole_b(10, 32'h9000_0000, "upper half under the mark", 0, 1);
+    send_segment(0, 11, 32'h1000_0000 - 32'd2000, 3000);
+    retire_hole_b(11, 32'h1000_0000, "lower half under the mark", 0, 1);
+
+    // DR-7 a true end of 0 is written as mark 1
+    send_segment(0, 12, 32'hFFFF_FF00, 256);
+    retire_hole_b(12, 32'd0, "hole ending at 0 under mark 1", 0, 1);
+    send_segment(0, 13, 32'hFFFF_FF00, 256);
+    retire_hole_b(13, 32'd2, "hole ending at 2 over mark 1", 1, 0);
+
+    // classification at 2^30 and 2^31 from the highest end, on each tap
+    for (int i = 0; i < 6; i++) begin
+      logic [31:0] distance[6] = '{32'h3FFF_FFFF, 32'h4000_0000, 32'h4000_0001, 32'h7FFF_FFFF, 32'h8000_0000,
+                                  32'h8000_0001};
+      send_segment(0, 14 + i, 1000, 1000);
+      send_segment(0, 14 + i, 2000 + distance[i] - 32'd100, 100);
+      send_segment(1, 14 + i, 1000, 1000);
+      send_segment(1, 14 + i, 2000 + distance[i] - 32'd100, 100);
+    end
+
+    // random traffic with retransmission, reordering, loss, wrap and segments near the window
+    first_random = flow_total;
+    for (int i = 0; i < 48; i++)
+      void'(new_flow(chance(25) ? 32'hFFFF_F000 + random_below(4096) : random32()));
+    load_flows(first_random, 48);
+    phase_first_flow = first_random;
+    phase_group_count = 6;
+    phase_group_size = 8;
+    phase_segments = 10;
+    phase_mode = MODE_RANDOM;
+    phase_drop_percent = 6;
+    phase_swap_percent = 6;
+    run_phases(30);
+    drain();
+    for (int i = 0; i < 24; i += 5) begin
+      check_counters(0, flow_slot[i]);
+      check_counters(1, flow_slot[i]);
+      check_counters(0, flow_slot[first_random + 2 * i]);
+      check_counters(1, flow_slot[first_random + 2 * i]);
+    end
+    drain();
+  endtask
+
+  // A segment that ends exactly 2^30 above the highest end, while the lowest range starts on the window's
+  // lower edge, lies exactly 2^31 from that start. The rule then inserts it below every range and the retire
+  // step makes a range longer than 2^31, which the 31-bit length cannot hold. The neighbours 2^30 - 1 and
+  // 2^30 + 1 go first, and pass.
+  task automatic test_window_edge();
+    start_up();
+    for (int i = 0; i < 3; i++)
+      void'(new_flow(32'h0));
+    load_flows(0, 3);
+    for (int i = 0; i < 3; i++) begin
+      send_segment(0, i, 0, 100);
+      send_segment(0, i, 200, 100);
+      send_segment(0, i, 400, 100);
+      send_segment(0, i, 32'h3FFF_FFC0, 100);
+      send_segment(0, i, 32'h7FFF_FFC0 + 32'(i == 0 ? 1 : (i == 1 ? -1 : 0)), 100);
+      send_segment(0, i, 32'h4000_0100, 100);
+      send_segment(0, i, 32'h8000_0000, 50);
+      send_segment(0, i, 32'h4000_0200, 100);
+      send_segment(0, i, 32'h4000_0300, 100);
+      send_segment(0, i, 32'h0000_0010, 50);
+    end
+    drain();
+  endtask
+
+  // R2-1 and DR-3: loss upstream of tap A against loss between the taps, each seen at both taps
+  task automatic test_loss_split();
+    logic [31:0] base;
+    int lost_a;
+    int lost_b;
+    int between_b;
+    start_up();
+    for (int i = 0; i < 6; i++)
+      void'(new_flow(32'h0));
+    load_flows(0, 6);
+
+    // upstream only: both taps see the same segments, in step
+    base = 32'hC000_0000;
+    lost_a = 0;
+    lost_b = 0;
+    between_b = 0;
+    for (int i = 0; i < 8; i++) begin
+      send_segment(0, 0, base + 32'(2000 * i), 1000);
+      lost_a += field_lost(0);
+      send_segment(1, 0, base + 32'(2000 * i), 1000);
+      lost_b += field_lost(1);
+      between_b += field_between(1);
+    end
+    if (between_b != 0 || lost_b != lost_a || lost_a == 0)
+      fail($sformatf("R2-1 upstream loss: tap A lost %0d, tap B upstream %0d and between %0d", lost_a, lost_b,
+                     between_b));
+
+    // between the taps only: tap A sees every segment, tap B misses every other one
+    base = 32'h2000_0000;
+    lost_a = 0;
+    lost_b = 0;
+    between_b = 0;
+    for (int i = 0; i < 14; i++) begin
+      send_segment(0, 1, base + 32'(1000 * i), 1000);
+      lost_a += field_lost(0);
+      if (i % 2 == 0 || i == 13) begin
+        send_segment(1, 1, base + 32'(1000 * i), 1000);
+        lost_b += field_lost(1);
+        between_b += field_between(1);
+      end
+    end
+    if (lost_a != 0 || lost_b != 0 || between_b == 0)
+      fail($sformatf("loss between the taps: tap A lost %0d, tap B upstream %0d and between %0d", lost_a, lost_b,
+                     between_b));
+
+    // both kinds in one flow: tap B opens the hole between the taps while tap A's lowest range still covers
+    // it, and the upstream hole above it later
+    base = 32'h7FFF_F000;
+    lost_b = 0;
+    between_b = 0;
+    for (int i = 0; i < 22; i++) begin
+      if (i % 4 != 3 || i < 7)
+        send_segment(0, 2, base + 32'(1000 * i), 1000);
+      if ((i % 4 != 3 || i < 7) && i != 1 && i != 4) begin
+        send_segment(1, 2, base + 32'(1000 * i), 1000);
+        lost_b += field_lost(1);
+        between_b += field_between(1);
+      end
+    end
+    if (lost_b == 0 || between_b == 0)
+      fail($sformatf("mixed loss: tap B upstream %0d and between %0d", lost_b, between_b));
+
+    // DR-3 tap B far behind tap A: tap A's mark has passed the holes it retired, so they count as between
+    base = 32'h0000_1000;
+    for (int i = 0; i < 8; i++)
+      send_segment(0, 3, base + 32'(2000 * i), 1000);
+    for (int i = 0; i < 8; i++)
+      send_segment(1, 3, base + 32'(2000 * i), 1000);
+
+    // out-of-order arrival at tap B with the hole flagged at each position
+    send_segment(0, 4, 32'h9000_0000, 4000);
+    send_segment(1, 4, 32'h9000_0000 + 32'd3000, 1000);
+    send_segment(1, 4, 32'h9000_0000 + 32'd1000, 1000);
+    send_segment(1, 4, 32'h9000_0000 + 32'd6000, 1000);
+    send_segment(1, 4, 32'h9000_0000 + 32'd8000, 1000);
+    send_segment(1, 4, 32'h9000_0000 + 32'd10000, 1000);
+    send_segment(1, 4, 32'h9000_0000 + 32'd12000, 1000);
+
+    for (int flow = 0; flow < 5; flow++) begin
+      check_counters(0, flow_slot[flow]);
+      check_counters(1, flow_slot[flow]);
+    end
+    drain();
+  endtask
+
+  task automatic finish_run();
+    $display("events: tap A %0d, tap B %0d (hits %0d, %0d), dropped by resets %0d, %0d",
+             event_count[0], event_count[1], hit_count[0], hit_count[1], dropped_count[0], dropped_count[1]);
+    $display("classes: new %0d, retransmitted %0d, out of order %0d, control %0d; holes %0d, between %0d",
+             class_count[0], class_count[1], class_count[2], class_count[3], holes_seen, between_seen);
+    if (quiet_checked > 0)
+      $display("departure after acceptance, nothing else in flight: %0d events, %0.3f to %0.3f ns",
+               quiet_checked, latency_min, latency_max);
+    foreach (in_flight[tap])
+      foreach (in_flight[tap][i])
+        if (!in_flight[tap][i].maybe)
+          fail($sformatf("tap %0d descriptor %08h produced no event", tap, in_flight[tap][i].desc.timestamp));
+    if (event_count[0] + dropped_count[0] + in_flight[0].size() != accepted_count[0]
+        || event_count[1] + dropped_count[1] + in_flight[1].size() != accepted_count[1])
+      fail("events and drops do not add up to the accepted descriptors");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors, first: %s", errors, first_error);
+      $display("BENCH FAIL");
+      $error("testbench found %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Events every test must see, so that no run passes on an idle design
+  task automatic require_events(int minimum_a, int minimum_b);
+    if (event_count[0] < minimum_a || event_count[1] < minimum_b)
+      fail($sformatf("only %0d and %0d events, the test needs %0d and %0d", event_count[0], event_count[1],
+                     minimum_a, minimum_b));
+  endtask
+
+  initial begin
+    int model_errors;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_slot=%d", trace_slot));
+    random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(random32());
+    tap_phase[0] = real'(random_below(1111)) / 1000.0;
+    tap_phase[1] = real'(random_below(1111)) / 1000.0;
+    model = new(INTERVALS);
+    placer = new();
+    foreach (popped_hits[tap, slot])
+      popped_hits[tap][slot] = 0;
+    model_errors = check_model(INTERVALS);
+    if (model_errors != 0)
+      fail($sformatf("reference model fails %0d hand-worked cases", model_errors));
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": begin
+        test_workload();
+        require_events(8000, 8000);
+      end
+      "random": begin
+        test_random();
+        require_events(18000, 18000);
+      end
+      "window_edge": begin
+        test_window_edge();
+        require_events(30, 0);
+      end
+      "loss_split": begin
+        test_loss_split();
+        require_events(40, 30);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #2000000.0;
+    fail("watchdog: the run did not finish in 2 ms of simulated time");
+    finish_run();
+  end
+
+endmodule
