@@ -8,12 +8,16 @@ FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc) $(SYNTH_SDC))
 .PHONY: synth
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).sdc
 
-# The run record makes a failed constraint or a guessed input end the run
-# with a non-zero status, which gatesyn alone reports only as a warning.
+# The run record makes a failed constraint end the run with a non-zero
+# status, which gatesyn alone reports only as a warning. The netlist is moved
+# into place only after a clean run, so a failed one leaves the last good
+# netlist, and make tries again.
 $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 	mkdir -p $(SYNTH_DIR)
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(THREADS) $(SYNTH_SOURCES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	rm -f $@.new
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $@.new $(SYNTH_SDC) $(THREADS) $(SYNTH_SOURCES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	mv -f $@.new $@
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # The flow reads one file, so the shared part is copied into it in place of

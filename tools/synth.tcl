@@ -1,6 +1,7 @@
 # ARGUMENTS FROM THE MAKE RULE
-lassign $argv top out_dir sdc_file threads
+lassign $argv top netlist sdc_file threads
 set sources [lrange $argv 4 end]
+set out_dir [file dirname $netlist]
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
@@ -37,7 +38,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
 synthesize -stages $out_dir/stages
-write_netlist $out_dir/$top.v
+write_netlist $netlist
 
 # REPORTS
 report_results > $report_dir/results.txt
