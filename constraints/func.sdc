@@ -64,8 +64,10 @@ set tapa_stages [first_stages tapa_clk]
 set tapb_stages [first_stages tapb_clk]
 set ring_stages [first_stages ring_clk]
 
-# Gray pointers and request toggles may take any time up to one period of
-# the receiving clock, since the synchronizer resolves the sampling edge.
+# Gray pointers and request toggles may take up to one period of the
+# receiving clock, since the synchronizer resolves the sampling edge. A write
+# pointer moves at most once a tap period and a read pointer every other core
+# cycle, both longer than the bound, so a sample never mixes two codes.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks {tapa_clk tapb_clk ring_clk}] -to $core_stages
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to $tapa_stages
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to $tapb_stages
@@ -75,6 +77,9 @@ set_false_path -hold -from [get_clocks {tapa_clk tapb_clk ring_clk}] -to $core_s
 set_false_path -hold -from [get_clocks core_clk] -to [concat $tapa_stages $tapb_stages $ring_stages]
 
 # HELD WORDS
+# The FIFO entries cross inside the register files, whose views have no arc
+# from the write clock to the read data, so they need no exception here.
+
 # The ring's request word stands still from before its toggle flips until the
 # next request, and the core loads it only once the toggle has passed three
 # stages, so the word needs no hold and one core period at most.
