@@ -1,4 +1,5 @@
 # SYNTHESIS
+FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR := $(abspath $(BUILD))/synth
 SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 SYNTH_SOURCES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
@@ -15,7 +16,7 @@ synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).sdc
 $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@.new
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $@.new $(SYNTH_SDC) $(THREADS) $(SYNTH_SOURCES) \
+	FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $@.new $(SYNTH_SDC) $(THREADS) $(SYNTH_SOURCES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv -f $@.new $@
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
