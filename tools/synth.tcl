@@ -37,7 +37,7 @@ set_thread_count $threads
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 write_netlist $netlist
 
 # REPORTS
