@@ -88,7 +88,7 @@ set_max_delay -ignore_clock_latency 709 -from $held_request -to [get_clocks core
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 # The core's response word stands still until the next request, and the ring
 # side loads it only after its toggle has passed two stages.
-set held_response [get_cells {*.response_data[*]* *.response_length[*]*}]
+set held_response [get_cells {*.response_data[*]*}]
 set_max_delay -ignore_clock_latency 4000 -from $held_response -to [get_clocks ring_clk]
 set_false_path -hold -from $held_response -to [get_clocks ring_clk]
 
