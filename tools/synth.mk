@@ -10,14 +10,17 @@ FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc) $(SYNTH_SDC))
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).sdc
 
 # The run record makes a failed constraint end the run with a non-zero
-# status, which gatesyn alone reports only as a warning. The netlist is moved
-# into place only after a clean run, so a failed one leaves the last good
-# netlist, and make tries again.
+# status, which gatesyn alone reports only as a warning. A pattern that
+# matches nothing beside others that match is only a warning even then
+# (SDC-002), so the log is searched for it too. The netlist is moved into
+# place only after a clean run, so a failed one leaves the last good netlist,
+# and make tries again.
 $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@.new
 	FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $@.new $(SYNTH_SDC) $(THREADS) $(SYNTH_SOURCES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	! grep -F 'SDC-002' $(SYNTH_DIR)/synth.log
 	mv -f $@.new $@
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
