@@ -1,0 +1,102 @@
+source [file join [file dirname [info script]] check_load.tcl]
+
+set limit_pct 6.0
+set corner [check_corner hold_buffers]
+set mode [check_env hold_buffers CHECK_MODE]
+set def_file [check_env hold_buffers CHECK_DEF]
+set spef_file [check_env hold_buffers CHECK_SPEF]
+puts "hold_buffers: $corner corner, $mode mode, $def_file, $spef_file"
+
+check_read_liberty hold_buffers $corner
+set block [check_read_layout hold_buffers $def_file]
+check_read_timing hold_buffers $mode $spef_file
+
+# HOLD BUFFERS AND DELAY CELLS
+# The repair names each buffer that it inserts for hold hold<n>. Delay cells
+# (HB*) count wherever they stand, since the repair also uses them to buffer
+# ports and long wires.
+set cell_count 0
+set cell_area 0.0
+set hold_count 0
+set hold_area 0.0
+set delay_count 0
+set delay_area 0.0
+set hold_masters {}
+set delay_names {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![check_is_standard_cell $master]} {
+    continue
+  }
+  set area [check_area $master]
+  incr cell_count
+  set cell_area [expr {$cell_area + $area}]
+  set master_name [regsub {_ASAP7_75t_.*$} [$master getName] {}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+    dict incr hold_masters $master_name
+  } elseif {[regexp {^HB[0-9]} $master_name]} {
+    incr delay_count
+    set delay_area [expr {$delay_area + $area}]
+    if {![regexp {^[A-Za-z]+[A-Za-z_]*[A-Za-z]} [$inst getName] prefix]} {
+      set prefix unnamed
+    }
+    dict incr delay_names $prefix
+  }
+}
+if {$cell_count == 0 || $cell_area <= 0.0} {
+  check_error hold_buffers "$def_file holds no standard cells"
+}
+
+proc counts {counts} {
+  if {[dict size $counts] == 0} {
+    return "none"
+  }
+  set words {}
+  set sorted [lsort -stride 2 -index 1 -integer -decreasing $counts]
+  foreach {key count} [lrange $sorted 0 11] {
+    lappend words "$key $count"
+  }
+  if {[llength $sorted] > 12} {
+    lappend words "[expr {[llength $sorted] / 2 - 6}] more kinds"
+  }
+  return [join $words ", "]
+}
+
+set total_count [expr {$hold_count + $delay_count}]
+set total_area [expr {$hold_area + $delay_area}]
+set share_pct [expr {100.0 * $total_area / $cell_area}]
+puts [format "hold_buffers: standard cells %d, %.1f um2 (no macros, taps, end caps, fill or decap)" \
+  $cell_count $cell_area]
+puts [format "hold_buffers: hold buffers (hold<n>) %d, %.1f um2 (%s)" $hold_count $hold_area \
+  [counts $hold_masters]]
+puts [format "hold_buffers: delay cells under other names %d, %.1f um2 (%s)" $delay_count $delay_area \
+  [counts $delay_names]]
+puts [format "hold_buffers: together %d, %.1f um2, %.2f%% of standard-cell area, limit %.1f%%" \
+  $total_count $total_area $share_pct $limit_pct]
+
+# HOLD SLACK AT THIS CORNER
+# Reported beside the area, because the repair worked at the fast corner and
+# the buffers it left serve the other corners too. The slack itself is the
+# sign-off command's to judge.
+set worst_paths [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+if {[llength $worst_paths] == 0} {
+  check_error hold_buffers "no hold path found at $corner, $mode"
+}
+set worst_slack [worst_slack -min]
+set worst_endpoint [get_full_name [[lindex $worst_paths 0] pin]]
+set failing [llength [find_timing_paths -path_delay min -slack_max -0.001 -group_path_count 1000000 \
+  -endpoint_path_count 1]]
+puts [format "hold_buffers: worst hold slack at %s, %s: %.1f ps at %s, %d endpoints below 0" $corner $mode \
+  $worst_slack $worst_endpoint $failing]
+
+# VERDICT
+if {$share_pct < $limit_pct} {
+  puts [format "HOLD BUFFERS PASS: %.2f%% of standard-cell area at %s, %s (limit %.1f%%), worst hold slack %.1f ps" \
+    $share_pct $corner $mode $limit_pct $worst_slack]
+  exit 0
+}
+puts [format "HOLD BUFFERS FAIL: %.2f%% of standard-cell area at %s, %s is over %.1f%%, worst hold slack %.1f ps" \
+  $share_pct $corner $mode $limit_pct $worst_slack]
+exit 1
