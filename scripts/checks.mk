@@ -1,0 +1,84 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. The layout files are
+# looked up when a rule runs, so a rule that follows the flow in one make
+# call sees the flow's newest output.
+CHECK_DIR = $(BUILD)/checks
+CHECK_FLOW = $(BUILD)/flow
+CHECK_FLOW_LOGS = $(CHECK_FLOW)/logs/asap7/whitethroat/base
+CHECK_FLOW_RESULTS = $(CHECK_FLOW)/results/asap7/whitethroat/base
+CHECK_CORNERS = slow typical fast
+CHECK_MODES = func shift
+
+# The newest layout, and the routed one that timing needs.
+CHECK_LAYOUT = $(firstword $(wildcard $(CHECK_FLOW)/final.def $(CHECK_FLOW)/route.def $(CHECK_FLOW)/cts.def $(CHECK_FLOW)/place.def))
+CHECK_ROUTED = $(firstword $(wildcard $(CHECK_FLOW)/final.def $(CHECK_FLOW)/route.def))
+
+# The extraction of a corner, where the flow writes one for each corner, else
+# the flow's single extraction: ASAP7 has one set of extraction rules.
+check_spef = spef=$(CHECK_FLOW)/final_$$corner.spef; test -f $$spef || spef=$(CHECK_FLOW_RESULTS)/6_final.spef
+
+check_need = @test -n "$(1)" || { echo "$(2) ERROR: $(3)"; exit 2; }
+
+.PHONY: check-hold check-vt check-clock check-floorplan check-selftest
+
+# HOLD BUFFERS AND DELAY CELLS, EVERY CORNER AND MODE
+check-hold:
+	$(call check_need,$(CHECK_TCL_SHELL),HOLD BUFFERS,no Tcl session for the layout checks)
+	$(call check_need,$(CHECK_ROUTED),HOLD BUFFERS,no routed DEF in $(CHECK_FLOW))
+	mkdir -p $(CHECK_DIR)
+	@status=0; rm -f $(CHECK_DIR)/hold_buffers.txt; \
+	for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(check_spef); log=$(CHECK_DIR)/hold_buffers_$${corner}_$$mode.log; \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef \
+	    $(CHECK_TCL_SHELL) scripts/hold_buffers.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^hold_buffers:|^HOLD BUFFERS' $$log >> $(CHECK_DIR)/hold_buffers.txt || status=1; \
+	  grep -q '^HOLD BUFFERS PASS' $$log || status=1; \
+	done; done; \
+	cat $(CHECK_DIR)/hold_buffers.txt; exit $$status
+
+# SLVT SHARE
+check-vt:
+	$(call check_need,$(CHECK_LAYOUT),VT SHARE,no placed DEF in $(CHECK_FLOW))
+	python3 scripts/vt_share.py $(CHECK_LAYOUT)
+
+# CLOCK TREES, EVERY CORNER
+check-clock:
+	$(call check_need,$(CHECK_TCL_SHELL),CLOCK TREE,no Tcl session for the layout checks)
+	$(call check_need,$(CHECK_ROUTED),CLOCK TREE,no routed DEF in $(CHECK_FLOW))
+	mkdir -p $(CHECK_DIR)
+	@status=0; rm -f $(CHECK_DIR)/clock_tree.txt; \
+	for corner in $(CHECK_CORNERS); do \
+	  $(check_spef); log=$(CHECK_DIR)/clock_tree_$$corner.log; \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef \
+	    $(CHECK_TCL_SHELL) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^clock_tree:|^CLOCK TREE' $$log >> $(CHECK_DIR)/clock_tree.txt || status=1; \
+	  grep -q '^CLOCK TREE PASS' $$log || status=1; \
+	done; \
+	cat $(CHECK_DIR)/clock_tree.txt; exit $$status
+
+# FLOORPLAN AND SCAN TARGETS ON THE NEWEST LAYOUT
+check-floorplan:
+	$(call check_need,$(CHECK_TCL_SHELL),FLOORPLAN CHECK,no Tcl session for the layout checks)
+	$(call check_need,$(CHECK_LAYOUT),FLOORPLAN CHECK,no placed DEF in $(CHECK_FLOW))
+	mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_FLOORPLAN_LOG=$(CHECK_FLOW_LOGS)/2_1_floorplan.log \
+	  $(CHECK_TCL_SHELL) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check.log 2>&1; status=$$?; \
+	grep -E '^floorplan_check:|^FLOORPLAN CHECK' $(CHECK_DIR)/floorplan_check.log; \
+	test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan_check.log
+
+# SELFTESTS
+# Each check runs on a damaged copy of its real input and must fail on it.
+check-selftest: check-reset-x-selftest
+	$(call check_need,$(CHECK_TCL_SHELL),SELFTEST,no Tcl session for the layout checks)
+	$(call check_need,$(CHECK_LAYOUT),SELFTEST,no placed DEF in $(CHECK_FLOW))
+	$(call check_need,$(CHECK_ROUTED),SELFTEST,no routed DEF in $(CHECK_FLOW))
+	python3 scripts/vt_share.py --selftest $(CHECK_LAYOUT)
+	python3 scripts/layout_selftest.py floorplan --def $(CHECK_LAYOUT) \
+	  --floorplan-log $(CHECK_FLOW_LOGS)/2_1_floorplan.log --work $(CHECK_DIR)/selftest/floorplan \
+	  --run "$(CHECK_TCL_SHELL) scripts/floorplan_check.tcl"
+	corner=fast; $(check_spef); CHECK_CORNER=fast CHECK_MODE=func python3 scripts/layout_selftest.py hold \
+	  --def $(CHECK_ROUTED) --spef $$spef --work $(CHECK_DIR)/selftest/hold \
+	  --run "$(CHECK_TCL_SHELL) scripts/hold_buffers.tcl"
+	corner=slow; $(check_spef); CHECK_CORNER=slow python3 scripts/layout_selftest.py clock \
+	  --def $(CHECK_ROUTED) --spef $$spef --work $(CHECK_DIR)/selftest/clock \
+	  --run "$(CHECK_TCL_SHELL) scripts/clock_tree.tcl"

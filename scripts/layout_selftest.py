@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+
+
+class SelftestError(Exception):
+    pass
+
+
+def read(path):
+    try:
+        with open(path) as source:
+            return source.read()
+    except OSError as error:
+        raise SelftestError(f"{path}: {error}")
+
+
+def write(path, text):
+    with open(path, "w") as target:
+        target.write(text)
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}\n", text, re.M | re.S)
+    if not match:
+        raise SelftestError(f"no {name} section")
+    return match
+
+
+def replace_section(text, name, body):
+    match = section(text, name)
+    return text[:match.start(1)] + body + text[match.end(1):]
+
+
+def escape(name):
+    return re.escape(name)
+
+
+# FLOORPLAN DAMAGE
+# One fault of each kind that the check judges: a macro turned over, a cell
+# inside a halo, a tap A port on the east edge, a scan input cut off its
+# chain, and a start utilization off target in the floorplan log.
+def damage_floorplan(def_text, log_text):
+    components = section(def_text, "COMPONENTS").group(1)
+    expected = []
+
+    macro = re.search(r"^ *- (\S*u_tapa_fifo\S*) (fakeregfile_64x64) \+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$",
+                      components, re.M)
+    if not macro:
+        raise SelftestError("no tap A FIFO macro in COMPONENTS")
+    name, orientation = macro.group(1), macro.group(6)
+    turned = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}[orientation]
+    components = components.replace(macro.group(0), macro.group(0).replace(f") {orientation} ;", f") {turned} ;"))
+    expected.append(rf"MISS {escape(name)} \(\w+\) turns its pins \w+, away from the middle")
+
+    table = re.search(r"^ *- \S+ fakeram7_128x64 \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) \S+ ;$", components, re.M)
+    cell = re.search(r"^ *- (\S+) ((?!TAPCELL|FILLER|DECAP)\w+_ASAP7_75t_\w+) (?:\+ SOURCE \w+ )?\+ PLACED "
+                     r"\( (-?\d+) (-?\d+) \) (\S+) ;$", components, re.M)
+    if not table or not cell:
+        raise SelftestError("no flow-table macro or placed logic cell in COMPONENTS")
+    beside = f"( {int(table.group(1)) - 500} {int(table.group(2)) + 1080} )"
+    components = components.replace(cell.group(0), cell.group(0).replace(f"( {cell.group(3)} {cell.group(4)} )", beside))
+    expected.append(rf"MISS {escape(cell.group(1))} \(\S+\) lies within the halo of ")
+    def_text = replace_section(def_text, "COMPONENTS", components)
+
+    pins = section(def_text, "PINS").group(1)
+    west = re.search(r"(^ *- tapa_valid .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\S+)", pins, re.M | re.S)
+    east = re.search(r"^ *- tapb_valid .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", pins, re.M | re.S)
+    if not west or not east:
+        raise SelftestError("no placed tapa_valid and tapb_valid in PINS")
+    pins = pins.replace(west.group(0), west.group(1) + f"{east.group(1)} {east.group(2)}" + west.group(4)
+                        + east.group(3))
+    expected.append(r"MISS port tapa_valid is on the east edge, not west")
+    def_text = replace_section(def_text, "PINS", pins)
+
+    nets = section(def_text, "NETS").group(1)
+    scan = re.search(r"^ *- (scan_in\[3\]) (.*?);\n", nets, re.M | re.S)
+    if not scan:
+        raise SelftestError("no net scan_in[3] in NETS")
+    connections, plus, rest = scan.group(2).partition("+")
+    connections = re.sub(r"\( (?!PIN )\S+ \S+ \)", "", connections)
+    nets = nets.replace(scan.group(0), f"- {scan.group(1)} {connections}{plus}{rest};\n")
+    expected.append(r"MISS scan chain 3 branches into 0 chain loads")
+    expected.append(r"MISS \d+ of \d+ scan flops are on no chain")
+
+    # A routed DEF also gets a signal wire on M8.
+    routed = re.search(r"^ *\+ ROUTED M\d \( (-?\d+) (-?\d+) .*\n", nets, re.M)
+    if routed:
+        x, y = int(routed.group(1)), int(routed.group(2))
+        nets = nets.replace(routed.group(0), routed.group(0) + f"      NEW M8 ( {x} {y} ) ( {x + 2000} * )\n", 1)
+        expected.append(r"MISS a signal wire above M7")
+    def_text = replace_section(def_text, "NETS", nets)
+
+    figures = re.search(r"floorplan: (\d+) cells, ([\d.]+) um2", log_text)
+    if not figures:
+        raise SelftestError("no cell figure in the floorplan log")
+    log_text = log_text.replace(figures.group(0), f"floorplan: {figures.group(1)} cells, "
+                                f"{float(figures.group(2)) + 5000.0:.1f} um2")
+    expected.append(r"MISS utilization at the start [\d.]+% is not 62% \+/- 2")
+    return def_text, log_text, expected
+
+
+# HOLD DAMAGE
+# Every cell that synthesis named _<n>_ takes a name of the hold repair's
+# form, hold<n>, in COMPONENTS and wherever a net lists it. Timing stays as it was, and far
+# more than 6% of the area counts as hold buffers.
+def damage_hold(def_text):
+    components = section(def_text, "COMPONENTS").group(1)
+    taken = set(re.findall(r"^ *- (\S+) ", components, re.M))
+    renamed = {}
+    for name in re.findall(r"^ *- (_(\d+)_) ", components, re.M):
+        new = f"hold9999{name[1]}"
+        if new in taken:
+            raise SelftestError(f"{new} is already a cell")
+        renamed[name[0]] = new
+    if not renamed:
+        raise SelftestError("no cell named _<n>_ in COMPONENTS")
+
+    def rename(match):
+        return match.group(1) + renamed.get(match.group(2), match.group(2)) + match.group(3)
+
+    components = re.sub(r"^( *- )(\S+)( )", rename, components, flags=re.M)
+    def_text = replace_section(def_text, "COMPONENTS", components)
+    for name in ("SPECIALNETS", "NETS"):
+        connections = re.sub(r"(\( )(\S+)( \S+ \))", rename, section(def_text, name).group(1))
+        def_text = replace_section(def_text, name, connections)
+    return def_text, [r"HOLD BUFFERS FAIL: [\d.]+% of standard-cell area"]
+
+
+# CLOCK DAMAGE
+# One SRAM clock pin is cut off its net.
+def damage_clock(def_text):
+    nets = section(def_text, "NETS").group(1)
+    pin = re.search(r"\( (\S*u_engine_a\S*u_macro) clk \)", nets)
+    if not pin:
+        raise SelftestError("no engine A SRAM clock pin in NETS")
+    nets = nets.replace(pin.group(0), "", 1)
+    expected = [rf"MISS {escape(pin.group(1).replace(chr(92), ''))}/clk is reached by no clock"]
+    return replace_section(def_text, "NETS", nets), expected
+
+
+def run(command, environment, expected, label):
+    result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    lines = result.stdout.splitlines()
+    missing = [pattern for pattern in expected if not any(re.search(pattern, line) for line in lines)]
+    print(f"layout_selftest: {label}: status {result.returncode}, 1 expected")
+    for pattern in expected:
+        print(f"layout_selftest: {label}: {'seen' if pattern not in missing else 'NOT SEEN'}: {pattern}")
+    if result.returncode != 1 or missing:
+        print("\n".join(lines[-20:]))
+        return False
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description="runs a layout check on a damaged copy of its inputs")
+    parser.add_argument("check", choices=["floorplan", "hold", "clock"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef")
+    parser.add_argument("--floorplan-log")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--run", required=True, help="command that runs the check's script")
+    arguments = parser.parse_args()
+
+    environment = dict(os.environ)
+    try:
+        def_text = read(arguments.def_file)
+        if os.path.isdir(arguments.work):
+            shutil.rmtree(arguments.work)
+        os.makedirs(arguments.work)
+        damaged_def = os.path.join(arguments.work, "damaged.def")
+        if arguments.check == "floorplan":
+            if not arguments.floorplan_log:
+                raise SelftestError("--floorplan-log is needed")
+            def_text, log_text, expected = damage_floorplan(def_text, read(arguments.floorplan_log))
+            damaged_log = os.path.join(arguments.work, "floorplan.log")
+            write(damaged_log, log_text)
+            environment["CHECK_FLOORPLAN_LOG"] = damaged_log
+        elif arguments.check == "hold":
+            def_text, expected = damage_hold(def_text)
+        else:
+            def_text, expected = damage_clock(def_text)
+        write(damaged_def, def_text)
+        environment["CHECK_DEF"] = damaged_def
+        if arguments.check in ("hold", "clock"):
+            if not arguments.spef:
+                raise SelftestError("--spef is needed")
+            damaged_spef = os.path.join(arguments.work, "damaged.spef")
+            shutil.copyfile(arguments.spef, damaged_spef)
+            environment["CHECK_SPEF"] = damaged_spef
+    except (SelftestError, OSError, KeyError) as error:
+        print(f"LAYOUT SELFTEST ERROR: {arguments.check}: {error}")
+        return 2
+
+    if run(shlex.split(arguments.run), environment, expected, arguments.check):
+        print(f"LAYOUT SELFTEST PASS: {arguments.check} fails on its damaged input as expected")
+        return 0
+    print(f"LAYOUT SELFTEST FAIL: {arguments.check} did not fail as expected on its damaged input")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
