@@ -7,7 +7,7 @@ CONFIG  := signoff/whitethroat.toml
 BUILD   := build
 THREADS ?= 4
 
-include $(wildcard tools/*.mk)
+include $(wildcard tools/*.mk scripts/*.mk)
 
 .PHONY: help lock bench mutants model test early signoff clean
 
