@@ -87,9 +87,19 @@ set settings [open $settings_file r]
 set settings_text [read $settings]
 close $settings
 
-proc setting {name} {
-  if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)" $::settings_text -> value]} {
-    check_error floorplan_check "$::settings_file does not set $name"
+# A setting may refer to other variables of the file, as $(NAME).
+proc setting {name {depth 0}} {
+  if {![regexp -line "^\\s*(?:export\\s+)?$name\\s*\\??=\\s*(\\S+)\\s*$" $::settings_text -> value]} {
+    check_error floorplan_check "$::settings_file does not set $name to one word"
+  }
+  while {[regexp {\$\(([A-Za-z_][A-Za-z0-9_]*)\)} $value reference inner]} {
+    if {$depth > 8} {
+      check_error floorplan_check "$::settings_file: $name refers too deep"
+    }
+    set value [string map [list $reference [setting $inner [expr {$depth + 1}]]] $value]
+  }
+  if {[string first {$} $value] >= 0} {
+    check_error floorplan_check "$::settings_file: $name is $value, which this check cannot expand"
   }
   return $value
 }
@@ -98,6 +108,9 @@ proc setting {name} {
 # The halo is what the rows are cut back by around each macro.
 set halo_x [setting MACRO_ROWS_HALO_X]
 set halo_y [setting MACRO_ROWS_HALO_Y]
+if {![string is double -strict $halo_x] || ![string is double -strict $halo_y]} {
+  check_error floorplan_check "the halo is $halo_x x $halo_y, not two numbers"
+}
 set halo_x [expr {round($halo_x * $dbu)}]
 set halo_y [expr {round($halo_y * $dbu)}]
 
@@ -307,8 +320,27 @@ if {[llength $plain_flops] > 0} {
   miss "[llength $plain_flops] flops are no scan flops, such as [lrange $plain_flops 0 2]"
 }
 
+# A repeater has one signal input and one output: buffers, inverters, clock
+# inverters and delay cells alike.
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  global repeater
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![info exists repeater($name)]} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      switch -- [$mterm getIoType] {
+        INPUT { incr inputs }
+        OUTPUT { incr outputs }
+      }
+    }
+    set repeater($name) [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
+  }
+  return $repeater($name)
 }
 
 # The chain's next cells from a net, through repeaters: scan inputs, lockup
@@ -336,7 +368,7 @@ proc chain_loads {net} {
       set master_name [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[is_repeater $inst]} {
-        set output [output_net $inst Y]
+        set output [driven_net $inst]
         if {$output ne ""} {
           lappend nets $output
         }
@@ -354,7 +386,7 @@ proc chain_loads {net} {
 
 # The scan_out port that an AND gate drives through repeaters alone, if any.
 proc scan_gate_port {inst} {
-  set nets [list [output_net $inst Y]]
+  set nets [list [driven_net $inst]]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     if {$net eq ""} {
@@ -367,8 +399,17 @@ proc scan_gate_port {inst} {
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-        lappend nets [output_net [$iterm getInst] Y]
+        lappend nets [driven_net [$iterm getInst]]
       }
+    }
+  }
+  return ""
+}
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
     }
   }
   return ""
