@@ -1,0 +1,232 @@
+#!/usr/bin/env tclsh
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set netlist [file join $root build flow final.v]
+set chains [file join $root build flow scan_chains.txt]
+set work [file join $root build scan]
+set models [glob -nocomplain [file join $root macros *.sv]]
+set seed 1
+set selftest 0
+set threads 4
+
+set arguments $argv
+while {[llength $arguments] > 0} {
+  set arguments [lassign $arguments option]
+  switch -- $option {
+    --selftest {
+      set selftest 1
+      continue
+    }
+    --netlist - --chains - --work - --models - --seed - --threads {}
+    default {
+      puts stderr "scan_shift: unknown option $option"
+      puts stderr "options: --netlist FILE --chains FILE --work DIR --models FILES --seed N --threads N --selftest"
+      exit 2
+    }
+  }
+  if {[llength $arguments] == 0} {
+    puts stderr "scan_shift: $option needs a value"
+    exit 2
+  }
+  set arguments [lassign $arguments value]
+  switch -- $option {
+    --netlist { set netlist [file normalize $value] }
+    --chains { set chains [file normalize $value] }
+    --work { set work [file normalize $value] }
+    --models { set models [lmap model $value {file normalize $model}] }
+    --seed { set seed $value }
+    --threads { set threads $value }
+  }
+}
+
+proc fail {message} {
+  puts "SCAN FAIL: $message"
+  exit 1
+}
+
+proc slurp {path} {
+  set file [open $path r]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc spill {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
+foreach path [list $netlist $chains {*}$models] {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+}
+if {[llength $models] == 0} {
+  fail "no macro models"
+}
+file mkdir $work
+
+# CELL MODELS
+# The kit models the regular threshold voltage only. The low and super-low
+# cells behave alike, so their models are copies under the other names.
+# Sequential cells come from our own file, because Verilator lets a flop of
+# the kit's models see its neighbour's new output on the same edge.
+if {![info exists ::env(FLOW_HOME)]} {
+  fail "FLOW_HOME is not set"
+}
+set platform $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
+set text ""
+foreach group {AO INVBUF OA SIMPLE} {
+  set found [glob -nocomplain [file join $platform asap7sc7p5t_${group}_RVT_*.v]]
+  if {[llength $found] != 1} {
+    fail "expected one $group cell model file in $platform, found [llength $found]"
+  }
+  append text [slurp [lindex $found 0]] \n
+}
+append text [slurp [file join $platform empty.v]] \n
+append text [slurp [file join [file dirname [info script]] scan_shift_cells.v]] \n
+set copies $text
+foreach flavor {L SL} {
+  append text [regsub -all {_ASAP7_75t_R\M} $copies "_ASAP7_75t_$flavor"]
+}
+set cells [file join $work cells.v]
+spill $cells $text
+
+proc modules_of {text} {
+  set names {}
+  foreach {match name} [regexp -all -inline {(?n)^\s*module\s+(\w+)} $text] {
+    lappend names $name
+  }
+  return $names
+}
+
+proc cell_types {text} {
+  set names {}
+  foreach {match name} [regexp -all -inline {(?n)^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(} $text] {
+    lappend names $name
+  }
+  lsort -unique $names
+}
+
+# RUN
+proc simulate {label netlist_file} {
+  global work cells models chains seed threads
+
+  set netlist_text [slurp $netlist_file]
+  set known [modules_of [slurp $cells]]
+  set missing {}
+  foreach cell [cell_types $netlist_text] {
+    if {[lsearch -exact $known $cell] < 0} {
+      lappend missing $cell
+    }
+  }
+  if {[llength $missing] > 0} {
+    fail "$label: no model for [join $missing {, }]"
+  }
+
+  # Every scan flop of the netlist must sit on a chain, and every flop of
+  # the description must be in the netlist.
+  set listed {}
+  foreach {match name} [regexp -all -inline {(?n)^flop (\S+) [01]$} [slurp $chains]] {
+    lappend listed $name
+  }
+  set found {}
+  foreach {match name} [regexp -all -inline {(?n)^\s*SDF[HL]x\d_ASAP7_75t_\w+\s+\\?(\S+)} $netlist_text] {
+    lappend found $name
+  }
+  set off_chain {}
+  foreach name [lsort $found] {
+    set listed_names($name) 1
+  }
+  foreach name $listed {
+    if {![info exists listed_names($name)]} {
+      lappend off_chain "$name (not in the netlist)"
+    }
+    unset -nocomplain listed_names($name)
+  }
+  foreach name [array names listed_names] {
+    lappend off_chain "$name (on no chain)"
+  }
+  if {[llength $off_chain] > 0} {
+    fail "$label: [llength $off_chain] scan flops differ between netlist and chains, such as [join [lrange $off_chain 0 4] {, }]"
+  }
+  puts "scan_shift: $label has [llength $found] scan flops, all on the chains"
+
+  set build [file join $work $label]
+  file delete -force $build
+  file mkdir $build
+  set tb [file join [file dirname [info script]] scan_shift.sv]
+  set command [list verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique -O1 --top-module scan_shift_tb \
+    --Mdir [file join $build obj] $tb $netlist_file $cells {*}$models]
+  puts "scan_shift: building $label"
+  if {[catch {exec {*}$command >& [file join $build build.log]}]} {
+    fail "$label: the simulator could not build the netlist, see [file join $build build.log]"
+  }
+
+  set log [file join $build run.log]
+  set status [catch {
+    exec [file join $build obj Vscan_shift_tb] +chains=$chains +seed=$seed +verilator+rand+reset+2 \
+      +verilator+seed+$seed >& $log
+  }]
+  set output [slurp $log]
+  return [list $status $output $log]
+}
+
+if {!$selftest} {
+  lassign [simulate netlist $netlist] status output log
+  puts -nonewline $output
+  if {$status != 0 || ![regexp {(?n)^SCAN PASS} $output]} {
+    fail "see $log"
+  }
+  exit 0
+}
+
+# SELFTEST
+# A copy of the netlist gets the SI pins of two flops on one chain swapped.
+# The shift must then fail.
+set names {}
+foreach {match name} [regexp -all -inline {(?n)^flop (\S+) [01]$} [slurp $chains]] {
+  lappend names $name
+  if {[llength $names] == 12} {
+    break
+  }
+}
+if {[llength $names] < 12} {
+  fail "selftest: the chain description has too few flops"
+}
+set netlist_text [slurp $netlist]
+set swapped {}
+foreach name [list [lindex $names 3] [lindex $names 10]] {
+  set at [string first " \\$name " $netlist_text]
+  if {$at < 0} {
+    set at [string first " $name " $netlist_text]
+  }
+  if {$at < 0} {
+    fail "selftest: flop $name not found in $netlist"
+  }
+  set from [string first ".SI(" $netlist_text $at]
+  set to [string first ")" $netlist_text $from]
+  if {$from < 0 || $to < 0 || [string first ";" $netlist_text $at] < $from} {
+    fail "selftest: flop $name has no SI connection"
+  }
+  lappend swapped [list [expr {$from + 4}] [expr {$to - 1}] [string range $netlist_text [expr {$from + 4}] [expr {$to - 1}]]]
+}
+lassign $swapped first second
+foreach edit [lsort -integer -decreasing -index 0 [list [lreplace $first 2 2 [lindex $second 2]] [lreplace $second 2 2 [lindex $first 2]]]] {
+  lassign $edit from to net
+  set netlist_text [string replace $netlist_text $from $to $net]
+}
+set damaged [file join $work damaged.v]
+spill $damaged $netlist_text
+puts "scan_shift: selftest swaps the SI nets [lindex $first 2] and [lindex $second 2] in $damaged"
+
+lassign [simulate damaged $damaged] status output log
+if {$status != 0 && [regexp {(?n)^SCAN MISMATCH} $output] && ![regexp {(?n)^SCAN PASS} $output]} {
+  puts [join [lrange [split [string trim $output] \n] 0 4] \n]
+  puts "SCAN SELFTEST PASS: the damaged chain failed as it must"
+  exit 0
+}
+puts -nonewline $output
+fail "selftest: the damaged netlist was not caught, see $log"
