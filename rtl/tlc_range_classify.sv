@@ -29,18 +29,40 @@ module tlc_range_classify #(
   output logic [INTERVALS-1:0]       start_lt_window_next
 );
 
+  // Bit 31 of (minuend - subtrahend) from an explicit prefix carry tree. Synthesis builds the
+  // plain subtraction as a chain of full adders, which is too slow behind the result registers.
+  function automatic logic difference_sign(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    logic [30:0] generate_bits;
+    logic [30:0] propagate_bits;
+    logic [30:0] generate_next;
+    logic [30:0] propagate_next;
+    generate_bits = minuend[30:0] & ~subtrahend[30:0];
+    propagate_bits = minuend[30:0] | ~subtrahend[30:0];
+    for (int span = 1; span < 31; span = span * 2) begin
+      for (int i = 0; i < 31; i++) begin
+        if (i >= span) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+        end else begin
+          generate_next[i] = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    // the carry into bit 31 includes the carry-in of 1 of the two's complement
+    return minuend[31] ^ ~subtrahend[31] ^ (generate_bits[30] | propagate_bits[30]);
+  endfunction
+
   // x at or before y: (y - x) mod 2^32 is below 2^31
   function automatic logic seq_le(input logic [31:0] x, input logic [31:0] y);
-    logic [31:0] diff;
-    diff = y - x;
-    return !diff[31];
+    return !difference_sign(y, x);
   endfunction
 
   // x before y: (x - y) mod 2^32 is 2^31 or more, so 2^31 apart counts as before
   function automatic logic seq_lt(input logic [31:0] x, input logic [31:0] y);
-    logic [31:0] diff;
-    diff = x - y;
-    return diff[31];
+    return difference_sign(x, y);
   endfunction
 
   // WINDOW
