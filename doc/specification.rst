@@ -388,7 +388,10 @@ it is always 1.
 2. Empty list. If k = 0, the class is NEW (0), and L becomes the single range [a, b) with u = 1.
 3. Classify. Let H = e_(k-1) and W = H - 2^30.
 
-   a. If le(b, W), the class is RETRANSMITTED (1) and the list is unchanged.
+   a. If b = W or lt(b, W), the class is RETRANSMITTED (1) and the list is unchanged. A segment whose end lies
+      exactly 2^31 past W counts as below the window here, so an accepted end always lies less than 2^31 above W.
+      Without this, such a segment would be inserted below every range and a later merge could build a range
+      longer than the 31-bit length field holds.
    b. Else if some i has le(s_i, a) and le(b, e_i), the class is RETRANSMITTED and the list is unchanged.
    c. Else the class is NEW if lt(H, b), and OUT_OF_ORDER (2) otherwise.
 

@@ -70,7 +70,9 @@ module tlc_range_classify #(
   logic window_le_mark;
 
   assign list_empty = !range_valid[0];
-  assign seq_end_le_window = seq_le(seq_end, window);
+  // A segment end exactly 2^31 past the window is taken as below it, so an accepted end always
+  // lies less than 2^31 above the window and every later comparison stays unambiguous.
+  assign seq_end_le_window = seq_lt(seq_end, window) || (seq_end == window);
   assign window_lt_next = seq_lt(window, window_next);
   assign window_le_mark = seq_le(window, mark);
 
