@@ -407,8 +407,9 @@ it is always 1.
 
 6. Trim. Let H' be the end of the new top range and W' = H' - 2^30. Every range with le(e_i, W') is dropped, and
    the hole above it is counted as lost with the flag of the range above it. Several holes may be counted in one
-   update. Every remaining range with lt(s_i, W') gets s_i = W', with len reduced to match. Flags are not
-   changed.
+   update. Every remaining range with lt(s_i, W') gets s_i = W', with len reduced to match. If any range was
+   dropped, the lowest remaining range then starts at W', so the holes just counted stay covered and a late
+   segment inside one of them counts as retransmitted instead of opening it again. Flags are not changed.
 7. Retire. If the list now holds N + 1 ranges, the lowest hole (below r_1) is counted as lost with flag u_1, and
    r_0 and r_1 merge into [s_0, e_1) with flag u_0.
 8. Count. Segments increments for every DESC with a hit. Retransmitted increments for class 1, and on tap A out of
