@@ -33,3 +33,14 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [power]
 workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the scan_out gates are added in the layout flow; shift is tested by the scan shift simulation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
