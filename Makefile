@@ -9,7 +9,7 @@ THREADS ?= 4
 
 include $(wildcard tools/*.mk scripts/*.mk)
 
-.PHONY: help lock bench mutants model test early signoff clean
+.PHONY: help lock bench mutants model test ci-bench early signoff own-checks check-scan clean
 
 help:
 	@echo "make test      CI: bench, mutants, flow through detailed routing, early sign-off, equivalence"
@@ -34,6 +34,35 @@ mutants:
 
 model:
 	$(MAKE) -C model
+
+# CONTINUOUS INTEGRATION
+# Function first, then the flow through detailed routing, the constraints on
+# the placed design, the routed design's own gate, equivalence and the
+# floorplan targets.
+CI_CHECKS ?= lock,design,bench
+
+ci-bench:
+	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+early:
+	signoff run $(CONFIG) --early $(BUILD)/flow/place.def
+
+test: ci-bench
+	$(MAKE) route
+	$(MAKE) early
+	$(MAKE) flow-gate
+	$(MAKE) equiv
+	$(MAKE) check-floorplan
+
+# SIGN-OFF
+# The whole command, then the targets it does not measure.
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan
+
+signoff: final
+	status=0; signoff run $(CONFIG) || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+
+check-scan:
+	tclsh scripts/scan_shift.tcl
 
 clean:
 	rm -rf $(BUILD)/*
