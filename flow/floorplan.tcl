@@ -1,3 +1,6 @@
+# The flow sets no dont-use list for the timing repair of this step.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # OUTLINE FROM THE NETLIST
 # The core is sized from the synthesized netlist: standard cells and macros
 # together fill the target share of a core twice as wide as tall.

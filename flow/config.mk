@@ -1,0 +1,75 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = whitethroat
+export DESIGN_NICKNAME = whitethroat
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/whitethroat.v
+export SDC_FILE ?= $(PROJECT_DIR)/build/synth/whitethroat.sdc
+
+# The clock-tree hook reads the constraints again once the tree is built,
+# when the flow no longer exports SDC_FILE.
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# LIBRARIES
+# RVT is the base library (flops, clock buffers, ties), LVT and SLVT serve
+# critical paths.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+MACRO_NAMES = fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The macros have one timing view, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets DONT_USE_CELLS after this file is read, so the make rule
+# passes this list on the command line. DFFHQx4 and DFFLQx4 have no scan
+# twin. Scan flops and clock gates stay free, so that repair can size those
+# that the netlist has.
+export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+# The fakeregfiles have no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+# The halo keeps rows 1.08 um from every macro. The macro placer, which
+# finds every macro fixed, would otherwise keep cells a further 10 um off
+# them and empty the pin channels.
+export FLOW_MACRO_HALO = 1.08
+export MACRO_ROWS_HALO_X = $(FLOW_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(FLOW_MACRO_HALO)
+export MACRO_PLACE_HALO = $(FLOW_MACRO_HALO) $(FLOW_MACRO_HALO)
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
+
+# CLOCK TREE
+# Repair after the tree runs in the hook, behind a second reading of the
+# constraints, so that port delays follow the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,0 +1,11 @@
+# HOLD BUFFER STRIPS
+# Global placement is done, so the strips go.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# SCAN CHAINS
+# The chains are stitched by location once the cells have their places.
+source [file join [file dirname [info script]] scan_stitch.tcl]
