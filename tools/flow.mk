@@ -49,15 +49,17 @@ place: $(FLOW_INPUTS)
 	$(call flow_def,$(FLOW_RESULTS)/3_6_place_repair_timing.odb,$(FLOW_WORK)/place.def)
 	cat $(FLOW_REPORTS)/place_summary.txt
 
-cts: $(FLOW_INPUTS)
+# Each later stage makes the earlier ones and their DEF first, so that the
+# checks of the placed design find build/flow/place.def after a route.
+cts: place
 	$(FLOW_MAKE) cts
 	$(call flow_def,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_WORK)/cts.def)
 
-route: $(FLOW_INPUTS)
+route: cts
 	$(FLOW_MAKE) route
 	$(call flow_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_WORK)/route.def)
 
-final: $(FLOW_INPUTS)
+final: route
 	$(FLOW_MAKE) finish
 	$(call flow_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_WORK)/final.def)
 	cp -p $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
