@@ -1,0 +1,17 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup is the
+core clock's at SS, and hold the worst of all clocks at FF. Overflow is in
+gcells of the global route, and area is that of the standard cells without
+taps.
+
+=====  ===============  =========  ==========  =========  ========  ========  ==========  =========
+run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  router DRC  area
+=====  ===============  =========  ==========  =========  ========  ========  ==========  =========
+001    07:22, scan      placement  -105.6 ps   -0.11 ns   +7.2 ps   657       900         7,584 um2
+=====  ===============  =========  ==========  =========  ========  ========  ==========  =========
+
+In run 001 the only failing setup endpoint of the core clock is a scan shift
+path behind a lockup latch. The worst functional path met by 14.5 ps. The
+router's count is that of a trial route of the same placement.
