@@ -30,6 +30,9 @@ made 16 chains with 3 lockup latches.
 Results
 -------
 
+``doc/layout_placed.png`` shows this placement. It is drawn from
+``build/flow/place.def`` by ``scripts/layout_picture.tcl``.
+
 After placement and repair there were 51,206 cells (7,584 um2, taps not
 counted) and the core was 64.4% full. Of these cells 24.4% are SLVT, 19.5%
 LVT and 56.1% RVT.
