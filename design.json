@@ -24,7 +24,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=ring",
+      "+test=counters",
+      "+test=replace",
+      "+test=loss_split",
+      "+test=backpressure +seed=2",
+      "+test=resets",
+      "+test=reset_sweep +seed=3",
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=window_edge"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tlc_ref_model.sv",

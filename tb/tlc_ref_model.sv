@@ -188,7 +188,7 @@ package tlc_ref_model;
       // classify
       top_end = ranges[count-1].stop;
       window_low = top_end - WINDOW;
-      if (seq_le(b, window_low)) begin
+      if (b == window_low || seq_lt(b, window_low)) begin
         result.kind = CLASS_RETRANSMITTED;
         return result;
       end

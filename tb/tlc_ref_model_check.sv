@@ -74,6 +74,16 @@ package tlc_ref_model_check;
     errors += expect_update(tap_a, "far ahead", 32'h8000_0100, 100, 0, CLASS_RETRANSMITTED, 0, 0,
                             " [000000c8,000000fa)u1 [3fffffc0,40000024)u1 [40000064,400000c8)u1");
 
+    // A segment ending exactly 2^31 past the window's lower edge counts as below it
+    tap_a.clear();
+    errors += expect_update(tap_a, "edge 1", 0, 100, 0, CLASS_NEW, 0, 0, " [00000000,00000064)u1");
+    errors += expect_update(tap_a, "edge 2", 32'h3FFF_FFC0, 100, 0, CLASS_NEW, 0, 0,
+                            " [00000024,00000064)u1 [3fffffc0,40000024)u1");
+    errors += expect_update(tap_a, "2^31 past the window", 32'h7FFF_FFC0, 100, 0, CLASS_RETRANSMITTED, 0, 0,
+                            " [00000024,00000064)u1 [3fffffc0,40000024)u1");
+    errors += expect_update(tap_a, "2^31 - 1 past the window", 32'h7FFF_FFBF, 100, 0, CLASS_NEW, 1, 0,
+                            " [40000023,40000024)u1 [7fffffbf,80000023)u1");
+
     // MARK OF A RANGE ENDING AT 0
     tap_a.clear();
     errors += expect_update(tap_a, "end at zero", 32'hFFFF_FF00, 256, 0, CLASS_NEW, 0, 0, " [ffffff00,00000000)u1");

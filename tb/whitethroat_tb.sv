@@ -29,6 +29,11 @@ module whitethroat_tb;
   real core_period = 0.709;
   int errors = 0;
   int trace_slot = -1;
+  int error_lines = 40;
+  logic [31:0] readback;
+  bit answered_dummy;
+  int ring_first_answered = 0;
+  int ring_first_dropped = 0;
   string first_error = "";
   longint core_cycles = 0;
   longint ring_cycles = 0;
@@ -54,7 +59,7 @@ module whitethroat_tb;
     errors++;
     if (first_error == "")
       first_error = message;
-    if (errors <= 40)
+    if (errors <= error_lines)
       $display("ERROR %0.3f ns: %s", $realtime, message);
   endfunction
 
@@ -235,6 +240,9 @@ module whitethroat_tb;
   int hit_count[TAPS] = '{0, 0};
   int dropped_count[TAPS] = '{0, 0};
   bit skipped_maybe[TAPS] = '{1'b0, 1'b0};
+  bit watch_successor[TAPS] = '{1'b0, 1'b0};
+  logic [9:0] watch_slot = '0;
+  int successor_seen[TAPS] = '{0, 0};
   int class_count[4] = '{0, 0, 0, 0};
   int holes_seen = 0;
   int between_seen = 0;
@@ -252,6 +260,8 @@ module whitethroat_tb;
   // TAP LINKS
   bit tap_taken[TAPS] = '{1'b0, 1'b0};
   bit tap_hold[TAPS] = '{1'b0, 1'b0};
+  bit first_offer[TAPS] = '{1'b0, 1'b0};
+  descriptor_t first_offer_desc[TAPS];
   int tap_offer_phase[TAPS] = '{-1, -1};
   bit maybe_window[TAPS] = '{1'b0, 1'b0};
   int reset_edges[TAPS] = '{0, 0};
@@ -293,6 +303,14 @@ module whitethroat_tb;
     if (tap_taken[tap]) begin
       tap_valid[tap] = 1'b0;
       tap_taken[tap] = 1'b0;
+    end
+    if (first_offer[tap]) begin
+      first_offer[tap] = 1'b0;
+      if (tap_valid[tap])
+        offer_queue[tap].push_front('{desc: tap_desc[tap], phase: tap_offer_phase[tap]});
+      tap_desc[tap] = first_offer_desc[tap];
+      tap_offer_phase[tap] = -1;
+      tap_valid[tap] = 1'b1;
     end
     if (tap_hold[tap] && tap_valid[tap]) begin
       offer_queue[tap].push_front('{desc: tap_desc[tap], phase: tap_offer_phase[tap]});
@@ -464,8 +482,13 @@ module whitethroat_tb;
       model.lookup(tuple, hit_old, slot_old);
       model.lookup_with(tuple, pending_writes[0].way, pending_writes[0].index, pending_writes[0].entry,
                         hit_new, slot_new);
-      if ({hit_old, slot_old} != {hit_new, slot_new} && word[99] == hit_new && (!hit_new || word[97:88] == slot_new))
+      if ({hit_old, slot_old} != {hit_new, slot_new} && word[99] == hit_new && (!hit_new || word[97:88] == slot_new)) begin
+        if (pending_writes[0].load) begin
+          watch_successor = '{1'b1, 1'b1};
+          watch_slot = pending_writes[0].entry[62:53];
+        end
         commit_write();
+      end
     end
 
     expected = model.process(tap[0], sent.desc);
@@ -482,6 +505,13 @@ module whitethroat_tb;
       model.lookup(tuple, hit, slot);
       fail($sformatf("tap %0d event %032h, expected %032h (slot %0d, list%s)", tap, word, expected, slot,
                      hit ? model.lists[tap][slot].image() : " none"));
+    end
+    // DR-5 the first event of each tap after a flow load, issued two cycles after the clear on that tap
+    if (watch_successor[tap]) begin
+      watch_successor[tap] = 1'b0;
+      if (word[99] && word[97:88] == watch_slot && at - last_event_time[tap] > 3.5 * core_period
+          && at - last_event_time[tap] < 4.5 * core_period)
+        successor_seen[tap]++;
     end
     last_event[tap] = word;
     previous_event_time[tap] = last_event_time[tap];
@@ -535,7 +565,7 @@ module whitethroat_tb;
     previous_valid = (evt_tvalid === 1'b1);
     previous_ready = ready_next;
     previous_data = evt_tdata;
-    if (evt_tvalid === 1'b1 && ready_next)
+    if (evt_tvalid === 1'b1 && ready_next && powered_up)
       take_event(evt_tdata, $realtime + core_period / 2.0);
     else
       settle_ring();
@@ -546,6 +576,7 @@ module whitethroat_tb;
 
   // RESET EFFECTS ON THE SCOREBOARD
   bit init_done = 1'b0;
+  bit powered_up = 1'b0;
   bit ring_reset_seen = 1'b0;
 
   function automatic void mark_in_flight(int tap);
@@ -554,8 +585,8 @@ module whitethroat_tb;
     maybe_window[tap] = 1'b1;
   endfunction
 
-  function automatic void purge_maybe(int tap);
-    while (in_flight[tap].size() > 0 && in_flight[tap][0].maybe) begin
+  function automatic void purge_maybe(int tap, realtime older_than = 1.0e12);
+    while (in_flight[tap].size() > 0 && in_flight[tap][0].maybe && in_flight[tap][0].accepted_at < older_than) begin
       settle_phase(tap, in_flight[tap][0].phase);
       void'(in_flight[tap].pop_front());
       dropped_count[tap]++;
@@ -590,6 +621,7 @@ module whitethroat_tb;
 
   // The pipeline and queue are gone by now, so the model starts again from the init sequencer's zeros
   always @(posedge core_rst_n) begin
+    powered_up = 1'b1;
     purge_maybe(0);
     purge_maybe(1);
     pending_writes.delete();
@@ -608,15 +640,16 @@ module whitethroat_tb;
   always @(negedge ring_rst_n)
     ring_reset_seen = 1'b1;
 
-  // Descriptors still marked a while after a tap reset ended were dropped with the FIFO
-  task automatic forget_dropped(int tap);
+  // Descriptors accepted up to the fall of ready and still waiting a while after the reset ended were
+  // dropped with the FIFO
+  task automatic forget_dropped(int tap, realtime asserted_at);
     repeat (300)
       @(posedge core_clk);
-    purge_maybe(tap);
+    purge_maybe(tap, asserted_at + (READY_FALL_EDGES + 1) * TAP_PERIOD);
   endtask
 
   // RING HOST
-  logic [7:0] ring_transmit[$];
+  logic [8:0] ring_transmit[$];           // frame flag and byte
   logic [7:0] ring_received[$];
   bit ring_receiving = 1'b0;
   bit ring_expecting = 1'b0;
@@ -632,11 +665,16 @@ module whitethroat_tb;
   function automatic void ring_edge();
     if (ring_reset_edges >= RING_CLEAR_EDGES && ring_out_frame !== 1'b0)
       fail($sformatf("ring_out_frame high %0d edges into a ring reset", ring_reset_edges));
+    if (!powered_up)
+      return;
     if (ring_out_frame === 1'b1) begin
       if (!ring_receiving)
         ring_response_start = ring_cycles;
       ring_received.push_back(ring_out_data);
       ring_receiving = 1'b1;
+    end else if (ring_receiving && (ring_reset_edges > 0 || !ring_rst_n || !core_rst_n)) begin
+      ring_receiving = 1'b0;
+      ring_received.delete();
     end else if (ring_receiving) begin
       ring_receiving = 1'b0;
       if (!ring_expecting)
@@ -648,8 +686,9 @@ module whitethroat_tb;
       ring_expecting = 1'b0;
     end
     if (ring_transmit.size() > 0) begin
-      ring_in_frame = 1'b1;
-      ring_in_data = ring_transmit.pop_front();
+      logic [8:0] next = ring_transmit.pop_front();
+      ring_in_frame = next[8];
+      ring_in_data = next[7:0];
       ring_last_byte = ring_cycles + 1;
     end else begin
       ring_in_frame = 1'b0;
@@ -662,7 +701,7 @@ module whitethroat_tb;
 
   // Send one request and wait for its response; answered stays 0 when none came
   task automatic ring_request(input logic [7:0] request[$], input int response_length, output bit answered,
-                              input int wait_cycles = 0);
+                              input int wait_cycles = 0, input bit immediate = 1'b0);
     int responses_before;
     longint last_byte;
     int limit;
@@ -670,10 +709,12 @@ module whitethroat_tb;
     while (ring_active)
       @(negedge ring_clk);
     ring_active = 1'b1;
-    @(negedge ring_clk);
+    if (!immediate)
+      @(negedge ring_clk);
     ring_reset_seen = 1'b0;
     responses_before = ring_responses;
-    ring_transmit = request;
+    foreach (request[i])
+      ring_transmit.push_back({1'b1, request[i]});
     while (ring_transmit.size() > 0)
       @(negedge ring_clk);
     last_byte = ring_last_byte;
@@ -793,6 +834,8 @@ module whitethroat_tb;
         pending_writes[pending_writes.size()-1].bound = accepted_count;
         pending_writes[pending_writes.size()-1].bound_set = 1'b1;
       end
+      if (pending_writes.size() == 1 && !write_matters())
+        commit_write();
       settle_ring();
       for (int cycle = 0; cycle < 100000 && pending_writes.size() > 0; cycle++)
         @(negedge core_clk);
@@ -803,6 +846,27 @@ module whitethroat_tb;
       note("table write lost to a reset, the host sends it again");
     end
   endtask
+
+  // Whether a descriptor still in flight could see the table write or the clear on either side of it
+  function automatic bit write_matters();
+    logic hit_old;
+    logic hit_new;
+    logic [9:0] slot_old;
+    logic [9:0] slot_new;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      foreach (in_flight[tap][i]) begin
+        logic [103:0] tuple = tuple_of(in_flight[tap][i].desc);
+        model.lookup(tuple, hit_old, slot_old);
+        model.lookup_with(tuple, pending_writes[0].way, pending_writes[0].index, pending_writes[0].entry, hit_new,
+                          slot_new);
+        if ({hit_old, slot_old} != {hit_new, slot_new})
+          return 1'b1;
+        if (pending_writes[0].load && hit_old && slot_old == pending_writes[0].entry[62:53])
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // Place a flow by cuckoo moves; returns 0 when the host gave up
   task automatic load_flow(int flow, output bit placed);
@@ -840,6 +904,7 @@ module whitethroat_tb;
   localparam int MODE_CONTIGUOUS = 0;
   localparam int MODE_WORKLOAD = 1;
   localparam int MODE_RANDOM = 2;
+  localparam int MODE_JUMBO = 3;
 
   function automatic logic [103:0] random_tuple();
     logic [31:0] source = random32();
@@ -897,7 +962,9 @@ module whitethroat_tb;
     logic [31:0] seq = top;
     logic [15:0] length = segment_length(mode);
     int roll = random_below(100);
-    if (mode == MODE_CONTIGUOUS) begin
+    if (mode == MODE_JUMBO) begin
+      length = 16'hFFFF;
+    end else if (mode == MODE_CONTIGUOUS) begin
       if (roll < 10 && recent_length[tap][flow] != 0) begin
         seq = recent_start[tap][flow];
         length = recent_length[tap][flow];
@@ -926,7 +993,7 @@ module whitethroat_tb;
       end else if (roll < 35) begin
         seq = top + 32'h8000_0000 - 32'(length) + 32'(random_below(3)) - 32'd1;
       end else if (roll < 38) begin
-        seq = top + 32'h4000_0000 - 32'(length) + (chance(50) ? 32'd1 : 32'hFFFF_FFFF);
+        seq = top + 32'h4000_0000 - 32'(length) + 32'(random_below(3)) - 32'd1;
       end else if (roll < 45) begin
         seq = top - 32'(random_below(4000));
         length = 16'(1 + random_below(8000));
@@ -1218,25 +1285,6 @@ module whitethroat_tb;
     send_segment(0, 1, 32'h8000_0100, 100);
     expect_last(0, "segment far ahead", CLASS_RETRANSMITTED, 0, 0);
 
-    // DR-2 a range grows past the 2^30 window at full rate, on each tap, then probes near its top and bottom
-    top = 32'hF000_0000;
-    for (int i = 0; i < 16400; i++) begin
-      offer(0, make_descriptor(0, 2, top, 16'hFFFF));
-      offer(1, make_descriptor(1, 3, top, 16'hFFFF));
-      top = top + 32'hFFFF;
-    end
-    drain();
-    for (int tap = 0; tap < TAPS; tap++) begin
-      send_segment(tap, 2 + tap, top - 32'd1000, 500);
-      expect_last(tap, "DR-2 retransmission near the top", CLASS_RETRANSMITTED, 0, 0);
-      send_segment(tap, 2 + tap, top - 32'h4000_0000 - 32'd70000, 1000);
-      expect_last(tap, "DR-2 retransmission below the window", CLASS_RETRANSMITTED, 0, 0);
-      send_segment(tap, 2 + tap, top - 32'h4000_0000 + 32'd100, 50);
-      expect_last(tap, "DR-2 retransmission at the clamped start", CLASS_RETRANSMITTED, 0, 0);
-      send_segment(tap, 2 + tap, top - 32'h4000_0000 - 32'd500, 1000);
-      expect_last(tap, "DR-2 segment across the window edge", CLASS_OUT_OF_ORDER, 0, 0);
-    end
-
     // tap B flags against tap A's mark of 5000
     send_segment(0, 4, 4900, 100);
     send_segment(1, 4, 4000, 100);
@@ -1305,9 +1353,8 @@ module whitethroat_tb;
   endtask
 
   // A segment that ends exactly 2^30 above the highest end, while the lowest range starts on the window's
-  // lower edge, lies exactly 2^31 from that start. The rule then inserts it below every range and the retire
-  // step makes a range longer than 2^31, which the 31-bit length cannot hold. The neighbours 2^30 - 1 and
-  // 2^30 + 1 go first, and pass.
+  // lower edge, lies exactly 2^31 from that start and counts as below the window. Its neighbours 2^30 - 1
+  // and 2^30 + 1 go first.
   task automatic test_window_edge();
     start_up();
     for (int i = 0; i < 3; i++)
@@ -1413,6 +1460,645 @@ module whitethroat_tb;
     drain();
   endtask
 
+  // Ring requests sent as given, with no wait for a response
+  task automatic ring_send_raw(logic [8:0] symbols[$]);
+    foreach (symbols[i])
+      ring_transmit.push_back(symbols[i]);
+    while (ring_transmit.size() > 0)
+      @(negedge ring_clk);
+  endtask
+
+  task automatic expect_error_response(logic [7:0] opcode);
+    logic [7:0] request[$] = '{opcode};
+    bit answered;
+    ring_request(request, 1, answered);
+    if (answered && ring_response[0] != 8'hFF)
+      fail($sformatf("opcode %02h answered %02h, expected FF", opcode, ring_response[0]));
+  endtask
+
+  task automatic expect_dropped(logic [7:0] request[$], string name);
+    bit answered;
+    ring_request(request, 0, answered, 40);
+    if (answered)
+      fail($sformatf("%s was answered, it must be dropped", name));
+  endtask
+
+  function automatic int flow_with_index(int way, logic [6:0] index);
+    int flow = new_flow(random32());
+    while (way_index(flow_tuple[flow], way) != index || placer.conflicts(flow_tuple[flow]))
+      flow_tuple[flow] = random_tuple();
+    return flow;
+  endfunction
+
+  int saturating[TAPS];
+  int saturation_left[TAPS];
+
+  task automatic saturation_stream();
+    while (saturation_left[0] > 0 || saturation_left[1] > 0) begin
+      for (int tap = 0; tap < TAPS; tap++)
+        while (saturation_left[tap] > 0 && offer_queue[tap].size() < 16) begin
+          offer(tap, next_segment(tap, saturating[tap], MODE_JUMBO));
+          saturation_left[tap]--;
+        end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // DR-4 and R2-2: 1,024 flows placed by cuckoo moves, lookups during the moves, ring protocol and registers
+  task automatic test_ring();
+    bit answered;
+    bit placed;
+    int unplaced = 0;
+    int moved_lookups = 0;
+    int stranger;
+    int removed;
+    int successor;
+    logic [9:0] shared_slot;
+    table_write_t writes[$];
+    logic [8:0] symbols[$];
+    int responses_before;
+    start_up();
+
+    // registers and protocol
+    expect_register(8'h01, {24'd0, 4'(INTERVALS), 3'd0, 1'b1});
+    expect_register(8'h02, 32'd0);
+    expect_register(8'h03, 32'd0);
+    expect_register(8'h04, 32'd0);
+    expect_register(8'hFF, 32'd0);
+    expect_error_response(8'h00);
+    expect_error_response(8'h05);
+    expect_error_response(8'h7F);
+    expect_error_response(8'h84);
+    expect_error_response(8'hFF);
+    expect_dropped('{8'h04}, "READ_REG without its address");
+    expect_dropped('{8'h03, 8'h00}, "READ_COUNTERS one byte short");
+    expect_dropped('{8'h01, 8'h12, 8'h34, 8'h56, 8'h78, 8'h9A}, "WRITE_ENTRY five bytes short");
+    expect_dropped('{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, "LOAD_FLOW one byte short");
+    begin
+      logic [7:0] request[$] = '{8'h04, 8'h00, 8'hA5, 8'h5A};
+      ring_request(request, 5, answered);
+      if (answered && {ring_response[1], ring_response[2], ring_response[3], ring_response[4]} != REG_ID_VALUE)
+        fail("READ_REG with extra bytes did not return ID");
+    end
+
+    // a request that begins while another is outstanding is dropped and has no effect
+    stranger = new_flow(32'h1000);
+    placer.tuples[stranger] = flow_tuple[stranger];
+    placer.slots[stranger] = 10'd1023;
+    symbols = '{{1'b1, 8'h04}, {1'b1, 8'h00}, {1'b0, 8'h00}};
+    begin
+      logic [79:0] field = entry_field(placer.entry_write(1'b1, stranger, 0, int'(way_index(flow_tuple[stranger], 0)), 1'b1));
+      symbols.push_back({1'b1, 8'h02});
+      for (int i = 9; i >= 0; i--)
+        symbols.push_back({1'b1, field[8*i +: 8]});
+    end
+    placer.tuples.delete(stranger);
+    placer.slots.delete(stranger);
+    while (ring_active)
+      @(negedge ring_clk);
+    ring_active = 1'b1;
+    responses_before = ring_responses;
+    ring_expecting = 1'b1;
+    ring_send_raw(symbols);
+    repeat (60)
+      @(negedge ring_clk);
+    if (ring_responses != responses_before + 1 || ring_response[0] != 8'h84)
+      fail($sformatf("two overlapping requests gave %0d responses", ring_responses - responses_before));
+    ring_expecting = 1'b0;
+    ring_active = 1'b0;
+    send_segment(0, stranger, 32'h1000, 100);
+    if (last_event[0][99])
+      fail("the dropped LOAD_FLOW took effect");
+
+    // DR-4 twelve flows share their way-0 index, more than any one index could hold
+    for (int i = 0; i < 12; i++)
+      void'(flow_with_index(0, 7'd42));
+    while (flow_total < stranger + 1 + 1024)
+      void'(new_flow(random32()));
+    for (int flow = stranger + 1; flow < stranger + 1 + 1024; flow++)
+      flow_slot[flow] = 10'(flow - stranger - 1);
+
+    // DR-11 and DR-2 while the flows load, one flow on each tap takes enough descriptors of 65,535 bytes to
+    // saturate its count and to carry its range four times past the 2^30 window
+    saturating[0] = stranger + 1;
+    saturating[1] = stranger + 2;
+    saturation_left = '{66000, 66000};
+    fork
+      saturation_stream();
+    join_none
+
+    for (int flow = stranger + 1; flow < stranger + 1 + 1024; flow++) begin
+      bit busy = flow >= stranger + 1 + 900;
+      writes.delete();
+      placed = placer.place(flow, flow_tuple[flow], flow_slot[flow], writes);
+      if (!placed) begin
+        unplaced++;
+        note($sformatf("host could not place flow %0d after %0d kicks", flow - stranger - 1, placer.kicks_last));
+        continue;
+      end
+
+      // lookups of each moving flow on both taps while both of its entries are valid
+      foreach (writes[i]) begin
+        table_request(writes[i], answered);
+        if (!answered)
+          fail($sformatf("table write for flow %0d not answered", flow));
+        if (busy && !writes[i].load && writes[i].valid) begin
+          int mover = -1;
+          foreach (placer.slots[candidate])
+            if (mover < 0 && placer.slots[candidate] == writes[i].slot)
+              mover = candidate;
+          send_wait(0, next_segment(0, mover, MODE_RANDOM));
+          send_wait(1, next_segment(1, mover, MODE_CONTIGUOUS));
+          moved_lookups += 2;
+        end
+      end
+      if (busy) begin
+        offer(0, next_segment(0, flow, MODE_RANDOM));
+        offer(1, next_segment(1, flow, MODE_CONTIGUOUS));
+      end
+    end
+    while (saturation_left[0] > 0 || saturation_left[1] > 0)
+      @(negedge core_clk);
+    drain();
+    $display("ring: %0d flows placed, %0d not placed, %0d moves, %0d lookups of moving flows", 1024 - unplaced,
+             unplaced, placer.moves_total, moved_lookups);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      logic [63:0] value;
+      if (!placer.is_placed(saturating[tap]))
+        continue;
+      read_counters(tap, flow_slot[saturating[tap]], value, answered);
+      if (answered && value[15:0] != 16'hFFFF)
+        fail($sformatf("tap %0d segments read %04h after 66,000 descriptors", tap, value[15:0]));
+      read_counters(tap, flow_slot[saturating[tap]], value, answered);
+      if (answered && value != 64'd0)
+        fail($sformatf("tap %0d counters read %016h after the clearing read", tap, value));
+    end
+    drain();
+
+    // DR-2 probes near the top and the bottom of the window
+    for (int tap = 0; tap < TAPS; tap++) begin
+      int flow = saturating[tap];
+      logic [31:0] top = send_top[tap][flow];
+      if (!placer.is_placed(flow))
+        continue;
+      send_segment(tap, flow, top - 32'd1000, 500);
+      expect_last(tap, "DR-2 retransmission near the top", CLASS_RETRANSMITTED, 0, 0);
+      send_segment(tap, flow, top - 32'h4000_0000 - 32'd70000, 1000);
+      expect_last(tap, "DR-2 retransmission below the window", CLASS_RETRANSMITTED, 0, 0);
+      send_segment(tap, flow, top - 32'h4000_0000 + 32'd100, 50);
+      expect_last(tap, "DR-2 retransmission at the clamped start", CLASS_RETRANSMITTED, 0, 0);
+      send_segment(tap, flow, top - 32'h4000_0000 - 32'd500, 1000);
+      expect_last(tap, "DR-2 segment across the window edge", CLASS_OUT_OF_ORDER, 0, 0);
+    end
+
+    // every flow looked up once on each tap
+    for (int flow = stranger + 1; flow < stranger + 1 + 1024; flow++) begin
+      offer(0, next_segment(0, flow, MODE_CONTIGUOUS));
+      offer(1, next_segment(1, flow, MODE_CONTIGUOUS));
+    end
+    drain();
+
+    // counter reads and table misses meet updates of the same word
+    shared_slot = 10'd100;
+    for (int i = 0; i < 300; i++) begin
+      int flow = stranger + 1 + 100 + (i % 2);
+      offer(0, next_segment(0, flow, MODE_RANDOM));
+      offer(1, next_segment(1, flow, MODE_CONTIGUOUS));
+      if (i % 7 == 3) begin
+        offer(0, make_descriptor(0, stranger, 32'(i), 16'd10));
+        offer(1, make_descriptor(1, stranger, 32'(i), 16'd10));
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      check_counters(0, shared_slot);
+      check_counters(1, shared_slot + 10'd1);
+      check_counters(0, shared_slot + 10'd1);
+      check_counters(1, shared_slot);
+      read_register(8'h02, readback, answered);
+      read_register(8'h03, readback, answered);
+    end
+    drain();
+    check_counters(0, shared_slot);
+    check_counters(0, shared_slot + 10'd1);
+    check_counters(1, shared_slot);
+    check_counters(1, shared_slot + 10'd1);
+    read_register(8'h02, readback, answered);
+    read_register(8'h03, readback, answered);
+    drain();
+    expect_register(8'h02, 32'd0);
+    expect_register(8'h03, 32'd0);
+
+    // a flow removed, then its slot given to a new flow
+    removed = stranger + 1 + 7;
+    if (placer.is_placed(removed)) begin
+      table_request(placer.remove(removed), answered);
+      send_segment(0, removed, send_top[0][removed], 100);
+      send_segment(1, removed, send_top[1][removed], 100);
+      successor = new_flow(32'h5000_0000);
+      flow_slot[successor] = flow_slot[removed];
+      writes.delete();
+      if (placer.place(successor, flow_tuple[successor], flow_slot[successor], writes))
+        foreach (writes[i])
+          table_request(writes[i], answered);
+      for (int i = 0; i < 6; i++) begin
+        offer(0, next_segment(0, successor, MODE_RANDOM));
+        offer(1, next_segment(1, successor, MODE_CONTIGUOUS));
+      end
+      drain();
+      check_counters(0, flow_slot[successor]);
+      check_counters(1, flow_slot[successor]);
+    end
+    drain();
+  endtask
+
+  // DR-1: the two flows of a counter word at full rate, one flow two and four cycles apart, and reads that
+  // meet updates
+  task automatic test_counters();
+    int word_a0;
+    int word_a1;
+    int word_b0;
+    int word_b1;
+    int single_a;
+    int single_b;
+    int other_a;
+    int other_b;
+    bit answered;
+    logic [63:0] value;
+    start_up();
+    for (int i = 0; i < 8; i++)
+      void'(new_flow(random32()));
+    flow_slot[0] = 10'd6;
+    flow_slot[1] = 10'd7;
+    flow_slot[2] = 10'd516;
+    flow_slot[3] = 10'd517;
+    flow_slot[4] = 10'd300;
+    flow_slot[5] = 10'd801;
+    flow_slot[6] = 10'd302;
+    flow_slot[7] = 10'd803;
+    load_flows(0, 8);
+    word_a0 = 0;
+    word_a1 = 1;
+    word_b0 = 2;
+    word_b1 = 3;
+    single_a = 4;
+    single_b = 5;
+    other_a = 6;
+    other_b = 7;
+
+    // DR-1 two flows of one counter word alternating at full rate, on each tap
+    for (int i = 0; i < 1500; i++) begin
+      offer(0, next_segment(0, (i % 2) ? word_a1 : word_a0, MODE_RANDOM));
+      offer(1, next_segment(1, (i % 2) ? word_b1 : word_b0, MODE_RANDOM));
+    end
+    drain();
+    for (int flow = 0; flow < 4; flow++) begin
+      check_counters(0, flow_slot[flow]);
+      check_counters(1, flow_slot[flow]);
+    end
+
+    // one flow two cycles apart, then one flow and one counter word four cycles apart
+    for (int i = 0; i < 1000; i++) begin
+      offer(0, next_segment(0, single_a, MODE_RANDOM));
+      offer(1, next_segment(1, single_b, MODE_RANDOM));
+    end
+    for (int i = 0; i < 1000; i++) begin
+      offer(0, next_segment(0, (i % 2) ? other_a : single_a, MODE_RANDOM));
+      offer(1, next_segment(1, (i % 2) ? other_b : single_b, MODE_RANDOM));
+    end
+    for (int i = 0; i < 1000; i++) begin
+      offer(0, next_segment(0, (i % 2) ? other_a : ((i % 4) ? word_a1 : word_a0), MODE_RANDOM));
+      offer(1, next_segment(1, (i % 2) ? other_b : ((i % 4) ? word_b1 : word_b0), MODE_RANDOM));
+    end
+    drain();
+    for (int flow = 0; flow < 8; flow++) begin
+      check_counters(0, flow_slot[flow]);
+      check_counters(1, flow_slot[flow]);
+    end
+
+    // reads and clears of both halves while both flows of the word update
+    for (int i = 0; i < 3000; i++) begin
+      offer(0, next_segment(0, (i % 2) ? word_a1 : word_a0, MODE_RANDOM));
+      offer(1, next_segment(1, (i % 2) ? word_b1 : word_b0, MODE_RANDOM));
+    end
+    for (int i = 0; i < 8; i++) begin
+      check_counters(0, flow_slot[word_a0 + (i % 2)]);
+      check_counters(1, flow_slot[word_b0 + (i % 2)]);
+      check_counters(0, flow_slot[word_b0]);
+    end
+    drain();
+    for (int flow = 0; flow < 4; flow++) begin
+      check_counters(0, flow_slot[flow]);
+      check_counters(1, flow_slot[flow]);
+    end
+
+    drain();
+  endtask
+
+  // DR-5 a flow replaced in its slot while the old and new flows stream at full rate on both taps
+  task automatic test_replace();
+    int incumbent;
+    int newcomer;
+    int way = 3;
+    bit answered;
+    start_up();
+    incumbent = new_flow(32'h1000_0000);
+    newcomer = flow_with_index(way, way_index(flow_tuple[incumbent], way));
+    send_top[0][newcomer] = 32'h9000_0000;
+    send_top[1][newcomer] = 32'h9000_0000;
+    flow_slot[incumbent] = 10'd77;
+    flow_slot[newcomer] = 10'd77;
+    table_request(placer.place_at(incumbent, flow_tuple[incumbent], flow_slot[incumbent], way), answered);
+    for (int round = 0; round < 16; round++) begin
+      int start[TAPS];
+      int swap;
+      start = accepted_count;
+      for (int i = 0; i < 160; i++) begin
+        offer(0, next_segment(0, (i % 2) ? newcomer : incumbent, MODE_CONTIGUOUS));
+        offer(1, next_segment(1, (i % 2) ? newcomer : incumbent, MODE_CONTIGUOUS));
+      end
+      while (accepted_count[0] < start[0] + 40 + 2 * round || accepted_count[1] < start[1] + 40)
+        @(negedge core_clk);
+      table_request(placer.place_at(newcomer, flow_tuple[newcomer], flow_slot[newcomer], way), answered);
+      drain();
+      swap = incumbent;
+      incumbent = newcomer;
+      newcomer = swap;
+    end
+    check_counters(0, 10'd77);
+    check_counters(1, 10'd77);
+    drain();
+    $display("replace: the new flow's first descriptor issued two cycles after the clear in %0d rounds on tap A, %0d on tap B",
+             successor_seen[0], successor_seen[1]);
+    if (successor_seen[0] == 0 || successor_seen[1] == 0)
+      fail("no round put the new flow's descriptor two cycles after the clear on both taps");
+  endtask
+
+  // Random and long stalls of evt_tready under full-rate traffic
+  task automatic test_backpressure();
+    int first;
+    start_up();
+    for (int i = 0; i < 48; i++)
+      void'(new_flow(random32()));
+    load_flows(0, 48);
+    phase_group_count = 6;
+    phase_group_size = 8;
+    phase_segments = 10;
+    phase_mode = MODE_RANDOM;
+    fork
+      run_phases(24);
+      begin : stalls
+        tready_mode = 1;
+        tready_percent = 50;
+        wait_core(1500);
+        tready_mode = 2;
+        ready_low_seen = '{0, 0};
+        wait_core(1200);
+        if (ready_low_seen[0] == 0 || ready_low_seen[1] == 0)
+          fail("a long stall never filled the FIFOs");
+        tready_mode = 1;
+        tready_percent = 10;
+        wait_core(1500);
+        tready_percent = 90;
+        wait_core(1000);
+        tready_mode = 2;
+        wait_core(500);
+        tready_mode = 1;
+        tready_percent = 30;
+      end
+    join
+    drain();
+    tready_mode = 0;
+    for (int flow = 0; flow < 48; flow += 7) begin
+      check_counters(0, flow_slot[flow]);
+      check_counters(1, flow_slot[flow]);
+    end
+    drain();
+  endtask
+
+  // RESET TESTS
+  bit background_on = 1'b0;
+  int background_first[TAPS] = '{0, 0};
+  int background_count[TAPS] = '{1, 1};
+
+  // Tap A and tap B run disjoint flows here, so a dropped descriptor never moves tap B's view of a mark
+  task automatic background_traffic();
+    while (background_on) begin
+      for (int tap = 0; tap < TAPS; tap++)
+        while (offer_queue[tap].size() < 24)
+          offer(tap, next_segment(tap, background_first[tap] + random_below(background_count[tap]), MODE_RANDOM));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // A descriptor offered on the first tap edge after the release
+  function automatic void offer_first_cycle(int tap);
+    first_offer_desc[tap] = next_segment(tap, background_first[tap], MODE_RANDOM);
+    first_offer[tap] = 1'b1;
+  endfunction
+
+  task automatic pulse_tap_reset(int tap, real length);
+    realtime asserted_at = $realtime;
+    if (tap == 0)
+      tapa_rst_n = 1'b0;
+    else
+      tapb_rst_n = 1'b0;
+    #(length);
+    if (tap == 0)
+      tapa_rst_n = 1'b1;
+    else
+      tapb_rst_n = 1'b1;
+    offer_first_cycle(tap);
+    fork
+      forget_dropped(tap, asserted_at);
+    join_none
+  endtask
+
+  // A ring request whose first byte goes out on the first ring edge after a release. The interface lets
+  // the block drop it, since the ring side may still be in reset, so it is sent again if no answer came.
+  task automatic ring_first_cycle(string after);
+    logic [7:0] request[$] = '{8'h04, 8'h00};
+    bit answered;
+    ring_request(request, 5, answered, 40, 1'b1);
+    if (answered && (ring_response.size() != 5 || ring_response[0] != 8'h84
+                     || {ring_response[1], ring_response[2], ring_response[3], ring_response[4]} != REG_ID_VALUE))
+      fail($sformatf("READ_REG ID on the first ring edge after %s was answered %0d bytes starting %02h", after,
+                     ring_response.size(), ring_response[0]));
+    if (!answered) begin
+      ring_first_dropped++;
+      expect_register(8'h00, REG_ID_VALUE);
+    end else begin
+      ring_first_answered++;
+    end
+  endtask
+
+  task automatic pulse_ring_reset(real length);
+    ring_rst_n = 1'b0;
+    #(length);
+    ring_rst_n = 1'b1;
+    ring_first_cycle("ring_rst_n");
+  endtask
+
+  // The core reset clears the flow table, so the host loads its flows again after the init
+  task automatic pulse_core_reset(real length, int first_flow, int flow_count);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+    offer_first_cycle(0);
+    offer_first_cycle(1);
+    ring_first_cycle("core_rst_n");
+    wait_init();
+    load_flows(first_flow, flow_count);
+  endtask
+
+  // Assert a ring reset a given number of ring edges into a request, then send a request at once after it
+  task automatic ring_reset_into(logic [7:0] request[$], int response_length, int offset, bit core_side);
+    bit answered;
+    fork
+      ring_request(request, response_length, answered, 200);
+      begin
+        while (ring_transmit.size() == 0)
+          @(negedge ring_clk);
+        repeat (offset)
+          @(negedge ring_clk);
+        #(RING_PERIOD / 4.0);
+        if (core_side)
+          core_rst_n = 1'b0;
+        else
+          ring_rst_n = 1'b0;
+        #(core_side ? 36.0 : 64.0);
+      end
+    join
+    if (core_side) begin
+      core_rst_n = 1'b1;
+      ring_first_cycle("core_rst_n");
+    end else begin
+      ring_rst_n = 1'b1;
+      ring_first_cycle("ring_rst_n");
+    end
+  endtask
+
+  task automatic all_resets(real skew);
+    realtime asserted_at = $realtime;
+    core_rst_n = 1'b0;
+    #(real'(random_below(int'(skew * 1000.0))) / 1000.0);
+    tapa_rst_n = 1'b0;
+    #(real'(random_below(int'(skew * 1000.0))) / 1000.0);
+    tapb_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #36.0;
+    tapa_rst_n = 1'b1;
+    offer_first_cycle(0);
+    core_rst_n = 1'b1;
+    #(real'(random_below(int'(skew * 1000.0))) / 1000.0);
+    tapb_rst_n = 1'b1;
+    offer_first_cycle(1);
+    #28.0;
+    ring_rst_n = 1'b1;
+    ring_first_cycle("all resets");
+    fork
+      forget_dropped(0, asserted_at + skew);
+      forget_dropped(1, asserted_at + 2.0 * skew);
+    join_none
+  endtask
+
+  task automatic reset_set_up();
+    start_up();
+    for (int i = 0; i < 8; i++)
+      void'(new_flow(random32()));
+    load_flows(0, 8);
+    background_first = '{0, 4};
+    background_count = '{4, 4};
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_core(1500);
+  endtask
+
+  task automatic reset_wind_down();
+    background_on = 1'b0;
+    wait_core(2);
+    drain();
+    for (int flow = 0; flow < 8; flow += 3) begin
+      check_counters(0, flow_slot[flow]);
+      check_counters(1, flow_slot[flow]);
+    end
+    read_register(8'h02, readback, answered_dummy);
+    read_register(8'h03, readback, answered_dummy);
+    drain();
+    $display("resets: a request on the first ring edge after a release was answered %0d times and dropped %0d times",
+             ring_first_answered, ring_first_dropped);
+  endtask
+
+  // DR-6, DR-9 and R2-3: each reset alone in mid-traffic at its minimum length, all together, and an
+  // access on the first edge after each
+  task automatic test_resets();
+    logic [7:0] pipe_request[$] = '{8'h03, 8'h83, 8'hFF};
+    reset_set_up();
+    pulse_tap_reset(0, 36.0);
+    wait_core(800);
+    pulse_tap_reset(1, 36.0);
+    wait_core(800);
+    fork
+      pulse_tap_reset(0, 36.0);
+      pulse_tap_reset(1, 36.0);
+    join
+    wait_core(800);
+    pulse_ring_reset(64.0);
+    wait_core(300);
+    ring_reset_into(pipe_request, 9, 8, 1'b0);
+    wait_core(300);
+    pulse_core_reset(36.0, 0, 8);
+    wait_core(1500);
+    all_resets(3.0);
+    wait_init();
+    load_flows(0, 8);
+    wait_core(1500);
+    reset_wind_down();
+  endtask
+
+  // The assertion swept across a tap clock period and across a ring transfer, from a random start
+  task automatic test_reset_sweep();
+    logic [7:0] requests[3][$] = '{'{8'h04, 8'h01}, '{8'h03, 8'h83, 8'hFE}, '{8'h03, 8'h03, 8'hFD}};
+    int lengths[3] = '{5, 9, 9};
+    reset_set_up();
+    for (int step = 0; step < 10; step++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (tap == 0)
+          @(posedge tapa_clk);
+        else
+          @(posedge tapb_clk);
+        #(TAP_PERIOD * real'(step) / 10.0);
+        pulse_tap_reset(tap, 36.0);
+        wait_core(120);
+      end
+    end
+    for (int step = 0; step < 4; step++) begin
+      @(posedge tapa_clk);
+      #(TAP_PERIOD * real'(step) / 4.0);
+      pulse_core_reset(36.0, 0, 8);
+      wait_core(400);
+    end
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < lengths[kind] + 3 + RING_RESPONSE_CYCLES + 2; offset += (kind == 0 ? 1 : 2)) begin
+        ring_reset_into(requests[kind], lengths[kind], offset, 1'b0);
+        wait_core(40);
+      end
+    for (int offset = 0; offset < 24; offset += 8) begin
+      ring_reset_into(requests[1], 9, offset, 1'b1);
+      wait_init();
+      load_flows(0, 8);
+      wait_core(200);
+    end
+    for (int round = 0; round < 2; round++) begin
+      all_resets(8.0);
+      wait_init();
+      load_flows(0, 8);
+      wait_core(600);
+    end
+    reset_wind_down();
+  endtask
+
   task automatic finish_run();
     $display("events: tap A %0d, tap B %0d (hits %0d, %0d), dropped by resets %0d, %0d",
              event_count[0], event_count[1], hit_count[0], hit_count[1], dropped_count[0], dropped_count[1]);
@@ -1450,6 +2136,7 @@ module whitethroat_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace_slot=%d", trace_slot));
+    void'($value$plusargs("error_lines=%d", error_lines));
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(random32());
     tap_phase[0] = real'(random_below(1111)) / 1000.0;
@@ -1469,7 +2156,31 @@ module whitethroat_tb;
       end
       "random": begin
         test_random();
-        require_events(18000, 18000);
+        require_events(2400, 2400);
+      end
+      "ring": begin
+        test_ring();
+        require_events(67000, 67000);
+      end
+      "counters": begin
+        test_counters();
+        require_events(7000, 7000);
+      end
+      "replace": begin
+        test_replace();
+        require_events(2500, 2500);
+      end
+      "backpressure": begin
+        test_backpressure();
+        require_events(1900, 1900);
+      end
+      "resets": begin
+        test_resets();
+        require_events(3000, 3000);
+      end
+      "reset_sweep": begin
+        test_reset_sweep();
+        require_events(8000, 8000);
       end
       "window_edge": begin
         test_window_edge();
