@@ -15,17 +15,14 @@ module tlc_range_classify #(
   output logic                       seq_end_le_window,
   output logic                       window_lt_next,
   output logic                       seq_start_lt_next,
+  output logic                       retransmitted,          // below the window or inside a range
   output logic                       clamped_flag,
   output logic                       lowest_flag,
   output logic [INTERVALS-1:0]       start_le_seq_start,
   output logic [INTERVALS-1:0]       start_le_seq_end,
-  output logic [INTERVALS-1:0]       start_le_window,
   output logic [INTERVALS-1:0]       end_ge_seq_start,
   output logic [INTERVALS-1:0]       end_ge_seq_end,
-  output logic [INTERVALS-1:0]       end_ge_window,
-  output logic [INTERVALS-1:0]       end_le_window,
   output logic [INTERVALS-1:0]       end_le_window_next,
-  output logic [INTERVALS-1:0]       start_lt_window,
   output logic [INTERVALS-1:0]       start_lt_window_next
 );
 
@@ -97,17 +94,16 @@ module tlc_range_classify #(
 
   assign lowest_flag = !(mark_set && seq_le(range_start[0], mark));
 
+  // CLASS
+  assign retransmitted = !list_empty && (seq_end_le_window || |(range_valid & start_le_seq_start & end_ge_seq_end));
+
   // PER-RANGE COMPARISONS
   for (genvar i = 0; i < INTERVALS; i++) begin : g_range
     assign start_le_seq_start[i] = seq_le(range_start[i], seq_start);
     assign start_le_seq_end[i] = seq_le(range_start[i], seq_end);
-    assign start_le_window[i] = seq_le(range_start[i], window);
     assign end_ge_seq_start[i] = seq_le(seq_start, range_end[i]);
     assign end_ge_seq_end[i] = seq_le(seq_end, range_end[i]);
-    assign end_ge_window[i] = seq_le(window, range_end[i]);
-    assign end_le_window[i] = seq_le(range_end[i], window);
     assign end_le_window_next[i] = seq_le(range_end[i], window_next);
-    assign start_lt_window[i] = seq_lt(range_start[i], window);
     assign start_lt_window_next[i] = seq_lt(range_start[i], window_next);
   end
 

@@ -341,17 +341,14 @@ module tlc_tap_engine
   logic [1:0]              source_seq_end_le_window;
   logic [1:0]              source_window_lt_next;
   logic [1:0]              source_seq_start_lt_next;
+  logic [1:0]              source_retransmitted;
   logic [1:0]              source_clamped_flag;
   logic [1:0]              source_lowest_flag;
   logic [1:0][N-1:0]       source_start_le_seq_start;
   logic [1:0][N-1:0]       source_start_le_seq_end;
-  logic [1:0][N-1:0]       source_start_le_window;
   logic [1:0][N-1:0]       source_end_ge_seq_start;
   logic [1:0][N-1:0]       source_end_ge_seq_end;
-  logic [1:0][N-1:0]       source_end_ge_window;
-  logic [1:0][N-1:0]       source_end_le_window;
   logic [1:0][N-1:0]       source_end_le_window_next;
-  logic [1:0][N-1:0]       source_start_lt_window;
   logic [1:0][N-1:0]       source_start_lt_window_next;
 
   // The window of a list lies 2^30 below its top end. Results carry it, memory words do not.
@@ -392,17 +389,14 @@ module tlc_tap_engine
       .seq_end_le_window    (source_seq_end_le_window[src]),
       .window_lt_next       (source_window_lt_next[src]),
       .seq_start_lt_next    (source_seq_start_lt_next[src]),
+      .retransmitted        (source_retransmitted[src]),
       .clamped_flag         (source_clamped_flag[src]),
       .lowest_flag          (source_lowest_flag[src]),
       .start_le_seq_start   (source_start_le_seq_start[src]),
       .start_le_seq_end     (source_start_le_seq_end[src]),
-      .start_le_window      (source_start_le_window[src]),
       .end_ge_seq_start     (source_end_ge_seq_start[src]),
       .end_ge_seq_end       (source_end_ge_seq_end[src]),
-      .end_ge_window        (source_end_ge_window[src]),
-      .end_le_window        (source_end_le_window[src]),
       .end_le_window_next   (source_end_le_window_next[src]),
-      .start_lt_window      (source_start_lt_window[src]),
       .start_lt_window_next (source_start_lt_window_next[src])
     );
   end
@@ -413,17 +407,14 @@ module tlc_tap_engine
   logic         seq_end_le_window;
   logic         window_lt_next;
   logic         seq_start_lt_next;
+  logic         retransmitted;
   logic         clamped_flag;
   logic         lowest_flag;
   logic [N-1:0] start_le_seq_start;
   logic [N-1:0] start_le_seq_end;
-  logic [N-1:0] start_le_window;
   logic [N-1:0] end_ge_seq_start;
   logic [N-1:0] end_ge_seq_end;
-  logic [N-1:0] end_ge_window;
-  logic [N-1:0] end_le_window;
   logic [N-1:0] end_le_window_next;
-  logic [N-1:0] start_lt_window;
   logic [N-1:0] start_lt_window_next;
   logic         take;
 
@@ -433,6 +424,7 @@ module tlc_tap_engine
   assign seq_end_le_window = source_seq_end_le_window[take];
   assign window_lt_next = source_window_lt_next[take];
   assign seq_start_lt_next = source_seq_start_lt_next[take];
+  assign retransmitted = source_retransmitted[take];
   assign clamped_flag = source_clamped_flag[take];
   assign lowest_flag = source_lowest_flag[take];
 
@@ -442,17 +434,16 @@ module tlc_tap_engine
     assign take_range = pick_ahead_s7[i];
     assign start_le_seq_start[i] = source_start_le_seq_start[take_range][i];
     assign start_le_seq_end[i] = source_start_le_seq_end[take_range][i];
-    assign start_le_window[i] = source_start_le_window[take_range][i];
     assign end_ge_seq_start[i] = source_end_ge_seq_start[take_range][i];
     assign end_ge_seq_end[i] = source_end_ge_seq_end[take_range][i];
-    assign end_ge_window[i] = source_end_ge_window[take_range][i];
-    assign end_le_window[i] = source_end_le_window[take_range][i];
     assign end_le_window_next[i] = source_end_le_window_next[take_range][i];
-    assign start_lt_window[i] = source_start_lt_window[take_range][i];
     assign start_lt_window_next[i] = source_start_lt_window_next[take_range][i];
   end
 
   // CYCLE 8 REGISTERS
+  // The update decision is registered, so the wide result select in cycle 8 starts from flops.
+  logic               update_s8;
+  logic               keep_s8;
   logic [N-1:0][31:0] cur_start_s8;
   logic [N-1:0][31:0] cur_end_s8;
   logic [N-1:0]       cur_flag_s8;
@@ -466,14 +457,15 @@ module tlc_tap_engine
   logic               lowest_flag_s8;
   logic [N-1:0]       start_le_seq_start_s8;
   logic [N-1:0]       start_le_seq_end_s8;
-  logic [N-1:0]       start_le_window_s8;
   logic [N-1:0]       end_ge_seq_start_s8;
   logic [N-1:0]       end_ge_seq_end_s8;
-  logic [N-1:0]       end_ge_window_s8;
-  logic [N-1:0]       end_le_window_s8;
   logic [N-1:0]       end_le_window_next_s8;
-  logic [N-1:0]       start_lt_window_s8;
   logic [N-1:0]       start_lt_window_next_s8;
+
+  always_ff @(posedge clk) begin
+    update_s8 <= list_s7 && !length_zero_s7 && !retransmitted;
+    keep_s8 <= list_s7 && (length_zero_s7 || retransmitted);
+  end
 
   always_ff @(posedge clk) begin
     if (list_s7) begin
@@ -490,13 +482,9 @@ module tlc_tap_engine
       lowest_flag_s8 <= lowest_flag;
       start_le_seq_start_s8 <= start_le_seq_start;
       start_le_seq_end_s8 <= start_le_seq_end;
-      start_le_window_s8 <= start_le_window;
       end_ge_seq_start_s8 <= end_ge_seq_start;
       end_ge_seq_end_s8 <= end_ge_seq_end;
-      end_ge_window_s8 <= end_ge_window;
-      end_le_window_s8 <= end_le_window;
       end_le_window_next_s8 <= end_le_window_next;
-      start_lt_window_s8 <= start_lt_window;
       start_lt_window_next_s8 <= start_lt_window_next;
     end
   end
@@ -514,8 +502,8 @@ module tlc_tap_engine
   tlc_range_merge #(
     .INTERVALS (INTERVALS)
   ) u_merge (
-    .segment              (op_s8 == OP_DESC && hit_s8),
-    .clear                (op_s8 == OP_CLEAR),
+    .update               (update_s8),
+    .keep                 (keep_s8),
     .length_zero          (length_zero_s7),
     .range_start          (cur_start_s8),
     .range_end            (cur_end_s8),
@@ -533,13 +521,9 @@ module tlc_tap_engine
     .lowest_flag          (lowest_flag_s8),
     .start_le_seq_start   (start_le_seq_start_s8),
     .start_le_seq_end     (start_le_seq_end_s8),
-    .start_le_window      (start_le_window_s8),
     .end_ge_seq_start     (end_ge_seq_start_s8),
     .end_ge_seq_end       (end_ge_seq_end_s8),
-    .end_ge_window        (end_ge_window_s8),
-    .end_le_window        (end_le_window_s8),
     .end_le_window_next   (end_le_window_next_s8),
-    .start_lt_window      (start_lt_window_s8),
     .start_lt_window_next (start_lt_window_next_s8),
     .seg_class            (seg_class),
     .next_start           (next_start),
