@@ -4,6 +4,7 @@ module tlc_event_queue
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 core_rst_n,   // raw, for the assertions only
   input  logic                 a_valid,      // cycle 10
   input  logic [EVT_WIDTH-1:0] a_data,
   input  logic                 b_valid,
@@ -17,61 +18,96 @@ module tlc_event_queue
   localparam int DEPTH = 16;
 
   // QUEUE
+  // The pointers are one-hot, so each select reaches the 128 bits of its entry without a decoder
   logic [EVT_WIDTH-1:0] entry [DEPTH];
-  logic [3:0]           write_pointer;
-  logic [3:0]           read_pointer;
+  logic [DEPTH-1:0]     write_select;
+  logic [DEPTH-1:0]     read_select;
   logic [4:0]           occupancy;
   logic                 push;
+  logic [EVT_WIDTH-1:0] push_data;
   logic [4:0]           occupancy_pushed;
-  logic                 load;
 
   assign push = a_valid | b_valid;
+  assign push_data = a_valid ? a_data : b_data;
   assign occupancy_pushed = occupancy + {4'd0, push};
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= a_valid ? a_data : b_data;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (push && write_select[index]) begin
+        entry[index] <= push_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
       occupancy <= '0;
     end else begin
-      write_pointer <= write_pointer + {3'd0, push};
-      read_pointer <= pop ? read_pointer + 4'd1 : read_pointer;
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
       occupancy <= pop ? occupancy_pushed - 5'd1 : occupancy_pushed;
     end
   end
 
-  // OUTPUT REGISTER
-  // tready only enables the register, so tvalid never depends on it within a cycle
-  assign load = ~evt_tvalid | evt_tready;
-  assign pop = load & (occupancy != 5'd0);
+  // OUTPUT STAGE
+  // The output register has a skid register behind it, and the queue moves an event out only while the skid
+  // register is free. The pop, the occupancy and the credits then never see tready, which only chooses
+  // between values that are ready at the start of the cycle.
+  logic                 skid_valid;
+  logic [EVT_WIDTH-1:0] skid_data;
+  logic [EVT_WIDTH-1:0] head;
+  logic [EVT_WIDTH-1:0] next_data;
+  logic                 output_free;
+
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | (entry[index] & {EVT_WIDTH{read_select[index]}});
+    end
+  end
+
+  assign pop = ~skid_valid & (occupancy != 5'd0);
+  assign next_data = skid_valid ? skid_data : head;
+  assign output_free = ~evt_tvalid | evt_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       evt_tvalid <= 1'b0;
-    end else if (load) begin
-      evt_tvalid <= occupancy != 5'd0;
+      skid_valid <= 1'b0;
+    end else begin
+      evt_tvalid <= evt_tready ? skid_valid | pop : evt_tvalid | pop;
+      skid_valid <= ~evt_tready & (skid_valid | (pop & evt_tvalid));
     end
   end
 
-  // The data register loads whenever it may, so tready meets only one gate before the enables. It then takes
-  // a stale entry while the queue is empty, which tvalid low covers.
+  // Both data registers load whenever they may. A stale entry taken while nothing is popped is covered by
+  // the valid flags.
   always_ff @(posedge clk) begin
-    if (load) begin
-      evt_tdata <= entry[read_pointer];
+    if (output_free) begin
+      evt_tdata <= next_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_data <= head;
     end
   end
 
   // INTERFACE RULES
+  // The raw reset also holds the checks off, because the synchronized reset is random at power-up until
+  // its synchronizer has filled.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && core_rst_n) begin
       assert (!(a_valid && b_valid));
       assert (!(push && occupancy == 5'(DEPTH)));
+      assert (!(skid_valid && !evt_tvalid));
     end
   end
 

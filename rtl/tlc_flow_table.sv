@@ -4,6 +4,7 @@ module tlc_flow_table
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 core_rst_n,   // raw, for the assertions only
   input  logic                                 init_active,
   input  logic [WAY_INDEX_WIDTH-1:0]           init_address,
   input  logic                                 write,        // cycle 1
@@ -56,8 +57,10 @@ module tlc_flow_table
   end
 
   // INTERFACE RULES
+  // The raw reset also holds the checks off, because the synchronized reset is random at power-up until
+  // its synchronizer has filled.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && core_rst_n) begin
       assert (!(lookup && way_write != '0));
     end
   end

@@ -4,6 +4,7 @@ module tlc_issue
 (
   input  logic       clk,
   input  logic       rst,
+  input  logic       core_rst_n, // raw, for the assertions only
   input  logic       init_done,
   input  logic       a_not_empty,
   input  logic       b_not_empty,
@@ -34,22 +35,27 @@ module tlc_issue
   end
 
   // EVENT CREDITS
-  // Every issued descriptor holds a queue entry until its event moves to the output register. The pop
-  // follows tready late in the cycle, so it only selects between two sums.
+  // Every issued descriptor holds a queue entry until its event moves to the output stage. The issue
+  // decision comes late in the cycle behind the FIFO flags and the core reset, so it and the pop only
+  // choose between counts made from the register.
   logic [4:0] reserved;
-  logic [4:0] reserved_issued;
+  logic [4:0] reserved_up;
+  logic [4:0] reserved_down;
   logic       credit;
   logic       desc_issue;
 
   assign credit = reserved < 5'(QUEUE_DEPTH);
   assign desc_issue = a_read | b_read;
-  assign reserved_issued = reserved + {4'd0, desc_issue};
+  assign reserved_up = reserved + 5'd1;
+  assign reserved_down = reserved - 5'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved <= '0;
-    end else begin
-      reserved <= event_pop ? reserved_issued - 5'd1 : reserved_issued;
+    end else if (desc_issue && !event_pop) begin
+      reserved <= reserved_up;
+    end else if (event_pop && !desc_issue) begin
+      reserved <= reserved_down;
     end
   end
 
@@ -92,8 +98,10 @@ module tlc_issue
   end
 
   // INTERFACE RULES
+  // The raw reset also holds the checks off, because the synchronized reset is random at power-up until
+  // its synchronizer has filled.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && core_rst_n) begin
       assert (!(event_pop && reserved == 5'd0));
       assert (!(ring_b_turn && !b_turn));
     end

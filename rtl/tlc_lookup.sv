@@ -4,6 +4,7 @@ module tlc_lookup
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       core_rst_n,         // raw, for the assertions only
   input  logic                       init_active,
   input  logic [WAY_INDEX_WIDTH-1:0] init_address,
   input  logic [1:0]                 issued_op,          // cycle 0
@@ -77,6 +78,7 @@ module tlc_lookup
   tlc_flow_table u_table (
     .clk          (clk),
     .rst          (rst),
+    .core_rst_n   (core_rst_n),
     .init_active  (init_active),
     .init_address (init_address),
     .write        (table_write_1),

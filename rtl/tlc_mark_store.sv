@@ -2,6 +2,7 @@
 module tlc_mark_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        core_rst_n,  // raw, for the assertions only
   input  logic        init_active,
   input  logic [6:0]  init_addr,
   input  logic        we,
@@ -61,9 +62,10 @@ module tlc_mark_store (
   assign read_word = file_rdata[read_file];
   assign rdata = read_half ? read_word[63:32] : read_word[31:0];
 
-  // The register file gives no defined result for one word read and written on the same edge.
+  // The register file gives no defined result for one word read and written on the same edge. The raw
+  // reset also holds the check off, because the synchronized reset is random at power-up.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && core_rst_n) begin
       assert (!(we && re && wslot[9:1] == rslot[9:1]))
       else $error("mark store: word %0d read and written on one edge", rslot[9:1]);
     end

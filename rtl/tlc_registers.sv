@@ -15,9 +15,12 @@ module tlc_registers
 );
 
   // MISS COUNTERS
-  // A miss in the cycle of a clearing read is kept as the first count after it
+  // A miss in the cycle of a clearing read is kept as the first count after it. A flag marks a saturated
+  // count, so the 32-bit compare runs beside the increment and not ahead of its enable.
   logic [31:0] miss_a_count;
   logic [31:0] miss_b_count;
+  logic        miss_a_full;
+  logic        miss_b_full;
   logic        clear_a;
   logic        clear_b;
 
@@ -27,20 +30,26 @@ module tlc_registers
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_a_count <= '0;
+      miss_a_full <= 1'b0;
     end else if (clear_a) begin
       miss_a_count <= {31'd0, miss_a};
-    end else if (miss_a && miss_a_count != '1) begin
+      miss_a_full <= 1'b0;
+    end else if (miss_a && !miss_a_full) begin
       miss_a_count <= miss_a_count + 32'd1;
+      miss_a_full <= miss_a_count == 32'hFFFF_FFFE;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       miss_b_count <= '0;
+      miss_b_full <= 1'b0;
     end else if (clear_b) begin
       miss_b_count <= {31'd0, miss_b};
-    end else if (miss_b && miss_b_count != '1) begin
+      miss_b_full <= 1'b0;
+    end else if (miss_b && !miss_b_full) begin
       miss_b_count <= miss_b_count + 32'd1;
+      miss_b_full <= miss_b_count == 32'hFFFF_FFFE;
     end
   end
 

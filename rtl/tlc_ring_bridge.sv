@@ -4,6 +4,7 @@ module tlc_ring_bridge
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       core_rst_n,         // raw, for the assertions only
   input  logic                       bridge_reset,       // ring or core reset, synchronized into the core clock
   input  logic                       request_toggle,     // ring clock, held
   input  logic [7:0]                 request_opcode,
@@ -196,8 +197,10 @@ module tlc_ring_bridge
   end
 
   // INTERFACE RULES
+  // The raw reset also holds the checks off, because the synchronized reset is random at power-up until
+  // its synchronizer has filled.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && core_rst_n) begin
       assert (!(cread_valid && state != WAIT_DATA));
     end
   end

@@ -42,10 +42,11 @@ module tlc_ring_node
     in_data <= ring_in_data;
   end
 
+  // Both flags reset high, so a frame already under way at release is ignored until the flag falls
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_frame <= 1'b0;
-      frame_before <= 1'b0;
+      in_frame <= 1'b1;
+      frame_before <= 1'b1;
     end else begin
       in_frame <= ring_in_frame;
       frame_before <= in_frame;

@@ -7,6 +7,7 @@ module tlc_tap_engine
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         core_rst_n,   // raw, for the assertions only
   input  logic         init_active,
   input  logic [7:0]   init_addr,
   input  logic [1:0]   op,
@@ -103,8 +104,10 @@ module tlc_tap_engine
 
   // Ops of one tap come at least two cycles apart, so the data registers below hold for two
   // cycles and later stages read them in the cycle after their own.
+  // The raw reset also holds the checks off, because the synchronized reset is random at power-up until
+  // its synchronizer has filled.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && core_rst_n) begin
       assert (!(op != OP_NONE && op_s6 != OP_NONE))
       else $error("tap engine: ops in adjacent cycles");
     end
@@ -222,7 +225,7 @@ module tlc_tap_engine
 
   // Reads and writes of one tap fall on edges of opposite parity.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && core_rst_n) begin
       assert (!(list_read && list_write))
       else $error("tap engine: list read and write on one edge");
       assert (!(count_read && count_write))

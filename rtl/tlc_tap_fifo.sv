@@ -4,6 +4,8 @@ module tlc_tap_fifo (
   input  logic         core_clk,
   input  logic         tap_reset,    // tap or core reset, synchronized into the tap clock
   input  logic         core_reset,   // tap or core reset, synchronized into the core clock
+  input  logic         tap_rst_n,    // raw, for the assertions only
+  input  logic         core_rst_n,   // raw, for the assertions only
   input  logic         tap_valid,
   output logic         tap_ready,
   input  logic [191:0] tap_desc,
@@ -74,7 +76,6 @@ module tlc_tap_fifo (
   logic [6:0] read_gray;
   logic [6:0] read_gray_tap;
   logic [6:0] read_pointer_tap;
-  logic [6:0] used;
 
   tlc_sync #(
     .STAGES (2),
@@ -86,23 +87,49 @@ module tlc_tap_fifo (
     .q   (read_gray_tap)
   );
 
-  always_comb begin
-    for (int index = 0; index < 7; index++) begin
-      read_pointer_tap[index] = ^(read_gray_tap >> index);
+  // The decoded pointer is registered to keep the Gray decode off the ready path. Ready then sees a read one
+  // tap cycle later, which only holds it low a cycle longer.
+  always_ff @(posedge tap_clk) begin
+    if (tap_reset) begin
+      read_pointer_tap <= '0;
+    end else begin
+      for (int index = 0; index < 7; index++) begin
+        read_pointer_tap[index] <= ^(read_gray_tap >> index);
+      end
     end
   end
 
-  // The staged descriptor already holds an entry, so it counts as used
-  assign used = write_pointer + {6'd0, stage_valid} - read_pointer_tap;
+  // ACCEPT POINTER
+  // Counts the descriptors written or staged. A descriptor accepted on the first edge of a reset is dropped,
+  // and the clear puts the count right again while ready is low.
+  logic [6:0] accept_pointer;
+  logic [6:0] accept_next;
+
+  assign accept_next = accept_pointer + 7'd1;
+
+  always_ff @(posedge tap_clk) begin
+    if (tap_clear) begin
+      accept_pointer <= '0;
+    end else if (accept) begin
+      accept_pointer <= accept_next;
+    end
+  end
 
   // READY
+  // Ready never lets the accept pointer run more than 64 ahead of the tap's view of the read pointer, and
+  // that view only lags. The FIFO is therefore full exactly when the two are 64 apart, so equality compares
+  // stand in for a subtract.
+  logic [6:0] full_pointer;
+
+  assign full_pointer = {~read_pointer_tap[6], read_pointer_tap[5:0]};
+
   always_ff @(posedge tap_clk) begin
     if (tap_reset) begin
       tap_ready <= 1'b0;
     end else if (accept) begin
-      tap_ready <= used < 7'd63;
+      tap_ready <= accept_next != full_pointer;
     end else begin
-      tap_ready <= used < 7'd64;
+      tap_ready <= accept_pointer != full_pointer;
     end
   end
 
@@ -173,14 +200,17 @@ module tlc_tap_fifo (
   end
 
   // INTERFACE RULES
+  // The raw reset also holds the checks off, because the synchronized reset is random at power-up until
+  // its synchronizer has filled.
   always_ff @(posedge tap_clk) begin
-    if (!tap_reset) begin
+    if (!tap_reset && tap_rst_n && core_rst_n) begin
       assert (!(write_enable && (write_pointer - read_pointer_tap) == 7'd64));
+      assert ((accept_pointer - read_pointer_tap) <= 7'd64);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (!core_reset && tap_rst_n && core_rst_n) begin
       assert (!(read && !not_empty));
     end
   end

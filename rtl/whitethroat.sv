@@ -186,6 +186,8 @@ module whitethroat
     .core_clk   (core_clock),
     .tap_reset  (tapa_reset | core_reset_tapa),
     .core_reset (tapa_reset_core | core_reset),
+    .tap_rst_n  (tapa_rst_n),
+    .core_rst_n (core_rst_n),
     .tap_valid  (tapa_valid),
     .tap_ready  (tapa_ready),
     .tap_desc   (tapa_desc),
@@ -199,6 +201,8 @@ module whitethroat
     .core_clk   (core_clock),
     .tap_reset  (tapb_reset | core_reset_tapb),
     .core_reset (tapb_reset_core | core_reset),
+    .tap_rst_n  (tapb_rst_n),
+    .core_rst_n (core_rst_n),
     .tap_valid  (tapb_valid),
     .tap_ready  (tapb_ready),
     .tap_desc   (tapb_desc),
@@ -248,6 +252,7 @@ module whitethroat
   tlc_ring_bridge u_ring_bridge (
     .clk              (core_clock),
     .rst              (core_reset),
+    .core_rst_n       (core_rst_n),
     .bridge_reset     (ring_reset_core | core_reset),
     .request_toggle   (request_toggle),
     .request_opcode   (request_opcode),
@@ -279,6 +284,7 @@ module whitethroat
   tlc_issue u_issue (
     .clk                (core_clock),
     .rst                (core_reset),
+    .core_rst_n         (core_rst_n),
     .init_done          (init_done),
     .a_not_empty        (a_not_empty),
     .b_not_empty        (b_not_empty),
@@ -308,6 +314,7 @@ module whitethroat
   tlc_lookup u_lookup (
     .clk                (core_clock),
     .rst                (core_reset),
+    .core_rst_n         (core_rst_n),
     .init_active        (init_active),
     .init_address       (init_address[WAY_INDEX_WIDTH-1:0]),
     .issued_op          (issued_op),
@@ -348,6 +355,7 @@ module whitethroat
   ) u_engine_a (
     .clk         (core_clock),
     .rst         (core_reset),
+    .core_rst_n  (core_rst_n),
     .init_active (init_active),
     .init_addr   (init_address),
     .op          (op_a),
@@ -375,6 +383,7 @@ module whitethroat
   ) u_engine_b (
     .clk         (core_clock),
     .rst         (core_reset),
+    .core_rst_n  (core_rst_n),
     .init_active (init_active),
     .init_addr   (init_address),
     .op          (op_b),
@@ -399,6 +408,7 @@ module whitethroat
   tlc_mark_store u_mark_store (
     .clk         (core_clock),
     .rst         (core_reset),
+    .core_rst_n  (core_rst_n),
     .init_active (init_active),
     .init_addr   (init_address[6:0]),
     .we          (mark_we),
@@ -427,6 +437,7 @@ module whitethroat
   tlc_event_queue u_event_queue (
     .clk        (core_clock),
     .rst        (core_reset),
+    .core_rst_n (core_rst_n),
     .a_valid    (evt_a_valid),
     .a_data     (evt_a_data),
     .b_valid    (evt_b_valid),
