@@ -24,8 +24,15 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_SOURCES) $(wildcard constraints
 	mv -f $@.new $@
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
-# The flow reads one file, so the shared part is copied into it in place of
-# its source line.
-$(SYNTH_DIR)/$(SYNTH_TOP).sdc: $(FLOW_SDC) constraints/common.sdc
+# The flow copies its one file elsewhere, so each shared file of
+# constraints/ is written into it in place of its source line. A shared file
+# that cannot be read stops the rule.
+$(SYNTH_DIR)/$(SYNTH_TOP).sdc: $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.sdc))
 	mkdir -p $(SYNTH_DIR)
-	awk '/^source .*common\.sdc/ { while ((getline line < "constraints/common.sdc") > 0) print line; next } { print }' $(FLOW_SDC) > $@
+	awk '/^source \[file join \[file dirname \[info script\]\] [a-z_]+\.sdc\]$$/ { \
+	    file = "constraints/" substr($$NF, 1, length($$NF) - 1); \
+	    while ((status = (getline line < file)) > 0) print line; \
+	    if (status < 0) { print "cannot read " file > "/dev/stderr"; exit 1 } \
+	    close(file); next } \
+	  { print }' $(FLOW_SDC) > $@.new
+	mv -f $@.new $@
