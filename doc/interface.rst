@@ -307,8 +307,8 @@ The ring runs on ``ring_clk``. Bytes are sampled and driven at its rising edge.
   response has been sent. A request that begins while another is outstanding is dropped without a response. The
   next request may begin in the cycle after the last response byte.
 - Once the init sequencer has finished, the response begins within 16 ring cycles of the request's last byte.
-  Requests that use the pipe (WRITE_ENTRY, LOAD_FLOW, READ_COUNTERS) wait for the init to end. READ_REG does
-  not.
+  Requests that use the pipe (WRITE_ENTRY, LOAD_FLOW, READ_COUNTERS, WRITE_OVERFLOW, LOAD_OVERFLOW) wait for the
+  init to end. READ_REG does not.
 
 Requests and responses
 ----------------------
@@ -333,6 +333,12 @@ Multi-byte fields are sent most significant byte first.
    * - 0x04 READ_REG
      - 1 byte: register address
      - 0x84, then 4 bytes of data
+   * - 0x11 WRITE_OVERFLOW
+     - 10 bytes, the entry field below
+     - 0x91
+   * - 0x12 LOAD_OVERFLOW
+     - 10 bytes, the entry field below
+     - 0x92
    * - any other
      - none
      - 0xFF
@@ -355,6 +361,10 @@ bit first:
      - tag[49:42], tag[41:34], tag[33:26], tag[25:18], tag[17:10], tag[9:2]
    * - 10
      - tag[1:0], six bits that are ignored (send 0)
+
+WRITE_OVERFLOW and LOAD_OVERFLOW use the same entry field with two fields read differently: way[2:0] is the
+overflow entry (0 to 7), and index[6:0] is the flow's index for way 0 (C[6:0] in the hash below), which is part
+of the overflow entry's key.
 
 The READ_COUNTERS response carries the named tap's counter half of the slot, bits 63:56 first:
 
@@ -384,9 +394,13 @@ What each request does:
   halves and sets the mark to none.
 - READ_COUNTERS returns the counter half and clears it.
 - READ_REG returns the register and clears it where the table below says so.
+- WRITE_OVERFLOW writes the overflow entry (valid, index, slot, tag). Nothing else changes.
+- LOAD_OVERFLOW writes the overflow entry in the same way, then empties both taps' lists of the slot, zeroes
+  both counter halves and sets the mark to none.
 
-The response is sent after the request has taken effect: for WRITE_ENTRY and LOAD_FLOW, once the table write
-and both clears have issued.
+A flow-table request never changes an overflow entry, and an overflow request never changes a way. The response
+is sent after the request has taken effect: for WRITE_ENTRY, LOAD_FLOW, WRITE_OVERFLOW and LOAD_OVERFLOW, once
+the table write and any clears have issued.
 
 Registers
 ---------
@@ -409,9 +423,21 @@ Registers
    * - 0x03
      - MISS_B
      - tap B's flow-table misses, the same
+   * - 0x20 + 4n
+     - OVERFLOW_CONTROL n
+     - overflow entry n (0 to 7): bit 31 valid, bits 25:16 slot, bits 6:0 index, other bits 0
+   * - 0x21 + 4n
+     - OVERFLOW_TAG_HIGH n
+     - bits 20:0 tag[52:32] of entry n, other bits 0
+   * - 0x22 + 4n
+     - OVERFLOW_TAG_LOW n
+     - tag[31:0] of entry n
    * - other
      -
      - 0
+
+The overflow registers are not cleared by a read. An entry with valid = 0 reads as 0 in all three, whatever was
+written with it. Every overflow entry is invalid after ``core_rst_n``.
 
 Hash
 ====
@@ -479,8 +505,20 @@ keeps a copy of the table and chooses every placement:
 - Two flows with the same tag and the same index in some way cannot be told apart. The host must not load both.
 - After ``core_rst_n`` every entry is invalid and every flow must be loaded again.
 
-Not every set of 1,024 flows can be placed. About 28% of random sets of 1,024 flows leave at least one entry that
-no flow hashes to, so at most 1,023 of them fit. The host reports the flows that it could not place.
+About 28% of random sets of 1,024 flows leave at least one way entry that no flow hashes to, so at most 1,023 of
+them fit in the ways. The eight overflow entries hold any flow, whatever its indices:
+
+- When no path of cuckoo moves frees one of a new flow's eight entries, the host loads the flow into a free
+  overflow entry by LOAD_OVERFLOW. That places the 1,024th flow of such a set.
+- A free overflow entry can also serve as the free end of a move. The host writes a flow into it by
+  WRITE_OVERFLOW, then invalidates the flow's way entry by WRITE_ENTRY, and the freed way entry takes the next
+  flow. The flow is moved back into a way in the same order, the new entry first and the old one invalidated
+  after it.
+- A flow in the overflow table is removed by a WRITE_OVERFLOW with valid = 0, with the same slot rule as above.
+- The host keeps a flow in one place outside a move, and never in two overflow entries.
+
+Only a set that leaves more than eight flows without a way entry cannot be placed. The host reports the flows
+that it could not place.
 
 Where requests meet
 ===================
@@ -497,6 +535,15 @@ Where requests meet
        cleared state.
    * - A lookup that hits two ways during a cuckoo move
      - The lowest hitting way is taken. Both entries carry the same slot, so the result is the same.
+   * - A lookup that hits a way and an overflow entry, or two overflow entries
+     - A way beats every overflow entry, and among overflow entries the lowest number wins. During a move both
+       carry the same slot, so the result is the same.
+   * - A lookup against WRITE_OVERFLOW or LOAD_OVERFLOW
+     - Ordered by issue slot, as for a flow load. Descriptors issued before p see the old overflow entry, those
+       issued after p + 1 the new one, and LOAD_OVERFLOW orders its clears as LOAD_FLOW does.
+   * - A register read of an overflow entry against its write
+     - The read returns the entry as it stood when the core executed the read, before or after the write. The
+       host sends one request at a time, so a read sent after the write's response sees the new entry.
    * - A counter read against an update of the same slot or counter word
      - Ordered by issue slot through the bypass. READ_COUNTERS returns the counts of every descriptor of its tap
        issued before its slot, and descriptors issued after it count from zero. The other half of the word is

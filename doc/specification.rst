@@ -23,8 +23,8 @@ the flow table. From then on the block runs without the host:
 - The tap's parser writes descriptors into the tap's 64-deep two-clock FIFO.
 - The core issues tap A's descriptors on even core cycles and tap B's on odd ones, so the shared hash unit and
   flow table see one lookup a cycle.
-- The hash unit turns the five-tuple into eight way indices and a tag. The flow table returns the flow's slot,
-  or a miss.
+- The hash unit turns the five-tuple into eight way indices and a tag. The flow table and its overflow table
+  return the flow's slot, or a miss.
 - On a hit, the tap's interval engine reads the flow's range list and counters, classifies the segment as new,
   retransmitted, out of order or control, updates the list and counts what was lost.
 - One event per descriptor, hit or miss, leaves in issue order.
@@ -98,10 +98,11 @@ Tap A's ops issue on even absolute cycles and tap B's on odd ones.
    * - E3
      - flow table captures the eight way indices, or the ring's write in a ring op's tap A slot
    * - c3
-     - eight entries out, registered at E4
+     - eight entries out, registered at E4, while the overflow entries are compared with the key and their hit
+       and slot registered at E4
    * - c4
-     - tag compare, lowest hitting way, slot, registered at E5 (op, slot, hit, sequence, length, timestamp,
-       flags, tap)
+     - tag compare, lowest hitting way or else the overflow hit, slot, registered at E5 (op, slot, hit,
+       sequence, length, timestamp, flags, tap)
    * - E6
      - interval, counter and (tap B) high-water read edges
    * - c6
@@ -165,9 +166,10 @@ Ops in the pipe
      - CREAD
      - returns the slot's counter half (64 bits) to the ring bridge and writes it back as 0
 
-A LOAD_FLOW request sends CLEAR down tap A in the pair's tap A slot and down tap B in its tap B slot. A
-READ_COUNTERS request sends CREAD down the named tap's slot of the pair, and the other slot is a bubble.
-WRITE_ENTRY and LOAD_FLOW write the flow table at E3 of the tap A slot. Register reads do not use the pipe.
+A LOAD_FLOW or LOAD_OVERFLOW request sends CLEAR down tap A in the pair's tap A slot and down tap B in its tap
+B slot. A READ_COUNTERS request sends CREAD down the named tap's slot of the pair, and the other slot is a
+bubble. WRITE_ENTRY and LOAD_FLOW write the flow table at E3 of the tap A slot, and WRITE_OVERFLOW and
+LOAD_OVERFLOW write the overflow entry at the same edge. Register reads do not use the pipe.
 
 Bypass
 ------
@@ -305,9 +307,45 @@ Flow table entry
      - tag
 
 A lookup reads way *w* at index ``idx_w`` for every way. A way hits when its entry is valid and its tag equals
-the descriptor's tag. The lowest hitting way gives the slot. With no hit the descriptor misses. The host places
-flows by cuckoo moves and gives every flow its own slot, so a move keeps the flow's state. The hash, tag and
-placement rules are in the interface specification.
+the descriptor's tag. The lowest hitting way gives the slot. The host places flows by cuckoo moves and gives
+every flow its own slot, so a move keeps the flow's state. The hash, tag and placement rules are in the
+interface specification.
+
+Overflow table
+--------------
+
+Eight overflow entries in registers hold flows that no cuckoo sequence can place in the ways, and give the
+host a free entry during moves. Each entry has these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - valid
+     - 1
+   * - index (the flow's way 0 index, ``idx_0``)
+     - 7
+   * - slot
+     - 10
+   * - tag
+     - 53
+
+The key of a lookup is ``{idx_0, tag}``, 60 bits, so an overflow entry tells flows apart exactly as well as a
+way entry does. Every lookup compares its key with all eight entries in c3, while the ways' read is in flight.
+An entry hits when it is valid and its index and tag equal the key. The slot comes from:
+
+1. the lowest hitting way, when any way hits,
+2. otherwise the lowest hitting overflow entry,
+3. otherwise none, and the descriptor misses.
+
+A flow that stands in a way and in an overflow entry at once (during a move) carries the same slot in both, so
+the priority does not change the result.
+
+The overflow entries are written only by the ring requests WRITE_OVERFLOW and LOAD_OVERFLOW, and read by
+register reads. WRITE_ENTRY and LOAD_FLOW never change them, and the overflow requests never change a way. The
+core reset clears every valid bit, and an entry with valid = 0 reads as 0. The init sequencer does not touch
+them.
 
 Range word
 ----------
@@ -468,9 +506,9 @@ What each reset does alone
        already issued complete and their events leave. The core, the other tap and the ring are untouched.
    * - ``core_rst_n``
      - Both FIFOs and the ring bridge are reset. The pipeline and event queue are dropped and ``evt_tvalid`` is
-       low. A ring request held by the bridge gets no response. The miss registers are cleared, and the init
-       sequencer zeroes every flow-table, interval, counter and high-water word after release, so the host must
-       load every flow again.
+       low. A ring request held by the bridge gets no response. The miss registers and every overflow entry
+       are cleared, and the init sequencer zeroes every flow-table, interval, counter and high-water word after
+       release, so the host must load every flow again.
    * - ``ring_rst_n``
      - The ring node and bridge are reset and a partly received request is dropped. An op that the core has
        already captured completes, and its response is dropped. ``ring_out_frame`` is low.
@@ -852,8 +890,9 @@ at 1 in ``shift``.
 Open points
 ===========
 
-- Not every set of 1,024 random flows fits the flow table. An entry (way, index) that no flow hashes to is left
+- Not every set of 1,024 random flows fits the ways alone. An entry (way, index) that no flow hashes to is left
   with probability (127/128)^1024 = 0.000325, so 0.33 such entries are expected among the 1,024, and about 28% of
-  flow sets have at least one. The host then cannot place every flow, and reports the ones that it could not
-  place. A small overflow table of eight register entries is the planned fix and is not built.
+  flow sets have at least one. The overflow table takes up to eight flows that the ways cannot hold. We have not
+  computed how often a set leaves more than eight flows without a way entry. The host reports any flow that it
+  cannot place.
 - The cell area, the timing budgets and the power figures above are estimates until synthesis and placement.
