@@ -160,5 +160,41 @@ These cases were found by reading the revised plan.
 Model checking
 ==============
 
-The findings of the two protocol models, the per-flow range protocol and the engine pipeline, are added to this
-section as rows.
+The two protocol models, the per-flow range protocol and the engine pipeline, found the cases below. The models and
+their counterexamples are described in the model checking notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MC-1
+     - The window trim counted a hole, and a late segment clamped into the counted hole opened it again, so a later
+       retirement counted the same bytes a second time.
+     - serious
+     - When the trim drops a range, the lowest remaining range extends down to the new window start, so the counted
+       hole stays covered as a retired one does.
+     - model run ``ranges``, bench case for the trim, open
+   * - MC-2
+     - At exactly 2^31 apart both serial comparisons of a pair disagreed, so a segment ending exactly 2^31 past the
+       window was taken as new and the trim counted every hole of the list.
+     - serious
+     - x <= y is x < y or x = y, so at exactly half the space x counts as behind y in both comparisons.
+     - model run ``ranges``, ``test=window_edge``, open
+   * - MC-3
+     - The upstream and between-taps split is exact only under stated conditions (hole not yet counted by tap A,
+       not below tap A's lowest range, and not decided by the mark of 1 that stands for an end of 0).
+     - minor
+     - The conditions are stated in the specification, and the inexact cases are bench cases with their expected
+       attribution.
+     - model run ``ranges``, ``test=loss_split``, open
+   * - MC-4
+     - Each of the two bypass stages, the word compare, the clear as a bypass source and the mark write edge was
+       needed: without any one, an op missed an earlier op's result on its slot or counter word.
+     - serious
+     - All five are in the design, and each variant without one is a model self-test that must fail.
+     - model run ``pipeline`` and ``make -C model selftest``, ``test=counters``, ``test=replace``, open
