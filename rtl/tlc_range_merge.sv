@@ -226,6 +226,12 @@ module tlc_range_merge
     end
   end
 
+  // When the trim drops a range, the lowest range left starts at the new window, so the holes just counted
+  // stay covered and cannot be counted again. Only position 0 takes the window then.
+  logic trim_cover;
+
+  assign trim_cover = update && dropped[0];
+
   // RESULT
   // Without an update or a keep the list is cleared.
   logic [N-1:0][N-1:0] take_start;
@@ -252,15 +258,17 @@ module tlc_range_merge
   always_comb begin
     for (int q = 0; q < N; q++) begin
       logic cut_old;
+      logic low_cover;
       cut_old = |(take_start[q] & start_lt_window_next) && moves;
+      low_cover = q == 0 && trim_cover;
       next_start[q] = '0;
       next_end[q] = '0;
       next_flag[q] = 1'b0;
       next_valid[q] = 1'b0;
       for (int i = 0; i < N; i++) begin
         next_start[q] = next_start[q]
-                      | ({32{take_start[q][i] && !(update && moves && start_lt_window_next[i])}} & range_start[i])
-                      | ({32{take_new_start[q] && !new_cut && from_first && first_touch[i]}} & range_start[i]);
+                      | ({32{take_start[q][i] && !low_cover && !(update && moves && start_lt_window_next[i])}} & range_start[i])
+                      | ({32{take_new_start[q] && !new_cut && !low_cover && from_first && first_touch[i]}} & range_start[i]);
         next_end[q] = next_end[q]
                     | ({32{take_end[q][i]}} & range_end[i])
                     | ({32{take_new_end[q] && to_last && last_touch[i]}} & range_end[i]);
@@ -268,9 +276,9 @@ module tlc_range_merge
         next_valid[q] = next_valid[q] | (take_end[q][i] & range_valid[i]);
       end
       next_start[q] = next_start[q]
-                    | ({32{(update && cut_old) || (take_new_start[q] && new_cut)}} & window_next)
-                    | ({32{take_new_start[q] && !new_cut && clamp}} & window)
-                    | ({32{take_new_start[q] && !new_cut && !clamp && !from_first}} & seq_start);
+                    | ({32{(update && cut_old) || (take_new_start[q] && new_cut) || low_cover}} & window_next)
+                    | ({32{take_new_start[q] && !new_cut && !low_cover && clamp}} & window)
+                    | ({32{take_new_start[q] && !new_cut && !low_cover && !clamp && !from_first}} & seq_start);
       next_end[q] = next_end[q] | ({32{take_new_end[q] && !to_last}} & seq_end);
       next_flag[q] = next_flag[q] | (take_new_start[q] & new_flag);
       next_valid[q] = next_valid[q] | take_new_end[q];
