@@ -2,10 +2,14 @@ include = "signoff/whitethroat.limits.toml"
 design = "design.json"
 patience = 3
 
+# A run on another build folder gives -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/whitethroat.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/whitethroat.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +48,50 @@ reason = "scan flops, chains, lockup latches and the scan_out gates are added in
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.write_gray", "u_tapb_fifo.write_gray"]
+to = ["u_tapa_fifo.u_write_sync.stage", "u_tapb_fifo.u_write_sync.stage"]
+stages = 3
+reason = "Gray-coded write pointer of a tap FIFO into the core clock; it moves at most once a tap cycle, so one bit changes between samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.read_gray", "u_tapb_fifo.read_gray"]
+to = ["u_tapa_fifo.u_read_sync.stage", "u_tapb_fifo.u_read_sync.stage"]
+stages = 2
+reason = "Gray-coded read pointer of a tap FIFO into its tap clock; it moves at most every other core cycle, so one bit changes between samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle"]
+to = ["u_ring_bridge.u_request_sync.stage"]
+stages = 3
+reason = "request strobe of the ring bridge, a toggle that flips once per request and is compared with the last one seen in the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.response_toggle"]
+to = ["u_ring_node.u_response_sync.stage"]
+stages = 2
+reason = "response strobe of the ring bridge, a toggle that flips once per response and is compared with the last one seen in the ring clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_opcode", "u_ring_node.request_payload"]
+to = ["u_ring_bridge.opcode", "u_ring_bridge.payload"]
+reason = "request word held by the ring node from before its toggle flips until the response has come back; the core loads it only on a toggle change seen behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.response_data"]
+to = ["u_ring_node.send_data", "u_ring_node.send_left"]
+reason = "response word held by the core from before its toggle flips until the next request; the ring node loads it and its length only on a toggle change seen behind the response synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "tapa_rst_n", "tapb_rst_n", "ring_rst_n"]
+reason = "raw asynchronous resets, each with its own synchronizer chain in every domain where it acts; the chains of one domain are joined only after synchronization"
