@@ -173,6 +173,7 @@ package tlc_ref_model;
       int last = -1;
       seq_range_t merged;
       bit dropped[$];
+      bit trimmed = 1'b0;
 
       // control and empty list
       if (length == 0) begin
@@ -243,13 +244,19 @@ package tlc_ref_model;
           count_hole(result, ranges[i+1].upstream);
       end
       for (int i = ranges.size() - 2; i >= 0; i--) begin
-        if (dropped[i])
+        if (dropped[i]) begin
           ranges.delete(i);
+          trimmed = 1'b1;
+        end
       end
       foreach (ranges[i]) begin
         if (seq_lt(ranges[i].start, window_low))
           ranges[i].start = window_low;
       end
+
+      // a hole that the trim counted stays covered, so no late segment can open it again
+      if (trimmed)
+        ranges[0].start = window_low;
 
       // retire the lowest hole of a full list
       if (ranges.size() == intervals + 1) begin

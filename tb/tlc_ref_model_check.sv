@@ -55,7 +55,7 @@ package tlc_ref_model_check;
     errors += expect_update(tap_a, "retire", 1600, 10, 0, CLASS_NEW, 1, 0,
                             " [000003e8,000004f6)u1 [00000514,00000578)u1 [000005dc,000005e6)u1 [00000640,0000064a)u1");
     errors += expect_update(tap_a, "window passes two holes", 32'h4000_05a0, 10, 0, CLASS_NEW, 2, 0,
-                            " [000005dc,000005e6)u1 [00000640,0000064a)u1 [400005a0,400005aa)u1");
+                            " [000005aa,000005e6)u1 [00000640,0000064a)u1 [400005a0,400005aa)u1");
     if (tap_a.mark_value() != 1510) errors++;
 
     // WINDOW EDGE AND CLAMP
@@ -64,15 +64,34 @@ package tlc_ref_model_check;
     errors += expect_update(tap_a, "window clamps start", 32'h3FFF_FFC0, 100, 0, CLASS_NEW, 0, 0,
                             " [00000024,00000064)u1 [3fffffc0,40000024)u1");
     errors += expect_update(tap_a, "window passes hole", 32'h4000_0064, 100, 0, CLASS_NEW, 1, 0,
-                            " [3fffffc0,40000024)u1 [40000064,400000c8)u1");
-    errors += expect_update(tap_a, "clamped below", 150, 100, 0, CLASS_OUT_OF_ORDER, 0, 0,
-                            " [000000c8,000000fa)u1 [3fffffc0,40000024)u1 [40000064,400000c8)u1");
+                            " [000000c8,40000024)u1 [40000064,400000c8)u1");
+    errors += expect_update(tap_a, "inside the counted hole", 300, 100, 0, CLASS_RETRANSMITTED, 0, 0,
+                            " [000000c8,40000024)u1 [40000064,400000c8)u1");
+    errors += expect_update(tap_a, "across the window into the counted hole", 150, 100, 0, CLASS_OUT_OF_ORDER, 0, 0,
+                            " [000000c8,40000024)u1 [40000064,400000c8)u1");
     errors += expect_update(tap_a, "end on window", 0, 200, 0, CLASS_RETRANSMITTED, 0, 0,
-                            " [000000c8,000000fa)u1 [3fffffc0,40000024)u1 [40000064,400000c8)u1");
+                            " [000000c8,40000024)u1 [40000064,400000c8)u1");
     errors += expect_update(tap_a, "end above window", 0, 201, 0, CLASS_OUT_OF_ORDER, 0, 0,
-                            " [000000c8,000000fa)u1 [3fffffc0,40000024)u1 [40000064,400000c8)u1");
+                            " [000000c8,40000024)u1 [40000064,400000c8)u1");
     errors += expect_update(tap_a, "far ahead", 32'h8000_0100, 100, 0, CLASS_RETRANSMITTED, 0, 0,
-                            " [000000c8,000000fa)u1 [3fffffc0,40000024)u1 [40000064,400000c8)u1");
+                            " [000000c8,40000024)u1 [40000064,400000c8)u1");
+
+    // A hole counted by the trim, a late segment inside it, then enough ranges to fill the list: the hole is
+    // counted once. Positions are units of 2^32 / 20, as in the range model's counterexample.
+    tap_a.clear();
+    errors += expect_update(tap_a, "trim 1", 0, 100, 0, CLASS_NEW, 0, 0, " [00000000,00000064)u1");
+    errors += expect_update(tap_a, "trim 2", 32'h2666_6667, 100, 0, CLASS_NEW, 0, 0,
+                            " [00000000,00000064)u1 [26666667,266666cb)u1");
+    errors += expect_update(tap_a, "trim drops a range", 32'h4000_0001, 100, 0, CLASS_NEW, 1, 0,
+                            " [00000065,266666cb)u1 [40000001,40000065)u1");
+    errors += expect_update(tap_a, "late inside the counted hole", 32'h0CCC_CCCD, 100, 0, CLASS_RETRANSMITTED, 0, 0,
+                            " [00000065,266666cb)u1 [40000001,40000065)u1");
+    errors += expect_update(tap_a, "fill 1", 32'h4000_00C9, 100, 0, CLASS_NEW, 0, 0,
+                            " [0000012d,266666cb)u1 [40000001,40000065)u1 [400000c9,4000012d)u1");
+    errors += expect_update(tap_a, "fill 2", 32'h4000_0191, 100, 0, CLASS_NEW, 0, 0,
+                            " [000001f5,266666cb)u1 [40000001,40000065)u1 [400000c9,4000012d)u1 [40000191,400001f5)u1");
+    errors += expect_update(tap_a, "retire the next hole", 32'h4000_0259, 100, 0, CLASS_NEW, 1, 0,
+                            " [000002bd,40000065)u1 [400000c9,4000012d)u1 [40000191,400001f5)u1 [40000259,400002bd)u1");
 
     // A segment ending exactly 2^31 past the window's lower edge counts as below it
     tap_a.clear();

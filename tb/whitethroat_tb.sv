@@ -1357,9 +1357,25 @@ module whitethroat_tb;
   // and 2^30 + 1 go first.
   task automatic test_window_edge();
     start_up();
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       void'(new_flow(32'h0));
-    load_flows(0, 3);
+    load_flows(0, 4);
+
+    // A hole counted when the trim drops a range stays covered: a late segment inside it is retransmitted, one
+    // across the window's lower edge changes nothing, and filling the list retires the next hole only
+    send_segment(0, 3, 0, 100);
+    send_segment(0, 3, 32'h2666_6667, 100);
+    send_segment(0, 3, 32'h4000_0001, 100);
+    expect_last(0, "trim drops a range", CLASS_NEW, 1, 0);
+    send_segment(0, 3, 32'h0CCC_CCCD, 100);
+    expect_last(0, "late segment inside the counted hole", CLASS_RETRANSMITTED, 0, 0);
+    send_segment(0, 3, 32'h0000_0040, 100);
+    expect_last(0, "late segment across the window edge", CLASS_OUT_OF_ORDER, 0, 0);
+    send_segment(0, 3, 32'h4000_00C9, 100);
+    send_segment(0, 3, 32'h4000_0191, 100);
+    expect_last(0, "list filled after the trim", CLASS_NEW, 0, 0);
+    send_segment(0, 3, 32'h4000_0259, 100);
+    expect_last(0, "next hole retired", CLASS_NEW, 1, 0);
     for (int i = 0; i < 3; i++) begin
       send_segment(0, i, 0, 100);
       send_segment(0, i, 200, 100);
