@@ -13,9 +13,12 @@ module tlc_lookup
   input  logic [DESC_WIDTH-1:0]      desc_a,             // cycle 1
   input  logic [DESC_WIDTH-1:0]      desc_b,
   input  logic [2:0]                 table_way,          // held by the bridge
+  input  logic                       table_overflow,
   input  logic [WAY_INDEX_WIDTH-1:0] table_index,
   input  logic [63:0]                table_entry,
   input  logic [SLOT_WIDTH-1:0]      ring_slot,
+  input  logic [4:0]                 overflow_address,
+  output logic [31:0]                overflow_data,
   output logic [1:0]                 op_a,               // cycle 5
   output logic [1:0]                 op_b,
   output logic                       hit,
@@ -81,7 +84,7 @@ module tlc_lookup
     .core_rst_n   (core_rst_n),
     .init_active  (init_active),
     .init_address (init_address),
-    .write        (table_write_1),
+    .write        (table_write_1 && !table_overflow),
     .write_way    (table_way),
     .write_index  (table_index),
     .write_entry  (table_entry),
@@ -91,13 +94,14 @@ module tlc_lookup
   );
 
   // CYCLE 3
-  logic [1:0]           op_3;
-  logic                 tap_3;
-  logic [TAG_WIDTH-1:0] tag_3;
-  logic [31:0]          seq_3;
-  logic [15:0]          length_3;
-  logic [7:0]           flags_3;
-  logic [31:0]          timestamp_3;
+  logic [1:0]                 op_3;
+  logic                       tap_3;
+  logic [TAG_WIDTH-1:0]       tag_3;
+  logic [WAY_INDEX_WIDTH-1:0] index_3;  // way 0, the overflow key
+  logic [31:0]                seq_3;
+  logic [15:0]                length_3;
+  logic [7:0]                 flags_3;
+  logic [31:0]                timestamp_3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,11 +114,32 @@ module tlc_lookup
   always_ff @(posedge clk) begin
     tap_3 <= tap_2;
     tag_3 <= tag_2;
+    index_3 <= indices[0];
     seq_3 <= desc_2[DESC_SEQ_LSB +: 32];
     length_3 <= desc_2[DESC_LEN_LSB +: 16];
     flags_3 <= desc_2[DESC_FLAGS_LSB +: 8];
     timestamp_3 <= desc_2[DESC_TS_LSB +: 32];
   end
+
+  // OVERFLOW SEARCH
+  // The entries are compared in cycle 3 while the ways' read is in flight, and the hit is registered.
+  logic                  overflow_hit_4;
+  logic [SLOT_WIDTH-1:0] overflow_slot_4;
+
+  tlc_flow_overflow u_overflow (
+    .clk          (clk),
+    .rst          (rst),
+    .write        (table_write_1 && table_overflow),
+    .write_number (table_way),
+    .write_index  (table_index),
+    .write_entry  (table_entry),
+    .key_index    (index_3),
+    .key_tag      (tag_3),
+    .hit          (overflow_hit_4),
+    .slot         (overflow_slot_4),
+    .read_address (overflow_address),
+    .read_data    (overflow_data)
+  );
 
   // CYCLE 4
   logic [1:0]            op_4;
@@ -156,9 +181,9 @@ module tlc_lookup
     end
   end
 
-  // Lowest hitting way wins
+  // Lowest hitting way wins, and an overflow entry only when no way hits
   always_comb begin
-    found_slot = '0;
+    found_slot = overflow_slot_4;
     for (int way = WAYS - 1; way >= 0; way--) begin
       if (way_hit[way]) begin
         found_slot = entries_4[way][ENTRY_SLOT_LSB +: SLOT_WIDTH];
@@ -166,7 +191,7 @@ module tlc_lookup
     end
   end
 
-  assign found = |way_hit;
+  assign found = |way_hit || overflow_hit_4;
   assign desc_4 = op_4 == OP_DESC;
 
   // CYCLE 5

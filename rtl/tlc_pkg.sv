@@ -70,6 +70,8 @@ package tlc_pkg;
   localparam logic [7:0] RING_LOAD_FLOW = 8'h02;
   localparam logic [7:0] RING_READ_COUNTERS = 8'h03;
   localparam logic [7:0] RING_READ_REG = 8'h04;
+  localparam logic [7:0] RING_WRITE_OVERFLOW = 8'h11;
+  localparam logic [7:0] RING_LOAD_OVERFLOW = 8'h12;
   localparam logic [7:0] RING_ERROR = 8'hFF;
 
   // REGISTER ADDRESSES
@@ -78,6 +80,10 @@ package tlc_pkg;
   localparam logic [7:0] REG_MISS_A = 8'h02;
   localparam logic [7:0] REG_MISS_B = 8'h03;
   localparam logic [31:0] ID_VALUE = 32'h5754_4C43;
+  localparam logic [2:0] REG_OVERFLOW_PAGE = 3'b001;  // 0x20 + 4 x entry + field
+
+  // OVERFLOW TABLE
+  localparam int OVERFLOW_ENTRIES = 8;
 
   // INITIALISATION
   localparam int INIT_CYCLES = 256;

@@ -11,6 +11,7 @@ module tlc_registers
   input  logic        miss_b,
   input  logic        read,
   input  logic [7:0]  address,
+  input  logic [31:0] overflow_data,
   output logic [31:0] data
 );
 
@@ -60,7 +61,7 @@ module tlc_registers
       REG_STATUS: data = {24'd0, 4'(INTERVALS), 3'd0, init_done};
       REG_MISS_A: data = miss_a_count;
       REG_MISS_B: data = miss_b_count;
-      default: data = '0;
+      default: data = address[7:5] == REG_OVERFLOW_PAGE ? overflow_data : '0;
     endcase
   end
 

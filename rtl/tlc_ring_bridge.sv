@@ -16,7 +16,8 @@ module tlc_ring_bridge
   output logic [1:0]                 ring_b_op,
   output logic                       ring_table_write,
   input  logic                       ring_grant,
-  output logic [2:0]                 table_way,
+  output logic [2:0]                 table_way,          // overflow entry for the overflow requests
+  output logic                       table_overflow,
   output logic [WAY_INDEX_WIDTH-1:0] table_index,
   output logic [63:0]                table_entry,
   output logic [SLOT_WIDTH-1:0]      ring_slot,
@@ -90,7 +91,12 @@ module tlc_ring_bridge
   logic pipe_request;
   logic cread_tap;
 
-  assign pipe_request = opcode == RING_WRITE_ENTRY || opcode == RING_LOAD_FLOW || opcode == RING_READ_COUNTERS;
+  assign pipe_request = opcode == RING_WRITE_ENTRY
+                     || opcode == RING_LOAD_FLOW
+                     || opcode == RING_READ_COUNTERS
+                     || opcode == RING_WRITE_OVERFLOW
+                     || opcode == RING_LOAD_OVERFLOW;
+  assign table_overflow = opcode == RING_WRITE_OVERFLOW || opcode == RING_LOAD_OVERFLOW;
   assign cread_tap = payload[79];
   assign table_way = payload[79:77];
   assign table_index = payload[76:70];
@@ -107,6 +113,14 @@ module tlc_ring_bridge
         ring_table_write = 1'b1;
       end
       RING_LOAD_FLOW: begin
+        ring_a_op = OP_CLEAR;
+        ring_b_op = OP_CLEAR;
+        ring_table_write = 1'b1;
+      end
+      RING_WRITE_OVERFLOW: begin
+        ring_table_write = 1'b1;
+      end
+      RING_LOAD_OVERFLOW: begin
         ring_a_op = OP_CLEAR;
         ring_b_op = OP_CLEAR;
         ring_table_write = 1'b1;

@@ -70,6 +70,8 @@ module tlc_ring_node
       RING_LOAD_FLOW: needed = 4'd10;
       RING_READ_COUNTERS: needed = 4'd2;
       RING_READ_REG: needed = 4'd1;
+      RING_WRITE_OVERFLOW: needed = 4'd10;
+      RING_LOAD_OVERFLOW: needed = 4'd10;
       default: needed = 4'd0;
     endcase
   end

@@ -238,6 +238,7 @@ module whitethroat
   logic                       ring_table_write;
   logic                       ring_grant;
   logic [2:0]                 table_way;
+  logic                       table_overflow;
   logic [WAY_INDEX_WIDTH-1:0] table_index;
   logic [63:0]                table_entry;
   logic [SLOT_WIDTH-1:0]      ring_slot;
@@ -265,6 +266,7 @@ module whitethroat
     .ring_table_write (ring_table_write),
     .ring_grant       (ring_grant),
     .table_way        (table_way),
+    .table_overflow   (table_overflow),
     .table_index      (table_index),
     .table_entry      (table_entry),
     .ring_slot        (ring_slot),
@@ -310,6 +312,7 @@ module whitethroat
   logic [15:0]           length;
   logic [7:0]            flags;
   logic [31:0]           timestamp;
+  logic [31:0]           overflow_data;
 
   tlc_lookup u_lookup (
     .clk                (core_clock),
@@ -323,9 +326,12 @@ module whitethroat
     .desc_a             (desc_a),
     .desc_b             (desc_b),
     .table_way          (table_way),
+    .table_overflow     (table_overflow),
     .table_index        (table_index),
     .table_entry        (table_entry),
     .ring_slot          (ring_slot),
+    .overflow_address   (register_address[4:0]),
+    .overflow_data      (overflow_data),
     .op_a               (op_a),
     .op_b               (op_b),
     .hit                (hit),
@@ -423,14 +429,15 @@ module whitethroat
   tlc_registers #(
     .INTERVALS (INTERVALS)
   ) u_registers (
-    .clk       (core_clock),
-    .rst       (core_reset),
-    .init_done (init_done),
-    .miss_a    (op_a == OP_DESC && !hit),
-    .miss_b    (op_b == OP_DESC && !hit),
-    .read      (register_read),
-    .address   (register_address),
-    .data      (register_data)
+    .clk           (core_clock),
+    .rst           (core_reset),
+    .init_done     (init_done),
+    .miss_a        (op_a == OP_DESC && !hit),
+    .miss_b        (op_b == OP_DESC && !hit),
+    .read          (register_read),
+    .address       (register_address),
+    .overflow_data (overflow_data),
+    .data          (register_data)
   );
 
   // EVENTS
