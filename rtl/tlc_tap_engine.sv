@@ -259,13 +259,18 @@ module tlc_tap_engine
   // The op issued four cycles earlier writes after this read, but its result is already the
   // recent one, so it is chosen here. The op issued two cycles earlier (ahead in the pipe)
   // loads its result only at the next edge and is chosen in cycle 7 (lists) or 8 (counters).
+  // The list slot compares are made in cycle 5 from the incoming slot and registered. The result registers
+  // allow that, because the op ahead loads them only at the end of this op's cycle 6.
   logic base_recent;
   logic ahead_match;
   logic count_base_recent;
   logic count_ahead_match;
 
-  assign base_recent = recent_used && recent_slot == slot_s6;
-  assign ahead_match = writes_list(op_s8, hit_s8) && slot_s8 == slot_s6;
+  always_ff @(posedge clk) begin
+    base_recent <= recent_used && recent_slot == slot;
+    ahead_match <= writes_list(op_s7, hit_s7) && slot_s7 == slot;
+  end
+
   assign count_base_recent = count_recent_used && count_recent_addr == slot_s6[9:1];
   assign count_ahead_match = writes_count(op_s8, hit_s8) && slot_s8[9:1] == slot_s6[9:1];
 
