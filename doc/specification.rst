@@ -478,8 +478,8 @@ The split between loss between the taps and loss upstream is approximate in thes
   the FIFOs' fill.
 - Tap A's mark also moves past holes that tap A has retired as lost. A hole that tap B opens only after that
   counts as between the taps, although tap A did not see its bytes.
-- After LOAD_FLOW, tap B's descriptors issued 3 and 5 cycles after the pair's tap A slot still read the slot's
-  previous mark.
+- After LOAD_FLOW or LOAD_OVERFLOW, tap B's descriptors issued 3 and 5 cycles after the pair's tap A slot still
+  read the slot's previous mark.
 
 Resets
 ======
