@@ -63,13 +63,19 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # CLOCK TREE
+# SLVT buffers keep the core clock's routed insertion near 310 ps at SS, and add
+# under 1% to the SLVT share of the cells.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Repair after the tree runs in the hook, behind a second reading of the
 # constraints, so that port delays follow the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
+# The constraints already hold 8 ps of hold uncertainty, so the repair keeps
+# only 3 ps more in hand.
+export HOLD_SLACK_MARGIN = 3
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_post.tcl

@@ -77,8 +77,57 @@ proc macro_size {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
+# The register files leave M4 open for 0.1 um along their pin edge, and their
+# supply stripes stop 48 nm short of it. Where an M5 track crosses a pin, the
+# router's via pad lands beside a stripe end and breaks the M4 spacing rules,
+# as it did at every east-facing mark store macro. Such a macro is moved by
+# whole sites until the nearest M5 track lies just outside its pin edge, as
+# at the west-facing ones.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] ::m5_origin ::m5_count ::m5_step
+set ::pin_track_reach 6          ;# nm, outside the pin edge
+
+proc open_pin_edge {master} {
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M4" && [$box xMin] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc track_outside {edge_dbu east} {
+  set offset [expr {($edge_dbu - $::m5_origin) % $::m5_step}]
+  set distance [expr {$east ? ($offset == 0 ? 0 : $::m5_step - $offset) : $offset}]
+  return [expr {$distance > 0 && $distance <= $::pin_track_reach}]
+}
+
 proc place_one {origin_x site_width inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$inst getMaster]
   set x [expr {$origin_x + floor(($x - $origin_x) / $site_width + 1e-6) * $site_width}]
+  if {[open_pin_edge $master]} {
+    set east [expr {$orientation in {MY R180}}]
+    set width [$master getWidth]
+    set core [[ord::get_db_block] getCoreArea]
+    set chosen ""
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+      set candidate [expr {$x + $step * $site_width}]
+      set low [expr {round($candidate * $dbu)}]
+      if {$low < [$core xMin] || $low + $width > [$core xMax]} {
+        continue
+      }
+      set edge [expr {$low + ($east ? $width : 0)}]
+      if {[track_outside $edge $east]} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      utl::error FLW 915 "macros: no site puts an M5 track outside the pins of [$inst getName]"
+    }
+    set x $chosen
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
 }
@@ -179,5 +228,17 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] \
       || [$box yMax] > [$core yMax]} {
     utl::error FLW 914 "macros: [$inst getName] reaches outside the core"
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![open_pin_edge $master]} {
+    continue
+  }
+  set east [expr {[$inst getOrient] in {MY R180}}]
+  set box [$inst getBBox]
+  set edge [expr {$east ? [$box xMax] : [$box xMin]}]
+  if {![track_outside $edge $east]} {
+    utl::error FLW 916 "macros: an M5 track crosses the pins of [$inst getName]"
   }
 }

@@ -77,7 +77,7 @@ foreach pin [all_registers -clock_pins] {
     miss "no arrival at [get_full_name $pin]"
     continue
   }
-  lappend registers($clock) $value
+  lappend register_arrivals($clock) $value
   incr register_count
 }
 
@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
       miss "no clock arrives at [get_full_name $pin]"
       continue
     }
-    lappend macro_pins($clock) [list [get_full_name $pin] $value]
+    lappend macro_arrivals($clock) [list [get_full_name $pin] $value]
   }
   if {$clock_pins == 0} {
     check_error clock_tree "[$inst getName] shows no clock pin"
@@ -114,17 +114,17 @@ if {$register_count == 0 || $macro_count == 0} {
 
 # INSERTION AND SKEW PER DOMAIN
 foreach clock $reported {
-  if {![info exists registers($clock)]} {
+  if {![info exists register_arrivals($clock)]} {
     miss "$clock reaches no register"
     continue
   }
-  set values $registers($clock)
+  set values $register_arrivals($clock)
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set all $values
   set offsets {}
   set inside 0
-  if {[info exists macro_pins($clock)]} {
-    foreach entry $macro_pins($clock) {
+  if {[info exists macro_arrivals($clock)]} {
+    foreach entry $macro_arrivals($clock) {
       lassign $entry pin value
       lappend all $value
       set offset [expr {$value - $mean}]

@@ -1,25 +1,27 @@
 # QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
-# draws the latest stage's DEF in build/flow as build/flow/layout.png.
+# draws the latest stage's DEF in $BUILD/flow (build/flow unless BUILD is set)
+# as layout.png beside it.
 # LAYOUT_DEF and LAYOUT_PNG name other files, and LAYOUT_HEATMAP a heat map to
 # draw over the layout, such as "Estimated Congestion (RUDY)".
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+set flow_dir [file join [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}] flow]
 set def_file ""
 if {[info exists ::env(LAYOUT_DEF)]} {
   set def_file $::env(LAYOUT_DEF)
 } else {
   foreach stage {final route cts place floorplan} {
-    if {[file exists build/flow/$stage.def]} {
-      set def_file build/flow/$stage.def
+    if {[file exists $flow_dir/$stage.def]} {
+      set def_file $flow_dir/$stage.def
       break
     }
   }
 }
 if {$def_file eq ""} {
-  error "layout picture: no DEF in build/flow"
+  error "layout picture: no DEF in $flow_dir"
 }
 set def_file [file normalize $def_file]
-set png_file [file normalize [expr {[info exists ::env(LAYOUT_PNG)] ? $::env(LAYOUT_PNG) : "build/flow/layout.png"}]]
+set png_file [file normalize [expr {[info exists ::env(LAYOUT_PNG)] ? $::env(LAYOUT_PNG) : "$flow_dir/layout.png"}]]
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
