@@ -12,6 +12,14 @@ FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/whitethroat.sdc
 # The platform overwrites DONT_USE_CELLS, so it is set here, on the command
 # line, to the list in flow/config.mk. The netlist is copied in by the rules
 # below; -o keeps the flow from synthesizing it again.
+#
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. It
+# keeps 40 ps for the tree and its routing, under the 60 ps of the
+# specification, and -latency_as_skew builds the latency that flow/cts.tcl
+# asks of the macro clock pins as skew, then takes it off the pins.
+FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
+	-max_skew 40 -latency_as_skew
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -20,6 +28,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(FLOW_NETLIST) \
 	SDC_FILE=$(FLOW_NETLIST_SDC) \
 	'DONT_USE_CELLS=$$(FLOW_DONT_USE_CELLS)' \
+	'CTS_ARGS=$(FLOW_CTS_ARGS)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Writes DATABASE as DEF: $(call flow_def,DATABASE,DEF)
@@ -27,16 +36,19 @@ flow_def = FLOW_DATABASE=$(1) FLOW_DEF_FILE=$(2) $(LAYPNR) -exit -no_splash -thr
 
 .PHONY: floorplan place cts route final flow-clean
 
-# A new netlist or SDC drops every stage built from the old one.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
-	mkdir -p $(FLOW_RESULTS)
-	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp -p $< $@
+# A netlist or SDC of new content drops every stage built from the old one.
+# A synthesis that gives the same files again keeps them (scripts/stamps.mk).
+$(eval $(call content_stamp,flow_netlist,$(FLOW_NETLIST) $(FLOW_NETLIST_SDC)))
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_NETLIST_SDC)
+$(FLOW_RESULTS)/1_2_yosys.v: $(call stamp_file,flow_netlist)
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
-	cp -p $< $@
+	cp $(FLOW_NETLIST) $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(call stamp_file,flow_netlist)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $(FLOW_NETLIST_SDC) $@
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -59,10 +71,16 @@ route: cts
 	$(FLOW_MAKE) route
 	$(call flow_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_WORK)/route.def)
 
+# ASAP7 has a single set of extraction rules, so the parasitics of every
+# corner are the one extraction of the final report.
+FLOW_SPEF_CORNERS = slow typical fast
+
 final: route
 	$(FLOW_MAKE) finish
 	$(call flow_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_WORK)/final.def)
 	cp -p $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+	cp -p $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
+	for corner in $(FLOW_SPEF_CORNERS); do cp $(FLOW_RESULTS)/6_final.spef $(FLOW_WORK)/final_$$corner.spef; done
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
