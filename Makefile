@@ -7,7 +7,8 @@ CONFIG  := signoff/whitethroat.toml
 BUILD   := build
 THREADS ?= 4
 
-include $(wildcard tools/*.mk scripts/*.mk)
+include scripts/stamps.mk
+include $(filter-out scripts/stamps.mk,$(wildcard tools/*.mk scripts/*.mk))
 
 .PHONY: help lock bench mutants model test ci-bench early signoff own-checks check-scan clean
 
