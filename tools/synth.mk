@@ -15,7 +15,10 @@ synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).sdc
 # (SDC-002), so the log is searched for it too. The netlist is moved into
 # place only after a clean run, so a failed one leaves the last good netlist,
 # and make tries again.
-$(SYNTH_DIR)/$(SYNTH_TOP).v: design.json $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+# The rule follows the content of its inputs and the gatesyn version, not
+# their dates (scripts/stamps.mk).
+$(eval $(call content_stamp,synth,design.json $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk,gatesyn --version))
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp_file,synth)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@.new
 	FLOW_HOME=$(FLOW_HOME) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_TOP) $@.new $(SYNTH_SDC) $(THREADS) $(SYNTH_SOURCES) \
