@@ -6,6 +6,7 @@ package tlc_ref_model;
   localparam int FLOWS = 1024;
   localparam int WAYS = 8;
   localparam int WAY_ENTRIES = 128;
+  localparam int OVERFLOW_ENTRIES = 8;     // numbered WAYS + n where a way number is expected
   localparam logic [31:0] WINDOW = 32'h4000_0000;
   localparam logic [15:0] COUNT_MAX = 16'hFFFF;
 
@@ -291,6 +292,8 @@ package tlc_ref_model;
   class tlc_model;
     int intervals;
     logic [63:0] flow_table[WAYS][WAY_ENTRIES];
+    logic [63:0] overflow[OVERFLOW_ENTRIES];       // valid, slot and tag as in a way entry
+    logic [6:0] overflow_index[OVERFLOW_ENTRIES];  // the flow's way 0 index
     tlc_range_list lists[2][FLOWS];
     logic [31:0] marks[FLOWS];
     count_sum_t sums[2][FLOWS];            // since the slot was last loaded
@@ -309,6 +312,10 @@ package tlc_ref_model;
     function void reset();
       foreach (flow_table[way, index])
         flow_table[way][index] = '0;
+      foreach (overflow[entry]) begin
+        overflow[entry] = '0;
+        overflow_index[entry] = '0;
+      end
       for (int slot = 0; slot < FLOWS; slot++) begin
         marks[slot] = '0;
         for (int tap = 0; tap < 2; tap++) begin
@@ -321,7 +328,8 @@ package tlc_ref_model;
       misses = '{0, 0};
     endfunction
 
-    // Lookup, optionally as if one more entry had been written (way -1 for none)
+    // Lookup, optionally as if one more entry had been written (way -1 for none, WAYS + n for overflow entry n).
+    // A way beats every overflow entry, and the lowest hitting number wins within each.
     function void lookup_with(logic [103:0] tuple, int way_written, int index_written, logic [63:0] written,
                               output logic hit, output logic [9:0] slot);
       logic [63:0] crc = crc64(tuple);
@@ -336,6 +344,15 @@ package tlc_ref_model;
           slot = entry[62:53];
         end
       end
+      for (int number = 0; number < OVERFLOW_ENTRIES; number++) begin
+        bit replaced = way_written == WAYS + number;
+        logic [63:0] entry = replaced ? written : overflow[number];
+        logic [6:0] index = replaced ? 7'(index_written) : overflow_index[number];
+        if (!hit && entry[63] && entry[52:0] == tag && index == crc[6:0]) begin
+          hit = 1'b1;
+          slot = entry[62:53];
+        end
+      end
     endfunction
 
     function void lookup(logic [103:0] tuple, output logic hit, output logic [9:0] slot);
@@ -343,7 +360,26 @@ package tlc_ref_model;
     endfunction
 
     function void write_entry(int way, int index, logic [63:0] entry);
-      flow_table[way][index] = entry;
+      if (way >= WAYS) begin
+        overflow[way - WAYS] = entry;
+        overflow_index[way - WAYS] = 7'(index);
+      end else begin
+        flow_table[way][index] = entry;
+      end
+    endfunction
+
+    // Overflow registers from 0x20, four addresses an entry; an invalid entry reads as 0
+    function logic [31:0] overflow_register(logic [7:0] address);
+      int number = int'(address - 8'h20) / 4;
+      logic [63:0] entry = overflow[number];
+      if (!entry[63])
+        return 32'd0;
+      case (address[1:0])
+        2'd0: return {1'b1, 5'd0, entry[62:53], 9'd0, overflow_index[number]};
+        2'd1: return {11'd0, entry[52:32]};
+        2'd2: return entry[31:0];
+        default: return 32'd0;
+      endcase
     endfunction
 
     // CLEAR down both taps, as LOAD_FLOW sends it

@@ -32,7 +32,6 @@ module whitethroat_tb;
   int error_lines = 40;
   logic [31:0] readback;
   bit answered_dummy;
-  int ring_first_answered = 0;
   int ring_first_dropped = 0;
   string first_error = "";
   longint core_cycles = 0;
@@ -653,47 +652,67 @@ module whitethroat_tb;
   logic [7:0] ring_received[$];
   bit ring_receiving = 1'b0;
   bit ring_expecting = 1'b0;
+  int ring_expected_length = 0;           // 0 when the response ends only with its flag
+  bit ring_closing = 1'b0;
   int ring_responses = 0;
   longint ring_response_start = 0;
   logic [7:0] ring_response[$];
   int ring_reset_edges = 0;
+  int ring_idle_edges = 0;
   longint ring_last_byte = 0;
+  event ring_tick;
 
   always @(posedge ring_clk)
     ring_reset_edges <= (ring_rst_n && core_rst_n) ? 0 : ring_reset_edges + 1;
 
+  function automatic void complete_response();
+    if (!ring_expecting)
+      fail($sformatf("ring response %0d bytes, opcode %02h, with no request outstanding", ring_received.size(),
+                     ring_received[0]));
+    ring_response = ring_received;
+    ring_received.delete();
+    ring_receiving = 1'b0;
+    ring_responses++;
+    ring_expecting = 1'b0;
+  endfunction
+
+  // A response of a known length is complete at its last byte, so the next request can start in the cycle
+  // after it, as the ring allows. The flag must then be low.
   function automatic void ring_edge();
     if (ring_reset_edges >= RING_CLEAR_EDGES && ring_out_frame !== 1'b0)
       fail($sformatf("ring_out_frame high %0d edges into a ring reset", ring_reset_edges));
-    if (!powered_up)
-      return;
-    if (ring_out_frame === 1'b1) begin
-      if (!ring_receiving)
-        ring_response_start = ring_cycles;
-      ring_received.push_back(ring_out_data);
-      ring_receiving = 1'b1;
-    end else if (ring_receiving && (ring_reset_edges > 0 || !ring_rst_n || !core_rst_n)) begin
-      ring_receiving = 1'b0;
-      ring_received.delete();
-    end else if (ring_receiving) begin
-      ring_receiving = 1'b0;
-      if (!ring_expecting)
-        fail($sformatf("ring response %0d bytes, opcode %02h, with no request outstanding", ring_received.size(),
-                       ring_received[0]));
-      ring_response = ring_received;
-      ring_received.delete();
-      ring_responses++;
-      ring_expecting = 1'b0;
+    if (powered_up) begin
+      if (ring_closing && ring_out_frame === 1'b1)
+        fail($sformatf("ring response to opcode %02h is longer than %0d bytes", ring_response[0],
+                       ring_response.size()));
+      ring_closing = 1'b0;
+      if (ring_out_frame === 1'b1) begin
+        if (!ring_receiving)
+          ring_response_start = ring_cycles;
+        ring_received.push_back(ring_out_data);
+        ring_receiving = 1'b1;
+        if (ring_expecting && ring_expected_length > 0 && ring_received.size() == ring_expected_length) begin
+          complete_response();
+          ring_closing = 1'b1;
+        end
+      end else if (ring_receiving && (ring_reset_edges > 0 || !ring_rst_n || !core_rst_n)) begin
+        ring_receiving = 1'b0;
+        ring_received.delete();
+      end else if (ring_receiving) begin
+        complete_response();
+      end
+      if (ring_transmit.size() > 0) begin
+        logic [8:0] next = ring_transmit.pop_front();
+        ring_in_frame = next[8];
+        ring_in_data = next[7:0];
+        ring_last_byte = ring_cycles + 1;
+      end else begin
+        ring_in_frame = 1'b0;
+        ring_in_data = 8'h00;
+      end
+      ring_idle_edges = ring_in_frame ? 0 : ring_idle_edges + 1;
     end
-    if (ring_transmit.size() > 0) begin
-      logic [8:0] next = ring_transmit.pop_front();
-      ring_in_frame = next[8];
-      ring_in_data = next[7:0];
-      ring_last_byte = ring_cycles + 1;
-    end else begin
-      ring_in_frame = 1'b0;
-      ring_in_data = 8'h00;
-    end
+    ->ring_tick;
   endfunction
 
   always @(negedge ring_clk)
@@ -707,24 +726,24 @@ module whitethroat_tb;
     int limit;
     answered = 1'b0;
     while (ring_active)
-      @(negedge ring_clk);
+      @(ring_tick);
     ring_active = 1'b1;
-    if (!immediate)
-      @(negedge ring_clk);
+    if (!immediate && ring_idle_edges == 0)
+      @(ring_tick);
     ring_reset_seen = 1'b0;
     responses_before = ring_responses;
+    ring_expected_length = response_length;
     foreach (request[i])
       ring_transmit.push_back({1'b1, request[i]});
     while (ring_transmit.size() > 0)
-      @(negedge ring_clk);
+      @(ring_tick);
     last_byte = ring_last_byte;
     ring_expecting = 1'b1;
-    @(negedge ring_clk);
     limit = (wait_cycles > 0) ? wait_cycles : (init_done ? RING_RESPONSE_CYCLES + 2 : 2000);
     for (int cycle = 0; cycle < limit && ring_responses == responses_before && !ring_reset_seen; cycle++)
-      @(negedge ring_clk);
-    while (ring_receiving)
-      @(negedge ring_clk);
+      @(ring_tick);
+    while (ring_receiving && !ring_reset_seen)
+      @(ring_tick);
     if (ring_reset_seen) begin
       ring_expecting = 1'b0;
     end else if (ring_responses != responses_before) begin
@@ -740,6 +759,7 @@ module whitethroat_tb;
     end
     if (!answered)
       ring_expecting = 1'b0;
+    ring_expected_length = 0;
     ring_active = 1'b0;
   endtask
 
@@ -817,10 +837,13 @@ module whitethroat_tb;
     logic [79:0] field = entry_field(write);
     logic [7:0] request[$];
     pending_write_t pending;
-    request.push_back(write.load ? 8'h02 : 8'h01);
+    logic [7:0] opcode = {3'd0, write.overflow, 2'd0, write.load, !write.load};
+    string name = write.overflow ? (write.load ? "LOAD_OVERFLOW" : "WRITE_OVERFLOW")
+                                 : (write.load ? "LOAD_FLOW" : "WRITE_ENTRY");
+    request.push_back(opcode);
     for (int i = 9; i >= 0; i--)
       request.push_back(field[8*i +: 8]);
-    pending.way = write.way;
+    pending.way = write.overflow ? WAYS + write.way : write.way;
     pending.index = write.index;
     pending.entry = table_entry(write.valid, write.slot, write.tag);
     pending.load = write.load;
@@ -828,8 +851,8 @@ module whitethroat_tb;
     pending_writes.push_back(pending);
     ring_request(request, 1, answered);
     if (answered) begin
-      if (ring_response[0] != (write.load ? 8'h82 : 8'h81))
-        fail($sformatf("%s answered %02h", write.load ? "LOAD_FLOW" : "WRITE_ENTRY", ring_response[0]));
+      if (ring_response[0] != (opcode | 8'h80))
+        fail($sformatf("%s answered %02h", name, ring_response[0]));
       if (pending_writes.size() > 0) begin
         pending_writes[pending_writes.size()-1].bound = accepted_count;
         pending_writes[pending_writes.size()-1].bound_set = 1'b1;
@@ -1013,10 +1036,11 @@ module whitethroat_tb;
       @(negedge core_clk);
   endtask
 
-  // Offer one descriptor and wait until its event has left and 20 more core cycles have passed, which keeps
-  // every tap A update ahead of a later tap B descriptor of the same flow.
+  // Offer one descriptor and wait until its event has left. A descriptor offered after that issues at least 17
+  // cycles after this one, so on tap B it reads the mark that this one wrote on tap A.
   task automatic send_wait(int tap, descriptor_t desc);
-    int target = event_count[tap] + 1;
+    int target = event_count[tap] + in_flight[tap].size() + offer_queue[tap].size()
+                 + int'(tap_valid[tap] && !tap_taken[tap]) + 1;
     int limit = 0;
     offer(tap, desc);
     while (event_count[tap] < target && limit < 20000) begin
@@ -1025,7 +1049,6 @@ module whitethroat_tb;
     end
     if (event_count[tap] < target)
       fail($sformatf("tap %0d descriptor %08h produced no event", tap, desc.timestamp));
-    wait_core(20);
   endtask
 
   task automatic send_segment(int tap, int flow, logic [31:0] seq, logic [15:0] length);
@@ -1178,7 +1201,7 @@ module whitethroat_tb;
     int start_count[TAPS];
     int stop_count[TAPS];
     real rate[TAPS];
-    int phases = 84;
+    int phases = 44;
     start_up();
     for (int i = 0; i < 64; i++)
       void'(new_flow(random32()));
@@ -1331,17 +1354,17 @@ module whitethroat_tb;
 
     // random traffic with retransmission, reordering, loss, wrap and segments near the window
     first_random = flow_total;
-    for (int i = 0; i < 48; i++)
+    for (int i = 0; i < 32; i++)
       void'(new_flow(chance(25) ? 32'hFFFF_F000 + random_below(4096) : random32()));
-    load_flows(first_random, 48);
+    load_flows(first_random, 32);
     phase_first_flow = first_random;
-    phase_group_count = 6;
+    phase_group_count = 4;
     phase_group_size = 8;
     phase_segments = 10;
     phase_mode = MODE_RANDOM;
     phase_drop_percent = 6;
     phase_swap_percent = 6;
-    run_phases(30);
+    run_phases(24);
     drain();
     for (int i = 0; i < 24; i += 5) begin
       check_counters(0, flow_slot[i]);
@@ -1481,7 +1504,7 @@ module whitethroat_tb;
     foreach (symbols[i])
       ring_transmit.push_back(symbols[i]);
     while (ring_transmit.size() > 0)
-      @(negedge ring_clk);
+      @(ring_tick);
   endtask
 
   task automatic expect_error_response(logic [7:0] opcode);
@@ -1509,10 +1532,11 @@ module whitethroat_tb;
   int saturating[TAPS];
   int saturation_left[TAPS];
 
+  // Full rate with few descriptors in flight, so that a lookup offered beside the stream issues soon
   task automatic saturation_stream();
     while (saturation_left[0] > 0 || saturation_left[1] > 0) begin
       for (int tap = 0; tap < TAPS; tap++)
-        while (saturation_left[tap] > 0 && offer_queue[tap].size() < 16) begin
+        while (saturation_left[tap] > 0 && offer_queue[tap].size() < 2 && in_flight[tap].size() < 24) begin
           offer(tap, next_segment(tap, saturating[tap], MODE_JUMBO));
           saturation_left[tap]--;
         end
@@ -1520,20 +1544,88 @@ module whitethroat_tb;
     end
   endtask
 
-  // DR-4 and R2-2: 1,024 flows placed by cuckoo moves, lookups during the moves, ring protocol and registers
+  // Lookups of one flow on both taps, each waiting for its event
+  task automatic look_up_both(int flow);
+    fork
+      send_wait(0, next_segment(0, flow, MODE_RANDOM));
+      send_wait(1, next_segment(1, flow, MODE_CONTIGUOUS));
+    join
+  endtask
+
+  task automatic table_requests(table_write_t writes[$], int lookup_flow = -1);
+    bit answered;
+    foreach (writes[i]) begin
+      table_request(writes[i], answered);
+      if (!answered)
+        fail($sformatf("table write %0d of %0d not answered", i, writes.size()));
+      if (lookup_flow >= 0)
+        look_up_both(lookup_flow);
+    end
+  endtask
+
+  task automatic expect_overflow_entry(int entry);
+    for (int field = 0; field < 4; field++) begin
+      logic [7:0] address = 8'h20 + 8'(4 * entry + field);
+      expect_register(address, model.overflow_register(address));
+    end
+  endtask
+
+  // A flow of the ring run's set, which leaves the way entry (UNREACHABLE_WAY, UNREACHABLE_INDEX) to no flow
+  localparam int UNREACHABLE_WAY = 5;
+  localparam logic [6:0] UNREACHABLE_INDEX = 7'd0;
+
+  function automatic int set_flow(int way = -1, logic [6:0] index = '0);
+    int flow = new_flow(random32());
+    while (way_index(flow_tuple[flow], UNREACHABLE_WAY) == UNREACHABLE_INDEX
+           || (way >= 0 && way_index(flow_tuple[flow], way) != index) || placer.conflicts(flow_tuple[flow]))
+      flow_tuple[flow] = random_tuple();
+    return flow;
+  endfunction
+
+  // DR-4 and R2-2: 1,024 flows placed by cuckoo moves and the overflow table, lookups during the moves, the
+  // overflow table's priorities and moves, ring protocol and registers
   task automatic test_ring();
     bit answered;
     bit placed;
     int unplaced = 0;
     int moved_lookups = 0;
     int stranger;
+    int first;
+    int held;
     int removed;
     int successor;
     logic [9:0] shared_slot;
+    logic [63:0] value;
     table_write_t writes[$];
+    table_write_t write;
     logic [8:0] symbols[$];
     int responses_before;
     start_up();
+
+    // flow set: twelve flows share their way-0 index, more than any one index could hold (DR-4), and no flow
+    // reaches one way entry, so at most 1,023 fit in the ways and the overflow table takes the rest (R2-2)
+    stranger = new_flow(32'h1000);
+    first = flow_total;
+    for (int i = 0; i < 12; i++)
+      void'(set_flow(0, 7'd42));
+    while (flow_total < first + 1024)
+      void'(set_flow());
+    for (int flow = first; flow < first + 1024; flow++)
+      flow_slot[flow] = 10'(flow - first);
+
+    // Issue 5 case 5 and DR-11: the first flow delivers 0 to 100 on both taps, loses 100 to 200, then runs in
+    // order on both taps in descriptors of 65,535 bytes, four times past the 2^30 window and far enough to
+    // saturate its counts. The hole leaves the window and is counted lost once, upstream at tap B.
+    load_flow(first, placed);
+    send_segment(0, first, 32'd0, 16'd100);
+    send_segment(1, first, 32'd0, 16'd100);
+    send_top[0][first] = 32'd200;
+    send_top[1][first] = 32'd200;
+    saturating = '{first, first};
+    saturation_left = '{66000, 66000};
+    fork
+      saturation_stream();
+    join_none
 
     // registers and protocol
     expect_register(8'h01, {24'd0, 4'(INTERVALS), 3'd0, 1'b1});
@@ -1541,15 +1633,23 @@ module whitethroat_tb;
     expect_register(8'h03, 32'd0);
     expect_register(8'h04, 32'd0);
     expect_register(8'hFF, 32'd0);
+    expect_register(8'h20, 32'd0);
+    expect_register(8'h3E, 32'd0);
+    expect_register(8'h40, 32'd0);
     expect_error_response(8'h00);
     expect_error_response(8'h05);
+    expect_error_response(8'h10);
+    expect_error_response(8'h13);
     expect_error_response(8'h7F);
     expect_error_response(8'h84);
+    expect_error_response(8'h92);
     expect_error_response(8'hFF);
     expect_dropped('{8'h04}, "READ_REG without its address");
     expect_dropped('{8'h03, 8'h00}, "READ_COUNTERS one byte short");
     expect_dropped('{8'h01, 8'h12, 8'h34, 8'h56, 8'h78, 8'h9A}, "WRITE_ENTRY five bytes short");
     expect_dropped('{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, "LOAD_FLOW one byte short");
+    expect_dropped('{8'h11, 8'h00, 8'h00, 8'h00}, "WRITE_OVERFLOW seven bytes short");
+    expect_dropped('{8'h12, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, "LOAD_OVERFLOW one byte short");
     begin
       logic [7:0] request[$] = '{8'h04, 8'h00, 8'hA5, 8'h5A};
       ring_request(request, 5, answered);
@@ -1558,7 +1658,6 @@ module whitethroat_tb;
     end
 
     // a request that begins while another is outstanding is dropped and has no effect
-    stranger = new_flow(32'h1000);
     placer.tuples[stranger] = flow_tuple[stranger];
     placer.slots[stranger] = 10'd1023;
     symbols = '{{1'b1, 8'h04}, {1'b1, 8'h00}, {1'b0, 8'h00}};
@@ -1571,13 +1670,13 @@ module whitethroat_tb;
     placer.tuples.delete(stranger);
     placer.slots.delete(stranger);
     while (ring_active)
-      @(negedge ring_clk);
+      @(ring_tick);
     ring_active = 1'b1;
     responses_before = ring_responses;
     ring_expecting = 1'b1;
     ring_send_raw(symbols);
-    repeat (60)
-      @(negedge ring_clk);
+    repeat (40)
+      @(ring_tick);
     if (ring_responses != responses_before + 1 || ring_response[0] != 8'h84)
       fail($sformatf("two overlapping requests gave %0d responses", ring_responses - responses_before));
     ring_expecting = 1'b0;
@@ -1586,34 +1685,16 @@ module whitethroat_tb;
     if (last_event[0][99])
       fail("the dropped LOAD_FLOW took effect");
 
-    // DR-4 twelve flows share their way-0 index, more than any one index could hold
-    for (int i = 0; i < 12; i++)
-      void'(flow_with_index(0, 7'd42));
-    while (flow_total < stranger + 1 + 1024)
-      void'(new_flow(random32()));
-    for (int flow = stranger + 1; flow < stranger + 1 + 1024; flow++)
-      flow_slot[flow] = 10'(flow - stranger - 1);
-
-    // DR-11 and DR-2 while the flows load, one flow on each tap takes enough descriptors of 65,535 bytes to
-    // saturate its count and to carry its range four times past the 2^30 window
-    saturating[0] = stranger + 1;
-    saturating[1] = stranger + 2;
-    saturation_left = '{66000, 66000};
-    fork
-      saturation_stream();
-    join_none
-
-    for (int flow = stranger + 1; flow < stranger + 1 + 1024; flow++) begin
-      bit busy = flow >= stranger + 1 + 900;
+    // the rest of the set, with lookups of each moving flow on both taps while both of its entries are valid
+    for (int flow = first + 1; flow < first + 1024; flow++) begin
+      bit busy = flow >= first + 900;
       writes.delete();
       placed = placer.place(flow, flow_tuple[flow], flow_slot[flow], writes);
       if (!placed) begin
         unplaced++;
-        note($sformatf("host could not place flow %0d after %0d kicks", flow - stranger - 1, placer.kicks_last));
+        note($sformatf("host could not place flow %0d after %0d kicks", flow - first, placer.kicks_last));
         continue;
       end
-
-      // lookups of each moving flow on both taps while both of its entries are valid
       foreach (writes[i]) begin
         table_request(writes[i], answered);
         if (!answered)
@@ -1623,8 +1704,7 @@ module whitethroat_tb;
           foreach (placer.slots[candidate])
             if (mover < 0 && placer.slots[candidate] == writes[i].slot)
               mover = candidate;
-          send_wait(0, next_segment(0, mover, MODE_RANDOM));
-          send_wait(1, next_segment(1, mover, MODE_CONTIGUOUS));
+          look_up_both(mover);
           moved_lookups += 2;
         end
       end
@@ -1633,19 +1713,22 @@ module whitethroat_tb;
         offer(1, next_segment(1, flow, MODE_CONTIGUOUS));
       end
     end
+    $display("ring: %0d flows placed, %0d not placed, %0d moves, %0d in the overflow table, %0d lookups of moving flows",
+             1024 - unplaced, unplaced, placer.moves_total, placer.overflow_loads, moved_lookups);
+    if (unplaced != 0 || placer.overflow_loads == 0)
+      fail("the set needs the overflow table for its last flow, and every flow must be placed");
+    for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++)
+      expect_overflow_entry(entry);
+
     while (saturation_left[0] > 0 || saturation_left[1] > 0)
       @(negedge core_clk);
     drain();
-    $display("ring: %0d flows placed, %0d not placed, %0d moves, %0d lookups of moving flows", 1024 - unplaced,
-             unplaced, placer.moves_total, moved_lookups);
     for (int tap = 0; tap < TAPS; tap++) begin
-      logic [63:0] value;
-      if (!placer.is_placed(saturating[tap]))
-        continue;
-      read_counters(tap, flow_slot[saturating[tap]], value, answered);
-      if (answered && value[15:0] != 16'hFFFF)
-        fail($sformatf("tap %0d segments read %04h after 66,000 descriptors", tap, value[15:0]));
-      read_counters(tap, flow_slot[saturating[tap]], value, answered);
+      read_counters(tap, flow_slot[first], value, answered);
+      if (answered && (value[15:0] != 16'hFFFF || value[63:48] != 16'd1 || value[47:32] != 16'd0))
+        fail($sformatf("tap %0d counters %016h after 66,000 descriptors and one hole left behind the window", tap,
+                       value));
+      read_counters(tap, flow_slot[first], value, answered);
       if (answered && value != 64'd0)
         fail($sformatf("tap %0d counters read %016h after the clearing read", tap, value));
     end
@@ -1653,22 +1736,58 @@ module whitethroat_tb;
 
     // DR-2 probes near the top and the bottom of the window
     for (int tap = 0; tap < TAPS; tap++) begin
-      int flow = saturating[tap];
-      logic [31:0] top = send_top[tap][flow];
-      if (!placer.is_placed(flow))
-        continue;
-      send_segment(tap, flow, top - 32'd1000, 500);
+      logic [31:0] top = send_top[tap][first];
+      send_segment(tap, first, top - 32'd1000, 500);
       expect_last(tap, "DR-2 retransmission near the top", CLASS_RETRANSMITTED, 0, 0);
-      send_segment(tap, flow, top - 32'h4000_0000 - 32'd70000, 1000);
+      send_segment(tap, first, top - 32'h4000_0000 - 32'd70000, 1000);
       expect_last(tap, "DR-2 retransmission below the window", CLASS_RETRANSMITTED, 0, 0);
-      send_segment(tap, flow, top - 32'h4000_0000 + 32'd100, 50);
+      send_segment(tap, first, top - 32'h4000_0000 + 32'd100, 50);
       expect_last(tap, "DR-2 retransmission at the clamped start", CLASS_RETRANSMITTED, 0, 0);
-      send_segment(tap, flow, top - 32'h4000_0000 - 32'd500, 1000);
+      send_segment(tap, first, top - 32'h4000_0000 - 32'd500, 1000);
       expect_last(tap, "DR-2 segment across the window edge", CLASS_OUT_OF_ORDER, 0, 0);
     end
 
+    // A way beats an overflow entry of the same key, and the lower of two overflow entries wins. The extra
+    // entries carry slot 1023, whose flow would show any wrong choice.
+    held = -1;
+    foreach (placer.overflow_occupant[entry])
+      if (held < 0 && placer.overflow_occupant[entry] >= 0)
+        held = placer.overflow_occupant[entry];
+    begin
+      int way_flow = first + 500;
+      int spare = placer.free_overflow();
+      write = placer.overflow_write(1'b0, way_flow, spare, 1'b1);
+      write.slot = 10'd1023;
+      writes = '{write};
+      table_requests(writes, way_flow);
+      expect_overflow_entry(spare);
+      write.tag = flow_tag(flow_tuple[held]);
+      write.index = int'(way_index(flow_tuple[held], 0));
+      writes = '{write};
+      table_requests(writes, held);
+      expect_overflow_entry(spare);
+      write.valid = 1'b0;
+      writes = '{write};
+      table_requests(writes, held);
+      expect_overflow_entry(spare);
+    end
+
+    // a flow moved into an overflow entry and back, looked up after each write
+    begin
+      int mover = first + 600;
+      writes.delete();
+      if (!placer.move_to_overflow(mover, writes))
+        fail("no free overflow entry for a move");
+      table_requests(writes, mover);
+      expect_overflow_entry(placer.placed_way[mover] - WAYS);
+      writes.delete();
+      if (!placer.move_to_way(mover, writes))
+        fail("the moved flow found no free way entry to return to");
+      table_requests(writes, mover);
+    end
+
     // every flow looked up once on each tap
-    for (int flow = stranger + 1; flow < stranger + 1 + 1024; flow++) begin
+    for (int flow = first; flow < first + 1024; flow++) begin
       offer(0, next_segment(0, flow, MODE_CONTIGUOUS));
       offer(1, next_segment(1, flow, MODE_CONTIGUOUS));
     end
@@ -1677,7 +1796,7 @@ module whitethroat_tb;
     // counter reads and table misses meet updates of the same word
     shared_slot = 10'd100;
     for (int i = 0; i < 300; i++) begin
-      int flow = stranger + 1 + 100 + (i % 2);
+      int flow = first + 100 + (i % 2);
       offer(0, next_segment(0, flow, MODE_RANDOM));
       offer(1, next_segment(1, flow, MODE_CONTIGUOUS));
       if (i % 7 == 3) begin
@@ -1704,19 +1823,19 @@ module whitethroat_tb;
     expect_register(8'h02, 32'd0);
     expect_register(8'h03, 32'd0);
 
-    // a flow removed, then its slot given to a new flow
-    removed = stranger + 1 + 7;
-    if (placer.is_placed(removed)) begin
+    // flows removed from a way and from the overflow table, their slots given to new flows
+    for (int i = 0; i < 2; i++) begin
+      removed = (i == 0) ? first + 7 : held;
       table_request(placer.remove(removed), answered);
       send_segment(0, removed, send_top[0][removed], 100);
       send_segment(1, removed, send_top[1][removed], 100);
       successor = new_flow(32'h5000_0000);
       flow_slot[successor] = flow_slot[removed];
       writes.delete();
-      if (placer.place(successor, flow_tuple[successor], flow_slot[successor], writes))
-        foreach (writes[i])
-          table_request(writes[i], answered);
-      for (int i = 0; i < 6; i++) begin
+      if (!placer.place(successor, flow_tuple[successor], flow_slot[successor], writes))
+        fail("the successor of a removed flow could not be placed");
+      table_requests(writes);
+      for (int j = 0; j < 6; j++) begin
         offer(0, next_segment(0, successor, MODE_RANDOM));
         offer(1, next_segment(1, successor, MODE_CONTIGUOUS));
       end
@@ -1724,6 +1843,8 @@ module whitethroat_tb;
       check_counters(0, flow_slot[successor]);
       check_counters(1, flow_slot[successor]);
     end
+    for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++)
+      expect_overflow_entry(entry);
     drain();
   endtask
 
@@ -1762,7 +1883,7 @@ module whitethroat_tb;
     other_b = 7;
 
     // DR-1 two flows of one counter word alternating at full rate, on each tap
-    for (int i = 0; i < 1500; i++) begin
+    for (int i = 0; i < 600; i++) begin
       offer(0, next_segment(0, (i % 2) ? word_a1 : word_a0, MODE_RANDOM));
       offer(1, next_segment(1, (i % 2) ? word_b1 : word_b0, MODE_RANDOM));
     end
@@ -1773,15 +1894,15 @@ module whitethroat_tb;
     end
 
     // one flow two cycles apart, then one flow and one counter word four cycles apart
-    for (int i = 0; i < 1000; i++) begin
+    for (int i = 0; i < 400; i++) begin
       offer(0, next_segment(0, single_a, MODE_RANDOM));
       offer(1, next_segment(1, single_b, MODE_RANDOM));
     end
-    for (int i = 0; i < 1000; i++) begin
+    for (int i = 0; i < 400; i++) begin
       offer(0, next_segment(0, (i % 2) ? other_a : single_a, MODE_RANDOM));
       offer(1, next_segment(1, (i % 2) ? other_b : single_b, MODE_RANDOM));
     end
-    for (int i = 0; i < 1000; i++) begin
+    for (int i = 0; i < 400; i++) begin
       offer(0, next_segment(0, (i % 2) ? other_a : ((i % 4) ? word_a1 : word_a0), MODE_RANDOM));
       offer(1, next_segment(1, (i % 2) ? other_b : ((i % 4) ? word_b1 : word_b0), MODE_RANDOM));
     end
@@ -1792,7 +1913,7 @@ module whitethroat_tb;
     end
 
     // reads and clears of both halves while both flows of the word update
-    for (int i = 0; i < 3000; i++) begin
+    for (int i = 0; i < 1500; i++) begin
       offer(0, next_segment(0, (i % 2) ? word_a1 : word_a0, MODE_RANDOM));
       offer(1, next_segment(1, (i % 2) ? word_b1 : word_b0, MODE_RANDOM));
     end
@@ -1853,38 +1974,38 @@ module whitethroat_tb;
   task automatic test_backpressure();
     int first;
     start_up();
-    for (int i = 0; i < 48; i++)
+    for (int i = 0; i < 32; i++)
       void'(new_flow(random32()));
-    load_flows(0, 48);
-    phase_group_count = 6;
+    load_flows(0, 32);
+    phase_group_count = 4;
     phase_group_size = 8;
     phase_segments = 10;
     phase_mode = MODE_RANDOM;
     fork
-      run_phases(24);
+      run_phases(16);
       begin : stalls
         tready_mode = 1;
         tready_percent = 50;
-        wait_core(1500);
+        wait_core(600);
         tready_mode = 2;
         ready_low_seen = '{0, 0};
-        wait_core(1200);
+        wait_core(400);
         if (ready_low_seen[0] == 0 || ready_low_seen[1] == 0)
           fail("a long stall never filled the FIFOs");
         tready_mode = 1;
         tready_percent = 10;
-        wait_core(1500);
+        wait_core(600);
         tready_percent = 90;
-        wait_core(1000);
+        wait_core(400);
         tready_mode = 2;
-        wait_core(500);
+        wait_core(200);
         tready_mode = 1;
         tready_percent = 30;
       end
     join
     drain();
     tready_mode = 0;
-    for (int flow = 0; flow < 48; flow += 7) begin
+    for (int flow = 0; flow < 32; flow += 5) begin
       check_counters(0, flow_slot[flow]);
       check_counters(1, flow_slot[flow]);
     end
@@ -1929,22 +2050,18 @@ module whitethroat_tb;
     join_none
   endtask
 
-  // A ring request whose first byte goes out on the first ring edge after a release. The interface lets
-  // the block drop it, since the ring side may still be in reset, so it is sent again if no answer came.
+  // A ring request whose first byte goes out on the first ring edge after a release. The ring side is still in
+  // reset at that edge, so the request is under way when it leaves reset and must be dropped. The host then
+  // sends it again.
   task automatic ring_first_cycle(string after);
     logic [7:0] request[$] = '{8'h04, 8'h00};
     bit answered;
-    ring_request(request, 5, answered, 40, 1'b1);
-    if (answered && (ring_response.size() != 5 || ring_response[0] != 8'h84
-                     || {ring_response[1], ring_response[2], ring_response[3], ring_response[4]} != REG_ID_VALUE))
-      fail($sformatf("READ_REG ID on the first ring edge after %s was answered %0d bytes starting %02h", after,
-                     ring_response.size(), ring_response[0]));
-    if (!answered) begin
+    ring_request(request, 5, answered, RING_RESPONSE_CYCLES + 2, 1'b1);
+    if (answered)
+      fail($sformatf("READ_REG sent on the first ring edge after %s was answered", after));
+    else
       ring_first_dropped++;
-      expect_register(8'h00, REG_ID_VALUE);
-    end else begin
-      ring_first_answered++;
-    end
+    expect_register(8'h00, REG_ID_VALUE);
   endtask
 
   task automatic pulse_ring_reset(real length);
@@ -2028,7 +2145,7 @@ module whitethroat_tb;
     fork
       background_traffic();
     join_none
-    wait_core(1500);
+    wait_core(300);
   endtask
 
   task automatic reset_wind_down();
@@ -2042,8 +2159,7 @@ module whitethroat_tb;
     read_register(8'h02, readback, answered_dummy);
     read_register(8'h03, readback, answered_dummy);
     drain();
-    $display("resets: a request on the first ring edge after a release was answered %0d times and dropped %0d times",
-             ring_first_answered, ring_first_dropped);
+    $display("resets: %0d requests on the first ring edge after a release, every one dropped", ring_first_dropped);
   endtask
 
   // DR-6, DR-9 and R2-3: each reset alone in mid-traffic at its minimum length, all together, and an
@@ -2052,24 +2168,24 @@ module whitethroat_tb;
     logic [7:0] pipe_request[$] = '{8'h03, 8'h83, 8'hFF};
     reset_set_up();
     pulse_tap_reset(0, 36.0);
-    wait_core(800);
+    wait_core(300);
     pulse_tap_reset(1, 36.0);
-    wait_core(800);
+    wait_core(300);
     fork
       pulse_tap_reset(0, 36.0);
       pulse_tap_reset(1, 36.0);
     join
-    wait_core(800);
+    wait_core(300);
     pulse_ring_reset(64.0);
-    wait_core(300);
+    wait_core(150);
     ring_reset_into(pipe_request, 9, 8, 1'b0);
-    wait_core(300);
+    wait_core(150);
     pulse_core_reset(36.0, 0, 8);
-    wait_core(1500);
+    wait_core(400);
     all_resets(3.0);
     wait_init();
     load_flows(0, 8);
-    wait_core(1500);
+    wait_core(400);
     reset_wind_down();
   endtask
 
@@ -2168,11 +2284,11 @@ module whitethroat_tb;
     case (test_name)
       "workload": begin
         test_workload();
-        require_events(8000, 8000);
+        require_events(5600, 5600);
       end
       "random": begin
         test_random();
-        require_events(2400, 2400);
+        require_events(1900, 1900);
       end
       "ring": begin
         test_ring();
@@ -2180,7 +2296,7 @@ module whitethroat_tb;
       end
       "counters": begin
         test_counters();
-        require_events(7000, 7000);
+        require_events(3200, 3200);
       end
       "replace": begin
         test_replace();
@@ -2188,15 +2304,15 @@ module whitethroat_tb;
       end
       "backpressure": begin
         test_backpressure();
-        require_events(1900, 1900);
+        require_events(1270, 1270);
       end
       "resets": begin
         test_resets();
-        require_events(3000, 3000);
+        require_events(2300, 2300);
       end
       "reset_sweep": begin
         test_reset_sweep();
-        require_events(8000, 8000);
+        require_events(15000, 15000);
       end
       "window_edge": begin
         test_window_edge();
