@@ -1,8 +1,9 @@
 # QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl
 # draws the latest stage's DEF in $BUILD/flow (build/flow unless BUILD is set)
 # as layout.png beside it.
-# LAYOUT_DEF and LAYOUT_PNG name other files, and LAYOUT_HEATMAP a heat map to
-# draw over the layout, such as "Estimated Congestion (RUDY)".
+# LAYOUT_DEF and LAYOUT_PNG name other files, LAYOUT_WIDTH the width in pixels
+# (1600), and LAYOUT_HEATMAP a heat map to draw over the layout, such as
+# "Estimated Congestion (RUDY)".
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set flow_dir [file join [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}] flow]
@@ -49,7 +50,8 @@ foreach option {
 if {[info exists ::env(LAYOUT_HEATMAP)]} {
   lappend options -display_option [list "Heat Maps/$::env(LAYOUT_HEATMAP)" true]
 }
-save_image -width 1600 {*}$options $png_file
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 1600}]
+save_image -width $width {*}$options $png_file
 if {![file exists $png_file]} {
   error "layout picture: $png_file was not written"
 }
