@@ -241,7 +241,21 @@ module tlc_tap_engine
   logic [N-1:0]            mem_valid;
   logic [31:0]             seq_end;
 
-  assign list_word = bank_rdata[slot_s6[9:8]];
+  // The bank is decoded in cycle 5, so the read data meets a one-hot select from flops.
+  logic [BANKS-1:0] bank_s6;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_s6[bank] <= slot[9:8] == 2'(bank);
+    end
+  end
+
+  always_comb begin
+    list_word = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      list_word = list_word | ({LANES{{128{bank_s6[bank]}}}} & bank_rdata[bank]);
+    end
+  end
 
   for (genvar r = 0; r < N; r++) begin : g_unpack
     logic [63:0] range_word;
