@@ -40,16 +40,33 @@ foreach port {core_clk tapa_clk tapb_clk ring_clk} {
   puts [format "clock tree: %s drives %s, moved to (%.2f, %.2f) um" $port [$mux getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# PORT BUFFERS
+# Each clock port drives its mux through a buffer beside it, because a port
+# must meet a buffer before any logic. The repair would take an unneeded
+# buffer out again, so it is kept.
+foreach port {core_clk tapa_clk tapb_clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set mux [[lindex [$net getITerms] 0] getInst]
+  lassign [$mux getLocation] x y
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port_net
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} {
+    utl::error FLW 924 "clock tree: port $port drives [llength $loads] pins after its buffer"
+  }
+  [[lindex $loads 0] getInst] setDoNotTouch 1
+}
 detailed_placement
 
 # MACRO CLOCK PINS AHEAD OF THE REGISTERS
-# The SRAM and register-file clock pins are asked for 39 ps ahead of their
+# The SRAM and register-file clock pins are asked for 45 ps ahead of their
 # registers. The tree builds this as skew and then takes the latency off the
-# pins. The pins land about 4 ps later than asked, with a spread of about
-# 16 ps, so their mean comes near 35 ps ahead of the register mean. That gives
-# the macro inputs their hold time without delay cells and launches read
-# data early.
-set macro_early -39
+# pins. Once routed they land 28 to 40 ps ahead of the register mean at SS,
+# which gives the macro inputs their hold time without delay cells and
+# launches read data early.
+set macro_early -45
 set macro_clock_pins {}
 foreach cell [get_cells -hierarchical *] {
   if {![string match fake* [get_property $cell ref_name]]} {

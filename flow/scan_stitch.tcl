@@ -371,6 +371,7 @@ proc scan_place_at {inst anchor} {
 
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set scan_mode [$block findNet scan_mode]
 if {$scan_mode eq "NULL"} {
   error "scan stitching: the design has no scan_mode net"
@@ -470,7 +471,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   scan_place_at $gate $last_flop
   [$gate findITerm A] connect $scan_mode
   [$gate findITerm B] connect $source
-  [$gate findITerm Y] connect $port_net
+  set gate_net [scan_net $block "scan_out_${chain}_gate"]
+  [$gate findITerm Y] connect $gate_net
+
+  # A port must meet a buffer before any logic, so the gate drives the port
+  # through one, which the repair must keep.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  scan_place_at $buffer $last_flop
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setDoNotTouch 1
 
   puts $description "chain $chain scan_in\[$chain\] scan_out\[$chain\] $flop_count $lockups"
   puts $description [join $lines \n]
