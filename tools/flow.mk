@@ -14,11 +14,11 @@ FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/whitethroat.sdc
 # below; -o keeps the flow from synthesizing it again.
 #
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. It
-# keeps 40 ps for the tree and its routing, under the 60 ps of the
+# keeps 30 ps for the tree and its routing, under the 60 ps of the
 # specification, and -latency_as_skew builds the latency that flow/cts.tcl
 # asks of the macro clock pins as skew, then takes it off the pins.
 FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
-	-max_skew 40 -latency_as_skew
+	-max_skew 30 -latency_as_skew
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
