@@ -32,7 +32,6 @@
       "+test=replace",
       "+test=loss_split",
       "+test=backpressure +seed=2",
-      "+test=resets",
       "+test=reset_sweep +seed=3",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=window_edge"

@@ -19,9 +19,11 @@ module whitethroat_tb;
   localparam int RING_CLEAR_EDGES = 4;
   localparam int RING_RESPONSE_CYCLES = 16;
 
-  // Acceptance to departure when nothing else is in flight: one tap edge for the pointer, six core edges for
-  // the three-stage synchronizer, a metastable first stage and the issue parity, then the 13 pipeline cycles.
-  localparam int LATENCY_CORE_CYCLES = 13 + 6;
+  // An event leaves 13 core cycles after its FIFO read when nothing holds it up. The read is seen at the ports
+  // only through the write pointer: its Gray copy changes one tap edge after the transfer, and the read can
+  // be on the third core edge after the first one that samples it, or one edge later for the tap's parity.
+  localparam int PIPELINE_CYCLES = 13;
+  localparam int SYNC_READ_EDGES = 3;
 
   // RUN SETTINGS
   string test_name = "workload";
@@ -139,8 +141,12 @@ module whitethroat_tb;
     end
   end
 
-  always @(posedge core_clk)
+  realtime core_edge_time[64];
+
+  always @(posedge core_clk) begin
+    core_edge_time[core_cycles % 64] = $realtime;
     core_cycles <= core_cycles + 1;
+  end
 
   always @(posedge ring_clk)
     ring_cycles <= ring_cycles + 1;
@@ -257,6 +263,8 @@ module whitethroat_tb;
   int unsigned timestamp_next[TAPS] = '{0, 0};
 
   // TAP LINKS
+  realtime tap_rise_time[TAPS] = '{0.0, 0.0};
+  bit init_done = 1'b0;
   bit tap_taken[TAPS] = '{1'b0, 1'b0};
   bit tap_hold[TAPS] = '{1'b0, 1'b0};
   bit first_offer[TAPS] = '{1'b0, 1'b0};
@@ -330,9 +338,9 @@ module whitethroat_tb;
       sent.index = accepted_count[tap];
       sent.maybe = maybe_window[tap] || fifo_reset_request(tap);
       sent.quiet = in_flight[0].size() == 0 && in_flight[1].size() == 0 && !ring_active && evt_tready
-                   && core_rst_n && tapa_rst_n && tapb_rst_n && ring_rst_n;
+                   && core_rst_n && tapa_rst_n && tapb_rst_n && ring_rst_n && init_done;
       sent.phase = tap_offer_phase[tap];
-      sent.accepted_at = $realtime + TAP_PERIOD / 2.0;
+      sent.accepted_at = tap_rise_time[tap] + TAP_PERIOD;
       in_flight[tap].push_back(sent);
       accepted_count[tap]++;
       tap_taken[tap] = 1'b1;
@@ -346,12 +354,14 @@ module whitethroat_tb;
     tap_edge(1);
 
   always @(posedge tapa_clk) begin
+    tap_rise_time[0] = $realtime;
     reset_edges[0] <= fifo_reset_request(0) ? reset_edges[0] + 1 : 0;
     if (release_edges[0] >= 0)
       release_edges[0] <= release_edges[0] + 1;
   end
 
   always @(posedge tapb_clk) begin
+    tap_rise_time[1] = $realtime;
     reset_edges[1] <= fifo_reset_request(1) ? reset_edges[1] + 1 : 0;
     if (release_edges[1] >= 0)
       release_edges[1] <= release_edges[1] + 1;
@@ -522,17 +532,23 @@ module whitethroat_tb;
       between_seen += int'(word[107:105]);
     end
 
-    // departure bound when nothing else was in flight
+    // departure 13 cycles after the FIFO read when nothing else was in flight
     if (sent.quiet && tready_low_at < sent.accepted_at) begin
       realtime latency = at - sent.accepted_at;
+      longint departure = core_cycles;
+      longint sampled = departure;
+      longint read_edge = departure - PIPELINE_CYCLES;
+      while (sampled > departure - 40 && core_edge_time[(sampled - 1) % 64] > sent.accepted_at + TAP_PERIOD + 0.0005)
+        sampled--;
       quiet_checked++;
       if (latency > latency_max)
         latency_max = latency;
       if (latency < latency_min)
         latency_min = latency;
-      if (latency > TAP_PERIOD + LATENCY_CORE_CYCLES * core_period + 0.01)
-        fail($sformatf("tap %0d event left %0.3f ns after acceptance, the bound is %0.3f ns", tap, latency,
-                       TAP_PERIOD + LATENCY_CORE_CYCLES * core_period));
+      assert (read_edge >= sampled + SYNC_READ_EDGES && read_edge <= sampled + SYNC_READ_EDGES + 1)
+      else fail($sformatf("tap %0d event left %0d core edges after its write pointer was first sampled, %0d or %0d expected",
+                          tap, departure - sampled, SYNC_READ_EDGES + PIPELINE_CYCLES,
+                          SYNC_READ_EDGES + PIPELINE_CYCLES + 1));
     end
     settle_ring();
   endfunction
@@ -573,8 +589,40 @@ module whitethroat_tb;
   always @(negedge core_clk)
     event_edge();
 
+  // REGISTERED OUTPUTS
+  // Issue 5 case 3 and R2-3: every output changes only with an edge of its own clock, so no reset reaches a
+  // port except through a register, and the scan outputs stay at 0 in func.
+  realtime ring_rise_time = 0.0;
+  realtime core_rise_time = 0.0;
+
+  always @(posedge ring_clk)
+    ring_rise_time = $realtime;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
+  function automatic void registered_output(string name, realtime edge_at);
+    if ($realtime > 0.0 && $realtime != edge_at)
+      fail($sformatf("%s changed %0.3f ns after its clock edge", name, $realtime - edge_at));
+  endfunction
+
+  always @(tapa_ready)
+    registered_output("tapa_ready", tap_rise_time[0]);
+
+  always @(tapb_ready)
+    registered_output("tapb_ready", tap_rise_time[1]);
+
+  always @(evt_tvalid or evt_tdata)
+    registered_output("evt_tvalid or evt_tdata", core_rise_time);
+
+  always @(ring_out_frame or ring_out_data)
+    registered_output("ring_out_frame or ring_out_data", ring_rise_time);
+
+  always @(scan_out)
+    if ($realtime > 0.0 && scan_out !== '0)
+      fail($sformatf("scan_out is %04h in func", scan_out));
+
   // RESET EFFECTS ON THE SCOREBOARD
-  bit init_done = 1'b0;
   bit powered_up = 1'b0;
   bit ring_reset_seen = 1'b0;
 
@@ -1492,7 +1540,19 @@ module whitethroat_tb;
     send_segment(1, 4, 32'h9000_0000 + 32'd10000, 1000);
     send_segment(1, 4, 32'h9000_0000 + 32'd12000, 1000);
 
-    for (int flow = 0; flow < 5; flow++) begin
+    // Issue 5 case 1: 100-200, 300-400, 500-600 and 700-800 lost upstream of tap A. Tap A retires the hole at
+    // 100 first and moves its mark to 300, then tap B retires the same hole, which it flagged as upstream when
+    // it opened it.
+    for (int i = 0; i < 4; i++) begin
+      send_segment(0, 5, 32'(200 * i), 100);
+      send_segment(1, 5, 32'(200 * i), 100);
+    end
+    send_segment(0, 5, 32'd800, 100);
+    expect_last(0, "issue 5 case 1 at tap A", CLASS_NEW, 1, 0);
+    send_segment(1, 5, 32'd800, 100);
+    expect_last(1, "issue 5 case 1 at tap B", CLASS_NEW, 1, 0);
+
+    for (int flow = 0; flow < 6; flow++) begin
       check_counters(0, flow_slot[flow]);
       check_counters(1, flow_slot[flow]);
     end
@@ -1563,8 +1623,8 @@ module whitethroat_tb;
     end
   endtask
 
-  task automatic expect_overflow_entry(int entry);
-    for (int field = 0; field < 4; field++) begin
+  task automatic expect_overflow_entry(int entry, bit all_fields = 1'b0);
+    for (int field = 0; field < (all_fields || placer.overflow_occupant[entry] >= 0 ? 4 : 1); field++) begin
       logic [7:0] address = 8'h20 + 8'(4 * entry + field);
       expect_register(address, model.overflow_register(address));
     end
@@ -1760,16 +1820,16 @@ module whitethroat_tb;
       write.slot = 10'd1023;
       writes = '{write};
       table_requests(writes, way_flow);
-      expect_overflow_entry(spare);
+      expect_overflow_entry(spare, 1'b1);
       write.tag = flow_tag(flow_tuple[held]);
       write.index = int'(way_index(flow_tuple[held], 0));
       writes = '{write};
       table_requests(writes, held);
-      expect_overflow_entry(spare);
+      expect_overflow_entry(spare, 1'b1);
       write.valid = 1'b0;
       writes = '{write};
       table_requests(writes, held);
-      expect_overflow_entry(spare);
+      expect_overflow_entry(spare, 1'b1);
     end
 
     // a flow moved into an overflow entry and back, looked up after each write
@@ -1911,6 +1971,15 @@ module whitethroat_tb;
       check_counters(0, flow_slot[flow]);
       check_counters(1, flow_slot[flow]);
     end
+
+    // Issue 5 case 4 and DR-10: slots 6 and 7 share a mark word, tap A writing it and tap B reading it at full
+    // rate, which would meet on one edge if tap A wrote at E11. Tap B runs in order, so its flags do not depend
+    // on how old the mark is that it reads.
+    for (int i = 0; i < 400; i++) begin
+      offer(0, next_segment(0, (i % 2) ? word_a1 : word_a0, MODE_RANDOM));
+      offer(1, next_segment(1, (i % 2) ? word_a0 : word_a1, MODE_CONTIGUOUS));
+    end
+    drain();
 
     // reads and clears of both halves while both flows of the word update
     for (int i = 0; i < 1500; i++) begin
@@ -2072,7 +2141,7 @@ module whitethroat_tb;
   endtask
 
   // The core reset clears the flow table, so the host loads its flows again after the init
-  task automatic pulse_core_reset(real length, int first_flow, int flow_count);
+  task automatic pulse_core_reset(real length, int first_flow, int flow_count, int overflow_entry = -1);
     core_rst_n = 1'b0;
     #(length);
     core_rst_n = 1'b1;
@@ -2080,11 +2149,14 @@ module whitethroat_tb;
     offer_first_cycle(1);
     ring_first_cycle("core_rst_n");
     wait_init();
+    if (overflow_entry >= 0)
+      expect_overflow_entry(overflow_entry, 1'b1);
     load_flows(first_flow, flow_count);
   endtask
 
   // Assert a ring reset a given number of ring edges into a request, then send a request at once after it
-  task automatic ring_reset_into(logic [7:0] request[$], int response_length, int offset, bit core_side);
+  task automatic ring_reset_into(logic [7:0] request[$], int response_length, int offset, bit core_side,
+                                 bit first_cycle = 1'b1);
     bit answered;
     fork
       ring_request(request, response_length, answered, 200);
@@ -2106,7 +2178,12 @@ module whitethroat_tb;
       ring_first_cycle("core_rst_n");
     end else begin
       ring_rst_n = 1'b1;
-      ring_first_cycle("ring_rst_n");
+      if (first_cycle) begin
+        ring_first_cycle("ring_rst_n");
+      end else begin
+        wait_ring_ready();
+        expect_register(8'h00, REG_ID_VALUE);
+      end
     end
   endtask
 
@@ -2180,7 +2257,15 @@ module whitethroat_tb;
     wait_core(150);
     ring_reset_into(pipe_request, 9, 8, 1'b0);
     wait_core(150);
-    pulse_core_reset(36.0, 0, 8);
+    begin
+      table_write_t writes[$];
+      if (!placer.move_to_overflow(1, writes))
+        fail("no overflow entry for the flow that the core reset must clear");
+      table_requests(writes);
+      expect_overflow_entry(0);
+    end
+    wait_core(150);
+    pulse_core_reset(36.0, 0, 8, 0);
     wait_core(400);
     all_resets(3.0);
     wait_init();
@@ -2211,11 +2296,11 @@ module whitethroat_tb;
       pulse_core_reset(36.0, 0, 8);
       wait_core(400);
     end
+    // Every ring cycle of a READ_REG and, between the two taps, of a READ_COUNTERS; every fourth release is
+    // followed by a request on its first ring edge
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < lengths[kind] + 3 + RING_RESPONSE_CYCLES + 2; offset += (kind == 0 ? 1 : 2)) begin
-        ring_reset_into(requests[kind], lengths[kind], offset, 1'b0);
-        wait_core(40);
-      end
+      for (int offset = (kind == 2); offset < lengths[kind] + 3 + RING_RESPONSE_CYCLES + 2; offset += (kind == 0 ? 1 : 2))
+        ring_reset_into(requests[kind], lengths[kind], offset, 1'b0, offset % 4 < 2);
     for (int offset = 0; offset < 24; offset += 8) begin
       ring_reset_into(requests[1], 9, offset, 1'b1);
       wait_init();
