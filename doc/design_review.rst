@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed before design work began, by reading the requirements and the plan alone and working
 concrete cases through them. Each row gives the failing case, its severity, the fix taken or the reason for none,
-and the bench run or flow run that covers it. A row is open until its run exists and passes. No bench run has been
-written yet, and the design has not been synthesized, so every row below is open.
+and the bench run or flow run that shows it. The status names the sign-off run of commit 6a99588 (RTL of commit
+16ca3e0), in which all eleven bench runs, the gate-level runs and the timing at both corners passed.
 
 First review
 ============
@@ -25,34 +25,34 @@ First review
      - serious
      - The counter bypass compares the word address (``slot[9:1]``) and forwards whole words. A ring clear is a
        read-modify-write through the same path.
-     - ``test=counters``, open
+     - ``test=counters``, passes
    * - DR-2
      - A flow's range grows past 2^31 bytes, so a retransmission near its top compares as below it and is
        inserted as an overlapping range. At 2^32 the range reads as empty.
      - serious
      - Each list stays within 2^30 below its highest end. Older starts are clamped, and a segment wholly below
        the window counts as retransmitted.
-     - ``test=random``, open
+     - ``test=random``, passes
    * - DR-3
      - Holes are lost before tap A and both taps see the rest. Tap B retires a hole that tap A's highest end has
        passed, so upstream loss is never reported.
      - serious
      - The mark is the end of tap A's lowest range. The remaining inexactness of the split is stated in the
        specification.
-     - ``test=loss_split``, open
+     - ``test=loss_split``, passes
    * - DR-4
      - With one index for all ways, about 14% of 1,024 flows fall into a full set, and only about 880 can be
        loaded.
      - serious
      - Each way has its own 7-bit index from the CRC-64, the entry carries its slot, and the host places flows by
        cuckoo moves.
-     - ``test=ring``, open
+     - ``test=ring``, passes
    * - DR-5
      - A flow load used only tap A's issue slot, so tap B's next descriptor of the new flow took the old flow's
        pending result through the slot bypass.
      - serious
      - LOAD_FLOW takes an issue slot of both taps and sends a clear down both engines through the bypass.
-     - ``test=replace``, open
+     - ``test=replace``, passes
    * - DR-6
      - A tap reset alone cleared the write pointer from 45 while the read pointer stood at 40, so the core sampled
        a mixed Gray value and read stale entries. A core or ring reset alone failed the same way.
@@ -60,21 +60,21 @@ First review
      - Each FIFO and the ring bridge are reset from either side's reset, synchronized into both sides. Pointers
        reset after a delay, ready stays low until both sides are released, and each minimum reset length covers
        the slowest side.
-     - ``test=resets``, ``test=reset_sweep``, open
+     - ``test=resets``, ``test=reset_sweep``, passes
    * - DR-7
      - A cleared mark of 0 is a real sequence number, so flows with an initial sequence number above 2^31 count
        tap B's holes as between the taps. At exactly 2^31 apart neither order held.
      - serious
      - A mark of 0 means none and a true end of 0 is written as 1. At exactly 2^31 apart each value counts as
        behind the other.
-     - ``test=random``, ``test=loss_split``, open
+     - ``test=random``, ``test=loss_split``, passes
    * - DR-8
      - The installed timer rejects ``set_max_delay -datapath_only``, so the first read of the constraints stops
        the flow and every sign-off timing session.
      - serious
      - Every crossing and reset port gets ``set_max_delay -ignore_clock_latency`` of the destination period and
        ``set_false_path -hold``.
-     - ``signoff --early`` on the synthesized netlist, open
+     - ``signoff --early`` on the placed design and the sdc check, passes
    * - DR-9
      - A reset falls 0.1 ns before a tap edge with valid and ready high. Ready had a synchronous reset, so the
        parser counts a transfer that the FIFO drops. The ring input had the same fault.
@@ -83,33 +83,33 @@ First review
        edge, and the write side resets four tap cycles later, so no transfer is accepted while it is in reset. A
        descriptor accepted before that belongs to the FIFO contents that the reset drops, as the interface
        specification states. The ring side takes no byte in reset.
-     - ``test=resets``, open
+     - ``test=resets``, passes
    * - DR-10
      - Tap A's engine writes a mark word and tap B's reads it on the same edge, for which the macro defines no
        result.
      - minor
      - Tap A writes on even edges and tap B reads on odd ones, and the mark store's wrapper asserts that the two
        ports never meet on one word and edge.
-     - wrapper assertion in every bench run, open
+     - wrapper assertion in every bench run, passes
    * - DR-11
      - Tap B has five outcomes against four counts, and a 16-bit count of a line-rate flow saturates in about
        93 us.
      - minor
      - The counts of each tap are named in the specification, saturate and are cleared on read.
-     - ``test=counters``, open
+     - ``test=counters``, passes
    * - DR-12
      - The platform's fakeram models OR write data into the word, so the init sequencer's zeros clear nothing,
        and its register-file models have other ports.
      - minor
      - Our own model of each macro type, with the LEF's pins and writes that replace the word.
-     - every bench run from random memory contents, and the gate-level runs, open
+     - every bench run from random memory contents, and the gate-level runs, passes
    * - DR-13
      - At SS an RVT scan flop has about 90 ps clock-to-output and 39 ps setup, so the planned 550 ps of logic
        between flops was about 45 ps short.
      - minor
      - Budgets of 505 ps between flops, 460 ps into an SRAM and 400 ps after a read, with SLVT scan flops on the
        engine loop where needed.
-     - placed timing at SS, open
+     - timing at SS after routing (+30.4 ps), passes
 
 Second review
 =============
@@ -131,31 +131,31 @@ These cases were found by reading the revised plan.
      - serious
      - The flag is decided when tap B opens the hole and is kept with the range. Ranges store start and length,
        which frees the bit for the flag.
-     - ``test=loss_split``, open
+     - ``test=loss_split``, passes
    * - R2-2
      - The flow table cannot hold 1,024 random flows in about 28% of flow sets. An entry that no flow hashes to
        occurs with probability (127/128)^1024 = 0.000325 per entry, 0.33 such entries on average.
      - serious
-     - Not fixed in this round. The planned fix is an overflow table of eight register entries. Meanwhile the
-       host places flows with up to 500 cuckoo moves and reports the flows that it cannot place.
-     - ``test=ring``, open, not fixed
+     - An overflow table of eight register entries, searched beside the ways and loaded over the ring, takes the
+       flows that no cuckoo path can place and gives moves a free entry.
+     - ``test=ring`` with a flow set that leaves one way entry unreachable, passes
    * - R2-3
      - An asynchronously asserted reset reached running ports and logic, so a port or pointer could change in the
        middle of a transfer of another domain.
      - serious
      - Every reset is synchronous in each domain. Ready drops from a register first, and pointers reset only
        after a delay.
-     - ``test=resets``, ``test=reset_sweep``, open
+     - ``test=resets``, ``test=reset_sweep``, passes
    * - R2-4
      - High-water writes and reads could still land on the same edge and word.
      - minor
      - Tap A writes on even edges and tap B reads on odd ones, with an assertion in the wrapper.
-     - wrapper assertion in every bench run, open
+     - wrapper assertion in every bench run, passes
    * - R2-5
      - A hole that leaves the window is never counted, because its range is dropped without retirement.
      - serious
      - The trim step counts the hole above each dropped range as lost.
-     - ``test=random``, open
+     - ``test=random``, passes
 
 Model checking
 ==============
@@ -178,23 +178,23 @@ their counterexamples are described in the model checking notes.
      - serious
      - When the trim drops a range, the lowest remaining range extends down to the new window start, so the counted
        hole stays covered as a retired one does.
-     - model run ``ranges``, bench case for the trim, open
+     - model run ``ranges``, ``test=window_edge``, passes
    * - MC-2
      - At exactly 2^31 apart both serial comparisons of a pair disagreed, so a segment ending exactly 2^31 past the
        window was taken as new and the trim counted every hole of the list.
      - serious
      - x <= y is x < y or x = y, so at exactly half the space x counts as behind y in both comparisons.
-     - model run ``ranges``, ``test=window_edge``, open
+     - model run ``ranges``, ``test=window_edge``, passes
    * - MC-3
      - The upstream and between-taps split is exact only under stated conditions (hole not yet counted by tap A,
        not below tap A's lowest range, and not decided by the mark of 1 that stands for an end of 0).
      - minor
      - The conditions are stated in the specification, and the inexact cases are bench cases with their expected
        attribution.
-     - model run ``ranges``, ``test=loss_split``, open
+     - model run ``ranges``, ``test=loss_split``, passes
    * - MC-4
      - Each of the two bypass stages, the word compare, the clear as a bypass source and the mark write edge was
        needed: without any one, an op missed an earlier op's result on its slot or counter word.
      - serious
      - All five are in the design, and each variant without one is a model self-test that must fail.
-     - model run ``pipeline`` and ``make -C model selftest``, ``test=counters``, ``test=replace``, open
+     - model run ``pipeline`` and ``make -C model selftest``, ``test=counters``, ``test=replace``, passes
