@@ -10,7 +10,8 @@ taps.
 run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  router DRC  area
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 001    07:22, scan      placement  -105.6 ps   -0.11 ns   +7.2 ps   657       900         7,584 um2
-002    10:46, scan      final      +29.2 ps   0          +4.3 ps   856 (0)   0           8,251 um2
+002    10:51, scan      final      +29.2 ps   0          +4.3 ps   856 (0)   0           8,251 um2
+003    16ca3e0, scan    final      +30.4 ps   0          +8.2 ps   262 (0)   0           8,250 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 In run 001 the only failing setup endpoint of the core clock is a scan shift
