@@ -248,6 +248,7 @@ module whitethroat_tb;
   bit watch_successor[TAPS] = '{1'b0, 1'b0};
   logic [9:0] watch_slot = '0;
   int successor_seen[TAPS] = '{0, 0};
+  int four_apart_seen[TAPS] = '{0, 0};
   int class_count[4] = '{0, 0, 0, 0};
   int holes_seen = 0;
   int between_seen = 0;
@@ -263,6 +264,8 @@ module whitethroat_tb;
   int unsigned timestamp_next[TAPS] = '{0, 0};
 
   // TAP LINKS
+  int tap_spacing[TAPS] = '{0, 0};         // idle tap cycles after each transfer
+  int idle_left[TAPS] = '{0, 0};
   realtime tap_rise_time[TAPS] = '{0.0, 0.0};
   bit init_done = 1'b0;
   bit tap_taken[TAPS] = '{1'b0, 1'b0};
@@ -310,6 +313,7 @@ module whitethroat_tb;
     if (tap_taken[tap]) begin
       tap_valid[tap] = 1'b0;
       tap_taken[tap] = 1'b0;
+      idle_left[tap] = tap_spacing[tap];
     end
     if (first_offer[tap]) begin
       first_offer[tap] = 1'b0;
@@ -323,7 +327,9 @@ module whitethroat_tb;
       offer_queue[tap].push_front('{desc: tap_desc[tap], phase: tap_offer_phase[tap]});
       tap_valid[tap] = 1'b0;
     end
-    if (!tap_valid[tap] && !tap_hold[tap] && offer_queue[tap].size() > 0) begin
+    if (idle_left[tap] > 0) begin
+      idle_left[tap]--;
+    end else if (!tap_valid[tap] && !tap_hold[tap] && offer_queue[tap].size() > 0) begin
       offer_t offer = offer_queue[tap].pop_front();
       tap_desc[tap] = offer.desc;
       tap_offer_phase[tap] = offer.phase;
@@ -522,6 +528,9 @@ module whitethroat_tb;
           && at - last_event_time[tap] < 4.5 * core_period)
         successor_seen[tap]++;
     end
+    if (word[99] && last_event[tap][99] && word[97:88] == last_event[tap][97:88]
+        && at - last_event_time[tap] > 3.5 * core_period && at - last_event_time[tap] < 4.5 * core_period)
+      four_apart_seen[tap]++;
     last_event[tap] = word;
     previous_event_time[tap] = last_event_time[tap];
     last_event_time[tap] = at;
@@ -1469,9 +1478,9 @@ module whitethroat_tb;
     int lost_b;
     int between_b;
     start_up();
-    for (int i = 0; i < 6; i++)
+    for (int i = 0; i < 9; i++)
       void'(new_flow(32'h0));
-    load_flows(0, 6);
+    load_flows(0, 9);
 
     // upstream only: both taps see the same segments, in step
     base = 32'hC000_0000;
@@ -1552,7 +1561,38 @@ module whitethroat_tb;
     send_segment(1, 5, 32'd800, 100);
     expect_last(1, "issue 5 case 1 at tap B", CLASS_NEW, 1, 0);
 
-    for (int flow = 0; flow < 6; flow++) begin
+    // Model case: tap A takes [3U,3U+100) and [6U,6U+100) in units U of 2^32 / 20, then [0,100), which lies
+    // below its window. Tap B's hole [100,3U) lies below tap A's mark although tap A never listed it, so the
+    // trim counts it between the taps.
+    send_segment(0, 6, 32'h2666_6667, 100);
+    send_segment(0, 6, 32'h4CCC_CCCE, 100);
+    send_segment(0, 6, 32'd0, 100);
+    expect_last(0, "below tap A's window", CLASS_RETRANSMITTED, 0, 0);
+    send_segment(1, 6, 32'd0, 100);
+    send_segment(1, 6, 32'h2666_6667, 100);
+    send_segment(1, 6, 32'h4CCC_CCCE, 100);
+    expect_last(1, "hole below tap A's mark that tap A never listed", CLASS_NEW, 0, 1);
+
+    // Model case: tap A's lowest range ends at 0, so its mark is 1, and tap B's hole of one byte at 0 counts
+    // between the taps
+    send_segment(0, 7, 32'hFFFF_FF00, 256);
+    send_segment(1, 7, 32'hFFFF_FF00, 256);
+    for (int i = 0; i < 4; i++)
+      send_segment(1, 7, 32'(1 + 200 * i), 100);
+    expect_last(1, "one byte at 0 under mark 1", CLASS_NEW, 0, 1);
+
+    // Model case: tap B's hole [100,400) holds tap A's hole [300,400) and is flagged upstream. It splits when
+    // [200,300) arrives, and [100,200), which tap A saw, retires as upstream.
+    send_segment(0, 8, 32'd0, 300);
+    send_segment(0, 8, 32'd400, 100);
+    send_segment(1, 8, 32'd0, 100);
+    send_segment(1, 8, 32'd400, 100);
+    send_segment(1, 8, 32'd200, 100);
+    send_segment(1, 8, 32'd600, 100);
+    send_segment(1, 8, 32'd800, 100);
+    expect_last(1, "split hole that tap A partly saw", CLASS_NEW, 1, 0);
+
+    for (int flow = 0; flow < 9; flow++) begin
       check_counters(0, flow_slot[flow]);
       check_counters(1, flow_slot[flow]);
     end
@@ -1952,6 +1992,20 @@ module whitethroat_tb;
       check_counters(0, flow_slot[flow]);
       check_counters(1, flow_slot[flow]);
     end
+
+    // Model case: one flow four cycles apart with nothing between on its tap, from a link that idles every
+    // other cycle, so that each descriptor's read misses the write of the one before
+    tap_spacing = '{1, 1};
+    for (int i = 0; i < 200; i++) begin
+      offer(0, next_segment(0, single_a, MODE_RANDOM));
+      offer(1, next_segment(1, single_b, MODE_RANDOM));
+    end
+    drain();
+    tap_spacing = '{0, 0};
+    $display("counters: %0d and %0d events of one slot four cycles after the last with nothing between",
+             four_apart_seen[0], four_apart_seen[1]);
+    if (four_apart_seen[0] == 0 || four_apart_seen[1] == 0)
+      fail("no descriptor issued four cycles after one of the same slot with nothing between");
 
     // one flow two cycles apart, then one flow and one counter word four cycles apart
     for (int i = 0; i < 400; i++) begin
