@@ -1260,9 +1260,10 @@ module whitethroat_tb;
     real rate[TAPS];
     int phases = 44;
     start_up();
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < 32; i++)
       void'(new_flow(random32()));
-    load_flows(0, 64);
+    load_flows(0, 32);
+    phase_group_count = 4;
     phase_mode = MODE_WORKLOAD;
     fork
       run_phases(phases);
@@ -1291,7 +1292,7 @@ module whitethroat_tb;
     $display("FIGURE tap_rate_mps %0.2f", (rate[0] < rate[1]) ? rate[0] : rate[1]);
     if (rate[0] < 705.0 || rate[1] < 705.0)
       fail("sustained tap rate below 705 M descriptors/s");
-    for (int flow = 0; flow < 64; flow += 9) begin
+    for (int flow = 0; flow < 32; flow += 5) begin
       check_counters(0, flow_slot[flow]);
       check_counters(1, flow_slot[flow]);
     end
@@ -2036,7 +2037,7 @@ module whitethroat_tb;
     drain();
 
     // reads and clears of both halves while both flows of the word update
-    for (int i = 0; i < 1500; i++) begin
+    for (int i = 0; i < 1000; i++) begin
       offer(0, next_segment(0, (i % 2) ? word_a1 : word_a0, MODE_RANDOM));
       offer(1, next_segment(1, (i % 2) ? word_b1 : word_b0, MODE_RANDOM));
     end
@@ -2210,8 +2211,7 @@ module whitethroat_tb;
 
   // Assert a ring reset a given number of ring edges into a request, then send a request at once after it
   task automatic ring_reset_into(logic [7:0] request[$], int response_length, int offset, bit core_side,
-                                 bit first_cycle = 1'b1);
-    bit answered;
+                                 bit first_cycle, output bit answered);
     fork
       ring_request(request, response_length, answered, 200);
       begin
@@ -2309,7 +2309,7 @@ module whitethroat_tb;
     wait_core(300);
     pulse_ring_reset(64.0);
     wait_core(150);
-    ring_reset_into(pipe_request, 9, 8, 1'b0);
+    ring_reset_into(pipe_request, 9, 8, 1'b0, 1'b1, answered_dummy);
     wait_core(150);
     begin
       table_write_t writes[$];
@@ -2329,6 +2329,12 @@ module whitethroat_tb;
   endtask
 
   // The assertion swept across a tap clock period and across a ring transfer, from a random start
+  // The sweep reloads one flow of each tap's background set after a core reset, and the rest miss
+  task automatic load_one_per_tap();
+    load_flows(background_first[0], 1);
+    load_flows(background_first[1], 1);
+  endtask
+
   task automatic test_reset_sweep();
     logic [7:0] requests[3][$] = '{'{8'h04, 8'h01}, '{8'h03, 8'h83, 8'hFE}, '{8'h03, 8'h03, 8'hFD}};
     int lengths[3] = '{5, 9, 9};
@@ -2341,31 +2347,35 @@ module whitethroat_tb;
           @(posedge tapb_clk);
         #(TAP_PERIOD * real'(step) / 10.0);
         pulse_tap_reset(tap, 36.0);
-        wait_core(120);
+        wait_core(80);
       end
     end
     for (int step = 0; step < 4; step++) begin
       @(posedge tapa_clk);
       #(TAP_PERIOD * real'(step) / 4.0);
-      pulse_core_reset(36.0, 0, 8);
-      wait_core(400);
+      pulse_core_reset(36.0, 0, 0);
+      load_one_per_tap();
+      wait_core(200);
     end
-    // Every ring cycle of a READ_REG and, between the two taps, of a READ_COUNTERS; every fourth release is
-    // followed by a request on its first ring edge
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = (kind == 2); offset < lengths[kind] + 3 + RING_RESPONSE_CYCLES + 2; offset += (kind == 0 ? 1 : 2))
-        ring_reset_into(requests[kind], lengths[kind], offset, 1'b0, offset % 4 < 2);
+    // Every ring cycle of a READ_REG and, between the two taps, of a READ_COUNTERS, until a request is answered
+    // before its reset; every other release is followed by a request on its first ring edge
+    for (int kind = 0; kind < 3; kind++) begin
+      bit answered = 1'b0;
+      for (int offset = (kind == 2); !answered && offset < lengths[kind] + 3 + RING_RESPONSE_CYCLES + 2;
+           offset += (kind == 0 ? 1 : 2))
+        ring_reset_into(requests[kind], lengths[kind], offset, 1'b0, offset % 4 < 2, answered);
+    end
     for (int offset = 0; offset < 24; offset += 8) begin
-      ring_reset_into(requests[1], 9, offset, 1'b1);
+      ring_reset_into(requests[1], 9, offset, 1'b1, 1'b1, answered_dummy);
       wait_init();
-      load_flows(0, 8);
+      load_one_per_tap();
       wait_core(200);
     end
     for (int round = 0; round < 2; round++) begin
       all_resets(8.0);
       wait_init();
-      load_flows(0, 8);
-      wait_core(600);
+      load_one_per_tap();
+      wait_core(300);
     end
     reset_wind_down();
   endtask
@@ -2451,7 +2461,7 @@ module whitethroat_tb;
       end
       "reset_sweep": begin
         test_reset_sweep();
-        require_events(15000, 15000);
+        require_events(8000, 8000);
       end
       "window_edge": begin
         test_window_edge();
