@@ -599,7 +599,7 @@ module whitethroat_tb;
     event_edge();
 
   // REGISTERED OUTPUTS
-  // Issue 5 case 3 and R2-3: every output changes only with an edge of its own clock, so no reset reaches a
+  // R2-3: every output changes only with an edge of its own clock, so no reset reaches a
   // port except through a register, and the scan outputs stay at 0 in func.
   realtime ring_rise_time = 0.0;
   realtime core_rise_time = 0.0;
@@ -1550,7 +1550,7 @@ module whitethroat_tb;
     send_segment(1, 4, 32'h9000_0000 + 32'd10000, 1000);
     send_segment(1, 4, 32'h9000_0000 + 32'd12000, 1000);
 
-    // Issue 5 case 1: 100-200, 300-400, 500-600 and 700-800 lost upstream of tap A. Tap A retires the hole at
+    // R2-1 with a full list: 100-200, 300-400, 500-600 and 700-800 lost upstream of tap A. Tap A retires the hole at
     // 100 first and moves its mark to 300, then tap B retires the same hole, which it flagged as upstream when
     // it opened it.
     for (int i = 0; i < 4; i++) begin
@@ -1558,9 +1558,9 @@ module whitethroat_tb;
       send_segment(1, 5, 32'(200 * i), 100);
     end
     send_segment(0, 5, 32'd800, 100);
-    expect_last(0, "issue 5 case 1 at tap A", CLASS_NEW, 1, 0);
+    expect_last(0, "shared hole retired at tap A", CLASS_NEW, 1, 0);
     send_segment(1, 5, 32'd800, 100);
-    expect_last(1, "issue 5 case 1 at tap B", CLASS_NEW, 1, 0);
+    expect_last(1, "shared hole retired at tap B", CLASS_NEW, 1, 0);
 
     // Model case: tap A takes [3U,3U+100) and [6U,6U+100) in units U of 2^32 / 20, then [0,100), which lies
     // below its window. Tap B's hole [100,3U) lies below tap A's mark although tap A never listed it, so the
@@ -1714,7 +1714,7 @@ module whitethroat_tb;
     for (int flow = first; flow < first + 1024; flow++)
       flow_slot[flow] = 10'(flow - first);
 
-    // Issue 5 case 5 and DR-11: the first flow delivers 0 to 100 on both taps, loses 100 to 200, then runs in
+    // R2-5 and DR-11: the first flow delivers 0 to 100 on both taps, loses 100 to 200, then runs in
     // order on both taps in descriptors of 65,535 bytes, four times past the 2^30 window and far enough to
     // saturate its counts. The hole leaves the window and is counted lost once, upstream at tap B.
     load_flow(first, placed);
@@ -2027,7 +2027,7 @@ module whitethroat_tb;
       check_counters(1, flow_slot[flow]);
     end
 
-    // Issue 5 case 4 and DR-10: slots 6 and 7 share a mark word, tap A writing it and tap B reading it at full
+    // DR-10 and R2-4: slots 6 and 7 share a mark word, tap A writing it and tap B reading it at full
     // rate, which would meet on one edge if tap A wrote at E11. Tap B runs in order, so its flags do not depend
     // on how old the mark is that it reads.
     for (int i = 0; i < 400; i++) begin
