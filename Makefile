@@ -10,10 +10,10 @@ THREADS ?= 4
 include scripts/stamps.mk
 include $(filter-out scripts/stamps.mk,$(wildcard tools/*.mk scripts/*.mk))
 
-.PHONY: help lock bench mutants model test ci-bench early signoff own-checks check-scan clean
+.PHONY: help lock bench mutants model test ci-bench early signoff own-checks selftest clean
 
 help:
-	@echo "make test      CI: bench, mutants, flow through detailed routing, early sign-off, equivalence"
+	@echo "make test      CI: bench, flow through detailed routing, early sign-off, flow gate, equivalence, floorplan"
 	@echo "make bench     testbench on the RTL (sign-off command, lock, design and bench)"
 	@echo "make model     model checking of the range protocol and the engine pipeline"
 	@echo "make synth     synthesis at the slow corner"
@@ -22,48 +22,57 @@ help:
 	@echo "make final     GDS and final reports"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make signoff   full sign-off and the project's own checks"
+	@echo "make selftest  the project's own checks, the flow gate and equivalence on damaged inputs"
 
 # FUNCTION
+SIGNOFF = signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS)
+
 lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-# Function first, then the flow through detailed routing, the constraints on
-# the placed design, the routed design's own gate, equivalence and the
-# floorplan targets.
+# The bench through the sign-off command, then the flow through detailed
+# routing, the early sign-off on the placed design, the gate on the routed
+# one, equivalence of its netlist and the floorplan and scan targets. Once
+# the route exists every step runs, so that one log shows all that failed.
 CI_CHECKS ?= lock,design,bench
+CI_STEPS = early flow-gate equiv check-floorplan
 
 ci-bench:
-	signoff run $(CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
 early:
-	signoff run $(CONFIG) --early $(BUILD)/flow/place.def
+	$(SIGNOFF) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
-test: ci-bench
-	$(MAKE) route
-	$(MAKE) early
-	$(MAKE) flow-gate
-	$(MAKE) equiv
-	$(MAKE) check-floorplan
+test:
+	@failed=""; \
+	$(MAKE) ci-bench || failed="$$failed ci-bench"; \
+	if $(MAKE) route; then \
+	  for step in $(CI_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	else \
+	  failed="$$failed route (and $(CI_STEPS) not run)"; \
+	fi; \
+	if test -z "$$failed"; then echo "CI PASS"; else echo "CI FAIL:$$failed"; exit 1; fi
 
 # SIGN-OFF
 # The whole command, then the targets it does not measure.
 own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan
 
 signoff: final
-	status=0; signoff run $(CONFIG) || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+	status=0; $(SIGNOFF) || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
-check-scan:
-	tclsh scripts/scan_shift.tcl
+# Each check of the project's own, the flow gate and equivalence on a
+# damaged input, which must fail.
+selftest: check-selftest flow-gate-selftest equiv-selftest
 
 clean:
 	rm -rf $(BUILD)/*

@@ -19,7 +19,7 @@ check_spef = spef=$(CHECK_FLOW)/final_$$corner.spef; test -f $$spef || spef=$(CH
 
 check_need = @test -n "$(1)" || { echo "$(2) ERROR: $(3)"; exit 2; }
 
-.PHONY: check-hold check-vt check-clock check-floorplan check-selftest
+.PHONY: check-hold check-vt check-clock check-floorplan check-scan check-selftest
 
 # HOLD BUFFERS AND DELAY CELLS, EVERY CORNER AND MODE
 check-hold:
@@ -66,9 +66,18 @@ check-floorplan:
 	grep -E '^floorplan_check:|^FLOORPLAN CHECK' $(CHECK_DIR)/floorplan_check.log; \
 	test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan_check.log
 
+# SCAN SHIFT THROUGH EVERY CHAIN
+CHECK_NETLIST = $(CHECK_FLOW)/final.v
+CHECK_CHAINS = $(CHECK_FLOW)/scan_chains.txt
+check_scan = tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(THREADS)
+
+check-scan:
+	$(check_scan) --work $(CHECK_DIR)/scan
+
 # SELFTESTS
 # Each check runs on a damaged copy of its real input and must fail on it.
 check-selftest: check-reset-x-selftest
+	$(check_scan) --work $(CHECK_DIR)/scan_selftest --selftest
 	$(call check_need,$(CHECK_TCL_SHELL),SELFTEST,no Tcl session for the layout checks)
 	$(call check_need,$(CHECK_LAYOUT),SELFTEST,no placed DEF in $(CHECK_FLOW))
 	$(call check_need,$(CHECK_ROUTED),SELFTEST,no routed DEF in $(CHECK_FLOW))
