@@ -1433,14 +1433,75 @@ module whitethroat_tb;
     drain();
   endtask
 
+  // The smallest value ahead of `from` whose bit k is 1 and whose lower bits are 0. It and the value just
+  // below it agree above bit k, so their serial comparison is decided by the carry through bit k.
+  function automatic logic [31:0] carry_point(logic [31:0] from, int k);
+    longint unsigned step = longint'(1) << (k + 1);
+    longint unsigned offset = longint'(from - 32'(longint'(1) << k));
+    longint unsigned rounded = (offset + step - 1) / step * step;
+    return 32'(rounded + (longint'(1) << k));
+  endfunction
+
+  // Segments of one flow on one tap, each after the last one's event, or all three at once so that each
+  // classification takes the list of the op two cycles ahead
+  task automatic send_group(int tap, int flow, logic [31:0] starts[$], logic [15:0] lengths[$], bit at_once);
+    if (at_once) begin
+      foreach (starts[i])
+        if (i + 1 < starts.size())
+          offer(tap, make_descriptor(tap, flow, starts[i], lengths[i]));
+      send_segment(tap, flow, starts[starts.size()-1], lengths[starts.size()-1]);
+    end else begin
+      foreach (starts[i])
+        send_segment(tap, flow, starts[i], lengths[i]);
+    end
+  endtask
+
+  // Every bit of the serial comparisons of a range start and end against the next window and of a segment
+  // end against the window: a range is placed at a carry point, a segment then puts the next window one
+  // below it, and a last segment ends on the carry point one above that window
+  task automatic walk_carries(int tap, int flow, bit at_once);
+    logic [31:0] top = 32'd100;
+    send_segment(tap, flow, 32'd0, 100);
+    for (int k = 0; k < 31; k++) begin
+      for (int part = 0; part < 2; part++) begin
+        logic [31:0] point = carry_point(top + 32'd1000, k);
+        while (point - top >= 32'h2000_0000) begin
+          top = top + 32'h1FFF_0000;
+          send_segment(tap, flow, top - 32'd100, 100);
+          point = carry_point(top + 32'd1000, k);
+        end
+        // part 0: start of the range at the carry point, part 1: its end
+        if (part == 0)
+          send_group(tap, flow, '{point, point - 32'd1 + WINDOW - 32'd100, point - 32'd1},
+                     '{16'd100, 16'd100, 16'd1}, at_once);
+        else
+          send_group(tap, flow, '{point - 32'd100, point - 32'd1 + WINDOW - 32'd100, point - 32'd50},
+                     '{16'd100, 16'd100, 16'd50}, at_once);
+        top = point - 32'd1 + WINDOW;
+      end
+    end
+  endtask
+
   // A segment that ends exactly 2^30 above the highest end, while the lowest range starts on the window's
   // lower edge, lies exactly 2^31 from that start and counts as below the window. Its neighbours 2^30 - 1
   // and 2^30 + 1 go first.
   task automatic test_window_edge();
     start_up();
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 8; i++)
       void'(new_flow(32'h0));
-    load_flows(0, 4);
+    load_flows(0, 8);
+
+    // each tap on flows of its own, so tap B's flags need no mark
+    fork
+      begin
+        walk_carries(0, 4, 1'b0);
+        walk_carries(0, 5, 1'b1);
+      end
+      begin
+        walk_carries(1, 6, 1'b0);
+        walk_carries(1, 7, 1'b1);
+      end
+    join
 
     // A hole counted when the trim drops a range stays covered: a late segment inside it is retransmitted, one
     // across the window's lower edge changes nothing, and filling the list retires the next hole only
@@ -1472,6 +1533,8 @@ module whitethroat_tb;
     drain();
   endtask
 
+  localparam logic [9:0] MARK_SLOTS[8] = '{10'd42, 10'd43, 10'd298, 10'd299, 10'd554, 10'd555, 10'd810, 10'd811};
+
   // R2-1 and DR-3: loss upstream of tap A against loss between the taps, each seen at both taps
   task automatic test_loss_split();
     logic [31:0] base;
@@ -1479,9 +1542,11 @@ module whitethroat_tb;
     int lost_b;
     int between_b;
     start_up();
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 17; i++)
       void'(new_flow(32'h0));
-    load_flows(0, 9);
+    foreach (MARK_SLOTS[i])
+      flow_slot[9 + i] = MARK_SLOTS[i];
+    load_flows(0, 17);
 
     // upstream only: both taps see the same segments, in step
     base = 32'hC000_0000;
@@ -1592,6 +1657,19 @@ module whitethroat_tb;
     send_segment(1, 8, 32'd600, 100);
     send_segment(1, 8, 32'd800, 100);
     expect_last(1, "split hole that tap A partly saw", CLASS_NEW, 1, 0);
+
+    // DR-10: the two halves of a mark word and the same word in each of the four mark macros hold their own
+    // marks. Tap A writes them in this order with falling marks, so a write that reached another slot would
+    // lower that slot's mark, and tap B's hole under it would count upstream.
+    foreach (MARK_SLOTS[i])
+      send_segment(0, 9 + i, 32'(8 - i) << 24, 1000);
+    foreach (MARK_SLOTS[i]) begin
+      logic [31:0] start = 32'(8 - i) << 24;
+      send_segment(1, 9 + i, start, 100);
+      for (int j = 0; j < 4; j++)
+        send_segment(1, 9 + i, start + 32'(500 + 200 * j), 100);
+      expect_last(1, $sformatf("hole under the mark of slot %0d", MARK_SLOTS[i]), CLASS_NEW, 0, 1);
+    end
 
     for (int flow = 0; flow < 9; flow++) begin
       check_counters(0, flow_slot[flow]);
