@@ -69,7 +69,7 @@ check-floorplan:
 # SCAN SHIFT THROUGH EVERY CHAIN
 CHECK_NETLIST = $(CHECK_FLOW)/final.v
 CHECK_CHAINS = $(CHECK_FLOW)/scan_chains.txt
-check_scan = tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(THREADS)
+check_scan = FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(THREADS)
 
 check-scan:
 	$(check_scan) --work $(CHECK_DIR)/scan
