@@ -294,6 +294,8 @@ module whitethroat_tb;
   // the value of that edge, so a transfer is known here.
   function automatic void tap_edge(int tap);
     logic ready = tap_ready(tap);
+    if (scan_mode)
+      return;
     if (ready !== 1'b0 && ready !== 1'b1 && core_cycles > 0 && !fifo_reset_request(tap))
       fail($sformatf("tap %0d ready is unknown", tap));
     if (fifo_reset_request(tap) && reset_edges[tap] >= READY_FALL_EDGES && ready === 1'b1)
@@ -611,6 +613,8 @@ module whitethroat_tb;
     core_rise_time = $realtime;
 
   function automatic void registered_output(string name, realtime edge_at);
+    if (scan_mode)
+      edge_at = scan_rise_time;
     if ($realtime > 0.0 && $realtime != edge_at)
       fail($sformatf("%s changed %0.3f ns after its clock edge", name, $realtime - edge_at));
   endfunction
@@ -627,8 +631,13 @@ module whitethroat_tb;
   always @(ring_out_frame or ring_out_data)
     registered_output("ring_out_frame or ring_out_data", ring_rise_time);
 
+  realtime scan_rise_time = 0.0;
+
+  always @(posedge scan_clk)
+    scan_rise_time = $realtime;
+
   always @(scan_out)
-    if ($realtime > 0.0 && scan_out !== '0)
+    if ($realtime > 0.0 && !scan_mode && scan_out !== '0)
       fail($sformatf("scan_out is %04h in func", scan_out));
 
   // RESET EFFECTS ON THE SCOREBOARD
@@ -736,6 +745,10 @@ module whitethroat_tb;
   // A response of a known length is complete at its last byte, so the next request can start in the cycle
   // after it, as the ring allows. The flag must then be low.
   function automatic void ring_edge();
+    if (scan_mode) begin
+      ->ring_tick;
+      return;
+    end
     if (ring_reset_edges >= RING_CLEAR_EDGES && ring_out_frame !== 1'b0)
       fail($sformatf("ring_out_frame high %0d edges into a ring reset", ring_reset_edges));
     if (powered_up) begin
@@ -1458,20 +1471,25 @@ module whitethroat_tb;
 
   // Every bit of the serial comparisons of a range start and end against the next window and of a segment
   // end against the window: a range is placed at a carry point, a segment then puts the next window one
-  // below it, and a last segment ends on the carry point one above that window
+  // below it, and a last segment ends on the carry point one above that window. The range with the carry
+  // point stands second and third in the list for its start and third for its end.
   task automatic walk_carries(int tap, int flow, bit at_once);
     logic [31:0] top = 32'd100;
     send_segment(tap, flow, 32'd0, 100);
     for (int k = 0; k < 31; k++) begin
-      for (int part = 0; part < 2; part++) begin
+      for (int part = 0; part < 3; part++) begin
         logic [31:0] point = carry_point(top + 32'd1000, k);
         while (point - top >= 32'h2000_0000) begin
           top = top + 32'h1FFF_0000;
           send_segment(tap, flow, top - 32'd100, 100);
           point = carry_point(top + 32'd1000, k);
         end
-        // part 0: start of the range at the carry point, part 1: its end
-        if (part == 0)
+        // one byte more on the top range drops the ranges below it, so the next range stands second
+        if (part == 0) begin
+          send_segment(tap, flow, top, 1);
+          top = top + 32'd1;
+        end
+        if (part < 2)
           send_group(tap, flow, '{point, point - 32'd1 + WINDOW - 32'd100, point - 32'd1},
                      '{16'd100, 16'd100, 16'd1}, at_once);
         else
@@ -1482,14 +1500,88 @@ module whitethroat_tb;
     end
   endtask
 
+  // The same for a range start that stands lowest, which only a list emptied by a flow load allows
+  task automatic walk_lowest_carries(int flow);
+    for (int k = 0; k < 31; k++) begin
+      logic [31:0] point = carry_point(32'(k) << 27, k);
+      bit answered;
+      table_request(placer.place_at(flow, flow_tuple[flow], flow_slot[flow], placer.placed_way[flow]), answered);
+      for (int tap = 0; tap < TAPS; tap++)
+        send_group(tap, flow, '{point, point - 32'd1 + WINDOW - 32'd100, point - 32'd1}, '{16'd100, 16'd100, 16'd1},
+                   1'b0);
+    end
+  endtask
+
+  function automatic void all_resets_to(logic level);
+    core_rst_n = level;
+    tapa_rst_n = level;
+    tapb_rst_n = level;
+    ring_rst_n = level;
+  endfunction
+
+  // In shift, scan_clk drives every tree: a ring request clocked by it is answered, and each tap's reset
+  // drops and raises its ready on its edges. The mode changes only under reset, since scan_mode is static
+  // within a mode, and the resets last 40 scan cycles, longer than the core side of the ring bridge needs.
+  task automatic shift_clocks();
+    logic [7:0] request[2] = '{8'h04, 8'h00};
+    logic [7:0] response[$];
+    drain();
+    all_resets_to(1'b0);
+    #100.0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (40)
+      @(negedge scan_clk);
+    all_resets_to(1'b1);
+    repeat (10)
+      @(negedge scan_clk);
+    foreach (request[i]) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = request[i];
+      @(negedge scan_clk);
+    end
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'h00;
+    for (int cycle = 0; cycle < 40 && response.size() < 5; cycle++) begin
+      @(negedge scan_clk);
+      if (ring_out_frame === 1'b1)
+        response.push_back(ring_out_data);
+    end
+    if (response.size() != 5 || response[0] != 8'h84 || {response[1], response[2], response[3], response[4]} != REG_ID_VALUE)
+      fail($sformatf("READ_REG ID in shift gave %0d bytes", response.size()));
+    tapa_rst_n = 1'b0;
+    tapb_rst_n = 1'b0;
+    repeat (READY_FALL_EDGES + 1)
+      @(negedge scan_clk);
+    if (tapa_ready !== 1'b0 || tapb_ready !== 1'b0)
+      fail("tap ready still high in shift after a reset");
+    tapa_rst_n = 1'b1;
+    tapb_rst_n = 1'b1;
+    repeat (READY_RISE_EDGES + 8)
+      @(negedge scan_clk);
+    if (tapa_ready !== 1'b1 || tapb_ready !== 1'b1)
+      fail("tap ready still low in shift after a reset");
+    all_resets_to(1'b0);
+    repeat (40)
+      @(negedge scan_clk);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    release_edges = '{-1, -1};
+    #100.0;
+    all_resets_to(1'b1);
+    wait_ring_ready();
+    wait_init();
+  endtask
+
   // A segment that ends exactly 2^30 above the highest end, while the lowest range starts on the window's
   // lower edge, lies exactly 2^31 from that start and counts as below the window. Its neighbours 2^30 - 1
   // and 2^30 + 1 go first.
   task automatic test_window_edge();
     start_up();
-    for (int i = 0; i < 8; i++)
+    for (int i = 0; i < 9; i++)
       void'(new_flow(32'h0));
-    load_flows(0, 8);
+    load_flows(0, 9);
+    walk_lowest_carries(8);
 
     // each tap on flows of its own, so tap B's flags need no mark
     fork
@@ -1531,6 +1623,7 @@ module whitethroat_tb;
       send_segment(0, i, 32'h0000_0010, 50);
     end
     drain();
+    shift_clocks();
   endtask
 
   localparam logic [9:0] MARK_SLOTS[8] = '{10'd42, 10'd43, 10'd298, 10'd299, 10'd554, 10'd555, 10'd810, 10'd811};
@@ -1659,15 +1752,17 @@ module whitethroat_tb;
     expect_last(1, "split hole that tap A partly saw", CLASS_NEW, 1, 0);
 
     // DR-10: the two halves of a mark word and the same word in each of the four mark macros hold their own
-    // marks. Tap A writes them in this order with falling marks, so a write that reached another slot would
-    // lower that slot's mark, and tap B's hole under it would count upstream.
+    // marks. Tap A writes them in this order with falling marks, odd in the lower half and even in the upper,
+    // so a write that reached another slot, even in one bit, would lower that slot's mark. Tap B's hole ends
+    // on the mark and would then count upstream.
     foreach (MARK_SLOTS[i])
-      send_segment(0, 9 + i, 32'(8 - i) << 24, 1000);
+      send_segment(0, 9 + i, 32'(8 - i) << 24, MARK_SLOTS[i][0] ? 16'd1000 : 16'd1001);
     foreach (MARK_SLOTS[i]) begin
       logic [31:0] start = 32'(8 - i) << 24;
+      logic [31:0] mark = start + (MARK_SLOTS[i][0] ? 32'd1000 : 32'd1001);
       send_segment(1, 9 + i, start, 100);
       for (int j = 0; j < 4; j++)
-        send_segment(1, 9 + i, start + 32'(500 + 200 * j), 100);
+        send_segment(1, 9 + i, mark + 32'(200 * j), 100);
       expect_last(1, $sformatf("hole under the mark of slot %0d", MARK_SLOTS[i]), CLASS_NEW, 0, 1);
     end
 
