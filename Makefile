@@ -44,7 +44,9 @@ model:
 # routing, the early sign-off on the placed design, the gate on the routed
 # one, equivalence of its netlist and the floorplan and scan targets. Once
 # the route exists every step runs, so that one log shows all that failed.
-CI_CHECKS ?= lock,design,bench
+# Mutants and coverage join the bench now that it passes and the RTL is
+# frozen. A miss listed in the pending files leaves the run open, not failed.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS = early flow-gate equiv check-floorplan
 
 ci-bench:
