@@ -454,19 +454,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$out_port eq "NULL"} {
     error "scan stitching: no port scan_out\[$chain\]"
   }
+  # Each port gets a net of its own name. A net that synthesis shared
+  # between ports keeps another port's name, which a netlist written from
+  # the DEF reads as that port driven twice.
   set port_net [$out_port getNet]
-  if {$port_net eq "NULL" || [llength [$port_net getBTerms]] > 1} {
-    $out_port disconnect
-    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
-    $out_port connect $port_net
-  }
-  foreach iterm [$port_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      error "scan stitching: scan_out\[$chain\] is read inside the block"
+  if {$port_net ne "NULL" && [llength [$port_net getBTerms]] == 1} {
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        error "scan stitching: scan_out\[$chain\] is read inside the block"
+      }
+      $iterm disconnect
+      lappend orphans [[$iterm getInst] getName]
     }
-    $iterm disconnect
-    lappend orphans [[$iterm getInst] getName]
   }
+  $out_port disconnect
+  if {$port_net ne "NULL" && [llength [$port_net getBTerms]] == 0 && [llength [$port_net getITerms]] == 0} {
+    odb::dbNet_destroy $port_net
+  }
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  $out_port connect $port_net
   set gate [odb::dbInst_create $block $gate_master "scan_out_and_$chain"]
   scan_place_at $gate $last_flop
   [$gate findITerm A] connect $scan_mode
@@ -541,6 +547,12 @@ while {[info exists orphans] && [llength $orphans] > 0} {
   odb::dbInst_destroy $inst
   lappend orphans {*}$upstream
 }
+
+# SUPPLIES
+# The latches, gates and buffers made here came after the grid's connection.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
 
 # SUMMARY
 foreach flop $flops {
