@@ -32,8 +32,7 @@
       "+test=replace",
       "+test=loss_split",
       "+test=backpressure +seed=2",
-      "+test=reset_sweep +seed=3",
-      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=window_edge"
     ]
   },

@@ -132,14 +132,14 @@ package tlc_flow_placer_pkg;
         return 1'b1;
       end
 
-      // walk back from the free entry: each occupant moves one step towards it
+      // Walk back from the free entry: each occupant moves one step towards it. Its old entry is not
+      // invalidated, since the next write of the path replaces it, and the flow hits in both meanwhile.
       begin
         int target = found;
         int source = parent[found];
         while (source >= 0) begin
           int mover = occupant[source / WAY_ENTRIES][source % WAY_ENTRIES];
           writes.push_back(entry_write(1'b0, mover, target / WAY_ENTRIES, target % WAY_ENTRIES, 1'b1));
-          writes.push_back(entry_write(1'b0, mover, source / WAY_ENTRIES, source % WAY_ENTRIES, 1'b0));
           occupant[target / WAY_ENTRIES][target % WAY_ENTRIES] = mover;
           occupant[source / WAY_ENTRIES][source % WAY_ENTRIES] = -1;
           placed_way[mover] = target / WAY_ENTRIES;
@@ -153,6 +153,20 @@ package tlc_flow_placer_pkg;
         placed_way[flow] = target / WAY_ENTRIES;
         placed_index[flow] = target % WAY_ENTRIES;
       end
+      return 1'b1;
+    endfunction
+
+    // A flow loaded straight into a free overflow entry
+    function bit place_in_overflow(int flow, logic [103:0] tuple, logic [9:0] slot, ref table_write_t writes[$]);
+      int entry = free_overflow();
+      if (entry < 0)
+        return 1'b0;
+      tuples[flow] = tuple;
+      slots[flow] = slot;
+      writes.push_back(overflow_write(1'b1, flow, entry, 1'b1));
+      overflow_occupant[entry] = flow;
+      placed_way[flow] = WAYS + entry;
+      placed_index[flow] = int'(way_index(tuple, 0));
       return 1'b1;
     endfunction
 
