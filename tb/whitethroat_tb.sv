@@ -1854,6 +1854,34 @@ module whitethroat_tb;
     return flow;
   endfunction
 
+  // DR-10: each half of a mark word keeps its mark when the other half is written. In each mark macro four
+  // word pairs take complementary marks, written lower half first in two and upper half first in the other
+  // two, so that a write reaching any bit of the other half lowers that mark. Tap B then opens a hole ending
+  // on each mark, and the window counts it at once.
+  task automatic mark_halves(int first);
+    logic [31:0] pattern = 32'h5555_5555;
+    int flows[$];
+    logic [31:0] marks[$];
+    for (int file = 0; file < 4; file++)
+      for (int pair = 0; pair < 4; pair++) begin
+        int lower = first + 256 * file + 40 + 2 * pair;
+        logic [31:0] first_mark = pair[0] ? ~pattern : pattern;
+        flows.push_back(pair < 2 ? lower : lower + 1);
+        flows.push_back(pair < 2 ? lower + 1 : lower);
+        marks.push_back(first_mark);
+        marks.push_back(~first_mark);
+      end
+    foreach (flows[i])
+      offer(0, make_descriptor(0, flows[i], marks[i] - 32'd1000, 16'd1000));
+    send_segment(0, flows[0], marks[0] - 32'd500, 16'd10);
+    foreach (flows[i]) begin
+      offer(1, make_descriptor(1, flows[i], marks[i] - 32'd1000, 16'd100));
+      offer(1, make_descriptor(1, flows[i], marks[i], 16'd100));
+      offer(1, make_descriptor(1, flows[i], marks[i] + WINDOW - 32'd900, 16'd100));
+    end
+    send_segment(1, flows[0], marks[0] - 32'd1000, 16'd10);
+  endtask
+
   // DR-4 and R2-2: 1,024 flows placed by cuckoo moves and the overflow table, lookups during the moves, the
   // overflow table's priorities and moves, ring protocol and registers
   task automatic test_ring();
@@ -1998,6 +2026,19 @@ module whitethroat_tb;
     table_requests(writes, first + 2);
     expect_overflow_entry(0);
 
+    // every overflow entry holds a flow and its slot, once with high and once with low slot numbers
+    for (int round = 0; round < 2; round++) begin
+      for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++) begin
+        int flow = (round == 0) ? first + 1016 + entry : first + 3 + entry;
+        writes.delete();
+        void'(placer.place_in_overflow(flow, flow_tuple[flow], flow_slot[flow], writes));
+        table_requests(writes, flow);
+        expect_register(8'h20 + 8'(4 * entry), model.overflow_register(8'h20 + 8'(4 * entry)));
+      end
+      for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++)
+        table_request(placer.remove(placer.overflow_occupant[entry]), answered);
+    end
+
     // the rest of the set, with lookups of each moving flow on both taps while both of its entries are valid
     for (int flow = first + 3; flow < first + 1024; flow++) begin
       bit busy = flow >= first + 960;
@@ -2032,6 +2073,7 @@ module whitethroat_tb;
       fail("the set needs the overflow table for its last flow, and every flow must be placed");
     for (int entry = 0; entry < OVERFLOW_ENTRIES; entry++)
       expect_overflow_entry(entry);
+    mark_halves(first);
 
     while (saturation_left[0] > 0 || saturation_left[1] > 0)
       @(negedge core_clk);
