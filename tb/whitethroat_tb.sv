@@ -2509,48 +2509,15 @@ module whitethroat_tb;
     $display("resets: %0d requests on the first ring edge after a release, every one dropped", ring_first_dropped);
   endtask
 
-  // DR-6, DR-9 and R2-3: each reset alone in mid-traffic at its minimum length, all together, and an
-  // access on the first edge after each
-  task automatic test_resets();
-    logic [7:0] pipe_request[$] = '{8'h03, 8'h83, 8'hFF};
-    reset_set_up();
-    pulse_tap_reset(0, 36.0);
-    wait_core(300);
-    pulse_tap_reset(1, 36.0);
-    wait_core(300);
-    fork
-      pulse_tap_reset(0, 36.0);
-      pulse_tap_reset(1, 36.0);
-    join
-    wait_core(300);
-    pulse_ring_reset(64.0);
-    wait_core(150);
-    ring_reset_into(pipe_request, 9, 8, 1'b0, 1'b1, answered_dummy);
-    wait_core(150);
-    begin
-      table_write_t writes[$];
-      if (!placer.move_to_overflow(1, writes))
-        fail("no overflow entry for the flow that the core reset must clear");
-      table_requests(writes);
-      expect_overflow_entry(0);
-    end
-    wait_core(150);
-    pulse_core_reset(36.0, 0, 8, 0);
-    wait_core(400);
-    all_resets(3.0);
-    wait_init();
-    load_flows(0, 8);
-    wait_core(400);
-    reset_wind_down();
-  endtask
-
-  // The assertion swept across a tap clock period and across a ring transfer, from a random start
   // The sweep reloads one flow of each tap's background set after a core reset, and the rest miss
   task automatic load_one_per_tap();
     load_flows(background_first[0], 1);
     load_flows(background_first[1], 1);
   endtask
 
+  // DR-6, DR-9 and R2-3: each reset alone in mid-traffic at its minimum length and all together, its
+  // assertion swept across a tap clock period and across every cycle of a ring transfer, an access on the
+  // first edge after each, from a random start state
   task automatic test_reset_sweep();
     logic [7:0] requests[3][$] = '{'{8'h04, 8'h01}, '{8'h03, 8'h83, 8'hFE}, '{8'h03, 8'h03, 8'hFD}};
     int lengths[3] = '{5, 9, 9};
@@ -2690,10 +2657,6 @@ module whitethroat_tb;
       "backpressure": begin
         test_backpressure();
         require_events(950, 950);
-      end
-      "resets": begin
-        test_resets();
-        require_events(2300, 2300);
       end
       "reset_sweep": begin
         test_reset_sweep();
