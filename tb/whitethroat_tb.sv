@@ -1522,6 +1522,7 @@ module whitethroat_tb;
   // In shift, scan_clk drives every tree: a ring request clocked by it is answered, and each tap's reset
   // drops and raises its ready on its edges. The mode changes only under reset, since scan_mode is static
   // within a mode, and the resets last 40 scan cycles, longer than the core side of the ring bridge needs.
+  // scan_en stays 0, so that a netlist with its scan chains captures as the RTL does instead of shifting.
   task automatic shift_clocks();
     logic [7:0] request[2] = '{8'h04, 8'h00};
     logic [7:0] response[$];
@@ -1529,7 +1530,6 @@ module whitethroat_tb;
     all_resets_to(1'b0);
     #20.0;
     scan_mode = 1'b1;
-    scan_en = 1'b1;
     repeat (40)
       @(negedge scan_clk);
     all_resets_to(1'b1);
@@ -1564,7 +1564,6 @@ module whitethroat_tb;
     all_resets_to(1'b0);
     repeat (40)
       @(negedge scan_clk);
-    scan_en = 1'b0;
     scan_mode = 1'b0;
     release_edges = '{-1, -1};
     #40.0;
@@ -1914,7 +1913,7 @@ module whitethroat_tb;
       flow_slot[flow] = 10'(flow - first);
 
     // R2-5 and DR-11: the first flow delivers 0 to 100 on both taps, loses 100 to 200, then runs in
-    // order on both taps in descriptors of 65,535 bytes, four times past the 2^30 window and far enough to
+    // order on both taps in descriptors of 65,535 bytes, through the whole sequence space and far enough to
     // saturate its counts. The hole leaves the window and is counted lost once, upstream at tap B.
     load_flow(first, placed);
     send_segment(0, first, 32'd0, 16'd100);
@@ -1922,7 +1921,7 @@ module whitethroat_tb;
     send_top[0][first] = 32'd200;
     send_top[1][first] = 32'd200;
     saturating = '{first, first};
-    saturation_left = '{65600, 65600};
+    saturation_left = '{65536, 65536};
     fork
       saturation_stream();
     join_none
@@ -2081,7 +2080,7 @@ module whitethroat_tb;
     for (int tap = 0; tap < TAPS; tap++) begin
       read_counters(tap, flow_slot[first], value, answered);
       if (answered && (value[15:0] != 16'hFFFF || value[63:48] != 16'd1 || value[47:32] != 16'd0))
-        fail($sformatf("tap %0d counters %016h after 65,600 descriptors and one hole left behind the window", tap,
+        fail($sformatf("tap %0d counters %016h after 65,537 descriptors and one hole left behind the window", tap,
                        value));
       read_counters(tap, flow_slot[first], value, answered);
       if (answered && value != 64'd0)
