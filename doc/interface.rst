@@ -499,7 +499,9 @@ keeps a copy of the table and chooses every placement:
 - When all eight are taken, the host moves flows by cuckoo steps to free one. It finds a path of moves first and
   carries it out from its far end, so that every flow stays in the table throughout. Each move is a
   WRITE_ENTRY of the flow's entry into its free target, then a WRITE_ENTRY with valid = 0 at its old place. The
-  new flow is then loaded into the freed entry by LOAD_FLOW.
+  invalidating write may be left out where the next write of the path overwrites that place, since the flow then
+  only hits two ways for the moment between the two writes, which is specified below. The new flow is then loaded
+  into the freed entry by LOAD_FLOW.
 - A flow is removed by a WRITE_ENTRY with valid = 0. Its slot may be given to a new flow only after that, since
   the old flow's descriptors would otherwise update the new flow's state.
 - Two flows with the same tag and the same index in some way cannot be told apart. The host must not load both.
