@@ -9,8 +9,8 @@ for the flow, counts, and emits one 128-bit event per descriptor on an AXI4-Stre
 compares its holes against a per-flow high-water mark from tap A's engine, which splits tap B's loss into loss
 between the taps and loss upstream of tap A.
 
-The block is one flat level, ``whitethroat``, in ASAP7 at 1.41 GHz. It tracks 1,024 flows, holds about 78,000
-cells and 38 SRAM macros, and takes one descriptor per tap every two core cycles. The ports, the descriptor and
+The block is one flat level, ``whitethroat``, in ASAP7 at 1.41 GHz. It tracks 1,024 flows, holds 38 SRAM
+macros and about 46,000 cells at synthesis (55,000 after layout), and takes one descriptor per tap every two core cycles. The ports, the descriptor and
 event layouts, the register ring and every ordering rule seen at the ports are in the interface specification.
 This document covers what happens inside.
 
@@ -719,6 +719,11 @@ The cell area is an estimate until synthesis: 78,000 cells at about 0.14 um2 eac
 
 We take a core of 380.0 x 189.81 um (7,037 sites of 0.054 um by 703 rows of 0.27 um), which starts at 61.7%.
 The cells fill 28% of the 38,600 um2 left beside the macros.
+
+At RTL freeze the planned size is corrected to the measured count. Synthesis of commit 16ca3e0 gives 45,773
+cells, and run 003 holds 55,134 after layout, with the 38 macros. The floorplan step sizes the core from the
+synthesized netlist by the rule above, so the frozen outline is a core of 359.64 x 179.82 um (64,670 um2) in a
+die of 363.96 x 184.14 um (67,020 um2), the specification's outline limit.
 
 Placement from the data flow
 ----------------------------

@@ -83,3 +83,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tap_rate_mps"
 min = 705.0
+
+# Outline at RTL freeze: 62% starting utilization, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 67020.0
