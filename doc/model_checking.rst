@@ -21,9 +21,11 @@ that times out, does not compile or ends without "No error found" fails.
 Results
 -------
 
-The figures are from one run of ``make -C model`` and one of
-``make -C model selftest`` with Rumur 2025.02.02 on the 15-core build
-machine.
+The figures are from one run of ``make -C model all selftest THREADS=2``
+at commit eeeedc4, with Rumur 2025.02.02 from its Debian package on the
+15-core build machine, which was running layout jobs at the same time.
+All three models passed, and every one of the ten expected counterexamples
+of ``selftest`` (below) was found. CI does not run the models.
 
 .. list-table::
    :header-rows: 1
@@ -37,17 +39,17 @@ machine.
      - as listed below
      - pass
      - 60,681
-     - 22 s
+     - 42 s
    * - ranges-mark
      - mark of a true end of 0 written as SEQ-1
      - pass
      - 59,637
-     - 21 s
+     - 43 s
    * - pipeline
      - as listed below, deadlock check on
      - pass
      - 812,520
-     - 7 s
+     - 16 s
 
 Per-flow range model
 --------------------
