@@ -33,7 +33,8 @@ hold-report-sessions:
 
 hold-report: hold-report-sessions
 	python3 scripts/hold_report.py report --sessions $(HOLD_REPORT_DIR) --out $(HOLD_REPORT_DOC) \
-	  --limit $(HOLD_REPORT_LIMIT) --crossings $(HOLD_REPORT_CROSSINGS) --layout "$(HOLD_REPORT_LAYOUT)"
+	  --limit $(HOLD_REPORT_LIMIT) --crossings $(HOLD_REPORT_CROSSINGS) --layout "$(HOLD_REPORT_LAYOUT)" \
+	  --build $(BUILD)
 
 # The report on damaged copies of the session records, and one session on a
 # crossings list with a line cut short.

@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 
 CORNERS = [("slow", "SS"), ("typical", "TT"), ("fast", "FF")]
 MODES = ["func", "shift"]
@@ -166,6 +167,23 @@ def file_stamp(path):
     return f"sha256 {digest.hexdigest()[:16]}, written {modified:%Y-%m-%d %H:%M} UTC"
 
 
+# Prose is wrapped, tables and headings are not.
+def wrap(element):
+    if "\n" in element or len(element) <= 110:
+        return element
+    if element.startswith("- "):
+        return textwrap.fill(element, 110, initial_indent="", subsequent_indent="  ", break_on_hyphens=False)
+    return textwrap.fill(element, 110, break_on_hyphens=False)
+
+
+# A file in the build folder is named from there, since the folder moves.
+def shown(path, build):
+    absolute = os.path.abspath(path)
+    if build and os.path.commonpath([absolute, os.path.abspath(build)]) == os.path.abspath(build):
+        return f"``{os.path.relpath(absolute, build)}`` of the build folder"
+    return f"``{path}``"
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -185,7 +203,7 @@ def session_label(key):
 
 
 # DOCUMENT
-def write_document(path, sessions, assigned, limit, commit, layout, crossings):
+def write_document(path, sessions, assigned, limit, commit, layout, crossings, build):
     first = sessions[SESSIONS[0]]
     cell_count, cell_area = first["cells"]
     hold_count, hold_area = first["hold"]
@@ -215,11 +233,15 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings):
         out.append(f"The checkout had uncommitted changes to {', '.join(changed)}.")
     out.append("The files read were:")
     out.append("")
-    out.append(f"- layout ``{first['def']}`` ({file_stamp(first['def'])})")
+    out.append(f"- layout {shown(first['def'], build)} ({file_stamp(first['def'])})")
     for spef in spef_files:
-        out.append(f"- extraction ``{spef}`` ({file_stamp(spef)})")
+        out.append(f"- extraction {shown(spef, build)} ({file_stamp(spef)})")
     out.append(f"- crossings list ``{crossings}``")
     out.append("")
+    digests = {file_stamp(spef).split(",")[0] for spef in spef_files}
+    if len(spef_files) > 1 and len(digests) == 1:
+        out.append("The extractions of the corners are the same, because the kit has one set of extraction rules.")
+        out.append("")
     out.append("Each corner and mode was timed in a session of its own, with that corner's cell views, "
                "the mode's constraints as after the clock tree, propagated clocks and the derates of the "
                "constraints.")
@@ -341,7 +363,7 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings):
                "judges hold.")
     out.append("")
 
-    text = "\n".join(out)
+    text = "\n".join(wrap(element) for element in out) + "\n"
     directory = os.path.dirname(os.path.abspath(path))
     os.makedirs(directory, exist_ok=True)
     with open(path + ".new", "w") as document:
@@ -355,7 +377,7 @@ def report(arguments):
     assigned = assign(sessions)
     commit = (arguments.commit, []) if arguments.commit else git_commit(arguments.root)
     share = write_document(arguments.out, sessions, assigned, arguments.limit, commit, arguments.layout,
-                           arguments.crossings)
+                           arguments.crossings, arguments.build)
     if share > arguments.limit:
         print(f"HOLD REPORT FAIL: hold buffers and delay cells take {share:.2f}% of standard-cell area, "
               f"over {arguments.limit:.1f}% ({arguments.out})")
@@ -454,6 +476,7 @@ def main():
             command.add_argument("--layout", required=True)
             command.add_argument("--crossings", required=True)
             command.add_argument("--commit", default="")
+            command.add_argument("--build", default="")
         else:
             command.add_argument("--work", required=True)
     arguments = parser.parse_args()
