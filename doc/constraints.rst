@@ -275,10 +275,16 @@ False path inside one clock
 
 No. 20 is the only exception inside one clock, and sign-off asks for the project's proof or assertion for it.
 The proof is equivalence. With ``scan_en`` held at 0, the routed netlist with its scan chains and lockup
-latches is proved equal to the RTL, which has no scan path: CI's ``equiv`` step proves it on the flow's last
-routed netlist, and the sign-off equivalence check on run 003 proved 9,863 of 9,863 register next states
-equal to the synthesized netlist. A register whose next state depended on its SI pin would fail both proofs,
-so no value on a chain reaches a register in ``func``, and the timing of the SI pins does not matter there.
+latches is proved equal to the RTL, which has no scan path. There are two proofs:
+
+- CI's ``equiv`` step compares the outputs and the 38 macros' pins of the flow's last routed netlist with the
+  RTL, with registers matched freely. It passed on the run 004 layout.
+- The sign-off equivalence check on run 003 proved the next state of each of the 9,863 registers equal to
+  that of the synthesized netlist, which has no scan flops.
+
+A register whose next state depended on its SI pin would fail the second proof, and any effect of an SI pin on
+an output or a macro would fail the first. So no value on a chain reaches a register in ``func``, and the timing
+of the SI pins does not matter there.
 
 The proof rests on ``scan_en`` being 0 in ``func``, which is case analysis no. 2 and an operating condition of
 the chip (integration notes, Scan). The bench drives ``scan_en`` itself, so it cannot check that condition,

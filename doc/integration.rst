@@ -1,0 +1,458 @@
+=================
+Integration notes
+=================
+
+Whitethroat-TLC is delivered as one flat hard block, ``whitethroat``, in ASAP7. The die is 363.96 x 184.14 um
+(core 359.64 x 179.82 um) and holds 38 macros and about 55,000 standard cells. Signals route on M1 to M7 and
+every signal pin is on M4 or M5. M8 and M9 carry power only, and the supply pins are M9 stripes. The block
+has five clock roots, four asynchronous active-low resets, the two tap links, the event stream, the register
+ring and 16 scan chains.
+
+These notes give what the chip needs to place, connect, time and test the block. The ports, their protocols
+and the ordering rules are in the interface specification, and the pipeline, clocking and resets in the
+specification. Layout figures are from the run 004 layout (flow of e410ed2) unless a row names another run.
+The block is not signed off, so every figure here is to be taken again from the final layout.
+
+.. image:: layout_units.png
+   :width: 700
+
+The picture shows the run 004 layout with the macros labelled and the standard cells coloured by unit. It is
+drawn by ``make unit-picture``.
+
+Pins
+====
+
+Every signal pin is a 24 x 84 nm shape at the die edge, 0.432 um from its neighbours (nine tracks), centred
+on its group. The tap pins are on M4 and face their FIFO column. The event, ring and scan pins are on M5 and
+stay within the centre third of their edges. Positions are measured along the edge from the die's lower left
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports (in order along the edge)
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - ``tapa_desc[0]`` to ``[191]``, ``tapa_valid``, ``tapa_ready``, ``tapa_rst_n``, ``tapa_clk``
+     - 196
+     - M4
+     - y 49.93 to 134.17
+   * - east
+     - ``tapb_desc[0]`` to ``[191]``, ``tapb_valid``, ``tapb_ready``, ``tapb_rst_n``, ``tapb_clk``
+     - 196
+     - M4
+     - y 49.93 to 134.17
+   * - south
+     - ``evt_tdata[0]`` to ``[127]``, ``evt_tvalid``, ``evt_tready``, ``core_rst_n``, ``core_clk``
+     - 132
+     - M5
+     - x 153.71 to 210.30
+   * - north
+     - ``scan_in[0]`` to ``[15]``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_out[0]`` to ``[15]``,
+       ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``, ``ring_clk``, ``ring_rst_n``, ``ring_out_frame``,
+       ``ring_out_data[0]`` to ``[7]``
+     - 55
+     - M5
+     - x 170.32 to 193.64
+
+Note that the specification's pin table allows M6 on the side edges and M7 on the others. The layout uses
+only M4 and M5.
+
+Clocks
+======
+
+Each functional clock enters at its own pin and passes a buffer and a clock mux (``u_core_clock_mux``,
+``u_tapa_clock_mux``, ``u_tapb_clock_mux``, ``u_ring_clock_mux``) beside the pin before its tree. ``scan_mode``
+selects ``scan_clk`` in all four muxes at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - position (um)
+     - period
+   * - ``core_clk``
+     - south, M5
+     - x 210.30
+     - 709 ps
+   * - ``tapa_clk``
+     - west, M4
+     - y 134.17
+     - 1,111 ps
+   * - ``tapb_clk``
+     - east, M4
+     - y 134.17
+     - 1,111 ps
+   * - ``ring_clk``
+     - north, M5
+     - x 189.32
+     - 4 ns
+   * - ``scan_clk``
+     - north, M5
+     - x 177.23
+     - 10 ns, shift only
+
+The parsers and the capture buffer share the roots of ``core_clk``, ``tapa_clk`` and ``tapb_clk``, so the
+block's insertion is capped at 380 ps on these three, and the chip balances its own registers on each root to
+the block's insertion. The table gives the latency from the pin to the block's registers and macro clock pins
+in ``func``, from the project's clock tree check. Insertion is the latest register or macro pin, and skew
+includes the macro pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers (ps)
+     - register mean (ps)
+     - macro pins from the mean (ps)
+     - insertion (ps)
+     - skew (ps)
+   * - ``core_clk``
+     - SS
+     - 287.5 to 311.9
+     - 296.9
+     - -39.6 to -18.4 (42 pins)
+     - 311.9
+     - 54.6
+   * - ``core_clk``
+     - TT
+     - 221.6 to 237.4
+     - 228.4
+     - -32.0 to -13.9
+     - 237.4
+     - 40.9
+   * - ``core_clk``
+     - FF
+     - 185.3 to 198.0
+     - 191.0
+     - -27.5 to -11.1
+     - 198.0
+     - 34.5
+   * - ``tapa_clk``
+     - SS
+     - 153.7 to 163.9
+     - 162.4
+     - -45.2 to -27.3 (3 pins)
+     - 163.9
+     - 46.7
+   * - ``tapa_clk``
+     - TT
+     - 114.8 to 123.5
+     - 122.7
+     - -35.5 to -22.4
+     - 123.5
+     - 36.3
+   * - ``tapa_clk``
+     - FF
+     - 93.3 to 101.8
+     - 100.8
+     - -30.4 to -19.7
+     - 101.8
+     - 31.3
+   * - ``tapb_clk``
+     - SS
+     - 169.7 to 172.6
+     - 171.0
+     - -32.4 to -29.9 (3 pins)
+     - 172.6
+     - 33.9
+   * - ``tapb_clk``
+     - TT
+     - 126.8 to 130.1
+     - 128.0
+     - -24.4 to -23.0
+     - 130.1
+     - 26.5
+   * - ``tapb_clk``
+     - FF
+     - 103.3 to 107.0
+     - 104.5
+     - -20.1 to -19.2
+     - 107.0
+     - 22.6
+   * - ``ring_clk``
+     - SS
+     - 155.3 to 157.5
+     - 156.5
+     - none
+     - 157.5
+     - 2.2
+   * - ``ring_clk``
+     - TT
+     - 116.6 to 119.3
+     - 117.6
+     - none
+     - 119.3
+     - 2.7
+   * - ``ring_clk``
+     - FF
+     - 95.2 to 98.7
+     - 96.4
+     - none
+     - 98.7
+     - 3.5
+
+The port budgets count from the mean clock arrival at the port registers, which lies within a few
+picoseconds of the register mean above. The sign-off run on run 003 measured it at 324.8, 185.0, 190.4 and
+188.1 ps at SS for ``core_clk``, ``tapa_clk``, ``tapb_clk`` and ``ring_clk``, with every port register within
+6.7 ps of its mean. In ``shift`` the mean arrival of ``scan_clk`` was 416.0 ps at SS, 324.2 ps at TT and
+274.5 ps at FF in that run. The clock tree check does not measure ``shift``, so these are not yet known for
+run 004.
+
+Ports
+=====
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R and every output as loading 10 fF. The budget is the
+delay allowed outside the block, maximum and minimum, against the port's clock at the mean arrival above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (ps)
+     - registers behind the port
+   * - ``tapa_desc``, ``tapa_valid``
+     - ``tapa_clk``
+     - 500 / 0
+     - ``u_tapa_fifo.stage_desc[191:0]``, ``stage_valid`` and ``accept_pointer[6:0]``
+   * - ``tapa_ready``
+     - ``tapa_clk``
+     - 500 / 0
+     - ``u_tapa_fifo.tap_ready``
+   * - ``tapb_desc``, ``tapb_valid``
+     - ``tapb_clk``
+     - 500 / 0
+     - ``u_tapb_fifo.stage_desc[191:0]``, ``stage_valid`` and ``accept_pointer[6:0]``
+   * - ``tapb_ready``
+     - ``tapb_clk``
+     - 500 / 0
+     - ``u_tapb_fifo.tap_ready``
+   * - ``evt_tdata``, ``evt_tvalid``
+     - ``core_clk``
+     - 355 / 0
+     - ``u_event_queue.evt_tdata[127:0]`` and ``evt_tvalid``
+   * - ``evt_tready``
+     - ``core_clk``
+     - 320 / 0
+     - ``u_event_queue.evt_tdata``, ``evt_tvalid`` and ``skid_valid``
+   * - ``ring_in_data``, ``ring_in_frame``
+     - ``ring_clk``
+     - 1,600 / 0
+     - ``u_ring_node.in_data[7:0]`` and ``in_frame``
+   * - ``ring_out_data``, ``ring_out_frame``
+     - ``ring_clk``
+     - 1,600 / 0
+     - ``u_ring_node.ring_out_data[7:0]`` and ``ring_out_frame``
+   * - ``scan_in``
+     - ``scan_clk``, shift only
+     - 4,000 / 0
+     - the first flop of each chain
+   * - ``scan_out``
+     - ``scan_clk``, shift only
+     - 4,000 / 0
+     - the last element of each chain, through an AND gate with ``scan_mode`` and a buffer
+   * - ``core_rst_n``, ``tapa_rst_n``, ``tapb_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - none
+     - the first stages of the ten reset synchronizers (below)
+   * - ``scan_mode``
+     - static
+     - none
+     - the four clock muxes and the ``scan_out`` gates
+   * - ``scan_en``
+     - static in each mode
+     - none
+     - every SE pin, through a buffer tree
+
+The budgets are the specification's.
+
+Resets
+======
+
+Each raw reset reaches the logic only through synchronizers, two stages into a tap clock or ``ring_clk`` and
+three into ``core_clk``. Every clock must run during reset. The resets may be asserted and released in any
+order and may overlap, and each must be held for at least its minimum length, which the specification
+(Resets, Minimum reset lengths) derives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronizers
+     - minimum length
+   * - ``core_rst_n``
+     - ``u_core_reset`` (core), ``u_core_reset_tapa``, ``u_core_reset_tapb``, ``u_core_reset_ring``
+     - 36 ns
+   * - ``tapa_rst_n``
+     - ``u_tapa_reset`` (tap A), ``u_tapa_reset_core``
+     - 36 ns
+   * - ``tapb_rst_n``
+     - ``u_tapb_reset`` (tap B), ``u_tapb_reset_core``
+     - 36 ns
+   * - ``ring_rst_n``
+     - ``u_ring_reset`` (ring), ``u_ring_reset_core``
+     - 64 ns
+
+The core reset's margin over what the ring side of the bridge needs is one ring cycle, so the chip's reset
+controller must not shorten it. No port takes a transfer while the logic behind it is in reset:
+``tapX_ready`` is low, the ring takes no request and ``evt_tvalid`` is low. After ``core_rst_n`` the init
+sequencer runs for 256 core cycles before the first descriptor issues, and every flow must be loaded again.
+
+Supplies and IR drop
+====================
+
+VDD and VSS are vertical M9 stripes, 1.6 um wide, that run from y 2.15 to 181.99 um: 33 for VDD from x 8.06 to
+353.66 um and 34 for VSS from x 4.86 to 361.26 um, both at a pitch of 10.8 um. The chip's grid must reach
+every stripe. Inside the block the grid steps down through M8 to M7 straps and M5 and M6 straps to the M1 and
+M2 rails. The macros' supply pins are M4 stripes, which M5 straps over each macro reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+     - basis
+   * - static drop, sign-off on run 003
+     - 2.75%, 19.3 mV at ``u_tapb_fifo.g_part[2]``
+     - 2.20%, 15.4 mV at a clock leaf buffer
+     - 271.9 mW at TT on the workload run, ideal supplies at the M9 pins
+   * - static drop, flow report on run 004
+     - 2.84%, 17.9 mV
+     - 2.82%, 17.7 mV
+     - 194 mW at SS (0.63 V), with the timer's default switching activity
+
+The limit is 3% per rail, 21 mV at 0.70 V. The macro power is not characterized, so both figures are
+estimates. The sign-off figure takes each macro's Liberty power under the workload's activity and adds the
+specification's estimate for it, 233.8 mW for the 38 macros in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - estimate each (mW)
+     - estimates (mW)
+   * - fakeram_256x128
+     - 20
+     - 2.0
+     - 40.0
+   * - fakeram7_128x64, fakeregfile_128x64, fakeregfile_64x64
+     - 18
+     - 0.8
+     - 14.4
+
+The flow's report does not add these estimates. Because the drops of the block and the chip add, the chip's
+drop up to the block's M9 pins must stay within what the 3% leaves, 0.25% on VDD and 0.80% on VSS on the
+sign-off figure, unless the chip team shares out the limit in another way.
+
+Macros
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - instances
+     - macro
+     - count
+     - place
+   * - tap A intervals
+     - ``u_engine_a.g_bank[0..3].g_lane[0..1].u_sram.u_macro``
+     - fakeram_256x128
+     - 8
+     - west half, lane 0 in the north row, lane 1 in the south row
+   * - tap A counters
+     - ``u_engine_a.g_count[0..1].u_sram.u_macro``
+     - fakeram_256x128
+     - 2
+     - west half, inner end of each row
+   * - tap B intervals and counters
+     - ``u_engine_b...``, as for tap A
+     - fakeram_256x128
+     - 10
+     - east half, mirrored
+   * - flow table
+     - ``u_lookup.u_table.g_way[0..7].u_ram.u_macro``
+     - fakeram7_128x64
+     - 8
+     - centre, two columns of four
+   * - high-water marks
+     - ``u_mark_store.g_file[0..3].u_rf.u_macro``
+     - fakeregfile_128x64
+     - 4
+     - north centre
+   * - tap FIFOs
+     - ``u_tapa_fifo.g_part[0..2].u_ram.u_macro``, ``u_tapb_fifo...``
+     - fakeregfile_64x64
+     - 6
+     - a column of three against the west and east edges
+
+Every macro is fixed with its pin edge facing a channel or the core. The macro cells in the GDS are empty,
+because the platform has no layout for these macros, so the chip must merge the memories' own layouts. Their
+timing views are typical only, so every timing figure that involves them carries a 10% derate and is an
+estimate.
+
+Scan
+====
+
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and clock leaf in the
+layout flow. In run 004 they hold 9,855 scan flops (615 in chain 8, 616 in the others) and three lockup
+latches (one in chain 0, two in chain 15) where a chain passes from one clock tree to another. The flow writes
+the chain description (``scan_chains.txt`` in the build's flow folder) with every cell in shift order and the
+inversions from the chain's input to it.
+
+To shift, the test program holds:
+
+- ``scan_mode`` at 1, so that ``scan_clk`` drives every tree,
+- ``scan_en`` at 1,
+- the four functional clocks at 0,
+- the four resets released (1) and the functional inputs at 0,
+
+and pulses ``scan_clk`` at 100 MHz or slower. ``scan_in`` and ``scan_out`` have 4 ns outside the block each.
+The functional outputs change while the chains shift and must not be sampled. In ``func``, ``scan_mode`` and
+``scan_en`` are held at 0, ``scan_in`` at 0 and ``scan_clk`` stopped, and ``scan_out`` is then 0. Shift met
+setup by 4.52 ns at SS in the sign-off run on run 003, and its worst hold slack on run 004 is 11.9 ps at FF
+(hold buffer check). The scan shift simulation passes a known stream through all 16 chains of the final
+netlist.
+
+Scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is neither of the two modes, and it is not timed
+here. In capture every tree is clocked by ``scan_clk``, so the crossings between the functional domains become
+paths inside one clock, between trees of unequal latency (in ``func`` their register means differ by up to
+140 ps at SS). That leaves these to the test program:
+
+- the capture at the endpoints of those crossings must be masked: the first stages of the synchronizers,
+  the ring bridge's request capture (``u_ring_bridge.opcode``, ``payload``), the ring node's response capture
+  (``u_ring_node.send_data``, ``send_left``) and the tap FIFOs' read path through their register files,
+- ``scan_en`` is static in both modes, so its change before and after a capture pulse is not timed by
+  sign-off (the layout flow gave it a 4 ns budget on ``scan_clk``), and the program must give it at least one
+  scan period to settle each way,
+- the memories are not on the chains and power up random, so the flops that take SRAM read data capture
+  unknown values unless the pattern has written the memory first,
+- paths inside one tree are timed in ``func`` against their functional clock, with the same tree below the
+  mux, so a capture no faster than that clock is covered for them, hold included.
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views of the final layout: GDS, LEF, Liberty for each corner, the
+netlist, SPEF and the constraints.
+
+Open items
+==========
+
+- The block is not signed off. Every figure above is to be taken again from the final layout and its sign-off
+  run.
+- The run 004 layout has had no sign-off run, so its port register arrivals, ``scan_clk`` latency and static
+  IR drop with the macro estimates are not known.
+- The macro clock pins are meant to lead their domain's register mean by 30 to 40 ps. On run 004 at SS, 16 of
+  the 42 core clock pins and 3 of the 6 FIFO pins are in that range.
+- Scan capture is not timed (Scan, above).
+- The sign-off IR drop leaves the chip 0.25% of the 3% on VDD.
+- The macro layouts are not in the GDS.
