@@ -1,0 +1,148 @@
+# HAND-OFF VIEWS
+# laypnr writes the abstract, the timing views and the standalone SDCs from
+# the final database (scripts/views_write.tcl) and reads each view back in a
+# session of its own (scripts/views_read.tcl). The GDS, the netlist and the
+# extraction are the flow's own files, copied under the block's name.
+VIEWS_DIR = $(abspath $(BUILD))/views
+VIEWS_WORK = $(abspath $(BUILD))/views_work
+VIEWS_FLOW = $(abspath $(BUILD))/flow
+VIEWS_DATABASE = $(VIEWS_FLOW)/results/asap7/whitethroat/base/6_final.odb
+VIEWS_SHELL = $(or $(LAYPNR),laypnr) -exit -no_splash -threads $(THREADS)
+VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
+VIEWS_CORNERS = slow:ss typical:tt fast:ff
+VIEWS_MODES = func shift
+VIEWS_FILES = whitethroat.gds whitethroat.lef whitethroat.v \
+  $(foreach tag,ss tt ff,whitethroat_$(tag).lib whitethroat_$(tag).spef) \
+  $(foreach mode,$(VIEWS_MODES),whitethroat_$(mode).sdc)
+
+# A view's port figures may differ from the block's by this much (ps). The
+# spread seen was under 1 ps, from table interpolation at the 10 fF load.
+# A view that misses the parent's cell derate is 15 to 25 ps off, and one
+# with another corner's timing far more.
+VIEWS_TOLERANCE = 3
+
+.PHONY: views views-write views-check views-selftest
+
+views: views-write
+	@$(call views_check,$(VIEWS_DIR),$(VIEWS_WORK)/check)
+
+# Runs one session of scripts/views_write.tcl with the settings given:
+# $(call views_write_run,LOG,SETTINGS)
+define views_write_run
+env $(2) VIEWS_DATABASE=$(VIEWS_DATABASE) $(VIEWS_SHELL) scripts/views_write.tcl > $(1) 2>&1 \
+  || { tail -n 20 $(1); echo "VIEWS FAIL: $(1)"; exit 2; }; grep '^views:' $(1)
+endef
+
+views-write:
+	@for file in $(VIEWS_DATABASE) $(VIEWS_FLOW)/final.gds $(VIEWS_FLOW)/final.v \
+	  $(foreach corner,slow typical fast,$(VIEWS_FLOW)/final_$(corner).spef); do \
+	  test -s $$file || { echo "VIEWS FAIL: $$file is missing"; exit 2; }; done
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)/write
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/write/constraints
+	cp $(VIEWS_FLOW)/final.gds $(VIEWS_DIR)/whitethroat.gds
+	cp $(VIEWS_FLOW)/final.v $(VIEWS_DIR)/whitethroat.v
+	for entry in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS_FLOW)/final_$${entry%%:*}.spef $(VIEWS_DIR)/whitethroat_$${entry##*:}.spef; done
+	@# The timing views are written from the constraints without their
+	@# driving cells, which write_timing_model would count into every arc.
+	cp constraints/*.sdc $(VIEWS_WORK)/write/constraints/
+	grep -q '^set_driving_cell' $(VIEWS_WORK)/write/constraints/*.sdc \
+	  || { echo "VIEWS FAIL: no set_driving_cell line found in constraints/"; exit 2; }
+	sed -i '/^set_driving_cell/d' $(VIEWS_WORK)/write/constraints/*.sdc
+	! grep -n 'set_driving_cell' $(VIEWS_WORK)/write/constraints/*.sdc
+	@$(call views_write_run,$(VIEWS_WORK)/write/lef.log,VIEWS_PART=lef VIEWS_OUT=$(VIEWS_DIR)/whitethroat.lef)
+	@for mode in $(VIEWS_MODES); do \
+	  $(call views_write_run,$(VIEWS_WORK)/write/sdc_$$mode.log,VIEWS_PART=sdc \
+	    VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc VIEWS_SPEF=$(VIEWS_DIR)/whitethroat_ss.spef \
+	    VIEWS_OUT=$(VIEWS_DIR)/whitethroat_$$mode.sdc VIEWS_REPORT=$(VIEWS_WORK)/write/slack_$$mode.txt); done
+	@for entry in $(VIEWS_CORNERS); do corner=$${entry%%:*}; tag=$${entry##*:}; \
+	  $(call views_write_run,$(VIEWS_WORK)/write/liberty_$$tag.log,VIEWS_PART=liberty CHECK_CORNER=$$corner \
+	    VIEWS_SDC=$(VIEWS_WORK)/write/constraints/func.sdc VIEWS_SPEF=$(VIEWS_DIR)/whitethroat_$$tag.spef \
+	    VIEWS_OUT=$(VIEWS_DIR)/whitethroat_$$tag.lib VIEWS_REPORT=$(VIEWS_WORK)/write/block_$$tag.json); done
+
+views-check:
+	@$(call views_check,$(VIEWS_DIR),$(VIEWS_WORK)/check)
+
+# READ-BACK
+# Each view of FOLDER is read in a session of its own, with logs in WORK.
+# Every step runs, and the list of those that failed ends the check:
+# $(call views_check,FOLDER,WORK)
+define views_check
+rm -rf $(2); mkdir -p $(2); failed=""; \
+for file in $(VIEWS_FILES); do \
+  test -s $(1)/$$file || { echo "views: $(1)/$$file is missing"; failed="$$failed $$file"; }; done; \
+$(VIEWS_PYTHON) scripts/views_check.py gds $(1)/whitethroat.gds $(1)/whitethroat.lef $(1)/whitethroat.v \
+  > $(2)/gds.log 2>&1 || failed="$$failed gds"; grep -E '^views|^VIEWS' $(2)/gds.log; \
+VIEWS_PART=lef VIEWS_LEF=$(1)/whitethroat.lef VIEWS_NETLIST=$(1)/whitethroat.v \
+  $(VIEWS_SHELL) scripts/views_read.tcl > $(2)/lef.log 2>&1 || failed="$$failed lef"; \
+grep -E '^views|^VIEWS|^Error' $(2)/lef.log; \
+for mode in $(VIEWS_MODES); do \
+  sdc=$(1)/whitethroat_$$mode.sdc; log=$(2)/sdc_$$mode.log; \
+  $(VIEWS_PYTHON) scripts/views_check.py sdc $$sdc || failed="$$failed sdc-text-$$mode"; \
+  VIEWS_PART=sdc VIEWS_SDC=$$sdc VIEWS_NETLIST=$(1)/whitethroat.v VIEWS_SPEF=$(1)/whitethroat_ss.spef \
+    VIEWS_SLACKS=$(VIEWS_WORK)/write/slack_$$mode.txt \
+    $(VIEWS_SHELL) scripts/views_read.tcl > $$log 2>&1 || failed="$$failed sdc-$$mode"; \
+  grep -E '^views|^VIEWS|^Error' $$log; \
+  if grep -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*(not found|no match)|^\[ERROR' $$log; then \
+    echo "views: $$sdc names objects that the netlist lacks"; failed="$$failed sdc-names-$$mode"; fi; \
+done; \
+for entry in $(VIEWS_CORNERS); do corner=$${entry%%:*}; tag=$${entry##*:}; \
+  block=$(VIEWS_WORK)/write/block_$$tag.json; log=$(2)/liberty_$$tag.log; \
+  $(VIEWS_PYTHON) scripts/views_check.py parent $(1)/whitethroat.v $$block $(1)/whitethroat_func.sdc \
+    $(2)/parent.v $(2)/parent_$$tag.sdc || failed="$$failed parent-$$tag"; \
+  VIEWS_PART=liberty VIEWS_LIBERTY=$(1)/whitethroat_$$tag.lib VIEWS_PARENT=$(2)/parent.v \
+    VIEWS_PARENT_SDC=$(2)/parent_$$tag.sdc VIEWS_REPORT=$(2)/parent_$$tag.json \
+    $(VIEWS_SHELL) scripts/views_read.tcl > $$log 2>&1 || failed="$$failed liberty-$$tag"; \
+  grep -E '^views|^VIEWS|^Error' $$log; \
+  $(VIEWS_PYTHON) scripts/views_check.py compare $$corner $$block $(2)/parent_$$tag.json \
+    --tolerance $(VIEWS_TOLERANCE) || failed="$$failed figures-$$tag"; \
+done; \
+if test -z "$$failed"; then echo "VIEWS CHECK PASS: $(1)"; else echo "VIEWS CHECK FAIL:$$failed"; exit 1; fi
+endef
+
+# SELFTEST
+# Each case damages one file of a copy of the views, and the read-back of
+# that copy must fail with the line given. Files left whole are hard links.
+VIEWS_SELFTEST = $(VIEWS_WORK)/selftest
+VIEWS_SELFTEST_CASES = lef_pin liberty_pin corner sdc_name sdc_source missing
+
+VIEWS_DAMAGE_lef_pin = awk '/^  PIN evt_tvalid$$/ { skip = 1 } !skip { print } /^  END evt_tvalid$$/ { skip = 0 }' \
+  $(VIEWS_DIR)/whitethroat.lef > $$dir/lef.new && mv -f $$dir/lef.new $$dir/whitethroat.lef
+VIEWS_EXPECT_lef_pin = ^views: ports_without_pin 1 evt_tvalid +fail$$
+
+VIEWS_DAMAGE_liberty_pin = awk '/^    pin\("tapa_ready"\)/ { skip = 1 } !skip { print } skip && /^    }$$/ { skip = 0 }' \
+  $(VIEWS_DIR)/whitethroat_tt.lib > $$dir/lib.new && mv -f $$dir/lib.new $$dir/whitethroat_tt.lib
+VIEWS_EXPECT_liberty_pin = ^views: ports_without_pin 1 tapa_ready +fail$$
+
+VIEWS_DAMAGE_corner = rm -f $$dir/whitethroat_ff.lib && cp $(VIEWS_DIR)/whitethroat_ss.lib $$dir/whitethroat_ff.lib
+VIEWS_EXPECT_corner = ^VIEWS FAIL: liberty fast$$
+
+VIEWS_DAMAGE_sdc_name = sed '0,/get_cells {u_/s//get_cells {missing_u_/' $(VIEWS_DIR)/whitethroat_func.sdc > $$dir/sdc.new \
+  && mv -f $$dir/sdc.new $$dir/whitethroat_func.sdc
+VIEWS_EXPECT_sdc_name = names objects that the netlist lacks$$
+
+VIEWS_DAMAGE_sdc_source = rm -f $$dir/whitethroat_shift.sdc && { cat $(VIEWS_DIR)/whitethroat_shift.sdc; \
+  echo 'source /opt/signoff/sdc.tcl'; } > $$dir/whitethroat_shift.sdc
+VIEWS_EXPECT_sdc_source = ^views: sdc text .*: line [0-9]+ sources a file$$
+
+VIEWS_DAMAGE_missing = rm -f $$dir/whitethroat_tt.spef
+VIEWS_EXPECT_missing = ^views: .*/whitethroat_tt.spef is missing$$
+
+views-selftest:
+	@for file in $(VIEWS_FILES); do test -s $(VIEWS_DIR)/$$file \
+	  || { echo "VIEWS SELFTEST FAIL: $(VIEWS_DIR)/$$file is missing, run make views first"; exit 2; }; done
+	@$(foreach name,$(VIEWS_SELFTEST_CASES),$(call views_selftest_case,$(name)))
+	@echo "VIEWS SELFTEST PASS: a LEF and a Liberty view without a pin, a fast view with slow timing, an SDC name that matches nothing, an SDC that sources a file and a missing extraction fail"
+
+# $(call views_selftest_case,CASE)
+define views_selftest_case
+dir=$(VIEWS_SELFTEST)/$(1)/views; rm -rf $(VIEWS_SELFTEST)/$(1); mkdir -p $$dir; \
+cp -l $(VIEWS_DIR)/* $$dir/; $(VIEWS_DAMAGE_$(1)) || { echo "VIEWS SELFTEST FAIL: $(1) could not be made"; exit 2; }; \
+( $(call views_check,$$dir,$(VIEWS_SELFTEST)/$(1)/check) ) > $(VIEWS_SELFTEST)/$(1)/check.log 2>&1; status=$$?; \
+if test $$status -eq 1 && grep -qE '$(VIEWS_EXPECT_$(1))' $(VIEWS_SELFTEST)/$(1)/check.log; then \
+  echo "views selftest: $(1) caught: $$(grep -E '$(VIEWS_EXPECT_$(1))' $(VIEWS_SELFTEST)/$(1)/check.log | head -n 1)"; \
+  echo "  $$(tail -n 1 $(VIEWS_SELFTEST)/$(1)/check.log)"; \
+else \
+  echo "VIEWS SELFTEST FAIL: $(1) gave status $$status without the line '$(VIEWS_EXPECT_$(1))'"; exit 1; \
+fi;
+endef
