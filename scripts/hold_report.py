@@ -291,12 +291,17 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings, b
                      + [session_label(key) for key in SESSIONS] + ["untimed"], rows))
     out.append("")
     by_corner = []
-    for corner, label in CORNERS:
+    for corner, label in reversed(CORNERS):
         count = sum(totals[key] for key in SESSIONS if key[0] == corner)
-        by_corner.append(f"{count:,} at {label}")
-    out.append(f"Of the {len(assigned):,} buffers, {', '.join(by_corner)} set their size, and {untimed_total:,} "
-               "have no timed hold path in any session. The column \"least without\" gives the smallest "
-               "slack of a class's buffers in their setting sessions with each buffer's own delay taken off.")
+        by_corner.append(f"{count:,} {'are set ' if not by_corner else ''}at {label}")
+    out.append(f"Of the {len(assigned):,} buffers, {by_corner[0]}, {by_corner[1]} and {by_corner[2]}, and "
+               f"{untimed_total:,} have no timed hold path in any session. The column \"least without\" gives "
+               "the smallest slack of a class's buffers in their setting sessions with each buffer's own delay "
+               "taken off.")
+    untimed = sorted((name, cell) for name, cell in assigned.items() if cell["setter"] is None)
+    if 0 < len(untimed) <= 12:
+        listed = ", ".join(f"``{name}`` (to ``{cell['endpoint']}``)" for name, cell in untimed)
+        out.append(f"The untimed buffers are {listed}.")
     out.append("")
 
     out.append("Worst hold slack by class")
