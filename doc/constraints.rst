@@ -33,8 +33,9 @@ the bounds of every crossing. Clock periods, uncertainties and port budgets are 
 (Clocks and modes) and the interface specification (Ports), so they are not repeated here.
 
 We use no multicycle path, no ``set_disable_timing`` and no clock groups in the sign-off modes. Every
-crossing is bounded by ``set_max_delay -ignore_clock_latency`` of the receiving period and has its hold check
-cut, as the specification (Clock-domain crossings) plans.
+crossing that the timer sees is bounded by ``set_max_delay -ignore_clock_latency`` of the receiving period and
+has its hold check cut, as the specification (Clock-domain crossings) plans. The FIFO entries cross inside the
+register files, whose views have no arc from the write clock to the read data, so they need no exception.
 
 Exceptions
 ==========
