@@ -8,9 +8,8 @@ every signal pin is on M4 or M5. M8 and M9 carry power only, and the supply pins
 has five clock roots, four asynchronous active-low resets, the two tap links, the event stream, the register
 ring and 16 scan chains.
 
-These notes give what the chip needs to place, connect, time and test the block. The ports, their protocols
-and the ordering rules are in the interface specification, and the pipeline, clocking and resets in the
-specification. Layout figures are from the run 004 layout (flow of e410ed2) unless a row names another run.
+The ports, their protocols and the ordering rules are in the interface specification, and the pipeline,
+clocking and resets in the specification. Layout figures are from the run 004 layout (flow of e410ed2) unless a row names another run.
 The block is not signed off, so every figure here is to be taken again from the final layout.
 
 .. image:: layout_units.png
@@ -22,8 +21,8 @@ drawn by ``make unit-picture``.
 Pins
 ====
 
-Every signal pin is a 24 x 84 nm shape at the die edge, 0.432 um from its neighbours (nine tracks), centred
-on its group. The tap pins are on M4 and face their FIFO column. The event, ring and scan pins are on M5 and
+Every signal pin is a 24 x 84 nm shape at the die edge, 0.432 um (nine tracks) from its neighbours, and the
+pins of each edge are centred on it. The tap pins are on M4 and face their FIFO column. The event, ring and scan pins are on M5 and
 stay within the centre third of their edges. Positions are measured along the edge from the die's lower left
 corner.
 
@@ -197,8 +196,8 @@ includes the macro pins.
      - 98.7
      - 3.5
 
-The port budgets count from the mean clock arrival at the port registers, which lies within a few
-picoseconds of the register mean above. The sign-off run on run 003 measured it at 324.8, 185.0, 190.4 and
+The port budgets count from the mean clock arrival at the port registers, which sign-off measures. The
+sign-off run on run 003 measured it at 324.8, 185.0, 190.4 and
 188.1 ps at SS for ``core_clk``, ``tapa_clk``, ``tapb_clk`` and ``ring_clk``, with every port register within
 6.7 ps of its mean. In ``shift`` the mean arrival of ``scan_clk`` was 416.0 ps at SS, 324.2 ps at TT and
 274.5 ps at FF in that run. The clock tree check does not measure ``shift``, so these are not yet known for
@@ -308,9 +307,10 @@ Supplies and IR drop
 ====================
 
 VDD and VSS are vertical M9 stripes, 1.6 um wide, that run from y 2.15 to 181.99 um: 33 for VDD from x 8.06 to
-353.66 um and 34 for VSS from x 4.86 to 361.26 um, both at a pitch of 10.8 um. The chip's grid must reach
-every stripe. Inside the block the grid steps down through M8 to M7 straps and M5 and M6 straps to the M1 and
-M2 rails. The macros' supply pins are M4 stripes, which M5 straps over each macro reach.
+353.66 um and 34 for VSS from x 4.86 to 361.26 um, both at a pitch of 10.8 um. The sign-off drop below
+assumes that every stripe is fed, so the chip's grid must reach each one. Inside the block the grid steps
+down through M8 to M7 straps and M5 and M6 straps to the M1 and M2 rails. The macros' supply pins are M4
+stripes, which M5 straps over each macro reach.
 
 .. list-table::
    :header-rows: 1
