@@ -68,7 +68,7 @@ def read_checks(path):
 #   setup  data delay from the port, plus the register's setup, less the
 #          capture clock's latency
 #   hold   capture clock's latency plus the register's hold, less the data
-#          delay (the report gives the hold margin negated)
+#          delay (this timer's report gives the hold margin negated)
 #   clock to output, late and early  arrival at the port
 def port_figures(checks, path):
     figures = {}
@@ -156,7 +156,10 @@ def check_gds(arguments):
 # PARENT
 # A parent that holds the block as one instance, timed on the view alone. It
 # takes the clocks, loads and cell derates of the standalone SDC, and each
-# port a zero delay on the clock of the block's own path.
+# port a zero delay on the clock of the block's own path. Its clocks are
+# propagated, so that the view's clock tree paths count, as after the
+# parent's tree. With ideal clocks the block's outputs would arrive earlier
+# by its insertion delay.
 def write_parent(arguments):
     ports = netlist_ports(arguments.netlist)
     with open(arguments.verilog, "w") as output:
@@ -181,6 +184,7 @@ def write_parent(arguments):
     inputs = {name for name, direction, _ in ports if direction == "input"}
     with open(arguments.parent_sdc, "w") as output:
         output.write("\n".join(clocks + derates + loads) + "\n")
+        output.write("set_propagated_clock [all_clocks]\n")
         for port, clock in sorted(port_clocks.items()):
             command = "set_input_delay" if base_name(port) in inputs else "set_output_delay"
             output.write(f"{command} 0 -clock [get_clocks {{{clock}}}] [get_ports {{{port}}}]\n")
