@@ -268,8 +268,9 @@ The excepted endpoints add up the same way: the rows of the table give 10,243 in
 covers no endpoint. ``max_delays_ns`` equals the sum of the four distinct bounds (0.709, 1.111, 4.0 and
 10.0 ns). We read this from the figures, not from a statement of the command.
 
-The endpoint counts belong to the run 003 layout. The run 004 layout has the same 9,855 scan flops and three
-lockup latches, so its counts are expected to be close, but no sign-off run has been made on it.
+The endpoint counts belong to the run 003 layout. The run 004 layout has 9,855 scan flops and three lockup
+latches against the 9,863 registers of run 003, so its counts differ a little. They have not been read,
+since no sign-off run has been made on it.
 
 False path inside one clock
 ===========================
