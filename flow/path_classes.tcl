@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] .. scripts check_load.tcl]
+
+set corner [check_corner path_classes]
+set mode [check_env path_classes CHECK_MODE]
+set def_file [check_env path_classes CHECK_DEF]
+set spef_file [check_env path_classes CHECK_SPEF]
+puts "path_classes: $corner corner, $mode mode, $def_file"
+
+check_read_liberty path_classes $corner
+set block [check_read_layout path_classes $def_file]
+check_read_timing path_classes $mode $spef_file
+
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Clock pin of the cell behind a path's start or end pin.
+proc clock_pin_of {pin} {
+  if {[get_property $pin is_clock]} {
+    return $pin
+  }
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    return ""
+  }
+  foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $candidate is_clock]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc pin_latency {pin} {
+  set clock_pin [clock_pin_of $pin]
+  if {$clock_pin eq ""} {
+    return "port"
+  }
+  set value [latency $clock_pin]
+  return [expr {$value eq "" ? "none" : [format %.1f $value]}]
+}
+
+# One line a class: worst slack, its endpoints below the margin, the path's
+# ends and the clock arrival at each end.
+proc report_class {name delay arguments} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+    -sort_by_slack {*}$arguments]
+  if {[llength $paths] == 0} {
+    puts [format "path_classes: %-6s %-26s no path" $delay $name]
+    return
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set below 0
+  foreach other $paths {
+    if {[get_property $other slack] < 10.0} {
+      incr below
+    }
+  }
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  puts [format "path_classes: %-6s %-26s %8.1f ps  %5d ends  %4d under 10 ps  %s (%s) -> %s (%s)" \
+    $delay $name $slack [llength $paths] $below [get_full_name $start] [pin_latency $start] \
+    [get_full_name $end] [pin_latency $end]]
+}
+
+# MACRO GROUPS
+set groups {
+  interval  {fakeram_256x128 {g_bank}}
+  counter   {fakeram_256x128 {g_count}}
+  table     {fakeram7_128x64 {.}}
+  mark      {fakeregfile_128x64 {.}}
+  fifo      {fakeregfile_64x64 {.}}
+}
+set all_macros {}
+foreach {group spec} $groups {
+  lassign $spec master pattern
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+      lappend cells [get_cells [$inst getName]]
+    }
+  }
+  dict set macro_cells $group $cells
+  lappend all_macros {*}$cells
+}
+
+# A register file's write pins start with w and its read pins with r.
+proc macro_inputs {cells pattern} {
+  set found {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock] && [string match $pattern [get_property $pin lib_pin_name]]} {
+        lappend found $pin
+      }
+    }
+  }
+  return $found
+}
+
+set registers [all_registers -edge_triggered -cells]
+set register_data [all_registers -edge_triggered -data_pins]
+
+# CLOCKS
+foreach clock [all_clocks] {
+  report_class "setup to [get_name $clock]" max [list -to $clock]
+}
+foreach clock [all_clocks] {
+  report_class "hold to [get_name $clock]" min [list -to $clock]
+}
+
+# MACRO INPUTS AND OUTPUTS
+foreach group [dict keys $macro_cells] {
+  set cells [dict get $macro_cells $group]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  foreach delay {max min} {
+    if {$group in {mark fifo}} {
+      report_class "$group write inputs" $delay [list -to [macro_inputs $cells w*]]
+      report_class "$group read inputs" $delay [list -to [macro_inputs $cells r*]]
+    } else {
+      report_class "$group inputs" $delay [list -to [macro_inputs $cells *]]
+    }
+    report_class "$group outputs" $delay [list -from $cells]
+  }
+}
+
+# SCAN AND LOCKUP LATCHES
+set scan_inputs [get_pins -quiet -of_objects $registers -filter "lib_pin_name == SI"]
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $scan_inputs] > 0} {
+  report_class "scan inputs" min [list -to $scan_inputs]
+  report_class "scan inputs" max [list -to $scan_inputs]
+}
+if {[llength $lockups] > 0} {
+  report_class "lockup inputs" min [list -to [get_pins -of_objects $lockups -filter "direction == input"]]
+  report_class "from lockups" min [list -from $lockups]
+  report_class "from lockups" max [list -from $lockups]
+}
+
+# CROSSINGS
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    if {[get_name $launch] eq [get_name $capture]} {
+      continue
+    }
+    report_class "[get_name $launch] to [get_name $capture]" max [list -from $launch -to $capture]
+  }
+}
+exit 0
