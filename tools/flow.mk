@@ -84,3 +84,21 @@ final: route
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# WORST PATH OF EACH CLASS
+# One session a corner and mode on the routed layout, as the checks read it.
+PATH_CLASSES_DIR = $(BUILD)/checks/path_classes
+
+.PHONY: report-paths
+
+report-paths:
+	@test -n "$(CHECK_ROUTED)" || { echo "PATH CLASSES ERROR: no routed DEF in $(CHECK_FLOW)"; exit 2; }
+	mkdir -p $(PATH_CLASSES_DIR)
+	@status=0; rm -f $(PATH_CLASSES_DIR)/path_classes.txt; \
+	for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(check_spef); log=$(PATH_CLASSES_DIR)/$${corner}_$$mode.log; \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef \
+	    $(CHECK_TCL_SHELL) flow/path_classes.tcl > $$log 2>&1 || status=1; \
+	  grep '^path_classes:' $$log >> $(PATH_CLASSES_DIR)/path_classes.txt || status=1; \
+	done; done; \
+	cat $(PATH_CLASSES_DIR)/path_classes.txt; exit $$status
