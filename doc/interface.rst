@@ -291,6 +291,17 @@ is one event.
   the FIFOs' arrival in asynchronous clocks, so the relative order of tap A's and tap B's events is free.
 - With ``evt_tready`` high, an event leaves 13 core cycles after its descriptor's FIFO read.
 
+The FIFO read is not seen at the ports. When the init sequencer has finished, nothing else is in flight (no
+other descriptor, ring request or reset) and ``evt_tready`` is high, it is placed from the transfer as follows:
+
+- The Gray copy of the write pointer changes at the first ``tapX_clk`` edge after the transfer edge.
+- The first core edge after that change samples it. A core edge at the same instant still samples the old value.
+- The read falls on the third core edge after the sampling edge, or on the fourth when the third is the other
+  tap's issue slot, because the taps issue on alternate core cycles.
+
+The event therefore leaves 16 or 17 core edges after the sampling edge, and a testbench can check the 13 cycles
+from the ports alone.
+
 Register ring
 =============
 
