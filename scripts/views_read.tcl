@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] check_load.tcl]
+source [file join [file dirname [info script]] views_load.tcl]
 
 set part [check_env views VIEWS_PART]
 set design whitethroat
@@ -214,34 +214,60 @@ proc check_liberty {} {
   views_verdict "liberty $liberty"
 }
 
-# STANDALONE SDC
-# The mode's file is read on the netlist and the slow cells. Names that
-# match nothing show as warnings in the log, which the make rule reads.
+# STANDALONE SDC AND EXTRACTION
+# The mode's file is read on the netlist with every corner's cells. Names
+# that match nothing, and extraction nets that differ from the netlist's,
+# show as warnings in the log, which the make rule reads.
+# With the extraction, the file must give the worst slacks that the
+# project's constraints gave at each corner, to within the rounding of its
+# numbers.
 proc check_sdc {} {
   set sdc_file [check_file views [check_env views VIEWS_SDC]]
   set netlist [check_file views [check_env views VIEWS_NETLIST]]
-  check_read_liberty views slow
+  set channel [open [check_file views [check_env views VIEWS_SLACKS]]]
+  set expected [string trim [read $channel]]
+  close $channel
+  views_read_corners
   read_step "netlist $netlist" {read_verilog $netlist}
   read_step "link of $::design" {link_design $::design}
   read_step "sdc $sdc_file" {read_sdc $sdc_file}
   set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
   views_item sdc_clocks [join $clocks ,] [expr {[llength $clocks] > 0}]
 
-  # With the extraction, the file must give the block's own worst slacks,
-  # which the views were written with, to within the rounding of its numbers.
-  read_step "spef" {read_spef [check_file views [check_env views VIEWS_SPEF]]}
-  set channel [open [check_file views [check_env views VIEWS_SLACKS]]]
-  set expected [string trim [read $channel]]
-  close $channel
-  foreach {side delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -sort_by_slack]
-    if {[llength $paths] == 0} {
-      views_item sdc_$side "no path" 0
+  read_step "extraction" {views_read_extraction [check_env views VIEWS_SPEF_DIR]}
+
+  # Every driver with a load must be annotated. Drivers with no load (unused
+  # carry outputs) have no net in the extraction.
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set unannotated {}
+  set floating 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    set slack [get_property [lindex $paths 0] slack]
-    set block [dict get $expected $side]
-    views_item sdc_$side [format "%.2f ps, block %.2f ps" $slack $block] [expr {abs($slack - $block) <= 0.1}]
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 \
+        || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+      lappend unannotated $name
+    } else {
+      incr floating
+    }
+  }
+  views_item spef_annotation "[llength $unannotated] loaded drivers without parasitics [first_names $unannotated], $floating without load" \
+    [expr {[llength $unannotated] == 0}]
+  foreach corner [dict keys $::views_corners] {
+    foreach {side delay} {setup max hold min} {
+      set paths [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack]
+      if {[llength $paths] == 0} {
+        views_item sdc_$side/$corner "no path" 0
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      set block [dict get $expected $corner $side]
+      views_item sdc_$side/$corner [format "%.2f ps, block %.2f ps" $slack $block] \
+        [expr {abs($slack - $block) <= 0.1}]
+    }
   }
   views_verdict "sdc $sdc_file"
 }

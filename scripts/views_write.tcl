@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] check_load.tcl]
+source [file join [file dirname [info script]] views_load.tcl]
 
 set part [check_env views VIEWS_PART]
 set database [check_file views [check_env views VIEWS_DATABASE]]
@@ -86,29 +86,16 @@ proc write_lef {block lef_file} {
   puts "views: wrote $lef_file, $straps straps on M9 inside [llength $supply_boxes] supply pin shapes"
 }
 
-# Worst setup and hold slack at the loaded corner, in ps.
-proc worst_slacks {} {
-  set slacks {}
-  foreach {side delay} {setup max hold min} {
-    set paths [find_timing_paths -path_delay $delay -sort_by_slack]
-    if {[llength $paths] == 0} {
-      check_error views "no $side path"
-    }
-    dict set slacks $side [format %.2f [get_property [lindex $paths 0] slack]]
-  }
-  return $slacks
-}
-
 # STANDALONE SDC
-# The mode's constraints are read as after the clock tree, with the
-# extraction, so that each port delay names the register nearest the mean
-# clock arrival. The written file holds every constraint with its objects
-# resolved, and needs no other file.
+# The mode's constraints are read at every corner with its extraction, as
+# after the clock tree, so that each port delay names the register nearest
+# the mean clock arrival at all three corners. The written file holds every
+# constraint with its objects resolved, and needs no other file.
 proc write_mode_sdc {} {
   set sdc_file [check_file views [check_env views VIEWS_SDC]]
   set output [check_env views VIEWS_OUT]
-  check_read_liberty views slow
-  read_spef [check_file views [check_env views VIEWS_SPEF]]
+  views_read_corners
+  views_read_extraction [check_env views VIEWS_SPEF_DIR]
   set ::clock_tree_built 1
   if {[catch {read_sdc $sdc_file} message]} {
     check_error views "$sdc_file could not be read: $message"
@@ -118,9 +105,11 @@ proc write_mode_sdc {} {
   puts "views: wrote $output from $sdc_file"
 
   # The worst slacks, which the read-back must find again on the netlist.
+  set slacks [views_worst_slacks]
   set report [open [check_env views VIEWS_REPORT] w]
-  puts $report [worst_slacks]
+  puts $report $slacks
   close $report
+  puts "views: worst slacks $slacks"
 }
 
 # LIBERTY VIEW OF ONE CORNER
