@@ -53,7 +53,7 @@ views-write:
 	@$(call views_write_run,$(VIEWS_WORK)/write/lef.log,VIEWS_PART=lef VIEWS_OUT=$(VIEWS_DIR)/whitethroat.lef)
 	@for mode in $(VIEWS_MODES); do \
 	  $(call views_write_run,$(VIEWS_WORK)/write/sdc_$$mode.log,VIEWS_PART=sdc \
-	    VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc VIEWS_SPEF=$(VIEWS_DIR)/whitethroat_ss.spef \
+	    VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc VIEWS_SPEF_DIR=$(VIEWS_DIR) \
 	    VIEWS_OUT=$(VIEWS_DIR)/whitethroat_$$mode.sdc VIEWS_REPORT=$(VIEWS_WORK)/write/slack_$$mode.txt); done
 	@for entry in $(VIEWS_CORNERS); do corner=$${entry%%:*}; tag=$${entry##*:}; \
 	  $(call views_write_run,$(VIEWS_WORK)/write/liberty_$$tag.log,VIEWS_PART=liberty CHECK_CORNER=$$corner \
@@ -79,12 +79,14 @@ grep -E '^views|^VIEWS|^Error' $(2)/lef.log; \
 for mode in $(VIEWS_MODES); do \
   sdc=$(1)/whitethroat_$$mode.sdc; log=$(2)/sdc_$$mode.log; \
   $(VIEWS_PYTHON) scripts/views_check.py sdc $$sdc || failed="$$failed sdc-text-$$mode"; \
-  VIEWS_PART=sdc VIEWS_SDC=$$sdc VIEWS_NETLIST=$(1)/whitethroat.v VIEWS_SPEF=$(1)/whitethroat_ss.spef \
+  VIEWS_PART=sdc VIEWS_SDC=$$sdc VIEWS_NETLIST=$(1)/whitethroat.v VIEWS_SPEF_DIR=$(1) \
     VIEWS_SLACKS=$(VIEWS_WORK)/write/slack_$$mode.txt \
     $(VIEWS_SHELL) scripts/views_read.tcl > $$log 2>&1 || failed="$$failed sdc-$$mode"; \
   grep -E '^views|^VIEWS|^Error' $$log; \
   if grep -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*(not found|no match)|^\[ERROR' $$log; then \
     echo "views: $$sdc names objects that the netlist lacks"; failed="$$failed sdc-names-$$mode"; fi; \
+  if grep -E '^\[WARNING STA-[0-9]+\] [^ ]+\.spef: ' $$log | sort -u | head -n 5 | grep .; then \
+    echo "views: the extraction and the netlist differ"; failed="$$failed spef-$$mode"; fi; \
 done; \
 for entry in $(VIEWS_CORNERS); do corner=$${entry%%:*}; tag=$${entry##*:}; \
   block=$(VIEWS_WORK)/write/block_$$tag.json; log=$(2)/liberty_$$tag.log; \
@@ -104,7 +106,7 @@ endef
 # Each case damages one file of a copy of the views, and the read-back of
 # that copy must fail with the line given. Files left whole are hard links.
 VIEWS_SELFTEST = $(VIEWS_WORK)/selftest
-VIEWS_SELFTEST_CASES = lef_pin liberty_pin corner sdc_name sdc_source missing
+VIEWS_SELFTEST_CASES = lef_pin liberty_pin corner sdc_name sdc_source spef_net missing
 
 VIEWS_DAMAGE_lef_pin = awk '/^  PIN evt_tvalid$$/ { skip = 1 } !skip { print } /^  END evt_tvalid$$/ { skip = 0 }' \
   $(VIEWS_DIR)/whitethroat.lef > $$dir/lef.new && mv -f $$dir/lef.new $$dir/whitethroat.lef
@@ -125,6 +127,10 @@ VIEWS_DAMAGE_sdc_source = rm -f $$dir/whitethroat_shift.sdc && { cat $(VIEWS_DIR
   echo 'source /opt/signoff/sdc.tcl'; } > $$dir/whitethroat_shift.sdc
 VIEWS_EXPECT_sdc_source = ^views: sdc text .*: line [0-9]+ sources a file$$
 
+VIEWS_DAMAGE_spef_net = sed '0,/ scan_out_0_port$$/s// scan_out_0_renamed/' $(VIEWS_DIR)/whitethroat_ss.spef > $$dir/spef.new \
+  && mv -f $$dir/spef.new $$dir/whitethroat_ss.spef
+VIEWS_EXPECT_spef_net = ^views: the extraction and the netlist differ$$
+
 VIEWS_DAMAGE_missing = rm -f $$dir/whitethroat_tt.spef
 VIEWS_EXPECT_missing = ^views: .*/whitethroat_tt.spef is missing$$
 
@@ -132,7 +138,7 @@ views-selftest:
 	@for file in $(VIEWS_FILES); do test -s $(VIEWS_DIR)/$$file \
 	  || { echo "VIEWS SELFTEST FAIL: $(VIEWS_DIR)/$$file is missing, run make views first"; exit 2; }; done
 	@$(foreach name,$(VIEWS_SELFTEST_CASES),$(call views_selftest_case,$(name)))
-	@echo "VIEWS SELFTEST PASS: a LEF and a Liberty view without a pin, a fast view with slow timing, an SDC name that matches nothing, an SDC that sources a file and a missing extraction fail"
+	@echo "VIEWS SELFTEST PASS: a LEF and a Liberty view without a pin, a fast view with slow timing, an SDC name that matches nothing, an SDC that sources a file, an extraction net renamed and a missing extraction fail"
 
 # $(call views_selftest_case,CASE)
 define views_selftest_case
