@@ -61,25 +61,37 @@ foreach port {core_clk tapa_clk tapb_clk ring_clk} {
 detailed_placement
 
 # MACRO CLOCK PINS AHEAD OF THE REGISTERS
-# The SRAM and register-file clock pins are asked for 45 ps ahead of their
-# registers. The tree builds this as skew and then takes the latency off the
-# pins. Once routed they land 28 to 40 ps ahead of the register mean at SS,
-# which gives the macro inputs their hold time without delay cells and
-# launches read data early.
-set macro_early -45
+# Each group of macro clock pins is asked for its own latency ahead of the
+# registers, which the tree builds as skew and then takes off the pins. The
+# interval macros' read data has the least setup slack, so they are asked
+# the most. The leads are derived in the specification's clocking section.
+# The first pattern that matches a macro's name gives its latency.
+set macro_leads {
+  {engine_[ab]\.g_bank}  -26
+  {.}                    -20
+}
 set macro_clock_pins {}
 foreach cell [get_cells -hierarchical *] {
   if {![string match fake* [get_property $cell ref_name]]} {
     continue
   }
+  set name [get_full_name $cell]
+  foreach {pattern lead} $macro_leads {
+    if {[regexp $pattern $name]} {
+      break
+    }
+  }
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_property $pin is_clock]} {
+      set_clock_latency $lead $pin
       lappend macro_clock_pins $pin
+      dict incr lead_count $lead
     }
   }
 }
 if {[llength $macro_clock_pins] == 0} {
   utl::error FLW 923 "clock tree: no macro clock pins found"
 }
-set_clock_latency $macro_early $macro_clock_pins
-puts "clock tree: [llength $macro_clock_pins] macro clock pins asked for $macro_early ps"
+dict for {lead count} $lead_count {
+  puts "clock tree: $count macro clock pins asked for $lead ps"
+}

@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] check_load.tcl]
 
+# The specification allows 60 ps of skew. The tree is held to 50 ps, so that
+# a fresh extraction and a rebuild keep within the limit.
 set insertion_limit 380.0
-set skew_limit 60.0
-set early_window {-40.0 -30.0}
+set skew_limit 50.0
+set early_window {-30.0 -10.0}
 set judged {core_clk tapa_clk tapb_clk}
 set reported {core_clk tapa_clk tapb_clk ring_clk}
 
