@@ -71,9 +71,12 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# The constraints already hold 8 ps of hold uncertainty, so the repair keeps
-# only 3 ps more in hand.
-export HOLD_SLACK_MARGIN = 3
+# Setup is repaired to 15 ps and hold to 10 ps beyond the constraints'
+# uncertainty, the margins that the specification derives. The interval
+# macros' read data gets its setup margin from this repair, not from the
+# macro clock lead, which moves by up to 10 ps from one build to the next.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

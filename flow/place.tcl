@@ -36,3 +36,44 @@ foreach inst [$block getInsts] {
   $strip setSoft
   $strip setMaxDensity $strip_density
 }
+
+# ENGINE BAND BEHIND BACK-TO-BACK MACROS
+# Between the engine rows, the band behind two macros that stand back to
+# back has no pin channel above or below it. The range logic that joins the
+# channels on either side gathered there at full density and overflowed the
+# global route, so the band over each such pair is kept at lower density in
+# global placement. The strips go with the others after it.
+set band_density 30
+set core [$block getCoreArea]
+set south_row {}
+set band_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] == [$core yMin]} {
+    lappend south_row [list [$box xMin] [$box xMax] [$box yMax]]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set back_gap_dbu [expr {int(round(2.0 * $dbu))}]
+set south_row [lsort -integer -index 0 $south_row]
+set bands 0
+foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
+  lassign $left left_x0 left_x1 band_bottom
+  lassign $right right_x0 right_x1
+  if {$right_x0 - $left_x1 > $back_gap_dbu} {
+    continue
+  }
+  set band [odb::dbBlockage_create $block $left_x0 $band_bottom $right_x1 $band_top]
+  $band setSoft
+  $band setMaxDensity $band_density
+  incr bands
+  puts [format "place: band %.2f .. %.2f um kept at %d%%" [expr {double($left_x0) / $dbu}] \
+    [expr {double($right_x1) / $dbu}] $band_density]
+}
+if {$bands != 4} {
+  utl::error FLW 917 "place: found $bands back-to-back macro pairs in the south row, 4 expected"
+}
