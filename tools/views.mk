@@ -46,7 +46,7 @@ views-write:
 	@# The timing views are written from the constraints without their
 	@# driving cells, which write_timing_model would count into every arc.
 	cp constraints/*.sdc $(VIEWS_WORK)/write/constraints/
-	grep -q '^set_driving_cell' $(VIEWS_WORK)/write/constraints/*.sdc \
+	@grep -q '^set_driving_cell' $(VIEWS_WORK)/write/constraints/*.sdc \
 	  || { echo "VIEWS FAIL: no set_driving_cell line found in constraints/"; exit 2; }
 	sed -i '/^set_driving_cell/d' $(VIEWS_WORK)/write/constraints/*.sdc
 	! grep -n 'set_driving_cell' $(VIEWS_WORK)/write/constraints/*.sdc
