@@ -45,9 +45,10 @@ How they are written
 - The timing views are written from the functional constraints without their ``set_driving_cell`` lines,
   because the model would otherwise count the input driver, the clock port's included, into every arc. The
   port delays take no part in the model.
-- The standalone SDCs are written from the project's constraints, read as after the clock tree with the SS
-  extraction. Each port delay therefore names the register nearest the mean clock arrival at SS as its
-  reference pin. The driving cells and loads of the block's constraints are kept.
+- The standalone SDCs are written from the project's constraints, read as after the clock tree with all three
+  corners and their extraction loaded. Each port delay therefore names, as its reference pin, the register
+  nearest the mean clock arrival at every corner. The driving cells and loads of the block's constraints are
+  kept.
 - The LEF writer checks that every M9 strap of the block lies inside a supply pin before it leaves M9 without
   an obstruction. Signal routing ends at M7.
 
@@ -60,7 +61,7 @@ Using the timing views
   were 15 to 25 ps optimistic on both sides.
 - The arcs exclude clock uncertainty, which the parent adds.
 - The views carry the block's insertion delay as clock tree paths, so the parent must be timed with propagated
-  clocks. With ideal clocks the block's outputs arrive earlier by that delay (about 165 ps on ``tapa_clk`` at
+  clocks. With ideal clocks the block's outputs arrive earlier by that delay (about 188 ps on ``tapa_clk`` at
   SS).
 - The inputs are characterized from a zero slew. The parent's own drivers replace the block's BUFx4
   assumption.
@@ -81,9 +82,11 @@ tolerance.
 - LEF and netlist: a session reads the technology, the cells' and the macros' LEF and the block's abstract,
   then links the netlist on them. Every port must be a pin of the same direction, the only other pins are VDD
   (power) and VSS (ground) on M9, the signal pins lie on M1 to M7, and M1 to M7 are obstructed.
-- SDC: the file must contain no ``source`` line and no path of the build machine. It is read on the netlist with
-  the SS cells, and any error or name that matches nothing fails it. With the SS extraction it must give the
-  worst setup and hold slack that the project's constraints give, within 0.1 ps.
+- SDC and extraction: the file must contain no ``source`` line and no path of the build machine. It is read on
+  the netlist with the cells of all three corners, and any error or name that matches nothing fails it. The
+  extraction is then read on the netlist. Every driver with a load must be annotated, and a net that the
+  extraction names otherwise fails the check. With the extraction, the file must give the worst setup and
+  hold slack of the project's constraints at each corner, within 0.1 ps.
 - Liberty: a session reads the view alone and links a parent that holds the block as one instance. The cell's
   pins must be the netlist's ports. The parent takes the clocks, loads and derates of the standalone SDC,
   propagated clocks and a zero delay at each port. For every port on a clock, the setup, hold and late and
@@ -92,31 +95,46 @@ tolerance.
   not the block's sign-off figures. The tolerance is 3 ps, above the spread of table interpolation at the
   10 fF load (under 1 ps) and far below the error of a missing derate or a wrong corner.
 
-The selftest damages a copy six ways, and the read-back of each copy failed on the case's own line:
+The selftest damages a copy seven ways, and the read-back of each copy must fail on the case's own line:
 
 =====================================================  ==============================================
 damage                                                 caught by
 =====================================================  ==============================================
 ``PIN evt_tvalid`` taken out of the LEF                LEF pins (one port without a pin)
 ``pin("tapa_ready")`` taken out of the TT view         Liberty pins, and the TT figures
-the SS view copied in as the FF view                   FF figures (up to 234 ps off)
+the SS view copied in as the FF view                   FF figures (up to 243 ps off)
 one cell name in the functional SDC changed            names that match nothing
 a ``source`` line added to the shift SDC               SDC text
+a net of the SS extraction renamed                     extraction against the netlist
 the TT extraction removed                              missing view
 =====================================================  ==============================================
 
 Results
 -------
 
-We ran ``make views`` and ``make views-selftest`` at commit c360897 on the development layout, a copy of the
-CI build of the run 003 flow. Both passed. The views and the read-back took 36 s, the selftest 61 s.
+We ran ``make views`` at commit 243291d on two final layouts. On the development layout, a copy of the CI
+build of the run 003 flow, the check failed. Its DEF and extraction put the port ``scan_out[15]`` on a net named
+``scan_out[0]``, while the netlist names that net after its own port. The extraction therefore leaves the
+driver of ``scan_out[15]`` without parasitics on the netlist, and the shift SDC read on the netlist gave a worst
+hold slack of 17.31 ps at TT and 3.82 ps at FF, where the database gave 20.99 ps and 11.93 ps. All other
+steps passed there.
 
-- GDS: 277 child cells drawn, the four macro types empty, 20, 8, 4 and 6 macro instances as in the netlist,
+On a final layout of the flow after the scan output fix of commit e410ed2, ``make views`` passed in 60 s and
+``make views-selftest`` in 99 s, with every damaged copy caught. The figures below are from that layout.
+
+- GDS: 275 child cells drawn, the four macro types empty, 20, 8, 4 and 6 macro instances as in the netlist,
   outline 363.96 x 184.14 um.
-- LEF and netlist: 55,235 instances linked, 579 pins for 579 ports, no direction differs, supplies on M9,
+- LEF and netlist: 55,432 instances linked, 579 pins for 579 ports, no direction differs, supplies on M9,
   signal pins on M4 and M5, obstructions on M1 to M8.
-- SDC: functional worst setup and hold slack at SS 29.18 ps and 40.50 ps, shift 4520.99 ps and 36.00 ps,
-  equal to those of the project's constraints.
+- SDC: every loaded driver annotated, and the worst slacks equal to those of the project's constraints.
+
+  ======  ===============  ===============  ===============  ===============  ===============  ===============
+  mode    setup SS         hold SS          setup TT         hold TT          setup FF         hold FF
+  ======  ===============  ===============  ===============  ===============  ===============  ===============
+  func    29.33 ps         45.56 ps         140.98 ps        30.07 ps         187.55 ps        15.51 ps
+  shift   4522.11 ps       37.08 ps         4636.87 ps       24.74 ps         4699.27 ps       13.36 ps
+  ======  ===============  ===============  ===============  ===============  ===============  ===============
+
 - Liberty: 579 pins at each corner. The figures of 536 ports were compared, all but the clocks, the resets
   and the scan ports.
 
@@ -130,24 +148,24 @@ CI build of the run 003 flow. Both passed. The views and the read-back took 36 s
      - FF
    * - setup
      - 396
+     - -0.4 ps
      - +0.5 ps
-     - +0.4 ps
      - +0.5 ps
    * - hold
      - 396
      - -0.1 ps
      - -0.1 ps
-     - -0.1 ps
+     - +0.1 ps
    * - late clock to output
      - 140
-     - +0.7 ps
-     - +0.5 ps
+     - +0.6 ps
+     - +0.4 ps
      - +0.4 ps
    * - early clock to output
      - 140
+     - -0.6 ps
      - -0.4 ps
      - -0.3 ps
-     - -0.4 ps
 
 .. list-table:: Block figures at a few ports, with the view's difference
    :header-rows: 1
@@ -159,47 +177,44 @@ CI build of the run 003 flow. Both passed. The views and the read-back took 36 s
      - FF
    * - ``evt_tready``
      - setup / hold
-     - -9.4 / 189.9 ps
-     - -28.8 / 155.5 ps
-     - -31.0 / 138.0 ps
+     - -33.8 (-0.1) / 244.3 (0.0) ps
+     - -48.3 (0.0) / 191.5 (0.0) ps
+     - -50.6 (0.0) / 167.6 (+0.1) ps
    * - ``evt_tvalid``
      - late / early output
-     - 502.3 (+0.6) / 421.7 (-0.2) ps
-     - 367.1 (+0.4) / 311.4 (-0.1) ps
-     - 292.4 (+0.3) / 250.0 (-0.1) ps
+     - 549.7 (+0.4) / 461.0 (-0.3) ps
+     - 398.1 (+0.3) / 338.5 (0.0) ps
+     - 315.3 (+0.3) / 270.6 (0.0) ps
    * - ``tapa_valid``
      - setup / hold
-     - 64.4 / 84.9 ps
-     - 26.8 / 75.8 ps
-     - 10.6 / 67.7 ps
+     - 32.7 (+0.1) / 102.4 (0.0) ps
+     - 4.4 (+0.1) / 82.9 (0.0) ps
+     - -6.4 (0.0) / 76.5 (0.0) ps
    * - ``tapa_ready``
      - late / early output
-     - 344.7 (+0.4) / 292.3 (0.0) ps
-     - 247.9 (+0.3) / 211.0 (0.0) ps
-     - 193.3 (+0.1) / 165.5 (-0.2) ps
+     - 370.5 (+0.3) / 314.8 (-0.4) ps
+     - 266.0 (+0.1) / 227.1 (-0.2) ps
+     - 207.4 (+0.4) / 178.2 (-0.1) ps
    * - ``ring_in_frame``
      - setup / hold
-     - -18.1 / 82.3 ps
-     - -26.1 / 72.6 ps
-     - -27.1 / 65.1 ps
+     - 18.5 (0.0) / 84.4 (0.0) ps
+     - -7.7 (+0.4) / 73.7 (0.0) ps
+     - -20.2 (-0.3) / 69.4 (0.0) ps
    * - ``ring_out_frame``
      - late / early output
-     - 340.8 (+0.4) / 287.0 (-0.2) ps
-     - 243.0 (+0.2) / 206.3 (-0.2) ps
-     - 188.2 (+0.1) / 160.7 (-0.1) ps
+     - 504.6 (+0.4) / 419.4 (-0.4) ps
+     - 353.6 (+0.2) / 299.6 (-0.1) ps
+     - 270.4 (+0.3) / 232.2 (-0.1) ps
 
-The setup and hold figures at these ports differ by 0.2 ps at most. The figures count from the clock edge at
-the block's clock pin and exclude clock uncertainty.
+The figures count from the clock edge at the block's clock pin and exclude clock uncertainty.
 
 Not covered
 -----------
 
-- The figures above are from the development layout, whose DEF still puts ``scan_out[15]`` on the net
-  ``scan_out[0]``. They must be taken again from the final layout.
+- The views must be built again from the layout that is signed off. The development layout fails the check,
+  as described above.
 - The GDS has no layout of the macros, and no DRC or LVS was run on the views themselves.
 - There are timing views of the functional mode only. The reset ports' arcs are not compared, because the block
   bounds those paths by an exception that the model leaves out.
-- The reference pins of the standalone SDCs are chosen at SS. At TT and FF the register they name may lie a few
-  picoseconds from that corner's mean arrival.
 - The parent in the read-back uses the same timer as the block. A reader of the views with other conventions
   is not part of the check.
