@@ -239,23 +239,38 @@ proc check_sdc {} {
   # Every driver with a load must be annotated. Drivers with no load (unused
   # carry outputs) have no net in the extraction.
   with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> reported]} {
+    views_item spef_annotation "no count in the annotation report" 0
+    set reported -1
+  }
   set unannotated {}
+  set unknown {}
   set floating 0
   foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      lappend unknown $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
     if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 \
-        || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0)} {
       lappend unannotated $name
     } else {
       incr floating
     }
   }
-  views_item spef_annotation "[llength $unannotated] loaded drivers without parasitics [first_names $unannotated], $floating without load" \
-    [expr {[llength $unannotated] == 0}]
+  set listed [expr {[llength $unannotated] + [llength $unknown] + $floating}]
+  views_item spef_annotation "[llength $unannotated] loaded drivers without parasitics [first_names $unannotated],\
+    $floating without load, [llength $unknown] not found [first_names $unknown]" \
+    [expr {[llength $unannotated] == 0 && [llength $unknown] == 0 && $listed == $reported}]
   foreach corner [dict keys $::views_corners] {
     foreach {side delay} {setup max hold min} {
       set paths [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack]
