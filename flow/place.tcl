@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 # channels on either side gathered there at full density and overflowed the
 # global route, so the band over each such pair is kept at lower density in
 # global placement. The strips go with the others after it.
-set band_density 30
+set band_density 20
 set core [$block getCoreArea]
 set south_row {}
 set band_top [$core yMax]
