@@ -112,15 +112,15 @@ the TT extraction removed                              missing view
 Results
 -------
 
-We ran ``make views`` at commit 243291d on two final layouts. On the development layout, a copy of the CI
+We ran ``make views`` at commit 615d4b7 on two final layouts. On the development layout, a copy of the CI
 build of the run 003 flow, the check failed. Its DEF and extraction put the port ``scan_out[15]`` on a net named
 ``scan_out[0]``, while the netlist names that net after its own port. The extraction therefore leaves the
 driver of ``scan_out[15]`` without parasitics on the netlist, and the shift SDC read on the netlist gave a worst
 hold slack of 17.31 ps at TT and 3.82 ps at FF, where the database gave 20.99 ps and 11.93 ps. All other
 steps passed there.
 
-On a final layout of the flow after the scan output fix of commit e410ed2, ``make views`` passed in 60 s and
-``make views-selftest`` in 99 s, with every damaged copy caught. The figures below are from that layout.
+On a final layout of the flow after the scan output fix of commit e410ed2, ``make views`` passed in 70 s and
+``make views-selftest`` in 108 s, with every damaged copy caught. The figures below are from that layout.
 
 - GDS: 275 child cells drawn, the four macro types empty, 20, 8, 4 and 6 macro instances as in the netlist,
   outline 363.96 x 184.14 um.
