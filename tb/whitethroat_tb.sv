@@ -1926,7 +1926,8 @@ module whitethroat_tb;
       saturation_stream();
     join_none
 
-    // registers and protocol
+    // Registers and protocol. No run reaches the miss counts' saturation at 2^32 - 1, which takes 2^32 misses
+    // (about 6 s of core time at one descriptor every two cycles) and has no preset.
     expect_register(8'h01, {24'd0, 4'(INTERVALS), 3'd0, 1'b1});
     expect_register(8'h02, 32'd0);
     expect_register(8'h03, 32'd0);
@@ -2241,6 +2242,18 @@ module whitethroat_tb;
       check_counters(0, flow_slot[flow]);
       check_counters(1, flow_slot[flow]);
     end
+
+    // Each tap on the other tap's counter macro, three words in turn, so that every read misses both the
+    // recent word and the one ahead and comes from memory. Tap B runs in order on flows that tap A updates.
+    for (int i = 0; i < 90; i++) begin
+      offer(0, next_segment(0, (i % 3 == 0) ? single_b : ((i % 3 == 1) ? single_a : other_b), MODE_RANDOM));
+      offer(1, next_segment(1, (i % 3 == 0) ? single_a : ((i % 3 == 1) ? word_a0 : other_a), MODE_CONTIGUOUS));
+    end
+    drain();
+    check_counters(0, flow_slot[single_b]);
+    check_counters(1, flow_slot[single_a]);
+    check_counters(0, flow_slot[other_b]);
+    check_counters(1, flow_slot[other_a]);
 
     // DR-10 and R2-4: slots 6 and 7 share a mark word, tap A writing it and tap B reading it at full
     // rate, which would meet on one edge if tap A wrote at E11. Tap B runs in order, so its flags do not depend
