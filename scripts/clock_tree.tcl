@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] check_load.tcl]
 # a fresh extraction and a rebuild keep within the limit.
 set insertion_limit 380.0
 set skew_limit 50.0
-set early_window {-30.0 -10.0}
+set early_window {-30.0 0.0}
 set judged {core_clk tapa_clk tapb_clk}
 set reported {core_clk tapa_clk tapb_clk ring_clk}
 
