@@ -19,7 +19,8 @@ proc latency {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Clock pin of the cell behind a path's start or end pin.
+# Clock pin of the cell behind a path's start or end pin. A register file's
+# write pins go with wclk and its read pins with rclk.
 proc clock_pin_of {pin} {
   if {[get_property $pin is_clock]} {
     return $pin
@@ -28,12 +29,16 @@ proc clock_pin_of {pin} {
   if {$cell eq ""} {
     return ""
   }
-  foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $candidate is_clock]} {
-      return $candidate
+  set clock_pins [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+  if {[llength $clock_pins] > 1} {
+    set port [string index [get_property $pin lib_pin_name] 0]
+    foreach candidate $clock_pins {
+      if {[get_property $candidate lib_pin_name] eq "${port}clk"} {
+        return $candidate
+      }
     }
   }
-  return ""
+  return [lindex $clock_pins 0]
 }
 
 proc pin_latency {pin} {
