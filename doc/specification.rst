@@ -820,7 +820,7 @@ every figure that rests on them is an estimate.
 
 At SS an RVT scan flop has about 90 ps clock-to-output and 39 ps setup. A fakeram has 218 ps clock-to-output and
 50 ps setup. We assume about 150 ps of clock path below the common point, which costs 15 ps at 5% early and late,
-and the SRAM clock pins arrive 35 ps before the register mean (see below).
+and the SRAM clock pins arrive 20 ps before the register mean (see below).
 
 .. list-table::
    :header-rows: 1
@@ -849,18 +849,18 @@ and the SRAM clock pins arrive 35 ps before the register mean (see below).
      - -15
      - -15
      - -15
-   * - SRAM clock 35 ps early
+   * - SRAM clock 20 ps early
      -
-     - -35
-     - +35
+     - -20
+     - +20
    * - left, derated
      - 534
-     - 485
-     - 423
+     - 500
+     - 408
    * - logic budget (left / 1.05, rounded down to 5 ps)
      - 505
-     - 460
-     - 400
+     - 475
+     - 385
 
 SLVT scan flops on the engine loop buy about 60 ps where a path needs it. Placed WNS at SS must be within 35 ps
 before layout work goes on.
@@ -870,10 +870,112 @@ Clock trees
 
 - Insertion delay is at most 380 ps on ``core_clk``, ``tapa_clk`` and ``tapb_clk``, because the parsers and the
   capture buffer share these roots.
-- Skew is within 60 ps per domain, SRAM and FIFO clock pins included.
-- SRAM and FIFO clock pins are placed 30 to 40 ps ahead of the register mean. That gives back most of their
-  inputs' 50 ps hold without buffers, and it launches read data earlier, which the 400 ps read budget relies
-  on. With the SRAM pins 40 ps early, the registers must stay within 20 ps above the mean.
+- Skew is within 60 ps per domain, SRAM and FIFO clock pins included. We build the trees to 50 ps at every
+  corner, so that a fresh extraction and a rebuild stay inside the limit. The clock tree check holds each corner
+  to 50 ps.
+- No SRAM or FIFO clock pin leads the register mean of its clock by more than 30 ps at SS, as derived below.
+
+Macro clock lead
+----------------
+
+The lead of a macro clock pin is the clock arrival at the registers of its paths minus the arrival at the pin.
+Lead moves slack from one side of the macro to the other:
+
+- On the macro's inputs, setup at SS loses the lead and hold at FF gains the lead at FF, which is about two thirds
+  of that at SS because the whole tree is faster there.
+- On its read data into registers, setup at SS gains the lead and hold at FF loses it.
+
+We took the worst path of each class from the routed layout of run 005, which asked every macro pin for 45 ps,
+with one corner loaded a session and the sign-off derates (``make report-paths``), and took off the lead that each
+path had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - slack (ps)
+     - lead on the path (ps)
+     - slack without lead (ps)
+   * - interval read data to registers
+     - setup, SS
+     - +29.3
+     - 25.1
+     - +4.2
+   * - flow table inputs
+     - setup, SS
+     - +36.7
+     - 39.5
+     - +76.2
+   * - high-water read data to registers
+     - setup, SS
+     - +141.6
+     - 38.0
+     - +103.6
+   * - interval inputs
+     - setup, SS
+     - +90.0
+     - 41.4
+     - +131.4
+   * - FIFO read data to registers
+     - setup, SS
+     - +238.3
+     - 45.4
+     - +192.9
+   * - counter read data to registers
+     - setup, SS
+     - +252.0
+     - 31.8
+     - +220.2
+   * - read data of every group to registers
+     - hold, FF
+     - +138.9 or more
+     - 23 to 30
+     - +169 or more
+
+From these:
+
+- Only the interval macros' read data needs lead for setup. It closes at +4.2 ps without lead (-2.7 ps in run
+  006), so the flow repairs setup to a 15 ps margin, which holds that path without relying on the lead. In run
+  008 its worst path has no lead at all (the macro pin 1.4 ps after the register) and meets setup by +38.0 ps.
+- Every other class has 75 ps or more of setup without lead, and no read data comes near a hold miss. There the
+  lead only saves hold buffers on the 4,388 macro inputs. An input needs 50 ps of hold and the 8 ps of
+  uncertainty, and at FF the launching scan flop's clock-to-output (about 40 ps), the inverter on its QN output and
+  the common clock path credit give most of it. The worst flow table input in run 005 held by +18.2 ps with its
+  macro pin 9 ps after its register.
+- The registers spread up to 13 ps above their mean at SS, so a lead of 30 ps at most keeps the skew under
+  45 ps. That is the only bound on the lead.
+
+We ask for 26 ps on the interval macros and 20 ps on the others, which the tree builds as skew. The lead that
+comes out moves with the placement by up to 10 ps either way for the same request (runs 006 and 007). In run 008
+the core clock's macro pins lie from 18.8 ps ahead of the register mean to 4.6 ps after it at SS, and the tap
+FIFOs' write clock pins 17 to 20 ps ahead.
+
+Margins
+-------
+
+Sign-off extracts afresh and a rebuild moves the tree, so the block keeps these margins after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - margin
+     - reason
+   * - setup at SS, both modes
+     - +10 ps or more
+     - sign-off read run 003's setup 2 ps above the flow's report, and rebuilds of one flow differ by a few
+       picoseconds. The flow repairs to 15 ps.
+   * - hold at SS, TT and FF, both modes
+     - +10 ps or more
+     - flat timing at the parent reads hold inside a block 4 to 6 ps worse than the block alone. The flow repairs
+       to 10 ps beyond the 8 ps of uncertainty.
+   * - clock skew, every corner
+     - 50 ps or less
+     - 10 ps below the limit, for extraction and rebuild
+   * - hold buffers and delay cells
+     - under 6% at every corner
+     - the specification's limit. Run 008 has 4.46%, against 2.84% in run 005 before the hold margin was raised.
 
 Hold, threshold voltage and area
 --------------------------------
