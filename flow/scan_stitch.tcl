@@ -481,9 +481,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$gate findITerm Y] connect $gate_net
 
   # A port must meet a buffer before any logic, so the gate drives the port
-  # through one, which the repair must keep.
+  # through one, which the repair must keep. The buffer stands at the port,
+  # since at the chain's last flop the kept wire to a far port broke the
+  # slew limit. The gate's wire to it is left to the repair.
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  scan_place_at $buffer $last_flop
+  set out_pins [$out_port getBPins]
+  if {[llength $out_pins] == 0} {
+    error "scan stitching: port scan_out\[$chain\] is not placed"
+  }
+  set pin_box [[lindex $out_pins 0] getBBox]
+  set core_box [$block getCoreArea]
+  set buffer_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$buffer_master getWidth])}]
+  set buffer_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $port_net
   $buffer setDoNotTouch 1
