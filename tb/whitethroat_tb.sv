@@ -152,6 +152,9 @@ module whitethroat_tb;
     ring_cycles <= ring_cycles + 1;
 
   // DESIGN
+  // A macro clock pin inverted against its domain is not seen from the ports. Without delays the macro then
+  // samples its registered inputs half a cycle early and its read data still arrive in time, and the bench may
+  // not bind a check into the macros.
   logic tap_valid[TAPS] = '{1'b0, 1'b0};
   logic [191:0] tap_desc[TAPS] = '{192'd0, 192'd0};
   wire tapa_ready;
