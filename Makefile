@@ -21,7 +21,7 @@ help:
 	@echo "make route     flow through detailed routing"
 	@echo "make final     GDS and final reports"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
-	@echo "make signoff   full sign-off and the project's own checks"
+	@echo "make signoff   full sign-off, the project's own checks and the hold-buffer report"
 	@echo "make selftest  the project's own checks, the flow gate and equivalence on damaged inputs"
 
 # FUNCTION
@@ -69,12 +69,20 @@ test:
 # The whole command, then the targets it does not measure.
 own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan
 
+# The hold-buffer report in doc/ is written again from the sign-off
+# command's own extraction of the routed layout.
+SIGNOFF_OUT = $(BUILD)/signoff/whitethroat
+
 signoff: final
-	status=0; $(SIGNOFF) || status=1; $(MAKE) -k own-checks || status=1; exit $$status
+	status=0; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) hold-report HOLD_REPORT_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
+	exit $$status
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest flow-gate-selftest equiv-selftest
+selftest: check-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest
 
 clean:
 	rm -rf $(BUILD)/*
