@@ -13,6 +13,10 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 002    10:51, scan      final      +29.2 ps   0          +4.3 ps   856 (0)   0           8,251 um2
 003    16ca3e0, scan    final      +30.4 ps   0          +8.2 ps   262 (0)   0           8,250 um2
 004    e410ed2, scan    route      +29.9 ps   0          +15.9 ps  339 (0)   0           not read
+005    16ca3e0, scan    final      +29.3 ps   0          +13.4 ps  288 (0)   0           8,239 um2
+006    16ca3e0, scan    final      +24.3 ps   0          +4.9 ps   264 (0)   0           8,292 um2
+007    16ca3e0, scan    final      +34.8 ps   0          +12.9 ps  128 (0)   0           8,431 um2
+008    16ca3e0, scan    final      +38.0 ps   0          +15.3 ps  49 (0)    0           8,476 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 In run 001 the only failing setup endpoint of the core clock is a scan shift
@@ -24,3 +28,12 @@ commit e410ed2, which gives every scan output a net of its own name and joins
 the cells that stitching adds to the supplies. Its figures are those of the
 flow gate (setup and hold at SS and FF in func), which passed. No sign-off run
 was made on it.
+
+Runs 005 to 008 take their setup and hold from the path class report, one
+corner and mode a session, and their hold is the worst of both modes. Run 005
+is run 004's flow built again, with the core clock's skew at 58.2 ps at SS.
+Run 006 is the first of two macro lead requests on that placement, whose shift
+hold fell to +4.9 ps on a scan input port. Run 007 lists the row of trial D,
+the band at 30% with the repair margins (commit c4cb812), among the seven
+trials of its record. Run 008 is the flow of commit 4e5938b, with the band at
+20%, and passed the own checks, the flow gate and equivalence.
