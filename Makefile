@@ -67,7 +67,7 @@ test:
 
 # SIGN-OFF
 # The whole command, then the targets it does not measure.
-own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-macro-clock
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
@@ -82,7 +82,7 @@ signoff: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest
+selftest: check-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-macro-clock-selftest
 
 clean:
 	rm -rf $(BUILD)/*
