@@ -937,7 +937,7 @@ From these:
 
 - Only the interval macros' read data needs lead for setup. It closes at +4.2 ps without lead (-2.7 ps in run
   006), so the flow repairs setup to a 15 ps margin, which holds that path without relying on the lead. In run
-  008 its worst path has no lead at all (the macro pin 1.4 ps after the register) and meets setup by +38.0 ps.
+  008 its worst path had no lead at all (the macro pin 1.4 ps after the register) and met setup by +38.0 ps.
 - Every other class has 75 ps or more of setup without lead, and no read data comes near a hold miss. There the
   lead only saves hold buffers on the 4,388 macro inputs. An input needs 50 ps of hold and the 8 ps of
   uncertainty, and at FF the launching scan flop's clock-to-output (about 40 ps), the inverter on its QN output and
@@ -948,8 +948,8 @@ From these:
 
 We ask for 26 ps on the interval macros and 20 ps on the others, which the tree builds as skew. The lead that
 comes out moves with the placement by up to 10 ps either way for the same request (runs 006 and 007). In run 008
-the core clock's macro pins lie from 18.8 ps ahead of the register mean to 4.6 ps after it at SS, and the tap
-FIFOs' write clock pins 17 to 20 ps ahead.
+the core clock's macro pins lay from 18.8 ps ahead of the register mean to 4.6 ps after it at SS. In run 009,
+the final route, they lie 6.3 to 22.2 ps ahead, and the tap FIFOs' write clock pins 15.9 to 20.0 ps ahead.
 
 Margins
 -------
@@ -975,7 +975,7 @@ Sign-off extracts afresh and a rebuild moves the tree, so the block keeps these 
      - 10 ps below the limit, for extraction and rebuild
    * - hold buffers and delay cells
      - under 6% at every corner
-     - the specification's limit. Run 008 has 4.46%, against 2.84% in run 005 before the hold margin was raised.
+     - the specification's limit. Runs 008 and 009 have 4.46% and 3.59%, against 2.84% in run 005 before the hold margin was raised.
 
 Hold, threshold voltage and area
 --------------------------------
