@@ -17,6 +17,7 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 006    16ca3e0, scan    final      +24.3 ps   0          +4.9 ps   264 (0)   0           8,292 um2
 007    16ca3e0, scan    final      +34.8 ps   0          +12.9 ps  128 (0)   0           8,431 um2
 008    16ca3e0, scan    final      +38.0 ps   0          +15.3 ps  49 (0)    0           8,476 um2
+009    16ca3e0, scan    final      +30.9 ps   0          +15.0 ps  42 (0)    0           8,364 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 In run 001 the only failing setup endpoint of the core clock is a scan shift
@@ -36,4 +37,5 @@ Run 006 is the first of two macro lead requests on that placement, whose shift
 hold fell to +4.9 ps on a scan input port. Run 007 lists the row of trial D,
 the band at 30% with the repair margins (commit c4cb812), among the seven
 trials of its record. Run 008 is the flow of commit 4e5938b, with the band at
-20%, and passed the own checks, the flow gate and equivalence.
+20%. Run 009 adds the scan output buffers at their ports (commit 6814bc6) and
+is the final route. Both passed the own checks, the flow gate and equivalence.
