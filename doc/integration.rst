@@ -197,11 +197,50 @@ includes the macro pins.
      - 3.5
 
 The port budgets count from the mean clock arrival at the port registers, which sign-off measures. The
-sign-off run on run 003 measured it at 324.8, 185.0, 190.4 and
-188.1 ps at SS for ``core_clk``, ``tapa_clk``, ``tapb_clk`` and ``ring_clk``, with every port register within
-6.7 ps of its mean. In ``shift`` the mean arrival of ``scan_clk`` was 416.0 ps at SS, 324.2 ps at TT and
-274.5 ps at FF in that run. The clock tree check does not measure ``shift``, so these are not yet known for
-run 004.
+clocks check of ``signoff run --only clocks`` on the run 004 layout passed all 19 items and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, mode
+     - port registers
+     - mean arrival SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - farthest from the mean, SS (ps)
+   * - ``core_clk``, ``func``
+     - 130
+     - 297.2
+     - 228.9
+     - 191.8
+     - 6.0
+   * - ``tapa_clk``, ``func``
+     - 201
+     - 160.6
+     - 121.4
+     - 99.9
+     - 1.2
+   * - ``tapb_clk``, ``func``
+     - 201
+     - 167.1
+     - 125.3
+     - 102.4
+     - 1.6
+   * - ``ring_clk``, ``func``
+     - 18
+     - 154.8
+     - 116.5
+     - 95.6
+     - 1.3
+   * - ``scan_clk``, ``shift``
+     - 32
+     - 430.7
+     - 326.6
+     - 270.3
+     - 15.2
+
+In ``shift`` the scan clock passes the muxes into every tree, so its latency is above the 380 ps cap, which
+applies to the functional clocks alone.
 
 Ports
 =====
@@ -449,8 +488,8 @@ Open items
 
 - The block is not signed off. Every figure above is to be taken again from the final layout and its sign-off
   run.
-- The run 004 layout has had no sign-off run, so its port register arrivals, ``scan_clk`` latency and static
-  IR drop with the macro estimates are not known.
+- Only the clocks check of sign-off has run on the run 004 layout, so its static IR drop with the macro
+  estimates is not known.
 - The macro clock pins are meant to lead their domain's register mean by 30 to 40 ps. On run 004 at SS, 16 of
   the 42 core clock pins and 3 of the 6 FIFO pins are in that range.
 - Scan capture is not timed (Scan, above).
