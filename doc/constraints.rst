@@ -268,9 +268,11 @@ The excepted endpoints add up the same way: the rows of the table give 10,243 in
 covers no endpoint. ``max_delays_ns`` equals the sum of the four distinct bounds (0.709, 1.111, 4.0 and
 10.0 ns). We read this from the figures, not from a statement of the command.
 
-The endpoint counts belong to the run 003 layout. The run 004 layout has 9,855 scan flops and three lockup
-latches against the 9,863 registers of run 003, so its counts differ a little. They have not been read,
-since no sign-off run has been made on it.
+The endpoint counts belong to the run 003 layout. The run 004 layout has 9,855 scan flops against the 9,863
+registers of run 003. The timing folders of ``signoff run --only clocks`` on it show the same 29 lines, and
+no. 20 covers 9,839 endpoints there (the 9,855 SI pins less the 16 behind the scan inputs and the 3 behind
+the lockup latches, and the 3 latch inputs), 10,515 in all. That run records no exception figures, so these
+are read from its folders alone.
 
 False path inside one clock
 ===========================
@@ -324,6 +326,7 @@ Open points
 ===========
 
 - No. 20 has a proof but no bench assertion.
-- The endpoint counts are from the sign-off run on run 003. The final layout needs its own sign-off run.
+- The endpoint counts in the table are from the sign-off run on run 003. The final layout needs its own
+  sign-off run.
 - Scan capture (``scan_mode`` 1 with ``scan_en`` 0) is neither mode, so no constraint covers it. What that
   leaves to the test program is in the integration notes (Scan).
