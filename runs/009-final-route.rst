@@ -118,6 +118,24 @@ Global route
 The remainder sits on M6 along bank 2's pin edge where it meets the engine band, as in run 008. Detailed
 routing closed with no violation.
 
+Sign-off timing
+---------------
+
+``signoff run --only slack,clocks,electrical`` was started on this layout. Its timing reports, from its own
+extraction with one mode and corner a session, were written and read; its verdict had not been printed when
+this record was written, so the clocks and electrical checks are not reported here. Worst slack in the
+reports, in ps:
+
+=====  ========  ========  ========  ========  ========  ========
+mode   setup SS  setup TT  setup FF  hold SS   hold TT   hold FF
+=====  ========  ========  ========  ========  ========  ========
+func   +32.7     +142.6    +199.7    +45.2     +29.3     +14.0
+shift  +4582.2   +4674.2   +4724.3   +31.5     +20.4     +14.0
+=====  ========  ========  ========  ========  ========  ========
+
+Sign-off reads setup 1.8 ps better and hold at FF 1.0 to 1.5 ps worse than the path class report on the
+flow's extraction, inside the 10 ps margins.
+
 What is open
 ------------
 
