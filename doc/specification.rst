@@ -762,21 +762,23 @@ Pins
    * - west
      - tap A and its clock and reset
      - 196
-     - M4, M6
+     - M4
    * - east
      - tap B and its clock and reset
      - 196
-     - M4, M6
+     - M4
    * - south
      - events, ``core_clk``, ``core_rst_n``
      - 132
-     - M5, M7
+     - M5
    * - north
      - ring, test
      - 55
-     - M5, M7
+     - M5
 
 The tap pins face their FIFO column, and the event and ring pins stay within the centre third of their edges.
+Every pin is on one layer, M4 on the side edges and M5 on the top and bottom, at 0.432 um pitch, which holds
+the 196 pins of a side edge in 85 um.
 
 Power grid and IR drop
 ======================
