@@ -60,7 +60,7 @@ First review
      - Each FIFO and the ring bridge are reset from either side's reset, synchronized into both sides. Pointers
        reset after a delay, ready stays low until both sides are released, and each minimum reset length covers
        the slowest side.
-     - ``test=resets``, ``test=reset_sweep``, passes
+     - ``test=reset_sweep``, passes
    * - DR-7
      - A cleared mark of 0 is a real sequence number, so flows with an initial sequence number above 2^31 count
        tap B's holes as between the taps. At exactly 2^31 apart neither order held.
@@ -83,7 +83,7 @@ First review
        edge, and the write side resets four tap cycles later, so no transfer is accepted while it is in reset. A
        descriptor accepted before that belongs to the FIFO contents that the reset drops, as the interface
        specification states. The ring side takes no byte in reset.
-     - ``test=resets``, passes
+     - ``test=reset_sweep``, passes
    * - DR-10
      - Tap A's engine writes a mark word and tap B's reads it on the same edge, for which the macro defines no
        result.
@@ -145,7 +145,7 @@ These cases were found by reading the revised plan.
      - serious
      - Every reset is synchronous in each domain. Ready drops from a register first, and pointers reset only
        after a delay.
-     - ``test=resets``, ``test=reset_sweep``, passes
+     - ``test=reset_sweep``, passes
    * - R2-4
      - High-water writes and reads could still land on the same edge and word.
      - minor

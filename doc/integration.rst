@@ -591,31 +591,26 @@ the TT extraction removed                              missing view
 Results
 -------
 
-We ran ``make views`` at commit 615d4b7 on two final layouts. On the development layout, a copy of the CI
-build of the run 003 flow, the check failed. Its DEF and extraction put the port ``scan_out[15]`` on a net named
-``scan_out[0]``, while the netlist names that net after its own port. The extraction therefore leaves the
-driver of ``scan_out[15]`` without parasitics on the netlist, and the shift SDC read on the netlist gave a worst
-hold slack of 17.31 ps at TT and 3.82 ps at FF, where the database gave 20.99 ps and 11.93 ps. All other
-steps passed there.
+We ran ``make views`` on the final layout, run 009 as rebuilt from a clean checkout of commit 6383b29, and
+every step passed. An earlier layout with the doubled ``scan_out[0]`` net failed the extraction step, which
+shows that the read-back catches a netlist and extraction that disagree. ``make views-selftest`` was run on an
+earlier final layout of the same flow, with every damaged copy caught.
 
-On a final layout of the flow after the scan output fix of commit e410ed2, ``make views`` passed in 70 s and
-``make views-selftest`` in 108 s, with every damaged copy caught. The figures below are from that layout.
-
-- GDS: 275 child cells drawn, the four macro types empty, 20, 8, 4 and 6 macro instances as in the netlist,
+- GDS: 281 child cells drawn, the four macro types empty, 20, 8, 4 and 6 macro instances as in the netlist,
   outline 363.96 x 184.14 um.
-- LEF and netlist: 55,432 instances linked, 579 pins for 579 ports, no direction differs, supplies on M9,
-  signal pins on M4 and M5, obstructions on M1 to M8.
+- LEF and netlist: 56,905 instances linked, 579 pins for 579 ports, no direction differs, supplies on M9
+  (67 straps inside 67 pin shapes), signal pins on M4 and M5, obstructions on M1 to M8.
 - SDC: every loaded driver annotated, and the worst slacks equal to those of the project's constraints.
 
   ======  ===============  ===============  ===============  ===============  ===============  ===============
   mode    setup SS         hold SS          setup TT         hold TT          setup FF         hold FF
   ======  ===============  ===============  ===============  ===============  ===============  ===============
-  func    29.33 ps         45.56 ps         140.98 ps        30.07 ps         187.55 ps        15.51 ps
-  shift   4522.11 ps       37.08 ps         4636.87 ps       24.74 ps         4699.27 ps       13.36 ps
+  func    30.89 ps         46.39 ps         143.74 ps        27.45 ps         194.85 ps        15.47 ps
+  shift   4578.44 ps       32.05 ps         4670.89 ps       20.72 ps         4721.75 ps       15.00 ps
   ======  ===============  ===============  ===============  ===============  ===============  ===============
 
 - Liberty: 579 pins at each corner. The figures of 536 ports were compared, all but the clocks, the resets
-  and the scan ports.
+  and the scan ports, with a tolerance of 3 ps.
 
 .. list-table:: Largest difference, view less block, over all compared ports
    :header-rows: 1
@@ -627,14 +622,14 @@ On a final layout of the flow after the scan output fix of commit e410ed2, ``mak
      - FF
    * - setup
      - 396
+     - +0.4 ps
      - -0.4 ps
-     - +0.5 ps
      - +0.5 ps
    * - hold
      - 396
-     - -0.1 ps
-     - -0.1 ps
      - +0.1 ps
+     - +0.1 ps
+     - -0.1 ps
    * - late clock to output
      - 140
      - +0.6 ps
@@ -646,46 +641,9 @@ On a final layout of the flow after the scan output fix of commit e410ed2, ``mak
      - -0.4 ps
      - -0.3 ps
 
-.. list-table:: Block figures at a few ports, with the view's difference
-   :header-rows: 1
-
-   * - port
-     - figure
-     - SS
-     - TT
-     - FF
-   * - ``evt_tready``
-     - setup / hold
-     - -33.8 (-0.1) / 244.3 (0.0) ps
-     - -48.3 (0.0) / 191.5 (0.0) ps
-     - -50.6 (0.0) / 167.6 (+0.1) ps
-   * - ``evt_tvalid``
-     - late / early output
-     - 549.7 (+0.4) / 461.0 (-0.3) ps
-     - 398.1 (+0.3) / 338.5 (0.0) ps
-     - 315.3 (+0.3) / 270.6 (0.0) ps
-   * - ``tapa_valid``
-     - setup / hold
-     - 32.7 (+0.1) / 102.4 (0.0) ps
-     - 4.4 (+0.1) / 82.9 (0.0) ps
-     - -6.4 (0.0) / 76.5 (0.0) ps
-   * - ``tapa_ready``
-     - late / early output
-     - 370.5 (+0.3) / 314.8 (-0.4) ps
-     - 266.0 (+0.1) / 227.1 (-0.2) ps
-     - 207.4 (+0.4) / 178.2 (-0.1) ps
-   * - ``ring_in_frame``
-     - setup / hold
-     - 18.5 (0.0) / 84.4 (0.0) ps
-     - -7.7 (+0.4) / 73.7 (0.0) ps
-     - -20.2 (-0.3) / 69.4 (0.0) ps
-   * - ``ring_out_frame``
-     - late / early output
-     - 504.6 (+0.4) / 419.4 (-0.4) ps
-     - 353.6 (+0.2) / 299.6 (-0.1) ps
-     - 270.4 (+0.3) / 232.2 (-0.1) ps
-
-The figures count from the clock edge at the block's clock pin and exclude clock uncertainty.
+The figures count from the clock edge at the block's clock pin and exclude clock uncertainty. These slacks
+are the flow's own extraction read by the place-and-route tool's timer. The sign-off figures are in the
+README.
 
 Not covered
 -----------
