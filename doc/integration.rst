@@ -3,28 +3,30 @@ Integration notes
 =================
 
 Whitethroat-TLC is delivered as one flat hard block, ``whitethroat``, in ASAP7. The die is 363.96 x 184.14 um
-(core 359.64 x 179.82 um) and holds 38 macros and about 55,000 standard cells. Signals route on M1 to M7 and
+(core 359.64 x 179.82 um) and holds 38 macros and about 57,000 standard cells. Signals route on M1 to M7 and
 every signal pin is on M4 or M5. M8 and M9 carry power only, and the supply pins are M9 stripes. The block
 has five clock roots, four asynchronous active-low resets, the two tap links, the event stream, the register
 ring and 16 scan chains.
 
 The ports, their protocols and the ordering rules are in the interface specification, and the pipeline,
-clocking and resets in the specification. Layout figures are from the run 004 layout (flow of e410ed2) unless a row names another run.
-The block is not signed off, so every figure here is to be taken again from the final layout.
+clocking and resets in the specification. Layout figures are from run 009, the final layout (flow of commit
+6814bc6 on the RTL of 16ca3e0), unless a row names another run. The sign-off figures are from the sign-off run on
+run 009 as rebuilt from a clean checkout of commit 6383b29, which gives the same layout. That run failed only its
+record check on the total wire length, so the block is not signed off. The README gives the status.
 
 .. image:: layout_units.png
    :width: 700
 
-The picture shows the run 004 layout with the macros labelled and the standard cells coloured by unit. It is
+The picture shows the run 009 layout with the macros labelled and the standard cells coloured by unit. It is
 drawn by ``make unit-picture``.
 
 Pins
 ====
 
 Every signal pin is a 24 x 84 nm shape at the die edge, 0.432 um (nine tracks) from its neighbours, and the
-pins of each edge are centred on it. The tap pins are on M4 and face their FIFO column. The event, ring and scan pins are on M5 and
-stay within the centre third of their edges. Positions are measured along the edge from the die's lower left
-corner.
+pins of each edge are centred on it. The tap pins are on M4 and face their FIFO column. The event, ring and scan
+pins are on M5 and stay within the centre third of their edges. Positions are measured along the edge from the
+die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +58,6 @@ corner.
      - 55
      - M5
      - x 170.32 to 193.64
-
-Note that the specification's pin table allows M6 on the side edges and M7 on the others. The layout uses
-only M4 and M5.
 
 Clocks
 ======
@@ -98,8 +97,8 @@ selects ``scan_clk`` in all four muxes at once.
 The parsers and the capture buffer share the roots of ``core_clk``, ``tapa_clk`` and ``tapb_clk``, so the
 block's insertion is capped at 380 ps on these three, and the chip balances its own registers on each root to
 the block's insertion. The table gives the latency from the pin to the block's registers and macro clock pins
-in ``func``, from the project's clock tree check. Insertion is the latest register or macro pin, and skew
-includes the macro pins.
+in ``func`` on run 009, from the project's clock tree check. Insertion is the latest register or macro pin, and
+skew includes the macro pins.
 
 .. list-table::
    :header-rows: 1
@@ -113,91 +112,95 @@ includes the macro pins.
      - skew (ps)
    * - ``core_clk``
      - SS
-     - 287.5 to 311.9
-     - 296.9
-     - -39.6 to -18.4 (42 pins)
-     - 311.9
-     - 54.6
+     - 290.9 to 311.2
+     - 301.5
+     - -22.2 to -6.3 (42 pins)
+     - 311.2
+     - 31.9
    * - ``core_clk``
      - TT
-     - 221.6 to 237.4
-     - 228.4
-     - -32.0 to -13.9
-     - 237.4
-     - 40.9
+     - 226.3 to 241.4
+     - 232.6
+     - -18.5 to -3.7
+     - 241.4
+     - 27.3
    * - ``core_clk``
      - FF
-     - 185.3 to 198.0
-     - 191.0
-     - -27.5 to -11.1
-     - 198.0
-     - 34.5
+     - 188.7 to 204.4
+     - 195.1
+     - -16.9 to -2.7
+     - 204.4
+     - 26.2
    * - ``tapa_clk``
      - SS
-     - 153.7 to 163.9
-     - 162.4
-     - -45.2 to -27.3 (3 pins)
-     - 163.9
-     - 46.7
-   * - ``tapa_clk``
-     - TT
-     - 114.8 to 123.5
-     - 122.7
-     - -35.5 to -22.4
-     - 123.5
-     - 36.3
-   * - ``tapa_clk``
-     - FF
-     - 93.3 to 101.8
-     - 100.8
-     - -30.4 to -19.7
-     - 101.8
-     - 31.3
-   * - ``tapb_clk``
-     - SS
-     - 169.7 to 172.6
-     - 171.0
-     - -32.4 to -29.9 (3 pins)
-     - 172.6
-     - 33.9
-   * - ``tapb_clk``
-     - TT
-     - 126.8 to 130.1
-     - 128.0
-     - -24.4 to -23.0
-     - 130.1
-     - 26.5
-   * - ``tapb_clk``
-     - FF
-     - 103.3 to 107.0
-     - 104.5
-     - -20.1 to -19.2
-     - 107.0
-     - 22.6
-   * - ``ring_clk``
-     - SS
-     - 155.3 to 157.5
+     - 150.9 to 156.5
+     - 155.6
+     - -18.5 to -15.9 (3 pins)
      - 156.5
+     - 19.5
+   * - ``tapa_clk``
+     - TT
+     - 114.0 to 118.8
+     - 117.5
+     - -15.3 to -12.6
+     - 118.8
+     - 16.6
+   * - ``tapa_clk``
+     - FF
+     - 93.9 to 98.4
+     - 96.8
+     - -13.7 to -10.8
+     - 98.4
+     - 15.3
+   * - ``tapb_clk``
+     - SS
+     - 160.5 to 163.8
+     - 162.6
+     - -20.0 to -17.7 (3 pins)
+     - 163.8
+     - 21.2
+   * - ``tapb_clk``
+     - TT
+     - 120.6 to 123.5
+     - 122.1
+     - -16.3 to -14.0
+     - 123.5
+     - 17.7
+   * - ``tapb_clk``
+     - FF
+     - 98.9 to 101.7
+     - 100.2
+     - -14.4 to -12.1
+     - 101.7
+     - 15.9
+   * - ``ring_clk``
+     - SS
+     - 190.8 to 198.5
+     - 196.7
      - none
-     - 157.5
-     - 2.2
+     - 198.5
+     - 7.7
    * - ``ring_clk``
      - TT
-     - 116.6 to 119.3
-     - 117.6
+     - 147.0 to 153.3
+     - 151.5
      - none
-     - 119.3
-     - 2.7
+     - 153.3
+     - 6.3
    * - ``ring_clk``
      - FF
-     - 95.2 to 98.7
-     - 96.4
+     - 123.1 to 128.8
+     - 126.8
      - none
-     - 98.7
-     - 3.5
+     - 128.8
+     - 5.7
+
+Every macro clock pin leads the register mean of its clock at every corner. At SS the core clock's 42 pins lead
+by 6.3 to 22.2 ps and the tap FIFOs' six write clock pins by 15.9 to 20.0 ps, inside the specification's bound
+of 30 ps (Clock trees, Macro clock lead).
 
 The port budgets count from the mean clock arrival at the port registers, which sign-off measures. The
-clocks check of ``signoff run --only clocks`` on the run 004 layout passed all 19 items and gave:
+clocks check of the sign-off run on run 009 passed all 19 items and gave:
 
 .. list-table::
    :header-rows: 1
@@ -210,34 +213,34 @@ clocks check of ``signoff run --only clocks`` on the run 004 layout passed all 1
      - farthest from the mean, SS (ps)
    * - ``core_clk``, ``func``
      - 130
-     - 297.2
-     - 228.9
-     - 191.8
-     - 6.0
+     - 301.7
+     - 233.5
+     - 196.5
+     - 5.8
    * - ``tapa_clk``, ``func``
      - 201
-     - 160.6
-     - 121.4
-     - 99.9
-     - 1.2
+     - 155.1
+     - 117.1
+     - 96.4
+     - 1.0
    * - ``tapb_clk``, ``func``
      - 201
-     - 167.1
-     - 125.3
-     - 102.4
-     - 1.6
+     - 160.6
+     - 120.6
+     - 99.0
+     - 1.3
    * - ``ring_clk``, ``func``
      - 18
-     - 154.8
-     - 116.5
-     - 95.6
-     - 1.3
+     - 194.8
+     - 150.3
+     - 125.9
+     - 2.0
    * - ``scan_clk``, ``shift``
      - 32
-     - 430.7
-     - 326.6
-     - 270.3
-     - 15.2
+     - 408.6
+     - 312.4
+     - 261.1
+     - 10.4
 
 In ``shift`` the scan clock passes the muxes into every tree, so its latency is above the 380 ps cap, which
 applies to the functional clocks alone.
@@ -358,14 +361,14 @@ stripes, which M5 straps over each macro reach.
      - VDD
      - VSS
      - basis
-   * - static drop, sign-off on run 003
-     - 2.75%, 19.3 mV at ``u_tapb_fifo.g_part[2]``
-     - 2.20%, 15.4 mV at a clock leaf buffer
-     - 271.9 mW at TT on the workload run, ideal supplies at the M9 pins
-   * - static drop, flow report on run 004
-     - 2.84%, 17.9 mV
-     - 2.82%, 17.7 mV
-     - 194 mW at SS (0.63 V), with the timer's default switching activity
+   * - static drop, sign-off on run 009
+     - 2.75%, 19.2 mV at ``u_tapb_fifo.g_part[2]``
+     - 2.02%, 14.1 mV at a clock leaf buffer
+     - 273.6 mW at TT on the workload run, ideal supplies at the M9 pins
+   * - static drop, flow report on run 009
+     - 3.02%, 19.0 mV
+     - 2.98%, 18.8 mV
+     - 197 mW at SS (0.63 V), with the timer's default switching activity
 
 The limit is 3% per rail, 21 mV at 0.70 V. The macro power is not characterized, so both figures are
 estimates. The sign-off figure takes each macro's Liberty power under the workload's activity and adds the
@@ -387,9 +390,11 @@ specification's estimate for it, 233.8 mW for the 38 macros in all:
      - 0.8
      - 14.4
 
-The flow's report does not add these estimates. Because the drops of the block and the chip add, the chip's
-drop up to the block's M9 pins must stay within what the 3% leaves, 0.25% on VDD and 0.80% on VSS on the
-sign-off figure, unless the chip team shares out the limit in another way.
+The flow's report does not add these estimates. It takes the drop against the 0.63 V of the slow corner, and on
+VDD that is 3.02%, above the limit. Only the sign-off figure is held to the limit, but the two together show
+that the grid has little margin on VDD. Because the drops of the block and the chip add, the chip's drop up to
+the block's M9 pins must stay within what the 3% leaves, 0.25% on VDD and 0.98% on VSS on the sign-off figure,
+unless the chip team shares out the limit in another way.
 
 Macros
 ======
@@ -442,10 +447,10 @@ Scan
 ====
 
 The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and clock leaf in the
-layout flow. In run 004 they hold 9,855 scan flops (615 in chain 8, 616 in the others) and three lockup
-latches (one in chain 0, two in chain 15) where a chain passes from one clock tree to another. The flow writes
-the chain description (``scan_chains.txt`` in the build's flow folder) with every cell in shift order and the
-inversions from the chain's input to it.
+layout flow. In run 009 they hold 9,863 scan flops (617 in chains 1, 3, 5, 7, 10, 12 and 14, 616 in the
+others) and three lockup latches (two in chain 0, one in chain 15) where a chain passes from one clock tree to
+another. The flow writes the chain description (``scan_chains.txt`` in the build's flow folder) with every cell
+in shift order and the inversions from the chain's input to it.
 
 To shift, the test program holds:
 
@@ -456,15 +461,15 @@ To shift, the test program holds:
 
 and pulses ``scan_clk`` at 100 MHz or slower. ``scan_in`` and ``scan_out`` have 4 ns outside the block each.
 The functional outputs change while the chains shift and must not be sampled. In ``func``, ``scan_mode`` and
-``scan_en`` are held at 0, ``scan_in`` at 0 and ``scan_clk`` stopped, and ``scan_out`` is then 0. Shift met
-setup by 4.52 ns at SS in the sign-off run on run 003, and its worst hold slack on run 004 is 11.9 ps at FF
-(hold buffer check). The scan shift simulation passes a known stream through all 16 chains of the final
-netlist.
+``scan_en`` are held at 0, ``scan_in`` at 0 and ``scan_clk`` stopped, and ``scan_out`` is then 0. In the
+sign-off run on run 009, shift met setup by 4.58 ns at SS, and its worst hold slack is 14.0 ps at FF, on a tap
+A FIFO macro input. On the flow's extraction the hold buffer check finds the worst shift hold at FF on a chain,
+15.0 ps. The scan shift simulation passes a known stream through all 16 chains of the final netlist.
 
 Scan capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is neither of the two modes, and it is not timed
 here. In capture every tree is clocked by ``scan_clk``, so the crossings between the functional domains become
-paths inside one clock, between trees of unequal latency (in ``func`` their register means differ by up to
-140 ps at SS). That leaves these to the test program:
+paths inside one clock, between trees of unequal latency (in ``func`` on run 009 their register means differ by
+up to 146 ps at SS). That leaves these to the test program:
 
 - the capture at the endpoints of those crossings must be masked: the first stages of the synchronizers,
   the ring bridge's request capture (``u_ring_bridge.opcode``, ``payload``), the ring node's response capture
@@ -659,12 +664,8 @@ Not covered
 Open items
 ==========
 
-- The block is not signed off. Every figure above is to be taken again from the final layout and its sign-off
-  run.
-- Only the clocks check of sign-off has run on the run 004 layout, so its static IR drop with the macro
-  estimates is not known.
-- The macro clock pins are meant to lead their domain's register mean by 30 to 40 ps. On run 004 at SS, 16 of
-  the 42 core clock pins and 3 of the 6 FIFO pins are in that range.
+- The block is not signed off. The sign-off run on run 009 failed its record check, on the total wire length.
 - Scan capture is not timed (Scan, above).
-- The sign-off IR drop leaves the chip 0.25% of the 3% on VDD.
+- The sign-off IR drop leaves the chip 0.25% of the 3% on VDD, and the flow's own report on run 009 is over 3%
+  on VDD at the slow corner's supply.
 - The macro layouts are not in the GDS.
