@@ -41,9 +41,10 @@ Exceptions
 ==========
 
 The table lists every exception that the two sign-off modes read, in the order in which they are read. The
-endpoints are those that the sign-off run on the run 003 layout recorded for each line at SS. The last column
-names what shows that the exception is safe: a crossing entry of the sign-off configuration (checked by the
-sign-off crossings check, which passed in that run), an equivalence proof or a bench check.
+endpoints of each line at SS were recorded by the sign-off run on run 003. For run 009, the final layout, the
+scan lines were read again and the total was checked (The count, below). The last column names what shows that
+the exception is safe: a crossing entry of the sign-off configuration (checked by the sign-off crossings check,
+which passed in the sign-off run on run 009), an equivalence proof or a bench check.
 
 .. list-table::
    :header-rows: 1
@@ -253,26 +254,30 @@ and none that matches no path. No reason comment is missing, so the constraint f
 The count
 =========
 
-The sign-off run on run 003 recorded ``exceptions=29 excepted_endpoints=10523 max_delays_ns=15.82``. Its
-timing folders list each exception command that a mode ran, with the file and line that ran it. The count is
-the number of distinct lines over both modes:
+The sign-off run on run 009, rebuilt from a clean checkout of commit 6383b29, gives
+``exceptions=29 excepted_endpoints=10523 max_delays_ns=15.82``, as did the sign-off run on run 003. The timing
+folders of a sign-off run list each exception command that a mode ran, with the file and line that ran it. The
+count is the number of distinct lines over both modes:
 
 - ``func`` runs 25 exception commands from 22 lines. The false path at ``func.sdc:41`` runs once for each of
   the four functional clocks and counts once. The four ``create_clock`` commands on ports are not counted.
 - ``shift`` runs 7 exception commands from 7 lines. Its ``create_clock`` is not counted.
 
-So the table's 29 rows match the record: 22 in ``func`` (nos. 1 to 22) and 7 in ``shift`` (nos. 23 to 29).
+So the table's 29 rows match the figures: 22 in ``func`` (nos. 1 to 22) and 7 in ``shift`` (nos. 23 to 29).
 The excepted endpoints add up the same way: the rows of the table give 10,243 in ``func`` and 280 in
-``shift``, 10,523 in all, of which the scan data pins of no. 20 are 9,847 (9,165 on ``core_clk``, 244 on
-``tapa_clk``, 243 on ``tapb_clk`` and 195 on ``ring_clk``). Case analysis is counted as an exception but
-covers no endpoint. ``max_delays_ns`` equals the sum of the four distinct bounds (0.709, 1.111, 4.0 and
-10.0 ns). We read this from the figures, not from a statement of the command.
+``shift``, 10,523 in all. Case analysis is counted as an exception but covers no endpoint. ``max_delays_ns``
+equals the sum of the four distinct bounds (0.709, 1.111, 4.0 and 10.0 ns). We read this from the figures,
+not from a statement of the command.
 
-The endpoint counts belong to the run 003 layout. The run 004 layout has 9,855 scan flops against the 9,863
-registers of run 003. The timing folders of ``signoff run --only clocks`` on it show the same 29 lines, and
-no. 20 covers 9,839 endpoints there (the 9,855 SI pins less the 16 behind the scan inputs and the 3 behind
-the lockup latches, and the 3 latch inputs), 10,515 in all. That run records no exception figures, so these
-are read from its folders alone.
+The sign-off run gives the totals only. The count of each line was recorded for run 003, and only nos. 20 to
+22 depend on the layout's scan stitching, so we read them again from the timing folders of run 009
+(``signoff run --only slack,clocks,electrical`` on the same layout). Run 009 has 9,863 scan flops and three
+lockup latches, as run 003 had, so nos. 21 and 22 cover the 3 latches again. No. 20 covers the 9,863 SI pins
+less the 16 behind the scan inputs and the 3 behind the lockup latches, and the 3 latch inputs, 9,847 in all
+(SI pins 9,164 on ``core_clk``, 243 on ``tapa_clk``, 243 on ``tapb_clk`` and 194 on ``ring_clk``). The other
+lines depend on the RTL and the constraints, not on the layout, and the folders of run 009 show the same 29
+lines. The table's counts therefore give the run's total of 10,523 exactly. The counts of the other lines were
+not read again one by one.
 
 False path inside one clock
 ===========================
@@ -282,8 +287,8 @@ The proof is equivalence. With ``scan_en`` held at 0, the routed netlist with it
 latches is proved equal to the RTL, which has no scan path. There are two proofs:
 
 - CI's ``equiv`` step compares the outputs and the 38 macros' pins of the flow's last routed netlist with the
-  RTL, with registers matched freely. It passed on the run 004 layout.
-- The sign-off equivalence check on run 003 proved the next state of each of the 9,863 registers equal to
+  RTL, with registers matched freely. It passed on run 009.
+- The sign-off equivalence check on run 009 proved the next state of each of the 9,863 registers equal to
   that of the synthesized netlist, which has no scan flops.
 
 A register whose next state depended on its SI pin would fail the second proof, and any effect of an SI pin on
@@ -326,7 +331,7 @@ Open points
 ===========
 
 - No. 20 has a proof but no bench assertion.
-- The endpoint counts in the table are from the sign-off run on run 003. The final layout needs its own
-  sign-off run.
+- The counts of nos. 1 to 19 and 23 to 29 are those recorded for run 003. On run 009 only their total was
+  checked, against the sign-off figure.
 - Scan capture (``scan_mode`` 1 with ``scan_en`` 0) is neither mode, so no constraint covers it. What that
   leaves to the test program is in the integration notes (Scan).
