@@ -72,10 +72,11 @@ own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
 SIGNOFF_OUT = $(BUILD)/signoff/whitethroat
+SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) hold-report HOLD_REPORT_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	exit $$status
