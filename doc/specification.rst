@@ -987,6 +987,27 @@ Hold, threshold voltage and area
 - At most 28% of cells are SLVT. RVT is the base library (its BUFx4 drives every port in the constraints), with
   LVT and SLVT on critical paths and the clock trees.
 
+Where hold lands
+----------------
+
+The hold-buffer report gives the figures of the final layout (run 009, timed on the sign-off extraction at
+commit 6383b29). It holds 3,509 hold buffers and no delay cells, 3.59% of the standard-cell area, and FF sets
+3,507 of them. SS and TT set none.
+
+- The trees are capped near the parsers' and capture buffer's insertion, so the core tree is 311.2 ps at SS and
+  204.4 ps at FF, and the tap trees about 160 ps and 100 ps. A port path then gets no help from the tree, and the
+  tap input registers, which see the taps' 0 ps minimum input delay, take most of the 1,026 buffers of other
+  paths. Their worst hold at FF is +16.0 ps.
+- The macro clock pins lead their registers by 6.3 to 22.2 ps at SS and 2.7 to 16.9 ps at FF, less than the
+  macros' 50 ps input hold needs. The macro inputs take 792 buffers (0.75%), all set at FF, and the worst is a
+  tap A FIFO write data pin at +14.7 ps, whose write clock leads by only 11 to 14 ps at FF. Read data into
+  registers keep +142 ps or more, and the FIFO read ports +17.4 ps with 12 buffers.
+- In shift, ``scan_clk`` drives every tree, and the core registers clock later than the tap and ring registers
+  because the core tree is longer. Chains and lockup latches take 1,510 buffers (1.50%), 1,508 of them set at
+  FF in shift, and the worst scan input holds by +14.8 ps. The 169 buffers on crossings are set in shift too,
+  where the functional D pins of synchronizers and held words are timed across trees of unequal latency.
+- Two buffers on a scan enable pin are timed in neither mode, because both hold ``scan_en`` constant.
+
 Scan
 ----
 
