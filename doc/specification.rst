@@ -996,8 +996,8 @@ commit 6383b29). It holds 3,509 hold buffers and no delay cells, 3.59% of the st
 
 - The trees are capped near the parsers' and capture buffer's insertion, so the core tree is 311.2 ps at SS and
   204.4 ps at FF, and the tap trees about 160 ps and 100 ps. A port path then gets no help from the tree, and the
-  tap input registers, which see the taps' 0 ps minimum input delay, take most of the 1,026 buffers of other
-  paths. Their worst hold at FF is +16.0 ps.
+  tap input registers, which see the taps' 0 ps minimum input delay, take 959 of the 1,026 buffers of other
+  paths (FF, func). Their worst hold at FF is +16.0 ps.
 - The macro clock pins lead their registers by 6.3 to 22.2 ps at SS and 2.7 to 16.9 ps at FF, less than the
   macros' 50 ps input hold needs. The macro inputs take 792 buffers (0.75%), all set at FF, and the worst is a
   tap A FIFO write data pin at +14.7 ps, whose write clock leads by only 11 to 14 ps at FF. Read data into
