@@ -6,7 +6,8 @@ empty build folder. It synthesized the frozen RTL (45,735 cells), built the
 layout with the flow of run 004 (commit e410ed2, scan outputs on nets of
 their own) to GDS, and ran the whole sign-off command and the project's own
 checks. It took about 80 minutes on the shared machine, about 50 of them in
-the sign-off command. The layout is a rebuild of run 004 taken to GDS.
+the sign-off command. The layout is a rebuild of run 004 taken to GDS, byte for byte the layout that the run table lists as
+run 005.
 
 Verdict
 -------

@@ -53,7 +53,7 @@ Before and after
 ----------------
 
 ==========================  ====================  ====================
-figure                      run 005 (eeeedc4)     run 009 (6383b29)
+figure                      eeeedc4, clean        6383b29, clean      
 ==========================  ====================  ====================
 verdict                     FAIL                  FAIL (record only)
 setup WNS at SS, func       +29.4 ps              +32.7 ps
@@ -62,7 +62,7 @@ scan output slew at SS      0.3243 ns (over)      passes, worst pin 0.199 ns
 core_clk skew at SS         58.2 ps               31.9 ps
 control mutants             85%                   90%
 wire length                 785,894 um            815,863 um
-IR drop VDD / VSS           2.75% / not read      2.75% / 2.02%
+IR drop VDD / VSS           2.75% / 2.20%         2.75% / 2.02%
 ==========================  ====================  ====================
 
 Cause and fix
