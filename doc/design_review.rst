@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed before design work began, by reading the requirements and the plan alone and working
 concrete cases through them. Each row gives the failing case, its severity, the fix taken or the reason for none,
-and the bench run or flow run that shows it. The status names the sign-off run of commit 6a99588 (RTL of commit
-16ca3e0), in which all eleven bench runs, the gate-level runs and the timing at both corners passed.
+and the bench run or flow run that shows it. The status names the clean-checkout sign-off run of commit
+6383b29 (RTL of commit 16ca3e0, layout of run 009), in which all nine bench runs, the gate-level runs and the
+timing of both modes at SS, TT and FF passed.
 
 First review
 ============
