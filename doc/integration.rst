@@ -541,12 +541,12 @@ Using the timing views
 
 - The clock-to-output arcs are nominal, and the parent's own 5% cell derate applies to them as to any cell.
   The setup and hold arcs already carry the block's derates (5% on cells and nets, 10% on the macros). In a
-  trial read-back of the development layout without the parent's derate, the clock-to-output figures at SS
+  trial read-back of an earlier layout without the parent's derate, the clock-to-output figures at SS
   were 15 to 25 ps optimistic on both sides.
 - The arcs exclude clock uncertainty, which the parent adds.
 - The views carry the block's insertion delay as clock tree paths, so the parent must be timed with propagated
-  clocks. With ideal clocks the block's outputs arrive earlier by that delay (about 188 ps on ``tapa_clk`` at
-  SS).
+  clocks. With ideal clocks the block's outputs arrive earlier by that delay (156.5 ps on ``tapa_clk`` at
+  SS in run 009).
 - The inputs are characterized from a zero slew. The parent's own drivers replace the block's BUFx4
   assumption.
 - The resets are bounded inside the block by ``set_max_delay`` to their synchronizers. The model leaves out
@@ -653,8 +653,7 @@ README.
 Not covered
 -----------
 
-- The views must be built again from the layout that is signed off. The development layout fails the check,
-  as described above.
+- The views are build products of ``make views`` and are not committed. They were read back on run 009.
 - The GDS has no layout of the macros, and no DRC or LVS was run on the views themselves.
 - There are timing views of the functional mode only. The reset ports' arcs are not compared, because the block
   bounds those paths by an exception that the model leaves out.
