@@ -39,3 +39,16 @@ the band at 30% with the repair margins (commit c4cb812), among the seven
 trials of its record. Run 008 is the flow of commit 4e5938b, with the band at
 20%. Run 009 adds the scan output buffers at their ports (commit 6814bc6) and
 is the final route. Both passed the own checks, the flow gate and equivalence.
+
+Sign-off runs
+-------------
+
+======================  ===========  ==============================================  =====================
+record                  layout       verdict                                         figures
+======================  ===========  ==============================================  =====================
+``signoff-003.rst``     run 003      FAIL: mutants and electrical, structure open    ``signoff.csv`` then
+``signoff-004.rst``     run 005      FAIL: stale structure row, slew open            not recorded
+``signoff-009.rst``     run 009      FAIL at 6383b29 on record, PASS at 1096b7a      ``signoff.csv`` now
+======================  ===========  ==============================================  =====================
+
+The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.
