@@ -10,14 +10,14 @@ taps.
 run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  router DRC  area
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 001    07:22, scan      placement  -105.6 ps   -0.11 ns   +7.2 ps   657       900         7,584 um2
-002    10:51, scan      final      +29.2 ps   0          +4.3 ps   856 (0)   0           8,251 um2
-003    16ca3e0, scan    final      +30.4 ps   0          +8.2 ps   262 (0)   0           8,250 um2
-004    e410ed2, scan    route      +29.9 ps   0          +15.9 ps  339 (0)   0           not read
-005    16ca3e0, scan    final      +29.3 ps   0          +13.4 ps  288 (0)   0           8,239 um2
-006    16ca3e0, scan    final      +24.3 ps   0          +4.9 ps   264 (0)   0           8,292 um2
-007    16ca3e0, scan    final      +34.8 ps   0          +12.9 ps  128 (0)   0           8,431 um2
-008    16ca3e0, scan    final      +38.0 ps   0          +15.3 ps  49 (0)    0           8,476 um2
-009    16ca3e0, scan    final      +30.9 ps   0          +15.0 ps  42 (0)    0           8,364 um2
+002    10:51, scan      final      +29.2 ps    0          +4.3 ps   856 (0)   0           8,251 um2
+003    16ca3e0, scan    final      +30.4 ps    0          +8.2 ps   262 (0)   0           8,250 um2
+004    e410ed2, scan    route      +29.9 ps    0          +15.9 ps  339 (0)   0           not read
+005    16ca3e0, scan    final      +29.3 ps    0          +13.4 ps  288 (0)   0           8,239 um2
+006    16ca3e0, scan    final      +24.3 ps    0          +4.9 ps   264 (0)   0           8,292 um2
+007    16ca3e0, scan    final      +34.8 ps    0          +12.9 ps  128 (0)   0           8,431 um2
+008    16ca3e0, scan    final      +38.0 ps    0          +15.3 ps  49 (0)    0           8,476 um2
+009    16ca3e0, scan    final      +30.9 ps    0          +15.0 ps  42 (0)    0           8,364 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 In run 001 the only failing setup endpoint of the core clock is a scan shift
