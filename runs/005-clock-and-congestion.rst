@@ -1,5 +1,5 @@
 Run 005: clock lead and congestion of the current flow
-=====================================================
+======================================================
 
 Run 005 repeats run 004's flow (commit e410ed2, every macro clock pin asked 45 ps ahead, tree skew bounded at
 30 ps) through ``make final`` on four threads, from a netlist synthesized again from the frozen RTL
