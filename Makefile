@@ -22,6 +22,8 @@ help:
 	@echo "make final     GDS and final reports"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make signoff   full sign-off, the project's own checks and the hold-buffer report"
+	@echo "make hold-report  the per-corner hold-buffer report in doc/ from the routed layout"
+	@echo "make unit-picture  the layout picture by unit in doc/"
 	@echo "make selftest  the project's own checks, the flow gate and equivalence on damaged inputs"
 
 # FUNCTION
