@@ -87,3 +87,15 @@ The bench's nine runs took 30.2 s.
 
 Every own check of ``make signoff`` passed as in the first run, and the hold-buffer report was written again
 with the same figures. ``make signoff`` ended with status 0.
+
+Release run
+-----------
+
+``signoff run signoff/whitethroat.toml --release`` then ran on the build of that second run, from commit
+5ef667e (documents and records only since 1096b7a), with an out folder of its own. It took 75 minutes.
+The record check now compared the figures with the renewed file and passed.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS whitethroat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
