@@ -92,7 +92,7 @@ Release run
 -----------
 
 ``signoff run signoff/whitethroat.toml --release`` then ran on the build of that second run, from commit
-5ef667e (documents and records only since 1096b7a), with an out folder of its own. It took 75 minutes.
+86f8326 (only the renewed figures and documents since 1096b7a), with an out folder of its own. It took 75 minutes.
 The record check now compared the figures with the renewed file and passed.
 
 .. code-block:: text
