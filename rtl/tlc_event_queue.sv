@@ -3,6 +3,7 @@ module tlc_event_queue
   import tlc_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 rst,
   input  logic                 core_rst_n,   // raw, for the assertions only
   input  logic                 a_valid,      // cycle 10

@@ -3,6 +3,7 @@ module tlc_flow_table
   import tlc_pkg::*;
 (
   input  logic                                 clk,
+  input  logic                                 scan_en,
   input  logic                                 rst,
   input  logic                                 core_rst_n,   // raw, for the assertions only
   input  logic                                 init_active,
@@ -48,6 +49,7 @@ module tlc_flow_table
 
     tlc_sram_128x64 u_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (enable),
       .write_enable (write_enable),
       .address      (address),

@@ -3,6 +3,7 @@ module tlc_init
   import tlc_pkg::*;
 (
   input  logic       clk,
+  input  logic       scan_en,
   input  logic       rst,
   output logic       active,
   output logic [7:0] address,

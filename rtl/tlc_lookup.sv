@@ -3,6 +3,7 @@ module tlc_lookup
   import tlc_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst,
   input  logic                       core_rst_n,         // raw, for the assertions only
   input  logic                       init_active,
@@ -80,6 +81,7 @@ module tlc_lookup
 
   tlc_flow_table u_table (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (rst),
     .core_rst_n   (core_rst_n),
     .init_active  (init_active),

@@ -1,6 +1,7 @@
 // High-water marks of tap A, two flows a word in four register files.
 module tlc_mark_store (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        core_rst_n,  // raw, for the assertions only
   input  logic        init_active,
@@ -37,6 +38,7 @@ module tlc_mark_store (
     assign read_enable = re && rslot[9:8] == file;
 
     tlc_rf_128x64 u_rf (
+      .scan_en   (scan_en),
       .rclk      (clk),
       .ren_in    (read_enable),
       .raddr_in  (rslot[7:1]),

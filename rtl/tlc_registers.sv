@@ -5,6 +5,7 @@ module tlc_registers
   parameter int INTERVALS = 4
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        init_done,
   input  logic        miss_a,      // cycle 5

@@ -3,6 +3,7 @@ module tlc_ring_bridge
   import tlc_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst,
   input  logic                       core_rst_n,         // raw, for the assertions only
   input  logic                       bridge_reset,       // ring or core reset, synchronized into the core clock

@@ -3,6 +3,7 @@ module tlc_ring_node
   import tlc_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset,          // ring or core reset, synchronized into the ring clock
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,

@@ -6,6 +6,7 @@ module tlc_tap_engine
   parameter bit TAP_B     = 1'b0
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         core_rst_n,   // raw, for the assertions only
   input  logic         init_active,
@@ -192,6 +193,7 @@ module tlc_tap_engine
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       tlc_sram_256x128 u_sram (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (bank_ce),
         .we_in   (bank_we),
         .addr_in (bank_addr),
@@ -215,6 +217,7 @@ module tlc_tap_engine
 
     tlc_sram_256x128 u_sram (
       .clk     (clk),
+      .scan_en (scan_en),
       .ce_in   (init_active || count_macro_read || count_macro_write),
       .we_in   (init_active || count_macro_write),
       .addr_in (count_addr),

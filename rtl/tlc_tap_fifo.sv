@@ -2,6 +2,7 @@
 module tlc_tap_fifo (
   input  logic         tap_clk,
   input  logic         core_clk,
+  input  logic         scan_en,
   input  logic         tap_reset,    // tap or core reset, synchronized into the tap clock
   input  logic         core_reset,   // tap or core reset, synchronized into the core clock
   input  logic         tap_rst_n,    // raw, for the assertions only
@@ -183,6 +184,7 @@ module tlc_tap_fifo (
 
   for (genvar part = 0; part < 3; part++) begin : g_part
     tlc_rf_64x64 u_ram (
+      .scan_en       (scan_en),
       .write_clk     (tap_clk),
       .write_enable  (write_enable),
       .write_address (write_pointer[5:0]),

@@ -167,6 +167,7 @@ module whitethroat
 
   tlc_init u_init (
     .clk     (core_clock),
+    .scan_en (scan_en),
     .rst     (core_reset),
     .active  (init_active),
     .address (init_address),
@@ -184,6 +185,7 @@ module whitethroat
   tlc_tap_fifo u_tapa_fifo (
     .tap_clk    (tapa_clock),
     .core_clk   (core_clock),
+    .scan_en    (scan_en),
     .tap_reset  (tapa_reset | core_reset_tapa),
     .core_reset (tapa_reset_core | core_reset),
     .tap_rst_n  (tapa_rst_n),
@@ -199,6 +201,7 @@ module whitethroat
   tlc_tap_fifo u_tapb_fifo (
     .tap_clk    (tapb_clock),
     .core_clk   (core_clock),
+    .scan_en    (scan_en),
     .tap_reset  (tapb_reset | core_reset_tapb),
     .core_reset (tapb_reset_core | core_reset),
     .tap_rst_n  (tapb_rst_n),
@@ -220,6 +223,7 @@ module whitethroat
 
   tlc_ring_node u_ring_node (
     .clk             (ring_clock),
+    .scan_en         (scan_en),
     .reset           (ring_reset | core_reset_ring),
     .ring_in_data    (ring_in_data),
     .ring_in_frame   (ring_in_frame),
@@ -252,6 +256,7 @@ module whitethroat
 
   tlc_ring_bridge u_ring_bridge (
     .clk              (core_clock),
+    .scan_en          (scan_en),
     .rst              (core_reset),
     .core_rst_n       (core_rst_n),
     .bridge_reset     (ring_reset_core | core_reset),
@@ -285,6 +290,7 @@ module whitethroat
 
   tlc_issue u_issue (
     .clk                (core_clock),
+    .scan_en            (scan_en),
     .rst                (core_reset),
     .core_rst_n         (core_rst_n),
     .init_done          (init_done),
@@ -316,6 +322,7 @@ module whitethroat
 
   tlc_lookup u_lookup (
     .clk                (core_clock),
+    .scan_en            (scan_en),
     .rst                (core_reset),
     .core_rst_n         (core_rst_n),
     .init_active        (init_active),
@@ -360,6 +367,7 @@ module whitethroat
     .TAP_B     (1'b0)
   ) u_engine_a (
     .clk         (core_clock),
+    .scan_en     (scan_en),
     .rst         (core_reset),
     .core_rst_n  (core_rst_n),
     .init_active (init_active),
@@ -388,6 +396,7 @@ module whitethroat
     .TAP_B     (1'b1)
   ) u_engine_b (
     .clk         (core_clock),
+    .scan_en     (scan_en),
     .rst         (core_reset),
     .core_rst_n  (core_rst_n),
     .init_active (init_active),
@@ -413,6 +422,7 @@ module whitethroat
 
   tlc_mark_store u_mark_store (
     .clk         (core_clock),
+    .scan_en     (scan_en),
     .rst         (core_reset),
     .core_rst_n  (core_rst_n),
     .init_active (init_active),
@@ -430,6 +440,7 @@ module whitethroat
     .INTERVALS (INTERVALS)
   ) u_registers (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .rst           (core_reset),
     .init_done     (init_done),
     .miss_a        (op_a == OP_DESC && !hit),
@@ -443,6 +454,7 @@ module whitethroat
   // EVENTS
   tlc_event_queue u_event_queue (
     .clk        (core_clock),
+    .scan_en    (scan_en),
     .rst        (core_reset),
     .core_rst_n (core_rst_n),
     .a_valid    (evt_a_valid),
