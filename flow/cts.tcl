@@ -58,6 +58,44 @@ foreach port {core_clk tapa_clk tapb_clk ring_clk} {
   }
   [[lindex $loads 0] getInst] setDoNotTouch 1
 }
+
+# MACRO CLOCK GATES AT THEIR PINS
+# Each macro clock pin has a gate of its own, which goes to the row beside
+# the pin, just outside the macro's halo, so that the gated wire is short.
+set gate_count 0
+foreach inst [$block getInsts] {
+  set gclk [$inst findITerm GCLK]
+  if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+    continue
+  }
+  set macro_pins {}
+  foreach iterm [[$gclk getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins] == 0} {
+    continue
+  }
+  if {[llength $macro_pins] != 1} {
+    utl::error FLW 925 "clock tree: gate [$inst getName] drives [llength $macro_pins] macro pins"
+  }
+  set pin [lindex $macro_pins 0]
+  set macro_box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set gap [expr {round($::env(FLOW_MACRO_HALO) * $dbu)}]
+  set width [[$inst getMaster] getWidth]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  $inst setLocation $x $pin_y
+  $inst setPlacementStatus PLACED
+  incr gate_count
+}
+puts "clock tree: $gate_count macro clock gates moved beside their pins"
 detailed_placement
 
 # MACRO CLOCK PINS AHEAD OF THE REGISTERS

@@ -38,6 +38,22 @@ model = ["macros/fakeregfile_64x64.sv"]
 [power]
 workload = "test=workload"
 
+# RELEASE 1.1 GOALS
+# Clock gating is to bring the power on the workload run and the cell area down,
+# and the outline derived from the gated netlist is to come out smaller than
+# release 1.0's die of 67,020 um2.
+[[goal]]
+figure = "power_mw"
+max = 180.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8000.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 67019.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
