@@ -32,26 +32,59 @@ module tlc_event_queue
   assign push_data = a_valid ? a_data : b_data;
   assign occupancy_pushed = occupancy + {4'd0, push};
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (push && write_select[index]) begin
-        entry[index] <= push_data;
-      end
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    tlc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push & write_select[index]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[index] <= push_data;
+    end
+  end
+
+  // POINTERS
+  logic write_select_clk;
+  logic read_select_clk;
+
+  tlc_clock_gate u_write_select_gate (
+    .clk       (clk),
+    .enable    (rst | push),
+    .scan_en   (scan_en),
+    .gated_clk (write_select_clk)
+  );
+
+  always_ff @(posedge write_select_clk) begin
+    if (rst) begin
+      write_select <= DEPTH'(1);
+    end else begin
+      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+    end
+  end
+
+  tlc_clock_gate u_read_select_gate (
+    .clk       (clk),
+    .enable    (rst | pop),
+    .scan_en   (scan_en),
+    .gated_clk (read_select_clk)
+  );
+
+  always_ff @(posedge read_select_clk) begin
+    if (rst) begin
+      read_select <= DEPTH'(1);
+    end else begin
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_select <= DEPTH'(1);
-      read_select <= DEPTH'(1);
       occupancy <= '0;
     end else begin
-      if (push) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-      end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
       occupancy <= pop ? occupancy_pushed - 5'd1 : occupancy_pushed;
     end
   end
@@ -88,17 +121,25 @@ module tlc_event_queue
   end
 
   // Both data registers load whenever they may. A stale entry taken while nothing is popped is covered by
-  // the valid flags.
+  // the valid flags. The output register keeps its enable mux and no clock gate, because output_free
+  // depends on tready, which arrives late from the port.
   always_ff @(posedge clk) begin
     if (output_free) begin
       evt_tdata <= next_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= head;
-    end
+  logic skid_clk;
+
+  tlc_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (~skid_valid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= head;
   end
 
   // INTERFACE RULES

@@ -3,6 +3,7 @@ module tlc_flow_overflow
   import tlc_pkg::*;
 (
   input  logic                       clk,
+  input  logic                       scan_en,
   input  logic                       rst,
   input  logic                       write,          // cycle 1
   input  logic [2:0]                 write_number,   // held by the bridge
@@ -34,11 +35,18 @@ module tlc_flow_overflow
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      write_index_2 <= write_index;
-      write_entry_2 <= write_entry;
-    end
+  logic write_clk;
+
+  tlc_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_index_2 <= write_index;
+    write_entry_2 <= write_entry;
   end
 
   // ENTRIES
@@ -47,6 +55,7 @@ module tlc_flow_overflow
   logic [E-1:0][SLOT_WIDTH-1:0]      entry_slot;
   logic [E-1:0][TAG_WIDTH-1:0]       tag;
 
+  // Each valid bit keeps its enable, because it is a single flop with a reset
   always_ff @(posedge clk) begin
     for (int n = 0; n < E; n++) begin
       if (rst) begin
@@ -57,13 +66,20 @@ module tlc_flow_overflow
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < E; n++) begin
-      if (entry_write[n]) begin
-        index[n] <= write_index_2;
-        entry_slot[n] <= write_entry_2[ENTRY_SLOT_LSB +: SLOT_WIDTH];
-        tag[n] <= write_entry_2[ENTRY_TAG_LSB +: TAG_WIDTH];
-      end
+  for (genvar n = 0; n < E; n++) begin : g_entry
+    logic entry_clk;
+
+    tlc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_write[n]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      index[n] <= write_index_2;
+      entry_slot[n] <= write_entry_2[ENTRY_SLOT_LSB +: SLOT_WIDTH];
+      tag[n] <= write_entry_2[ENTRY_TAG_LSB +: TAG_WIDTH];
     end
   end
 

@@ -10,11 +10,21 @@ module tlc_init
   output logic       done
 );
 
-  always_ff @(posedge clk) begin
+  // SEQUENCE
+  logic sequence_clk;
+
+  tlc_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (rst | active),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (rst) begin
       active <= 1'b1;
       address <= '0;
-    end else if (active) begin
+    end else begin
       active <= address != 8'(INIT_CYCLES - 1);
       address <= address + 8'd1;
     end

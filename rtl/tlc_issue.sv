@@ -3,7 +3,6 @@ module tlc_issue
   import tlc_pkg::*;
 (
   input  logic       clk,
-  input  logic       scan_en,
   input  logic       rst,
   input  logic       core_rst_n, // raw, for the assertions only
   input  logic       init_done,

@@ -130,6 +130,7 @@ module tlc_lookup
 
   tlc_flow_overflow u_overflow (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (rst),
     .write        (table_write_1 && table_overflow),
     .write_number (table_way),

@@ -29,27 +29,44 @@ module tlc_registers
   assign clear_a = read && address == REG_MISS_A;
   assign clear_b = read && address == REG_MISS_B;
 
-  always_ff @(posedge clk) begin
+  logic miss_a_clk;
+  logic miss_b_clk;
+
+  tlc_clock_gate u_miss_a_gate (
+    .clk       (clk),
+    .enable    (rst | clear_a | (miss_a & ~miss_a_full)),
+    .scan_en   (scan_en),
+    .gated_clk (miss_a_clk)
+  );
+
+  always_ff @(posedge miss_a_clk) begin
     if (rst) begin
       miss_a_count <= '0;
       miss_a_full <= 1'b0;
     end else if (clear_a) begin
       miss_a_count <= {31'd0, miss_a};
       miss_a_full <= 1'b0;
-    end else if (miss_a && !miss_a_full) begin
+    end else begin
       miss_a_count <= miss_a_count + 32'd1;
       miss_a_full <= miss_a_count == 32'hFFFF_FFFE;
     end
   end
 
-  always_ff @(posedge clk) begin
+  tlc_clock_gate u_miss_b_gate (
+    .clk       (clk),
+    .enable    (rst | clear_b | (miss_b & ~miss_b_full)),
+    .scan_en   (scan_en),
+    .gated_clk (miss_b_clk)
+  );
+
+  always_ff @(posedge miss_b_clk) begin
     if (rst) begin
       miss_b_count <= '0;
       miss_b_full <= 1'b0;
     end else if (clear_b) begin
       miss_b_count <= {31'd0, miss_b};
       miss_b_full <= 1'b0;
-    end else if (miss_b && !miss_b_full) begin
+    end else begin
       miss_b_count <= miss_b_count + 32'd1;
       miss_b_full <= miss_b_count == 32'hFFFF_FFFE;
     end

@@ -81,11 +81,18 @@ module tlc_ring_bridge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      opcode <= request_opcode;
-      payload <= request_payload;
-    end
+  logic request_clk;
+
+  tlc_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    opcode <= request_opcode;
+    payload <= request_payload;
   end
 
   // REQUEST FIELDS
@@ -197,10 +204,17 @@ module tlc_ring_bridge
   end
 
   // RESPONSE
-  always_ff @(posedge clk) begin
-    if (respond) begin
-      response_data <= response_next;
-    end
+  logic response_clk;
+
+  tlc_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (respond),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= response_next;
   end
 
   always_ff @(posedge clk) begin

@@ -93,16 +93,36 @@ module tlc_ring_node
     end
   end
 
+  logic opcode_clk;
+
+  tlc_clock_gate u_opcode_gate (
+    .clk       (clk),
+    .enable    (frame_start & ~busy),
+    .scan_en   (scan_en),
+    .gated_clk (opcode_clk)
+  );
+
+  always_ff @(posedge opcode_clk) begin
+    request_opcode <= in_data;
+  end
+
+  for (genvar index = 1; index <= 9; index++) begin : g_payload_byte
+    logic payload_byte_clk;
+
+    tlc_clock_gate u_payload_byte_gate (
+      .clk       (clk),
+      .enable    (receiving & in_frame & (byte_count == 4'(index))),
+      .scan_en   (scan_en),
+      .gated_clk (payload_byte_clk)
+    );
+
+    always_ff @(posedge payload_byte_clk) begin
+      request_payload[87 - 8*index -: 8] <= in_data;
+    end
+  end
+
   // The low six bits of the tenth byte are padding, and bytes after it are cut
   always_ff @(posedge clk) begin
-    if (frame_start && !busy) begin
-      request_opcode <= in_data;
-    end
-    for (int index = 1; index <= 9; index++) begin
-      if (receiving && in_frame && byte_count == 4'(index)) begin
-        request_payload[87 - 8*index -: 8] <= in_data;
-      end
-    end
     if (receiving && in_frame && byte_count == 4'd10) begin
       request_payload[7:6] <= in_data[7:6];
     end

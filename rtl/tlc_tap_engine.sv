@@ -124,22 +124,35 @@ module tlc_tap_engine
   logic [7:0]  flags_s8;
   logic [31:0] stamp_s8;
 
-  always_ff @(posedge clk) begin
-    if (op != OP_NONE) begin
-      seq_s6 <= seq;
-      length_s6 <= length;
-      flags_s6 <= flags;
-      stamp_s6 <= timestamp;
-    end
+  logic descriptor_s6_clk;
+  logic descriptor_s8_clk;
+
+  tlc_clock_gate u_descriptor_s6_gate (
+    .clk       (clk),
+    .enable    (op != OP_NONE),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_s6_clk)
+  );
+
+  always_ff @(posedge descriptor_s6_clk) begin
+    seq_s6 <= seq;
+    length_s6 <= length;
+    flags_s6 <= flags;
+    stamp_s6 <= timestamp;
   end
 
-  always_ff @(posedge clk) begin
-    if (op_s7 != OP_NONE) begin
-      seq_s8 <= seq_s6;
-      length_s8 <= length_s6;
-      flags_s8 <= flags_s6;
-      stamp_s8 <= stamp_s6;
-    end
+  tlc_clock_gate u_descriptor_s8_gate (
+    .clk       (clk),
+    .enable    (op_s7 != OP_NONE),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_s8_clk)
+  );
+
+  always_ff @(posedge descriptor_s8_clk) begin
+    seq_s8 <= seq_s6;
+    length_s8 <= length_s6;
+    flags_s8 <= flags_s6;
+    stamp_s8 <= stamp_s6;
   end
 
   // RESULT REGISTERS
@@ -171,10 +184,17 @@ module tlc_tap_engine
   end
 
   // The length is formed one cycle ahead of the write, so the macro inputs come from flops.
-  always_ff @(posedge clk) begin
-    if (writes_list(op_s9, hit_s9)) begin
-      list_wdata <= write_word;
-    end
+  logic list_wdata_clk;
+
+  tlc_clock_gate u_list_wdata_gate (
+    .clk       (clk),
+    .enable    (writes_list(op_s9, hit_s9)),
+    .scan_en   (scan_en),
+    .gated_clk (list_wdata_clk)
+  );
+
+  always_ff @(posedge list_wdata_clk) begin
+    list_wdata <= write_word;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -305,33 +325,46 @@ module tlc_tap_engine
   logic [127:0]       count_word_s7;
   logic               count_pick_ahead_s7;
 
-  always_ff @(posedge clk) begin
-    if (list_s6) begin
-      if (base_recent) begin
-        base_start_s7 <= recent_start;
-        base_end_s7 <= recent_end;
-        base_flag_s7 <= recent_flag;
-        base_valid_s7 <= recent_valid;
-      end else begin
-        base_start_s7 <= mem_start;
-        base_end_s7 <= mem_end;
-        base_flag_s7 <= mem_flag;
-        base_valid_s7 <= mem_valid;
-      end
-      seq_start_s7 <= seq_s6;
-      seq_end_s7 <= seq_end;
-      window_next_s7 <= seq_end - 32'h4000_0000;
-      length_zero_s7 <= length_s6 == 16'b0;
-      pick_ahead_s7 <= {(N + 1){ahead_match}};
-      mark_s7 <= mark_rdata;
+  logic list_s7_clk;
+  logic count_s7_clk;
+
+  tlc_clock_gate u_list_s7_gate (
+    .clk       (clk),
+    .enable    (list_s6),
+    .scan_en   (scan_en),
+    .gated_clk (list_s7_clk)
+  );
+
+  always_ff @(posedge list_s7_clk) begin
+    if (base_recent) begin
+      base_start_s7 <= recent_start;
+      base_end_s7 <= recent_end;
+      base_flag_s7 <= recent_flag;
+      base_valid_s7 <= recent_valid;
+    end else begin
+      base_start_s7 <= mem_start;
+      base_end_s7 <= mem_end;
+      base_flag_s7 <= mem_flag;
+      base_valid_s7 <= mem_valid;
     end
+    seq_start_s7 <= seq_s6;
+    seq_end_s7 <= seq_end;
+    window_next_s7 <= seq_end - 32'h4000_0000;
+    length_zero_s7 <= length_s6 == 16'b0;
+    pick_ahead_s7 <= {(N + 1){ahead_match}};
+    mark_s7 <= mark_rdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (writes_count(op_s6, hit_s6)) begin
-      count_word_s7 <= count_base_recent ? count_recent : count_rdata[slot_s6[9]];
-      count_pick_ahead_s7 <= count_ahead_match;
-    end
+  tlc_clock_gate u_count_s7_gate (
+    .clk       (clk),
+    .enable    (writes_count(op_s6, hit_s6)),
+    .scan_en   (scan_en),
+    .gated_clk (count_s7_clk)
+  );
+
+  always_ff @(posedge count_s7_clk) begin
+    count_word_s7 <= count_base_recent ? count_recent : count_rdata[slot_s6[9]];
+    count_pick_ahead_s7 <= count_ahead_match;
   end
 
   // CYCLE 7: BYPASS AND CLASSIFY
@@ -492,26 +525,33 @@ module tlc_tap_engine
     keep_s8 <= list_s7 && (length_zero_s7 || retransmitted);
   end
 
-  always_ff @(posedge clk) begin
-    if (list_s7) begin
-      cur_start_s8 <= cur_start;
-      cur_end_s8 <= cur_end;
-      cur_flag_s8 <= cur_flag;
-      cur_valid_s8 <= cur_valid;
-      window_s8 <= window;
-      clamp_s8 <= clamp;
-      seq_end_le_window_s8 <= seq_end_le_window;
-      window_lt_next_s8 <= window_lt_next;
-      seq_start_lt_next_s8 <= seq_start_lt_next;
-      clamped_flag_s8 <= clamped_flag;
-      lowest_flag_s8 <= lowest_flag;
-      start_le_seq_start_s8 <= start_le_seq_start;
-      start_le_seq_end_s8 <= start_le_seq_end;
-      end_ge_seq_start_s8 <= end_ge_seq_start;
-      end_ge_seq_end_s8 <= end_ge_seq_end;
-      end_le_window_next_s8 <= end_le_window_next;
-      start_lt_window_next_s8 <= start_lt_window_next;
-    end
+  logic list_s8_clk;
+
+  tlc_clock_gate u_list_s8_gate (
+    .clk       (clk),
+    .enable    (list_s7),
+    .scan_en   (scan_en),
+    .gated_clk (list_s8_clk)
+  );
+
+  always_ff @(posedge list_s8_clk) begin
+    cur_start_s8 <= cur_start;
+    cur_end_s8 <= cur_end;
+    cur_flag_s8 <= cur_flag;
+    cur_valid_s8 <= cur_valid;
+    window_s8 <= window;
+    clamp_s8 <= clamp;
+    seq_end_le_window_s8 <= seq_end_le_window;
+    window_lt_next_s8 <= window_lt_next;
+    seq_start_lt_next_s8 <= seq_start_lt_next;
+    clamped_flag_s8 <= clamped_flag;
+    lowest_flag_s8 <= lowest_flag;
+    start_le_seq_start_s8 <= start_le_seq_start;
+    start_le_seq_end_s8 <= start_le_seq_end;
+    end_ge_seq_start_s8 <= end_ge_seq_start;
+    end_ge_seq_end_s8 <= end_ge_seq_end;
+    end_le_window_next_s8 <= end_le_window_next;
+    start_lt_window_next_s8 <= start_lt_window_next;
   end
 
   // CYCLE 8: CLASS, MERGE, TRIM, RETIRE
@@ -566,6 +606,7 @@ module tlc_tap_engine
   logic [2:0]   lost_upstream_s9;
   logic [127:0] count_word_s9;
 
+  // The used flag stays on the free clock, because the results behind the gate must not load on reset edges.
   always_ff @(posedge clk) begin
     if (rst) begin
       recent_used <= 1'b0;
@@ -574,29 +615,48 @@ module tlc_tap_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (writes_list(op_s8, hit_s8)) begin
-      recent_start <= next_start;
-      recent_end <= next_end;
-      recent_flag <= next_flag;
-      recent_valid <= next_valid;
-      recent_window <= next_window;
-      recent_slot <= slot_s8;
-    end
+  logic recent_clk;
+  logic class_s9_clk;
+  logic count_s9_clk;
+
+  tlc_clock_gate u_recent_gate (
+    .clk       (clk),
+    .enable    (writes_list(op_s8, hit_s8)),
+    .scan_en   (scan_en),
+    .gated_clk (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk) begin
+    recent_start <= next_start;
+    recent_end <= next_end;
+    recent_flag <= next_flag;
+    recent_valid <= next_valid;
+    recent_window <= next_window;
+    recent_slot <= slot_s8;
   end
 
-  always_ff @(posedge clk) begin
-    if (op_s8 == OP_DESC) begin
-      seg_class_s9 <= hit_s8 ? seg_class : CLASS_NEW;
-      lost_between_s9 <= lost_between;
-      lost_upstream_s9 <= lost_upstream;
-    end
+  tlc_clock_gate u_class_s9_gate (
+    .clk       (clk),
+    .enable    (op_s8 == OP_DESC),
+    .scan_en   (scan_en),
+    .gated_clk (class_s9_clk)
+  );
+
+  always_ff @(posedge class_s9_clk) begin
+    seg_class_s9 <= hit_s8 ? seg_class : CLASS_NEW;
+    lost_between_s9 <= lost_between;
+    lost_upstream_s9 <= lost_upstream;
   end
 
-  always_ff @(posedge clk) begin
-    if (writes_count(op_s8, hit_s8)) begin
-      count_word_s9 <= count_pick_ahead_s7 ? count_recent : count_word_s7;
-    end
+  tlc_clock_gate u_count_s9_gate (
+    .clk       (clk),
+    .enable    (writes_count(op_s8, hit_s8)),
+    .scan_en   (scan_en),
+    .gated_clk (count_s9_clk)
+  );
+
+  always_ff @(posedge count_s9_clk) begin
+    count_word_s9 <= count_pick_ahead_s7 ? count_recent : count_word_s7;
   end
 
   // CYCLE 9: COUNTS AND EVENT
@@ -625,11 +685,18 @@ module tlc_tap_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (writes_count(op_s9, hit_s9)) begin
-      count_recent <= count_next;
-      count_recent_addr <= slot_s9[9:1];
-    end
+  logic count_recent_clk;
+
+  tlc_clock_gate u_count_recent_gate (
+    .clk       (clk),
+    .enable    (writes_count(op_s9, hit_s9)),
+    .scan_en   (scan_en),
+    .gated_clk (count_recent_clk)
+  );
+
+  always_ff @(posedge count_recent_clk) begin
+    count_recent <= count_next;
+    count_recent_addr <= slot_s9[9:1];
   end
 
   // COUNTER READ RESPONSE
@@ -641,10 +708,17 @@ module tlc_tap_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_s9 == OP_CREAD) begin
-      cread_data <= count_half;
-    end
+  logic cread_clk;
+
+  tlc_clock_gate u_cread_gate (
+    .clk       (clk),
+    .enable    (op_s9 == OP_CREAD),
+    .scan_en   (scan_en),
+    .gated_clk (cread_clk)
+  );
+
+  always_ff @(posedge cread_clk) begin
+    cread_data <= count_half;
   end
 
   // EVENT
@@ -666,18 +740,25 @@ module tlc_tap_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_s9 == OP_DESC) begin
-      evt_stamp <= stamp_s8;
-      evt_seq <= seq_s8;
-      evt_length <= length_s8;
-      evt_flags <= flags_s8;
-      evt_slot <= hit_s9 ? slot_s9 : 10'b0;
-      evt_hit <= hit_s9;
-      evt_class <= seg_class_s9;
-      evt_lost <= TAP_B ? lost_upstream_s9 : lost_between_s9 + lost_upstream_s9;
-      evt_lost_between <= TAP_B ? lost_between_s9 : 3'b0;
-    end
+  logic event_clk;
+
+  tlc_clock_gate u_event_gate (
+    .clk       (clk),
+    .enable    (op_s9 == OP_DESC),
+    .scan_en   (scan_en),
+    .gated_clk (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    evt_stamp <= stamp_s8;
+    evt_seq <= seq_s8;
+    evt_length <= length_s8;
+    evt_flags <= flags_s8;
+    evt_slot <= hit_s9 ? slot_s9 : 10'b0;
+    evt_hit <= hit_s9;
+    evt_class <= seg_class_s9;
+    evt_lost <= TAP_B ? lost_upstream_s9 : lost_between_s9 + lost_upstream_s9;
+    evt_lost_between <= TAP_B ? lost_between_s9 : 3'b0;
   end
 
   assign evt_data[EVT_TS_LSB +: 32] = evt_stamp;
@@ -712,17 +793,24 @@ module tlc_tap_engine
       end
     end
 
+    logic        mark_write_clk;
+
+    tlc_clock_gate u_mark_write_gate (
+      .clk       (clk),
+      .enable    (list_write),
+      .scan_en   (scan_en),
+      .gated_clk (mark_write_clk)
+    );
+
     // A true end of 0 is written as 1, because 0 means no mark.
-    always_ff @(posedge clk) begin
-      if (list_write) begin
-        mark_wslot_q <= slot_s10;
-        if (!recent_valid[0]) begin
-          mark_wdata_q <= 32'b0;
-        end else if (recent_end[0] == 32'b0) begin
-          mark_wdata_q <= 32'd1;
-        end else begin
-          mark_wdata_q <= recent_end[0];
-        end
+    always_ff @(posedge mark_write_clk) begin
+      mark_wslot_q <= slot_s10;
+      if (!recent_valid[0]) begin
+        mark_wdata_q <= 32'b0;
+      end else if (recent_end[0] == 32'b0) begin
+        mark_wdata_q <= 32'd1;
+      end else begin
+        mark_wdata_q <= recent_end[0];
       end
     end
 

@@ -290,7 +290,6 @@ module whitethroat
 
   tlc_issue u_issue (
     .clk                (core_clock),
-    .scan_en            (scan_en),
     .rst                (core_reset),
     .core_rst_n         (core_rst_n),
     .init_done          (init_done),
