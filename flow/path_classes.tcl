@@ -136,6 +136,43 @@ foreach group [dict keys $macro_cells] {
   }
 }
 
+# CLOCK GATE ENABLES
+# Setup and hold to the ENA pin of every gate, and of the FIFO read-port gates
+# alone, whose enable comes from the issue logic at the centre.
+set gate_enables {}
+set fifo_read_enables {}
+set passing_gates 0
+foreach cell [get_cells *] {
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set arrival [get_property [get_pins -of_objects $cell -filter "direction == output"] arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+    incr passing_gates
+  }
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  lappend gate_enables $enable
+  if {[string match *_fifo.*u_read_gate* [get_full_name $cell]]} {
+    lappend fifo_read_enables $enable
+  }
+}
+# OpenSTA passes no rising edge through a gate whose SE or ENA is held at 1
+# by case analysis, as scan_en is in shift, and the sinks behind such a gate
+# are then untimed. The count says whether that applies in this session.
+puts [format "path_classes: %d clock gates, %d of them on FIFO read ports, %d pass a rising edge in this session" \
+  [llength $gate_enables] [llength $fifo_read_enables] $passing_gates]
+if {$passing_gates < [llength $gate_enables]} {
+  puts "path_classes: the sinks behind [expr {[llength $gate_enables] - $passing_gates}] clock gates are untimed in this session"
+}
+foreach delay {max min} {
+  if {[llength $gate_enables] > 0} {
+    report_class "gate enables" $delay [list -to $gate_enables]
+  }
+  if {[llength $fifo_read_enables] > 0} {
+    report_class "fifo read gate enables" $delay [list -to $fifo_read_enables]
+  }
+}
+
 # SCAN AND LOCKUP LATCHES
 set scan_inputs [get_pins -quiet -of_objects $registers -filter "lib_pin_name == SI"]
 set lockups [get_cells -quiet scan_lockup_*]

@@ -19,7 +19,7 @@ check_spef = spef=$(CHECK_FLOW)/final_$$corner.spef; test -f $$spef || spef=$(CH
 
 check_need = @test -n "$(1)" || { echo "$(2) ERROR: $(3)"; exit 2; }
 
-.PHONY: check-hold check-vt check-clock check-floorplan check-scan check-selftest
+.PHONY: check-hold check-vt check-clock check-floorplan check-scan check-selftest check-clock-gate-selftest
 
 # HOLD BUFFERS AND DELAY CELLS, EVERY CORNER AND MODE
 check-hold:
@@ -91,3 +91,29 @@ check-selftest: check-reset-x-selftest
 	corner=slow; $(check_spef); CHECK_CORNER=slow python3 scripts/layout_selftest.py clock \
 	  --def $(CHECK_ROUTED) --spef $$spef --work $(CHECK_DIR)/selftest/clock \
 	  --run "$(CHECK_TCL_SHELL) scripts/clock_tree.tcl"
+	$(MAKE) --no-print-directory check-clock-gate-selftest
+
+# The clock pin of an SRAM's gate is taken off its net, so the gate and the
+# macro pin behind it must both be reported.
+CLOCK_GATE_SELFTEST = $(CHECK_DIR)/selftest/clock_gate
+
+check-clock-gate-selftest:
+	$(call check_need,$(CHECK_TCL_SHELL),SELFTEST,no Tcl session for the layout checks)
+	$(call check_need,$(CHECK_ROUTED),SELFTEST,no routed DEF in $(CHECK_FLOW))
+	rm -rf $(CLOCK_GATE_SELFTEST)
+	mkdir -p $(CLOCK_GATE_SELFTEST)
+	python3 tests/clock_gate_cut.py $(CHECK_ROUTED) $(CLOCK_GATE_SELFTEST)/damaged.def > $(CLOCK_GATE_SELFTEST)/cut.txt
+	@corner=slow; $(check_spef); cp $$spef $(CLOCK_GATE_SELFTEST)/damaged.spef; spef=$(CLOCK_GATE_SELFTEST)/damaged.spef; \
+	cat $(CLOCK_GATE_SELFTEST)/cut.txt; \
+	gate=$$(sed -n 's/^clock_gate_cut: \(.*\) CLK$$/\1/p' $(CLOCK_GATE_SELFTEST)/cut.txt); \
+	pin=$$(sed -n 's/^clock_gate_cut: \(.*\/clk\)$$/\1/p' $(CLOCK_GATE_SELFTEST)/cut.txt); \
+	log=$(CLOCK_GATE_SELFTEST)/clock_tree.log; \
+	CHECK_CORNER=slow CHECK_DEF=$(CLOCK_GATE_SELFTEST)/damaged.def CHECK_SPEF=$$spef \
+	  $(CHECK_TCL_SHELL) scripts/clock_tree.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^clock_tree: (MISS|[0-9]+ clock gates)|^CLOCK TREE' $$log | head -6; \
+	if test $$status -eq 1 && grep -qF "MISS clock gate $$gate takes no clock" $$log \
+	  && grep -qF "MISS $$pin is reached by no clock" $$log; then \
+	  echo "CLOCK GATE SELFTEST PASS: the gate cut from its clock and the macro pin behind it were reported"; \
+	else \
+	  echo "CLOCK GATE SELFTEST FAIL: status $$status, the cut gate was not reported as expected"; exit 1; \
+	fi

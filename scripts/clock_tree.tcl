@@ -30,15 +30,19 @@ proc miss {message} {
 proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    return ""
+  # The timer gives an infinite arrival where no clock reaches.
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+      return ""
+    }
   }
   return [expr {($early + $late) / 2.0}]
 }
 
 # SINKS
 # Registers and lockup latches by their clock pins, and every clock pin of
-# the SRAM and register-file macros. Clock gates are part of the tree.
+# the SRAM and register-file macros, behind a clock gate or not. Clock gates
+# are part of the tree, not sinks.
 proc clock_of {pin} {
   set names [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
   if {[llength $names] != 1} {
@@ -55,6 +59,48 @@ proc is_clock_gate {cell} {
     }
   }
   return 0
+}
+
+# GATES
+# A sink is behind a gate where its clock net leads back to a clock gate's
+# output through buffers and inverters alone. The gate's own delay is then
+# part of the sink's arrival.
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [string map {\\ ""} [$inst getName]]
+    }
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set gate_cells [dict create]
+foreach cell [get_cells *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    dict set gate_cells [get_full_name $cell] $cell
+  }
 }
 
 set macro_names {}
@@ -81,6 +127,11 @@ foreach pin [all_registers -clock_pins] {
   }
   lappend register_arrivals($clock) $value
   incr register_count
+  set gate [gate_of $pin]
+  if {$gate ne ""} {
+    incr gated_registers($clock)
+    dict lappend gate_sinks $gate [get_full_name $pin]
+  }
 }
 
 set macro_count 0
@@ -105,6 +156,11 @@ foreach inst [$block getInsts] {
       continue
     }
     lappend macro_arrivals($clock) [list [get_full_name $pin] $value]
+    set gate [gate_of $pin]
+    if {$gate ne ""} {
+      incr gated_macro_pins($clock)
+      dict lappend gate_sinks $gate [get_full_name $pin]
+    }
   }
   if {$clock_pins == 0} {
     check_error clock_tree "[$inst getName] shows no clock pin"
@@ -113,6 +169,24 @@ foreach inst [$block getInsts] {
 if {$register_count == 0 || $macro_count == 0} {
   check_error clock_tree "found $register_count register clock pins and $macro_count macros"
 }
+
+# Every gate must take a clock and pass it to at least one sink.
+if {![info exists gate_sinks]} {
+  set gate_sinks [dict create]
+}
+dict for {gate cell} $gate_cells {
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+  if {[llength $clock_pin] != 1 || [llength [get_property $clock_pin clocks]] == 0 || [latency $clock_pin] eq ""} {
+    miss "clock gate $gate takes no clock"
+  } elseif {![dict exists $gate_sinks $gate]} {
+    miss "clock gate $gate drives no register or macro clock pin"
+  }
+}
+set gated_sinks 0
+dict for {gate sinks} $gate_sinks {
+  incr gated_sinks [llength $sinks]
+}
+puts [format "clock_tree: %d clock gates in the tree, %d sinks behind them" [dict size $gate_cells] $gated_sinks]
 
 # INSERTION AND SKEW PER DOMAIN
 foreach clock $reported {
@@ -141,6 +215,9 @@ foreach clock $reported {
   puts [format "clock_tree: %-8s %5d registers %6.1f .. %6.1f ps, mean %6.1f; %2d macro pins; insertion %6.1f ps, skew %5.1f ps" \
     $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean \
     [llength $offsets] $insertion $skew]
+  puts [format "clock_tree: %-8s behind clock gates: %d of %d registers, %d of %d macro pins" $clock \
+    [expr {[info exists gated_registers($clock)] ? $gated_registers($clock) : 0}] [llength $values] \
+    [expr {[info exists gated_macro_pins($clock)] ? $gated_macro_pins($clock) : 0}] [llength $offsets]]
   if {[llength $offsets] > 0} {
     puts [format "clock_tree: %-8s macro pins %6.1f .. %6.1f ps from the register mean, %d of %d within %.0f .. %.0f ps (aim, not judged)" \
       $clock [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $inside [llength $offsets] \

@@ -76,6 +76,63 @@ puts [format "hold_buffers: delay cells under other names %d, %.1f um2 (%s)" $de
 puts [format "hold_buffers: together %d, %.1f um2, %.2f%% of standard-cell area, limit %.1f%%" \
   $total_count $total_area $share_pct $limit_pct]
 
+# HOLD BUFFERS BEFORE CLOCK GATE ENABLES
+# Traced back from the ENA pin of every clock gate through cells that hold no
+# state. Reported beside the total, not judged on its own.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set gate_count 0
+set passing_gates 0
+set gate_cells [dict create]
+foreach cell [get_cells *] {
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  incr gate_count
+  set arrival [get_property [get_pins -of_objects $cell -filter "direction == output"] arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+    incr passing_gates
+  }
+  set queue [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set source [get_cells -of_objects $driver]
+      set name [get_full_name $source]
+      set ref [get_property $source ref_name]
+      if {[dict exists $seen $name] || [dict exists $registers $name] || [string match ICG* $ref]
+          || [lsearch -exact $::check_macros $ref] >= 0} {
+        continue
+      }
+      dict set seen $name 1
+      if {[regexp {^hold[0-9]+$} $name] || [string match HB* $ref]} {
+        dict set gate_cells $name [check_area [[sta::sta_to_db_inst $source] getMaster]]
+      }
+      lappend queue {*}[get_pins -of_objects $source -filter "direction == input"]
+    }
+  }
+}
+set gate_area 0.0
+foreach area [dict values $gate_cells] {
+  set gate_area [expr {$gate_area + $area}]
+}
+puts [format "hold_buffers: before clock gate enables %d, %.1f um2, on the enables of %d clock gates" \
+  [dict size $gate_cells] $gate_area $gate_count]
+# OpenSTA passes no rising edge through a gate whose SE or ENA is held at 1
+# by case analysis, as scan_en is in shift. The slack below then leaves out
+# the sinks behind such a gate.
+puts "hold_buffers: $passing_gates of $gate_count clock gates pass a rising edge in this session"
+if {$passing_gates < $gate_count} {
+  puts "hold_buffers: the hold slack below leaves out the sinks behind [expr {$gate_count - $passing_gates}] clock gates"
+}
+
 # HOLD SLACK AT THIS CORNER
 # Reported beside the area, because the repair worked at the fast corner and
 # the buffers it left serve the other corners too. The slack itself is the

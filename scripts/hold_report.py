@@ -17,6 +17,7 @@ CLASSES = [
     ("macro_input", "SRAM and register-file inputs"),
     ("macro_output", "registers behind SRAM outputs"),
     ("fifo_read", "FIFO read ports"),
+    ("gate_enable", "clock gate enables"),
     ("scan", "scan chains and lockup latches"),
     ("crossing", "crossings"),
     ("other", "other paths"),
@@ -32,6 +33,7 @@ RECORDS = {
     "hold": [r"\d+", NUMBER],
     "delay": [r"\d+", NUMBER],
     "worst": [NUMBER, FIELD, r"\d+", r"\d+"],
+    "gates": [r"\d+", r"\d+"],
     "class": ["|".join(name for name, _ in CLASSES), r"\d+", SLACK, FIELD],
     "cell": [FIELD, FIELD, NUMBER, r"hold|delay", SLACK, SLACK, FIELD, SLACK,
              "|".join(name for name, _ in CLASSES), r"\d+"],
@@ -73,6 +75,8 @@ def read_session(path, corner, mode):
                 session[kind] = (int(values[0]), float(values[1]))
             elif kind == "worst":
                 session["worst"] = (float(values[0]), values[1], int(values[2]), int(values[3]))
+            elif kind == "gates":
+                session["gates"] = (int(values[0]), int(values[1]))
             elif kind == "class":
                 session["classes"][values[0]] = (int(values[1]), number(values[2]), values[3])
             elif kind == "cell":
@@ -87,7 +91,7 @@ def read_session(path, corner, mode):
                 }
             elif kind == "end":
                 session["end"] = (int(values[0]), int(values[1]))
-    for key in ("def", "cells", "hold", "delay", "worst", "end"):
+    for key in ("def", "cells", "hold", "delay", "worst", "gates", "end"):
         if key not in session:
             raise ReportError(f"{path} has no {key} record")
     missing = [name for name, _ in CLASSES if name not in session["classes"]]
@@ -338,7 +342,8 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings, b
     out.append("")
     out.append("- Every hold endpoint gets its worst hold path in each session. Its class is the first "
                "that fits, in this order: scan (an SI or SE pin, a lockup latch or a scan output port), "
-               "crossing (a capturing register of the crossings list, which holds the synchronizer "
+               "clock gate enable (the ENA pin of an integrated clock gate, whose latch takes it while the "
+               "clock is low), crossing (a capturing register of the crossings list, which holds the synchronizer "
                "first stages and qualified words of the sign-off configuration's crossing entries), "
                "FIFO read port (the read address or read enable of a tap FIFO's register file, or a "
                "register whose worst hold path starts at one), SRAM or register-file input (any other "
@@ -362,6 +367,19 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings, b
     out.append(f"The largest fan-out that one buffer reaches is {fanout[0][0]:,} pins (``{fanout[0][1]}``), "
                f"and {reach_text}.")
     out.append("")
+    gate_count = first["gates"][0]
+    blocked = [key for key in SESSIONS if sessions[key]["gates"][1] < sessions[key]["gates"][0]]
+    if gate_count:
+        if blocked:
+            sessions_text = ", ".join(f"{session_label(key)} ({sessions[key]['gates'][1]} passing)" for key in blocked)
+            out.append(f"The layout holds {gate_count:,} clock gates. Not every gate passed a rising edge in "
+                       f"{sessions_text}, so hold to the sinks behind the others is not in those sessions' figures.")
+        else:
+            out.append(f"The layout holds {gate_count:,} clock gates, and each passed a rising edge to its sinks in "
+                       "every session, shift included, so the sinks behind them are timed here. OpenSTA passes no "
+                       "edge through a gate whose test enable is held at 1, as scan_en is in shift, so a shift "
+                       "session in OpenSTA leaves those sinks untimed.")
+        out.append("")
     out.append("The SRAM and register-file views are typical only, so every slack to or from a macro pin rests "
                "on the typical view with the constraints' doubled derate and is an estimate at SS and FF. "
                "The slack figures are this report's own sessions, not the sign-off command's, which "
@@ -421,6 +439,13 @@ def selftest(arguments):
         with open(path, "w") as records:
             records.writelines(lines)
 
+    def drop_gate_class(work):
+        path = session_file(work, "slow", "func")
+        with open(path) as records:
+            lines = [line for line in records if not line.startswith("class\tgate_enable\t")]
+        with open(path, "w") as records:
+            records.writelines(lines)
+
     # The hold cells together take 6.5% of the standard-cell area.
     def inflate(work):
         for key in SESSIONS:
@@ -444,6 +469,7 @@ def selftest(arguments):
 
     damage("missing", remove_one, 2, "is missing or empty")
     damage("garbled", garble_one, 2, "cannot be read")
+    damage("no gate class", drop_gate_class, 2, "no class record for gate_enable")
     damage("over", inflate, 1, "HOLD REPORT FAIL")
 
     failed = 0

@@ -75,7 +75,8 @@ proc is_stop_cell {instance_name} {
 
 # ENDPOINT CLASSES
 # Checked in this order, so a scan input of a synchronizer stage counts as
-# scan and a register behind a macro counts by its worst path's start.
+# scan and a register behind a macro counts by its worst path's start. A
+# clock gate's test enable (SE) is scan, its enable (ENA) a class of its own.
 proc endpoint_class {pin_name start_name} {
   set instance [instance_of $pin_name]
   if {$instance eq ""} {
@@ -85,6 +86,9 @@ proc endpoint_class {pin_name start_name} {
   set ref [ref_of $instance]
   if {[string match scan_lockup_* $instance] || $pin in {SI SE}} {
     return scan
+  }
+  if {[string match ICG* $ref] && $pin eq "ENA"} {
+    return gate_enable
   }
   regsub {\$.*$} $instance {} register
   if {[dict exists $::crossing_registers $register]} {
@@ -105,7 +109,7 @@ proc endpoint_class {pin_name start_name} {
   }
   return other
 }
-set classes {macro_input macro_output fifo_read scan crossing other}
+set classes {macro_input macro_output fifo_read gate_enable scan crossing other}
 
 # HOLD ENDPOINTS
 # The timer gives INF where nothing is timed.
@@ -241,6 +245,23 @@ foreach kind {hold delay} {
   puts $out [join [list $kind [dict get $kind_count $kind] [format %.4f [dict get $kind_area $kind]]] "\t"]
 }
 puts $out [join [list worst [format %.2f $worst_slack] $worst_pin $failing [dict size $endpoint_slack]] "\t"]
+
+# OpenSTA passes no rising edge through a gate whose SE or ENA is held at 1
+# by case analysis, as scan_en is in shift, and the sinks behind such a gate
+# are then untimed. The record says whether that applies in this session.
+set gate_count 0
+set passing_gates 0
+dict for {name ref} $ref_names {
+  if {[string match ICG* $ref]} {
+    incr gate_count
+    set arrival [get_property [get_pins -of_objects [dict get $cell_objects $name] -filter "direction == output"] \
+      arrival_max_rise]
+    if {[is_timed $arrival]} {
+      incr passing_gates
+    }
+  }
+}
+puts $out [join [list gates $gate_count $passing_gates] "\t"]
 foreach class $classes {
   set worst [dict get $class_worst $class]
   if {$worst eq ""} {
@@ -330,6 +351,7 @@ close $out
 file rename -force $out_file.new $out_file
 
 set hold_area [expr {[dict get $kind_area hold] + [dict get $kind_area delay]}]
+puts "hold_report: $passing_gates of $gate_count clock gates pass a rising edge in this session"
 puts [format "hold_report: %d hold buffers and delay cells, %.1f um2 of %.1f um2 (%.2f%%), worst hold slack %.1f ps at %s" \
   [llength $hold_cells] $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}] $worst_slack $worst_pin]
 puts "HOLD REPORT DONE: $out_file"

@@ -1,6 +1,28 @@
 // Scan shift testbench: flushes a known stream through every chain of the stitched netlist.
 `timescale 1ns / 1ps
 
+// Tally of the clock gate models (scan_shift_cells.v), which count themselves and their rising clock edges.
+package scan_shift_gates;
+
+  localparam int MAX_REPORTS = 10;
+
+  int gates = 0;
+  longint edges = 0;
+  int closed_edges = 0;
+
+  function automatic void count();
+    gates++;
+  endfunction
+
+  function automatic void closed(string gate);
+    closed_edges++;
+    if (closed_edges <= MAX_REPORTS) begin
+      $display("SCAN GATE CLOSED %s at %0t", gate, $time);
+    end
+  endfunction
+
+endpackage
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -185,10 +207,13 @@ module scan_shift_tb;
                i, flops[i], lockups[i], cycles - flops[i] + 1, errors[i]);
       total_errors += errors[i];
     end
-    if (total_errors > 0) begin
-      $fatal(1, "SCAN FAIL: %0d mismatches", total_errors);
+    $display("SCAN gates: %0d clock gates, %0d rising clock edges at them, %0d with the gate closed",
+             scan_shift_gates::gates, scan_shift_gates::edges, scan_shift_gates::closed_edges);
+    if (total_errors > 0 || scan_shift_gates::closed_edges > 0) begin
+      $fatal(1, "SCAN FAIL: %0d mismatches, %0d shift edges with a clock gate closed", total_errors,
+             scan_shift_gates::closed_edges);
     end
-    $display("SCAN PASS: %0d chains, longest %0d flops, %0d cycles", CHAINS, longest, cycles);
+    $display("SCAN PASS: %0d chains, longest %0d flops, %0d cycles, every clock gate open", CHAINS, longest, cycles);
     $finish;
   end
 

@@ -109,6 +109,44 @@ proc cell_types {text} {
   lsort -unique $names
 }
 
+# CLOCK GATES AND THE FLOPS BEHIND THEM
+# A flop is behind a gate where its clock net leads back to a gate's GCLK
+# through buffers and inverters alone (cells with the pins A and Y).
+proc gate_report {text} {
+  set drivers [dict create]
+  set clock_nets {}
+  set gates {}
+  foreach {match cell name pins} [regexp -all -inline {(?w)^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\S+)\s*\(([^;]*)\);} $text] {
+    set connections [dict create]
+    foreach {pin_match pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $pins] {
+      dict set connections $pin $net
+    }
+    set pin_names [lsort [dict keys $connections]]
+    if {[string match ICG* $cell] && [dict exists $connections GCLK]} {
+      lappend gates $name
+      dict set drivers [dict get $connections GCLK] [list gate $name]
+    } elseif {$pin_names eq {A Y}} {
+      dict set drivers [dict get $connections Y] [list buffer [dict get $connections A]]
+    } elseif {[string match SDF* $cell] && [dict exists $connections CLK]} {
+      lappend clock_nets [dict get $connections CLK]
+    }
+  }
+  set behind 0
+  set used [dict create]
+  foreach net $clock_nets {
+    for {set depth 0} {$depth < 64 && [dict exists $drivers $net]} {incr depth} {
+      lassign [dict get $drivers $net] kind source
+      if {$kind eq "gate"} {
+        incr behind
+        dict set used $source 1
+        break
+      }
+      set net $source
+    }
+  }
+  return [list [llength $gates] $behind [dict size $used] [llength $clock_nets]]
+}
+
 # RUN
 proc simulate {label netlist_file} {
   global work cells models chains seed threads
@@ -152,6 +190,8 @@ proc simulate {label netlist_file} {
     fail "$label: [llength $off_chain] scan flops differ between netlist and chains, such as [join [lrange $off_chain 0 4] {, }]"
   }
   puts "scan_shift: $label has [llength $found] scan flops, all on the chains"
+  lassign [gate_report $netlist_text] gate_count behind used_gates flop_count
+  puts "scan_shift: $label has $gate_count clock gates, $behind of $flop_count scan flops behind $used_gates of them"
 
   set build [file join $work $label]
   file delete -force $build
@@ -171,6 +211,14 @@ proc simulate {label netlist_file} {
       +verilator+seed+$seed >& $log
   }]
   set output [slurp $log]
+
+  # The gate models count themselves, so the tally shows that each one ran.
+  if {![regexp {(?n)^SCAN gates: (\d+) clock gates} $output match simulated_gates]} {
+    set simulated_gates none
+  }
+  if {$status == 0 && $simulated_gates ne $gate_count} {
+    fail "$label: the simulation counted $simulated_gates clock gates, the netlist has $gate_count"
+  }
   return [list $status $output $log]
 }
 
@@ -184,8 +232,9 @@ if {!$selftest} {
 }
 
 # SELFTEST
-# A copy of the netlist gets the SI pins of two flops on one chain swapped.
-# The shift must then fail.
+# One copy of the netlist gets the SI pins of two flops on one chain swapped,
+# and another the SE pin of a clock gate tied low. The shift must fail on
+# each.
 set names {}
 foreach {match name} [regexp -all -inline {(?n)^flop (\S+) [01]$} [slurp $chains]] {
   lappend names $name
@@ -223,10 +272,31 @@ spill $damaged $netlist_text
 puts "scan_shift: selftest swaps the SI nets [lindex $first 2] and [lindex $second 2] in $damaged"
 
 lassign [simulate damaged $damaged] status output log
-if {$status != 0 && [regexp {(?n)^SCAN MISMATCH} $output] && ![regexp {(?n)^SCAN PASS} $output]} {
-  puts [join [lrange [split [string trim $output] \n] 0 4] \n]
-  puts "SCAN SELFTEST PASS: the damaged chain failed as it must"
+if {$status == 0 || ![regexp {(?n)^SCAN MISMATCH} $output] || [regexp {(?n)^SCAN PASS} $output]} {
+  puts -nonewline $output
+  fail "selftest: the swapped chain was not caught, see $log"
+}
+puts [join [lrange [split [string trim $output] \n] 0 4] \n]
+puts "scan_shift: selftest: the swapped chain failed as it must"
+
+# The first clock gate of the netlist loses its test enable.
+set netlist_text [slurp $netlist]
+if {![regexp -indices {(?w)^\s*ICG\w+\s+(\\\S+|\S+)\s*\([^;]*?\.SE\(([^()]*?)\)} $netlist_text match gate_at net_at]} {
+  fail "selftest: no clock gate with an SE pin in $netlist"
+}
+set gate [string range $netlist_text {*}$gate_at]
+set netlist_text [string replace $netlist_text {*}$net_at "1'b0"]
+set damaged [file join $work damaged_gate.v]
+spill $damaged $netlist_text
+puts "scan_shift: selftest ties SE of $gate low in $damaged"
+
+lassign [simulate damaged_gate $damaged] status output log
+set gate_name [string trimleft $gate \\]
+set closed [regexp -all -inline {(?n)^SCAN GATE CLOSED .*$} $output]
+if {$status != 0 && [string first $gate_name [lindex $closed 0]] >= 0 && ![regexp {(?n)^SCAN PASS} $output]} {
+  puts [join [regexp -all -inline {(?n)^SCAN (?:GATE CLOSED|gates|FAIL).*$} $output] \n]
+  puts "SCAN SELFTEST PASS: the swapped chain and the closed clock gate failed as they must"
   exit 0
 }
 puts -nonewline $output
-fail "selftest: the damaged netlist was not caught, see $log"
+fail "selftest: the clock gate without its test enable was not caught, see $log"

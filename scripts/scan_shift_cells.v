@@ -93,62 +93,113 @@ module DHLx3_ASAP7_75t_R (output reg Q, input D, input CLK);
 endmodule
 
 // CLOCK GATES
+// Every rising edge of the scan clock is a shift edge, so a gate must be open on each of them.
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx2p67DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx3_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx4DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx5_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx5p33DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx6p67DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule
 
 module ICGx8DC_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always @(*) if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
+  initial scan_shift_gates::count();
+  always @(posedge CLK) begin
+    scan_shift_gates::edges++;
+    if (enable !== 1'b1) scan_shift_gates::closed($sformatf("%m"));
+  end
 endmodule

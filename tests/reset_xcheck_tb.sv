@@ -168,6 +168,32 @@ module reset_xcheck_tb;
     return count;
   endfunction
 
+  // CLOCK GATE ENABLES
+  // Every tlc_clock_gate instance has a bound watch (reset_xcheck_gates). A gate whose clock never fell
+  // while watched has checked nothing, so it fails too.
+  int gate_faults = 0;
+
+  task automatic report_gates();
+    int gate_samples = 0;
+    int gate_unknown = 0;
+    int unsampled = 0;
+    foreach (reset_xcheck_gates::samples[path]) begin
+      gate_samples += reset_xcheck_gates::samples[path];
+      gate_unknown += reset_xcheck_gates::unknown[path];
+      if (reset_xcheck_gates::unknown[path] > 0) begin
+        gate_faults++;
+        $display("reset_xcheck: gate %s: %0d samples, %0d unknown", path, reset_xcheck_gates::samples[path],
+                 reset_xcheck_gates::unknown[path]);
+      end else if (reset_xcheck_gates::samples[path] == 0) begin
+        gate_faults++;
+        unsampled++;
+        $error("clock gate enable %s was never sampled", path);
+      end
+    end
+    $display("reset_xcheck: clock gate enables: %0d gates, %0d samples, %0d unknown, %0d never sampled",
+             reset_xcheck_gates::samples.num(), gate_samples, gate_unknown, unsampled);
+  endtask
+
   // SEQUENCE
   realtime init_done_at;
   int errors_at_init;
@@ -183,6 +209,7 @@ module reset_xcheck_tb;
 
     #0.1ns;
     watching = 1'b1;
+    reset_xcheck_gates::watching = 1'b1;
 
     #(RING_RESET_NS * 1ns - $realtime - 0.05ns);
     expect_known("ring_out_frame", 16'(ring_out_frame), 16'd0, 1'b1);
@@ -219,12 +246,15 @@ module reset_xcheck_tb;
                wrong[name]);
     end
     $display("reset_xcheck: %0d failed samples after the init had finished", errors - errors_at_init);
+    report_gates();
     $display("reset_xcheck: data outputs, unknown bits: evt_tdata %0d of 128, ring_out_data %0d of 8",
              unknown_bits(evt_tdata), unknown_bits(128'(ring_out_data)));
-    if (errors == 0) begin
-      $display("RESET XCHECK PASS: tapa_ready, tapb_ready, evt_tvalid, ring_out_frame and scan_out known and idle");
+    if (errors == 0 && gate_faults == 0) begin
+      $display("RESET XCHECK PASS: control outputs known and idle, %0d clock gate enables known",
+               reset_xcheck_gates::samples.num());
     end else begin
-      $display("RESET XCHECK FAIL: %0d unknown or wrong samples of the control outputs", errors);
+      $display("RESET XCHECK FAIL: %0d bad samples of the control outputs, %0d bad clock gate enables",
+               errors, gate_faults);
     end
     $finish;
   end
