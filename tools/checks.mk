@@ -3,27 +3,43 @@
 # one corner and one mode each, so a session needs few threads.
 CHECK_TCL_SHELL = $(LAYPNR) -exit -no_splash -threads 2
 
+# CELL MODELS FOR POPPY
+# The RTL instantiates the kit's clock gate. Its model is read in place from
+# the platform, as a library file whose modules are never tops.
+SIM_CELL_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+SIM_CELL_MODELS = $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
+
 # FOUR-STATE RESET CHECK
 # The simulator starts every register and memory at X by default.
 RESET_XCHECK_DIR = $(BUILD)/checks/reset_xcheck
 RESET_XCHECK_SEED ?= 1
 RESET_XCHECK_SOURCES = $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))') \
-  $(sort $(wildcard macros/*.sv)) tests/reset_xcheck_tb.sv
+  $(sort $(wildcard macros/*.sv)) tests/reset_xcheck_gates.sv tests/reset_xcheck_tb.sv
 
-.PHONY: check-reset-x check-reset-x-selftest
+# The 48 macro clock pins have a gate each, so fewer gates means the watch
+# lost its binding.
+RESET_XCHECK_MIN_GATES = 48
+reset_xcheck_gates = gates=$$(sed -n 's/^reset_xcheck: clock gate enables: \([0-9]*\) gates.*/\1/p' $(1)); \
+  test -n "$$gates" && test $$gates -ge $(RESET_XCHECK_MIN_GATES)
+
+.PHONY: check-reset-x check-reset-x-selftest check-reset-x-gate-selftest
 
 check-reset-x:
+	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
-	printf '%s\n' $(RESET_XCHECK_SOURCES) > $(RESET_XCHECK_DIR)/files.f
+	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
 	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) \
 	  > $(RESET_XCHECK_DIR)/reset_xcheck.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/reset_xcheck.log; \
+	$(call reset_xcheck_gates,$(RESET_XCHECK_DIR)/reset_xcheck.log) \
+	  || { echo "RESET XCHECK FAIL: $${gates:-no} clock gates watched, at least $(RESET_XCHECK_MIN_GATES) expected"; exit 1; }; \
 	test $$status -eq 0 && grep -q '^RESET XCHECK PASS' $(RESET_XCHECK_DIR)/reset_xcheck.log
 
 # With the core reset held released, evt_tvalid must show as unknown.
 check-reset-x-selftest:
+	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
-	printf '%s\n' $(RESET_XCHECK_SOURCES) > $(RESET_XCHECK_DIR)/files.f
+	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
 	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) +skip_reset=core \
 	  > $(RESET_XCHECK_DIR)/selftest.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/selftest.log; \
@@ -32,4 +48,27 @@ check-reset-x-selftest:
 	  echo "RESET XCHECK SELFTEST PASS: a skipped core reset leaves evt_tvalid unknown"; \
 	else \
 	  echo "RESET XCHECK SELFTEST FAIL: a skipped core reset was not caught (status $$status)"; exit 1; \
+	fi
+	$(MAKE) --no-print-directory check-reset-x-gate-selftest
+
+# In a copy of the RTL the enable of the 128 x 64 SRAM's gate is left unknown.
+RESET_XCHECK_SELFTEST = $(RESET_XCHECK_DIR)/selftest_gate
+
+check-reset-x-gate-selftest:
+	rm -rf $(RESET_XCHECK_SELFTEST)
+	mkdir -p $(RESET_XCHECK_SELFTEST)/rtl
+	cp rtl/*.sv $(RESET_XCHECK_SELFTEST)/rtl/
+	sed -i '/u_gate/,/gated_clk/s/(enable)/(1'"'"'bx)/' $(RESET_XCHECK_SELFTEST)/rtl/tlc_sram_128x64.sv
+	@! cmp -s rtl/tlc_sram_128x64.sv $(RESET_XCHECK_SELFTEST)/rtl/tlc_sram_128x64.sv \
+	  || { echo "RESET XCHECK SELFTEST FAIL: no damaged copy of tlc_sram_128x64.sv"; exit 1; }
+	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES) \
+	  | sed 's#^rtl/#$(RESET_XCHECK_SELFTEST)/rtl/#'; } > $(RESET_XCHECK_SELFTEST)/files.f
+	poppy sim -f $(RESET_XCHECK_SELFTEST)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) \
+	  > $(RESET_XCHECK_SELFTEST)/reset_xcheck.log 2>&1; status=$$?; \
+	grep -E '^reset_xcheck: (gate|clock)|^RESET XCHECK' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log | head -6; \
+	if test $$status -ne 0 && grep -q 'clock gate enable .*u_ram.u_gate.u_enable_check is unknown' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log \
+	  && grep -q '^RESET XCHECK FAIL' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log; then \
+	  echo "RESET XCHECK SELFTEST PASS: an unknown enable of a flow-table SRAM gate was caught"; \
+	else \
+	  echo "RESET XCHECK SELFTEST FAIL: an unknown clock gate enable was not caught (status $$status)"; exit 1; \
 	fi
