@@ -5,12 +5,18 @@ SATURATION_DIR = $(BUILD)/checks/saturation
 SATURATION_PROPERTIES = tests/formal/tlc_registers_saturation.sv
 SATURATION_ASSERTS = 6
 
-# An induction step that fails at every length up to the last is an undecided
-# proof, and the check counts it as failed.
-saturation_prove = yosys -q -l $(2) -p 'read_slang $(SATURATION_PROPERTIES) rtl/tlc_pkg.sv $(1) \
-  --top tlc_registers_saturation; proc; flatten; opt; async2sync; dffunmap; \
-  select -assert-count $(SATURATION_ASSERTS) t:$$assert; \
-  sat -tempinduct -prove-asserts -seq 1 -set-at 1 rst 1 -maxsteps 4 -verify' > /dev/null 2>&1
+SATURATION_SOURCES = rtl/tlc_pkg.sv rtl/tlc_clock_gate.sv tests/formal/tlc_clock_gate_cell.sv
+
+# The gated counters give the block more than one clock, so clk2fflogic moves
+# every flop and the gate latch onto the solver step, and clk is left free to
+# cover every waveform. The base case holds reset through one low and one high
+# phase. clk2fflogic turns the gate latch into a flop on clk, and check -assert
+# fails on any loop left through the enable. An induction step that fails at
+# every length up to the last is an undecided proof, and counts as failed.
+saturation_prove = yosys -q -l $(2) -p 'read_slang $(SATURATION_PROPERTIES) $(SATURATION_SOURCES) $(1) \
+  --top tlc_registers_saturation; proc; flatten; opt; clk2fflogic; opt_clean; check -assert; \
+  select -assert-count $(SATURATION_ASSERTS) t:$$assert; select -assert-none t:$$assume; \
+  sat -tempinduct -prove-asserts -seq 1 -set-at 1 rst 1 -set-at 1 clk 0 -set-at 2 clk 1 -maxsteps 4 -verify' > /dev/null 2>&1
 
 .PHONY: check-saturation check-saturation-selftest
 

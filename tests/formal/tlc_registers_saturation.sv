@@ -16,6 +16,7 @@ module tlc_registers_saturation
 
   tlc_registers u_registers (
     .clk           (clk),
+    .scan_en       (1'b0),          // functional mode
     .rst           (rst),
     .init_done     (1'b1),
     .miss_a        (miss_a),
