@@ -59,6 +59,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+# Flops behind one clock gate copy, which stands at their centre.
+export FLOW_GATE_CLUSTER ?= 24
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 

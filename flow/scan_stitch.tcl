@@ -284,16 +284,50 @@ foreach domain [array names domain_groups] {
   set area [expr {($x_max - $x_min + $row_height) * ($y_max - $y_min + $row_height)}]
   set column [expr {max($row_height, sqrt(3.0 * $area / $count))}]
 
+  # The flops behind one clock gate stay together, swept at the place of
+  # their centre, so that a chain crosses between gated branches, whose
+  # clocks arrive apart, as seldom as it can. Each ungated flop is a cluster
+  # of its own.
+  array unset members
+  foreach group $domain_groups($domain) {
+    set clock_net [[[lindex $group 0] findITerm CLK] getNet]
+    set driver [scan_driver $clock_net]
+    if {$driver ne "" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      set cluster [$clock_net getName]
+    } else {
+      set cluster [[lindex $group 0] getName]
+    }
+    set cluster_of($group) $cluster
+    lappend members($cluster) $group
+  }
+  foreach cluster [array names members] {
+    set x_total 0.0
+    set y_total 0.0
+    foreach group $members($cluster) {
+      lassign [scan_center [lindex $group 0]] member_x member_y
+      set x_total [expr {$x_total + $member_x}]
+      set y_total [expr {$y_total + $member_y}]
+    }
+    set size [llength $members($cluster)]
+    set cluster_index [expr {int(($x_total / $size - $x_min) / $column)}]
+    set cluster_y [expr {$y_total / $size}]
+    set cluster_key($cluster) [list $cluster_index [expr {$cluster_index % 2 == 0 ? $cluster_y : -$cluster_y}]]
+  }
+
   set keyed {}
   foreach group $domain_groups($domain) {
     lassign [scan_center [lindex $group 0]] x y
     set index [expr {int(($x - $x_min) / $column)}]
     set along [expr {$index % 2 == 0 ? $y : -$y}]
-    lappend keyed [list $index $along $group]
+    lassign $cluster_key($cluster_of($group)) cluster_index cluster_along
+    lappend keyed [list $cluster_index $cluster_along $cluster_of($group) [expr {$index * 1e9 + $along}] $group]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  set keyed [lsort -real -index 3 $keyed]
+  set keyed [lsort -dictionary -index 2 $keyed]
+  set keyed [lsort -real -index 1 $keyed]
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $item 4]
   }
 
   # A domain starts with a plain flop, because a lockup latch or a scan
@@ -457,14 +491,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Each port gets a net of its own name. A net that synthesis shared
   # between ports keeps another port's name, which a netlist written from
   # the DEF reads as that port driven twice.
+  # Buffer removal can leave the port on the tie net that also feeds
+  # registers with a constant input. That net keeps its readers and its tie
+  # under a name of its own, and only the port leaves it.
   set port_net [$out_port getNet]
   if {$port_net ne "NULL" && [llength [$port_net getBTerms]] == 1} {
+    set readers 0
     foreach iterm [$port_net getITerms] {
       if {![$iterm isOutputSignal]} {
-        error "scan stitching: scan_out\[$chain\] is read inside the block"
+        incr readers
       }
-      $iterm disconnect
-      lappend orphans [[$iterm getInst] getName]
+    }
+    if {$readers > 0} {
+      $port_net rename "scan_out_${chain}_constant"
+      puts "scan stitching: scan_out\[$chain\] left a constant net with $readers readers"
+      set port_net NULL
+    } else {
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        lappend orphans [[$iterm getInst] getName]
+      }
     }
   }
   $out_port disconnect
