@@ -30,8 +30,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform sets DONT_USE_CELLS after this file is read, so the make rule
 # passes this list on the command line. DFFHQx4 and DFFLQx4 have no scan
 # twin. Scan flops and clock gates stay free, so that repair can size those
-# that the netlist has.
-export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+# that the netlist has. The platform's fractional sizes stay barred, apart
+# from the HB delay cells: with the gated trees, hold repair with buffers
+# alone took 5.0 to 6.2% of the cell area, and the delay cells give about
+# twice the delay per area. The DC clock gates take twice the area of ICGx5
+# for the clusters of 24 flops that a gate drives here.
+FLOW_FRACTIONAL_CELLS = A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+export FLOW_DONT_USE_CELLS = *x1p*_ASAP7* $(FLOW_FRACTIONAL_CELLS) DFFHQx4_* DFFLQx4_* ICGx*DC_ASAP7*
 
 # The fakeregfiles have no layout.
 export GDS_ALLOW_EMPTY = fake.*
@@ -59,8 +65,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
-# Flops behind one clock gate copy, which stands at their centre.
-export FLOW_GATE_CLUSTER ?= 24
+# Flops behind one clock gate copy, which stands at their centre. Copies of
+# 24 flops needed a buffer below most gates, which took the core insertion
+# to 393 ps at SS.
+export FLOW_GATE_CLUSTER ?= 12
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
@@ -73,12 +81,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# Setup is repaired to 15 ps and hold to 10 ps beyond the constraints'
-# uncertainty, the margins that the specification derives. The interval
+# Setup is repaired to 15 ps and hold to 15 ps beyond the constraints'
+# uncertainty. The specification derives margins of 10 ps for both, and hold
+# gets 5 ps more because the routed gated trees left the delay cells' paths
+# up to 3.4 ps under the repair margin. The interval
 # macros' read data gets its setup margin from this repair, not from the
 # macro clock lead, which moves by up to 10 ps from one build to the next.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

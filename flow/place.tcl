@@ -77,3 +77,32 @@ foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
 if {$bands != 4} {
   utl::error FLW 917 "place: found $bands back-to-back macro pairs in the south row, 4 expected"
 }
+
+# FLOW TABLE BACK EDGES
+# The rows that end at the outer edges of the flow table's two columns reach
+# their last M5 strap up to one strap pitch away, so the M1 and M2 rails
+# there end in a stub. The hash unit's XOR trees gathered on those stubs, and
+# the flow's drop analysis read up to 3.2% there. A strip of one strap pitch
+# along each outer edge is kept at low density in global placement.
+set stub_density 30
+set stub_width [expr {int(round(5.4 * $dbu))}]
+set table_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    lappend table_boxes [$inst getBBox]
+  }
+}
+if {[llength $table_boxes] != 8} {
+  utl::error FLW 918 "place: found [llength $table_boxes] flow table macros, 8 expected"
+}
+set table_x0 [tcl::mathfunc::min {*}[lmap box $table_boxes {$box xMin}]]
+set table_x1 [tcl::mathfunc::max {*}[lmap box $table_boxes {$box xMax}]]
+set table_y0 [tcl::mathfunc::min {*}[lmap box $table_boxes {$box yMin}]]
+set table_y1 [tcl::mathfunc::max {*}[lmap box $table_boxes {$box yMax}]]
+foreach {x0 x1} [list [expr {$table_x0 - $stub_width}] $table_x0 $table_x1 [expr {$table_x1 + $stub_width}]] {
+  set strip [odb::dbBlockage_create $block $x0 $table_y0 $x1 $table_y1]
+  $strip setSoft
+  $strip setMaxDensity $stub_density
+}
+puts [format "place: flow table edge strips at %.2f and %.2f um kept at %d%%" \
+  [expr {double($table_x0) / $dbu}] [expr {double($table_x1) / $dbu}] $stub_density]
