@@ -22,6 +22,7 @@ help:
 	@echo "make final     GDS and final reports"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make signoff   full sign-off, the project's own checks and the hold-buffer report"
+	@echo "make power-report  the power table by group in doc/ from the sign-off run"
 	@echo "make hold-report  the per-corner hold-buffer report in doc/ from the routed layout"
 	@echo "make unit-picture  the layout picture by unit in doc/"
 	@echo "make selftest  the project's own checks, the flow gate and equivalence on damaged inputs"
@@ -81,6 +82,7 @@ signoff: final
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) hold-report HOLD_REPORT_PARASITICS=$(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
+	$(MAKE) power-report POWER_REPORT_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
 
 # Each check of the project's own, the flow gate and equivalence on a
