@@ -20,7 +20,7 @@ module tlc_event_queue
 
   // QUEUE
   // The pointers are one-hot, so each select reaches the 128 bits of its entry without a decoder
-  logic [EVT_WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][EVT_WIDTH-1:0] entry;
   logic [DEPTH-1:0]     write_select;
   logic [DEPTH-1:0]     read_select;
   logic [4:0]           occupancy;
