@@ -78,12 +78,13 @@ if {$bands != 4} {
   utl::error FLW 917 "place: found $bands back-to-back macro pairs in the south row, 4 expected"
 }
 
-# FLOW TABLE BACK EDGES
-# The rows that end at the outer edges of the flow table's two columns reach
-# their last M5 strap up to one strap pitch away, so the M1 and M2 rails
-# there end in a stub. The hash unit's XOR trees gathered on those stubs, and
-# the flow's drop analysis read up to 3.2% there. A strip of one strap pitch
-# along each outer edge is kept at low density in global placement.
+# FLOW TABLE COLUMNS
+# The rows that end at an edge of the flow table's two columns reach their
+# last M5 strap up to one strap pitch away, so the M1 and M2 rails there end
+# in a stub. The hash unit's XOR trees gathered on those stubs, at the outer
+# edges and in the channel between the columns, and the flow's drop analysis
+# read up to 3.65% there. The rows from one strap pitch west of the table to
+# one strap pitch east of it are kept at low density in global placement.
 set stub_density 30
 set stub_width [expr {int(round(5.4 * $dbu))}]
 set table_boxes {}
@@ -99,10 +100,9 @@ set table_x0 [tcl::mathfunc::min {*}[lmap box $table_boxes {$box xMin}]]
 set table_x1 [tcl::mathfunc::max {*}[lmap box $table_boxes {$box xMax}]]
 set table_y0 [tcl::mathfunc::min {*}[lmap box $table_boxes {$box yMin}]]
 set table_y1 [tcl::mathfunc::max {*}[lmap box $table_boxes {$box yMax}]]
-foreach {x0 x1} [list [expr {$table_x0 - $stub_width}] $table_x0 $table_x1 [expr {$table_x1 + $stub_width}]] {
-  set strip [odb::dbBlockage_create $block $x0 $table_y0 $x1 $table_y1]
-  $strip setSoft
-  $strip setMaxDensity $stub_density
-}
-puts [format "place: flow table edge strips at %.2f and %.2f um kept at %d%%" \
-  [expr {double($table_x0) / $dbu}] [expr {double($table_x1) / $dbu}] $stub_density]
+set strip [odb::dbBlockage_create $block [expr {$table_x0 - $stub_width}] $table_y0 \
+  [expr {$table_x1 + $stub_width}] $table_y1]
+$strip setSoft
+$strip setMaxDensity $stub_density
+puts [format "place: flow table rows %.2f .. %.2f um kept at %d%%" \
+  [expr {double($table_x0 - $stub_width) / $dbu}] [expr {double($table_x1 + $stub_width) / $dbu}] $stub_density]
