@@ -6,7 +6,8 @@ The plan was reviewed before design work began, by reading the requirements and 
 concrete cases through them. Each row gives the failing case, its severity, the fix taken or the reason for none,
 and the bench run or flow run that shows it. The status names the clean-checkout sign-off run of commit
 6383b29 (RTL of commit 16ca3e0, layout of run 009), in which all nine bench runs, the gate-level runs and the
-timing of both modes at SS, TT and FF passed.
+timing of both modes at SS, TT and FF passed. The rows of the release 1.1 review name the clean-checkout sign-off run of commit 8b745b9
+(layout of run 011), which gave SIGNOFF PASS.
 
 First review
 ============
@@ -199,3 +200,51 @@ their counterexamples are described in the model checking notes.
      - serious
      - All five are in the design, and each variant without one is a model self-test that must fail.
      - model run ``pipeline`` and ``make -C model selftest``, ``test=counters``, ``test=replace``, passes
+
+Release 1.1 review
+==================
+
+The clock gating of release 1.1 was reviewed in the same way, from the requirements, the plan's section on
+release 1.1 and the 1.0 specification and interface notes. The cases worked through were the gated stages in
+operation, each reset alone, init, ring operations meeting lookups, the two-clock register files, shift and
+func, insertion, skew, and enable setup and hold. No serious fault was shown, and the power and insertion
+budgets were recomputed and hold. The 1.0 sign-off review added the last two rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CG-1
+     - The 1.0 core is 64,670 um2 at 62%. Kept for the gated netlist, whose cells are 837 um2 smaller after
+       synthesis, the core would start at 60.8%, below the requirements' 62%.
+     - minor
+     - The outline is derived again from the gated netlist by the 1.0 rule, with the macros and pins on the same
+       sides and in the same order. The core is 356.40 x 178.20 um and the die 65,839 um2, against 67,020 um2.
+     - floorplan check on run 011 (62.0%), ``die_area_um2`` goal in the sign-off run of 8b745b9 (65,839 um2)
+   * - CG-2
+     - The FIFO read decision is made late in the issue logic at the centre, and its gates stand at the FIFOs on
+       the west and east edges, where the clock arrives earlier than at the registers. No slack on that input was
+       recorded.
+     - open
+     - Timed at placement and after routing, with a class of its own in the path class report. The enable comes
+       from registers and meets setup with +131.1 ps at SS and hold with +155.8 ps at FF in run 011, so the read
+       clocks are gated and no earlier enable is needed.
+     - ``make report-paths`` on runs 010 and 011 (fifo read gate enables)
+   * - CG-3
+     - The workload runs 32 flows in slots 0 to 31, so three of the four interval banks and one counter macro per
+       tap see only the init writes, and the power and drop figures rest on that load.
+     - minor
+     - The locked testbench stays as it is. The integration notes say what load the power and drop figures
+       rest on, and that a spread of flows over every bank draws more.
+     - the power section of the integration notes
+   * - CG-4
+     - The bench took 39.9 s on a loaded machine against its 40 s budget in 1.0.
+     - minor
+     - Every sign-off record gives the bench time. A run over the budget is listed as a miss, and no run is
+       dropped or shortened to meet it.
+     - ``rtl_simulation_s`` in each sign-off record (19.7 s in the sign-off of 8b745b9)

@@ -21,6 +21,62 @@ gave the same figures elsewhere and SIGNOFF PASS, so the block is signed off.
 The picture shows the run 009 layout with the macros labelled and the standard cells coloured by unit. It is
 drawn by ``make unit-picture``.
 
+Release 1.1
+===========
+
+Release 1.1 gates the clocks of the macros and of the register groups. The function, the ports, their order
+and sides, the modes and the constraints are those of 1.0, so the chip's RTL, testbench and port budgets stay as
+they are. What changes for the chip:
+
+- A new outline and LEF. The outline is derived again from the gated netlist by the 1.0 rule, so the die is
+  360.72 x 182.52 um (65,839 um2, against 67,020 um2) and the core 356.40 x 178.20 um. Every pin keeps its edge
+  and its order, but the positions move with the smaller edges. The clock pins stand at x 208.67 um
+  (``core_clk``, south), y 133.40 um (``tapa_clk``, west, and ``tapb_clk``, east), x 187.69 um (``ring_clk``,
+  north) and x 175.60 um (``scan_clk``, north). Every hand-off view is written again from the 1.1 layout.
+- Clock gates inside the block. 883 integrated clock gates (116 in the netlist and 767 copies that the layout
+  flow adds so that each drives at most 12 flops) stand in the trees, with 7,147 of the 9,181 core registers,
+  every macro clock pin and 80 ring registers behind them. Their test enable is ``scan_en``, so scan shift is
+  unchanged, and ``scan_en`` must stay low in functional operation as in 1.0.
+- Later clock roots. The gate adds a stage to the trees, so the insertion to the block's registers and macro
+  pins rises (run 011, from the clock tree check):
+
+  ==========  ==========================  ==========================
+  clock       1.0, run 009 (SS, TT, FF)   1.1, run 011 (SS, TT, FF)
+  ==========  ==========================  ==========================
+  core_clk    311.2, 241.4, 204.4 ps      362.6, 277.0, 230.0 ps
+  tapa_clk    156.5, 118.8, 98.4 ps       246.2, 189.8, 159.3 ps
+  tapb_clk    163.8, 123.5, 101.7 ps      225.2, 173.1, 145.2 ps
+  ==========  ==========================  ==========================
+
+  The chip balances its own registers on each root to these insertions. Skew inside the block is 46.0 ps on
+  ``core_clk`` at SS (31.9 ps in 1.0), and 22.3 ps or less on the tap clocks, within the 50 ps that the block
+  is built to. Sign-off reads the port registers of every clock within 3.4 ps of their mean at SS.
+- Lower power and drop. Sign-off reads 139.4 mW on the workload run at TT (273.6 mW in 1.0) and a static drop
+  of 0.93% on VDD and 1.34% on VSS (2.75% and 2.02%). The flow's own analysis, with its default activity at
+  SS, reads 2.59% and 2.48% (3.02% and 2.98%). The M9 supply stripes keep their pitch and width, and their
+  positions move with the outline.
+
+Power
+-----
+
+Sign-off's power check on the workload run, by group (clean-checkout run of commit 8b745b9, run 011):
+
+.. include:: power_groups.rst
+
+The macro views charge clock-pin energy on every rising edge, so the gates remove most of the macros' Liberty
+power (179.4 mW in 1.0, 56.4 mW in 1.1). Real macros draw little clock power while disabled, so on silicon
+macros the saving would be smaller. The 54.4 mW of estimates are the requirements' per-macro figures, which
+sign-off adds whatever the activity.
+
+The figures rest on the workload run of the testbench, which keeps 32 flows in slots 0 to 31. Those slots use
+bank 0 of the interval macros and one counter macro per tap, whose enables are high about 62% of the time, and
+the flow-table ways, while the other banks and counter macros see about 3%, mostly the init writes. A
+workload spread over every bank enables those macros as often as bank 0, and its power and drop are higher.
+
+
+The rest of these notes give the figures of 1.0 (run 009) wherever this section does not restate them.
+
+
 Pins
 ====
 

@@ -674,6 +674,130 @@ The ring bridge uses the toggle-and-compare strobe of Kemnitz, Entwurf digitaler
 synchronization) in each direction. The request and response registers stay unchanged from the toggle flip until
 the other side has taken them. ``scan_mode`` is static within a mode.
 
+Clock gating
+============
+
+Release 1.1 gates the clocks of the macros and of the register groups that load on one condition. Every gate is
+``tlc_clock_gate``, which instantiates the kit's integrated clock gate (``ICGx1_ASAP7_75t_R``) as a cell, so
+that RTL and gate-level simulation agree. Its latch takes the enable while the clock is low and its AND passes
+the next high phase. The test enable is ``scan_en``, so every gated branch runs in ``shift``. The function,
+the ports and the cycle timing of 1.0 are unchanged.
+
+Macros
+------
+
+Each macro clock pin has a gate of its own inside the memory wrapper, enabled by the access that the macro takes
+on that edge. A wrapper sees every access, so init's writes, ring loads, counter reads and clears are all
+included. The macro models hold their contents and read data on an edge without enable, so the gate changes
+nothing at their outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - gates
+     - enable
+   * - interval SRAM (``fakeram_256x128``)
+     - 16
+     - one each
+     - init, or a list read or write on that bank
+   * - counter SRAM (``fakeram_256x128``)
+     - 4
+     - one each
+     - init, or a counter read or write on that macro
+   * - flow-table way (``fakeram7_128x64``)
+     - 8
+     - one each
+     - init, a lookup, or a ring write of that way
+   * - high-water file (``fakeregfile_128x64``)
+     - 4
+     - write port and read port
+     - the port's enable
+   * - tap FIFO part (``fakeregfile_64x64``)
+     - 6
+     - write port (tap clock) and read port (core clock)
+     - the port's enable
+
+Register groups
+---------------
+
+A group of at least eight flops that loads on one condition has a gate, so that one gate replaces at least eight
+enable multiplexers. Behind its gate a register takes its new value on every gated edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - flops
+     - enables
+   * - tap engine (each)
+     - 13 (12 in engine B)
+     - 2,077 in engine A, 2,035 in engine B
+     - the stage's op (descriptor words of stages 6 and 8, class, events, counter reads), the list and counter
+       write strobes, the list stage valid bits and the mark write
+   * - event queue
+     - 19
+     - 2,208
+     - push and the entry's write select for each of the 16 entries, the pointers, the skid register
+   * - flow overflow table
+     - 9
+     - 631
+     - the write strobe and each entry's write select
+   * - ring bridge
+     - 2
+     - 153
+     - request capture, response
+   * - register block
+     - 2
+     - 66
+     - a miss while not saturated, a clear, or reset
+   * - ring node
+     - 10
+     - 80
+     - the opcode and each payload byte while it is received
+   * - init sequencer
+     - 1
+     - 9
+     - active, or reset
+
+These stay ungated: synchronizers and reset synchronizers, the clock muxes, the ring node's serial shift
+register, the lockup latches, registers that load on every edge (the lookup stages, the flow table's write
+path, the tap FIFO stage registers), groups under eight flops, and the event output register, whose enable
+follows ``evt_tready``, a late input.
+
+Resets
+------
+
+The registers reset synchronously. A gated group that resets takes its reset into the gate's enable (enable =
+load or reset) and keeps its reset branch behind the gate, so that every gated group holds its reset value when
+any reset ends. The four-state reset check shows no gate enable unknown after reset.
+
+Enable timing
+-------------
+
+The gate samples its enable while its clock is low, so the enable must be stable before the rising edge at the
+gate, which comes earlier than at the flops behind it by the gate's delay and its branch. Every enable comes from
+a register or a few gates behind one. The gate's setup is timed at SS with the core clock's 25 ps of uncertainty
+and keeps the 10 ps margin of the other paths, and its hold at FF.
+
+The FIFO read decision is the late one (review finding CG-2): ``read`` is made in the issue logic at the centre
+and crosses to the FIFOs at the west and east edges. It comes from the issue logic's registers, and timed at
+placement and after routing its gate meets setup with more than 100 ps, so the read ports are gated. In run
+011 the FIFO read gate enables meet setup by +131.1 ps at SS and hold by +155.8 ps at FF, and the worst of all
+883 gate enables by +93.6 ps and +58.4 ps.
+
+Gates in the trees
+------------------
+
+The gates are part of the clock trees. A macro's gate stands beside its clock pin. A register group's gate is
+copied before the scan chains are stitched, so that each copy drives a cluster of at most 12 flops from their
+centre, one level above its sinks, and the chains keep each copy's flops together. A group spread over its unit
+otherwise needed three levels and 100 ps of tree below its gate at SS, which took the core clock's insertion
+over 380 ps. Hold repair may use the kit's HB delay cells, which give about twice the delay of a buffer for the
+area.
+
 Floorplan
 =========
 
@@ -724,6 +848,11 @@ At RTL freeze the planned size is corrected to the measured count. Synthesis of 
 cells, and run 003 holds 55,134 after layout, with the 38 macros. The floorplan step sizes the core from the
 synthesized netlist by the rule above, so the frozen outline is a core of 359.64 x 179.82 um (64,670 um2) in a
 die of 363.96 x 184.14 um (67,020 um2), the specification's outline limit.
+
+Release 1.1 derives the outline again from the gated netlist by the same rule, with the macros and pins on the
+same sides and in the same order (review finding CG-1). Synthesis of commit 857987a gives 36,770 cells and
+5,838.2 um2, against 6,675.7 um2 in 1.0, so the core is 356.40 x 178.20 um (63,510 um2) in a die of 360.72 x
+182.52 um (65,839 um2), which starts at 62.0%. Kept at the 1.0 outline, the gated netlist would start at 60.8%.
 
 Placement from the data flow
 ----------------------------
@@ -876,6 +1005,8 @@ Clock trees
   corner, so that a fresh extraction and a rebuild stay inside the limit. The clock tree check holds each corner
   to 50 ps.
 - No SRAM or FIFO clock pin leads the register mean of its clock by more than 30 ps at SS, as derived below.
+- In release 1.1 the clock gates are part of the trees, and every sink behind a gate counts in the insertion
+  and the skew. Run 011 has 362.6 ps of insertion and 46.0 ps of skew on ``core_clk`` at SS.
 
 Macro clock lead
 ----------------
@@ -953,6 +1084,54 @@ comes out moves with the placement by up to 10 ps either way for the same reques
 the core clock's macro pins lay from 18.8 ps ahead of the register mean to 4.6 ps after it at SS. In run 009,
 the final route, they lie 6.3 to 22.2 ps ahead, and the tap FIFOs' write clock pins 15.9 to 20.0 ps ahead.
 
+In release 1.1 each macro clock pin stands behind its gate, and the tree builds the same requests at the gate's
+input. We derived the lead again from the routed paths of run 011, the 1.1 layout (``make report-paths``, SS in
+func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - slack (ps)
+     - lead on the path (ps)
+     - slack without lead (ps)
+   * - interval read data to registers
+     - setup, SS
+     - +20.3
+     - 16.3
+     - +4.0
+   * - flow table inputs
+     - setup, SS
+     - +49.3
+     - 15.9
+     - +65.2
+   * - interval inputs
+     - setup, SS
+     - +87.4
+     - 28.2
+     - +115.6
+   * - counter inputs
+     - setup, SS
+     - +93.4
+     - 13.7
+     - +107.1
+   * - FIFO read inputs
+     - setup, SS
+     - +130.2
+     - 17.6
+     - +147.8
+   * - read data of every group to registers
+     - hold, FF
+     - +152.9 or more
+     -
+     -
+
+The conclusion of 1.0 holds: only the interval read data needs lead, the setup repair's 15 ps margin holds it
+without relying on the lead, and every other class keeps 65 ps or more without it. The requests stay at 26 and
+20 ps, and in run 011 the core macro pins lie 3.7 to 26.4 ps ahead of the register mean at SS, inside the 30 ps
+bound, and the tap FIFO write pins 16.9 to 19.4 ps ahead.
+
 Margins
 -------
 
@@ -1008,6 +1187,13 @@ commit 6383b29). It holds 3,509 hold buffers and no delay cells, 3.59% of the st
   where the functional D pins of synchronizers and held words are timed across trees of unequal latency.
 - Two buffers on a scan enable pin are timed in neither mode, because both hold ``scan_en`` constant.
 
+In release 1.1 (run 011, timed on the sign-off extraction of the clean-checkout run of commit 8b745b9) the
+hold repair may use the kit's HB delay cells. The layout holds 4,464 hold buffers and 1,025 delay cells, 4.37%
+of the standard-cell area, nearly all set at FF. Scan chains and lockup latches take 2,208 of them (1.64%), the
+macro inputs 759 (0.59%), crossings 363 and other paths 2,148, most of these on the tap input registers as in
+1.0. The clock gate enables take 8, because an enable comes from a register and the gate's clock leads the
+flops behind it. The worst hold is +16.4 ps in func and +15.1 ps in shift at FF.
+
 Scan
 ----
 
@@ -1025,4 +1211,5 @@ Open points
   flow sets have at least one. The overflow table takes up to eight flows that the ways cannot hold. We have not
   computed how often a set leaves more than eight flows without a way entry. The host reports any flow that it
   cannot place.
-- The cell area, the timing budgets and the power figures above are estimates until synthesis and placement.
+- The macro views are typical only, so every macro path figure and the macro power are estimates. The cell
+  area, timing and power figures of the layout runs replace the planning estimates above.

@@ -18,6 +18,8 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 007    16ca3e0, scan    final      +34.8 ps    0          +12.9 ps  128 (0)   0           8,431 um2
 008    16ca3e0, scan    final      +38.0 ps    0          +15.3 ps  49 (0)    0           8,476 um2
 009    16ca3e0, scan    final      +30.9 ps    0          +15.0 ps  42 (0)    0           8,364 um2
+010    857987a, scan    final      +23.0 ps    0          +16.0 ps  369 (0)   0           7,761 um2
+011    32f63c0, scan    final      +20.3 ps    0          +14.2 ps  118 (0)   0           7,843 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 In run 001 the only failing setup endpoint of the core clock is a scan shift
@@ -40,6 +42,12 @@ trials of its record. Run 008 is the flow of commit 4e5938b, with the band at
 20%. Run 009 adds the scan output buffers at their ports (commit 6814bc6) and
 is the final route. Both passed the own checks, the flow gate and equivalence.
 
+Run 010 is the first layout of release 1.1, on the gated netlist of commit 857987a with a new outline derived
+from it. Its record lists the nine trials that took the gated layout under the cell area, insertion, hold and
+drop targets. Its setup and hold are those of the path class report at SS and of the hold-buffer check at FF.
+Run 011 is the final route of release 1.1, which the clean-checkout sign-off of commit 8b745b9 rebuilt byte
+for byte.
+
 Sign-off runs
 -------------
 
@@ -48,7 +56,8 @@ record                  layout       verdict                                    
 ======================  ===========  ==============================================  =====================
 ``signoff-003.rst``     run 003      FAIL: mutants and electrical, structure open    ``signoff.csv`` then
 ``signoff-004.rst``     run 005      FAIL: stale structure row, slew open            not recorded
-``signoff-009.rst``     run 009      FAIL at 6383b29 on record, PASS at 1096b7a      ``signoff.csv`` now
+``signoff-009.rst``     run 009      FAIL at 6383b29 on record, PASS at 1096b7a      ``signoff.csv`` (1.0)
+``signoff-011.rst``     run 011      PASS at 8b745b9, release bars at d30d861        ``signoff.csv`` now
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.
