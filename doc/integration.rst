@@ -33,6 +33,8 @@ they are. What changes for the chip:
   and its order, but the positions move with the smaller edges. The clock pins stand at x 208.67 um
   (``core_clk``, south), y 133.40 um (``tapa_clk``, west, and ``tapb_clk``, east), x 187.69 um (``ring_clk``,
   north) and x 175.60 um (``scan_clk``, north). Every hand-off view is written again from the 1.1 layout.
+  ``make views`` on run 011 passed every step of the read-back below, with the Liberty views' port figures
+  within 0.6 ps of the block's at every corner.
 - Clock gates inside the block. 883 integrated clock gates (116 in the netlist and 767 copies that the layout
   flow adds so that each drives at most 12 flops) stand in the trees, with 7,147 of the 9,181 core registers,
   every macro clock pin and 80 ring registers behind them. Their test enable is ``scan_en``, so scan shift is
