@@ -87,7 +87,7 @@ signoff: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-macro-clock-selftest
+selftest: check-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-macro-clock-selftest gate-copies-selftest
 
 clean:
 	rm -rf $(BUILD)/*
