@@ -42,3 +42,9 @@ The flow's own drop analysis reads 2.59% on VDD and 2.48% on VSS at SS. The glob
 over the derated capacity (369 in run 010), listed in ``signoff/pending``, and detailed routing ended with no
 violation. The flow's final report gives 7,842.7 um2 of cells and sign-off 7,873.7 um2, since the two counts take in
 different cell classes.
+
+On the same layout in a worktree: the flow gate passed (``FLOW GATE PASS``, hold in shift at FF +11.9 ps in
+its own timing), the early sign-off on the placed design passed its five checks, ``make views`` wrote every
+view and read it back (``VIEWS CHECK PASS``, Liberty port figures within 0.6 ps of the block's), and ``make
+equiv`` proved the routed netlist equivalent to the RTL once the 767 gate copies were taken back onto their
+gates. Before that step, six jobs of the equivalence tool gave no answer (``tools/README.rst``).
