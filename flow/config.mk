@@ -73,8 +73,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
 # CLOCK TREE
-# SLVT buffers keep the core clock's routed insertion near 310 ps at SS (311.2 ps
-# in run 009), and add under 1% to the SLVT share of the cells.
+# SLVT buffers keep the core clock's routed insertion under the 380 ps limit at SS
+# (311.2 ps in run 009, 362.6 ps with the clock gates of run 011), and add under
+# 1% to the SLVT share of the cells.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # Repair after the tree runs in the hook, behind a second reading of the
 # constraints, so that port delays follow the built tree.
