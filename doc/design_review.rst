@@ -7,7 +7,7 @@ concrete cases through them. Each row gives the failing case, its severity, the 
 and the bench run or flow run that shows it. The status names the clean-checkout sign-off run of commit
 6383b29 (RTL of commit 16ca3e0, layout of run 009), in which all nine bench runs, the gate-level runs and the
 timing of both modes at SS, TT and FF passed. The rows of the release 1.1 review name the clean-checkout sign-off run of commit 8b745b9
-(layout of run 011), which gave SIGNOFF PASS.
+(layout of run 011), which gave SIGNOFF PASS, and whose release bars passed too.
 
 First review
 ============

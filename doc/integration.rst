@@ -24,7 +24,8 @@ drawn by ``make unit-picture``.
 Release 1.1
 ===========
 
-Release 1.1 gates the clocks of the macros and of the register groups. The function, the ports, their order
+Release 1.1, signed off and released from the clean-checkout sign-off of commit 8b745b9 (layout run 011), gates
+the clocks of the macros and of the register groups. The function, the ports, their order
 and sides, the modes and the constraints are those of 1.0, so the chip's RTL, testbench and port budgets stay as
 they are. What changes for the chip:
 

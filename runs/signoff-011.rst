@@ -57,6 +57,14 @@ shift  TT      +4,626.4 ps   +27.1 ps
 shift  FF      +4,688.2 ps   +15.1 ps
 =====  ======  ============  ===========
 
+Release bars
+------------
+
+``signoff run signoff/whitethroat.toml -D build=build -j 4 --release`` ran on the same build from commit
+d30d861, which adds the generated reports and the recorded figures to 8b745b9::
+
+   SIGNOFF PASS whitethroat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Power on the workload run
 -------------------------
 
