@@ -3,17 +3,24 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-CONFIG  := signoff/whitethroat.toml
-BUILD   := build
+# LEVELS
+# Each level is a setting of the one flow and set of checks, in levels/.
+LEVELS  = whitethroat whitethroat_i2
+LEVEL  ?= whitethroat
+include levels/$(LEVEL).mk
+CONFIG  = signoff/$(LEVEL).toml
+BUILD_ROOT ?= build
+BUILD   = $(BUILD_ROOT)/$(LEVEL)
 THREADS ?= 4
 
 include scripts/stamps.mk
 include $(filter-out scripts/stamps.mk,$(wildcard tools/*.mk scripts/*.mk))
 
-.PHONY: help lock bench mutants model test ci-bench early signoff own-checks selftest clean
+.PHONY: help lock bench mutants model test test-level ci-bench early signoff signoff-level own-checks selftest clean
 
 help:
-	@echo "make test      CI: bench, flow through detailed routing, early sign-off, flow gate, equivalence, floorplan"
+	@echo "LEVEL=whitethroat (default) or LEVEL=whitethroat_i2 selects the level of every target but test and signoff"
+	@echo "make test      CI at every level: bench, flow through detailed routing, early sign-off, flow gate, equivalence, floorplan"
 	@echo "make bench     testbench on the RTL (sign-off command, lock, design and bench)"
 	@echo "make model     model checking of the range protocol and the engine pipeline"
 	@echo "make synth     synthesis at the slow corner"
@@ -21,7 +28,8 @@ help:
 	@echo "make route     flow through detailed routing"
 	@echo "make final     GDS and final reports"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
-	@echo "make signoff   full sign-off, the project's own checks and the hold-buffer report"
+	@echo "make signoff   full sign-off, the project's own checks and the hold-buffer report, at every level"
+	@echo "make signoff-level  the same at one level"
 	@echo "make power-report  the power table by group in doc/ from the sign-off run"
 	@echo "make hold-report  the per-corner hold-buffer report in doc/ from the routed layout"
 	@echo "make unit-picture  the layout picture by unit in doc/"
@@ -60,24 +68,35 @@ early:
 
 test:
 	@failed=""; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level test-level || failed="$$failed $$level"; done; \
+	if test -z "$$failed"; then echo "CI PASS: $(LEVELS)"; else echo "CI FAIL:$$failed"; exit 1; fi
+
+test-level:
+	@failed=""; \
 	$(MAKE) ci-bench || failed="$$failed ci-bench"; \
 	if $(MAKE) route; then \
 	  for step in $(CI_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	else \
 	  failed="$$failed route (and $(CI_STEPS) not run)"; \
 	fi; \
-	if test -z "$$failed"; then echo "CI PASS"; else echo "CI FAIL:$$failed"; exit 1; fi
+	if test -z "$$failed"; then echo "CI LEVEL PASS: $(LEVEL)"; else echo "CI LEVEL FAIL: $(LEVEL):$$failed"; exit 1; fi
 
 # SIGN-OFF
-# The whole command, then the targets it does not measure.
+# Every level in turn, each with the whole command and then the targets that
+# it does not measure.
 own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-macro-clock
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
-SIGNOFF_OUT = $(BUILD)/signoff/whitethroat
+SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; done; \
+	exit $$status
+
+signoff-level: final
 	status=0; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -2,11 +2,14 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # DESIGN
+# The make call names the level, whitethroat or whitethroat_i2.
+LEVEL ?= whitethroat
+include $(PROJECT_DIR)/levels/$(LEVEL).mk
 export PLATFORM = asap7
-export DESIGN_NAME = whitethroat
-export DESIGN_NICKNAME = whitethroat
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/whitethroat.v
-export SDC_FILE ?= $(PROJECT_DIR)/build/synth/whitethroat.sdc
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL).v
+export SDC_FILE ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL).sdc
 
 # The clock-tree hook reads the constraints again once the tree is built,
 # when the flow no longer exports SDC_FILE.
@@ -45,7 +48,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(LEVEL_MACRO_PLACEMENT)
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 # The halo keeps rows 1.08 um from every macro. The macro placer, which
 # finds every macro fixed, would otherwise keep cells a further 10 um off

@@ -4,8 +4,8 @@
 # call sees the flow's newest output.
 CHECK_DIR = $(BUILD)/checks
 CHECK_FLOW = $(BUILD)/flow
-CHECK_FLOW_LOGS = $(CHECK_FLOW)/logs/asap7/whitethroat/base
-CHECK_FLOW_RESULTS = $(CHECK_FLOW)/results/asap7/whitethroat/base
+CHECK_FLOW_LOGS = $(CHECK_FLOW)/logs/asap7/$(LEVEL)/base
+CHECK_FLOW_RESULTS = $(CHECK_FLOW)/results/asap7/$(LEVEL)/base
 CHECK_CORNERS = slow typical fast
 CHECK_MODES = func shift
 
@@ -69,7 +69,7 @@ check-floorplan:
 # SCAN SHIFT THROUGH EVERY CHAIN
 CHECK_NETLIST = $(CHECK_FLOW)/final.v
 CHECK_CHAINS = $(CHECK_FLOW)/scan_chains.txt
-check_scan = FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(THREADS)
+check_scan = FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(THREADS) --top $(LEVEL)
 
 check-scan:
 	$(check_scan) --work $(CHECK_DIR)/scan

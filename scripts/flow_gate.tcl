@@ -1,5 +1,5 @@
 set failures {}
-set design whitethroat
+set design [expr {[info exists ::env(FLOW_GATE_DESIGN)] ? $::env(FLOW_GATE_DESIGN) : "whitethroat"}]
 
 # A check that cannot run ends the gate with status 2.
 proc gate_error {message} {

@@ -4,7 +4,7 @@
 # of SS.spef, TT.spef and FF.spef (the sign-off command's extraction) in
 # place of the flow's. HOLD_REPORT_LAYOUT says where the layout came from.
 HOLD_REPORT_DIR = $(BUILD)/checks/hold_report
-HOLD_REPORT_DOC = doc/hold_buffers.rst
+HOLD_REPORT_DOC = doc/hold_buffers$(LEVEL_DOC_SUFFIX).rst
 HOLD_REPORT_CROSSINGS = crossings/crossings.tsv
 HOLD_REPORT_LIMIT = 6.0
 HOLD_REPORT_PARASITICS ?=
@@ -34,7 +34,7 @@ hold-report-sessions:
 hold-report: hold-report-sessions
 	python3 scripts/hold_report.py report --sessions $(HOLD_REPORT_DIR) --out $(HOLD_REPORT_DOC) \
 	  --limit $(HOLD_REPORT_LIMIT) --crossings $(HOLD_REPORT_CROSSINGS) --layout "$(HOLD_REPORT_LAYOUT)" \
-	  --build $(BUILD)
+	  --build $(BUILD) --design $(LEVEL)
 
 # The report on damaged copies of the session records, and one session on a
 # crossings list with a line cut short.

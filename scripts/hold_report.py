@@ -207,7 +207,7 @@ def session_label(key):
 
 
 # DOCUMENT
-def write_document(path, sessions, assigned, limit, commit, layout, crossings, build):
+def write_document(path, sessions, assigned, limit, commit, layout, crossings, build, design):
     first = sessions[SESSIONS[0]]
     cell_count, cell_area = first["cells"]
     hold_count, hold_area = first["hold"]
@@ -223,7 +223,7 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings, b
     out.append("Hold buffers by corner")
     out.append("======================")
     out.append("")
-    out.append(f"The routed ``whitethroat`` layout holds {hold_count:,} hold buffers and {delay_count:,} "
+    out.append(f"The routed ``{design}`` layout holds {hold_count:,} hold buffers and {delay_count:,} "
                f"delay cells, {total_area:.1f} um2 of {cell_area:,.1f} um2 of standard cells "
                f"({share:.2f}%), against the specification's budget of {limit:.0f}% at every corner. "
                "The hold buffers are the cells that the hold repair names hold<n>, and the delay cells "
@@ -400,7 +400,7 @@ def report(arguments):
     assigned = assign(sessions)
     commit = (arguments.commit, []) if arguments.commit else git_commit(arguments.root)
     share = write_document(arguments.out, sessions, assigned, arguments.limit, commit, arguments.layout,
-                           arguments.crossings, arguments.build)
+                           arguments.crossings, arguments.build, arguments.design)
     if share > arguments.limit:
         print(f"HOLD REPORT FAIL: hold buffers and delay cells take {share:.2f}% of standard-cell area, "
               f"over {arguments.limit:.1f}% ({arguments.out})")
@@ -508,6 +508,7 @@ def main():
             command.add_argument("--crossings", required=True)
             command.add_argument("--commit", default="")
             command.add_argument("--build", default="")
+            command.add_argument("--design", default="whitethroat")
         else:
             command.add_argument("--work", required=True)
     arguments = parser.parse_args()

@@ -2,7 +2,7 @@
 # The newest layout with every macro and standard cell in the colour of its
 # unit, as doc/layout_units.png. UNIT_PICTURE_CAPTION names the run.
 UNIT_PICTURE_DEF = $(firstword $(wildcard $(BUILD)/flow/final.def $(BUILD)/flow/route.def $(BUILD)/flow/cts.def $(BUILD)/flow/place.def))
-UNIT_PICTURE_PNG ?= doc/layout_units.png
+UNIT_PICTURE_PNG ?= doc/layout_units$(LEVEL_DOC_SUFFIX).png
 UNIT_PICTURE_CAPTION ?= $(notdir $(UNIT_PICTURE_DEF))
 
 .PHONY: unit-picture

@@ -1,14 +1,14 @@
 # POWER BY GROUP
 # The sign-off power check's instance table, summed by group into a table of
 # the documents, with the macro estimates that sign-off adds to it.
-POWER_REPORT_OUT ?= $(BUILD)/signoff/whitethroat
-POWER_REPORT_DOC = doc/power_groups.rst
+POWER_REPORT_OUT ?= $(BUILD)/signoff/$(LEVEL)
+POWER_REPORT_DOC = doc/power_groups$(LEVEL_DOC_SUFFIX).rst
 
 .PHONY: power-report power-report-selftest
 
 power-report:
 	python3 scripts/power_groups.py --instances $(POWER_REPORT_OUT)/power/instances.tsv \
-	  --report $(POWER_REPORT_OUT)/report.json --out $(POWER_REPORT_DOC)
+	  --report $(POWER_REPORT_OUT)/report.json --out $(POWER_REPORT_DOC) --macros $(LEVEL_MACROS)
 
 # A tap cell that draws power stands for a table the script has misread.
 power-report-selftest:

@@ -1,4 +1,8 @@
 // Scan shift testbench: flushes a known stream through every chain of the stitched netlist.
+`ifndef TLC_TOP
+`define TLC_TOP whitethroat
+`endif
+
 `timescale 1ns / 1ps
 
 // Tally of the clock gate models (scan_shift_cells.v), which count themselves and their rising clock edges.
@@ -58,7 +62,7 @@ module scan_shift_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  whitethroat dut (.*);
+  `TLC_TOP dut (.*);
 
   // CHAIN DESCRIPTION
   int flops [CHAINS];

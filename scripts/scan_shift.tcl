@@ -8,6 +8,7 @@ set models [glob -nocomplain [file join $root macros *.sv]]
 set seed 1
 set selftest 0
 set threads 4
+set top whitethroat
 
 set arguments $argv
 while {[llength $arguments] > 0} {
@@ -17,10 +18,10 @@ while {[llength $arguments] > 0} {
       set selftest 1
       continue
     }
-    --netlist - --chains - --work - --models - --seed - --threads {}
+    --netlist - --chains - --work - --models - --seed - --threads - --top {}
     default {
       puts stderr "scan_shift: unknown option $option"
-      puts stderr "options: --netlist FILE --chains FILE --work DIR --models FILES --seed N --threads N --selftest"
+      puts stderr "options: --netlist FILE --chains FILE --work DIR --models FILES --seed N --threads N --top NAME --selftest"
       exit 2
     }
   }
@@ -36,6 +37,7 @@ while {[llength $arguments] > 0} {
     --models { set models [lmap model $value {file normalize $model}] }
     --seed { set seed $value }
     --threads { set threads $value }
+    --top { set top $value }
   }
 }
 
@@ -198,7 +200,7 @@ proc simulate {label netlist_file} {
   file mkdir $build
   set tb [file join [file dirname [info script]] scan_shift.sv]
   set command [list verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique -O1 --top-module scan_shift_tb \
+    --x-initial unique --x-assign unique -O1 --top-module scan_shift_tb -DTLC_TOP=$top \
     --Mdir [file join $build obj] $tb $netlist_file $cells {*}$models]
   puts "scan_shift: building $label"
   if {[catch {exec {*}$command >& [file join $build build.log]}]} {

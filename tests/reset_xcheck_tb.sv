@@ -1,4 +1,8 @@
 // Four-state check that every control output is known and idle after the resets, from all-X registers and memories.
+`ifndef TLC_TOP
+`define TLC_TOP whitethroat
+`endif
+
 module reset_xcheck_tb;
 
   timeunit 1ns;
@@ -41,7 +45,7 @@ module reset_xcheck_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  whitethroat dut (.*);
+  `TLC_TOP dut (.*);
 
   // CLOCKS
   // Each clock starts at a random phase, so the seed moves the releases against the edges.
