@@ -13,14 +13,14 @@ SIM_CELL_MODELS = $(wildcard $(SIM_CELL_DIR)/asap7sc7p5t_SEQ_RVT_*.v)
 # The simulator starts every register and memory at X by default.
 RESET_XCHECK_DIR = $(BUILD)/checks/reset_xcheck
 RESET_XCHECK_SEED ?= 1
-RESET_XCHECK_SOURCES = $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))') \
+RESET_XCHECK_SOURCES = $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("$(LEVEL_DESIGN)"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))') \
   $(sort $(wildcard macros/*.sv)) tests/reset_xcheck_gates.sv tests/reset_xcheck_tb.sv
 
-# The 48 macro clock pins have a gate each, so fewer gates means the watch
-# lost its binding.
-RESET_XCHECK_MIN_GATES = 48
+# Every clock gate of the level's RTL is watched, so another count means the
+# watch lost its binding or the simulation holds another level.
+RESET_XCHECK_GATES = $(LEVEL_CLOCK_GATES)
 reset_xcheck_gates = gates=$$(sed -n 's/^reset_xcheck: clock gate enables: \([0-9]*\) gates.*/\1/p' $(1)); \
-  test -n "$$gates" && test $$gates -ge $(RESET_XCHECK_MIN_GATES)
+  test -n "$$gates" && test $$gates -eq $(RESET_XCHECK_GATES)
 
 .PHONY: check-reset-x check-reset-x-selftest check-reset-x-gate-selftest
 
@@ -28,11 +28,11 @@ check-reset-x:
 	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
-	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) \
+	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) --seed $(RESET_XCHECK_SEED) \
 	  > $(RESET_XCHECK_DIR)/reset_xcheck.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/reset_xcheck.log; \
 	$(call reset_xcheck_gates,$(RESET_XCHECK_DIR)/reset_xcheck.log) \
-	  || { echo "RESET XCHECK FAIL: $${gates:-no} clock gates watched, at least $(RESET_XCHECK_MIN_GATES) expected"; exit 1; }; \
+	  || { echo "RESET XCHECK FAIL: $${gates:-no} clock gates watched, $(RESET_XCHECK_GATES) expected"; exit 1; }; \
 	test $$status -eq 0 && grep -q '^RESET XCHECK PASS' $(RESET_XCHECK_DIR)/reset_xcheck.log
 
 # With the core reset held released, evt_tvalid must show as unknown.
@@ -40,7 +40,7 @@ check-reset-x-selftest:
 	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
-	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) +skip_reset=core \
+	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) --seed $(RESET_XCHECK_SEED) +skip_reset=core \
 	  > $(RESET_XCHECK_DIR)/selftest.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/selftest.log; \
 	if test $$status -ne 0 && grep -q 'evt_tvalid is unknown' $(RESET_XCHECK_DIR)/selftest.log \
@@ -57,13 +57,13 @@ RESET_XCHECK_SELFTEST = $(RESET_XCHECK_DIR)/selftest_gate
 check-reset-x-gate-selftest:
 	rm -rf $(RESET_XCHECK_SELFTEST)
 	mkdir -p $(RESET_XCHECK_SELFTEST)/rtl
-	cp rtl/*.sv $(RESET_XCHECK_SELFTEST)/rtl/
+	cp -r rtl/. $(RESET_XCHECK_SELFTEST)/rtl/
 	sed -i '/u_gate/,/gated_clk/s/(enable)/(1'"'"'bx)/' $(RESET_XCHECK_SELFTEST)/rtl/tlc_sram_128x64.sv
 	@! cmp -s rtl/tlc_sram_128x64.sv $(RESET_XCHECK_SELFTEST)/rtl/tlc_sram_128x64.sv \
 	  || { echo "RESET XCHECK SELFTEST FAIL: no damaged copy of tlc_sram_128x64.sv"; exit 1; }
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES) \
 	  | sed 's#^rtl/#$(RESET_XCHECK_SELFTEST)/rtl/#'; } > $(RESET_XCHECK_SELFTEST)/files.f
-	poppy sim -f $(RESET_XCHECK_SELFTEST)/files.f --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) \
+	poppy sim -f $(RESET_XCHECK_SELFTEST)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) --seed $(RESET_XCHECK_SEED) \
 	  > $(RESET_XCHECK_SELFTEST)/reset_xcheck.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck: (gate|clock)|^RESET XCHECK' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log | head -6; \
 	if test $$status -ne 0 && grep -q 'clock gate enable .*u_ram.u_gate.u_enable_check is unknown' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log \

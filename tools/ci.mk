@@ -5,14 +5,14 @@
 # constrained endpoints, and each sign-off mode to these and to slack.
 GATE_DIR = $(abspath $(BUILD))/flow_gate
 GATE_FLOW = $(abspath $(BUILD))/flow
-GATE_RESULTS = $(GATE_FLOW)/results/asap7/whitethroat/base
+GATE_RESULTS = $(GATE_FLOW)/results/asap7/$(LEVEL)/base
 GATE_SHELL = $(or $(LAYPNR),laypnr) -exit -no_splash -threads $(THREADS)
 GATE_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 GATE_DATABASE = $(GATE_RESULTS)/5_route.odb
 GATE_PENDING = $(CURDIR)/signoff/pending
-GATE_DRC_REPORT = $(GATE_FLOW)/reports/asap7/whitethroat/base/5_route_drc.rpt
-GATE_ROUTE_LOG = $(GATE_FLOW)/logs/asap7/whitethroat/base/5_2_route.log
+GATE_DRC_REPORT = $(GATE_FLOW)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt
+GATE_ROUTE_LOG = $(GATE_FLOW)/logs/asap7/$(LEVEL)/base/5_2_route.log
 
 # laypnr's extraction stops on shorts and opens. Where the router left
 # violations, the gate extracts again with this option, which keeps them.
@@ -29,7 +29,7 @@ define gate_run
 mkdir -p $(1); status=0; \
 for part in $(7); do \
   name=$${part%%:*}; rest=$${part#*:}; \
-  FLOW_GATE_PART=$$name FLOW_GATE_SDC=$${rest%:*} FLOW_GATE_SLACK=$${rest##*:} FLOW_GATE_SPEF=$(2) \
+  FLOW_GATE_DESIGN=$(LEVEL) FLOW_GATE_PART=$$name FLOW_GATE_SDC=$${rest%:*} FLOW_GATE_SLACK=$${rest##*:} FLOW_GATE_SPEF=$(2) \
   FLOW_GATE_DB=$(3) FLOW_GATE_PENDING=$(4) FLOW_GATE_DRC_REPORT=$(5) FLOW_GATE_ROUTE_LOG=$(6) \
   FLOW_GATE_PLATFORM=$(GATE_PLATFORM) FLOW_GATE_EXTRACT_KEEP=$(GATE_EXTRACT_KEEP) \
     $(GATE_SHELL) scripts/flow_gate.tcl > $(1)/$$name.log 2>&1; part_status=$$?; \
@@ -117,7 +117,7 @@ flow-gate-selftest:
 	printf '%s\n' 'set_false_path -from [get_ports no_such_port]' \
 	  'set_clock_uncertainty -setup 1000 [get_clocks core_clk]' >> $(GATE_SELFTEST)/constraints/func.sdc
 	: > $(GATE_SELFTEST)/empty_pending
-	printf '%s\n' '# selftest' 'whitethroat:slack:setup/func/*  selftest row' 'whitethroat:routing  selftest row' \
+	printf '%s\n' '# selftest' '$(LEVEL):slack:setup/func/*  selftest row' '$(LEVEL):routing  selftest row' \
 	  > $(GATE_SELFTEST)/rows
 	printf '%s\n' 'violation type: Short' '	srcs: net1 net2' '	bbox = ( 1, 1 ) - ( 1.1, 1.1 ) on Layer M2' \
 	  > $(GATE_SELFTEST)/route_drc.rpt
@@ -143,7 +143,7 @@ flow-gate-selftest:
 	$(call gate_expect,$$log,^flow_gate: setup/func/FF -[0-9.]+ps fail,negative setup slack at FF)
 	@$(call gate_run,$(GATE_SELFTEST)/waived,$(GATE_SELFTEST)/real/route.spef,$(GATE_DATABASE),$(GATE_SELFTEST)/rows,$(GATE_SELFTEST)/route_drc.rpt,$(GATE_SELFTEST)/route.log,layout::0 func:$(GATE_SELFTEST)/constraints/func.sdc:1) > /dev/null; \
 	log=$(GATE_SELFTEST)/waived; \
-	$(call gate_expect,$$log/func.log,^flow_gate: setup/func/SS -[0-9.]+ps pending whitethroat:slack:setup/func/\*,the pending row at SS); \
-	$(call gate_expect,$$log/func.log,^flow_gate: setup/func/FF -[0-9.]+ps pending whitethroat:slack:setup/func/\*,the pending row at FF); \
-	$(call gate_expect,$$log/layout.log,^flow_gate: router_drc 1 pending whitethroat:routing,the pending row for routing)
+	$(call gate_expect,$$log/func.log,^flow_gate: setup/func/SS -[0-9.]+ps pending $(LEVEL):slack:setup/func/\*,the pending row at SS); \
+	$(call gate_expect,$$log/func.log,^flow_gate: setup/func/FF -[0-9.]+ps pending $(LEVEL):slack:setup/func/\*,the pending row at FF); \
+	$(call gate_expect,$$log/layout.log,^flow_gate: router_drc 1 pending $(LEVEL):routing,the pending row for routing)
 	@echo "FLOW GATE SELFTEST PASS: an unrouted net, a misplaced cell, overlapping, turned and off-track macros, an unconnected supply pin, a router violation, an unmatched constraint, an unconstrained endpoint and negative setup slack fail, and pending rows for setup and routing are honoured"

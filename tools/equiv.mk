@@ -5,7 +5,7 @@
 # each proof runs in a real folder under build/equiv with its inputs in in/
 # below it. Only exit 0 passes: 1 is a difference, 2 no answer.
 EQUIV_DIR = $(abspath $(BUILD))/equiv
-EQUIV_RESULTS = $(abspath $(BUILD))/flow/results/asap7/whitethroat/base
+EQUIV_RESULTS = $(abspath $(BUILD))/flow/results/asap7/$(LEVEL)/base
 EQUIV_STAGES = $(abspath $(BUILD))/synth/stages
 EQUIV_SYNTH_NETLIST = $(abspath $(BUILD))/synth/$(SYNTH_TOP).v
 EQUIV_WALL ?= 900
@@ -21,7 +21,7 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(EQUIV_LIB_DIR)/$(macro).lib)
 EQUIV_COMMA := ,
 EQUIV_LIB_LIST = $(subst ' ','$(EQUIV_COMMA) ',$(patsubst %,'%',$(strip $(EQUIV_LIBS))))
-EQUIV_CLOCKS := $(shell python3 -c 'import json; print(", ".join(repr(clock["port"]) for clock in json.load(open("design.json"))["clocks"]))')
+EQUIV_CLOCKS := $(shell python3 -c 'import json; print(", ".join(repr(clock["port"]) for clock in json.load(open("$(LEVEL_DESIGN)"))["clocks"]))')
 
 # JOB
 # Several clocks need control_rule off, so glitches on clocks and resets and

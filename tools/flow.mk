@@ -4,10 +4,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_WORK := $(abspath $(BUILD))/flow
-FLOW_RESULTS := $(FLOW_WORK)/results/asap7/whitethroat/base
-FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/whitethroat/base
-FLOW_NETLIST := $(abspath $(BUILD))/synth/whitethroat.v
-FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/whitethroat.sdc
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL)/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
+FLOW_NETLIST := $(abspath $(BUILD))/synth/$(LEVEL).v
+FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/$(LEVEL).sdc
 
 # The platform overwrites DONT_USE_CELLS, so it is set here, on the command
 # line, to the list in flow/config.mk. The netlist is copied in by the rules
@@ -22,6 +22,7 @@ FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	LEVEL=$(LEVEL) \
 	WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(THREADS) \

@@ -5,27 +5,33 @@
 MACRO_CLOCK_DIR = $(BUILD)/checks/macro_clock
 MACRO_CLOCK_TEST = +test=counters
 MACRO_CLOCK_SEED = 1
-MACRO_CLOCK_CHECKERS = 48
+MACRO_CLOCK_CHECKERS = $(LEVEL_MACRO_CLOCK_PINS)
 MACRO_CLOCK_CHECKER = tests/macro_clock/tlc_macro_clock_check.sv
 MACRO_CLOCK_MESSAGES = an input changed|rose away from|did not pulse|pulsed on a rising edge without enable|no pulse of|no rising edge of
-MACRO_CLOCK_SOURCES = $(shell python3 -c 'import glob, json; design = json.load(open("design.json")); files = []; \
+MACRO_CLOCK_SOURCES = $(shell python3 -c 'import glob, json; design = json.load(open("$(LEVEL_DESIGN)")); files = []; \
   [files.append(f) for p in design["files"] + design["bench"]["files"] for f in sorted(glob.glob(p)) if f not in files]; \
   print(" ".join(files))') $(MACRO_CLOCK_CHECKER)
 
-macro_clock_sim = poppy sim -f $(1) --top whitethroat_tb --seed $(MACRO_CLOCK_SEED) --threads 2 --build-threads 2 \
+# The bench's defines from the level's design description, as -D options.
+MACRO_CLOCK_DEFINES = $(shell python3 -c 'import json; defines = json.load(open("$(LEVEL_DESIGN)"))["bench"].get("defines") or {}; \
+  items = defines.items() if isinstance(defines, dict) else [entry.split("=", 1) if "=" in entry else (entry, None) for entry in defines]; \
+  print(" ".join("-D" + name + ("" if value is None else "=" + str(value)) for name, value in items))')
+
+macro_clock_sim = poppy sim -f $(1) --top whitethroat_tb $(MACRO_CLOCK_DEFINES) --seed $(MACRO_CLOCK_SEED) --threads 2 --build-threads 2 \
   $(MACRO_CLOCK_TEST) > $(2) 2>&1
 
 # A copy of the RTL in folder $(1) with file $(3) edited by the sed command
 # $(2), and its file list.
-macro_clock_damage = rm -rf $(1) && mkdir -p $(1)/rtl && cp rtl/*.sv $(1)/rtl/ && sed -i $(2) $(1)/rtl/$(3) \
+macro_clock_damage = rm -rf $(1) && mkdir -p $(1)/rtl && cp -r rtl/. $(1)/rtl/ && sed -i $(2) $(1)/rtl/$(3) \
   && { ! cmp -s rtl/$(3) $(1)/rtl/$(3) || { echo "MACRO CLOCK SELFTEST FAIL: no damaged copy of $(3)"; exit 1; }; } \
   && { printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(MACRO_CLOCK_SOURCES) | sed 's\#^rtl/\#$(1)/rtl/\#'; } \
   > $(1)/files.f
 
 .PHONY: check-macro-clock check-macro-clock-selftest
 
-# 48 checkers: 20 of the 256 x 128 SRAMs, 8 of the 128 x 64 SRAMs and a write
-# and a read port on each of the 10 register files.
+# A checker a macro clock pin: 48 at whitethroat (20 of the 256 x 128 SRAMs, 8
+# of the 128 x 64 SRAMs and a write and a read port on each of the 10 register
+# files) and 40 at whitethroat_i2, which has 12 of the 256 x 128 SRAMs.
 check-macro-clock:
 	$(call check_need,$(SIM_CELL_MODELS),MACRO CLOCK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(MACRO_CLOCK_DIR)

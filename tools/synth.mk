@@ -1,8 +1,8 @@
 # SYNTHESIS
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR := $(abspath $(BUILD))/synth
-SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-SYNTH_SOURCES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
+SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(LEVEL_DESIGN)"))["top"])')
+SYNTH_SOURCES := $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("$(LEVEL_DESIGN)"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))')
 SYNTH_SDC := constraints/func.sdc
 FLOW_SDC := $(firstword $(wildcard constraints/flow.sdc) $(SYNTH_SDC))
 
@@ -17,7 +17,7 @@ synth: $(SYNTH_DIR)/$(SYNTH_TOP).v $(SYNTH_DIR)/$(SYNTH_TOP).sdc
 # and make tries again.
 # The rule follows the content of its inputs and the gatesyn version, not
 # their dates (scripts/stamps.mk).
-$(eval $(call content_stamp,synth,design.json $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk,gatesyn --version))
+$(eval $(call content_stamp,synth,$(LEVEL_DESIGN) $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk,gatesyn --version))
 $(SYNTH_DIR)/$(SYNTH_TOP).v: $(call stamp_file,synth)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@.new
