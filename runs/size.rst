@@ -46,3 +46,38 @@ The specification's cell limit of 156,000 is a ceiling, twice the planned
 estimate, because synthesis settings alone move the count by half. The
 planned size is corrected to the measured count: 45,773 cells at synthesis
 of commit 16ca3e0 and 55,134 after layout in run 003, with 38 macros.
+
+Two intervals (whitethroat_i2)
+------------------------------
+
+The requirements expect that at two intervals about a third of the cells and
+eight macros go, at the same rate. We synthesized the derivative (the
+wrapper ``whitethroat_i2``, ``INTERVALS`` = 2) at SS from commit c2402c9 with
+the script and constraints of ``whitethroat``, beside ``whitethroat`` from the
+same RTL. Standard-cell area leaves out the macros.
+
+==================  ===========  ==============  ========
+figure              whitethroat  whitethroat_i2  change
+==================  ===========  ==============  ========
+cells               36,808       28,370          -22.9%
+registers           9,863        8,787           -10.9%
+standard-cell area  5,838.2 um2  4,679.9 um2     -19.8%
+macros              38           30              -8
+clock gates         116          108             -8
+core clock          -26 ps       -5 ps           estimated
+==================  ===========  ==============  ========
+
+The macro count comes out as expected, but the cell count falls by 23%, not
+by a third. Only the engines scale with the interval count. Their range
+registers, compares and merge logic shrink from four ranges to two (engine
+registers 4,235 to 3,159, unnamed logic 26,789 to 19,443), while the event
+queue (2,362 cells), the flow lookup (1,864), the tap FIFOs (968), the ring
+(395) and the registers and resets stay as they are. The engines' pipeline
+also carries the descriptor, the flow slot and the counters through every
+stage at any interval count.
+
+We correct the derivative's planned size to the measured count, 28,370 cells
+and 4,680 um2 of standard cells at synthesis with 30 macros, and neither pad
+nor cut the design. The cell area matches the 4,700 um2 that the floorplan
+estimate assumed, so the outline and the goal of 6,500 um2 after layout
+(1.1 grew by a factor of 1.35 from synthesis to sign-off) stand.
