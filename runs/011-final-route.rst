@@ -31,8 +31,8 @@ tap FIFO write clock pins   16.9 to 19.4 ps
 ==========================  ==================  ==================  ==================
 
 The core skew of 46.0 ps at SS leaves 4 ps to the 50 ps that the block is built to, against 18 ps in run 009.
-The tap trees are 60 to 90 ps later than in run 009 at SS. Their only gated sinks are the FIFO write clock
-pins, and we have not found which branch sets their insertion.
+The tap trees are 60 to 90 ps later than in run 009 at SS, and the FIFO write branch sets that (see Tap clock
+trees below).
 
 Path classes at SS in func (``make report-paths``): setup +20.3 ps on the interval read data, gate enables
 +93.6 ps, FIFO read gate enables +131.1 ps. At FF the gate enables hold by +58.4 ps and the FIFO read gate
@@ -48,3 +48,59 @@ its own timing), the early sign-off on the placed design passed its five checks,
 view and read it back (``VIEWS CHECK PASS``, Liberty port figures within 0.6 ps of the block's), and ``make
 equiv`` proved the routed netlist equivalent to the RTL once the 767 gate copies were taken back onto their
 gates. Before that step, six jobs of the equivalence tool gave no answer (``tools/README.rst``).
+
+Tap clock trees
+---------------
+
+We rebuilt run 009 from commit 4ce0129 in a worktree (``final.def`` sha256 61449c1cda02408b, as in its sign-off
+record) and traced both tap clocks on it and on run 011, at SS in func mode on each layout's routed extraction,
+from the port through the clock mux to every register and FIFO write clock pin. The port wire (4.5 and 6.7 um),
+the port buffer and the mux cell are the same in both runs.
+
+In run 009 each write clock pin had a BUFx12 of its own one level below the tree's root, and the registers were one
+level deeper. In run 011 the pin stands behind its write clock gate, and the tree builder puts a BUFx12 between the
+gate and the pin as the root of the gated net, although the gate is only 2 to 4 um from the pin. In the placed design
+the gate drives the pin directly. The gate takes 20.1 to 27.4 ps and the buffer below it 29.0 to 29.6 ps. The gates
+also hang one trunk level (tapb_clk) or two (tapa_clk) deeper than run 009's pin buffers. The tap sinks now reach the
+south edge (44 of tap A's and 7 of tap B's below y = 40 um, none in run 009, the reset synchronizers of both taps
+among them), and the root drives a single wire of 81 to 84 um to a first branch point at y = 61 um (tapa_clk) or
+74 um (tapb_clk). The gates, at y = 73 to 132 um beside their macros, are fed back north from there. The write pins
+are asked for 20 ps ahead of the registers, so the tree builder delays every register branch to follow them, with 5
+to 7 buffers after the mux instead of 3. The pins stay 17 to 19 ps ahead of the register mean (15.9 to 20.0 ps in
+run 009).
+
+Arrivals at SS in ps, midway between early and late:
+
+==============================  ==============  ==============  ==============  ==============
+point                           tapa_clk, 009   tapa_clk, 011   tapb_clk, 009   tapb_clk, 011
+==============================  ==============  ==============  ==============  ==============
+clock mux output                67.3            55.7            66.1            57.9
+tree root output                101.0           81.6            102.8           84.8
+tree buffers before pin, gate   2               4               2               3
+write clock gate output                         192.4 to 194.2                  174.2 to 175.7
+buffer below the gate                           221.5 to 223.8                  203.8 to 205.3
+FIFO write clock pins           137.1 to 139.7  223.8 to 226.3  142.6 to 144.9  206.2 to 207.1
+tree buffers before register    3               7               3               5 or 6
+registers                       150.9 to 156.5  228.0 to 246.2  160.5 to 163.8  221.3 to 225.2
+tree buffers, levels, wire      26, 5, 462 um   46, 9, 878 um   24, 5, 561 um   25, 8, 778 um
+==============================  ==============  ==============  ==============  ==============
+
+The last row is the tree builder's own summary in the clock tree log. Against run 009 the write pins of tapb_clk
+arrive 63 ps later. The extra trunk level adds about 29 ps, the gate 20 ps and the buffer below it 30 ps, while the
+shorter wire from the mux to the root (11.8 against 36.2 um) and the lighter root take about 18 ps off. Those of
+tapa_clk arrive 87 ps later, because the trunk from the root to the last buffer ahead of the gates takes 85 to
+88 ps, against 34 to 36 ps to run 009's pin buffers, and the gate of part 0 is an RVT ICGx5 at 27.4 ps. Those two make
+up most of the 21 ps by which tapa_clk is now later than tapb_clk. The latest tapa_clk register is
+``u_core_reset_tapa.stage[0]`` at (133.8, 3.0) um, which a branch along the south edge reaches 1.9 ps after the FIFO
+registers, so it does not set the insertion.
+
+The same buffer stands below each of the 48 macro clock gates (28.6 to 32.3 ps at SS) and below 157 other gates. We
+did not trace the core tree, so its share of the core insertion of 362.6 ps is not known.
+
+With the tap reset synchronizers on the south edge, the two stages of ``u_core_reset_tapa`` stand 115 um apart, at
+(133.8, 3.0) and (19.3, 2.2) um, and the path between them holds setup by 663.8 ps at SS, against 899.3 ps in run
+009. That is the time left for the first stage to settle. It breaks no target.
+
+Not checked: the trees at TT and FF, and a tree built without the buffer below the gates or with the tap sinks back
+beside their ports, so the shares above are read off the two layouts and were not tried. We did not look into why
+placement moved the tap sinks south.
