@@ -200,7 +200,7 @@ proc simulate {label netlist_file} {
   file mkdir $build
   set tb [file join [file dirname [info script]] scan_shift.sv]
   set command [list verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
-    --x-initial unique --x-assign unique -O1 --top-module scan_shift_tb -DTLC_TOP=$top \
+    --x-initial unique --x-assign unique -O1 --top-module scan_shift_tb -DTLC_TOP=$::top \
     --Mdir [file join $build obj] $tb $netlist_file $cells {*}$models]
   puts "scan_shift: building $label"
   if {[catch {exec {*}$command >& [file join $build build.log]}]} {
