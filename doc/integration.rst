@@ -545,50 +545,58 @@ up to 146 ps at SS). That leaves these to the test program:
 Hand-off views
 ==============
 
-The chip takes the block as a hard macro. ``make views BUILD=DIR`` builds its views from the final database in
-``DIR/flow`` into ``DIR/views/`` and then reads each of them back. The views are build products and are never
-committed. ``make views-check`` repeats the read-back alone, and ``make views-selftest`` runs it on damaged
-copies of the views, each of which must fail. The logs of every step and the block's own port reports go to
-``DIR/views_work/``. The commands and tools behind these targets are described in
-``tools/README.rst``.
+The chip takes each level as a hard macro. ``make views BUILD=DIR`` builds the views of the level that
+``LEVEL`` selects (``whitethroat`` by default, or the two-interval ``whitethroat_i2``) from the final database
+in ``DIR/flow`` into ``DIR/views/`` and then reads each of them back. The views are build products and are
+never committed. ``make views-check`` repeats the read-back alone, and ``make views-selftest`` runs it on
+damaged copies of the views, each of which must fail. The logs of every step and the block's own port reports
+go to ``DIR/views_work/``. The commands and tools behind these targets are described in ``tools/README.rst``.
 
 Views
 -----
+
+Every file name starts with the level's cell name (``NAME`` below), which is also the top cell of the GDS,
+the LEF macro and the Liberty cell. The functional timing views keep the names of releases 1.0 and 1.1
+(``whitethroat_ss.lib``). The shift views carry the mode in their names (``whitethroat_shift_ss.lib``) and in
+their library names, so that both modes can stand in one folder and be loaded side by side.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
-   * - ``whitethroat.gds``
-     - The flow's merged GDS: the standard cells' layout, the block's wiring and power grid, and the 38 macro
-       instances. The four macro types (``fakeram_256x128``, ``fakeram7_128x64``, ``fakeregfile_128x64``,
-       ``fakeregfile_64x64``) are empty cells, because the PDK has only their abstracts. The chip's merge must
-       supply their layout.
-   * - ``whitethroat.lef``
-     - Abstract of class BLOCK, 363.96 x 184.14 um. It holds the 579 signal pins on M4 and M5 at the die edge,
-       VDD and VSS as 67 stripes on M9, and an obstruction over the whole die on M1 to M8. M9 has no obstruction,
-       because it holds only the supply pins.
-   * - ``whitethroat_ss.lib``, ``whitethroat_tt.lib``, ``whitethroat_ff.lib``
-     - Timing model of the functional mode at SS, TT and FF, one cell ``whitethroat`` in the libraries
-       ``whitethroat_ss``, ``whitethroat_tt`` and ``whitethroat_ff``.
-   * - ``whitethroat.v``
+   * - ``NAME.gds``
+     - The flow's merged GDS: the standard cells' layout, the block's wiring and power grid, and the macro
+       instances (38 in ``whitethroat``, 30 in ``whitethroat_i2``). The four macro types (``fakeram_256x128``,
+       ``fakeram7_128x64``, ``fakeregfile_128x64``, ``fakeregfile_64x64``) are empty cells, because the PDK has
+       only their abstracts. The chip's merge must supply their layout.
+   * - ``NAME.lef``
+     - Abstract of class BLOCK. It holds the 579 signal pins on M4 and M5 at the die edge, VDD and VSS as
+       stripes on M9, and an obstruction over the whole die on M1 to M8. M9 has no obstruction, because it
+       holds only the supply pins.
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - Timing model of the functional mode at SS, TT and FF, one cell ``NAME`` in the libraries ``NAME_ss``,
+       ``NAME_tt`` and ``NAME_ff``.
+   * - ``NAME_shift_ss.lib``, ``NAME_shift_tt.lib``, ``NAME_shift_ff.lib``
+     - Timing model of scan shift at SS, TT and FF, one cell ``NAME`` in the libraries ``NAME_shift_ss``,
+       ``NAME_shift_tt`` and ``NAME_shift_ff``.
+   * - ``NAME.v``
      - The flow's final netlist, without taps, fill, decap or supply ports.
-   * - ``whitethroat_ss.spef``, ``whitethroat_tt.spef``, ``whitethroat_ff.spef``
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
      - The final extraction. ASAP7 has one set of extraction rules, so the three files are the same extraction.
-   * - ``whitethroat_func.sdc``, ``whitethroat_shift.sdc``
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - The constraints of each mode as one file. Every object is resolved to its name, and the file sources
        nothing.
 
 How they are written
 --------------------
 
-- Each timing view is written in a session of its own, with only that corner's cell libraries loaded. With
-  several corners loaded, the fast view would take the slow corner's clock-to-output and hide hold misses at
-  the parent.
-- The timing views are written from the functional constraints without their ``set_driving_cell`` lines,
-  because the model would otherwise count the input driver, the clock port's included, into every arc. The
-  port delays take no part in the model.
+- Each timing view is written in a session of its own, with only that corner's cell libraries and one mode's
+  constraints loaded. With several corners loaded, the fast view would take the slow corner's clock-to-output
+  and hide hold misses at the parent.
+- The timing views are written from the mode's constraints without their ``set_driving_cell`` lines, because
+  the model would otherwise count the input driver, the clock port's included, into every arc. The port
+  delays take no part in the model.
 - The standalone SDCs are written from the project's constraints, read as after the clock tree with all three
   corners and their extraction loaded. Each port delay therefore names, as its reference pin, the register
   nearest the mean clock arrival at every corner. The driving cells and loads of the block's constraints are
@@ -612,8 +620,21 @@ Using the timing views
 - The resets are bounded inside the block by ``set_max_delay`` to their synchronizers. The model leaves out
   exceptions given with ``-to``, so the reset ports carry plain setup arcs to their clocks, which are tighter
   than the block's bound.
-- The scan ports have no arcs, because the functional mode holds them by case analysis. Scan shift is timed at
-  the parent on the netlist with ``whitethroat_shift.sdc``.
+- In the functional views the scan ports have no arcs, because the functional mode holds them by case
+  analysis.
+
+The shift views have one clock, ``scan_clk``, which reaches every tree through the clock muxes:
+
+- ``scan_in`` has setup and hold arcs and ``scan_out`` has clock-to-output arcs, all on ``scan_clk``.
+- The functional inputs, the resets and the functional clocks have no arcs, because the shift constraints
+  hold them by case analysis (``scan_mode`` and ``scan_en`` at 1, the functional clocks and data inputs at 0,
+  the resets at 1). The model does not carry these constants, so the parent must apply them itself.
+- The functional outputs carry clock-to-output arcs on ``scan_clk``. Nothing samples them during shift, so
+  the block bounds them by one scan period without a hold check, and the model leaves that exception out.
+  The parent should give these paths the same bound (10 ns, without hold).
+- The scan clock's insertion is large, because it passes the muxes and the whole functional tree. At SS in
+  run 011 ``scan_out`` arrives up to 972 ps after the edge at ``scan_clk``, and ``scan_in`` must be held for
+  350 ps.
 
 Read-back
 ---------
@@ -621,102 +642,266 @@ Read-back
 Every step runs, and the check fails (non-zero exit) on a missing view, a failed read or a figure out of
 tolerance.
 
-- GDS: the only top cell is ``whitethroat``, its outline equals the LEF size, only the four macro types are
-  empty, and the GDS places as many instances of each macro as the netlist.
+- GDS: the only top cell is ``NAME``, its outline equals the LEF size, only the four macro types are empty,
+  and the GDS places as many instances of each macro as the netlist.
 - LEF and netlist: a session reads the technology, the cells' and the macros' LEF and the block's abstract,
   then links the netlist on them. Every port must be a pin of the same direction, the only other pins are VDD
   (power) and VSS (ground) on M9, the signal pins lie on M1 to M7, and M1 to M7 are obstructed.
-- SDC and extraction: the file must contain no ``source`` line and no path of the build machine. It is read on
-  the netlist with the cells of all three corners, and any error or name that matches nothing fails it. The
-  extraction is then read on the netlist. Every driver with a load must be annotated, and a net that the
-  extraction names otherwise fails the check. With the extraction, the file must give the worst setup and
-  hold slack of the project's constraints at each corner, within 0.1 ps.
-- Liberty: a session reads the view alone and links a parent that holds the block as one instance. The cell's
-  pins must be the netlist's ports. The parent takes the clocks, loads and derates of the standalone SDC,
-  propagated clocks and a zero delay at each port. For every port on a clock, the setup, hold and late and
-  early clock-to-output figures of the parent are compared with the block's own report at that corner. That
-  report uses the constraints that the view was written with, without the driving cells, so its figures are
-  not the block's sign-off figures. The tolerance is 3 ps, above the spread of table interpolation at the
-  10 fF load (under 1 ps) and far below the error of a missing derate or a wrong corner.
+- SDC and extraction, for each mode: the file must contain no ``source`` line and no path of the build
+  machine. It is read on the netlist with the cells of all three corners, and any error or name that matches
+  nothing fails it. The extraction is then read on the netlist. Every driver with a load must be annotated,
+  and a net that the extraction names otherwise fails the check. With the extraction, the file must give the
+  worst setup and hold slack of the project's constraints at each corner, within 0.1 ps.
+- Liberty, for each mode and corner: a session reads the view alone and links a parent that holds the block as
+  one instance. The library must have the name that the file name gives, and the cell's pins must be the
+  netlist's ports. The parent takes the clocks, loads and derates of the mode's standalone SDC, propagated
+  clocks and a zero delay at each port. For every port on a clock, the setup, hold and late and early
+  clock-to-output figures of the parent are compared with the block's own report at that corner in that
+  mode. That report uses the constraints that the view was written with, without the driving cells, so its
+  figures are not the block's sign-off figures. The tolerance is 3 ps, above the spread of table
+  interpolation at the 10 fF load (up to 1 ps) and far below the error of a missing derate or a wrong
+  corner. Ports that the block bounds only by a path delay exception are listed and not compared: the resets
+  in ``func``, and the functional outputs in ``shift``.
 
-The selftest damages a copy seven ways, and the read-back of each copy must fail on the case's own line:
+The selftest damages a copy eleven ways, and the read-back of each copy must fail on the case's own line:
 
-=====================================================  ==============================================
-damage                                                 caught by
-=====================================================  ==============================================
-``PIN evt_tvalid`` taken out of the LEF                LEF pins (one port without a pin)
-``pin("tapa_ready")`` taken out of the TT view         Liberty pins, and the TT figures
-the SS view copied in as the FF view                   FF figures (up to 243 ps off)
-one cell name in the functional SDC changed            names that match nothing
-a ``source`` line added to the shift SDC               SDC text
-a net of the SS extraction renamed                     extraction against the netlist
-the TT extraction removed                              missing view
-=====================================================  ==============================================
+=========================================================  ===============================================
+damage                                                     caught by
+=========================================================  ===============================================
+``PIN evt_tvalid`` taken out of the LEF                    LEF pins (one port without a pin)
+``pin("tapa_ready")`` taken out of the functional TT view  Liberty pins, and the TT figures
+the functional SS view copied in as the FF view            functional FF figures
+one cell name in the functional SDC changed                names that match nothing
+a ``source`` line added to the shift SDC                   SDC text
+a net of the SS extraction renamed                         extraction against the netlist
+the TT extraction removed                                  missing view
+the functional TT view renamed as the shift TT view        shift TT figures (no ``scan_in`` arcs)
+the shift SS view renamed as the shift FF view             shift FF figures (run 011: ``scan_in[0]`` hold
+                                                           296.3 ps in the view, 206.2 ps in the block)
+the shift FF view removed                                  missing view
+the shift SS view under the library name ``NAME_ss``       Liberty library name
+=========================================================  ===============================================
+
+A renamed view has its library renamed too, so that only its timing is wrong.
 
 Results
 -------
 
-We ran ``make views`` on the final layout, run 009 as rebuilt from a clean checkout of commit 6383b29, and
-every step passed. An earlier layout with the doubled ``scan_out[0]`` net failed the extraction step, which
-shows that the read-back catches a netlist and extraction that disagree. ``make views-selftest`` was run on an
-earlier final layout of the same flow, with every damaged copy caught.
+We ran ``make views`` and then ``make views-selftest`` with four threads at both levels: for ``whitethroat``
+on the final layout of run 011 (release 1.1), and for ``whitethroat_i2`` on a final layout that has no run
+record yet. Every step of the read-back passed at both levels, and every damaged copy was caught. The
+views took about a minute and the selftest three to six minutes.
 
-- GDS: 281 child cells drawn, the four macro types empty, 20, 8, 4 and 6 macro instances as in the netlist,
-  outline 363.96 x 184.14 um.
-- LEF and netlist: 56,905 instances linked, 579 pins for 579 ports, no direction differs, supplies on M9
-  (67 straps inside 67 pin shapes), signal pins on M4 and M5, obstructions on M1 to M8.
-- SDC: every loaded driver annotated, and the worst slacks equal to those of the project's constraints.
-
-  ======  ===============  ===============  ===============  ===============  ===============  ===============
-  mode    setup SS         hold SS          setup TT         hold TT          setup FF         hold FF
-  ======  ===============  ===============  ===============  ===============  ===============  ===============
-  func    30.89 ps         46.39 ps         143.74 ps        27.45 ps         194.85 ps        15.47 ps
-  shift   4578.44 ps       32.05 ps         4670.89 ps       20.72 ps         4721.75 ps       15.00 ps
-  ======  ===============  ===============  ===============  ===============  ===============  ===============
-
-- Liberty: 579 pins at each corner. The figures of 536 ports were compared, all but the clocks, the resets
-  and the scan ports, with a tolerance of 3 ps.
-
-.. list-table:: Largest difference, view less block, over all compared ports
+.. list-table:: Read-back of the layout views
    :header-rows: 1
 
-   * - figure
+   * - check
+     - ``whitethroat``, run 011
+     - ``whitethroat_i2``
+   * - GDS outline and LEF size
+     - 360.72 x 182.52 um
+     - 299.16 x 151.74 um
+   * - GDS child cells drawn
+     - 311
+     - 294
+   * - macro instances in the GDS and the netlist (``fakeram_256x128``, ``fakeram7_128x64``,
+       ``fakeregfile_128x64``, ``fakeregfile_64x64``)
+     - 20, 8, 4, 6
+     - 12, 8, 4, 6
+   * - instances linked on the LEF
+     - 50,714
+     - 36,561
+   * - M9 straps inside the supply pin shapes
+     - 66 of 66
+     - 55 of 55
+
+At both levels the LEF has 579 pins for 579 ports with no direction that differs, signal pins on M4 and M5,
+supplies on M9 and obstructions on M1 to M8. Every loaded driver is annotated, and each standalone SDC gives
+the worst slacks of the project's constraints:
+
+  ==============  ======  ==========  ========  ==========  ========  ==========  ========
+  level           mode    setup SS    hold SS   setup TT    hold TT   setup FF    hold FF
+  ==============  ======  ==========  ========  ==========  ========  ==========  ========
+  whitethroat     func    20.26 ps    43.85 ps  140.05 ps   30.97 ps  194.79 ps   17.57 ps
+  whitethroat     shift   4522.65 ps  40.70 ps  4633.84 ps  26.53 ps  4694.91 ps  14.20 ps
+  whitethroat_i2  func    27.04 ps    38.85 ps  137.77 ps   27.01 ps  185.49 ps   14.07 ps
+  whitethroat_i2  shift   4466.87 ps  38.85 ps  4600.02 ps  27.01 ps  4675.41 ps  14.07 ps
+  ==============  ======  ==========  ========  ==========  ========  ==========  ========
+
+Every Liberty view has 579 pins and the library name that its file name gives. In ``func`` the figures of
+536 ports were compared, all but the clocks, the resets and the scan ports. In ``shift`` the figures of 32
+ports were compared, the 16 scan inputs and the 16 scan outputs.
+
+The binding figure of each kind, as the parent reads it from the view, is the largest setup, hold and late
+clock-to-output figure and the smallest early clock-to-output figure over the compared ports. It counts
+from the clock edge at the block's clock pin and excludes clock uncertainty.
+
+.. list-table:: Binding figures of the timing views
+   :header-rows: 1
+
+   * - level
+     - mode
+     - figure
      - ports
      - SS
      - TT
      - FF
-   * - setup
+   * - ``whitethroat``
+     - func
+     - setup
      - 396
-     - +0.4 ps
-     - -0.4 ps
-     - +0.5 ps
-   * - hold
+     - 90.0 ps (``tapb_valid``)
+     - 40.8 ps (``tapb_valid``)
+     - 16.4 ps (``tapb_valid``)
+   * - ``whitethroat``
+     - func
+     - hold
      - 396
-     - +0.1 ps
-     - +0.1 ps
-     - -0.1 ps
-   * - late clock to output
+     - 245.4 ps (``evt_tready``)
+     - 197.0 ps (``evt_tready``)
+     - 171.8 ps (``evt_tready``)
+   * - ``whitethroat``
+     - func
+     - late clock to output
      - 140
-     - +0.6 ps
-     - +0.4 ps
-     - +0.4 ps
-   * - early clock to output
+     - 603.2 ps (``evt_tvalid``)
+     - 441.2 ps (``evt_tvalid``)
+     - 351.0 ps (``evt_tvalid``)
+   * - ``whitethroat``
+     - func
+     - early clock to output
      - 140
-     - -0.6 ps
-     - -0.4 ps
-     - -0.3 ps
+     - 372.6 ps (``ring_out_data[5]``)
+     - 269.4 ps (``ring_out_data[5]``)
+     - 211.0 ps (``ring_out_data[5]``)
+   * - ``whitethroat``
+     - shift
+     - setup
+     - 16
+     - -89.1 ps (``scan_in[1]``)
+     - -98.1 ps (``scan_in[1]``)
+     - -108.3 ps (``scan_in[1]``)
+   * - ``whitethroat``
+     - shift
+     - hold
+     - 16
+     - 350.1 ps (``scan_in[15]``)
+     - 274.0 ps (``scan_in[2]``)
+     - 237.4 ps (``scan_in[2]``)
+   * - ``whitethroat``
+     - shift
+     - late clock to output
+     - 16
+     - 972.4 ps (``scan_out[14]``)
+     - 691.7 ps (``scan_out[14]``)
+     - 537.0 ps (``scan_out[14]``)
+   * - ``whitethroat``
+     - shift
+     - early clock to output
+     - 16
+     - 619.6 ps (``scan_out[4]``)
+     - 453.2 ps (``scan_out[4]``)
+     - 360.0 ps (``scan_out[4]``)
+   * - ``whitethroat_i2``
+     - func
+     - setup
+     - 396
+     - 101.5 ps (``tapb_valid``)
+     - 47.4 ps (``tapb_valid``)
+     - 19.4 ps (``tapb_valid``)
+   * - ``whitethroat_i2``
+     - func
+     - hold
+     - 396
+     - 181.1 ps (``evt_tready``)
+     - 141.7 ps (``evt_tready``)
+     - 120.4 ps (``evt_tready``)
+   * - ``whitethroat_i2``
+     - func
+     - late clock to output
+     - 140
+     - 531.1 ps (``evt_tdata[26]``)
+     - 388.3 ps (``evt_tdata[17]``)
+     - 314.8 ps (``evt_tdata[31]``)
+   * - ``whitethroat_i2``
+     - func
+     - early clock to output
+     - 140
+     - 318.5 ps (``ring_out_data[6]``)
+     - 231.8 ps (``ring_out_data[6]``)
+     - 183.3 ps (``ring_out_data[6]``)
+   * - ``whitethroat_i2``
+     - shift
+     - setup
+     - 16
+     - -29.0 ps (``scan_in[1]``)
+     - -46.6 ps (``scan_in[1]``)
+     - -55.5 ps (``scan_in[1]``)
+   * - ``whitethroat_i2``
+     - shift
+     - hold
+     - 16
+     - 248.7 ps (``scan_in[15]``)
+     - 197.1 ps (``scan_in[7]``)
+     - 170.7 ps (``scan_in[7]``)
+   * - ``whitethroat_i2``
+     - shift
+     - late clock to output
+     - 16
+     - 818.4 ps (``scan_out[1]``)
+     - 578.5 ps (``scan_out[1]``)
+     - 451.9 ps (``scan_out[15]``)
+   * - ``whitethroat_i2``
+     - shift
+     - early clock to output
+     - 16
+     - 500.0 ps (``scan_out[10]``)
+     - 362.2 ps (``scan_out[10]``)
+     - 285.6 ps (``scan_out[10]``)
 
-The figures count from the clock edge at the block's clock pin and exclude clock uncertainty. These slacks
-are the flow's own extraction read by the place-and-route tool's timer. The sign-off figures are in the
-README.
+.. list-table:: Largest difference, view less block, over all compared ports and figures
+   :header-rows: 1
+
+   * - level
+     - mode
+     - SS
+     - TT
+     - FF
+   * - ``whitethroat``
+     - func
+     - +0.6 ps
+     - -0.5 ps
+     - +0.5 ps
+   * - ``whitethroat``
+     - shift
+     - +1.0 ps
+     - +1.0 ps
+     - +0.9 ps
+   * - ``whitethroat_i2``
+     - func
+     - -0.9 ps
+     - +0.5 ps
+     - -0.5 ps
+   * - ``whitethroat_i2``
+     - shift
+     - +1.0 ps
+     - +0.8 ps
+     - +0.7 ps
+
+These slacks and figures are the flow's own extraction read by the place-and-route tool's timer. The
+sign-off figures are in the README.
 
 Not covered
 -----------
 
-- The views are build products of ``make views`` and are not committed. They were read back on run 009.
+- The views are build products of ``make views`` and are not committed. Those of ``whitethroat`` were read
+  back on run 011, and those of ``whitethroat_i2`` on a layout without a run record.
 - The GDS has no layout of the macros, and no DRC or LVS was run on the views themselves.
-- There are timing views of the functional mode only. The reset ports' arcs are not compared, because the block
-  bounds those paths by an exception that the model leaves out.
+- The reset ports' arcs in the functional views and the functional outputs' arcs in the shift views are not
+  compared, because the block bounds those paths by exceptions that the model leaves out.
+- The shift views do not carry the shift constants, and the read-back does not check that a parent applies
+  them.
+- Scan capture has no timing views, as it is not timed (Scan, above).
 - The parent in the read-back uses the same timer as the block. A reader of the views with other conventions
   is not part of the check.
 

@@ -4,11 +4,10 @@ import re
 import sys
 
 MACROS = ["fakeram_256x128", "fakeram7_128x64", "fakeregfile_128x64", "fakeregfile_64x64"]
-TOP = "whitethroat"
 
 # Ports whose arcs the read-back prints, one or two a clock and direction.
 SHOWN_PORTS = ["evt_tready", "evt_tvalid", "evt_tdata[0]", "tapa_valid", "tapa_ready",
-               "tapb_valid", "tapb_ready", "ring_in_frame", "ring_out_frame"]
+               "tapb_valid", "tapb_ready", "ring_in_frame", "ring_out_frame", "scan_in[0]", "scan_out[0]"]
 
 
 def fail(message):
@@ -25,11 +24,11 @@ def read_text(path):
 
 
 # NETLIST PORTS
-def netlist_ports(path):
+def netlist_ports(path, design):
     text = read_text(path)
-    header = re.search(rf"module\s+{TOP}\s*\((.*?)\);", text, re.S)
+    header = re.search(rf"module\s+{design}\s*\((.*?)\);", text, re.S)
     if not header:
-        fail(f"{path} has no module {TOP}")
+        fail(f"{path} has no module {design}")
     names = [name.strip() for name in header.group(1).split(",")]
     body = text[header.end():]
     ports = []
@@ -108,13 +107,14 @@ def check_gds(arguments):
     except RuntimeError as error:
         fail(f"{arguments.gds} cannot be read: {error}")
     failures = []
+    design = arguments.design
     tops = [cell.name for cell in layout.top_cells()]
     print(f"views: gds top cells {' '.join(tops)}")
-    if tops != [TOP]:
-        failures.append(f"top cells are {tops}, not [{TOP}]")
-    top = layout.cell(TOP)
+    if tops != [design]:
+        failures.append(f"top cells are {tops}, not [{design}]")
+    top = layout.cell(design)
     if top is None:
-        fail(f"{arguments.gds} has no cell {TOP}")
+        fail(f"{arguments.gds} has no cell {design}")
 
     lef = read_text(arguments.lef)
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", lef, re.M)
@@ -161,14 +161,15 @@ def check_gds(arguments):
 # parent's tree. With ideal clocks the block's outputs would arrive earlier
 # by its insertion delay.
 def write_parent(arguments):
-    ports = netlist_ports(arguments.netlist)
+    design = arguments.design
+    ports = netlist_ports(arguments.netlist, design)
     with open(arguments.verilog, "w") as output:
-        output.write(f"module {TOP}_parent ({', '.join(name for name, _, _ in ports)});\n")
+        output.write(f"module {design}_parent ({', '.join(name for name, _, _ in ports)});\n")
         for name, direction, width in ports:
             bits = f"[{width[0]}:{width[1]}] " if width else ""
             output.write(f"  {direction} {bits}{name};\n")
         connections = ",\n    ".join(f".{name}({name})" for name, _, _ in ports)
-        output.write(f"\n  {TOP} u_block (\n    {connections});\nendmodule\n")
+        output.write(f"\n  {design} u_block (\n    {connections});\nendmodule\n")
 
     sdc = read_text(arguments.sdc)
     clocks = re.findall(r"^create_clock\s.*$", sdc, re.M)
@@ -195,12 +196,22 @@ def base_name(port):
     return port.split("[")[0]
 
 
+# Bit ports by bus, for the log: evt_tdata[*] (128 bits).
+def bus_names(ports):
+    buses = {}
+    for port in ports:
+        buses.setdefault(base_name(port), []).append(port)
+    return " ".join(bits[0] if len(bits) == 1 and "[" not in bits[0] else f"{bus}[*] ({len(bits)} bits)"
+                    for bus, bits in sorted(buses.items()))
+
+
 # COMPARISON
 def compare(arguments):
     block = port_figures(read_checks(arguments.block), arguments.block)
     view = port_figures(read_checks(arguments.parent), arguments.parent)
     if not block:
         fail(f"{arguments.block} has no port path")
+    label = f"{arguments.mode} {arguments.corner}"
     failures = []
     worst = {}
     for key, (figure, clock) in sorted(block.items()):
@@ -214,19 +225,31 @@ def compare(arguments):
         if abs(difference) > arguments.tolerance:
             failures.append(f"{kind} of {port}: view {view[key][0]:.1f} ps, block {figure:.1f} ps")
         if port in SHOWN_PORTS:
-            print(f"views: {arguments.corner} {kind:12s} {port:16s} {clock:9s} block {figure:8.1f} ps  "
+            print(f"views: {label} {kind:12s} {port:16s} {clock:9s} block {figure:8.1f} ps  "
                   f"view {view[key][0]:8.1f} ps  difference {difference:+6.1f} ps")
     for key in sorted(set(view) - set(block)):
         failures.append(f"{key[1]} of {key[0]} is in the view, not in the block's timing")
-    excepted = sorted({check["startpoint"] for check in read_checks(arguments.block)
-                       if check["type"] == "path_delay"} - {port for port, _ in block})
-    print(f"views: {arguments.corner} not compared, with a path delay exception only: {' '.join(excepted) or 'none'}")
+    # A path delay exception bounds a path from an input or to an output, and
+    # the port is the end whose name has no pin of an instance.
+    excepted = set()
+    for check in read_checks(arguments.block):
+        if check["type"] == "path_delay":
+            excepted.add(check["startpoint"] if "/" not in check["startpoint"] else check["endpoint"])
+    excepted = sorted(excepted - {port for port, _ in block})
+    print(f"views: {label} not compared, with a path delay exception only: {bus_names(excepted) or 'none'}")
+    # The view's binding figure of each kind: the largest setup, hold and late
+    # output figure, and the smallest early output figure.
     for kind in ["setup", "hold", "late output", "early output"]:
         count = sum(1 for _, other in block if other == kind)
         difference, port = worst.get(kind, (0.0, "-"))
-        print(f"views: {arguments.corner} {kind:12s} {count:4d} ports, largest difference {difference:+6.1f} ps "
-              f"({port}), tolerance {arguments.tolerance:.1f} ps")
-    finish(f"liberty {arguments.corner}", failures)
+        figures = [(value[0], key[0]) for key, value in view.items() if key[1] == kind]
+        binding = "-"
+        if figures:
+            value, name = min(figures) if kind == "early output" else max(figures)
+            binding = f"{value:.1f} ps ({name})"
+        print(f"views: {label} {kind:12s} {count:4d} ports, view at worst {binding}, largest difference "
+              f"{difference:+6.1f} ps ({port}), tolerance {arguments.tolerance:.1f} ps")
+    finish(f"liberty {label}", failures)
 
 
 # STANDALONE SDC TEXT
@@ -256,6 +279,7 @@ def finish(name, failures):
 
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--design", required=True)
 steps = parser.add_subparsers(dest="step", required=True)
 step = steps.add_parser("gds")
 step.add_argument("gds")
@@ -273,6 +297,7 @@ step = steps.add_parser("compare")
 step.add_argument("corner")
 step.add_argument("block")
 step.add_argument("parent")
+step.add_argument("--mode", required=True)
 step.add_argument("--tolerance", type=float, required=True)
 step.set_defaults(run=compare)
 step = steps.add_parser("sdc")

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] check_load.tcl]
 
 set views_corners {slow ss typical tt fast ff}
+set views_design [check_env views VIEWS_DESIGN]
 
 # EVERY CORNER IN ONE SESSION
 # Each corner gets its own cell views, standard cells first because the first
@@ -27,10 +28,10 @@ proc views_read_corners {} {
   }
 }
 
-# The extraction of each corner, from FOLDER/whitethroat_TAG.spef.
+# The extraction of each corner, from FOLDER/DESIGN_TAG.spef.
 proc views_read_extraction {folder} {
   dict for {corner tag} $::views_corners {
-    read_spef -corner $corner [check_file views [file join $folder whitethroat_$tag.spef]]
+    read_spef -corner $corner [check_file views [file join $folder ${::views_design}_$tag.spef]]
   }
 }
 

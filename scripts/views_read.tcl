@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] views_load.tcl]
 
 set part [check_env views VIEWS_PART]
-set design whitethroat
+set design $views_design
 set failures {}
 
 proc views_item {name value passed} {
@@ -162,14 +162,19 @@ proc check_lef {} {
 
 # LIBERTY IN A PARENT
 # The view alone is read, and a parent that holds the block as one instance
-# links on it. The cell's pins must be the netlist's ports. The parent's
-# port paths are written for the comparison with the block's own timing.
+# links on it. The library must have the name given, so that the views of
+# both modes can be loaded side by side, and the cell's pins must be the
+# netlist's ports. The parent's port paths are written for the comparison
+# with the block's own timing.
 proc check_liberty {} {
   set liberty [check_file views [check_env views VIEWS_LIBERTY]]
   set parent [check_file views [check_env views VIEWS_PARENT]]
   set parent_sdc [check_file views [check_env views VIEWS_PARENT_SDC]]
   set report [check_env views VIEWS_REPORT]
+  set library [check_env views VIEWS_LIBRARY]
   read_step "liberty $liberty" {read_liberty $liberty}
+  set libraries [lmap entry [get_libs -quiet *] {get_name $entry}]
+  views_item liberty_library [join $libraries ,] [expr {$libraries eq [list $library]}]
   set cells [get_lib_cells -quiet */$::design]
   views_item liberty_cell [llength $cells] [expr {[llength $cells] == 1}]
   if {[llength $cells] != 1} {

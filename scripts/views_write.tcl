@@ -6,6 +6,9 @@ if {[catch {read_db $database} message]} {
   check_error views "$database could not be read: $message"
 }
 set block [ord::get_db_block]
+if {[$block getName] ne $views_design} {
+  check_error views "$database holds [$block getName], not $views_design"
+}
 puts "views: $part from $database"
 
 # LEF ABSTRACT
@@ -120,7 +123,7 @@ proc write_mode_sdc {} {
 # and count from the clock edge at the port.
 proc write_liberty {} {
   set corner [check_corner views]
-  set tag [dict get {slow ss typical tt fast ff} $corner]
+  set library [check_env views VIEWS_LIBRARY]
   set sdc_file [check_file views [check_env views VIEWS_SDC]]
   set output [check_env views VIEWS_OUT]
   set report [check_env views VIEWS_REPORT]
@@ -131,8 +134,8 @@ proc write_liberty {} {
     check_error views "$sdc_file could not be read: $message"
   }
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name whitethroat_$tag -cell_name whitethroat $output
-  puts "views: wrote $output at $corner from $sdc_file"
+  write_timing_model -library_name $library -cell_name $::views_design $output
+  puts "views: wrote $output, library $library, at $corner from $sdc_file"
 
   # BLOCK TIMING AT THE PORTS
   # The worst path of each port, late and early, as the read-back check
