@@ -1,9 +1,10 @@
 # GATE COPIES IN THE EQUIVALENCE NETLIST
 # The script that takes the layout's clock gate copies back onto their gates
 # must refuse a copy whose enable comes from another net. A copy in the
-# routed netlist of the last equivalence run gets another gate's enable.
+# routed netlist of the last equivalence run, before the copies are taken
+# back, gets another gate's enable.
 GATE_COPIES_DIR = $(BUILD)/checks/gate_copies
-GATE_COPIES_NETLIST = $(BUILD)/equiv/route/in/net.v
+GATE_COPIES_NETLIST = $(BUILD)/equiv/route/with_copies.v
 
 .PHONY: gate-copies-selftest
 
