@@ -112,7 +112,8 @@ equiv:
 	test $$(grep -cE '^\s*SDF[HL]x[0-9]+_ASAP7' $(EQUIV_DIR)/route/in/net.v) -gt 0 \
 	  || { echo "EQUIV FAIL: the routed netlist has no scan flop"; exit 2; }
 	$(call equiv_strip,$(EQUIV_DIR)/route)
-	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/route/in/net.v $(EQUIV_DIR)/route/in/net.v
+	cp $(EQUIV_DIR)/route/in/net.v $(EQUIV_DIR)/route/with_copies.v
+	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/route/with_copies.v $(EQUIV_DIR)/route/in/net.v
 	$(call equiv_run,$(EQUIV_DIR)/route)
 
 # The synthesized netlist, which narrows down a failure of the routed one.
