@@ -88,8 +88,10 @@ own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
+# RECORD_LEVELS names the levels whose run renews their recorded figures
+# (runs/signoff.csv).
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= $(if $(filter $(LEVEL),$(RECORD_LEVELS)),--record)
 
 signoff:
 	status=0; \

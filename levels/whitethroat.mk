@@ -6,3 +6,5 @@ LEVEL_MACRO_CLOCK_PINS = 48
 LEVEL_MACRO_PLACEMENT = macros.tcl
 LEVEL_CLOCK_GATES = 116
 LEVEL_DOC_SUFFIX =
+# Hierarchical path of whitethroat in the own checks' benches
+LEVEL_CORE = dut

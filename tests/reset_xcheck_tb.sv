@@ -2,6 +2,9 @@
 `ifndef TLC_TOP
 `define TLC_TOP whitethroat
 `endif
+`ifndef TLC_CORE
+`define TLC_CORE dut
+`endif
 
 module reset_xcheck_tb;
 
@@ -220,7 +223,7 @@ module reset_xcheck_tb;
 
     fork
       begin
-        wait (dut.init_done === 1'b1);
+        wait (`TLC_CORE.init_done === 1'b1);
         init_done_at = $realtime;
       end
       begin
@@ -233,7 +236,7 @@ module reset_xcheck_tb;
     if (init_done_at < 0) begin
       errors++;
       $error("%t: the init sequencer has not finished %0d core cycles after release (init_done %b)",
-             $realtime, INIT_CYCLES + INIT_SLACK_CYCLES, dut.init_done);
+             $realtime, INIT_CYCLES + INIT_SLACK_CYCLES, `TLC_CORE.init_done);
     end else begin
       $display("reset_xcheck: init done at %t, %0.1f core cycles after the core reset's release",
                init_done_at, (init_done_at - CORE_RESET_NS * 1ns) / 0.709ns);
