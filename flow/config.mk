@@ -48,6 +48,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+# The tap pins stand at the middle of the side edges (centre) or start at the
+# core's south edge (south).
+LEVEL_TAP_PINS ?= centre
+export FLOW_TAP_PINS = $(LEVEL_TAP_PINS)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(LEVEL_MACRO_PLACEMENT)
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 # The halo keeps rows 1.08 um from every macro. The macro placer, which
@@ -67,6 +71,10 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+# Back-to-back macro pairs of the south engine row, whose band is kept at low
+# density in global placement.
+LEVEL_ENGINE_BANDS ?= 4
+export FLOW_ENGINE_BANDS = $(LEVEL_ENGINE_BANDS)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 # Flops behind one clock gate copy, which stands at their centre. Copies of
 # 24 flops needed a buffer below most gates, which took the core insertion

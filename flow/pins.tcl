@@ -34,15 +34,30 @@ proc place_edge_pins {edge edge_position centre pitch pins} {
   }
 }
 
+# TAP PINS ON THE SIDE EDGES
+# The tap pins stand at the middle of the side edges, or, where a row of
+# macros takes the north part of each side edge, start at the core's south
+# edge, so that most of them face the rows below it.
+set tap_a_pins [concat [bus_bits tapa_desc 191 0] {tapa_valid tapa_ready tapa_rst_n tapa_clk}]
+set tap_b_pins [concat [bus_bits tapb_desc 191 0] {tapb_valid tapb_ready tapb_rst_n tapb_clk}]
+switch -- $::env(FLOW_TAP_PINS) {
+  centre {
+    set tap_centre $die_cy
+  }
+  south {
+    set core_ly [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+    set tap_centre [expr {$core_ly + $pin_pitch * ([llength $tap_a_pins] - 1) / 2.0}]
+  }
+  default {
+    utl::error FLW 903 "pins: FLOW_TAP_PINS is $::env(FLOW_TAP_PINS), not centre or south"
+  }
+}
+
 # TAP A, WEST EDGE
-place_edge_pins west $die_lx $die_cy $pin_pitch [concat \
-  [bus_bits tapa_desc 191 0] \
-  {tapa_valid tapa_ready tapa_rst_n tapa_clk}]
+place_edge_pins west $die_lx $tap_centre $pin_pitch $tap_a_pins
 
 # TAP B, EAST EDGE
-place_edge_pins east $die_ux $die_cy $pin_pitch [concat \
-  [bus_bits tapb_desc 191 0] \
-  {tapb_valid tapb_ready tapb_rst_n tapb_clk}]
+place_edge_pins east $die_ux $tap_centre $pin_pitch $tap_b_pins
 
 # EVENTS, SOUTH CENTRE
 place_edge_pins south $die_ly $die_cx $pin_pitch [concat \

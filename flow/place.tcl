@@ -74,19 +74,21 @@ foreach left [lrange $south_row 0 end-1] right [lrange $south_row 1 end] {
   puts [format "place: band %.2f .. %.2f um kept at %d%%" [expr {double($left_x0) / $dbu}] \
     [expr {double($right_x1) / $dbu}] $band_density]
 }
-if {$bands != 4} {
-  utl::error FLW 917 "place: found $bands back-to-back macro pairs in the south row, 4 expected"
+if {$bands != $::env(FLOW_ENGINE_BANDS)} {
+  utl::error FLW 917 "place: found $bands back-to-back macro pairs in the south row, $::env(FLOW_ENGINE_BANDS) expected"
 }
 
 # FLOW TABLE COLUMNS
-# The rows that end at an edge of the flow table's two columns reach their
-# last M5 strap up to one strap pitch away, so the M1 and M2 rails there end
-# in a stub. The hash unit's XOR trees gathered on those stubs, at the outer
-# edges and in the channel between the columns, and the flow's drop analysis
-# read up to 3.65% there. The rows from one strap pitch west of the table to
-# one strap pitch east of it are kept at low density in global placement.
+# The rows that end at an edge of the flow table's columns reach their last
+# M5 strap up to one strap pitch away, so the M1 and M2 rails there end in a
+# stub. The hash unit's XOR trees gathered on those stubs, at the outer edges
+# and in the channel between the columns, and the flow's drop analysis read
+# up to 3.65% there. Columns that face each other across a pin channel form
+# one group, and the rows from one strap pitch west of a group to one strap
+# pitch east of it are kept at low density in global placement.
 set stub_density 30
 set stub_width [expr {int(round(5.4 * $dbu))}]
+set facing_dbu [expr {int(round(13.0 * $dbu))}]   ;# a pin channel and a little more
 set table_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
@@ -96,13 +98,25 @@ foreach inst [$block getInsts] {
 if {[llength $table_boxes] != 8} {
   utl::error FLW 918 "place: found [llength $table_boxes] flow table macros, 8 expected"
 }
-set table_x0 [tcl::mathfunc::min {*}[lmap box $table_boxes {$box xMin}]]
-set table_x1 [tcl::mathfunc::max {*}[lmap box $table_boxes {$box xMax}]]
-set table_y0 [tcl::mathfunc::min {*}[lmap box $table_boxes {$box yMin}]]
-set table_y1 [tcl::mathfunc::max {*}[lmap box $table_boxes {$box yMax}]]
-set strip [odb::dbBlockage_create $block [expr {$table_x0 - $stub_width}] $table_y0 \
-  [expr {$table_x1 + $stub_width}] $table_y1]
-$strip setSoft
-$strip setMaxDensity $stub_density
-puts [format "place: flow table rows %.2f .. %.2f um kept at %d%%" \
-  [expr {double($table_x0 - $stub_width) / $dbu}] [expr {double($table_x1 + $stub_width) / $dbu}] $stub_density]
+set groups {}
+set group_end -Inf
+foreach item [lsort -integer -index 0 [lmap box $table_boxes {list [$box xMin] $box}]] {
+  lassign $item box_x0 box
+  if {$box_x0 - $group_end > $facing_dbu} {
+    lappend groups {}
+  }
+  lset groups end [concat [lindex $groups end] [list $box]]
+  set group_end [expr {max($group_end, [$box xMax])}]
+}
+foreach group $groups {
+  set table_x0 [tcl::mathfunc::min {*}[lmap box $group {$box xMin}]]
+  set table_x1 [tcl::mathfunc::max {*}[lmap box $group {$box xMax}]]
+  set table_y0 [tcl::mathfunc::min {*}[lmap box $group {$box yMin}]]
+  set table_y1 [tcl::mathfunc::max {*}[lmap box $group {$box yMax}]]
+  set strip [odb::dbBlockage_create $block [expr {$table_x0 - $stub_width}] $table_y0 \
+    [expr {$table_x1 + $stub_width}] $table_y1]
+  $strip setSoft
+  $strip setMaxDensity $stub_density
+  puts [format "place: flow table rows %.2f .. %.2f um kept at %d%%" \
+    [expr {double($table_x0 - $stub_width) / $dbu}] [expr {double($table_x1 + $stub_width) / $dbu}] $stub_density]
+}

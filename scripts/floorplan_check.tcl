@@ -124,6 +124,21 @@ if {[llength $macros] == 0} {
   check_error floorplan_check "$def_file has no macros"
 }
 
+# The layout's design names its level, whose settings give its macro count,
+# so that the layout of another level cannot pass for this one.
+set level [$block getName]
+set level_file [check_file floorplan_check [file join $::check_root levels $level.mk]]
+set level_settings [open $level_file r]
+set level_text [read $level_settings]
+close $level_settings
+if {![regexp -line {^\s*LEVEL_MACROS\s*\??=\s*(\d+)\s*$} $level_text -> level_macros]} {
+  check_error floorplan_check "$level_file does not set LEVEL_MACROS to a number"
+}
+puts "floorplan_check: level $level, [llength $macros] macros, $level_macros in its settings"
+if {[llength $macros] != $level_macros} {
+  miss "the layout holds [llength $macros] macros, the level $level has $level_macros"
+}
+
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -252,9 +267,9 @@ foreach macro $macros {
 }
 
 # PIN SIDES
-# The tap ports stand by their FIFO columns, events and the core clock in
-# the centre third of the south edge, ring and test ports in the centre third
-# of the north edge.
+# The tap ports stand on the side edges by their FIFOs, events and the core
+# clock in the centre third of the south edge, ring and test ports in the
+# centre third of the north edge.
 set pin_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -44,15 +44,18 @@ def escape(name):
 # FLOORPLAN DAMAGE
 # One fault of each kind that the check judges: a macro turned over, a cell
 # inside a halo, a tap A port on the east edge, a scan input cut off its
-# chain, and a start utilization off target in the floorplan log.
+# chain, a start utilization off target in the floorplan log, and the design
+# renamed to a level with another macro count.
 def damage_floorplan(def_text, log_text):
     components = section(def_text, "COMPONENTS").group(1)
     expected = []
 
-    macro = re.search(r"^ *- (\S*u_tapa_fifo\S*) (fakeregfile_64x64) \+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$",
-                      components, re.M)
-    if not macro:
+    # The tap A FIFO nearest the west edge has only the edge behind it.
+    fifos = list(re.finditer(r"^ *- (\S*u_tapa_fifo\S*) (fakeregfile_64x64) \+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$",
+                             components, re.M))
+    if not fifos:
         raise SelftestError("no tap A FIFO macro in COMPONENTS")
+    macro = min(fifos, key=lambda match: int(match.group(4)))
     name, orientation = macro.group(1), macro.group(6)
     turned = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}[orientation]
     components = components.replace(macro.group(0), macro.group(0).replace(f") {orientation} ;", f") {turned} ;"))
@@ -95,6 +98,23 @@ def damage_floorplan(def_text, log_text):
         nets = nets.replace(routed.group(0), routed.group(0) + f"      NEW M8 ( {x} {y} ) ( {x + 2000} * )\n", 1)
         expected.append(r"MISS a signal wire above M7")
     def_text = replace_section(def_text, "NETS", nets)
+
+    design = re.search(r"^DESIGN (\S+) ;$", def_text, re.M)
+    if not design:
+        raise SelftestError("no DESIGN statement")
+    levels_dir = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "levels")
+    macro_counts = {}
+    for name in sorted(os.listdir(levels_dir)):
+        if name.endswith(".mk"):
+            count = re.search(r"^LEVEL_MACROS\s*\??=\s*(\d+)\s*$", read(os.path.join(levels_dir, name)), re.M)
+            if count:
+                macro_counts[name[:-3]] = count.group(1)
+    own = macro_counts.get(design.group(1))
+    others = [level for level, count in macro_counts.items() if count != own]
+    if own is None or not others:
+        raise SelftestError(f"no level beside {design.group(1)} with another macro count in {levels_dir}")
+    def_text = def_text.replace(design.group(0), f"DESIGN {others[0]} ;", 1)
+    expected.append(rf"MISS the layout holds \d+ macros, the level {escape(others[0])} has {macro_counts[others[0]]}")
 
     figures = re.search(r"floorplan: (\d+) cells, ([\d.]+) um2", log_text)
     if not figures:
