@@ -28,7 +28,7 @@ check-reset-x:
 	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
-	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) --seed $(RESET_XCHECK_SEED) \
+	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) -DTLC_CORE=$(LEVEL_CORE) --seed $(RESET_XCHECK_SEED) \
 	  > $(RESET_XCHECK_DIR)/reset_xcheck.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/reset_xcheck.log; \
 	$(call reset_xcheck_gates,$(RESET_XCHECK_DIR)/reset_xcheck.log) \
@@ -40,7 +40,7 @@ check-reset-x-selftest:
 	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
-	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) --seed $(RESET_XCHECK_SEED) +skip_reset=core \
+	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) -DTLC_CORE=$(LEVEL_CORE) --seed $(RESET_XCHECK_SEED) +skip_reset=core \
 	  > $(RESET_XCHECK_DIR)/selftest.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/selftest.log; \
 	if test $$status -ne 0 && grep -q 'evt_tvalid is unknown' $(RESET_XCHECK_DIR)/selftest.log \
@@ -50,6 +50,27 @@ check-reset-x-selftest:
 	  echo "RESET XCHECK SELFTEST FAIL: a skipped core reset was not caught (status $$status)"; exit 1; \
 	fi
 	$(MAKE) --no-print-directory check-reset-x-gate-selftest
+	$(MAKE) --no-print-directory check-reset-x-top-selftest
+
+# The other level's top in this level's check, which must fail on the gate
+# count: a reused check would otherwise pass on the wrong part.
+RESET_XCHECK_OTHER = $(firstword $(filter-out $(LEVEL),$(LEVELS)))
+RESET_XCHECK_ALL_SOURCES = $(RESET_XCHECK_SOURCES) $(filter-out $(RESET_XCHECK_SOURCES),$(sort $(wildcard rtl/levels/*.sv)))
+
+.PHONY: check-reset-x-top-selftest
+
+check-reset-x-top-selftest:
+	mkdir -p $(RESET_XCHECK_DIR)/selftest_top
+	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_ALL_SOURCES); } > $(RESET_XCHECK_DIR)/selftest_top/files.f
+	poppy sim -f $(RESET_XCHECK_DIR)/selftest_top/files.f --top reset_xcheck_tb -DTLC_TOP=$(RESET_XCHECK_OTHER) \
+	  -DTLC_CORE=$(shell sed -n 's/^LEVEL_CORE = //p' levels/$(RESET_XCHECK_OTHER).mk) \
+	  --seed $(RESET_XCHECK_SEED) > $(RESET_XCHECK_DIR)/selftest_top/reset_xcheck.log 2>&1; \
+	log=$(RESET_XCHECK_DIR)/selftest_top/reset_xcheck.log; grep -E '^reset_xcheck: clock gate enables|^RESET XCHECK' $$log; \
+	if $(call reset_xcheck_gates,$$log); then \
+	  echo "RESET XCHECK SELFTEST FAIL: $(RESET_XCHECK_OTHER) passed as $(LEVEL) with $$gates gates"; exit 1; \
+	else \
+	  echo "RESET XCHECK SELFTEST PASS: $(RESET_XCHECK_OTHER) in the check of $(LEVEL) fails, $${gates:-no} gates for $(RESET_XCHECK_GATES)"; \
+	fi
 
 # In a copy of the RTL the enable of the 128 x 64 SRAM's gate is left unknown.
 RESET_XCHECK_SELFTEST = $(RESET_XCHECK_DIR)/selftest_gate
@@ -63,7 +84,7 @@ check-reset-x-gate-selftest:
 	  || { echo "RESET XCHECK SELFTEST FAIL: no damaged copy of tlc_sram_128x64.sv"; exit 1; }
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES) \
 	  | sed 's#^rtl/#$(RESET_XCHECK_SELFTEST)/rtl/#'; } > $(RESET_XCHECK_SELFTEST)/files.f
-	poppy sim -f $(RESET_XCHECK_SELFTEST)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) --seed $(RESET_XCHECK_SEED) \
+	poppy sim -f $(RESET_XCHECK_SELFTEST)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) -DTLC_CORE=$(LEVEL_CORE) --seed $(RESET_XCHECK_SEED) \
 	  > $(RESET_XCHECK_SELFTEST)/reset_xcheck.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck: (gate|clock)|^RESET XCHECK' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log | head -6; \
 	if test $$status -ne 0 && grep -q 'clock gate enable .*u_ram.u_gate.u_enable_check is unknown' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log \
