@@ -49,6 +49,12 @@ max = 125.0
 figure = "cell_area_um2"
 max = 6500.0
 
+# The outline rule on the synthesized netlist gives a core of 294.84 x 147.42 um
+# and, with the 2.16 um margin, a die of 299.16 x 151.74 um.
+[[goal]]
+figure = "die_area_um2"
+max = 45395.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
