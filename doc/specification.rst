@@ -285,8 +285,10 @@ stay as they are.
      - 46
      - 44,743
 
-At 2, about a third of the cells go with the eight macros. The floorplan below is derived for 4, and another
-setting needs its outline derived again.
+The requirements expected about a third of the cells to go at 2 with the eight macros. Synthesis gives 28,370
+cells at 2 against 36,808 at 4, 23% fewer, because only the engines' range logic scales with the setting
+(``runs/size.rst``). The floorplan below is derived for 4. Release 1.2 builds 2 as a second level,
+``whitethroat_i2``, with its own outline (see the derivative's section).
 
 Per-flow state
 ==============
@@ -1202,6 +1204,144 @@ synthesis. A lockup latch is placed wherever a chain passes from one clock tree 
 insertion delays differ in ``shift`` too. No chain ends on a synchronizer's first stage. ``scan_out`` is the AND
 of the chain outputs with ``scan_mode``, so it is constant in ``func``. ``scan_en`` is held at 0 in ``func`` and
 at 1 in ``shift``.
+
+Derivative whitethroat_i2
+=========================
+
+``whitethroat_i2`` is the same block with two ranges per flow and tap. It is a wrapper with exactly
+``whitethroat``'s ports that holds ``whitethroat`` as ``u_tlc`` with ``INTERVALS`` = 2, so that its views carry
+their own cell name and a chip can hold either part. Ports, clocks, modes, budgets, the event format, the ring
+registers, the pipeline with its 13-cycle latency and the rate of one descriptor per tap every two core cycles
+are those of ``whitethroat``. The status register reads 2 in its interval field.
+
+A list holds two ranges, so a third range retires the lowest hole as lost where ``whitethroat`` would keep it
+until the fifth. Every rule of the range list above holds with ``INTERVALS`` = 2.
+
+Memories and size
+-----------------
+
+Each tap has four interval banks of one lane, so 8 ``fakeram_256x128`` hold the lists in place of 16. The other
+22 macros are those of ``whitethroat``: 4 counter SRAMs, 8 flow-table ways, 4 high-water files and 6 FIFO files.
+All 40 macro clock pins stand behind their gates, and the RTL has 108 clock gates in all (116 in
+``whitethroat``).
+
+Synthesis gives 28,370 cells and 4,679.9 um2 of standard cells, with 21,739.9 um2 of macros in the Liberty
+view (22,271.0 um2 by their LEF outlines). The planned size is corrected to that count.
+
+Outline
+-------
+
+The rule of ``whitethroat`` (2:1, 62% at the start, from the synthesized netlist) gives:
+
+.. math::
+
+   A_{core} = \frac{22\,271.0 + 4\,679.9}{0.62} = 43\,469\ \mathrm{um^2}, \qquad
+   h = \sqrt{A_{core} / 2} = 147.4\ \mathrm{um}
+
+snapped to a core of 294.84 x 147.42 um (43,465 um2, 546 rows) in a die of 299.16 x 151.74 um (45,394.5
+um2) with the 2.16 um margin. The die area is the derivative's goal.
+
+An 84 um macro no longer stacks on another in 147 um, so each of the 12 ``fakeram_256x128`` needs an x range of
+its own. With the spacings of ``whitethroat`` (12 um pin channels between facing pin edges, 1.08 um between
+backs) the row takes:
+
+.. math::
+
+   2 \times (6 \times 16.72 + 3 \times 12 + 2 \times 1.08) = 276.96\ \mathrm{um}
+
+of the 294.84 um core. The rest is a 2.7 um side gap at each side edge, where the tap pins above the band and
+the tap clock muxes find rows, and a 12.49 um gap at the north centre for the ring node and bridge by their
+ports. The row stands an M4 track below the top (y = 65.544 um), which leaves a band of 63.4 um below it for
+everything else.
+
+Across the band, each half from the side edge to the centre holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - widths (um)
+     - sum (um)
+   * - FIFO files, pin channel, back gap, core channel
+     - 3 x 8.36 + 12 + 1.08 + 11.64
+     - 49.80
+   * - high-water files facing a pin channel, back gap
+     - 2 x 8.36 + 12 + 1.08
+     - 29.80
+   * - flow table, two columns of two ways facing a pin channel
+     - 2 x 16.72 + 12
+     - 45.44
+
+The two halves take 250.08 um and leave 44.79 um at the south centre for the event queue by its ports. The
+flow-table columns are 2 x 21.6 + 1.08 = 44.28 um tall and the tallest files 33.6 um, which fit the band with
+the 2.7 um strip of rows kept below them, so the event and core clock ports face rows.
+
+Placement and pins
+------------------
+
+- Tap A's row, from the west edge: banks 0 and 1, banks 2 and 3, and counters 0 and 1, each pair facing a pin
+  channel and the pairs back to back. The row is flipped (R180 and MX), so its clock pins face the band. Tap
+  B's six mirror them about the centre line.
+- The band: each tap's three FIFO files side by side in its south corner, the high-water files, then the
+  flow-table columns toward the centre. Macros stand in R0 or its mirrors only.
+- Pins keep their sides and order. The 196 tap pins (84.2 um at 0.432 um) start at the core's south edge
+  (y = 2.16 to 86.41 um), so that most of them face the band. The event pins are centred on the south edge and
+  the ring and test pins on the north edge, where 13 on each side stand over a counter's back. The macros block
+  M1 to M4 only, so those wires run on M5 to M7.
+
+``flow/macros_i2.tcl`` places the macros and ``levels/whitethroat_i2.mk`` holds the level's settings.
+
+Clocks and hold
+---------------
+
+Insertion, skew and hold targets and margins are those of ``whitethroat``. We derived the macro clock lead
+again from the routed paths of run 013, the derivative's layout (``make LEVEL=whitethroat_i2 report-paths``, SS
+in func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - slack (ps)
+     - lead on the path (ps)
+     - slack without lead (ps)
+   * - interval read data to registers
+     - setup, SS
+     - +37.6
+     - 20.1
+     - +17.5
+   * - flow table inputs
+     - setup, SS
+     - +41.7
+     - 18.6
+     - +60.3
+   * - counter inputs
+     - setup, SS
+     - +113.1
+     - 20.3
+     - +133.4
+   * - interval inputs
+     - setup, SS
+     - +114.7
+     - 22.8
+     - +137.5
+   * - FIFO read inputs
+     - setup, SS
+     - +136.5
+     - 16.2
+     - +152.7
+   * - read data of every group to registers
+     - hold, FF
+     - +148.2 or more
+     -
+     -
+
+The interval read data is again the only class that the lead helps, and it closes with 17.5 ps even without
+it, because each bank now has one lane and the engine's read mux is half as wide. The requests of
+``whitethroat`` (26 ps on the interval macros, 20 ps on the others) are kept. In run 013 the core clock's 34
+macro pins lie 12.4 to 23.5 ps ahead of the register mean at SS, and the tap FIFOs' write pins 14.6 to 16.5 ps
+ahead.
 
 Open points
 ===========
