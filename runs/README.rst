@@ -20,6 +20,8 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 009    16ca3e0, scan    final      +30.9 ps    0          +15.0 ps  42 (0)    0           8,364 um2
 010    857987a, scan    final      +23.0 ps    0          +16.0 ps  369 (0)   0           7,761 um2
 011    32f63c0, scan    final      +20.3 ps    0          +14.2 ps  118 (0)   0           7,843 um2
+012    c2402c9, i2      final      +27.0 ps    0          +14.1 ps  31 (0)    0           6,113 um2
+013    c2402c9, i2      final      +36.8 ps    0          +15.1 ps  34 (0)    0           6,147 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 In run 001 the only failing setup endpoint of the core clock is a scan shift
@@ -47,6 +49,13 @@ from it. Its record lists the nine trials that took the gated layout under the c
 drop targets. Its setup and hold are those of the path class report at SS and of the hold-buffer check at FF.
 Run 011 is the final route of release 1.1, which the clean-checkout sign-off of commit 8b745b9 rebuilt byte
 for byte.
+
+Runs 012 and 013 are layouts of the derivative ``whitethroat_i2`` (release 1.2), whose netlist is that of
+commit c2402c9 (the 1.1 RTL with the wrapper). Run 012 is the first floorplan with the row of big macros along
+the north edge, and run 013 keeps a strip of rows below the band. Their setup is that of the path class report
+at SS and their hold that of the hold-buffer check at FF. Run 013, built again from commit 5ca35e9 through
+``make LEVEL=whitethroat_i2 final``, gives the same ``final.def`` (sha256 d254d63771a06d07), and every own
+check passes on it.
 
 Sign-off runs
 -------------
