@@ -76,8 +76,18 @@ check-scan:
 
 # SELFTESTS
 # Each check runs on a damaged copy of its real input and must fail on it.
+# The scan check is also given the other level's top for this level's
+# netlist.
 check-selftest: check-reset-x-selftest
 	$(check_scan) --work $(CHECK_DIR)/scan_selftest --selftest
+	@FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --threads $(THREADS) --top $(firstword $(filter-out $(LEVEL),$(LEVELS))) --work $(CHECK_DIR)/scan_selftest_top \
+	  > $(CHECK_DIR)/scan_selftest_top.log 2>&1; status=$$?; grep -E '^SCAN' $(CHECK_DIR)/scan_selftest_top.log; \
+	if test $$status -ne 0 && grep -q '^SCAN FAIL' $(CHECK_DIR)/scan_selftest_top.log; then \
+	  echo "SCAN SELFTEST PASS: the other level's top fails on the netlist of $(LEVEL)"; \
+	else \
+	  echo "SCAN SELFTEST FAIL: the other level's top gave status $$status"; exit 1; \
+	fi
 	$(call check_need,$(CHECK_TCL_SHELL),SELFTEST,no Tcl session for the layout checks)
 	$(call check_need,$(CHECK_LAYOUT),SELFTEST,no placed DEF in $(CHECK_FLOW))
 	$(call check_need,$(CHECK_ROUTED),SELFTEST,no routed DEF in $(CHECK_FLOW))
