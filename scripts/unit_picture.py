@@ -53,8 +53,12 @@ MACRO_NAMES = {
 }
 unit_patterns = [(name, re.compile(pattern)) for name, colour, pattern in UNITS]
 
+# The derivative holds the block as u_tlc, so its names carry that prefix.
+WRAPPER = re.compile(r"^u_tlc\.")
+
 
 def unit_of(name):
+    name = WRAPPER.sub("", name)
     for unit, pattern in unit_patterns:
         if pattern.match(name):
             return unit
@@ -62,6 +66,7 @@ def unit_of(name):
 
 
 def macro_label(name):
+    name = WRAPPER.sub("", name)
     engine = re.match(r"u_engine_([ab])\.(g_count)?", name)
     if engine:
         tap = engine.group(1).upper()
