@@ -51,7 +51,9 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-# The bench through the sign-off command, then the flow through detailed
+# Every level in turn, then the default bench's lines against release 1.1's
+# (scripts/bench_compare.mk). At each level, the bench through the sign-off
+# command, then the flow through detailed
 # routing, the early sign-off on the placed design, the gate on the routed
 # one, equivalence of its netlist and the floorplan and scan targets. Once
 # the route exists every step runs, so that one log shows all that failed.
@@ -69,6 +71,7 @@ early:
 test:
 	@failed=""; \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level test-level || failed="$$failed $$level"; done; \
+	$(MAKE) --no-print-directory bench-compare || failed="$$failed bench-compare"; \
 	if test -z "$$failed"; then echo "CI PASS: $(LEVELS)"; else echo "CI FAIL:$$failed"; exit 1; fi
 
 test-level:
@@ -108,7 +111,7 @@ signoff-level: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-macro-clock-selftest gate-copies-selftest
+selftest: check-selftest bench-compare-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-macro-clock-selftest gate-copies-selftest
 
 clean:
 	rm -rf $(BUILD)/*

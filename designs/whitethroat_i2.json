@@ -63,6 +63,10 @@
     ],
     "inc": [],
     "data": [],
+    "defines": {
+      "TLC_DUT": "whitethroat_i2",
+      "TLC_INTERVALS": 2
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -19,6 +19,8 @@ package tlc_ref_model_check;
     int errors = 0;
     tlc_range_list tap_a = new(4, 1'b0);
     tlc_range_list tap_b = new(4, 1'b1);
+    tlc_range_list pair_a = new(2, 1'b0);
+    tlc_range_list pair_b = new(2, 1'b1);
     tlc_model model = new(intervals);
     logic [103:0] tuple = 104'h5b_bde5_c099_4164_d839_9f76_7c45;
     logic hit;
@@ -129,6 +131,51 @@ package tlc_ref_model_check;
     if (tap_b.mark_flag(32'd1000 + 32'h7FFF_FFFF, 32'd1000) != 1'b1) errors++;
     if (tap_b.mark_flag(32'h9000_0000, 32'd0) != 1'b1) errors++;
     if (tap_b.mark_flag(32'd0, 32'd1) != 1'b0 || tap_b.mark_flag(32'd2, 32'd1) != 1'b1) errors++;
+
+    // TWO-RANGE TAP A LIST
+    // A third range retires the lowest hole at once, whether it lands above the list or inside a hole. The
+    // window can pass the lower range but never the top one, so the trim counts at most one hole here.
+    errors += expect_update(pair_a, "two: first", 1000, 100, 0, CLASS_NEW, 0, 0, " [000003e8,0000044c)u1");
+    errors += expect_update(pair_a, "two: gap fills the list", 1300, 100, 0, CLASS_NEW, 0, 0,
+                            " [000003e8,0000044c)u1 [00000514,00000578)u1");
+    errors += expect_update(pair_a, "two: third range retires", 1500, 10, 0, CLASS_NEW, 1, 0,
+                            " [000003e8,00000578)u1 [000005dc,000005e6)u1");
+    if (pair_a.mark_value() != 1400) errors++;
+    errors += expect_update(pair_a, "two: range in the hole retires below it", 1450, 20, 0, CLASS_OUT_OF_ORDER, 1, 0,
+                            " [000003e8,000005be)u1 [000005dc,000005e6)u1");
+    errors += expect_update(pair_a, "two: inside", 1000, 400, 0, CLASS_RETRANSMITTED, 0, 0,
+                            " [000003e8,000005be)u1 [000005dc,000005e6)u1");
+    errors += expect_update(pair_a, "two: end 2^30 above the top", 32'h4000_05dc, 10, 0, CLASS_RETRANSMITTED, 0, 0,
+                            " [000003e8,000005be)u1 [000005dc,000005e6)u1");
+    errors += expect_update(pair_a, "two: window passes the lower range", 32'h4000_05c0, 10, 0, CLASS_NEW, 1, 0,
+                            " [000005ca,000005e6)u1 [400005c0,400005ca)u1");
+    if (pair_a.mark_value() != 32'h0000_05e6) errors++;
+
+    // TWO-RANGE TRIM
+    // The trim leaves two ranges, so the next range retires the hole above the one that it counted.
+    pair_a.clear();
+    errors += expect_update(pair_a, "two: trim 1", 0, 100, 0, CLASS_NEW, 0, 0, " [00000000,00000064)u1");
+    errors += expect_update(pair_a, "two: trim 2", 32'h2666_6667, 100, 0, CLASS_NEW, 0, 0,
+                            " [00000000,00000064)u1 [26666667,266666cb)u1");
+    errors += expect_update(pair_a, "two: trim drops a range", 32'h4000_0001, 100, 0, CLASS_NEW, 1, 0,
+                            " [00000065,266666cb)u1 [40000001,40000065)u1");
+    errors += expect_update(pair_a, "two: late inside the counted hole", 32'h0CCC_CCCD, 100, 0, CLASS_RETRANSMITTED,
+                            0, 0, " [00000065,266666cb)u1 [40000001,40000065)u1");
+    errors += expect_update(pair_a, "two: retire after the trim", 32'h4000_00C9, 100, 0, CLASS_NEW, 1, 0,
+                            " [0000012d,40000065)u1 [400000c9,4000012d)u1");
+
+    // TWO-RANGE TAP B FLAGS AGAINST MARK 5000
+    errors += expect_update(pair_b, "two: b first", 4000, 100, 5000, CLASS_NEW, 0, 0, " [00000fa0,00001004)u1");
+    errors += expect_update(pair_b, "two: b hole under mark", 4200, 100, 5000, CLASS_NEW, 0, 0,
+                            " [00000fa0,00001004)u1 [00001068,000010cc)u0");
+    errors += expect_update(pair_b, "two: b retire between", 5200, 100, 5000, CLASS_NEW, 0, 1,
+                            " [00000fa0,000010cc)u1 [00001450,000014b4)u1");
+    errors += expect_update(pair_b, "two: b below all retires between", 3800, 100, 5000, CLASS_OUT_OF_ORDER, 0, 1,
+                            " [00000ed8,000010cc)u1 [00001450,000014b4)u1");
+    errors += expect_update(pair_b, "two: b retire upstream", 6000, 100, 5000, CLASS_NEW, 1, 0,
+                            " [00000ed8,000014b4)u1 [00001770,000017d4)u1");
+    errors += expect_update(pair_b, "two: b split hole over mark", 5500, 100, 5000, CLASS_OUT_OF_ORDER, 1, 0,
+                            " [00000ed8,000015e0)u1 [00001770,000017d4)u1");
 
     // FLOW TABLE, EVENT AND COUNTERS
     model.write_entry(3, way_index(tuple, 3), table_entry(1'b1, 10'd77, flow_tag(tuple)));

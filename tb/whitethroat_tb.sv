@@ -1,11 +1,20 @@
 `timescale 1ns/1ps
 // Self-checking testbench of the correlator against the reference model.
+
+// LEVEL UNDER TEST
+`ifndef TLC_DUT
+`define TLC_DUT whitethroat
+`endif
+`ifndef TLC_INTERVALS
+`define TLC_INTERVALS 4
+`endif
+
 module whitethroat_tb;
   import tlc_ref_model::*;
   import tlc_ref_model_check::*;
   import tlc_flow_placer_pkg::*;
 
-  localparam int INTERVALS = 4;
+  localparam int INTERVALS = `TLC_INTERVALS;
   localparam real TAP_PERIOD = 1.111;
   localparam real RING_PERIOD = 4.0;
   localparam real SCAN_PERIOD = 10.0;
@@ -167,7 +176,7 @@ module whitethroat_tb;
   wire [7:0] ring_out_data;
   wire ring_out_frame;
 
-  whitethroat dut (
+  `TLC_DUT dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .tapa_clk       (tapa_clk),
@@ -1339,13 +1348,23 @@ module whitethroat_tb;
                      field_class(tap), field_lost(tap), field_between(tap), kind, lost, between));
   endtask
 
-  // Tap B opens a hole at `hole_end`, then three more ranges fill its list so that the hole retires
+  // A hand-worked value at two ranges or at four
+  function automatic int at_count(int two, int four);
+    return (INTERVALS == 2) ? two : four;
+  endfunction
+
+  task automatic send_expect(int tap, int flow, logic [31:0] seq, logic [15:0] length, string name, int kind,
+                             int lost, int between);
+    send_segment(tap, flow, seq, length);
+    expect_last(tap, name, kind, lost, between);
+  endtask
+
+  // Tap B opens a hole at `hole_end`, then more ranges fill its list until it holds INTERVALS + 1 and the hole
+  // retires
   task automatic retire_hole_b(int flow, logic [31:0] hole_end, string name, int lost, int between);
     send_segment(1, flow, hole_end - 32'd1000, 16'd100);
-    send_segment(1, flow, hole_end, 16'd100);
-    send_segment(1, flow, hole_end + 32'd200, 16'd100);
-    send_segment(1, flow, hole_end + 32'd400, 16'd100);
-    send_segment(1, flow, hole_end + 32'd600, 16'd100);
+    for (int i = 0; i < INTERVALS; i++)
+      send_segment(1, flow, hole_end + 32'(200 * i), 16'd100);
     expect_last(1, name, CLASS_NEW, lost, between);
   endtask
 
@@ -1358,19 +1377,22 @@ module whitethroat_tb;
       void'(new_flow(32'h0));
     load_flows(0, 24);
 
-    // hand-worked list of the model checks, through the design
+    // Hand-worked list of the model checks, through the design. Three ranges stand after [1250,1270), and
+    // ranges above them fill the list to INTERVALS + 1, so at two ranges [1250,1270) itself retires the hole
+    // below it. The window then passes the holes [1270,1300) and [1400,1500). At two ranges it passes only
+    // [1270,1300), because no segment that the window accepts can pass the top range.
     send_segment(0, 0, 1000, 100);
     send_segment(0, 0, 1100, 100);
     send_segment(0, 0, 1000, 50);
     send_segment(0, 0, 5000, 0);
     send_segment(0, 0, 1300, 100);
     send_segment(0, 0, 1250, 20);
-    send_segment(0, 0, 1500, 10);
-    send_segment(0, 0, 1600, 10);
-    expect_last(0, "full list retires its lowest hole", CLASS_NEW, 1, 0);
-    // R2-5 window passing two holes, both lost
-    send_segment(0, 0, 32'h4000_05a0, 10);
-    expect_last(0, "window passes two holes", CLASS_NEW, 2, 0);
+    for (int i = 0; i < INTERVALS - 2; i++)
+      send_segment(0, 0, 32'(1500 + 100 * i), 10);
+    expect_last(0, "full list retires its lowest hole", at_count(CLASS_OUT_OF_ORDER, CLASS_NEW), 1, 0);
+    // R2-5 window passing the holes below it, all lost
+    send_segment(0, 0, at_count(32'h4000_0500, 32'h4000_05a0), 10);
+    expect_last(0, "window passes the lower holes", CLASS_NEW, at_count(1, 2), 0);
     send_segment(0, 1, 0, 100);
     send_segment(0, 1, 32'h3FFF_FFC0, 100);
     send_segment(0, 1, 32'h4000_0064, 100);
@@ -1382,17 +1404,18 @@ module whitethroat_tb;
     send_segment(0, 1, 32'h8000_0100, 100);
     expect_last(0, "segment far ahead", CLASS_RETRANSMITTED, 0, 0);
 
-    // tap B flags against tap A's mark of 5000
+    // Tap B flags against tap A's mark of 5000. The holes [4100,4200) and [3900,4000), the second opened below
+    // every range, lie under the mark, and [4300,5200) over it. Each segment that leaves INTERVALS + 1 ranges
+    // retires the lowest hole: at four ranges 6000, 7000 and 8000 retire [3900,4000), [4100,4200) and
+    // [4300,5200), and at two ranges 5200, 3800 and 6000 retire [4100,4200), [3900,4000) and [4300,5200).
     send_segment(0, 4, 4900, 100);
-    send_segment(1, 4, 4000, 100);
-    send_segment(1, 4, 4200, 100);
-    send_segment(1, 4, 5200, 100);
-    send_segment(1, 4, 3800, 100);
-    send_segment(1, 4, 6000, 100);
-    expect_last(1, "hole under the mark", CLASS_NEW, 0, 1);
-    send_segment(1, 4, 7000, 100);
-    send_segment(1, 4, 8000, 100);
-    expect_last(1, "hole over the mark", CLASS_NEW, 1, 0);
+    send_expect(1, 4, 4000, 100, "mark 5000, tap B at 4000", CLASS_NEW, 0, 0);
+    send_expect(1, 4, 4200, 100, "mark 5000, tap B at 4200", CLASS_NEW, 0, 0);
+    send_expect(1, 4, 5200, 100, "mark 5000, tap B at 5200", CLASS_NEW, 0, at_count(1, 0));
+    send_expect(1, 4, 3800, 100, "mark 5000, tap B at 3800", CLASS_OUT_OF_ORDER, 0, at_count(1, 0));
+    send_expect(1, 4, 6000, 100, "mark 5000, tap B at 6000", CLASS_NEW, at_count(1, 0), at_count(0, 1));
+    send_expect(1, 4, 7000, 100, "mark 5000, tap B at 7000", CLASS_NEW, at_count(1, 0), at_count(0, 1));
+    send_expect(1, 4, 8000, 100, "mark 5000, tap B at 8000", CLASS_NEW, 1, 0);
 
     // DR-7 the mark compared at 2^31 - 1, 2^31 and 2^31 + 1
     for (int i = 0; i < 3; i++) begin
@@ -1475,7 +1498,8 @@ module whitethroat_tb;
   // Every bit of the serial comparisons of a range start and end against the next window and of a segment
   // end against the window: a range is placed at a carry point, a segment then puts the next window one
   // below it, and a last segment ends on the carry point one above that window. The range with the carry
-  // point stands second and third in the list for its start and third for its end.
+  // point stands second and third in a list of four ranges for its start and third for its end, and second,
+  // at the top, in a list of two for both.
   task automatic walk_carries(int tap, int flow, bit at_once);
     logic [31:0] top = 32'd100;
     send_segment(tap, flow, 32'd0, 100);
@@ -1513,6 +1537,31 @@ module whitethroat_tb;
         send_group(tap, flow, '{point, point - 32'd1 + WINDOW - 32'd100, point - 32'd1}, '{16'd100, 16'd100, 16'd1},
                    1'b0);
     end
+  endtask
+
+  // Comparisons of a range start one below the next window, and of a segment start just above the window, in
+  // the orientation that the walks above leave out. A range [p - 1, p + 99) stands lowest, read from memory,
+  // when a segment puts the next window at p, whose lowest set bit is k. The start is then clamped to p, so
+  // [p - 1, p + 1) is out of order and not retransmitted. Then the window is put at 0x1F and at 1, and a
+  // segment at 0x3F or at 2^19 follows the op two cycles ahead. The carry out of bit 5, or out of bit 19 with a
+  // borrow into bit 0, must cross every bit above it to keep the start above the window, and a segment at the
+  // window then lies outside every range.
+  task automatic clamp_carries(int flow);
+    bit answered;
+    for (int k = 0; k < 31; k++) begin
+      logic [31:0] point = 32'(longint'(1) << k) | 32'h8000_0000;
+      table_request(placer.place_at(flow, flow_tuple[flow], flow_slot[flow], placer.placed_way[flow]), answered);
+      send_segment(0, flow, point - 32'd1, 100);
+      send_expect(0, flow, point + WINDOW - 32'd100, 100, $sformatf("window at bit %0d", k), CLASS_NEW, 0, 0);
+      send_expect(0, flow, point - 32'd1, 2, $sformatf("range start below the window at bit %0d", k),
+                  CLASS_OUT_OF_ORDER, 0, 0);
+    end
+    table_request(placer.place_at(flow, flow_tuple[flow], flow_slot[flow], placer.placed_way[flow]), answered);
+    send_group(0, flow, '{WINDOW + 32'h1F - 32'd100, 32'h3F}, '{16'd100, 16'd100}, 1'b1);
+    send_expect(0, flow, 32'h1F, 16, "segment start above the window", CLASS_OUT_OF_ORDER, at_count(1, 0), 0);
+    table_request(placer.place_at(flow, flow_tuple[flow], flow_slot[flow], placer.placed_way[flow]), answered);
+    send_group(0, flow, '{WINDOW + 32'h1 - 32'd100, 32'h0008_0000}, '{16'd100, 16'd100}, 1'b1);
+    send_expect(0, flow, 32'h1, 16, "segment start 2^19 above the window", CLASS_OUT_OF_ORDER, at_count(1, 0), 0);
   endtask
 
   function automatic void all_resets_to(logic level);
@@ -1596,7 +1645,8 @@ module whitethroat_tb;
     join
 
     // A hole counted when the trim drops a range stays covered: a late segment inside it is retransmitted, one
-    // across the window's lower edge changes nothing, and filling the list retires the next hole only
+    // across the window's lower edge changes nothing, and filling the list retires the next hole only. Two
+    // ranges stand after the trim, which fills a list of two.
     send_segment(0, 3, 0, 100);
     send_segment(0, 3, 32'h2666_6667, 100);
     send_segment(0, 3, 32'h4000_0001, 100);
@@ -1605,11 +1655,18 @@ module whitethroat_tb;
     expect_last(0, "late segment inside the counted hole", CLASS_RETRANSMITTED, 0, 0);
     send_segment(0, 3, 32'h0000_0040, 100);
     expect_last(0, "late segment across the window edge", CLASS_OUT_OF_ORDER, 0, 0);
-    send_segment(0, 3, 32'h4000_00C9, 100);
-    send_segment(0, 3, 32'h4000_0191, 100);
-    expect_last(0, "list filled after the trim", CLASS_NEW, 0, 0);
-    send_segment(0, 3, 32'h4000_0259, 100);
+    for (int i = 0; i < INTERVALS - 2; i++)
+      send_segment(0, 3, 32'h4000_00C9 + 32'(200 * i), 100);
+    if (INTERVALS > 2)
+      expect_last(0, "list filled after the trim", CLASS_NEW, 0, 0);
+    send_segment(0, 3, 32'h4000_00C9 + 32'(200 * (INTERVALS - 2)), 100);
     expect_last(0, "next hole retired", CLASS_NEW, 1, 0);
+    // The clamp comparisons run at two ranges only, so that the default level prints the lines of release 1.1
+    if (INTERVALS == 2) begin
+      int flow = new_flow(32'h0);
+      load_flows(flow, 1);
+      clamp_carries(flow);
+    end
     for (int i = 0; i < 3; i++) begin
       send_segment(0, i, 0, 100);
       send_segment(0, i, 200, 100);
@@ -1708,16 +1765,16 @@ module whitethroat_tb;
     send_segment(1, 4, 32'h9000_0000 + 32'd10000, 1000);
     send_segment(1, 4, 32'h9000_0000 + 32'd12000, 1000);
 
-    // R2-1 with a full list: 100-200, 300-400, 500-600 and 700-800 lost upstream of tap A. Tap A retires the hole at
-    // 100 first and moves its mark to 300, then tap B retires the same hole, which it flagged as upstream when
-    // it opened it.
-    for (int i = 0; i < 4; i++) begin
+    // R2-1 with a full list: the holes between ranges of 100 bytes every 200 are lost upstream of tap A. Tap A
+    // retires the hole at 100 first and moves its mark to 300, then tap B retires the same hole, which it
+    // flagged as upstream when it opened it.
+    for (int i = 0; i < INTERVALS; i++) begin
       send_segment(0, 5, 32'(200 * i), 100);
       send_segment(1, 5, 32'(200 * i), 100);
     end
-    send_segment(0, 5, 32'd800, 100);
+    send_segment(0, 5, 32'(200 * INTERVALS), 100);
     expect_last(0, "shared hole retired at tap A", CLASS_NEW, 1, 0);
-    send_segment(1, 5, 32'd800, 100);
+    send_segment(1, 5, 32'(200 * INTERVALS), 100);
     expect_last(1, "shared hole retired at tap B", CLASS_NEW, 1, 0);
 
     // Model case: tap A takes [3U,3U+100) and [6U,6U+100) in units U of 2^32 / 20, then [0,100), which lies
@@ -1736,20 +1793,21 @@ module whitethroat_tb;
     // between the taps
     send_segment(0, 7, 32'hFFFF_FF00, 256);
     send_segment(1, 7, 32'hFFFF_FF00, 256);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < INTERVALS; i++)
       send_segment(1, 7, 32'(1 + 200 * i), 100);
     expect_last(1, "one byte at 0 under mark 1", CLASS_NEW, 0, 1);
 
     // Model case: tap B's hole [100,400) holds tap A's hole [300,400) and is flagged upstream. It splits when
-    // [200,300) arrives, and [100,200), which tap A saw, retires as upstream.
+    // [200,300) arrives, and [100,200), which tap A saw, retires as upstream once the list holds INTERVALS + 1
+    // ranges. At two ranges the split itself fills the list.
     send_segment(0, 8, 32'd0, 300);
     send_segment(0, 8, 32'd400, 100);
     send_segment(1, 8, 32'd0, 100);
     send_segment(1, 8, 32'd400, 100);
     send_segment(1, 8, 32'd200, 100);
-    send_segment(1, 8, 32'd600, 100);
-    send_segment(1, 8, 32'd800, 100);
-    expect_last(1, "split hole that tap A partly saw", CLASS_NEW, 1, 0);
+    for (int i = 0; i < INTERVALS - 2; i++)
+      send_segment(1, 8, 32'(600 + 200 * i), 100);
+    expect_last(1, "split hole that tap A partly saw", at_count(CLASS_OUT_OF_ORDER, CLASS_NEW), 1, 0);
 
     // DR-10: the two halves of a mark word and the same word in each of the four mark macros hold their own
     // marks. Tap A writes them in this order with falling marks, odd in the lower half and even in the upper,
@@ -1761,9 +1819,16 @@ module whitethroat_tb;
       logic [31:0] start = 32'(8 - i) << 24;
       logic [31:0] mark = start + (MARK_SLOTS[i][0] ? 32'd1000 : 32'd1001);
       send_segment(1, 9 + i, start, 100);
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < INTERVALS; j++)
         send_segment(1, 9 + i, mark + 32'(200 * j), 100);
       expect_last(1, $sformatf("hole under the mark of slot %0d", MARK_SLOTS[i]), CLASS_NEW, 0, 1);
+    end
+
+    // The sweep runs at two ranges only, so that the default level prints the lines of release 1.1
+    if (INTERVALS == 2) begin
+      int flow = new_flow(32'h0);
+      load_flows(flow, 1);
+      mark_age_sweep(flow);
     end
 
     for (int flow = 0; flow < 9; flow++) begin
@@ -1771,6 +1836,48 @@ module whitethroat_tb;
       check_counters(1, flow_slot[flow]);
     end
     drain();
+  endtask
+
+  // A tap B op reads the mark as written by tap A's ops issued 7 or more cycles before it, and not by those
+  // issued 1, 3 or 5 cycles before. Tap A raises the mark from 100 to 1100 while tap B, after a delay swept over
+  // several cycles, opens the hole [100,1000), which the mark read puts between the taps or upstream. The two
+  // events leave with nothing else in flight, so their spacing is the spacing of the ops. The model takes
+  // both in the order of their events, so it is given the flag that the spacing calls for before the hole
+  // retires.
+  task automatic mark_age_sweep(int flow);
+    int seen[int];
+    bit answered;
+    for (int step = 0; step < 48; step++) begin
+      int offset;
+      bit new_mark;
+      table_request(placer.place_at(flow, flow_tuple[flow], flow_slot[flow], placer.placed_way[flow]), answered);
+      send_segment(0, flow, 32'd0, 100);
+      send_segment(1, flow, 32'd0, 100);
+      wait_core(4);
+      fork
+        send_wait(0, make_descriptor(0, flow, 32'd100, 16'd1000));
+        begin
+          #(0.2 * real'(step));
+          send_wait(1, make_descriptor(1, flow, 32'd1000, 16'd100));
+        end
+      join
+      offset = int'($floor((last_event_time[1] - last_event_time[0]) / core_period + 0.5));
+      new_mark = offset >= 7;
+      seen[offset] = seen.exists(offset) ? seen[offset] + 1 : 1;
+      model.lists[1][flow_slot[flow]].ranges[1].upstream = !new_mark;
+      for (int i = 0; i < INTERVALS - 1; i++)
+        send_segment(1, flow, 32'(2000 + 200 * i), 100);
+      expect_last(1, $sformatf("hole opened %0d cycles after the mark rose", offset), CLASS_NEW, int'(!new_mark),
+                  int'(new_mark));
+    end
+    begin
+      string spacings = "";
+      foreach (seen[offset])
+        spacings = {spacings, $sformatf(" %0d (%0d)", offset, seen[offset])};
+      $display("mark age: tap B ops this many cycles after tap A's (times):%s", spacings);
+      if (!seen.exists(5) || !seen.exists(7))
+        fail("the sweep never put a tap B op 5 and 7 cycles after tap A's");
+    end
   endtask
 
   // Ring requests sent as given, with no wait for a response
@@ -2647,6 +2754,8 @@ module whitethroat_tb;
     model_errors = check_model(INTERVALS);
     if (model_errors != 0)
       fail($sformatf("reference model fails %0d hand-worked cases", model_errors));
+    if (INTERVALS != 2 && INTERVALS != 4)
+      fail($sformatf("the hand-worked cases have values for two and four ranges, not %0d", INTERVALS));
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     case (test_name)
       "workload": begin
