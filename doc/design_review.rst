@@ -248,3 +248,74 @@ budgets were recomputed and hold. The 1.0 sign-off review added the last two row
      - Every sign-off record gives the bench time. A run over the budget is listed as a miss, and no run is
        dropped or shortened to meet it.
      - ``rtl_simulation_s`` in each sign-off record (19.7 s in the sign-off of 8b745b9)
+
+Release 1.2 review
+==================
+
+The derivative ``whitethroat_i2`` was reviewed in the same way, from the requirements, the plan's section on
+the derivative and the released project's RTL, testbench, flow and run records. The cases worked through were
+two-range lists in operation, retirement and marks, the status register, init, the bypass, the wrapper top,
+the flow and own checks on a second level, the outline, pin edges, insertion, IR, power, area and bench time.
+The RTL works at two intervals and the tap pins fit the shorter edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D2-1
+     - With 1.1's spacings, one tap's row of FIFOs and six big macros is 158.5 um, so both taps take 317 um and
+       the centre 45 to 58 um more, against a 294.8 um core. The FIFO and flow-table columns (86 to 90 um) do
+       not fit under an 84 um macro in 147 um, and a turned macro fails the flow's own gate.
+     - serious
+     - The 12 big macros stand alone in one row along the north edge (276.96 um with the channels, 2.7 um
+       side gaps, 12.49 um centre gap), and the FIFOs, high-water files and flow table in the band of 63.4 um
+       below, all in R0 or its mirrors. The tap pins start at the core's south edge.
+     - floorplan check on runs 012 and 013 (62.0%, 30 macros, pin sides, orientations), ``runs/012-derivative-floorplan.rst``
+   * - D2-2
+     - At two ranges the hole-under-the-mark case ends with tap B's list at [3800,4300) and [5200,5300), so the
+       next segment retires [4300,5200) as upstream loss and the event reads between 0 where the case expects
+       1. The DR-10 loop fails the same way.
+     - serious
+     - Every hand-worked case fills its list from the interval count (``INTERVALS`` + 1 ranges to retire a hole)
+       and takes its expected values for two and for four ranges. The bench takes the DUT and the count from
+       its defines (``TLC_DUT``, ``TLC_INTERVALS``), whose defaults are ``whitethroat`` and 4. Run at two
+       intervals unchanged, the 1.1 bench failed 15 checks.
+     - the nine bench runs of both levels, and ``make bench-compare``, which holds the default bench's printed
+       lines to those of the 1.1 bench (commit e400f99) run for run (``tests/cases/bench_1_1``)
+   * - D2-3
+     - The macro placement looks for lane 1 in every bank, the reset X check and the scan shift simulation
+       instantiate ``whitethroat`` at four intervals, the macro clock check expects 48 checkers and the flow
+       settings fix the design name and netlist paths, so a reused check would pass on the wrong part.
+     - serious
+     - The level is a setting (``levels/*.mk``) of one flow and one set of checks. The derivative's macro
+       placement is ``flow/macros_i2.tcl``. The reset X and scan checks take the top from the level and count
+       its clock gates (108 against 116), and the macro clock check its 40 pins.
+     - ``whitethroat`` rebuilt after every change to a shared script gives run 011's ``final.def``
+       (7b52ce408a810296). Every own check passes on run 013 and fails on a damaged input of the derivative,
+       the reset X and scan checks also on the four-interval top (``make LEVEL=whitethroat_i2 selftest``).
+   * - D2-4
+     - 1.1 grew from 5,838 um2 at synthesis to 7,874 um2 at sign-off, a factor of 1.35, so the 4,700 um2 that
+       the floorplan assumes gives about 6,340 um2, over a goal of 6,000 um2.
+     - serious
+     - The goal is 6,500 um2 of standard cells, stated with the synthesis figure it assumes (4,679.9 um2).
+     - ``cell_area_um2`` goal of the derivative's sign-off configuration (6,146.8 um2 in run 013's flow report)
+   * - D2-5
+     - The die bound given was the core's area. The rule gives a core of 43,465 um2 and a die of 45,394 um2, so
+       a bound of 44,000 um2 fails by about 1,400 um2.
+     - minor
+     - The die goal is taken from the rule on the synthesized netlist (45,395 um2), and each figure says which
+       area it is.
+     - ``die_area_um2`` goal of the derivative's sign-off configuration
+   * - D2-6
+     - The model's own hand-worked check builds its lists with four ranges, so a two-range list's retirement
+       and flags are never worked by hand.
+     - minor
+     - Two-range cases in the model's own check: fill, retire above and inside a hole, a segment far above the
+       top range, the window passing the lower range, the trim, and tap B's flags below the mark, above it,
+       below all and on a split hole.
+     - the model's own check in every bench run of both levels, seen failing on a damaged expected value
