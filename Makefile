@@ -22,6 +22,7 @@ help:
 	@echo "LEVEL=whitethroat (default) or LEVEL=whitethroat_i2 selects the level of every target but test and signoff"
 	@echo "make test      CI at every level: bench, flow through detailed routing, early sign-off, flow gate, equivalence, floorplan"
 	@echo "make bench     testbench on the RTL (sign-off command, lock, design and bench)"
+	@echo "make bench-compare  the default bench's printed lines against release 1.1's, run for run"
 	@echo "make model     model checking of the range protocol and the engine pipeline"
 	@echo "make synth     synthesis at the slow corner"
 	@echo "make place     flow through global placement and repair"
