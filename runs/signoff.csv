@@ -13,3 +13,17 @@ whitethroat,setup_slack_ns,0.031224
 whitethroat,synth_cells,36770
 whitethroat,timed_endpoints,39379
 whitethroat,wire_length_um,800602
+whitethroat_i2,bench_tap_rate_mps,705.22
+whitethroat_i2,cell_area_um2,6177.94
+whitethroat_i2,core_area_um2,43465.3
+whitethroat_i2,die_area_um2,45394.5
+whitethroat_i2,excepted_endpoints,9447
+whitethroat_i2,exceptions,29
+whitethroat_i2,hold_slack_ns,0.013478
+whitethroat_i2,max_delays_ns,15.82
+whitethroat_i2,period_ns,0.709
+whitethroat_i2,power_mw,109.862
+whitethroat_i2,setup_slack_ns,0.038126
+whitethroat_i2,synth_cells,28340
+whitethroat_i2,timed_endpoints,33699
+whitethroat_i2,wire_length_um,508647
