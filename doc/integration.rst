@@ -77,7 +77,48 @@ the flow-table ways, while the other banks and counter macros see about 3%, most
 workload spread over every bank enables those macros as often as bank 0, and its power and drop are higher.
 
 
-The rest of these notes give the figures of 1.0 (run 009) wherever this section does not restate them.
+Release 1.2: the derivative whitethroat_i2
+==========================================
+
+Release 1.2 adds ``whitethroat_i2``, a smaller part for a chip that needs two ranges per flow, beside
+``whitethroat``, which stays exactly as released in 1.1. Its ports, their order and sides, the protocols, the
+modes, the constraints and the port budgets are those of ``whitethroat``, so the chip's RTL, testbench and
+budgets serve either part. What differs for the chip:
+
+- Cell name and views. The part is the cell ``whitethroat_i2`` in every view (``make LEVEL=whitethroat_i2
+  views``), so both parts can stand in one chip.
+- Size. The die is 299.16 x 151.74 um (45,394.5 um2) with a core of 294.84 x 147.42 um, against 65,839 um2 for
+  ``whitethroat``. It holds 30 macros and 37,362 standard cells with taps (run 013).
+- Pins. Every pin keeps its edge and its order. The tap pins start at the core's south edge (y 2.16 to 86.41 um
+  on the west and east edges) because a row of macros takes the north part of each side edge. The event pins
+  stand at x 121.31 to 177.90 um on the south edge and the ring and test pins at x 137.92 to 161.24 um on the
+  north edge. The clock pins stand at x 177.90 um (``core_clk``, south), y 86.41 um (``tapa_clk``, west, and
+  ``tapb_clk``, east), x 156.92 um (``ring_clk``, north) and x 144.83 um (``scan_clk``, north).
+- Clock roots. The trees are shorter than those of ``whitethroat`` (run 013, from the clock tree check):
+
+  ==========  ==================================  =====================================
+  clock       whitethroat, run 011 (SS, TT, FF)   whitethroat_i2, run 013 (SS, TT, FF)
+  ==========  ==================================  =====================================
+  core_clk    362.6, 277.0, 230.0 ps              301.8, 230.6, 191.3 ps
+  tapa_clk    246.2, 189.8, 159.3 ps              185.1, 140.8, 116.6 ps
+  tapb_clk    225.2, 173.1, 145.2 ps              185.6, 138.2, 111.9 ps
+  ==========  ==================================  =====================================
+
+  Skew inside the part is 37.0, 29.5 and 25.8 ps on ``core_clk`` at SS, TT and FF, and 19.6 ps or less on the
+  tap clocks.
+- Power and drop. Sign-off reads 109.9 mW on the workload run at TT (139.4 mW for ``whitethroat``), 38.4 mW
+  of it the per-macro estimates, and a static drop of 1.38% on VDD and 1.19% on VSS. The flow's own analysis
+  reads 1.97% and 1.84% (clean-checkout sign-off of commit 67e5042, ``doc/power_groups_i2.rst``). The M9
+  supply stripes keep the pitch and width of ``whitethroat``, 27 on VDD and 28 on VSS.
+
+Function. A flow's list holds two ranges per tap instead of four. A segment that would need a third range
+retires the lowest hole of the list as lost at once, where ``whitethroat`` keeps up to four ranges and retires
+a hole only when a fifth is needed. On a flow with reordering, holes that later fill are therefore counted as
+lost sooner and more often, and tap B's split of loss into between the taps and upstream sees fewer holes
+under the mark. The event format is unchanged, and the status register's interval field reads 2.
+
+The rest of these notes give the figures of 1.0 (run 009) wherever the sections on 1.1 and 1.2 do not restate
+them.
 
 
 Pins

@@ -1,0 +1,96 @@
+Sign-off of the derivative from a clean checkout, commit 67e5042
+=================================================================
+
+``make signoff LEVELS="whitethroat_i2 whitethroat" RECORD_LEVELS=whitethroat_i2 THREADS=8`` ran from a fresh
+clone of commit 67e5042 with an empty build folder, the derivative first. Synthesis gave 28,340 cells and the
+flow rebuilt run 013 (``final.def`` sha256 d254d63771a06d07). The derivative's level took 43 minutes, the
+sign-off command 37 of them. This was its first passing run, so it wrote the derivative's figures into
+``runs/signoff.csv`` with ``--record`` and ``record`` had nothing to compare. ``whitethroat``'s figures there
+stay those of 1.1.
+
+Verdict
+-------
+
+.. code-block:: text
+
+   PASS  ir           drop/VDD 1.3839 % (at most 3), drop/VSS 1.1946 %
+   PASS  slack        36 of 36 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  mutants      all 93.333 % (at least 85), 28 of 30; control 95 % (at least 70), 19 of 20
+   PASS  goals        bench_tap_rate_mps 705.22 (at least 705), power_mw 109.86 (at most 125),
+                      cell_area_um2 6177.9 (at most 6500), die_area_um2 45395 (at most 45395)
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS whitethroat_i2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other checks (lock, placement, size, structure, grid, design, lvs, equiv, crossings, rtl, coverage,
+routing, power, macros, drc, parasitics, electrical, corners, clocks, constrained, exceptions, sdc) passed. The
+own checks all passed::
+
+   HOLD BUFFERS PASS: 4.19% of standard-cell area at fast, func (limit 6.0%), worst hold slack 15.1 ps
+   VT SHARE PASS: SLVT 10.20% of cells (limit 28%), 9.05% of area
+   CLOCK TREE PASS: slow, insertion within 380 ps and skew within 50 ps on core_clk, tapa_clk, tapb_clk
+   RESET XCHECK PASS: control outputs known and idle, 108 clock gate enables known
+   FLOORPLAN CHECK PASS: utilization, outline, keep-outs, macro orientation, pin sides, 16 scan chains, ...
+   SCAN PASS: 16 chains, longest 550 flops, 1164 cycles, every clock gate open
+   SATURATION PASS: miss counts read over the ring saturate at 0xFFFFFFFF, proved by induction
+   MACRO CLOCK PASS: 40 macro ports, every gated clock pin pulsed on exactly the enabled edges
+   HOLD REPORT PASS: 4.19% of standard-cell area (limit 6.0%), worst hold slack +14.0 ps, 4073 cells classed
+   POWER GROUPS: 109.9 mW in all, 71.5 mW from Liberty
+
+The bench's nine runs took 7.9 s of simulation (``rtl_simulation_s``), within the 40 s budget.
+
+Slack by mode and corner
+------------------------
+
+=====  ======  ============  ===========
+mode   corner  setup WNS     hold WNS
+=====  ======  ============  ===========
+func   SS      +38.1 ps      +47.5 ps
+func   TT      +144.1 ps     +31.5 ps
+func   FF      +191.4 ps     +13.5 ps
+shift  SS      +4,569.9 ps   +33.9 ps
+shift  TT      +4,669.0 ps   +24.2 ps
+shift  FF      +4,725.0 ps   +13.5 ps
+=====  ======  ============  ===========
+
+Figures
+-------
+
+=================================  ============================  ============================
+figure                             whitethroat_i2, run 013       whitethroat, run 011 (1.1)
+=================================  ============================  ============================
+power on the workload run          109.9 mW (goal 125)           139.4 mW (goal 180)
+standard-cell area                 6,177.9 um2 (goal 6,500)      7,873.7 um2 (goal 8,000)
+die                                299.16 x 151.74 um, 45,395    360.72 x 182.52 um, 65,839
+                                   um2 (goal 45,395)             um2
+static IR drop, sign-off           1.38% VDD, 1.19% VSS          0.93% VDD, 1.34% VSS
+static IR drop, the flow's own     1.97% VDD, 1.84% VSS          2.59% VDD, 2.48% VSS
+core_clk insertion at SS, TT, FF   301.8, 230.6, 191.3 ps        362.6, 277.0, 230.0 ps
+core_clk skew at SS, TT, FF        37.0, 29.5, 25.8 ps           46.0, 36.0, 30.5 ps
+tap insertion at SS (A, B)         185.1, 185.6 ps               246.2, 225.2 ps
+hold buffers and delay cells       4.19%                         4.37%
+SLVT                               10.20% of cells               20.57% of cells
+cells after layout                 37,362 placed                 50,676
+=================================  ============================  ============================
+
+The power is an estimate on the kit's macro views, whose sign-off estimates of 2.0 mW a 256x128 macro and
+0.8 mW a smaller one add 38.4 mW (``doc/power_groups_i2.rst``). The flow's own drop is that of its final
+report at its default activity, 12.4 mV on VDD and 11.6 mV on VSS of 0.63 V at SS.
+
+Mutants
+-------
+
+Two of the 30 drawn over all modules and one of the 20 in control logic survive, within the bars, the same
+counts as ``whitethroat``'s:
+
+- 1: the gate enable of the ring node's payload byte 3 stuck at receiving. Byte 3 is always loaded again
+  before a request uses it, so we expect no port to show it. Not proved.
+- 30: bit 27 of the range classifier's carry tree for the window compare stuck at 1. A test with the range
+  lowest in its list did not catch it, and we expect it to be hidden when the range is the second, where the
+  trim sets the start to the window. Not proved.
+- 101 (control): the reset of tap B's write pointer synchronizer stuck off. The stages flush during any reset
+  of the specified minimum length. Not proved.
+
+Not run here: the release bars (``--release``) of either level, and ``whitethroat``'s part of this make call
+was still running when these figures were written.
