@@ -104,3 +104,14 @@ The make call then built ``whitethroat`` from the same checkout. The flow gave r
 ``record`` compared its figures with those of 1.1 in ``runs/signoff.csv`` and found them within 2%. Every own
 check passed with the figures of 1.1 (hold buffers 4.37%, SLVT 20.57%, 116 gate enables, 48 macro ports, 16
 chains of at most 617 flops, hold report +15.1 ps, power 139.4 mW), so the make call ended with status 0.
+
+Release bars of the derivative
+------------------------------
+
+``signoff run signoff/whitethroat_i2.toml -D build=build/whitethroat_i2 --release`` ran on the same build from
+commit 0ba3c46, which adds only documents, records and the derivative's recorded figures, in 38 minutes::
+
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS whitethroat_i2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars of ``whitethroat`` were not run on this build.
