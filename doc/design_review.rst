@@ -275,7 +275,9 @@ The RTL works at two intervals and the tap pins fit the shorter edges.
      - The 12 big macros stand alone in one row along the north edge (276.96 um with the channels, 2.7 um
        side gaps, 12.49 um centre gap), and the FIFOs, high-water files and flow table in the band of 63.4 um
        below, all in R0 or its mirrors. The tap pins start at the core's south edge.
-     - floorplan check on runs 012 and 013 (62.0%, 30 macros, pin sides, orientations), ``runs/012-derivative-floorplan.rst``
+     - floorplan check on runs 012 and 013 (62.0%, 30 macros, pin sides, orientations), and on run 013 the row
+       and band (12 macros within a track of the north edge, smallest channel 11.95 um, centre gap 12.49 um,
+       band 16.39 um under the row), ``runs/012-derivative-floorplan.rst``
    * - D2-2
      - At two ranges the hole-under-the-mark case ends with tap B's list at [3800,4300) and [5200,5300), so the
        next segment retires [4300,5200) as upstream loss and the event reads between 0 where the case expects

@@ -14,3 +14,11 @@ LEVEL_TAP_PINS = south
 LEVEL_ENGINE_BANDS = 0
 # Hierarchical path of whitethroat in the own checks' benches
 LEVEL_CORE = dut.u_tlc
+# Macro row along the north edge and the band below it, for the floorplan
+# check (distances in um, as in flow/macros_i2.tcl)
+LEVEL_ROW_MASTER = fakeram_256x128
+LEVEL_ROW_MACROS = 12
+LEVEL_ROW_CHANNEL = 12.0
+LEVEL_ROW_BACK_GAP = 1.08
+LEVEL_ROW_SIDE_GAP = 2.7
+LEVEL_BAND_SOUTH_STRIP = 2.7

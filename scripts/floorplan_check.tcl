@@ -266,6 +266,177 @@ foreach macro $macros {
   }
 }
 
+# MACRO ROW AND BAND
+# A level may name a row of big macros along the core's north edge, with
+# every other macro in a band below it. Its settings give the row's master,
+# its count and the smallest gaps in um. A macro's x snaps down to the site
+# grid and its y moves onto an M4 track, so a gap may come out short of its
+# figure by less than a site across, or a track up and down.
+set row_names {LEVEL_ROW_MASTER LEVEL_ROW_MACROS LEVEL_ROW_CHANNEL LEVEL_ROW_BACK_GAP LEVEL_ROW_SIDE_GAP
+  LEVEL_BAND_SOUTH_STRIP}
+set row_settings {}
+foreach name $row_names {
+  if {[regexp -line "^\\s*$name\\s*\\??=(.*)$" $level_text -> value]} {
+    dict set row_settings $name [string trim $value]
+  }
+}
+
+proc figure {value} {
+  expr {$value eq "" || $value == Inf ? "none" : [format "%.3f um" [microns $value]]}
+}
+
+set row_checked [expr {[dict size $row_settings] > 0}]
+if {!$row_checked} {
+  puts "floorplan_check: level $level names no macro row, row and band not checked"
+} else {
+  foreach name $row_names {
+    if {![dict exists $row_settings $name]} {
+      check_error floorplan_check "$level_file sets a macro row but not $name"
+    }
+  }
+  set row_master [dict get $row_settings LEVEL_ROW_MASTER]
+  set row_count [dict get $row_settings LEVEL_ROW_MACROS]
+  if {[[ord::get_db] findMaster $row_master] eq "NULL"} {
+    check_error floorplan_check "LEVEL_ROW_MASTER in $level_file is $row_master, which no library holds"
+  }
+  if {![string is integer -strict $row_count] || $row_count < 1} {
+    check_error floorplan_check "LEVEL_ROW_MACROS in $level_file is $row_count, not a count"
+  }
+  foreach name {LEVEL_ROW_CHANNEL LEVEL_ROW_BACK_GAP LEVEL_ROW_SIDE_GAP LEVEL_BAND_SOUTH_STRIP} {
+    set value [dict get $row_settings $name]
+    if {![string is double -strict $value] || $value < 0} {
+      check_error floorplan_check "$name in $level_file is $value, not a distance in um"
+    }
+    set minimum($name) [expr {round($value * $dbu)}]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set track [[$tech findLayer M4] getPitch]
+
+  # The row holds every macro of its master, each with its top within a
+  # track of the north edge.
+  set row {}
+  set master_count 0
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ne $row_master} {
+      continue
+    }
+    incr master_count
+    set below [expr {[$core yMax] - [[$macro getBBox] yMax]}]
+    if {$below < 0 || $below > $track} {
+      miss [format "%s (%s) has its top %.3f um below the north edge, not within a track" \
+        [$macro getName] [$macro getOrient] [microns $below]]
+      continue
+    }
+    lappend row [list [[$macro getBBox] xMin] $macro]
+  }
+  set row [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
+  if {$master_count != $row_count} {
+    miss "the layout holds $master_count $row_master macros, the row of level $level takes $row_count"
+  }
+  if {[llength $row] != $row_count} {
+    miss "the row along the north edge holds [llength $row] $row_master macros, $row_count expected"
+  }
+
+  # Neighbours in the row
+  set smallest_channel Inf
+  set smallest_back Inf
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    set gap [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]
+    set pins_between [expr {[info exists pin_sides($left)] && $pin_sides($left) eq "east"
+      || [info exists pin_sides($right)] && $pin_sides($right) eq "west"}]
+    if {$gap < 0} {
+      miss [format "%s overlaps %s by %.3f um in the row" [$left getName] [$right getName] [microns [expr {-$gap}]]]
+    } elseif {$pins_between} {
+      set smallest_channel [expr {min($smallest_channel, $gap)}]
+      if {$gap <= $minimum(LEVEL_ROW_CHANNEL) - $site_width} {
+        miss [format "%s and %s stand %.3f um apart at a pin edge, under the %.2f um pin channel" \
+          [$left getName] [$right getName] [microns $gap] [microns $minimum(LEVEL_ROW_CHANNEL)]]
+      }
+    } else {
+      set smallest_back [expr {min($smallest_back, $gap)}]
+      if {$gap <= $minimum(LEVEL_ROW_BACK_GAP) - $site_width} {
+        miss [format "%s has %.3f um to the back of %s, under the %.2f um back gap" \
+          [$left getName] [microns $gap] [$right getName] [microns $minimum(LEVEL_ROW_BACK_GAP)]]
+      }
+    }
+  }
+
+  # Row ends and the two halves
+  # Tap A's engine macros stand west of the centre line and tap B's east of
+  # it, so that each faces its own tap's ports.
+  set west_end ""
+  set east_end ""
+  set row_span "none"
+  if {[llength $row] > 0} {
+    set first [lindex $row 0]
+    set last [lindex $row end]
+    set west_end [expr {[[$first getBBox] xMin] - [$core xMin]}]
+    set east_end [expr {[$core xMax] - [[$last getBBox] xMax]}]
+    set row_span [format "%.3f to %.3f um" [microns [[$first getBBox] xMin]] [microns [[$last getBBox] xMax]]]
+    foreach end [list $west_end $east_end] side {west east} macro [list $first $last] {
+      if {$end <= $minimum(LEVEL_ROW_SIDE_GAP) - $site_width} {
+        miss [format "%s ends the row %.3f um from the %s edge, under the %.2f um side gap" \
+          [$macro getName] [microns $end] $side [microns $minimum(LEVEL_ROW_SIDE_GAP)]]
+      }
+    }
+  }
+  set west_half {}
+  set east_half {}
+  foreach macro $row {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {[regexp {(^|\.)u_engine_a\.} $name]} {
+      lappend west_half [$box xMax]
+      if {[$box xMax] > $core_middle_x} {
+        miss "$name of tap A reaches east of the centre line"
+      }
+    } elseif {[regexp {(^|\.)u_engine_b\.} $name]} {
+      lappend east_half [$box xMin]
+      if {[$box xMin] < $core_middle_x} {
+        miss "$name of tap B reaches west of the centre line"
+      }
+    } else {
+      miss "$name in the row belongs to neither tap's engine"
+    }
+  }
+  set centre_gap ""
+  if {[llength $west_half] > 0 && [llength $east_half] > 0} {
+    set centre_gap [expr {[tcl::mathfunc::min {*}$east_half] - [tcl::mathfunc::max {*}$west_half]}]
+    if {$centre_gap <= $minimum(LEVEL_ROW_CHANNEL) - $site_width} {
+      miss [format "the centre gap between the row's halves is %.3f um, under the %.2f um pin channel" \
+        [microns $centre_gap] [microns $minimum(LEVEL_ROW_CHANNEL)]]
+    }
+  }
+
+  # Band below the row
+  set row_bottom [$core yMax]
+  foreach macro $row {
+    set row_bottom [expr {min($row_bottom, [[$macro getBBox] yMin])}]
+  }
+  set band_top [$core yMin]
+  foreach macro $macros {
+    if {$macro in $row} {
+      continue
+    }
+    set box [$macro getBBox]
+    set band_top [expr {max($band_top, [$box yMax])}]
+    if {[$box yMax] > $row_bottom} {
+      miss [format "%s (%s) reaches %.3f um above the row's lowest edge" [$macro getName] \
+        [[$macro getMaster] getName] [microns [expr {[$box yMax] - $row_bottom}]]]
+    }
+    set strip [expr {[$box yMin] - [$core yMin]}]
+    if {$strip <= $minimum(LEVEL_BAND_SOUTH_STRIP) - $track} {
+      miss [format "%s (%s) stands %.3f um above the south edge, under the %.2f um strip" [$macro getName] \
+        [[$macro getMaster] getName] [microns $strip] [microns $minimum(LEVEL_BAND_SOUTH_STRIP)]]
+    }
+  }
+
+  puts [format "floorplan_check: row of %d %s, x %s, ends %s and %s from the edges, smallest channel %s, smallest back gap %s, centre gap %s, band top %.3f um above the south edge, %s under the row" \
+    [llength $row] $row_master $row_span [figure $west_end] [figure $east_end] [figure $smallest_channel] \
+    [figure $smallest_back] [figure $centre_gap] [microns [expr {$band_top - [$core yMin]}]] \
+    [figure [expr {$row_bottom - $band_top}]]]
+}
+
 # PIN SIDES
 # The tap ports stand on the side edges by their FIFOs, events and the core
 # clock in the centre third of the south edge, ring and test ports in the
@@ -605,7 +776,8 @@ if {$too_high > 5} {
 
 # VERDICT
 if {[llength $failures] == 0} {
-  puts "FLOORPLAN CHECK PASS: utilization, outline, keep-outs, macro orientation, pin sides, 16 scan chains, $layers_checked"
+  set row_part [expr {$row_checked ? "macro row and band, " : ""}]
+  puts "FLOORPLAN CHECK PASS: utilization, outline, keep-outs, macro orientation, ${row_part}pin sides, 16 scan chains, $layers_checked"
   exit 0
 }
 puts "FLOORPLAN CHECK FAIL: [llength $failures] misses"

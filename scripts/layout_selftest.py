@@ -125,6 +125,120 @@ def damage_floorplan(def_text, log_text):
     return def_text, log_text, expected
 
 
+# ROW DAMAGE
+# Where the layout's level names a row of macros along the north edge, a copy
+# that keeps the design's name gets one fault of each kind in that row: the
+# second and third macros from the west moved down into the band, a macro of
+# no tap put in the place of the second, the west end moved to the west edge,
+# the east end moved to 1 um from its neighbour, the two macros beside the
+# middle moved 1 um across it, the narrowest of the other gaps halved, and the
+# easternmost of the lowest macros moved onto the south edge. Pin edges follow
+# the flow's rule that every macro has its pins on its left edge in R0 (N).
+PINS_EAST = {"FN", "S"}
+
+
+def macro_width(master, units):
+    lef_file = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef",
+                            master + ".lef")
+    size = re.search(r"^\s*SIZE ([\d.]+) BY [\d.]+ ;", read(lef_file), re.M)
+    if not size:
+        raise SelftestError(f"no SIZE in {lef_file}")
+    return round(float(size.group(1)) * units)
+
+
+def damage_row(def_text):
+    design = re.search(r"^DESIGN (\S+) ;$", def_text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", def_text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$", def_text, re.M)
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO \d+ BY \d+ STEP (\d+) ", def_text, re.M)
+    if not design or not units or not die or not rows:
+        raise SelftestError("no DESIGN, UNITS, DIEAREA or ROW statements")
+    level_file = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "levels", design.group(1) + ".mk")
+    master = re.search(r"^LEVEL_ROW_MASTER\s*\??=\s*(\S+)\s*$", read(level_file), re.M)
+    if not master:
+        return None, f"level {design.group(1)} names no macro row"
+    master = master.group(1)
+    micron = int(units.group(1))
+    width = macro_width(master, micron)
+    core_west = min(int(x) for x, y, step in rows)
+    core_south = min(int(y) for x, y, step in rows)
+    site = int(rows[0][2])
+    middle = (int(die.group(1)) + int(die.group(3))) // 2
+
+    components = section(def_text, "COMPONENTS").group(1)
+    pattern = r"^ *- (\S+) ({}) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$"
+    macros = {match.group(1): match for match in re.finditer(pattern.format(r"fake\w+"), components, re.M)}
+    row_top = max((int(match.group(4)) for match in macros.values() if match.group(2) == master), default=None)
+    row = sorted((match for match in macros.values() if match.group(2) == master and int(match.group(4)) == row_top),
+                 key=lambda match: int(match.group(3)))
+    band = [match for match in macros.values() if match.group(2) != master]
+    if len(row) < 6 or not band:
+        raise SelftestError(f"fewer than six {master} macros at the top, or no other macro")
+    x = {match.group(1): int(match.group(3)) for match in row}
+    y = {match.group(1): int(match.group(4)) for match in row}
+    names = [match.group(1) for match in row]
+    orientation = {match.group(1): match.group(5) for match in row}
+    lowest = min(int(match.group(4)) for match in band)
+    expected = []
+
+    down = names[1]
+    y[down] = y[names[2]] = lowest
+    expected.append(rf"MISS {escape(down)} \(\w+\) has its top [\d.]+ um below the north edge, not within a track")
+    expected.append(rf"MISS the row along the north edge holds \d+ {escape(master)} macros, \d+ expected")
+    expected.append(rf"MISS {escape(down)} \({escape(master)}\) reaches [\d.]+ um above the row's lowest edge")
+    extra = f"    - row_extra {master} + FIXED ( {x[down]} {row_top} ) {orientation[down]} ;\n"
+    total = sum(1 for match in macros.values() if match.group(2) == master) + 1
+    expected.append(rf"MISS the layout holds {total} {escape(master)} macros, the row of level \S+ takes")
+    expected.append(r"MISS row_extra in the row belongs to neither tap's engine")
+
+    x[names[0]] = core_west
+    expected.append(rf"MISS {escape(names[0])} ends the row 0\.000 um from the west edge, under the")
+
+    east = next((index for index, name in enumerate(names) if x[name] >= middle), 0)
+    if not 4 <= east <= len(names) - 3:
+        raise SelftestError("no row macros on both sides of the middle apart from the row's ends")
+    west_name, east_name = names[east - 1], names[east]
+    x[west_name] = middle + micron - width
+    x[east_name] = middle - micron
+    expected.append(rf"MISS {escape(west_name)} of tap \w reaches east of the centre line")
+    expected.append(rf"MISS {escape(east_name)} of tap \w reaches west of the centre line")
+    expected.append(rf"MISS {escape(west_name)} overlaps {escape(east_name)} by 2\.000 um in the row")
+    expected.append(r"MISS the centre gap between the row's halves is -[\d.]+ um, under the")
+
+    left, right = names[-2], names[-1]
+    x[right] = x[left] + width + micron
+    if orientation[left] in PINS_EAST or orientation[right] not in PINS_EAST:
+        expected.append(rf"MISS {escape(left)} and {escape(right)} stand 1\.000 um apart at a pin edge")
+    else:
+        expected.append(rf"MISS {escape(left)} has 1\.000 um to the back of {escape(right)}")
+
+    moved = {0, 1, 2, east - 1, east, len(names) - 1}
+    pairs = [index for index in range(len(names) - 1) if not moved & {index, index + 1}]
+    if not pairs:
+        raise SelftestError("no gap in the row away from the moved macros")
+    index = min(pairs, key=lambda index: x[names[index + 1]] - x[names[index]])
+    left, right = names[index], names[index + 1]
+    gap = x[right] - x[left] - width
+    x[right] -= gap // 2 // site * site + site
+    if orientation[left] in PINS_EAST or orientation[right] not in PINS_EAST:
+        expected.append(rf"MISS {escape(left)} and {escape(right)} stand [\d.]+ um apart at a pin edge")
+    else:
+        expected.append(rf"MISS {escape(left)} has [\d.]+ um to the back of {escape(right)}")
+
+    for name, match in zip(names, row):
+        components = components.replace(match.group(0), match.group(0).replace(
+            f"( {match.group(3)} {match.group(4)} )", f"( {x[name]} {y[name]} )"))
+    strip = max((match for match in band if int(match.group(4)) == lowest), key=lambda match: int(match.group(3)))
+    components = components.replace(strip.group(0), strip.group(0).replace(
+        f"( {strip.group(3)} {strip.group(4)} )", f"( {strip.group(3)} {core_south} )"))
+    expected.append(rf"MISS {escape(strip.group(1))} \({escape(strip.group(2))}\) stands 0\.000 um above the south "
+                    r"edge, under the")
+    def_text = replace_section(def_text, "COMPONENTS", components + extra)
+    count = re.search(r"^COMPONENTS (\d+) ;$", def_text, re.M)
+    def_text = def_text.replace(count.group(0), f"COMPONENTS {int(count.group(1)) + 1} ;", 1)
+    return (def_text, expected), None
+
+
 # HOLD DAMAGE
 # Every cell that synthesis named _<n>_ takes a name of the hold repair's
 # form, hold<n>, in COMPONENTS and wherever a net lists it. Timing stays as it was, and far
@@ -188,6 +302,7 @@ def main():
     arguments = parser.parse_args()
 
     environment = dict(os.environ)
+    row_case = None
     try:
         def_text = read(arguments.def_file)
         if os.path.isdir(arguments.work):
@@ -197,10 +312,18 @@ def main():
         if arguments.check == "floorplan":
             if not arguments.floorplan_log:
                 raise SelftestError("--floorplan-log is needed")
+            row_damage, row_skipped = damage_row(def_text)
             def_text, log_text, expected = damage_floorplan(def_text, read(arguments.floorplan_log))
             damaged_log = os.path.join(arguments.work, "floorplan.log")
             write(damaged_log, log_text)
             environment["CHECK_FLOORPLAN_LOG"] = damaged_log
+            if row_damage:
+                row_def = os.path.join(arguments.work, "damaged_row.def")
+                write(row_def, row_damage[0])
+                row_environment = dict(os.environ, CHECK_DEF=row_def, CHECK_FLOORPLAN_LOG=arguments.floorplan_log)
+                row_case = (row_environment, row_damage[1])
+            else:
+                print(f"layout_selftest: floorplan row: {row_skipped}, no row damage")
         elif arguments.check == "hold":
             def_text, expected = damage_hold(def_text)
         else:
@@ -217,7 +340,10 @@ def main():
         print(f"LAYOUT SELFTEST ERROR: {arguments.check}: {error}")
         return 2
 
-    if run(shlex.split(arguments.run), environment, expected, arguments.check):
+    passed = run(shlex.split(arguments.run), environment, expected, arguments.check)
+    if row_case:
+        passed = run(shlex.split(arguments.run), row_case[0], row_case[1], "floorplan row") and passed
+    if passed:
         print(f"LAYOUT SELFTEST PASS: {arguments.check} fails on its damaged input as expected")
         return 0
     print(f"LAYOUT SELFTEST FAIL: {arguments.check} did not fail as expected on its damaged input")
