@@ -67,8 +67,9 @@ record                  layout       verdict                                    
 ``signoff-004.rst``     run 005      FAIL: stale structure row, slew open            not recorded
 ``signoff-009.rst``     run 009      FAIL at 6383b29 on record, PASS at 1096b7a      ``signoff.csv`` (1.0)
 ``signoff-011.rst``     run 011      PASS at 8b745b9, release bars PASS at d30d861   ``signoff.csv`` (1.1)
-``signoff-013.rst``     013 and 011  PASS at both levels at 67e5042, and the         ``signoff.csv`` now
-                                     release bars of whitethroat_i2 at 0ba3c46
+``signoff-013.rst``     013 and 011  PASS at both levels at 67e5042, release bars     ``signoff.csv`` (1.2)
+                                     PASS at 0ba3c46 (whitethroat_i2) and at
+                                     44874fa (whitethroat)
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.

@@ -114,4 +114,15 @@ commit 0ba3c46, which adds only documents, records and the derivative's recorded
    PASS  record       16 of 16 items passed
    SIGNOFF PASS whitethroat_i2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release bars of ``whitethroat`` were not run on this build.
+Release bars of whitethroat
+---------------------------
+
+``signoff run signoff/whitethroat.toml -D build=build/whitethroat --release`` ran on the same build from commit
+44874fa, which adds only documents and records to 0ba3c46, in 56 minutes::
+
+   PASS  record       16 of 16 items passed
+   figures: bench_tap_rate_mps=705.22 synth_cells=36770 die_area_um2=65839 core_area_um2=63510 cell_area_um2=7873.7
+            wire_length_um=8.006e+05 power_mw=139.44 period_ns=0.709 setup_slack_ns=0.031224 hold_slack_ns=0.015129
+   SIGNOFF PASS whitethroat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With both levels' release bars passed on the build of 67e5042, release 1.2 is signed off.
