@@ -35,6 +35,7 @@ help:
 	@echo "make hold-report  the per-corner hold-buffer report in doc/ from the routed layout"
 	@echo "make unit-picture  the layout picture by unit in doc/"
 	@echo "make selftest  the project's own checks, the flow gate and equivalence on damaged inputs"
+	@echo "make check-mutant-hidden  proofs about the derivative's surviving mutants (three of six claims fail)"
 
 # FUNCTION
 SIGNOFF = signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS)
@@ -88,7 +89,7 @@ test-level:
 # SIGN-OFF
 # Every level in turn, each with the whole command and then the targets that
 # it does not measure.
-own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-macro-clock
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-macro-clock
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
@@ -112,7 +113,7 @@ signoff-level: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest bench-compare-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-macro-clock-selftest gate-copies-selftest
+selftest: check-selftest bench-compare-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest
 
 clean:
 	rm -rf $(BUILD)/*

@@ -674,7 +674,9 @@ Every crossing has ``set_max_delay -ignore_clock_latency`` of the destination pe
 
 The ring bridge uses the toggle-and-compare strobe of Kemnitz, Entwurf digitaler Schaltungen, section 4.4 (input
 synchronization) in each direction. The request and response registers stay unchanged from the toggle flip until
-the other side has taken them. ``scan_mode`` is static within a mode.
+the other side has taken them. For the request this is proved on the ring node by induction (``make
+check-ring-hold``): no bit of the opcode or payload changes at any ring edge while the node is busy. ``scan_mode``
+is static within a mode.
 
 Clock gating
 ============

@@ -84,13 +84,43 @@ Mutants
 Two of the 30 drawn over all modules and one of the 20 in control logic survive, within the bars, the same
 counts as ``whitethroat``'s:
 
-- 1: the gate enable of the ring node's payload byte 3 stuck at receiving. Byte 3 is always loaded again
-  before a request uses it, so we expect no port to show it. Not proved.
+- 1: the gate enable of the ring node's payload byte 3 stuck at receiving, so the gate opens whenever the byte
+  count is 3.
 - 30: bit 27 of the range classifier's carry tree for the window compare stuck at 1. A test with the range
   lowest in its list did not catch it, and we expect it to be hidden when the range is the second, where the
   trim sets the start to the window. Not proved.
 - 101 (control): the reset of tap B's write pointer synchronizer stuck off. The stages flush during any reset
-  of the specified minimum length. Not proved.
+  of the specified minimum length.
+
+After the run, ``make check-mutant-hidden`` compared survivors 1 and 101 with their modules by induction on a
+miter (the original and a copy with the one fault, from the same state, with the same inputs). Three of its
+six claims hold and three fail::
+
+   MUTANT PROOF FAIL: mutant 1 leaves every ring node port equal: counterexample, ... step 1
+   MUTANT PROOF FAIL: mutant 1 holds payload byte 3 while a request is outstanding: counterexample, ... step 15
+   MUTANT PROOF PASS: mutant 1 leaves every ring node port equal but payload byte 3, which is equal while a
+                      table request is outstanding
+   MUTANT PROOF PASS: mutant 101 in the stages after the first leaves every tap FIFO port equal
+   MUTANT PROOF FAIL: mutant 101 in every stage leaves every tap FIFO port equal for any two clocks:
+                      counterexample, ... step 16
+   MUTANT PROOF PASS: mutant 101 in every stage leaves every tap FIFO port equal with a core edge in every
+                      tap cycle
+
+So our argument for survivor 1 was wrong. A request of three bytes whose opcode needs fewer (READ_COUNTERS,
+READ_REG or an unknown opcode) ends with the byte count at 3, and the mutant then loads ring data into byte 3 at
+every ring edge while the node is busy, which breaks the rule that the request stays unchanged until the core
+has taken it. The core reads byte 3 only for the four table requests, whose frames pass byte 4 and load byte 3
+again, so the mutant stays hidden at the block's ports. That last step rests on reading the bridge's RTL, not on
+a proof. The project's own ring hold proof (``make check-ring-hold``) now asserts the rule on the node, and it
+fails on survivor 1 with a counterexample at step 15, so that check tells the mutant apart as the saturation
+proof does survivor 3 of ``whitethroat``.
+
+Survivor 101 is hidden as its report line reads (the stages after the first never reset), for any two clocks.
+If every stage lost its reset, it would be hidden only while a core edge falls in every tap cycle, which the
+specified periods (709 and 1,111 ps) give. With free clocks, the tap side can leave reset and write before the
+core side has, and ``not_empty`` then differs. Metastability is not modelled, and the proofs use a FIFO macro
+model that reads zero, so they compare the macro's inputs, not its data. Each proof's self-test gives it a fault
+that changes a port, and the proof fails on it. Survivor 30 was not analysed further.
 
 whitethroat in the same make call
 ---------------------------------

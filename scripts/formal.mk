@@ -46,3 +46,136 @@ check-saturation-selftest:
 	else \
 	  echo "SATURATION SELFTEST FAIL: the stuck bit in the tap B compare was not caught (status $$status)"; exit 1; \
 	fi
+
+# MUTANT PROOFS
+# Each surviving mutant of the derivative is compared with its module in a
+# miter: the original and a damaged copy made here from the RTL, with shared
+# inputs and the same start state, proved by k-induction on the solver step
+# with the clocks free, except where a task orders them. An induction that
+# does not close is an undecided proof and counts as failed, like a
+# counterexample.
+MUTANT_PROOF_DIR = $(BUILD)/checks/mutant_proof
+MUTANT_COMMA := ,
+RING_NODE_MITER = tests/formal/tlc_ring_node_miter.sby
+TAP_FIFO_MITER = tests/formal/tlc_tap_fifo_miter.sby
+
+# Mutant 1 sticks 'receiving & in_frame' at 1 in the gate enable of payload
+# byte 3 only. Mutant 101 sticks the reset of tap B's write-pointer
+# synchronizer at 0, either in the assignment of the stages after the first,
+# as the mutant report names it, or in every stage.
+RING_NODE_BYTE_3_ENABLE = s/\.enable    (receiving & in_frame & (byte_count == 4'"'"'(index)))/.enable    ((index == 3 ? 1'"'"'b1 : receiving \& in_frame) \& (byte_count == 4'"'"'(index)))/
+RING_NODE_BYTE_3_BIT_0 = s/request_payload\[87 - 8\*index -: 8\] <= in_data;/request_payload[87 - 8*index -: 8] <= index == 3 ? {in_data[7:1], 1'"'"'b0} : in_data;/
+TAP_FIFO_WRITE_SYNC = /^  tlc_sync \#($$/{N;/STAGES (3)/s/tlc_sync \#(/tlc_sync_mutant \#(/}
+WRITE_SYNC_LATER_STAGES = s/^        stage\[index\] <= RESET_VALUE;$$/        stage[index] <= index == 0 ? RESET_VALUE : stage[index == 0 ? 0 : index - 1];/
+WRITE_SYNC_EVERY_STAGE = s/^    if (rst) begin$$/    if (1'"'"'b0) begin/
+WRITE_SYNC_FIRST_STAGE_HELD = s/^      stage\[0\] <= d;$$/      stage[0] <= RESET_VALUE;/
+
+# mutant_copy(source, module name, sed script, copy): fails unless the sed
+# script changed exactly one line besides the module name
+mutant_copy = sed -e 's/^module $(2)\b/module $(2)_mutant/' -e '$(3)' $(1) > $(4) \
+  && test "$$(diff $(1) $(4) | grep -c '^>')" -eq 2
+
+# mutant_prove(miter, task, placeholder substitutions, work folder)
+mutant_prove = sed $(3) $(1) | sby -f -d $(4) -T $(2) > $(4).log 2>&1
+
+# mutant_verdict(work folder, what is proved): one line, and status 1 unless proved
+mutant_verdict = log=$(1).log; \
+  if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; then \
+    echo "MUTANT PROOF PASS: $(2)"; \
+  elif grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'counterexample trace \[basecase\]' $$log; then \
+    echo "MUTANT PROOF FAIL: $(2): counterexample, $$(grep -m 1 -o 'failed assertion .*' $$log), trace $$(grep -m 1 -o '[^ ]*/engine_0/trace.vcd' $$log)"; false; \
+  elif grep -q 'DONE (UNKNOWN' $$log; then \
+    echo "MUTANT PROOF FAIL: $(2): undecided, the induction step fails $$(grep -m 1 -o 'failed assertion .*' $$log | sed 's/^failed assertion [^ ]* //')"; false; \
+  else \
+    echo "MUTANT PROOF FAIL: $(2): the proof did not run, see $$log"; false; \
+  fi
+
+.PHONY: check-mutant-hidden check-mutant-hidden-selftest
+
+check-mutant-hidden:
+	rm -rf $(MUTANT_PROOF_DIR) && mkdir -p $(MUTANT_PROOF_DIR)
+	@$(call mutant_copy,rtl/tlc_ring_node.sv,tlc_ring_node,$(RING_NODE_BYTE_3_ENABLE),$(MUTANT_PROOF_DIR)/tlc_ring_node_mutant.sv) \
+	  || { echo "MUTANT PROOF FAIL: the copy of mutant 1 was not made"; exit 1; }
+	@$(call mutant_copy,rtl/tlc_tap_fifo.sv,tlc_tap_fifo,$(TAP_FIFO_WRITE_SYNC),$(MUTANT_PROOF_DIR)/tlc_tap_fifo_mutant.sv) \
+	  && $(call mutant_copy,rtl/tlc_sync.sv,tlc_sync,$(WRITE_SYNC_LATER_STAGES),$(MUTANT_PROOF_DIR)/later_stages.sv) \
+	  && $(call mutant_copy,rtl/tlc_sync.sv,tlc_sync,$(WRITE_SYNC_EVERY_STAGE),$(MUTANT_PROOF_DIR)/every_stage.sv) \
+	  || { echo "MUTANT PROOF FAIL: the copies of mutant 101 were not made"; exit 1; }
+	@status=0; \
+	$(call mutant_prove,$(RING_NODE_MITER),ports,'s|MUTANT_COPY|$(MUTANT_PROOF_DIR)/tlc_ring_node_mutant.sv|',$(MUTANT_PROOF_DIR)/ring_node_ports); \
+	$(call mutant_verdict,$(MUTANT_PROOF_DIR)/ring_node_ports,mutant 1 leaves every ring node port equal) || status=1; \
+	$(call mutant_prove,$(RING_NODE_MITER),outstanding,'s|MUTANT_COPY|$(MUTANT_PROOF_DIR)/tlc_ring_node_mutant.sv|',$(MUTANT_PROOF_DIR)/ring_node_outstanding); \
+	$(call mutant_verdict,$(MUTANT_PROOF_DIR)/ring_node_outstanding,mutant 1 holds payload byte 3 while a request is outstanding) || status=1; \
+	$(call mutant_prove,$(RING_NODE_MITER),window,'s|MUTANT_COPY|$(MUTANT_PROOF_DIR)/tlc_ring_node_mutant.sv|',$(MUTANT_PROOF_DIR)/ring_node_window); \
+	$(call mutant_verdict,$(MUTANT_PROOF_DIR)/ring_node_window,mutant 1 leaves every ring node port equal but payload byte 3$(MUTANT_COMMA) which is equal while a table request is outstanding) || status=1; \
+	$(call mutant_prove,$(TAP_FIFO_MITER),literal,-e 's|FIFO_COPY|$(MUTANT_PROOF_DIR)/tlc_tap_fifo_mutant.sv|' -e 's|SYNC_COPY|$(MUTANT_PROOF_DIR)/later_stages.sv|',$(MUTANT_PROOF_DIR)/tap_fifo_later_stages); \
+	$(call mutant_verdict,$(MUTANT_PROOF_DIR)/tap_fifo_later_stages,mutant 101 in the stages after the first leaves every tap FIFO port equal) || status=1; \
+	$(call mutant_prove,$(TAP_FIFO_MITER),every_free,-e 's|FIFO_COPY|$(MUTANT_PROOF_DIR)/tlc_tap_fifo_mutant.sv|' -e 's|SYNC_COPY|$(MUTANT_PROOF_DIR)/every_stage.sv|',$(MUTANT_PROOF_DIR)/tap_fifo_every_free); \
+	$(call mutant_verdict,$(MUTANT_PROOF_DIR)/tap_fifo_every_free,mutant 101 in every stage leaves every tap FIFO port equal for any two clocks) || status=1; \
+	$(call mutant_prove,$(TAP_FIFO_MITER),every_ordered,-e 's|FIFO_COPY|$(MUTANT_PROOF_DIR)/tlc_tap_fifo_mutant.sv|' -e 's|SYNC_COPY|$(MUTANT_PROOF_DIR)/every_stage.sv|',$(MUTANT_PROOF_DIR)/tap_fifo_every_ordered); \
+	$(call mutant_verdict,$(MUTANT_PROOF_DIR)/tap_fifo_every_ordered,mutant 101 in every stage leaves every tap FIFO port equal with a core edge in every tap cycle) || status=1; \
+	exit $$status
+
+# The same proofs on two mutants that change a port: bit 0 of payload byte 3
+# stuck at 0, which a table request reads, and the first stage of the write-
+# pointer synchronizer held at its reset value, which hides every write, with
+# the clocks free and ordered. Each must end in a counterexample, not in an
+# undecided induction.
+mutant_selftest_verdict = log=$(1).log; \
+  if grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'counterexample trace \[basecase\]' $$log \
+    && ! grep -q 'successful proof' $$log; then \
+    echo "MUTANT PROOF SELFTEST PASS: $(2) is caught, $$(grep -m 1 -o 'failed assertion .*' $$log)"; \
+  else \
+    echo "MUTANT PROOF SELFTEST FAIL: $(2) was not caught, see $$log"; false; \
+  fi
+
+check-mutant-hidden-selftest:
+	rm -rf $(MUTANT_PROOF_DIR)/selftest && mkdir -p $(MUTANT_PROOF_DIR)/selftest
+	@$(call mutant_copy,rtl/tlc_ring_node.sv,tlc_ring_node,$(RING_NODE_BYTE_3_BIT_0),$(MUTANT_PROOF_DIR)/selftest/tlc_ring_node_mutant.sv) \
+	  && $(call mutant_copy,rtl/tlc_tap_fifo.sv,tlc_tap_fifo,$(TAP_FIFO_WRITE_SYNC),$(MUTANT_PROOF_DIR)/selftest/tlc_tap_fifo_mutant.sv) \
+	  && $(call mutant_copy,rtl/tlc_sync.sv,tlc_sync,$(WRITE_SYNC_FIRST_STAGE_HELD),$(MUTANT_PROOF_DIR)/selftest/first_stage_held.sv) \
+	  || { echo "MUTANT PROOF SELFTEST FAIL: the damaged copies were not made"; exit 1; }
+	@status=0; \
+	$(call mutant_prove,$(RING_NODE_MITER),selftest,'s|MUTANT_COPY|$(MUTANT_PROOF_DIR)/selftest/tlc_ring_node_mutant.sv|',$(MUTANT_PROOF_DIR)/selftest/ring_node); \
+	$(call mutant_selftest_verdict,$(MUTANT_PROOF_DIR)/selftest/ring_node,bit 0 of payload byte 3 stuck at 0) || status=1; \
+	$(call mutant_prove,$(TAP_FIFO_MITER),selftest,-e 's|FIFO_COPY|$(MUTANT_PROOF_DIR)/selftest/tlc_tap_fifo_mutant.sv|' -e 's|SYNC_COPY|$(MUTANT_PROOF_DIR)/selftest/first_stage_held.sv|',$(MUTANT_PROOF_DIR)/selftest/tap_fifo); \
+	$(call mutant_selftest_verdict,$(MUTANT_PROOF_DIR)/selftest/tap_fifo,the write-pointer synchronizer's first stage held in reset) || status=1; \
+	$(call mutant_prove,$(TAP_FIFO_MITER),every_ordered,-e 's|FIFO_COPY|$(MUTANT_PROOF_DIR)/selftest/tlc_tap_fifo_mutant.sv|' -e 's|SYNC_COPY|$(MUTANT_PROOF_DIR)/selftest/first_stage_held.sv|',$(MUTANT_PROOF_DIR)/selftest/tap_fifo_ordered); \
+	$(call mutant_selftest_verdict,$(MUTANT_PROOF_DIR)/selftest/tap_fifo_ordered,the first stage held in reset under the ordered clocks) || status=1; \
+	exit $$status
+
+# RING REQUEST HOLD
+# The core may sample the ring node's request registers at any ring edge
+# while the node is busy, so every bit must hold from the toggle flip until
+# the response has been sent. Proved by k-induction on the node alone. The
+# self-test is the mutant that opens payload byte 3's gate on the byte count
+# alone, which the bench cannot see because no short request reads byte 3.
+RING_HOLD_DIR = $(BUILD)/checks/ring_hold
+RING_HOLD_PROOF = tests/formal/tlc_ring_node_hold.sby
+
+ring_hold_prove = sed 's|NODE_SOURCE|$(abspath $(1))|' $(RING_HOLD_PROOF) | sby -f -d $(2) > $(2).log 2>&1
+
+.PHONY: check-ring-hold check-ring-hold-selftest
+
+check-ring-hold:
+	rm -rf $(RING_HOLD_DIR)/proof && mkdir -p $(RING_HOLD_DIR)
+	@$(call ring_hold_prove,rtl/tlc_ring_node.sv,$(RING_HOLD_DIR)/proof); log=$(RING_HOLD_DIR)/proof.log; \
+	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; then \
+	  echo "RING HOLD PASS: the request registers hold while the ring node is busy, proved by induction"; \
+	else \
+	  grep -E 'failed assertion|DONE|ERROR' $$log | sort -u; \
+	  echo "RING HOLD FAIL: the hold proof did not succeed, see $$log"; exit 1; \
+	fi
+
+check-ring-hold-selftest:
+	rm -rf $(RING_HOLD_DIR)/selftest && mkdir -p $(RING_HOLD_DIR)
+	sed "s/\.enable    (receiving & in_frame & (byte_count == 4'(index)))/.enable    ((index == 3 ? 1'b1 : receiving \& in_frame) \& (byte_count == 4'(index)))/" \
+	  rtl/tlc_ring_node.sv > $(RING_HOLD_DIR)/tlc_ring_node.sv
+	@test "$$(diff rtl/tlc_ring_node.sv $(RING_HOLD_DIR)/tlc_ring_node.sv | grep -c '^>')" -eq 1 \
+	  || { echo "RING HOLD SELFTEST FAIL: the damaged copy was not made"; exit 1; }
+	@$(call ring_hold_prove,$(RING_HOLD_DIR)/tlc_ring_node.sv,$(RING_HOLD_DIR)/selftest); log=$(RING_HOLD_DIR)/selftest.log; \
+	if grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'counterexample trace \[basecase\]' $$log \
+	  && ! grep -q 'successful proof' $$log; then \
+	  echo "RING HOLD SELFTEST PASS: payload byte 3 loaded on the byte count alone is caught, $$(grep -m 1 -o 'failed assertion .*' $$log)"; \
+	else \
+	  echo "RING HOLD SELFTEST FAIL: payload byte 3 loaded on the byte count alone was not caught, see $$log"; exit 1; \
+	fi
