@@ -120,7 +120,15 @@ If every stage lost its reset, it would be hidden only while a core edge falls i
 specified periods (709 and 1,111 ps) give. With free clocks, the tap side can leave reset and write before the
 core side has, and ``not_empty`` then differs. Metastability is not modelled, and the proofs use a FIFO macro
 model that reads zero, so they compare the macro's inputs, not its data. Each proof's self-test gives it a fault
-that changes a port, and the proof fails on it. Survivor 30 was not analysed further.
+that changes a port, and the proof fails on it.
+
+Survivor 30 is not proved hidden. By the carry tree, the stuck bit changes ``start_lt_window_next`` only
+where bit 27 of the range start is 0 and that of the new window is 1, bits 28 to 30 of the two agree, and the
+start's low 27 bits are at least the window's, so for a start at most 2^27 before the new window, which the
+mutant then reads as not before it. A sampled comparison of 200,000 operand pairs with the mutated function
+agreed with that condition, which is reasoning and sampling, not a proof. A test would need tap A's window to
+pass a stored range's start across such a boundary with that range in the first source, and the bench may
+not change after release 1.2, so none was added.
 
 whitethroat in the same make call
 ---------------------------------
