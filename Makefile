@@ -89,7 +89,7 @@ test-level:
 # SIGN-OFF
 # Every level in turn, each with the whole command and then the targets that
 # it does not measure.
-own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-macro-clock
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-macro-clock
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
@@ -113,7 +113,7 @@ signoff-level: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest bench-compare-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest
+selftest: check-selftest bench-compare-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest
 
 clean:
 	rm -rf $(BUILD)/*

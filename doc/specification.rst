@@ -412,7 +412,9 @@ All sequence comparisons are modulo 2^32:
 
 At exactly 2^31 apart, x counts as behind y and y counts as behind x, so lt(x, y) and lt(y, x) both hold. The
 window below keeps every range and every segment inside the list well within 2^31 of each other, so this case
-arises only for a segment far from the list. min and max below use le.
+arises only for a segment far from the list. min and max below use le. The classifier computes bit 31 of each
+difference with a prefix carry tree for speed, and ``make check-compare`` proves every one of its comparisons
+equal to these definitions for all operands, at two and four intervals on both taps.
 
 Engine update rule
 ==================

@@ -126,9 +126,12 @@ Survivor 30 is not proved hidden. By the carry tree, the stuck bit changes ``sta
 where bit 27 of the range start is 0 and that of the new window is 1, bits 28 to 30 of the two agree, and the
 start's low 27 bits are at least the window's, so for a start at most 2^27 before the new window, which the
 mutant then reads as not before it. A sampled comparison of 200,000 operand pairs with the mutated function
-agreed with that condition, which is reasoning and sampling, not a proof. A test would need tap A's window to
-pass a stored range's start across such a boundary with that range in the first source, and the bench may
-not change after release 1.2, so none was added.
+agreed with that condition, which is reasoning and sampling, not a proof. A bench test would need tap A's window
+to pass a stored range's start across such a boundary with that range in the first source, and the bench may
+not change after release 1.2. The project's own compare proof (``make check-compare``) now proves every
+comparison of the classifier equal to modular subtraction for all operands, and fails on survivor 30 placed in
+``start_lt_window_next`` alone, so that check tells it apart. Its self-tests are survivor 30 in every compare
+and ``whitethroat``'s survivor 27 of 1.1 (bit 14 of the inverted subtrahend), and both fail it.
 
 whitethroat in the same make call
 ---------------------------------

@@ -179,3 +179,51 @@ check-ring-hold-selftest:
 	else \
 	  echo "RING HOLD SELFTEST FAIL: payload byte 3 loaded on the byte count alone was not caught, see $$log"; exit 1; \
 	fi
+
+# RANGE COMPARES
+# Every serial comparison of the range classifier, at two and four intervals
+# and for both taps, against plain modular subtraction. The classifier has
+# no state, so one step with every input free is a whole proof. Its
+# self-tests are the surviving mutants of the carry tree: the derivative's
+# bit 27 of a propagate term stuck at 1, and whitethroat's bit 14 of the
+# inverted subtrahend flipped.
+COMPARE_DIR = $(BUILD)/checks/compare
+COMPARE_PROOF = tests/formal/tlc_range_classify_compare.sby
+COMPARE_TIMEOUT = 900
+
+compare_prove = sed "s|CLASSIFY_SOURCE|$$(realpath $(1))|" $(COMPARE_PROOF) > $(2).sby \
+  && timeout $(COMPARE_TIMEOUT) sby -f -j $(THREADS) --prefix $(2) $(2).sby $(3) > $(2).log 2>&1
+
+.PHONY: check-compare check-compare-selftest
+
+check-compare:
+	rm -rf $(COMPARE_DIR)/proof* && mkdir -p $(COMPARE_DIR)
+	@$(call compare_prove,rtl/tlc_range_classify.sv,$(COMPARE_DIR)/proof,two_a two_b four_a four_b); status=$$?; \
+	log=$(COMPARE_DIR)/proof.log; passed=$$(grep -c 'DONE (PASS, rc=0)' $$log); \
+	if test $$status -eq 0 && test $$passed -eq 4; then \
+	  echo "COMPARE PASS: every range compare equals modular subtraction, at 2 and 4 intervals on both taps"; \
+	else \
+	  grep -E 'failed assertion|DONE|ERROR' $$log | sort -u; \
+	  echo "COMPARE FAIL: $$passed of 4 proofs passed (status $$status), see $$log"; exit 1; \
+	fi
+
+check-compare-selftest:
+	rm -rf $(COMPARE_DIR)/selftest && mkdir -p $(COMPARE_DIR)/selftest
+	sed 's/propagate_next\[i\] = propagate_bits\[i\] & propagate_bits\[i - span\];/propagate_next[i] = propagate_bits[i] \& ((span == 1 \&\& i == 28) ? 1'"'"'b1 : propagate_bits[i - span]);/' \
+	  rtl/tlc_range_classify.sv > $(COMPARE_DIR)/selftest/propagate.sv
+	sed 's/propagate_bits = minuend\[30:0\] | ~subtrahend\[30:0\];/propagate_bits = minuend[30:0] | (~subtrahend[30:0] ^ 31'"'"'(1 << 14));/; s/generate_bits = minuend\[30:0\] & ~subtrahend\[30:0\];/generate_bits = minuend[30:0] \& (~subtrahend[30:0] ^ 31'"'"'(1 << 14));/' \
+	  rtl/tlc_range_classify.sv > $(COMPARE_DIR)/selftest/subtrahend.sv
+	@test "$$(diff rtl/tlc_range_classify.sv $(COMPARE_DIR)/selftest/propagate.sv | grep -c '^>')" -eq 1 \
+	  && test "$$(diff rtl/tlc_range_classify.sv $(COMPARE_DIR)/selftest/subtrahend.sv | grep -c '^>')" -eq 2 \
+	  || { echo "COMPARE SELFTEST FAIL: the damaged copies were not made"; exit 1; }
+	@status=0; \
+	for damage in propagate:two_a subtrahend:four_b; do \
+	  copy=$${damage%%:*}; task=$${damage##*:}; \
+	  $(call compare_prove,$(COMPARE_DIR)/selftest/$$copy.sv,$(COMPARE_DIR)/selftest/$$copy,$$task); \
+	  log=$(COMPARE_DIR)/selftest/$$copy.log; \
+	  if grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'failed assertion' $$log; then \
+	    echo "COMPARE SELFTEST PASS: the $$copy damage fails $$task, $$(grep -m 1 -o 'failed assertion .*' $$log)"; \
+	  else \
+	    echo "COMPARE SELFTEST FAIL: the $$copy damage was not caught in $$task, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
