@@ -321,3 +321,90 @@ The RTL works at two intervals and the tap pins fit the shorter edges.
        top range, the window passing the lower range, the trim, and tap B's flags below the mark, above it,
        below all and on a split hole.
      - the model's own check in every bench run of both levels, seen failing on a damaged expected value
+
+Release 1.3 review
+==================
+
+ECO 1 of release 1.3 was reviewed in the same way, from the requirements, the plan with its section on the
+ECO, the released project's registers unit, synthesis and scan scripts, constraints, testbench and run records,
+and the sign-off command's help on frozen designs and ECOs. The cases worked through were the counter and its
+read path, clear on read, reset, scan shift with new and spare flops, the new clock gate, the ``evt_tready``
+budget, hold, insertion and skew, area, and the frozen and equivalence checks. The fixes are those of the
+ECO's plan, and the last column names the check that covers each on both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1-1
+     - Run 011's core tree leaves 4 ps of skew (46.0 of 50 ps at SS) and 17 ps of insertion (362.6 of 380 ps),
+       with its gates one level above their sinks. A gate fed from a leaf adds its clock-to-output delay and a
+       buffer for about 33 loads, an estimated 35 to 50 ps at SS, to the counter's flops. The clock tree check
+       then fails on skew and probably on insertion, and the scan hop into those flops takes the 14.2 ps of
+       worst shift hold at FF.
+     - serious
+     - The stall is registered in an ungated flop beside the event queue, and the counter's gate is fed from
+       the parent net of a leaf buffer of the registers unit's branch, level with the other gates.
+     - clock tree check and shift hold on both ECO layouts
+   * - E1-2
+     - The floorplan check counts every scan flop and reports those on no chain. About 49 spare groups of two
+       flops each leave about 98 flops off the 16 chains, so the check fails, and their tied clocks and inputs
+       can fail the sign-off's constraint and structure checks.
+     - serious
+     - The own checks count spare cells apart and require them unclocked and unloaded. Each ECO configuration
+       lists them, with the reason, where its structure and equivalence settings need it.
+     - floorplan check and sign-off of both ECO configurations, and the floorplan check seen failing on a
+       clocked spare flop
+   * - E1-3
+     - The frozen table's placement item fails on any start cell that moves or is removed. STATUS bit 8 goes
+       from 0 to 1 and address 0x04 leaves the read multiplexer's default branch, so some of its cells are
+       replaced, and a goal on removed cells cannot waive a failed keep item.
+     - serious
+     - The replaced cells stand in the frozen table's except list with their reason. Removed cells are held to
+       that list and moved cells to none.
+     - frozen check of both ECO configurations
+   * - E1-4
+     - Synthesis flattens the design and maps plain flops, and the layout adds the scan flops, lockup latches,
+       scan output gates, 767 gate copies and the clock and hold buffers. A netlist of the whole patched RTL
+       given to the routed base therefore differs everywhere, and the cells that survive cannot be named in
+       advance.
+     - serious
+     - The patched registers unit is synthesized in a run of its own and spliced into the base's final netlist,
+       with the new flops as scan flops. Equivalence proves the ECO netlist against the whole patched RTL
+       synthesized afresh.
+     - equivalence check of both ECO configurations, and the ECO's figures of added and removed cells
+   * - E1-5
+     - ``whitethroat`` signed off at 7,873.7 um2 of standard cells against its 8,000 um2 goal, which leaves
+       126 um2. From the kit's cell sizes, 1% of spares take about 79 um2 and the counter about 43 um2 after
+       1.1's growth from synthesis to sign-off, about 122 um2 together.
+     - serious
+     - Spares take about 0.5% of the standard-cell area, one group about every 50 um, and no goal moves.
+     - cell-area goals of both ECO configurations
+   * - E1-6
+     - The lock requires each configuration to include the locked limits file of its own name, so an ECO
+       configuration that includes its level's file fails.
+     - minor
+     - ``signoff/whitethroat_eco1.toml`` and ``signoff/whitethroat_i2_eco1.toml`` include
+       ``whitethroat_eco1.limits.toml`` and ``whitethroat_i2_eco1.limits.toml``, which equal their levels'
+       files.
+     - lock check of both ECO configurations
+   * - E1-7
+     - ``evt_tready`` leaves 364 ps (709 less 320 and 25 ps), and the read multiplexer stands by the ring at the
+       north centre, about 180 um from the south port, so a counter beside it puts the port's path across the
+       block.
+     - minor
+     - The stall is registered beside the event queue, and the count trails the ports by exactly two core
+       cycles, as the interface specification states.
+     - path from ``evt_tready`` in the path report of both ECO layouts
+   * - E1-8
+     - The record check has no rows for the new configurations, and the testbench's checks of STATUS and of
+       address 0x04 reading 0 change with the function.
+     - minor
+     - The first clean-checkout pass of each ECO configuration records its figures. The testbench patch changes
+       the two checks and moves the unused-address check to 0x05.
+     - record of the release run, and the patched testbench

@@ -427,13 +427,17 @@ Registers
      - 0x57544C43
    * - 0x01
      - STATUS
-     - bit 0 init done, bits 7:4 INTERVALS, other bits 0
+     - bit 0 init done, bits 7:4 INTERVALS, bits 11:8 revision, other bits 0
    * - 0x02
      - MISS_A
      - tap A's flow-table misses, 32 bits, saturating, cleared on read
    * - 0x03
      - MISS_B
      - tap B's flow-table misses, the same
+   * - 0x04
+     - EVENT_STALLS
+     - core cycles with ``evt_tvalid`` high and ``evt_tready`` low, 32 bits, saturating, cleared on read
+       (release 1.3, revision 1)
    * - 0x20 + 4n
      - OVERFLOW_CONTROL n
      - overflow entry n (0 to 7): bit 31 valid, bits 25:16 slot, bits 6:0 index, other bits 0
@@ -449,6 +453,32 @@ Registers
 
 The overflow registers are not cleared by a read. An entry with valid = 0 reads as 0 in all three, whatever was
 written with it. Every overflow entry is invalid after ``core_rst_n``.
+
+The revision is 1 from release 1.3 and 0 in releases 1.0 to 1.2, which read 0 at address 0x04. Software reads
+the revision before it relies on EVENT_STALLS. Both parts, ``whitethroat`` and ``whitethroat_i2``, have the
+same registers and revision.
+
+Event stall count
+-----------------
+
+A stall is a core cycle in which ``evt_tvalid`` is high and ``evt_tready`` low at the ports. The core executes
+a READ_REG in one core cycle, and a read of EVENT_STALLS executed in cycle c returns the stalls of the cycles up
+to c - 2 since the previous clear and clears the count. The count therefore trails the ports by exactly two
+core cycles, and the stall of cycle c - 1 is the first count after the clear. The count stops at 0xFFFF_FFFF
+(about 3 s of continuous stall) until it is read, and ``core_rst_n`` clears it. ``evt_tvalid`` is low from at
+most 5 core edges after ``core_rst_n`` falls until the first event after the init, so no stall is counted
+while the core is in reset.
+
+Let N(t) be the number of stalls in the core cycles before cycle t, counted from the release of ``core_rst_n``.
+A read executed in cycle c returns N(c - 1) - N(c' - 1), limited to 0xFFFF_FFFF, where c' is the cycle of the
+previous read of EVENT_STALLS since the reset (N(c' - 1) is 0 for the first read). Without saturation the
+reads count every stall once, and their sum since the reset is N(c - 1) of the last read.
+
+Cycle c is not seen at the ports. It falls after the ring edge that samples the request's last byte and at
+least one core cycle before the ring edge that drives the first byte of its response. The sum of the reads
+therefore lies between the stalls before the request's last byte and those before the first response byte less
+two core cycles. A testbench can check it exactly by keeping stalls out of that window (for example with
+``evt_tready`` held high), and otherwise within those bounds.
 
 Hash
 ====
@@ -580,6 +610,15 @@ Where requests meet
        row.
    * - A register read against a miss on the same edge
      - The read returns the count without that miss, which is kept for the next read. No miss is lost.
+   * - A read of EVENT_STALLS executed in core cycle c against a stall in cycle c - 2, c - 1 or c
+     - A stall in cycle c - 2 is in the value returned. A stall in cycle c - 1 is registered in cycle c, the
+       cycle of the clear, and is the first count after it. A stall in cycle c counts after it too. No stall is
+       lost or counted twice.
+   * - A read of EVENT_STALLS at 0xFFFF_FFFF
+     - It returns 0xFFFF_FFFF, and the count restarts at 0, or at 1 when cycle c - 1 was a stall. Stalls while
+       the count stood at 0xFFFF_FFFF are not counted.
+   * - EVENT_STALLS against ``core_rst_n``
+     - The count is 0 after the reset, whatever reads and stalls came before it.
    * - A descriptor offered in the first cycle after ``tapX_rst_n`` or ``core_rst_n``
      - It waits until ``tapX_ready`` rises (at most 4 tap edges after the later reset rises) and is then taken.
        After ``core_rst_n`` it is processed when the init sequencer has finished.
@@ -589,6 +628,7 @@ Where requests meet
        the host sends it again.
    * - A ring request under way or outstanding when ``ring_rst_n`` or ``core_rst_n`` falls
      - No response. After ``ring_rst_n`` alone, an op that the core has already captured still takes effect
-       (a READ_COUNTERS still clears its counts). After ``core_rst_n`` the init sequencer clears everything.
+       (a READ_COUNTERS still clears its counts, and so does a READ_REG of MISS_A, MISS_B or EVENT_STALLS).
+       After ``core_rst_n`` the init sequencer clears everything.
    * - A pipe request while the init sequencer runs
      - It waits and issues after the init, so the init never overwrites it.

@@ -186,6 +186,31 @@ E9 and E7 of this op. The engine therefore compares and forwards:
 The newest matching op wins, and otherwise the read data is used. Every result equals that of the ops run one
 at a time in issue order. The loop from one result to the next is two cycles.
 
+Event stall counter
+-------------------
+
+Release 1.3 adds the register EVENT_STALLS, which counts the core cycles with ``evt_tvalid`` high and
+``evt_tready`` low, and a revision field in STATUS bits 11:8 that reads 1. The count is made of two parts:
+
+- A stall flop in the event queue (``u_event_queue.stall``) registers ``evt_tvalid & ~evt_tready`` at every
+  core edge. The core reset clears it.
+- A 32-bit counter with a saturation flag in the registers unit counts the registered stall. It works like the
+  miss counters, behind a clock gate of its own whose enable is the core reset, a clearing read of address
+  0x04, or a registered stall while the flag is low. A clearing read loads the registered stall, so a
+  registered stall in the cycle of the read becomes the first count after it.
+
+The stall is registered at the south centre because of the ``evt_tready`` budget. The input delay of 320 ps
+and the setup uncertainty of 25 ps leave 709 - 320 - 25 = 364 ps from the port to the first register, and the
+read multiplexer stands by the ring bridge at the north centre, about a core height from the port (review
+finding E1-7). Beside the event queue the flop sits next to the output register, whose enable already takes
+``evt_tready``, so those 364 ps are spent at the south centre. The counter and its gate enable then start from
+a register and have a full cycle to cross the core.
+
+A stall in cycle t is held in the stall flop during cycle t + 1 and is in the count from cycle t + 2. A read
+whose access (the ring bridge's EXECUTE cycle of READ_REG) falls in cycle c therefore returns the stalls of the
+cycles up to c - 2 since the last clear, and the edge that ends cycle c clears the count and loads the stall of
+cycle c - 1. The interface specification gives this trail at the ports.
+
 Throughput
 ==========
 
@@ -510,9 +535,9 @@ What each reset does alone
        already issued complete and their events leave. The core, the other tap and the ring are untouched.
    * - ``core_rst_n``
      - Both FIFOs and the ring bridge are reset. The pipeline and event queue are dropped and ``evt_tvalid`` is
-       low. A ring request held by the bridge gets no response. The miss registers and every overflow entry
-       are cleared, and the init sequencer zeroes every flow-table, interval, counter and high-water word after
-       release, so the host must load every flow again.
+       low. A ring request held by the bridge gets no response. The miss registers, the event stall count and
+       every overflow entry are cleared, and the init sequencer zeroes every flow-table, interval, counter and
+       high-water word after release, so the host must load every flow again.
    * - ``ring_rst_n``
      - The ring node and bridge are reset and a partly received request is dropped. An op that the core has
        already captured completes, and its response is dropped. ``ring_out_frame`` is low.
@@ -756,9 +781,9 @@ enable multiplexers. Behind its gate a register takes its new value on every gat
      - 153
      - request capture, response
    * - register block
-     - 2
-     - 66
-     - a miss while not saturated, a clear, or reset
+     - 2 (3 from release 1.3)
+     - 66 (99)
+     - a miss or, from release 1.3, a registered stall while not saturated, a clear, or reset
    * - ring node
      - 10
      - 80
@@ -771,7 +796,8 @@ enable multiplexers. Behind its gate a register takes its new value on every gat
 These stay ungated: synchronizers and reset synchronizers, the clock muxes, the ring node's serial shift
 register, the lockup latches, registers that load on every edge (the lookup stages, the flow table's write
 path, the tap FIFO stage registers), groups under eight flops, and the event output register, whose enable
-follows ``evt_tready``, a late input.
+follows ``evt_tready``, a late input. The event stall flop of release 1.3 takes ``evt_tready`` too and is
+ungated for the same reason.
 
 Resets
 ------
@@ -1346,6 +1372,35 @@ it, because each bank now has one lane and the engine's read mux is half as wide
 ``whitethroat`` (26 ps on the interval macros, 20 ps on the others) are kept. In run 013 the core clock's 34
 macro pins lie 12.4 to 23.5 ps ahead of the register mean at SS, and the tap FIFOs' write pins 14.6 to 16.5 ps
 ahead.
+
+ECO 1 (release 1.3)
+===================
+
+Release 1.3 adds the event stall counter and the STATUS revision to both parts as an ECO on their released
+layouts, so that a chip keeps each part's outline, pins, placement and clock roots. The bases are the 1.2
+layouts, run 011 for ``whitethroat`` (``final.def`` sha256 7b52ce408a810296) and run 013 for
+``whitethroat_i2`` (d254d63771a06d07). The frozen design's RTL and scripts stay as they are, so that make
+rebuilds each base from them.
+
+- The RTL change is a patch in ``eco/`` on the event queue, the registers unit, the package and the top, and
+  make applies it to a copy of the RTL. Both levels take the same patch.
+- The patched registers unit and the stall flop are synthesized in a run of their own and spliced into the
+  base's final netlist in place of the cells that they replace, with the new flops as scan flops. The rest of
+  the base netlist, with its scan chains, gate copies, clock tree and hold buffers, is kept. Equivalence is
+  proved between the ECO netlist and the whole patched RTL synthesized afresh.
+- The ECO script works on the routed base database. New cells go into free sites beside their loads, and the
+  new flops join a ``core_clk`` chain near them. The counter's gate is fed from the parent net of a leaf
+  buffer of the registers unit's branch, level with the other gates, so that the counter's flops arrive at
+  the leaf mean and spend none of the skew and insertion that the base leaves (review finding E1-1). Repair
+  and the routing of the changed nets follow.
+- No start cell moves. A start cell is removed only where the change replaces it (the read multiplexer's cells
+  for address 0x04 and STATUS bit 8, for example), and each removed cell is named in the sign-off
+  configuration.
+- The same script places spare cells for later metal-only fixes, as the integration notes describe.
+
+Each level has an ECO sign-off configuration with the level's limits and a frozen table that starts from its
+base. Its goals add the ECO's own targets (no start cell moved, no cell removed beyond the named ones) to the
+level's 1.2 goals.
 
 Open points
 ===========
