@@ -8,6 +8,7 @@ SHELL := /bin/bash
 LEVELS  = whitethroat whitethroat_i2
 LEVEL  ?= whitethroat
 include levels/$(LEVEL).mk
+LEVEL_TOP ?= $(LEVEL)
 CONFIG  = signoff/$(LEVEL).toml
 BUILD_ROOT ?= build
 BUILD   = $(BUILD_ROOT)/$(LEVEL)
