@@ -57,7 +57,7 @@ proc report_class {name delay arguments} {
     -sort_by_slack {*}$arguments]
   if {[llength $paths] == 0} {
     puts [format "path_classes: %-6s %-26s no path" $delay $name]
-    return
+    return 0
   }
   set path [lindex $paths 0]
   set slack [get_property $path slack]
@@ -72,6 +72,7 @@ proc report_class {name delay arguments} {
   puts [format "path_classes: %-6s %-26s %8.1f ps  %5d ends  %4d under 10 ps  %s (%s) -> %s (%s)" \
     $delay $name $slack [llength $paths] $below [get_full_name $start] [pin_latency $start] \
     [get_full_name $end] [pin_latency $end]]
+  return [llength $paths]
 }
 
 # MACRO GROUPS
@@ -195,4 +196,57 @@ foreach launch [all_clocks] {
     report_class "[get_name $launch] to [get_name $capture]" max [list -from $launch -to $capture]
   }
 }
-exit 0
+
+# ECO 1 ENDPOINTS
+# The event stall flop and the stall counter's gate, with the layout's
+# copies of the gate, come with ECO 1. Where the layout has neither, both
+# classes are reported absent. The session stops where only one is found,
+# where one is missing at an ECO level (CHECK_ECO=1), or where an endpoint
+# has no path in the functional mode. The shift mode holds evt_tready at 0,
+# so that class has no path there.
+proc eco_cells {pattern expression} {
+  set found {}
+  foreach cell [get_cells -quiet $pattern] {
+    if {[regexp $expression [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+set stall_flop [eco_cells *u_event_queue.stall* {(^|\.)u_event_queue\.stall(\$[^.]*)?$}]
+set stall_gate [eco_cells *u_registers.u_stall_gate.u_cell* {(^|\.)u_registers\.u_stall_gate\.u_cell(_copy_\d+)?$}]
+set eco_level [expr {[info exists ::env(CHECK_ECO)] && $::env(CHECK_ECO) eq "1"}]
+set eco_errors {}
+if {[llength $stall_flop] > 1 || ([llength $stall_flop] == 0) != ([llength $stall_gate] == 0)} {
+  lappend eco_errors "found [llength $stall_flop] stall flops and [llength $stall_gate] stall gates"
+}
+set eco_classes [list \
+  "evt_tready to stall flop" $stall_flop D [list -from [get_ports evt_tready]] \
+  "stall gate enables" $stall_gate ENA {}]
+foreach {name cells pin_name arguments} $eco_classes {
+  if {[llength $cells] == 0} {
+    foreach delay {max min} {
+      puts [format "path_classes: %-6s %-26s absent, no such endpoint at this level" $delay $name]
+    }
+    if {$eco_level} {
+      lappend eco_errors "$name: no endpoint at an ECO level"
+    }
+    continue
+  }
+  set endpoint [get_pins -quiet -of_objects $cells -filter "lib_pin_name == $pin_name"]
+  if {[llength $endpoint] != [llength $cells]} {
+    lappend eco_errors "$name: [llength $endpoint] pins $pin_name on [lmap cell $cells {get_full_name $cell}]"
+    continue
+  }
+  foreach delay {max min} {
+    set count [report_class $name $delay [concat $arguments [list -to $endpoint]]]
+    if {$count < [llength $endpoint] && $mode eq "func"} {
+      lappend eco_errors "$name: $delay paths to $count of [llength $endpoint] endpoints in the functional mode"
+    }
+  }
+}
+foreach message $eco_errors {
+  puts "path_classes: ERROR $message"
+}
+exit [expr {[llength $eco_errors] > 0 ? 2 : 0}]
