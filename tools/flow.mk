@@ -88,7 +88,9 @@ flow-clean:
 
 # WORST PATH OF EACH CLASS
 # One session a corner and mode on the routed layout, as the checks read it.
+# At an ECO level the classes of the ECO's new endpoints must be found.
 PATH_CLASSES_DIR = $(BUILD)/checks/path_classes
+PATH_CLASSES_ECO = $(if $(ECO_BASE_LEVEL),1,0)
 
 .PHONY: report-paths
 
@@ -98,7 +100,7 @@ report-paths:
 	@status=0; rm -f $(PATH_CLASSES_DIR)/path_classes.txt; \
 	for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  $(check_spef); log=$(PATH_CLASSES_DIR)/$${corner}_$$mode.log; \
-	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef CHECK_ECO=$(PATH_CLASSES_ECO) \
 	    $(CHECK_TCL_SHELL) flow/path_classes.tcl > $$log 2>&1 || status=1; \
 	  grep '^path_classes:' $$log >> $(PATH_CLASSES_DIR)/path_classes.txt || status=1; \
 	done; done; \
