@@ -19,6 +19,22 @@ check_spef = spef=$(CHECK_FLOW)/final_$$corner.spef; test -f $$spef || spef=$(CH
 
 check_need = @test -n "$(1)" || { echo "$(2) ERROR: $(3)"; exit 2; }
 
+# ECO LEVELS
+# An ECO level holds its base's design (LEVEL_TOP) with the patched copy of
+# the RTL, on the base's routed layout, whose floorplan stage is the base's.
+CHECK_RTL = $(if $(ECO_BASE_LEVEL),$(ECO_SRC)/rtl,rtl)
+CHECK_BASE_FLOW ?= $(or $(ECO_BASE_FLOW),$(BUILD_ROOT)/$(ECO_BASE_LEVEL)/flow)
+CHECK_FLOORPLAN_LOG = $(if $(ECO_BASE_LEVEL),$(CHECK_BASE_FLOW)/logs/asap7/$(ECO_BASE_LEVEL)/base,$(CHECK_FLOW_LOGS))/2_1_floorplan.log
+
+# The registers and clock gate that the ECO adds, as name patterns
+CHECK_ECO_NEW = $(if $(ECO_BASE_LEVEL),$(shell sed -n 's/^new \([^ ]*\) .*/\1/p' eco/registers.txt))
+
+# The other level of the same kind, whose design must fail this level's
+# self-tests: the other base level, or at an ECO level the other ECO level.
+CHECK_ECO_LEVELS = $(patsubst levels/%.mk,%,$(shell grep -l '^ECO_BASE_LEVEL' levels/*.mk))
+CHECK_OTHER_LEVEL = $(firstword $(filter-out $(LEVEL),$(if $(ECO_BASE_LEVEL),$(CHECK_ECO_LEVELS),$(filter-out $(CHECK_ECO_LEVELS),$(LEVELS)))))
+CHECK_OTHER_TOP = $(or $(shell sed -n 's/^LEVEL_TOP *= *//p' levels/$(CHECK_OTHER_LEVEL).mk),$(CHECK_OTHER_LEVEL))
+
 .PHONY: check-hold check-vt check-clock check-floorplan check-scan check-selftest check-clock-gate-selftest
 
 # HOLD BUFFERS AND DELAY CELLS, EVERY CORNER AND MODE
@@ -42,11 +58,19 @@ check-vt:
 	python3 scripts/vt_share.py $(CHECK_LAYOUT)
 
 # CLOCK TREES, EVERY CORNER
+# At an ECO level the check also reports the cells that the ECO adds, and
+# holds the clock gates to the base layout's and the new ones with their
+# copies.
+check_clock_eco = $(if $(ECO_BASE_LEVEL),sed -n 's/^ *- \([^ ]*\) ICG.*/\1/p' $(CHECK_BASE_FLOW)/final.def | tr -d '\\' \
+  > $(CHECK_DIR)/base_clock_gates.txt && test -s $(CHECK_DIR)/base_clock_gates.txt \
+  || { echo "CLOCK TREE ERROR: no clock gates found in $(CHECK_BASE_FLOW)/final.def"; exit 2; }; \
+  export CHECK_CLOCK_BASE_GATES=$(abspath $(CHECK_DIR))/base_clock_gates.txt CHECK_CLOCK_NEW="$(CHECK_ECO_NEW)";)
+
 check-clock:
 	$(call check_need,$(CHECK_TCL_SHELL),CLOCK TREE,no Tcl session for the layout checks)
 	$(call check_need,$(CHECK_ROUTED),CLOCK TREE,no routed DEF in $(CHECK_FLOW))
 	mkdir -p $(CHECK_DIR)
-	@status=0; rm -f $(CHECK_DIR)/clock_tree.txt; \
+	@status=0; rm -f $(CHECK_DIR)/clock_tree.txt; $(check_clock_eco) \
 	for corner in $(CHECK_CORNERS); do \
 	  $(check_spef); log=$(CHECK_DIR)/clock_tree_$$corner.log; \
 	  CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef \
@@ -61,7 +85,7 @@ check-floorplan:
 	$(call check_need,$(CHECK_TCL_SHELL),FLOORPLAN CHECK,no Tcl session for the layout checks)
 	$(call check_need,$(CHECK_LAYOUT),FLOORPLAN CHECK,no placed DEF in $(CHECK_FLOW))
 	mkdir -p $(CHECK_DIR)
-	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_FLOORPLAN_LOG=$(CHECK_FLOW_LOGS)/2_1_floorplan.log \
+	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_FLOORPLAN_LOG=$(CHECK_FLOORPLAN_LOG) \
 	  $(CHECK_TCL_SHELL) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check.log 2>&1; status=$$?; \
 	grep -E '^floorplan_check:|^FLOORPLAN CHECK' $(CHECK_DIR)/floorplan_check.log; \
 	test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan_check.log
@@ -69,7 +93,7 @@ check-floorplan:
 # SCAN SHIFT THROUGH EVERY CHAIN
 CHECK_NETLIST = $(CHECK_FLOW)/final.v
 CHECK_CHAINS = $(CHECK_FLOW)/scan_chains.txt
-check_scan = FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(THREADS) --top $(LEVEL)
+check_scan = FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --threads $(THREADS) --top $(LEVEL_TOP)
 
 check-scan:
 	$(check_scan) --work $(CHECK_DIR)/scan
@@ -77,11 +101,12 @@ check-scan:
 # SELFTESTS
 # Each check runs on a damaged copy of its real input and must fail on it.
 # The scan check is also given the other level's top for this level's
-# netlist.
-check-selftest: check-reset-x-selftest
-	$(check_scan) --work $(CHECK_DIR)/scan_selftest --selftest
+# netlist. At an ECO level its damaged netlists also have one of the new
+# flops taken off its chain.
+check-selftest: check-reset-x-selftest $(if $(ECO_BASE_LEVEL),check-base-selftest)
+	$(check_scan) --work $(CHECK_DIR)/scan_selftest --selftest $(if $(ECO_BASE_LEVEL),--bypass "$(CHECK_ECO_NEW)")
 	@FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
-	  --threads $(THREADS) --top $(firstword $(filter-out $(LEVEL),$(LEVELS))) --work $(CHECK_DIR)/scan_selftest_top \
+	  --threads $(THREADS) --top $(CHECK_OTHER_TOP) --work $(CHECK_DIR)/scan_selftest_top \
 	  > $(CHECK_DIR)/scan_selftest_top.log 2>&1; status=$$?; grep -E '^SCAN' $(CHECK_DIR)/scan_selftest_top.log; \
 	if test $$status -ne 0 && grep -q '^SCAN FAIL' $(CHECK_DIR)/scan_selftest_top.log; then \
 	  echo "SCAN SELFTEST PASS: the other level's top fails on the netlist of $(LEVEL)"; \
@@ -93,7 +118,7 @@ check-selftest: check-reset-x-selftest
 	$(call check_need,$(CHECK_ROUTED),SELFTEST,no routed DEF in $(CHECK_FLOW))
 	python3 scripts/vt_share.py --selftest $(CHECK_LAYOUT)
 	python3 scripts/layout_selftest.py floorplan --def $(CHECK_LAYOUT) \
-	  --floorplan-log $(CHECK_FLOW_LOGS)/2_1_floorplan.log --work $(CHECK_DIR)/selftest/floorplan \
+	  --floorplan-log $(CHECK_FLOORPLAN_LOG) --work $(CHECK_DIR)/selftest/floorplan \
 	  --run "$(CHECK_TCL_SHELL) scripts/floorplan_check.tcl"
 	corner=fast; $(check_spef); CHECK_CORNER=fast CHECK_MODE=func python3 scripts/layout_selftest.py hold \
 	  --def $(CHECK_ROUTED) --spef $$spef --work $(CHECK_DIR)/selftest/hold \
@@ -126,4 +151,43 @@ check-clock-gate-selftest:
 	  echo "CLOCK GATE SELFTEST PASS: the gate cut from its clock and the macro pin behind it were reported"; \
 	else \
 	  echo "CLOCK GATE SELFTEST FAIL: status $$status, the cut gate was not reported as expected"; exit 1; \
+	fi
+
+# ECO BASE
+# An ECO level starts from its base's layout as make rebuilds it, which must
+# be the released one, byte for byte. The own checks of an ECO level add
+# OWN_CHECKS_ECO.
+OWN_CHECKS_ECO = check-base
+CHECK_BASE_DEF = $(CHECK_BASE_FLOW)/final.def
+
+check_base = sha=$$(sha256sum < $(1) | cut -d ' ' -f 1) && test -n "$$sha" \
+  || { echo "BASE ERROR: $(1) could not be read"; exit 2; }; \
+  if test "$$sha" = "$(ECO_BASE_DEF_SHA256)"; then \
+    echo "BASE PASS: $(1) has sha256 $$sha, the released $(ECO_BASE_LEVEL)"; \
+  else \
+    echo "BASE FAIL: $(1) has sha256 $$sha, the released $(ECO_BASE_LEVEL) has $(ECO_BASE_DEF_SHA256)"; exit 1; \
+  fi
+
+.PHONY: check-base check-base-selftest
+
+check-base:
+	$(call check_need,$(ECO_BASE_LEVEL),BASE,level $(LEVEL) has no base layout)
+	$(call check_need,$(ECO_BASE_DEF_SHA256),BASE,level $(LEVEL) gives no sha256 of its base layout)
+	$(call check_need,$(wildcard $(CHECK_BASE_DEF)),BASE,no base layout $(CHECK_BASE_DEF))
+	@$(call check_base,$(CHECK_BASE_DEF))
+
+# A copy of the base layout with its first placed cell fixed must fail.
+check-base-selftest:
+	$(call check_need,$(ECO_BASE_LEVEL),BASE,level $(LEVEL) has no base layout)
+	$(call check_need,$(wildcard $(CHECK_BASE_DEF)),BASE,no base layout $(CHECK_BASE_DEF))
+	mkdir -p $(CHECK_DIR)/selftest/base
+	sed '0,/ + PLACED /s// + FIXED /' $(CHECK_BASE_DEF) > $(CHECK_DIR)/selftest/base/final.def
+	@cmp -s $(CHECK_BASE_DEF) $(CHECK_DIR)/selftest/base/final.def \
+	  && { echo "BASE SELFTEST FAIL: no changed copy of $(CHECK_BASE_DEF)"; exit 1; }; \
+	( $(call check_base,$(CHECK_DIR)/selftest/base/final.def) ) > $(CHECK_DIR)/selftest/base/check.log 2>&1; status=$$?; \
+	cat $(CHECK_DIR)/selftest/base/check.log; \
+	if test $$status -eq 1 && grep -q '^BASE FAIL' $(CHECK_DIR)/selftest/base/check.log; then \
+	  echo "BASE SELFTEST PASS: a copy with one cell fixed fails"; \
+	else \
+	  echo "BASE SELFTEST FAIL: a changed copy gave status $$status"; exit 1; \
 	fi

@@ -110,10 +110,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# Spare cells (spare_*) hold their clock pins on tie cells, so no clock may
+# reach them. They are no sinks of the tree.
+set spare_count 0
+set spare_clock_pins 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr spare_count
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    incr spare_clock_pins
+    set names [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    if {[llength $names] > 0} {
+      miss "spare [get_full_name $pin] is clocked by [join $names {, }]"
+    }
+  }
+}
+if {$spare_count > 0} {
+  puts "clock_tree: $spare_count spare cells, $spare_clock_pins clock pins among them, left out of the sinks"
+}
+
 set register_count 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[dict exists $macro_names [get_full_name $cell]] || [is_clock_gate $cell]} {
+  if {[dict exists $macro_names [get_full_name $cell]] || [is_clock_gate $cell]
+      || [string match spare_* [get_full_name $cell]]} {
     continue
   }
   set clock [clock_of $pin]
@@ -188,6 +214,66 @@ dict for {gate sinks} $gate_sinks {
 }
 puts [format "clock_tree: %d clock gates in the tree, %d sinks behind them" [dict size $gate_cells] $gated_sinks]
 
+# NEW CELLS
+# An ECO level names the registers and clock gates that it adds, as patterns
+# in which [*] stands for any index, and lists its base layout's clock gates.
+# Every base gate must remain, and every other gate must be a new one or a
+# copy of it.
+proc quoted {text} {
+  regsub -all {[][{}()*+?.\\^$|]} $text {\\&}
+}
+
+set new_expressions {}
+if {[info exists ::env(CHECK_CLOCK_NEW)]} {
+  foreach pattern $::env(CHECK_CLOCK_NEW) {
+    set expression [string map [list [quoted {[*]}] {\[\d+\]}] [quoted $pattern]]
+    lappend new_expressions $pattern "^(.*\\.)?${expression}(_copy_\\d+)?(\\$.*)?\$"
+  }
+}
+
+if {[info exists ::env(CHECK_CLOCK_BASE_GATES)]} {
+  set base_gates [dict create]
+  set channel [open [check_file clock_tree $::env(CHECK_CLOCK_BASE_GATES)]]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set base_gates $name 1
+    }
+  }
+  close $channel
+  set gone {}
+  dict for {name found} $base_gates {
+    if {![dict exists $gate_cells $name]} {
+      lappend gone $name
+    }
+  }
+  set added 0
+  set unknown {}
+  dict for {gate cell} $gate_cells {
+    if {[dict exists $base_gates $gate]} {
+      continue
+    }
+    set known 0
+    foreach {pattern expression} $new_expressions {
+      if {[regexp $expression $gate]} {
+        set known 1
+      }
+    }
+    if {$known} {
+      incr added
+    } else {
+      lappend unknown $gate
+    }
+  }
+  puts [format "clock_tree: %d of %d clock gates of the base layout, %d new gates and copies" \
+    [expr {[dict size $base_gates] - [llength $gone]}] [dict size $base_gates] $added]
+  if {[llength $gone] > 0} {
+    miss "[llength $gone] clock gates of the base layout are gone, such as [lrange $gone 0 2]"
+  }
+  if {[llength $unknown] > 0} {
+    miss "[llength $unknown] clock gates are neither the base layout's nor new ones, such as [lrange $unknown 0 2]"
+  }
+}
+
 # INSERTION AND SKEW PER DOMAIN
 foreach clock $reported {
   if {![info exists register_arrivals($clock)]} {
@@ -231,6 +317,92 @@ foreach clock $reported {
   }
   if {$skew > $skew_limit} {
     miss [format "%s skew %.1f ps is over %.0f ps at %s" $clock $skew $skew_limit $corner]
+  }
+}
+
+# Each new cell with its arrival, and the registers with their offset from
+# the register mean of their clock, the mean that the new gate was placed to
+# meet. The limits above judge them with the rest of their domain.
+proc spread {values} {
+  format "%6.1f .. %6.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+foreach {pattern expression} $new_expressions {
+  set arrivals {}
+  set offsets {}
+  set gates {}
+  set clocks {}
+  set kind ""
+  set sinks 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp $expression $name]} {
+      continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} {
+      miss "new cell $name is not in the timing netlist"
+      continue
+    }
+    if {[dict exists $gate_cells $name]} {
+      set kind "clock gates"
+      set pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+      incr sinks [expr {[dict exists $gate_sinks $name] ? [llength [dict get $gate_sinks $name]] : 0}]
+      set value [expr {[llength $pin] == 1 ? [latency $pin] : ""}]
+      if {$value eq ""} {
+        continue
+      }
+      lappend arrivals $value
+      set clock [clock_of $pin]
+      if {$clock ne ""} {
+        lappend clocks $clock
+      }
+      continue
+    }
+    set kind "registers"
+    set pin [get_pins -quiet -of_objects $cell -filter "is_clock && direction == input"]
+    if {[llength $pin] != 1} {
+      miss "new cell $name has [llength $pin] clock pins"
+      continue
+    }
+    set clock [clock_of $pin]
+    set value [latency $pin]
+    if {$clock eq "" || $value eq "" || ![info exists register_arrivals($clock)]} {
+      continue
+    }
+    lappend clocks $clock
+    lappend arrivals $value
+    set values $register_arrivals($clock)
+    lappend offsets [expr {$value - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    set gate [gate_of $pin]
+    lappend gates [expr {$gate eq "" ? "ungated" : [regsub {_copy_\d+$} $gate {}]}]
+  }
+  if {[llength $arrivals] == 0} {
+    miss "no new cell of the layout is $pattern"
+    continue
+  }
+  set clocks [lsort -unique $clocks]
+  if {$kind eq "clock gates"} {
+    # The base's gates of the same clock at their clock pins, for the level of the new ones
+    set others {}
+    dict for {gate cell} $gate_cells {
+      set pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
+      if {[regexp $expression $gate] || [llength $pin] != 1} {
+        continue
+      }
+      set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {$names eq $clocks && [set value [latency $pin]] ne ""} {
+        lappend others $value
+      }
+    }
+    set others_text [expr {[llength $others] == 0 ? "no other gate of $clocks" : [format "the other %d gates of %s %s, mean %.1f ps" \
+      [llength $others] $clocks [spread $others] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]}]
+    puts [format "clock_tree: new %s: %d clock gates with the copies, clock pins at %s, %d sinks; %s" $pattern \
+      [llength $arrivals] [spread $arrivals] $sinks $others_text]
+  } else {
+    puts [format "clock_tree: new %s: %d registers on %s, insertion %s, %+.1f .. %+.1f ps from the register mean, %s" \
+      $pattern [llength $arrivals] [join $clocks {, }] [spread $arrivals] [tcl::mathfunc::min {*}$offsets] \
+      [tcl::mathfunc::max {*}$offsets] [join [lsort -unique $gates] {, }]]
   }
 }
 

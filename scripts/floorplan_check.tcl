@@ -494,9 +494,12 @@ puts "floorplan_check: $pin_count ports checked for their edges"
 set chain_count 16
 set scan_flops 0
 set plain_flops {}
+set spares {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^SDF[HL]x} $master_name]} {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  } elseif {[regexp {^SDF[HL]x} $master_name]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|ASYNC_DFF)} $master_name]} {
     lappend plain_flops [$inst getName]
@@ -646,7 +649,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set on_chain($target) $chain
     if {$kind eq "flop"} {
-      incr flops
+      if {![string match spare_* [$target getName]]} {
+        incr flops
+      }
       set net [output_net $target {QN Q}]
     } else {
       set net [output_net $target Q]
@@ -668,6 +673,84 @@ if {[llength $lengths] > 0} {
 }
 if {$chained != $scan_flops} {
   miss "[expr {$scan_flops - $chained}] of $scan_flops scan flops are on no chain"
+}
+
+# SPARE CELLS
+# Spare cells (spare_*) are counted apart from the chains. Each must have
+# every input on a net that a tie cell alone drives, its clock included, and
+# no load on its outputs but other spares on a spare tie cell, and no chain
+# may pass through it.
+proc tie_driven {net} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr drivers
+    }
+  }
+  return [expr {$drivers == 1}]
+}
+
+# Loads on a spare's output net. A spare tie cell may drive other spares.
+proc spare_loads {inst net} {
+  set tie [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && !($tie && [string match spare_* [[$iterm getInst] getName]])} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set spare_flops 0
+set spare_faults 0
+foreach inst $spares {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master_name]} {
+    incr spare_flops
+  }
+  set faults {}
+  if {[info exists on_chain($inst)]} {
+    lappend faults "is on scan chain $on_chain($inst)"
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+    if {[$iterm isInputSignal]} {
+      if {![tie_driven $net]} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK"} {
+          lappend faults "is clocked: CLK is on $net_name, not on a tie cell"
+        } else {
+          lappend faults "has input $pin on $net_name, not on a tie cell"
+        }
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set loads [spare_loads $inst $net]
+      if {$loads > 0} {
+        lappend faults "drives $loads loads from $pin on $net_name"
+      }
+    }
+  }
+  foreach fault $faults {
+    if {[incr spare_faults] <= 10} {
+      miss "spare $name ($master_name) $fault"
+    }
+  }
+}
+if {[llength $spares] > 0} {
+  puts [format "floorplan_check: %d spare cells, %d of them scan flops, off the chains: %d faults" \
+    [llength $spares] $spare_flops $spare_faults]
+}
+if {$spare_faults > 10} {
+  miss "[expr {$spare_faults - 10}] more faults of spare cells"
 }
 
 # ROUTING LAYERS
@@ -777,7 +860,8 @@ if {$too_high > 5} {
 # VERDICT
 if {[llength $failures] == 0} {
   set row_part [expr {$row_checked ? "macro row and band, " : ""}]
-  puts "FLOORPLAN CHECK PASS: utilization, outline, keep-outs, macro orientation, ${row_part}pin sides, 16 scan chains, $layers_checked"
+  set spare_part [expr {[llength $spares] > 0 ? ", [llength $spares] spare cells tied and unloaded" : ""}]
+  puts "FLOORPLAN CHECK PASS: utilization, outline, keep-outs, macro orientation, ${row_part}pin sides, 16 scan chains$spare_part, $layers_checked"
   exit 0
 }
 puts "FLOORPLAN CHECK FAIL: [llength $failures] misses"

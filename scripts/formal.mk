@@ -1,11 +1,14 @@
 # MISS COUNT SATURATION PROOF
 # A miss count needs 2^32 misses to saturate, which no simulation reaches, so
 # the saturating count is proved by induction on the register block alone.
+# At an ECO level the register block is the patched one, whose event stall
+# count has a proof of its own below.
 SATURATION_DIR = $(BUILD)/checks/saturation
 SATURATION_PROPERTIES = tests/formal/tlc_registers_saturation.sv
 SATURATION_ASSERTS = 6
+SATURATION_DEFINES = $(if $(ECO_BASE_LEVEL),-D TLC_EVENT_STALLS)
 
-SATURATION_SOURCES = rtl/tlc_pkg.sv rtl/tlc_clock_gate.sv tests/formal/tlc_clock_gate_cell.sv
+SATURATION_SOURCES = $(CHECK_RTL)/tlc_pkg.sv $(CHECK_RTL)/tlc_clock_gate.sv tests/formal/tlc_clock_gate_cell.sv
 
 # The gated counters give the block more than one clock, so clk2fflogic moves
 # every flop and the gate latch onto the solver step, and clk is left free to
@@ -13,29 +16,48 @@ SATURATION_SOURCES = rtl/tlc_pkg.sv rtl/tlc_clock_gate.sv tests/formal/tlc_clock
 # phase. clk2fflogic turns the gate latch into a flop on clk, and check -assert
 # fails on any loop left through the enable. An induction step that fails at
 # every length up to the last is an undecided proof, and counts as failed.
-saturation_prove = yosys -q -l $(2) -p 'read_slang $(SATURATION_PROPERTIES) $(SATURATION_SOURCES) $(1) \
+saturation_prove = yosys -q -l $(2) -p 'read_slang $(SATURATION_DEFINES) $(SATURATION_PROPERTIES) $(SATURATION_SOURCES) $(1) \
   --top tlc_registers_saturation; proc; flatten; opt; clk2fflogic; opt_clean; check -assert; \
   select -assert-count $(SATURATION_ASSERTS) t:$$assert; select -assert-none t:$$assume; \
   sat -tempinduct -prove-asserts -seq 1 -set-at 1 rst 1 -set-at 1 clk 0 -set-at 2 clk 1 -maxsteps 4 -verify' > /dev/null 2>&1
 
+# EVENT STALL COUNT SATURATION PROOF
+# The same on the patched register block of an ECO level, as a k-induction
+# in SBY on z3, with the clock free and the reset held until its first edge.
+STALL_SATURATION_PROOF = tests/formal/tlc_event_stalls_saturation.sby
+
+stall_saturation_prove = sed -e 's|RTL_DIR|$(abspath $(CHECK_RTL))|' -e 's|REGISTERS_SOURCE|$(abspath $(1))|' \
+  $(STALL_SATURATION_PROOF) | sby -f -d $(2) > $(2).log 2>&1
+
+stall_saturation_verdict = log=$(SATURATION_DIR)/stalls.log; \
+  if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; then \
+    echo "SATURATION PASS: the event stall count read over the ring saturates at 0xFFFFFFFF, proved by induction"; \
+  else \
+    grep -E 'failed assertion|DONE|ERROR' $$log | sort -u; \
+    echo "SATURATION FAIL: the event stall proof did not succeed, see $$log"; exit 1; \
+  fi
+
 .PHONY: check-saturation check-saturation-selftest
 
-check-saturation:
+check-saturation: $(LEVEL_DESIGN)
 	mkdir -p $(SATURATION_DIR)
-	@$(call saturation_prove,rtl/tlc_registers.sv,$(SATURATION_DIR)/saturation.log); status=$$?; \
+	@$(call saturation_prove,$(CHECK_RTL)/tlc_registers.sv,$(SATURATION_DIR)/saturation.log); status=$$?; \
 	if test $$status -eq 0 && grep -q '^Induction step proven: SUCCESS' $(SATURATION_DIR)/saturation.log; then \
 	  echo "SATURATION PASS: miss counts read over the ring saturate at 0xFFFFFFFF, proved by induction"; \
 	else \
 	  grep -E '^ERROR|proof failed|Induction step failed' $(SATURATION_DIR)/saturation.log | sort -u; \
 	  echo "SATURATION FAIL: the saturation proof did not succeed (status $$status)"; exit 1; \
 	fi
+	$(if $(ECO_BASE_LEVEL),@rm -rf $(SATURATION_DIR)/stalls; \
+	  $(call stall_saturation_prove,$(CHECK_RTL)/tlc_registers.sv,$(SATURATION_DIR)/stalls); \
+	  $(stall_saturation_verdict))
 
 # The tap B saturation compare sees bit 28 of the count stuck at 0, so the
 # count wraps to 0 after 0xFFFFFFFF.
-check-saturation-selftest:
+check-saturation-selftest: $(LEVEL_DESIGN)
 	mkdir -p $(SATURATION_DIR)/selftest
 	sed '/miss_b_full <=/s/miss_b_count == /{miss_b_count[31:29], 1'"'"'b0, miss_b_count[27:0]} == /' \
-	  rtl/tlc_registers.sv > $(SATURATION_DIR)/selftest/tlc_registers.sv
+	  $(CHECK_RTL)/tlc_registers.sv > $(SATURATION_DIR)/selftest/tlc_registers.sv
 	@grep -q 'miss_b_count\[27:0\]} ==' $(SATURATION_DIR)/selftest/tlc_registers.sv \
 	  || { echo "SATURATION SELFTEST FAIL: the damaged copy was not made"; exit 1; }
 	@$(call saturation_prove,$(SATURATION_DIR)/selftest/tlc_registers.sv,$(SATURATION_DIR)/selftest/saturation.log); \
@@ -45,6 +67,26 @@ check-saturation-selftest:
 	  echo "SATURATION SELFTEST PASS: the stuck bit in the tap B compare is not proved (status $$status)"; \
 	else \
 	  echo "SATURATION SELFTEST FAIL: the stuck bit in the tap B compare was not caught (status $$status)"; exit 1; \
+	fi
+	$(if $(ECO_BASE_LEVEL),$(MAKE) --no-print-directory check-stall-saturation-selftest)
+
+# The event stall count's flag is set one count early, so the count stops
+# at 0xFFFFFFFE. No bounded run reaches it, so the induction step must fail.
+.PHONY: check-stall-saturation-selftest
+
+check-stall-saturation-selftest: $(LEVEL_DESIGN)
+	$(call check_need,$(ECO_BASE_LEVEL),SATURATION,level $(LEVEL) has no event stall counter)
+	rm -rf $(SATURATION_DIR)/selftest/stalls* && mkdir -p $(SATURATION_DIR)/selftest
+	sed "/stall_full <=/s/32'hFFFF_FFFE/32'hFFFF_FFFD/" $(CHECK_RTL)/tlc_registers.sv > $(SATURATION_DIR)/selftest/stalls_registers.sv
+	@test "$$(diff $(CHECK_RTL)/tlc_registers.sv $(SATURATION_DIR)/selftest/stalls_registers.sv | grep -c '^>')" -eq 1 \
+	  || { echo "SATURATION SELFTEST FAIL: the damaged copy for the event stall count was not made"; exit 1; }
+	@$(call stall_saturation_prove,$(SATURATION_DIR)/selftest/stalls_registers.sv,$(SATURATION_DIR)/selftest/stalls); \
+	log=$(SATURATION_DIR)/selftest/stalls.log; \
+	if grep -q 'returned FAIL for induction' $$log && grep -q 'failed assertion' $$log \
+	  && ! grep -q 'successful proof' $$log && ! grep -q 'DONE (PASS' $$log; then \
+	  echo "SATURATION SELFTEST PASS: the event stall flag set one count early is not proved, $$(grep -m 1 -o 'failed assertion .*' $$log)"; \
+	else \
+	  echo "SATURATION SELFTEST FAIL: the event stall flag set one count early was not caught, see $$log"; exit 1; \
 	fi
 
 # MUTANT PROOFS

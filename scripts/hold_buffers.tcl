@@ -23,12 +23,19 @@ set delay_count 0
 set delay_area 0.0
 set hold_masters {}
 set delay_names {}
+set spares {}
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![check_is_standard_cell $master]} {
     continue
   }
   set area [check_area $master]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
   set master_name [regsub {_ASAP7_75t_.*$} [$master getName] {}]
@@ -75,6 +82,63 @@ puts [format "hold_buffers: delay cells under other names %d, %.1f um2 (%s)" $de
   [counts $delay_names]]
 puts [format "hold_buffers: together %d, %.1f um2, %.2f%% of standard-cell area, limit %.1f%%" \
   $total_count $total_area $share_pct $limit_pct]
+
+# SPARE CELLS
+# Spare cells (spare_*) are left out of the standard-cell area above. Each
+# must have every input on a net that a tie cell alone drives, no load on
+# its outputs but other spares on a spare tie cell, and no clock at its
+# clock pin.
+proc tie_driven {net} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr drivers
+    }
+  }
+  return [expr {$drivers == 1}]
+}
+
+# Loads on a spare's output net. A spare tie cell may drive other spares.
+proc spare_loads {inst net} {
+  set tie [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && !($tie && [string match spare_* [[$iterm getInst] getName]])} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set spare_faults 0
+foreach inst $spares {
+  set faults {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ![tie_driven $net]} {
+      lappend faults "input $pin is not on a tie cell"
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [spare_loads $inst $net] > 0} {
+      lappend faults "output $pin has a load"
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_clock] && [llength [get_property $pin clocks]] > 0} {
+      lappend faults "[get_full_name $pin] is clocked"
+    }
+  }
+  foreach fault $faults {
+    if {[incr spare_faults] <= 10} {
+      puts "hold_buffers: MISS spare [$inst getName] $fault"
+    }
+  }
+}
 
 # HOLD BUFFERS BEFORE CLOCK GATE ENABLES
 # Traced back from the ENA pin of every clock gate through cells that hold no
@@ -148,7 +212,17 @@ set failing [llength [find_timing_paths -path_delay min -slack_max -0.001 -group
 puts [format "hold_buffers: worst hold slack at %s, %s: %.1f ps at %s, %d endpoints below 0" $corner $mode \
   $worst_slack $worst_endpoint $failing]
 
+if {[llength $spares] > 0} {
+  puts [format "hold_buffers: spare cells %d, %.1f um2, left out of the standard-cell area, %d faults" \
+    [llength $spares] $spare_area $spare_faults]
+}
+
 # VERDICT
+if {$share_pct < $limit_pct && $spare_faults > 0} {
+  puts [format "HOLD BUFFERS FAIL: %d faults of spare cells, %.2f%% of standard-cell area at %s, %s (limit %.1f%%), worst hold slack %.1f ps" \
+    $spare_faults $share_pct $corner $mode $limit_pct $worst_slack]
+  exit 1
+}
 if {$share_pct < $limit_pct} {
   puts [format "HOLD BUFFERS PASS: %.2f%% of standard-cell area at %s, %s (limit %.1f%%), worst hold slack %.1f ps" \
     $share_pct $corner $mode $limit_pct $worst_slack]

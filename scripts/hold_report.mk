@@ -5,7 +5,9 @@
 # place of the flow's. HOLD_REPORT_LAYOUT says where the layout came from.
 HOLD_REPORT_DIR = $(BUILD)/checks/hold_report
 HOLD_REPORT_DOC = doc/hold_buffers$(LEVEL_DOC_SUFFIX).rst
-HOLD_REPORT_CROSSINGS = crossings/crossings$(LEVEL_DOC_SUFFIX).tsv
+# An ECO adds no crossing, so an ECO level reads its base's list.
+HOLD_REPORT_CROSSINGS_SUFFIX = $(if $(ECO_BASE_LEVEL),$(shell sed -n 's/^LEVEL_DOC_SUFFIX *= *//p' levels/$(ECO_BASE_LEVEL).mk),$(LEVEL_DOC_SUFFIX))
+HOLD_REPORT_CROSSINGS = crossings/crossings$(HOLD_REPORT_CROSSINGS_SUFFIX).tsv
 HOLD_REPORT_LIMIT = 6.0
 HOLD_REPORT_PARASITICS ?=
 HOLD_REPORT_LAYOUT ?= the flow's routed layout in the build folder, made from the same checkout

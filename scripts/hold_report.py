@@ -33,6 +33,7 @@ RECORDS = {
     "hold": [r"\d+", NUMBER],
     "delay": [r"\d+", NUMBER],
     "worst": [NUMBER, FIELD, r"\d+", r"\d+"],
+    "spares": [r"\d+", NUMBER, r"\d+"],
     "gates": [r"\d+", r"\d+"],
     "class": ["|".join(name for name, _ in CLASSES), r"\d+", SLACK, FIELD],
     "cell": [FIELD, FIELD, NUMBER, r"hold|delay", SLACK, SLACK, FIELD, SLACK,
@@ -75,6 +76,9 @@ def read_session(path, corner, mode):
                 session[kind] = (int(values[0]), float(values[1]))
             elif kind == "worst":
                 session["worst"] = (float(values[0]), values[1], int(values[2]), int(values[3]))
+            elif kind == "spares":
+                session["spares"] = (int(values[0]), float(values[1]))
+                session["spare_faults"] = int(values[2])
             elif kind == "gates":
                 session["gates"] = (int(values[0]), int(values[1]))
             elif kind == "class":
@@ -91,7 +95,7 @@ def read_session(path, corner, mode):
                 }
             elif kind == "end":
                 session["end"] = (int(values[0]), int(values[1]))
-    for key in ("def", "cells", "hold", "delay", "worst", "gates", "end"):
+    for key in ("def", "cells", "hold", "delay", "worst", "spares", "gates", "end"):
         if key not in session:
             raise ReportError(f"{path} has no {key} record")
     missing = [name for name, _ in CLASSES if name not in session["classes"]]
@@ -109,7 +113,7 @@ def read_sessions(directory):
     sessions = {key: read_session(session_file(directory, *key), *key) for key in SESSIONS}
     first = sessions[SESSIONS[0]]
     for key, session in sessions.items():
-        for field in ("def", "cells", "hold", "delay"):
+        for field in ("def", "cells", "hold", "delay", "spares"):
             if session[field] != first[field]:
                 raise ReportError(f"{key[0]}, {key[1]} read {field} {session[field]}, "
                                   f"but {SESSIONS[0][0]}, {SESSIONS[0][1]} read {first[field]}")
@@ -231,6 +235,12 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings, b
                "The layout is one for every corner, so the share is the same at each, while the "
                "slack is not.")
     out.append("")
+    spare_count, spare_area = first["spares"]
+    if spare_count:
+        out.append(f"The layout also holds {spare_count:,} spare cells ({spare_area:.1f} um2), which are left out of "
+                   "the standard-cell area. Every session found each of them with its inputs on tie cells, no "
+                   "load on its outputs and no clock.")
+        out.append("")
     commit, changed = commit
     out.append(f"This report was generated at commit {commit} from {layout}.")
     if changed:
@@ -397,6 +407,12 @@ def write_document(path, sessions, assigned, limit, commit, layout, crossings, b
 
 def report(arguments):
     sessions = read_sessions(arguments.sessions)
+    faults = {key: session["spare_faults"] for key, session in sessions.items() if session["spare_faults"]}
+    if faults:
+        listed = ", ".join(f"{session_label(key)} {count}" for key, count in faults.items())
+        print(f"HOLD REPORT FAIL: spare cells with an input off a tie cell, a load or a clock ({listed}); "
+              f"the session logs name them")
+        return 1
     assigned = assign(sessions)
     commit = (arguments.commit, []) if arguments.commit else git_commit(arguments.root)
     share = write_document(arguments.out, sessions, assigned, arguments.limit, commit, arguments.layout,
@@ -467,10 +483,20 @@ def selftest(arguments):
             with open(path, "w") as records:
                 records.writelines(edited)
 
+    # One spare cell of one session has a load or a clock.
+    def spare_fault(work):
+        path = session_file(work, "fast", "shift")
+        with open(path) as records:
+            lines = [line if not line.startswith("spares\t") else
+                     "\t".join(line.rstrip("\n").split("\t")[:3] + ["1"]) + "\n" for line in records]
+        with open(path, "w") as records:
+            records.writelines(lines)
+
     damage("missing", remove_one, 2, "is missing or empty")
     damage("garbled", garble_one, 2, "cannot be read")
     damage("no gate class", drop_gate_class, 2, "no class record for gate_enable")
     damage("over", inflate, 1, "HOLD REPORT FAIL")
+    damage("spare fault", spare_fault, 1, "HOLD REPORT FAIL: spare cells")
 
     failed = 0
     for label, work, expected_status, expected_text in cases:

@@ -165,6 +165,8 @@ dict for {pin_name slack} $endpoint_slack {
 set cell_count 0
 set cell_area 0.0
 set hold_cells {}
+set spares {}
+set spare_area 0.0
 foreach kind {hold delay} {
   dict set kind_count $kind 0
   dict set kind_area $kind 0.0
@@ -175,6 +177,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [check_area $master]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
   set master_name [regsub {_ASAP7_75t_.*$} [$master getName] {}]
@@ -191,6 +198,63 @@ foreach inst [$block getInsts] {
 }
 if {$cell_count == 0 || $cell_area <= 0.0} {
   check_error hold_report "$def_file holds no standard cells"
+}
+
+# SPARE CELLS
+# Spare cells (spare_*) are left out of the standard-cell area. Each must
+# have every input on a net that a tie cell alone drives, no load on its
+# outputs but other spares on a spare tie cell, and no clock at its clock
+# pin.
+proc tie_driven {net} {
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr drivers
+    }
+  }
+  return [expr {$drivers == 1}]
+}
+
+# Loads on a spare's output net. A spare tie cell may drive other spares.
+proc spare_loads {inst net} {
+  set tie [regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && !($tie && [string match spare_* [[$iterm getInst] getName]])} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set spare_faults 0
+foreach inst $spares {
+  set faults {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && ![tie_driven $net]} {
+      lappend faults "input $pin is not on a tie cell"
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [spare_loads $inst $net] > 0} {
+      lappend faults "output $pin has a load"
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin is_clock] && [llength [get_property $pin clocks]] > 0} {
+      lappend faults "[get_full_name $pin] is clocked"
+    }
+  }
+  foreach fault $faults {
+    if {[incr spare_faults] <= 10} {
+      puts "hold_report: MISS spare [$inst getName] $fault"
+    }
+  }
 }
 
 # FAN-OUT OF A HOLD CELL
@@ -245,6 +309,7 @@ foreach kind {hold delay} {
   puts $out [join [list $kind [dict get $kind_count $kind] [format %.4f [dict get $kind_area $kind]]] "\t"]
 }
 puts $out [join [list worst [format %.2f $worst_slack] $worst_pin $failing [dict size $endpoint_slack]] "\t"]
+puts $out [join [list spares [llength $spares] [format %.4f $spare_area] $spare_faults] "\t"]
 
 # OpenSTA passes no rising edge through a gate whose SE or ENA is held at 1
 # by case analysis, as scan_en is in shift, and the sinks behind such a gate

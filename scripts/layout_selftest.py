@@ -278,6 +278,28 @@ def damage_clock(def_text):
     return replace_section(def_text, "NETS", nets), expected
 
 
+# SPARE DAMAGE
+# The clock pin of the first spare flop leaves its tie net for the clock net
+# of the first other flop, so the spare is clocked. None where the layout
+# has no spare flop.
+def damage_spare(def_text, check):
+    nets = section(def_text, "NETS").group(1)
+    spare = re.search(r"\( (spare_\S+) CLK \)", nets)
+    flop = re.search(r"\( ((?!spare_)\S+) CLK \)", nets)
+    if not spare:
+        return None
+    if not flop:
+        raise SelftestError("no flop clock pin in NETS")
+    nets = nets.replace(spare.group(0), "", 1).replace(flop.group(0), f"{flop.group(0)} {spare.group(0)}", 1)
+    name = escape(spare.group(1))
+    if check == "floorplan":
+        expected = [rf"MISS spare {name} \(\S+\) is clocked: CLK is on net "]
+    else:
+        expected = [rf"MISS spare {name} input CLK is not on a tie cell", rf"MISS spare {name} {name}/CLK is clocked",
+                    r"HOLD BUFFERS FAIL: \d+ faults of spare cells"]
+    return replace_section(def_text, "NETS", nets), expected
+
+
 def run(command, environment, expected, label):
     result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     lines = result.stdout.splitlines()
@@ -303,12 +325,21 @@ def main():
 
     environment = dict(os.environ)
     row_case = None
+    spare_case = None
     try:
         def_text = read(arguments.def_file)
         if os.path.isdir(arguments.work):
             shutil.rmtree(arguments.work)
         os.makedirs(arguments.work)
         damaged_def = os.path.join(arguments.work, "damaged.def")
+        if arguments.check in ("floorplan", "hold"):
+            spare_damage = damage_spare(def_text, arguments.check)
+            if spare_damage:
+                spare_def = os.path.join(arguments.work, "damaged_spare.def")
+                write(spare_def, spare_damage[0])
+                spare_case = (dict(os.environ, CHECK_DEF=spare_def), spare_damage[1])
+            else:
+                print(f"layout_selftest: {arguments.check} spare: the layout has no spare flop, no spare damage")
         if arguments.check == "floorplan":
             if not arguments.floorplan_log:
                 raise SelftestError("--floorplan-log is needed")
@@ -336,6 +367,10 @@ def main():
             damaged_spef = os.path.join(arguments.work, "damaged.spef")
             shutil.copyfile(arguments.spef, damaged_spef)
             environment["CHECK_SPEF"] = damaged_spef
+            if spare_case:
+                spare_case[0]["CHECK_SPEF"] = damaged_spef
+        elif spare_case:
+            spare_case[0]["CHECK_FLOORPLAN_LOG"] = arguments.floorplan_log
     except (SelftestError, OSError, KeyError) as error:
         print(f"LAYOUT SELFTEST ERROR: {arguments.check}: {error}")
         return 2
@@ -343,6 +378,8 @@ def main():
     passed = run(shlex.split(arguments.run), environment, expected, arguments.check)
     if row_case:
         passed = run(shlex.split(arguments.run), row_case[0], row_case[1], "floorplan row") and passed
+    if spare_case:
+        passed = run(shlex.split(arguments.run), spare_case[0], spare_case[1], f"{arguments.check} spare") and passed
     if passed:
         print(f"LAYOUT SELFTEST PASS: {arguments.check} fails on its damaged input as expected")
         return 0

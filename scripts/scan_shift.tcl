@@ -9,6 +9,7 @@ set seed 1
 set selftest 0
 set threads 4
 set top whitethroat
+set bypass {}
 
 set arguments $argv
 while {[llength $arguments] > 0} {
@@ -18,10 +19,10 @@ while {[llength $arguments] > 0} {
       set selftest 1
       continue
     }
-    --netlist - --chains - --work - --models - --seed - --threads - --top {}
+    --netlist - --chains - --work - --models - --seed - --threads - --top - --bypass {}
     default {
       puts stderr "scan_shift: unknown option $option"
-      puts stderr "options: --netlist FILE --chains FILE --work DIR --models FILES --seed N --threads N --top NAME --selftest"
+      puts stderr "options: --netlist FILE --chains FILE --work DIR --models FILES --seed N --threads N --top NAME --selftest --bypass PATTERNS"
       exit 2
     }
   }
@@ -38,6 +39,7 @@ while {[llength $arguments] > 0} {
     --seed { set seed $value }
     --threads { set threads $value }
     --top { set top $value }
+    --bypass { set bypass $value }
   }
 }
 
@@ -129,7 +131,7 @@ proc gate_report {text} {
       dict set drivers [dict get $connections GCLK] [list gate $name]
     } elseif {$pin_names eq {A Y}} {
       dict set drivers [dict get $connections Y] [list buffer [dict get $connections A]]
-    } elseif {[string match SDF* $cell] && [dict exists $connections CLK]} {
+    } elseif {[string match SDF* $cell] && [dict exists $connections CLK] && ![string match {spare_*} [string trimleft $name \\]]} {
       lappend clock_nets [dict get $connections CLK]
     }
   }
@@ -171,16 +173,28 @@ proc simulate {label netlist_file} {
   foreach {match name} [regexp -all -inline {(?n)^flop (\S+) [01]$} [slurp $chains]] {
     lappend listed $name
   }
+  # Spare flops (spare_*) are on no chain, with their clock and scan pins
+  # tied, so they are counted apart and none may be listed.
   set found {}
+  set spares {}
   foreach {match name} [regexp -all -inline {(?n)^\s*SDF[HL]x\d_ASAP7_75t_\w+\s+\\?(\S+)} $netlist_text] {
-    lappend found $name
+    if {[string match spare_* $name]} {
+      lappend spares $name
+    } else {
+      lappend found $name
+    }
   }
   set off_chain {}
   foreach name [lsort $found] {
     set listed_names($name) 1
   }
+  foreach name $spares {
+    set spare_names($name) 1
+  }
   foreach name $listed {
-    if {![info exists listed_names($name)]} {
+    if {[info exists spare_names($name)]} {
+      lappend off_chain "$name (a spare flop on a chain)"
+    } elseif {![info exists listed_names($name)]} {
       lappend off_chain "$name (not in the netlist)"
     }
     unset -nocomplain listed_names($name)
@@ -192,6 +206,9 @@ proc simulate {label netlist_file} {
     fail "$label: [llength $off_chain] scan flops differ between netlist and chains, such as [join [lrange $off_chain 0 4] {, }]"
   }
   puts "scan_shift: $label has [llength $found] scan flops, all on the chains"
+  if {[llength $spares] > 0} {
+    puts "scan_shift: $label has [llength $spares] spare scan flops, on no chain"
+  }
   lassign [gate_report $netlist_text] gate_count behind used_gates flop_count
   puts "scan_shift: $label has $gate_count clock gates, $behind of $flop_count scan flops behind $used_gates of them"
 
@@ -295,10 +312,76 @@ puts "scan_shift: selftest ties SE of $gate low in $damaged"
 lassign [simulate damaged_gate $damaged] status output log
 set gate_name [string trimleft $gate \\]
 set closed [regexp -all -inline {(?n)^SCAN GATE CLOSED .*$} $output]
-if {$status != 0 && [string first $gate_name [lindex $closed 0]] >= 0 && ![regexp {(?n)^SCAN PASS} $output]} {
-  puts [join [regexp -all -inline {(?n)^SCAN (?:GATE CLOSED|gates|FAIL).*$} $output] \n]
+if {$status == 0 || [string first $gate_name [lindex $closed 0]] < 0 || [regexp {(?n)^SCAN PASS} $output]} {
+  puts -nonewline $output
+  fail "selftest: the clock gate without its test enable was not caught, see $log"
+}
+puts [join [regexp -all -inline {(?n)^SCAN (?:GATE CLOSED|gates|FAIL).*$} $output] \n]
+if {[llength $bypass] == 0} {
   puts "SCAN SELFTEST PASS: the swapped chain and the closed clock gate failed as they must"
   exit 0
 }
+
+# NEW FLOP BYPASSED
+# A pattern names cells whatever their hierarchy and synthesis suffix, and
+# [*] stands for any index. The first such flop of the chain description
+# whose output feeds the next scan input directly is taken off its chain:
+# that input takes the flop's own scan input, while the description still
+# lists the flop.
+proc quoted {text} {
+  regsub -all {[][{}()*+?.\\^$|]} $text {\\&}
+}
+
+set expressions {}
+foreach pattern $bypass {
+  set expression [string map [list [quoted {[*]}] {\[\d+\]}] [quoted $pattern]]
+  lappend expressions "^(.*\\.)?${expression}(\\$.*)?\$"
+}
+set netlist_text [slurp $netlist]
+set bypassed ""
+foreach line [split [slurp $chains] \n] {
+  if {[regexp {^chain (\d+) } $line match chain]} {
+    continue
+  }
+  if {![regexp {^flop (\S+) [01]$} $line match name]} {
+    continue
+  }
+  set matched 0
+  foreach expression $expressions {
+    if {[regexp $expression $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  if {![regexp -indices "(?w)^\\s*SDF\\w+\\s+\\\\?[quoted $name]\\s*\\((\[^;\]*)\\);" $netlist_text match pins_at]} {
+    fail "selftest: flop $name of the chain description not found in $netlist"
+  }
+  set pins [string range $netlist_text {*}$pins_at]
+  if {![regexp {\.SI\(\s*([^()]*?)\s*\)} $pins match scan_in_net]
+      || ![regexp {\.QN?\(\s*([^()]*?)\s*\)} $pins match scan_out_net]} {
+    fail "selftest: flop $name has no SI or output connection"
+  }
+  if {[regexp -indices "\\.SI\\(\\s*([quoted $scan_out_net])\\s*\\)" $netlist_text match net_at]} {
+    set bypassed $name
+    set bypassed_chain $chain
+    break
+  }
+}
+if {$bypassed eq ""} {
+  fail "selftest: no flop named by $bypass feeds a scan input directly"
+}
+set netlist_text [string replace $netlist_text {*}$net_at $scan_in_net]
+set damaged [file join $work damaged_bypass.v]
+spill $damaged $netlist_text
+puts "scan_shift: selftest takes $bypassed off chain $bypassed_chain in $damaged"
+
+lassign [simulate damaged_bypass $damaged] status output log
+if {$status != 0 && [regexp "(?n)^SCAN MISMATCH chain $bypassed_chain " $output] && ![regexp {(?n)^SCAN PASS} $output]} {
+  puts [join [lrange [regexp -all -inline {(?n)^SCAN (?:MISMATCH|FAIL).*$} $output] 0 3] \n]
+  puts "SCAN SELFTEST PASS: the swapped chain, the closed clock gate and the bypassed new flop failed as they must"
+  exit 0
+}
 puts -nonewline $output
-fail "selftest: the clock gate without its test enable was not caught, see $log"
+fail "selftest: the bypassed flop $bypassed was not caught, see $log"

@@ -37,6 +37,27 @@ def read_lef_masters(paths):
     return masters
 
 
+# PIN DIRECTIONS
+# Signal pins of each cell as INPUT or OUTPUT, for the spare cells' nets.
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        with open(path) as lef:
+            text = lef.read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            directions = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", match.group(2), re.M | re.S):
+                use = re.search(r"\bUSE\s+(\w+)", pin.group(2))
+                direction = re.search(r"\bDIRECTION\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                if not direction:
+                    raise CheckError(f"{path}: pin {pin.group(1)} of {match.group(1)} has no DIRECTION")
+                directions[pin.group(1)] = direction.group(1)
+            pins[match.group(1)] = directions
+    return pins
+
+
 def platform_lefs():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
@@ -64,12 +85,75 @@ def read_def_masters(path):
             elif inside and words[0] == "-":
                 if len(words) < 3:
                     raise CheckError(f"{path}: unreadable component line: {line.strip()}")
-                masters.append(words[2])
+                masters.append((words[1], words[2]))
     if declared is None or inside:
         raise CheckError(f"{path}: no complete COMPONENTS section")
     if declared != len(masters):
         raise CheckError(f"{path}: COMPONENTS declares {declared} and lists {len(masters)}")
     return masters
+
+
+# SPARE CELLS
+# Spare cells (spare_*) are counted apart. Each must have every input on a
+# net that a tie cell alone drives, its clock included, and no load on its
+# outputs but other spares on a spare tie cell. The connections of a net
+# stand ahead of its first '+' in NETS.
+def read_spare_nets(path, spares):
+    nets = {}
+    inside = False
+    statement = []
+    with open(path) as layout:
+        for line in layout:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                return nets
+            statement.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            head, _, tail = text.partition(" + ")
+            words = head.split()
+            if not words or words[0] != "-":
+                raise CheckError(f"{path}: unreadable net statement: {text.strip()[:80]}")
+            connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            if any(name in spares for name, _ in connections):
+                nets[words[1]] = (connections, "USE CLOCK" in (tail if tail else ""))
+    raise CheckError(f"{path}: no complete NETS section")
+
+
+def spare_faults(path, components, pins):
+    spares = {name: master for name, master in components if name.startswith("spare_")}
+    if not spares:
+        return spares, []
+    masters = dict(components)
+    nets = read_spare_nets(path, spares)
+    faults = []
+    connected = set()
+    for net, (connections, clock) in nets.items():
+        drivers = [(name, pin) for name, pin in connections
+                   if name != "PIN" and pins.get(masters.get(name), {}).get(pin) == "OUTPUT"]
+        tied = (len(drivers) == 1 and masters.get(drivers[0][0], "").startswith(("TIEHI", "TIELO"))
+                and not clock and all(name != "PIN" for name, _ in connections))
+        for name, pin in connections:
+            if name not in spares:
+                continue
+            connected.add((name, pin))
+            direction = pins.get(spares[name], {}).get(pin)
+            # A spare tie cell may drive other spares.
+            loads = [(other, other_pin) for other, other_pin in connections if (other, other_pin) != (name, pin)
+                     and not (spares[name].startswith(("TIEHI", "TIELO")) and other in spares)]
+            if direction == "OUTPUT" and loads:
+                faults.append(f"{name} output {pin} has {len(loads)} loads on net {net}")
+            elif direction == "INPUT" and not tied:
+                faults.append(f"{name} input {pin} is on net {net}, not on a tie cell")
+    for name, master in spares.items():
+        for pin, direction in pins.get(master, {}).items():
+            if direction == "INPUT" and (name, pin) not in connected:
+                faults.append(f"{name} input {pin} is open")
+    return spares, faults
 
 
 def classify(masters, lef):
@@ -98,8 +182,9 @@ def classify(masters, lef):
 
 def measure(path, lef_paths):
     lef = read_lef_masters(lef_paths)
-    masters = read_def_masters(path)
-    counts, areas, skipped = classify(masters, lef)
+    components = read_def_masters(path)
+    spares, faults = spare_faults(path, components, read_lef_pins(lef_paths))
+    counts, areas, skipped = classify([master for name, master in components if name not in spares], lef)
     total_count = sum(counts.values())
     total_area = sum(areas.values())
     if total_count == 0:
@@ -113,18 +198,34 @@ def measure(path, lef_paths):
               f"{areas[vt]:9.1f} um2 {100.0 * areas[vt] / total_area:6.2f}%")
     count_pct = 100.0 * counts["SLVT"] / total_count
     area_pct = 100.0 * areas["SLVT"] / total_area
-    return count_pct, area_pct
+
+    # With spare cells the share is judged with and without them, whichever is higher.
+    if spares:
+        spare_counts, spare_areas, _ = classify(list(spares.values()), lef)
+        print(f"vt_share: spare cells {len(spares)}, {sum(spare_areas.values()):.1f} um2, counted apart: "
+              + ", ".join(f"{vt} {spare_counts[vt]}" for vt in VT_OF_SUFFIX.values()))
+        with_spares = 100.0 * (counts["SLVT"] + spare_counts["SLVT"]) / (total_count + len(spares))
+        print(f"vt_share: SLVT {with_spares:.2f}% of cells with the spare cells, {count_pct:.2f}% without")
+        count_pct = max(count_pct, with_spares)
+        for fault in faults[:10]:
+            print(f"vt_share: MISS spare {fault}")
+        if len(faults) > 10:
+            print(f"vt_share: MISS {len(faults) - 10} more faults of spare cells")
+    return count_pct, area_pct, len(faults)
 
 
 def verdict(path, lef_paths):
     try:
-        count_pct, area_pct = measure(path, lef_paths)
+        count_pct, area_pct, faults = measure(path, lef_paths)
     except (CheckError, OSError, ValueError) as error:
         print(f"VT SHARE ERROR: {error}")
         return 2
-    if count_pct <= LIMIT_PCT:
+    if count_pct <= LIMIT_PCT and not faults:
         print(f"VT SHARE PASS: SLVT {count_pct:.2f}% of cells (limit {LIMIT_PCT:.0f}%), {area_pct:.2f}% of area")
         return 0
+    if faults:
+        print(f"VT SHARE FAIL: {faults} faults of spare cells, SLVT {count_pct:.2f}% of cells (limit {LIMIT_PCT:.0f}%)")
+        return 1
     print(f"VT SHARE FAIL: SLVT {count_pct:.2f}% of cells is over {LIMIT_PCT:.0f}%, {area_pct:.2f}% of area")
     return 1
 
@@ -153,8 +254,14 @@ def selftest(path, lef_paths):
                     if inside > 100:
                         break
                 target.write(line)
+        cases = [("all SLVT", swapped, 1), ("cut off", cut, 2)]
+        clocked = os.path.join(work, "clocked.def")
+        if clock_spare(path, clocked):
+            cases.append(("spare flop clocked", clocked, 1))
+        else:
+            print("vt_share selftest: no spare flop in the layout, no spare case")
         outcomes = []
-        for label, damaged, expected in (("all SLVT", swapped, 1), ("cut off", cut, 2)):
+        for label, damaged, expected in cases:
             status = subprocess.run([sys.executable, __file__, damaged] + [f"--lef={lef}" for lef in lef_paths],
                                     stdout=subprocess.PIPE, text=True).returncode
             print(f"vt_share selftest: {label}: status {status}, {expected} expected")
@@ -162,10 +269,28 @@ def selftest(path, lef_paths):
     finally:
         shutil.rmtree(work)
     if all(outcomes):
-        print("VT SHARE SELFTEST PASS: both damaged copies fail")
+        print(f"VT SHARE SELFTEST PASS: all {len(outcomes)} damaged copies fail")
         return 0
     print("VT SHARE SELFTEST FAIL: a damaged copy was not refused")
     return 1
+
+
+# The clock pin of the first spare flop moves from its tie net onto the
+# clock net of the first other flop.
+def clock_spare(path, target):
+    with open(path) as source:
+        text = source.read()
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS\n", text, re.M | re.S)
+    spare = re.search(r"\( (spare_\S+) CLK \)", nets.group(1)) if nets else None
+    flop = re.search(r"\( ((?!spare_)\S+) CLK \)", nets.group(1)) if nets else None
+    if not spare or not flop:
+        return False
+    body = nets.group(1).replace(spare.group(0), "", 1)
+    body = body.replace(flop.group(0), f"{flop.group(0)} {spare.group(0)}", 1)
+    with open(target, "w") as damaged:
+        damaged.write(text[:nets.start(1)] + body + text[nets.end(1):])
+    print(f"vt_share selftest: {spare.group(1)} CLK moves to the clock net of {flop.group(1)}")
+    return True
 
 
 def main():

@@ -106,7 +106,7 @@ module reset_xcheck_tb;
   int unknown [string];
   int wrong [string];
 
-  function automatic void expect_known(string name, logic [15:0] value, logic [15:0] idle, bit check_value);
+  function automatic void expect_known(string name, logic [31:0] value, logic [31:0] idle, bit check_value);
     if (!samples.exists(name)) begin
       samples[name] = 0;
       unknown[name] = 0;
@@ -157,6 +157,18 @@ module reset_xcheck_tb;
       expect_known("scan_out", scan_out, 16'd0, 1'b1);
     end
   end
+
+`ifdef TLC_EVENT_STALLS
+  // EVENT STALL COUNTER
+  // evt_tready is held high, so no stall is counted and the count, its flag and the stall flop stay at 0.
+  always @(negedge core_clk) begin
+    if (watching) begin
+      expect_known("stall", 32'(`TLC_CORE.u_event_queue.stall), 32'd0, 1'b1);
+      expect_known("stall_count", `TLC_CORE.u_registers.stall_count, 32'd0, 1'b1);
+      expect_known("stall_full", 32'(`TLC_CORE.u_registers.stall_full), 32'd0, 1'b1);
+    end
+  end
+`endif
 
   // In reset every control output must already sit at its reset value.
   task automatic check_in_reset();

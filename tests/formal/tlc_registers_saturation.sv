@@ -6,6 +6,9 @@ module tlc_registers_saturation
   input logic       rst,
   input logic       miss_a,
   input logic       miss_b,
+`ifdef TLC_EVENT_STALLS
+  input logic       stall,         // free: the event stall counter has its own proof
+`endif
   input logic       read,
   input logic [7:0] address
 );
@@ -21,6 +24,9 @@ module tlc_registers_saturation
     .init_done     (1'b1),
     .miss_a        (miss_a),
     .miss_b        (miss_b),
+`ifdef TLC_EVENT_STALLS
+    .stall         (stall),
+`endif
     .read          (read),
     .address       (address),
     .overflow_data (32'd0),
