@@ -16,6 +16,9 @@ RESET_XCHECK_SEED ?= 1
 RESET_XCHECK_SOURCES = $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("$(LEVEL_DESIGN)"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))') \
   $(sort $(wildcard macros/*.sv)) tests/reset_xcheck_gates.sv tests/reset_xcheck_tb.sv
 
+# The level's top, and at an ECO level the watch on the event stall counter.
+RESET_XCHECK_DEFINES = -DTLC_TOP=$(LEVEL_TOP) -DTLC_CORE=$(LEVEL_CORE) $(if $(ECO_BASE_LEVEL),-DTLC_EVENT_STALLS)
+
 # Every clock gate of the level's RTL is watched, so another count means the
 # watch lost its binding or the simulation holds another level.
 RESET_XCHECK_GATES = $(LEVEL_CLOCK_GATES)
@@ -24,11 +27,11 @@ reset_xcheck_gates = gates=$$(sed -n 's/^reset_xcheck: clock gate enables: \([0-
 
 .PHONY: check-reset-x check-reset-x-selftest check-reset-x-gate-selftest
 
-check-reset-x:
+check-reset-x: $(LEVEL_DESIGN)
 	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
-	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) -DTLC_CORE=$(LEVEL_CORE) --seed $(RESET_XCHECK_SEED) \
+	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb $(RESET_XCHECK_DEFINES) --seed $(RESET_XCHECK_SEED) \
 	  > $(RESET_XCHECK_DIR)/reset_xcheck.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/reset_xcheck.log; \
 	$(call reset_xcheck_gates,$(RESET_XCHECK_DIR)/reset_xcheck.log) \
@@ -36,11 +39,11 @@ check-reset-x:
 	test $$status -eq 0 && grep -q '^RESET XCHECK PASS' $(RESET_XCHECK_DIR)/reset_xcheck.log
 
 # With the core reset held released, evt_tvalid must show as unknown.
-check-reset-x-selftest:
+check-reset-x-selftest: $(LEVEL_DESIGN)
 	$(call check_need,$(SIM_CELL_MODELS),RESET XCHECK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(RESET_XCHECK_DIR)
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES); } > $(RESET_XCHECK_DIR)/files.f
-	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) -DTLC_CORE=$(LEVEL_CORE) --seed $(RESET_XCHECK_SEED) +skip_reset=core \
+	poppy sim -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb $(RESET_XCHECK_DEFINES) --seed $(RESET_XCHECK_SEED) +skip_reset=core \
 	  > $(RESET_XCHECK_DIR)/selftest.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck:|^RESET XCHECK' $(RESET_XCHECK_DIR)/selftest.log; \
 	if test $$status -ne 0 && grep -q 'evt_tvalid is unknown' $(RESET_XCHECK_DIR)/selftest.log \
@@ -51,11 +54,12 @@ check-reset-x-selftest:
 	fi
 	$(MAKE) --no-print-directory check-reset-x-gate-selftest
 	$(MAKE) --no-print-directory check-reset-x-top-selftest
+	$(if $(ECO_BASE_LEVEL),$(MAKE) --no-print-directory check-reset-x-stall-selftest)
 
 # The other level's top in this level's check, which must fail on the gate
 # count: a reused check would otherwise pass on the wrong part.
-RESET_XCHECK_OTHER = $(firstword $(filter-out $(LEVEL),$(LEVELS)))
-RESET_XCHECK_ALL_SOURCES = $(RESET_XCHECK_SOURCES) $(filter-out $(RESET_XCHECK_SOURCES),$(sort $(wildcard rtl/levels/*.sv)))
+RESET_XCHECK_OTHER = $(CHECK_OTHER_TOP)
+RESET_XCHECK_ALL_SOURCES = $(RESET_XCHECK_SOURCES) $(filter-out $(RESET_XCHECK_SOURCES),$(sort $(wildcard $(CHECK_RTL)/levels/*.sv)))
 
 .PHONY: check-reset-x-top-selftest
 
@@ -63,7 +67,7 @@ check-reset-x-top-selftest:
 	mkdir -p $(RESET_XCHECK_DIR)/selftest_top
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_ALL_SOURCES); } > $(RESET_XCHECK_DIR)/selftest_top/files.f
 	poppy sim -f $(RESET_XCHECK_DIR)/selftest_top/files.f --top reset_xcheck_tb -DTLC_TOP=$(RESET_XCHECK_OTHER) \
-	  -DTLC_CORE=$(shell sed -n 's/^LEVEL_CORE = //p' levels/$(RESET_XCHECK_OTHER).mk) \
+	  -DTLC_CORE=$(shell sed -n 's/^LEVEL_CORE = //p' levels/$(RESET_XCHECK_OTHER).mk) $(if $(ECO_BASE_LEVEL),-DTLC_EVENT_STALLS) \
 	  --seed $(RESET_XCHECK_SEED) > $(RESET_XCHECK_DIR)/selftest_top/reset_xcheck.log 2>&1; \
 	log=$(RESET_XCHECK_DIR)/selftest_top/reset_xcheck.log; grep -E '^reset_xcheck: clock gate enables|^RESET XCHECK' $$log; \
 	if $(call reset_xcheck_gates,$$log); then \
@@ -78,13 +82,13 @@ RESET_XCHECK_SELFTEST = $(RESET_XCHECK_DIR)/selftest_gate
 check-reset-x-gate-selftest:
 	rm -rf $(RESET_XCHECK_SELFTEST)
 	mkdir -p $(RESET_XCHECK_SELFTEST)/rtl
-	cp -r rtl/. $(RESET_XCHECK_SELFTEST)/rtl/
+	cp -r $(CHECK_RTL)/. $(RESET_XCHECK_SELFTEST)/rtl/
 	sed -i '/u_gate/,/gated_clk/s/(enable)/(1'"'"'bx)/' $(RESET_XCHECK_SELFTEST)/rtl/tlc_sram_128x64.sv
-	@! cmp -s rtl/tlc_sram_128x64.sv $(RESET_XCHECK_SELFTEST)/rtl/tlc_sram_128x64.sv \
+	@! cmp -s $(CHECK_RTL)/tlc_sram_128x64.sv $(RESET_XCHECK_SELFTEST)/rtl/tlc_sram_128x64.sv \
 	  || { echo "RESET XCHECK SELFTEST FAIL: no damaged copy of tlc_sram_128x64.sv"; exit 1; }
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES) \
-	  | sed 's#^rtl/#$(RESET_XCHECK_SELFTEST)/rtl/#'; } > $(RESET_XCHECK_SELFTEST)/files.f
-	poppy sim -f $(RESET_XCHECK_SELFTEST)/files.f --top reset_xcheck_tb -DTLC_TOP=$(LEVEL) -DTLC_CORE=$(LEVEL_CORE) --seed $(RESET_XCHECK_SEED) \
+	  | sed 's#^$(CHECK_RTL)/#$(RESET_XCHECK_SELFTEST)/rtl/#'; } > $(RESET_XCHECK_SELFTEST)/files.f
+	poppy sim -f $(RESET_XCHECK_SELFTEST)/files.f --top reset_xcheck_tb $(RESET_XCHECK_DEFINES) --seed $(RESET_XCHECK_SEED) \
 	  > $(RESET_XCHECK_SELFTEST)/reset_xcheck.log 2>&1; status=$$?; \
 	grep -E '^reset_xcheck: (gate|clock)|^RESET XCHECK' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log | head -6; \
 	if test $$status -ne 0 && grep -q 'clock gate enable .*u_ram.u_gate.u_enable_check is unknown' $(RESET_XCHECK_SELFTEST)/reset_xcheck.log \
@@ -92,4 +96,30 @@ check-reset-x-gate-selftest:
 	  echo "RESET XCHECK SELFTEST PASS: an unknown enable of a flow-table SRAM gate was caught"; \
 	else \
 	  echo "RESET XCHECK SELFTEST FAIL: an unknown clock gate enable was not caught (status $$status)"; exit 1; \
+	fi
+
+# At an ECO level, a copy of the patched RTL in which the core reset leaves
+# the event stall count as it was, so the count stays unknown.
+RESET_XCHECK_STALL = $(RESET_XCHECK_DIR)/selftest_stall
+
+.PHONY: check-reset-x-stall-selftest
+
+check-reset-x-stall-selftest: $(LEVEL_DESIGN)
+	$(call check_need,$(ECO_BASE_LEVEL),RESET XCHECK,level $(LEVEL) has no event stall counter)
+	rm -rf $(RESET_XCHECK_STALL)
+	mkdir -p $(RESET_XCHECK_STALL)/rtl
+	cp -r $(CHECK_RTL)/. $(RESET_XCHECK_STALL)/rtl/
+	sed -i "s/^\( *stall_count <= \)'0;/\1stall_count;/" $(RESET_XCHECK_STALL)/rtl/tlc_registers.sv
+	@test "$$(diff $(CHECK_RTL)/tlc_registers.sv $(RESET_XCHECK_STALL)/rtl/tlc_registers.sv | grep -c '^>')" -eq 1 \
+	  || { echo "RESET XCHECK SELFTEST FAIL: no damaged copy of tlc_registers.sv"; exit 1; }
+	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_SOURCES) \
+	  | sed 's#^$(CHECK_RTL)/#$(RESET_XCHECK_STALL)/rtl/#'; } > $(RESET_XCHECK_STALL)/files.f
+	poppy sim -f $(RESET_XCHECK_STALL)/files.f --top reset_xcheck_tb $(RESET_XCHECK_DEFINES) --seed $(RESET_XCHECK_SEED) \
+	  > $(RESET_XCHECK_STALL)/reset_xcheck.log 2>&1; status=$$?; \
+	grep -E '^reset_xcheck: (stall|clock)|^RESET XCHECK' $(RESET_XCHECK_STALL)/reset_xcheck.log | head -6; \
+	if test $$status -ne 0 && grep -q 'stall_count is unknown' $(RESET_XCHECK_STALL)/reset_xcheck.log \
+	  && grep -q '^RESET XCHECK FAIL' $(RESET_XCHECK_STALL)/reset_xcheck.log; then \
+	  echo "RESET XCHECK SELFTEST PASS: an event stall count without its reset was caught"; \
+	else \
+	  echo "RESET XCHECK SELFTEST FAIL: an event stall count without its reset was not caught (status $$status)"; exit 1; \
 	fi
