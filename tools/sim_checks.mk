@@ -20,11 +20,11 @@ MACRO_CLOCK_DEFINES = $(shell python3 -c 'import json; defines = json.load(open(
 macro_clock_sim = poppy sim -f $(1) --top whitethroat_tb $(MACRO_CLOCK_DEFINES) --seed $(MACRO_CLOCK_SEED) --threads 2 --build-threads 2 \
   $(MACRO_CLOCK_TEST) > $(2) 2>&1
 
-# A copy of the RTL in folder $(1) with file $(3) edited by the sed command
-# $(2), and its file list.
-macro_clock_damage = rm -rf $(1) && mkdir -p $(1)/rtl && cp -r rtl/. $(1)/rtl/ && sed -i $(2) $(1)/rtl/$(3) \
-  && { ! cmp -s rtl/$(3) $(1)/rtl/$(3) || { echo "MACRO CLOCK SELFTEST FAIL: no damaged copy of $(3)"; exit 1; }; } \
-  && { printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(MACRO_CLOCK_SOURCES) | sed 's\#^rtl/\#$(1)/rtl/\#'; } \
+# A copy of the level's RTL (the patched copy at an ECO level) in folder $(1)
+# with file $(3) edited by the sed command $(2), and its file list.
+macro_clock_damage = rm -rf $(1) && mkdir -p $(1)/rtl && cp -r $(CHECK_RTL)/. $(1)/rtl/ && sed -i $(2) $(1)/rtl/$(3) \
+  && { ! cmp -s $(CHECK_RTL)/$(3) $(1)/rtl/$(3) || { echo "MACRO CLOCK SELFTEST FAIL: no damaged copy of $(3)"; exit 1; }; } \
+  && { printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(MACRO_CLOCK_SOURCES) | sed 's\#^$(CHECK_RTL)/\#$(1)/rtl/\#'; } \
   > $(1)/files.f
 
 .PHONY: check-macro-clock check-macro-clock-selftest
@@ -32,7 +32,7 @@ macro_clock_damage = rm -rf $(1) && mkdir -p $(1)/rtl && cp -r rtl/. $(1)/rtl/ &
 # A checker a macro clock pin: 48 at whitethroat (20 of the 256 x 128 SRAMs, 8
 # of the 128 x 64 SRAMs and a write and a read port on each of the 10 register
 # files) and 40 at whitethroat_i2, which has 12 of the 256 x 128 SRAMs.
-check-macro-clock:
+check-macro-clock: $(LEVEL_DESIGN)
 	$(call check_need,$(SIM_CELL_MODELS),MACRO CLOCK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	mkdir -p $(MACRO_CLOCK_DIR)
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(MACRO_CLOCK_SOURCES); } > $(MACRO_CLOCK_DIR)/files.f
@@ -57,7 +57,7 @@ MACRO_CLOCK_SELFTEST = $(MACRO_CLOCK_DIR)/selftest
 MACRO_CLOCK_INVERT = 's/^\( *\.clk *\)(clk)/\1(~clk)/'
 MACRO_CLOCK_WRONG_ENABLE = '/u_read_gate/,/gated_clk/s/(read_enable)/(write_enable)/'
 
-check-macro-clock-selftest:
+check-macro-clock-selftest: $(LEVEL_DESIGN)
 	$(call check_need,$(SIM_CELL_MODELS),MACRO CLOCK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	$(call macro_clock_damage,$(MACRO_CLOCK_SELFTEST)/inverted,$(MACRO_CLOCK_INVERT),tlc_sram_256x128.sv)
 	$(call macro_clock_damage,$(MACRO_CLOCK_SELFTEST)/enable,$(MACRO_CLOCK_WRONG_ENABLE),tlc_rf_64x64.sv)
