@@ -1562,6 +1562,8 @@ module whitethroat_tb;
     table_request(placer.place_at(flow, flow_tuple[flow], flow_slot[flow], placer.placed_way[flow]), answered);
     send_group(0, flow, '{WINDOW + 32'h1 - 32'd100, 32'h0008_0000}, '{16'd100, 16'd100}, 1'b1);
     send_expect(0, flow, 32'h1, 16, "segment start 2^19 above the window", CLASS_OUT_OF_ORDER, at_count(1, 0), 0);
+    $display("clamp carries: 31 range starts below the window and 2 segment starts above it, at %0d ranges",
+             INTERVALS);
   endtask
 
   function automatic void all_resets_to(logic level);
@@ -1661,7 +1663,8 @@ module whitethroat_tb;
       expect_last(0, "list filled after the trim", CLASS_NEW, 0, 0);
     send_segment(0, 3, 32'h4000_00C9 + 32'(200 * (INTERVALS - 2)), 100);
     expect_last(0, "next hole retired", CLASS_NEW, 1, 0);
-    // The clamp comparisons run at two ranges only, so that the default level prints the lines of release 1.1
+    // At four ranges the clamp comparisons run after the counts (late_cases), so that the lines above stay those
+    // of release 1.2
     if (INTERVALS == 2) begin
       int flow = new_flow(32'h0);
       load_flows(flow, 1);
@@ -1824,7 +1827,8 @@ module whitethroat_tb;
       expect_last(1, $sformatf("hole under the mark of slot %0d", MARK_SLOTS[i]), CLASS_NEW, 0, 1);
     end
 
-    // The sweep runs at two ranges only, so that the default level prints the lines of release 1.1
+    // At four ranges the sweep runs after the counts (late_cases), so that the lines above stay those of
+    // release 1.2
     if (INTERVALS == 2) begin
       int flow = new_flow(32'h0);
       load_flows(flow, 1);
@@ -2705,7 +2709,10 @@ module whitethroat_tb;
     reset_wind_down();
   endtask
 
-  task automatic finish_run();
+  bit counts_reported = 1'b0;
+
+  task automatic report_counts();
+    counts_reported = 1'b1;
     $display("events: tap A %0d, tap B %0d (hits %0d, %0d), dropped by resets %0d, %0d",
              event_count[0], event_count[1], hit_count[0], hit_count[1], dropped_count[0], dropped_count[1]);
     $display("classes: new %0d, retransmitted %0d, out of order %0d, control %0d; holes %0d, between %0d",
@@ -2713,6 +2720,40 @@ module whitethroat_tb;
     if (quiet_checked > 0)
       $display("departure after acceptance, nothing else in flight: %0d events, %0.3f to %0.3f ns",
                quiet_checked, latency_min, latency_max);
+  endtask
+
+  // LATE CASES
+  // Cases added after release 1.2 that send descriptors run here, after the counts, so that each run still
+  // prints the lines of that release. Their events are checked as any others but not counted above.
+  task automatic late_cases();
+    case (test_name)
+      "window_edge": begin
+        // the shift check ends with a core reset, so the init is awaited first
+        if (INTERVALS != 2) begin
+          int flow;
+          wait_init();
+          flow = new_flow(32'h0);
+          load_flows(flow, 1);
+          clamp_carries(flow);
+          drain();
+        end
+      end
+      "loss_split": begin
+        if (INTERVALS != 2) begin
+          int flow = new_flow(32'h0);
+          load_flows(flow, 1);
+          mark_age_sweep(flow);
+          drain();
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  task automatic finish_run();
+    if (!counts_reported)
+      report_counts();
     foreach (in_flight[tap])
       foreach (in_flight[tap][i])
         if (!in_flight[tap][i].maybe)
@@ -2796,6 +2837,8 @@ module whitethroat_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    report_counts();
+    late_cases();
     finish_run();
   end
 
