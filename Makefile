@@ -11,6 +11,18 @@ include levels/$(LEVEL).mk
 LEVEL_TOP ?= $(LEVEL)
 CONFIG  = signoff/$(LEVEL).toml
 BUILD_ROOT ?= build
+
+# ECO SOURCES
+# An ECO level's design is the patched copy (scripts/eco_src.mk), whose file
+# lists the rules read as the makefiles are read, so the copy is brought up
+# to date first.
+ECO_SRC ?= $(BUILD_ROOT)/eco1/src
+ifneq ($(ECO_BASE_LEVEL),)
+ECO_SRC_STATUS := $(shell $(MAKE) -s --no-print-directory LEVEL=$(ECO_BASE_LEVEL) BUILD_ROOT=$(BUILD_ROOT) ECO_SRC=$(ECO_SRC) eco-src >&2 && echo made)
+ifneq ($(ECO_SRC_STATUS),made)
+$(error the patched copy $(ECO_SRC) could not be made from eco/)
+endif
+endif
 BUILD   = $(BUILD_ROOT)/$(LEVEL)
 THREADS ?= 4
 
@@ -20,18 +32,21 @@ include $(filter-out scripts/stamps.mk,$(wildcard tools/*.mk scripts/*.mk))
 .PHONY: help lock bench mutants model test test-level ci-bench early signoff signoff-level own-checks selftest clean
 
 help:
-	@echo "LEVEL=whitethroat (default) or LEVEL=whitethroat_i2 selects the level of every target but test and signoff"
+	@echo "LEVEL=whitethroat (default), whitethroat_i2, or the ECO levels whitethroat_eco1 and whitethroat_i2_eco1"
+	@echo "  selects the level of every target but test and signoff"
 	@echo "make test      CI at every level: bench, flow through detailed routing, early sign-off, flow gate, equivalence, floorplan"
 	@echo "make bench     testbench on the RTL (sign-off command, lock, design and bench)"
-	@echo "make bench-compare  the default bench's printed lines against release 1.1's, run for run"
+	@echo "make bench-compare  the bench's printed lines at each released level against release 1.2's, run for run"
+	@echo "make bench-compare-eco  the ECO bench's printed lines against the base bench's, run for run"
+	@echo "make eco-src   the patched copy of the RTL and bench for the ECO levels"
 	@echo "make model     model checking of the range protocol and the engine pipeline"
 	@echo "make synth     synthesis at the slow corner"
 	@echo "make place     flow through global placement and repair"
 	@echo "make route     flow through detailed routing"
 	@echo "make final     GDS and final reports"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
-	@echo "make signoff   full sign-off, the project's own checks and the hold-buffer report, at every level"
-	@echo "make signoff-level  the same at one level"
+	@echo "make signoff   full sign-off of both ECO levels with their rebuilt bases, own checks and hold-buffer report"
+	@echo "make signoff-level  the same at one level, a released one or an ECO level"
 	@echo "make power-report  the power table by group in doc/ from the sign-off run"
 	@echo "make hold-report  the per-corner hold-buffer report in doc/ from the routed layout"
 	@echo "make unit-picture  the layout picture by unit in doc/"
@@ -39,7 +54,8 @@ help:
 	@echo "make check-mutant-hidden  proofs about the derivative's surviving mutants (three of six claims fail)"
 
 # FUNCTION
-SIGNOFF = signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS)
+# An ECO configuration also names its base's build folder and the patched copy.
+SIGNOFF = signoff run $(CONFIG) -D build=$(BUILD) $(if $(ECO_BASE_LEVEL),-D base=$(BUILD_ROOT)/$(ECO_BASE_LEVEL) -D src=$(ECO_SRC)) -j $(THREADS)
 
 lock:
 	signoff lock
@@ -54,33 +70,43 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-# Every level in turn, then the default bench's lines against release 1.1's
-# (scripts/bench_compare.mk). At each level, the bench through the sign-off
-# command, then the flow through detailed
-# routing, the early sign-off on the placed design, the gate on the routed
+# Every level in turn, the ECO levels after the released ones, then the
+# bench's lines against release 1.2's and the ECO bench's against the base
+# bench's (scripts/bench_compare.mk). At each level, the bench through the
+# sign-off command, then the flow through detailed routing, the early sign-off on the placed design, the gate on the routed
 # one, equivalence of its netlist and the floorplan and scan targets. Once
 # the route exists every step runs, so that one log shows all that failed.
 # Mutants and coverage join the bench now that it passes and the RTL is
 # frozen. A miss listed in the pending files leaves the run open, not failed.
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+# An ECO level runs its bench alone, and its layout to the end, because its
+# checks read the final DEF; mutants and coverage of its bench are judged in
+# its sign-off.
+CI_CHECKS_BASE = lock,design,bench,coverage,mutants
+CI_CHECKS_ECO = lock,design,bench
+CI_CHECKS ?= $(if $(ECO_BASE_LEVEL),$(CI_CHECKS_ECO),$(CI_CHECKS_BASE))
+CI_FLOW = $(if $(ECO_BASE_LEVEL),final,route)
 CI_STEPS = early flow-gate equiv check-floorplan
 
 ci-bench:
 	$(SIGNOFF) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
+# An ECO level has no placement of its own: its early run reads the ECO layout.
+EARLY_DEF = $(if $(ECO_BASE_LEVEL),$(BUILD)/flow/final.def,$(BUILD)/flow/place.def)
+
 early:
-	$(SIGNOFF) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
 test:
 	@failed=""; \
-	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level test-level || failed="$$failed $$level"; done; \
+	for level in $(LEVELS) $(ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level test-level || failed="$$failed $$level"; done; \
 	$(MAKE) --no-print-directory bench-compare || failed="$$failed bench-compare"; \
-	if test -z "$$failed"; then echo "CI PASS: $(LEVELS)"; else echo "CI FAIL:$$failed"; exit 1; fi
+	$(MAKE) --no-print-directory bench-compare-eco || failed="$$failed bench-compare-eco"; \
+	if test -z "$$failed"; then echo "CI PASS: $(LEVELS) $(ECO_LEVELS)"; else echo "CI FAIL:$$failed"; exit 1; fi
 
 test-level:
 	@failed=""; \
 	$(MAKE) ci-bench || failed="$$failed ci-bench"; \
-	if $(MAKE) route; then \
+	if $(MAKE) $(CI_FLOW); then \
 	  for step in $(CI_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	else \
 	  failed="$$failed route (and $(CI_STEPS) not run)"; \
@@ -90,7 +116,7 @@ test-level:
 # SIGN-OFF
 # Every level in turn, each with the whole command and then the targets that
 # it does not measure.
-own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-macro-clock
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-macro-clock $(if $(ECO_BASE_LEVEL),$(OWN_CHECKS_ECO))
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
@@ -101,7 +127,7 @@ SIGNOFF_ARGS ?= $(if $(filter $(LEVEL),$(RECORD_LEVELS)),--record)
 
 signoff:
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; done; \
+	for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; done; \
 	exit $$status
 
 signoff-level: final
@@ -114,7 +140,27 @@ signoff-level: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest bench-compare-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest
+selftest: check-selftest bench-compare-selftest bench-compare-eco-selftest sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ECO LEVELS
+# An ECO level takes a released level's routed layout to the netlist of the
+# patched RTL: the base is rebuilt in its own folder, the patched copy is
+# synthesized in the ECO level's, the splice writes the edit file
+# (scripts/eco.mk) and the ECO stage of the flow applies it (tools/eco.mk).
+ECO_LEVELS = whitethroat_eco1 whitethroat_i2_eco1
+
+ifneq ($(ECO_BASE_LEVEL),)
+.PHONY: route final
+
+route:
+	$(MAKE) --no-print-directory eco-base
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory eco-edits
+	$(MAKE) --no-print-directory eco-layout
+
+final: route
+	$(MAKE) --no-print-directory eco-final
+endif
