@@ -9,17 +9,27 @@ GATE_RESULTS = $(GATE_FLOW)/results/asap7/$(LEVEL)/base
 GATE_SHELL = $(or $(LAYPNR),laypnr) -exit -no_splash -threads $(THREADS)
 GATE_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-GATE_DATABASE = $(GATE_RESULTS)/5_route.odb
 GATE_PENDING = $(CURDIR)/signoff/pending
+ifeq ($(ECO_BASE_LEVEL),)
+GATE_DATABASE = $(GATE_RESULTS)/5_route.odb
 GATE_DRC_REPORT = $(GATE_FLOW)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt
 GATE_ROUTE_LOG = $(GATE_FLOW)/logs/asap7/$(LEVEL)/base/5_2_route.log
+GATE_FLOW_SDC = $(GATE_RESULTS)/1_2_yosys.sdc
+else
+# An ECO level's routed and filled database, the router's report and log of
+# its last detailed route, and the flow constraints of its base.
+GATE_DATABASE = $(GATE_RESULTS)/6_1_fill.odb
+GATE_DRC_REPORT = $(GATE_FLOW)/reports/asap7/$(LEVEL)/base/eco_route_drc.rpt
+GATE_ROUTE_LOG = $(GATE_FLOW)/logs/asap7/$(LEVEL)/base/eco.log
+GATE_FLOW_SDC = $(ECO_BASE_RESULTS)/1_2_yosys.sdc
+endif
 
 # laypnr's extraction stops on shorts and opens. Where the router left
 # violations, the gate extracts again with this option, which keeps them.
 GATE_EXTRACT_KEEP = -allow_connection_faults
 
 # Each part is NAME:CONSTRAINTS:SLACK, where SLACK is 1 if slack is judged.
-GATE_PARTS = layout::0 flow:$(GATE_RESULTS)/1_2_yosys.sdc:0 \
+GATE_PARTS = layout::0 flow:$(GATE_FLOW_SDC):0 \
   func:$(CURDIR)/constraints/func.sdc:1 shift:$(CURDIR)/constraints/shift.sdc:1
 
 # The parts in turn, each with its log in FOLDER and its lines on the

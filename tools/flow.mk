@@ -37,6 +37,10 @@ flow_def = FLOW_DATABASE=$(1) FLOW_DEF_FILE=$(2) $(LAYPNR) -exit -no_splash -thr
 
 .PHONY: floorplan place cts route final flow-clean
 
+# An ECO level has its own route and final (tools/eco.mk and the Makefile).
+ifeq ($(ECO_BASE_LEVEL),)
+
+
 # A netlist or SDC of new content drops every stage built from the old one.
 # A synthesis that gives the same files again keeps them (scripts/stamps.mk).
 $(eval $(call content_stamp,flow_netlist,$(FLOW_NETLIST) $(FLOW_NETLIST_SDC)))
@@ -82,6 +86,8 @@ final: route
 	cp -p $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
 	cp -p $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
 	for corner in $(FLOW_SPEF_CORNERS); do cp $(FLOW_RESULTS)/6_final.spef $(FLOW_WORK)/final_$$corner.spef; done
+
+endif
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
