@@ -157,7 +157,7 @@ check-clock-gate-selftest:
 # An ECO level starts from its base's layout as make rebuilds it, which must
 # be the released one, byte for byte. The own checks of an ECO level add
 # OWN_CHECKS_ECO.
-OWN_CHECKS_ECO = check-base
+OWN_CHECKS_ECO = check-base check-stall-trail
 CHECK_BASE_DEF = $(CHECK_BASE_FLOW)/final.def
 
 check_base = sha=$$(sha256sum < $(1) | cut -d ' ' -f 1) && test -n "$$sha" \

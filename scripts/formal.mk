@@ -89,6 +89,72 @@ check-stall-saturation-selftest: $(LEVEL_DESIGN)
 	  echo "SATURATION SELFTEST FAIL: the event stall flag set one count early was not caught, see $$log"; exit 1; \
 	fi
 
+# EVENT STALL TRAIL
+# A read of EVENT_STALLS in core cycle c returns the port stalls up to cycle
+# c - 2 since the previous clear, and the bench cannot see cycle c at the
+# ports. The event queue and the registers unit of the patched copy are
+# proved together against a reference count by k-induction in SBY on z3,
+# with the clock and every input free after the first reset. The queue's own
+# interface checks are left out of the model, so its inputs need no rules.
+# A level without the counter has nothing to prove and stops with an error.
+STALL_TRAIL_DIR = $(BUILD)/checks/stall_trail
+STALL_TRAIL_PROOF = tests/formal/tlc_event_stall_trail.sby
+STALL_TRAIL_TIMEOUT = 600
+
+# stall_trail_prove(event queue source, task, work folder)
+stall_trail_prove = sed -e 's|RTL_DIR|$(abspath $(CHECK_RTL))|' -e "s|QUEUE_SOURCE|$(abspath $(1))|" $(STALL_TRAIL_PROOF) \
+  | timeout $(STALL_TRAIL_TIMEOUT) sby -f -d $(3) -T $(2) > $(3).log 2>&1
+
+.PHONY: check-stall-trail check-stall-trail-selftest
+
+check-stall-trail: $(LEVEL_DESIGN)
+	$(call check_need,$(ECO_BASE_LEVEL),STALL TRAIL,level $(LEVEL) has no event stall counter)
+	rm -rf $(STALL_TRAIL_DIR)/proof* && mkdir -p $(STALL_TRAIL_DIR)
+	@$(call stall_trail_prove,$(CHECK_RTL)/tlc_event_queue.sv,prove,$(STALL_TRAIL_DIR)/proof); log=$(STALL_TRAIL_DIR)/proof.log; \
+	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; then \
+	  echo "STALL TRAIL PASS: a read of EVENT_STALLS in cycle c returns the port stalls from the previous clear's cycle less one to cycle c - 2, proved by induction"; \
+	else \
+	  grep -E 'failed assertion|DONE|ERROR' $$log | sort -u; \
+	  echo "STALL TRAIL FAIL: the trail proof did not succeed, see $$log"; exit 1; \
+	fi
+
+# Two damaged copies of the event queue move the trail: the counter fed by
+# the unregistered stall (one cycle) and a second stall register (three
+# cycles). Each must fail the proof with a counterexample. The read value
+# alone, without the lemmas, must also fail in a bounded run, so that the
+# fault is seen in the value read and not only in a lemma.
+STALL_TRAIL_ONE_CYCLE = /^  \/\/ STALL$$/,/^  end$$/{s/always_ff @(posedge clk)/always_comb/;s/stall <= /stall = /}
+STALL_TRAIL_THREE_CYCLES = /^  \/\/ STALL$$/a\  logic stall_early;
+STALL_TRAIL_THREE_CYCLES_SHIFT = /^  \/\/ STALL$$/,/^  end$$/{s/stall <= \(1.b0\);/stall <= \1;\n      stall_early <= \1;/;s/stall <= evt_tvalid & ~evt_tready;/stall <= stall_early;\n      stall_early <= evt_tvalid \& ~evt_tready;/}
+
+# stall_trail_selftest_verdict(work folder, damage)
+stall_trail_selftest_verdict = proof_log=$(1)_prove.log; read_log=$(1)_read_value.log; \
+  if grep -q 'DONE (FAIL, rc=2)' $$proof_log && grep -q 'counterexample trace \[basecase\]' $$proof_log \
+    && ! grep -q 'successful proof' $$proof_log \
+    && grep -q 'DONE (FAIL, rc=2)' $$read_log && grep -q 'failed assertion tlc_event_stall_trail.read_value ' $$read_log; then \
+    echo "STALL TRAIL SELFTEST PASS: $(2) fails the proof, $$(grep -m 1 -o 'failed assertion .*' $$proof_log), and the read value alone fails at $$(grep -m 1 -o 'step [0-9]*$$' $$read_log)"; \
+  else \
+    echo "STALL TRAIL SELFTEST FAIL: $(2) was not caught, see $$proof_log and $$read_log"; false; \
+  fi
+
+check-stall-trail-selftest: $(LEVEL_DESIGN)
+	$(call check_need,$(ECO_BASE_LEVEL),STALL TRAIL,level $(LEVEL) has no event stall counter)
+	rm -rf $(STALL_TRAIL_DIR)/selftest && mkdir -p $(STALL_TRAIL_DIR)/selftest
+	sed '$(STALL_TRAIL_ONE_CYCLE)' $(CHECK_RTL)/tlc_event_queue.sv > $(STALL_TRAIL_DIR)/selftest/one_cycle.sv
+	sed -e '$(STALL_TRAIL_THREE_CYCLES)' -e '$(STALL_TRAIL_THREE_CYCLES_SHIFT)' $(CHECK_RTL)/tlc_event_queue.sv > $(STALL_TRAIL_DIR)/selftest/three_cycles.sv
+	@test "$$(diff $(CHECK_RTL)/tlc_event_queue.sv $(STALL_TRAIL_DIR)/selftest/one_cycle.sv | grep -c '^>')" -eq 3 \
+	  && grep -q '^      stall = evt_tvalid & ~evt_tready;$$' $(STALL_TRAIL_DIR)/selftest/one_cycle.sv \
+	  && test "$$(diff $(CHECK_RTL)/tlc_event_queue.sv $(STALL_TRAIL_DIR)/selftest/three_cycles.sv | grep -c '^>')" -eq 4 \
+	  && grep -q '^      stall <= stall_early;$$' $(STALL_TRAIL_DIR)/selftest/three_cycles.sv \
+	  || { echo "STALL TRAIL SELFTEST FAIL: the damaged copies were not made"; exit 1; }
+	@status=0; \
+	for damage in one_cycle three_cycles; do \
+	  for task in prove read_value; do \
+	    $(call stall_trail_prove,$(STALL_TRAIL_DIR)/selftest/$$damage.sv,$$task,$(STALL_TRAIL_DIR)/selftest/$${damage}_$$task); \
+	  done; \
+	  $(call stall_trail_selftest_verdict,$(STALL_TRAIL_DIR)/selftest/$${damage},the trail at $${damage/_/ }) || status=1; \
+	done; exit $$status
+
 # MUTANT PROOFS
 # Each surviving mutant of the derivative is compared with its module in a
 # miter: the original and a damaged copy made here from the RTL, with shared
