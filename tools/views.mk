@@ -2,12 +2,15 @@
 # laypnr writes the abstract, the timing views and the standalone SDCs from
 # the final database (scripts/views_write.tcl) and reads each view back in a
 # session of its own (scripts/views_read.tcl). The GDS, the netlist and the
-# extraction are the flow's own files, copied under the level's name.
-VIEWS_DESIGN = $(LEVEL)
+# extraction are the flow's own files, copied under the design's name.
+# An ECO level keeps the design of its base (whitethroat_eco1 holds the cell
+# whitethroat), so the views and the cell take LEVEL_TOP, and only the
+# results folder takes the level's own name.
+VIEWS_DESIGN = $(LEVEL_TOP)
 VIEWS_DIR = $(abspath $(BUILD))/views
 VIEWS_WORK = $(abspath $(BUILD))/views_work
 VIEWS_FLOW = $(abspath $(BUILD))/flow
-VIEWS_DATABASE = $(VIEWS_FLOW)/results/asap7/$(VIEWS_DESIGN)/base/6_final.odb
+VIEWS_DATABASE = $(VIEWS_FLOW)/results/asap7/$(LEVEL)/base/6_final.odb
 VIEWS_SHELL = env VIEWS_DESIGN=$(VIEWS_DESIGN) $(or $(LAYPNR),laypnr) -exit -no_splash -threads $(THREADS)
 VIEWS_CHECK = $(or $(PYTHON_EXE),python3) scripts/views_check.py --design $(VIEWS_DESIGN)
 VIEWS_CORNERS = slow:ss typical:tt fast:ff
