@@ -139,8 +139,267 @@ What changes for the chip:
   1.2 and earlier read 0 at address 0x04. The other registers are unchanged, and the unused addresses (0x05,
   for example) still read 0. A chip testbench that checks STATUS or address 0x04 takes the new values.
 - Hardware. No port, pin, outline or clock root changes, and the protocols, modes, constraints, port budgets,
-  event format, 13-cycle latency and rate of 705 M/s stay as they are. The views that differ from 1.2, and so
-  must be reloaded, are listed here once the views of the ECO layouts have been compared with those of 1.2.
+  event format, 13-cycle latency and rate of 705 M/s stay as they are. The LEF is unchanged, and every other
+  view must be reloaded (Views against 1.2, below).
+
+Views against 1.2
+-----------------
+
+We built the views of each ECO layout with ``make views``, whose read-back passed at both levels, and compared
+them with the 1.2 views of the same part by ``make views-compare``. The 1.2 views were made again on the
+released layouts for this. The ECO layouts have no run record yet, so they are named by the first digits of
+the sha256 of their ``final.def``:
+
+- ``whitethroat``: ECO layout f59e6d0019051704 against run 011 (7b52ce408a810296),
+- ``whitethroat_i2``: ECO layout 84cf6e9c9aeed181 against run 013 (d254d63771a06d07).
+
+The comparison reads the LEF (size, pins, pin shapes and layers, obstructions), the netlist's ports, and
+every pin, arc and table of the six Liberty views. A table whose index points differ is read at both sets of
+points. A timing figure counts as changed where it moves by more than the larger of 1% and 0.5 ps, and any
+other number (a pin capacitance, say) where it moves by more than 1%. The GDS, the netlist, the extractions
+and the standalone SDCs are compared by content.
+
+.. list-table:: ECO views against 1.2
+   :header-rows: 1
+
+   * - view
+     - ``whitethroat``
+     - ``whitethroat_i2``
+     - reload
+   * - ``NAME.lef``
+     - The same text: 360.72 x 182.52 um, 581 pins with the same shapes and layers, obstructions on M1 to M8.
+     - The same text: 299.16 x 151.74 um, as for ``whitethroat``.
+     - no
+   * - ``NAME.gds``
+     - Differs in the added, removed and spare cells and the rerouted nets. Outline and macros unchanged, 316
+       child cells drawn (311 in 1.2).
+     - Differs in the same way, 303 child cells drawn (301 in 1.2).
+     - yes
+   * - ``NAME.v``
+     - The same 26 port declarations in the same order, directions and widths. 51,211 instances (50,714).
+     - The same ports. 37,827 instances (37,392).
+     - yes
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - Differ.
+     - Differ.
+     - yes
+   * - ``NAME_func.sdc``
+     - The same clocks, delays and exceptions. The event and ring port delays name another reference
+       register, and the scan data exception lists the 34 new flops.
+     - As for ``whitethroat``.
+     - yes
+   * - ``NAME_shift.sdc``
+     - The same constraints. The scan port delays name another reference register.
+     - As for ``whitethroat``.
+     - yes
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - The same pins and arcs. The ``evt_tready`` setup and hold arcs change (below), and the capacitance of
+       ``evt_tdata[125]`` and ``scan_mode`` rises by 1.5% and 2%.
+     - The same pins and arcs. Arcs of ``core_clk``, ``ring_clk``, ``evt_tready``, ``evt_tvalid``,
+       ``ring_in_frame`` and the core and ring resets change (below), and eight pin capacitances change.
+     - yes
+   * - ``NAME_shift_ss.lib``, ``NAME_shift_tt.lib``, ``NAME_shift_ff.lib``
+     - The same pins and arcs. The arcs of chain 4 change, and two setup arcs of chains 5 and 6 by under 1 ps.
+     - The same pins and arcs. Arcs of ``scan_in[7]`` to ``[10]``, ``[12]`` and ``[15]``, of ``scan_out[6]``
+       and ``[9]``, of ``scan_clk`` and of ``evt_tvalid`` change.
+     - yes
+
+Every arc whose figure changes beyond the tolerance is listed below, with its largest change over its tables,
+ECO less 1.2. An entry "within" stays inside the tolerance at that corner. A rise in a setup or hold figure
+asks more of the parent, and a rise in a clock-to-output figure makes the output later. The early
+clock-to-output arcs are those whose groups carry an ``sdf_cond``.
+
+.. list-table:: Arcs beyond the tolerance, ECO against 1.2
+   :header-rows: 1
+
+   * - level
+     - views
+     - arc
+     - SS
+     - TT
+     - FF
+   * - ``whitethroat``
+     - func
+     - ``evt_tready`` setup
+     - +2.18 ps
+     - +1.14 ps
+     - +1.00 ps
+   * - ``whitethroat``
+     - func
+     - ``evt_tready`` hold
+     - within
+     - +4.85 ps
+     - +3.29 ps
+   * - ``whitethroat``
+     - shift
+     - ``scan_in[4]`` setup
+     - +21.75 ps
+     - +16.53 ps
+     - +11.65 ps
+   * - ``whitethroat``
+     - shift
+     - ``scan_in[4]`` hold
+     - -19.54 ps
+     - -14.86 ps
+     - -10.48 ps
+   * - ``whitethroat``
+     - shift
+     - ``scan_in[5]`` setup
+     - -0.86 ps
+     - -0.56 ps
+     - within
+   * - ``whitethroat``
+     - shift
+     - ``scan_in[6]`` setup
+     - -0.64 ps
+     - within
+     - within
+   * - ``whitethroat``
+     - shift
+     - ``scan_out[4]`` clock to output, late and early
+     - +10.74, +11.26 ps
+     - +7.15, +7.75 ps
+     - +4.93, +5.32 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``core_clk`` minimum period
+     - +18.27 ps (672.22 to 690.49 ps)
+     - within
+     - within
+   * - ``whitethroat_i2``
+     - func
+     - ``core_clk`` minimum pulse width
+     - +1.58 ps
+     - +1.37 ps
+     - +0.71 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``core_clk`` latest clock tree path
+     - within
+     - within
+     - +3.04 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``ring_clk`` minimum pulse width
+     - within
+     - within
+     - +1.15 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``core_rst_n`` setup to ``core_clk``
+     - -1.06 ps
+     - -0.78 ps
+     - -0.72 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``ring_rst_n`` setup to ``core_clk``
+     - -1.10 ps
+     - -0.81 ps
+     - -0.69 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``ring_rst_n`` setup to ``ring_clk``
+     - -0.54 ps
+     - within
+     - within
+   * - ``whitethroat_i2``
+     - func
+     - ``evt_tready`` setup
+     - +0.99 ps
+     - +0.79 ps
+     - within
+   * - ``whitethroat_i2``
+     - func
+     - ``ring_in_frame`` hold
+     - +0.53 ps
+     - within
+     - within
+   * - ``whitethroat_i2``
+     - func and shift
+     - ``evt_tvalid`` output transition, late and early
+     - -1.01, -3.53 ps
+     - -1.05, -2.82 ps
+     - -1.09, -2.43 ps
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_clk`` minimum pulse width
+     - +1.58 ps
+     - +1.38 ps
+     - within
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_clk`` latest clock tree path
+     - within
+     - within
+     - +3.07 ps
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_in[7]`` setup, hold
+     - -4.17, +6.12 ps
+     - -2.77, +3.87 ps
+     - -2.11, +2.90 ps
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_in[8]`` setup, hold
+     - +5.48, -4.92 ps
+     - +3.26, -2.95 ps
+     - +2.25, -2.03 ps
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_in[9]`` setup
+     - -0.61 ps
+     - within
+     - within
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_in[10]`` setup, hold
+     - +4.90, -4.33 ps
+     - +2.71, -2.35 ps
+     - +1.76 ps, within
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_in[12]`` setup, hold
+     - +2.20, -1.70 ps
+     - +1.85, -1.51 ps
+     - +1.20, -0.96 ps
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_in[15]`` setup, hold
+     - +2.39, -2.09 ps
+     - +1.56, -1.32 ps
+     - +0.99 ps, within
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_out[6]`` clock to output, late
+     - +5.84 ps
+     - within
+     - within
+   * - ``whitethroat_i2``
+     - shift
+     - ``scan_out[9]`` clock to output, late and early
+     - +14.60, +15.20 ps
+     - +8.47, +9.27 ps
+     - +5.99, +6.14 ps
+
+The pin capacitances that change at ``whitethroat_i2`` are those of ``evt_tvalid`` (1.39 to 4.02 fF at SS and
+4.23 fF at FF), ``ring_in_data[0]`` (+13%), ``scan_in[9]`` (+7%), ``scan_in[11]`` (+4.5%) and
+``evt_tdata[106]``, ``[109]``, ``[122]`` and ``[123]`` (-1.3% to +3.8%), in the views of both modes.
+
+What does not change beyond the tolerance:
+
+- the tap A and tap B ports and clocks, whose functional arcs move by 0.01 ps at most at both levels, and
+  ``tapa_ready`` and ``tapb_ready`` in the shift views (0.24 ps at most),
+- the ring ports but the ``ring_in_frame`` hold at ``whitethroat_i2`` (0.59 ps at most), and ``evt_tdata``
+  (1.65 ps at most, within 1% of its clock-to-output),
+- every clock arc at ``whitethroat``. The largest change is the minimum period of ``core_clk`` at SS
+  (+5.12 ps, 0.7%),
+- the ``evt_tvalid`` clock-to-output delays at both levels (+3.07 ps at most, within 1%), while its output
+  transition at ``whitethroat_i2`` changes as listed,
+- every reset arc at ``whitethroat``, and at ``whitethroat_i2`` those of the tap resets and of ``core_rst_n``
+  to the tap and ring clocks.
+
+The full listing, with every arc group and the largest change within the tolerance, is written by
+``make views-compare`` beside the views (``views_work/compare.txt``).
 
 Spare cells
 -----------
@@ -766,29 +1025,31 @@ Results
 -------
 
 We ran ``make views`` and then ``make views-selftest`` with four threads at both levels: for ``whitethroat``
-on the final layout of run 011 (release 1.1), and for ``whitethroat_i2`` on a final layout that has no run
-record yet. Every step of the read-back passed at both levels, and every damaged copy was caught. The
-views took about a minute and the selftest three to six minutes.
+on the final layout of run 011 (release 1.1), and for ``whitethroat_i2`` on the final layout of run 013
+(release 1.2, ``final.def`` sha256 d254d63771a06d07). The figures of ``whitethroat_i2`` below are from
+that run of the views on run 013, and replace those of an earlier layout of the part. Every step of the
+read-back passed at both levels, and every damaged copy was caught. The views took about a minute and the
+selftest three to six minutes.
 
 .. list-table:: Read-back of the layout views
    :header-rows: 1
 
    * - check
      - ``whitethroat``, run 011
-     - ``whitethroat_i2``
+     - ``whitethroat_i2``, run 013
    * - GDS outline and LEF size
      - 360.72 x 182.52 um
      - 299.16 x 151.74 um
    * - GDS child cells drawn
      - 311
-     - 294
+     - 301
    * - macro instances in the GDS and the netlist (``fakeram_256x128``, ``fakeram7_128x64``,
        ``fakeregfile_128x64``, ``fakeregfile_64x64``)
      - 20, 8, 4, 6
      - 12, 8, 4, 6
    * - instances linked on the LEF
      - 50,714
-     - 36,561
+     - 37,392
    * - M9 straps inside the supply pin shapes
      - 66 of 66
      - 55 of 55
@@ -802,8 +1063,8 @@ the worst slacks of the project's constraints:
   ==============  ======  ==========  ========  ==========  ========  ==========  ========
   whitethroat     func    20.26 ps    43.85 ps  140.05 ps   30.97 ps  194.79 ps   17.57 ps
   whitethroat     shift   4522.65 ps  40.70 ps  4633.84 ps  26.53 ps  4694.91 ps  14.20 ps
-  whitethroat_i2  func    27.04 ps    38.85 ps  137.77 ps   27.01 ps  185.49 ps   14.07 ps
-  whitethroat_i2  shift   4466.87 ps  38.85 ps  4600.02 ps  27.01 ps  4675.41 ps  14.07 ps
+  whitethroat_i2  func    36.78 ps    40.42 ps  138.27 ps   30.12 ps  186.39 ps   15.15 ps
+  whitethroat_i2  shift   4570.16 ps  33.64 ps  4669.72 ps  24.40 ps  4725.71 ps  15.15 ps
   ==============  ======  ==========  ========  ==========  ========  ==========  ========
 
 Every Liberty view has 579 pins and the library name that its file name gives. In ``func`` the figures of
@@ -884,58 +1145,58 @@ from the clock edge at the block's clock pin and excludes clock uncertainty.
      - func
      - setup
      - 396
-     - 101.5 ps (``tapb_valid``)
-     - 47.4 ps (``tapb_valid``)
-     - 19.4 ps (``tapb_valid``)
+     - 126.2 ps (``tapa_valid``)
+     - 63.7 ps (``tapa_valid``)
+     - 33.7 ps (``tapa_valid``)
    * - ``whitethroat_i2``
      - func
      - hold
      - 396
-     - 181.1 ps (``evt_tready``)
-     - 141.7 ps (``evt_tready``)
-     - 120.4 ps (``evt_tready``)
+     - 186.7 ps (``evt_tready``)
+     - 149.8 ps (``evt_tready``)
+     - 129.0 ps (``evt_tready``)
    * - ``whitethroat_i2``
      - func
      - late clock to output
      - 140
-     - 531.1 ps (``evt_tdata[26]``)
-     - 388.3 ps (``evt_tdata[17]``)
-     - 314.8 ps (``evt_tdata[31]``)
+     - 536.8 ps (``evt_tdata[17]``)
+     - 393.3 ps (``evt_tdata[17]``)
+     - 312.6 ps (``evt_tdata[17]``)
    * - ``whitethroat_i2``
      - func
      - early clock to output
      - 140
-     - 318.5 ps (``ring_out_data[6]``)
-     - 231.8 ps (``ring_out_data[6]``)
-     - 183.3 ps (``ring_out_data[6]``)
+     - 302.7 ps (``ring_out_data[7]``)
+     - 218.8 ps (``ring_out_data[7]``)
+     - 171.8 ps (``ring_out_data[7]``)
    * - ``whitethroat_i2``
      - shift
      - setup
      - 16
-     - -29.0 ps (``scan_in[1]``)
-     - -46.6 ps (``scan_in[1]``)
-     - -55.5 ps (``scan_in[1]``)
+     - -9.6 ps (``scan_in[15]``)
+     - -47.7 ps (``scan_in[15]``)
+     - -69.1 ps (``scan_in[15]``)
    * - ``whitethroat_i2``
      - shift
      - hold
      - 16
-     - 248.7 ps (``scan_in[15]``)
-     - 197.1 ps (``scan_in[7]``)
-     - 170.7 ps (``scan_in[7]``)
+     - 270.2 ps (``scan_in[0]``)
+     - 211.5 ps (``scan_in[0]``)
+     - 185.3 ps (``scan_in[10]``)
    * - ``whitethroat_i2``
      - shift
      - late clock to output
      - 16
-     - 818.4 ps (``scan_out[1]``)
-     - 578.5 ps (``scan_out[1]``)
-     - 451.9 ps (``scan_out[15]``)
+     - 850.6 ps (``scan_out[1]``)
+     - 620.5 ps (``scan_out[1]``)
+     - 490.3 ps (``scan_out[1]``)
    * - ``whitethroat_i2``
      - shift
      - early clock to output
      - 16
-     - 500.0 ps (``scan_out[10]``)
-     - 362.2 ps (``scan_out[10]``)
-     - 285.6 ps (``scan_out[10]``)
+     - 517.8 ps (``scan_out[8]``)
+     - 384.8 ps (``scan_out[8]``)
+     - 310.1 ps (``scan_out[8]``)
 
 .. list-table:: Largest difference, view less block, over all compared ports and figures
    :header-rows: 1
@@ -957,14 +1218,14 @@ from the clock edge at the block's clock pin and excludes clock uncertainty.
      - +0.9 ps
    * - ``whitethroat_i2``
      - func
-     - -0.9 ps
+     - -0.6 ps
+     - -0.4 ps
      - +0.5 ps
-     - -0.5 ps
    * - ``whitethroat_i2``
      - shift
-     - +1.0 ps
+     - -0.6 ps
      - +0.8 ps
-     - +0.7 ps
+     - -0.5 ps
 
 These slacks and figures are the flow's own extraction read by the place-and-route tool's timer. The
 sign-off figures are in the README.
@@ -973,7 +1234,7 @@ Not covered
 -----------
 
 - The views are build products of ``make views`` and are not committed. Those of ``whitethroat`` were read
-  back on run 011, and those of ``whitethroat_i2`` on a layout without a run record.
+  back on run 011, and those of ``whitethroat_i2`` on run 013.
 - The GDS has no layout of the macros, and no DRC or LVS was run on the views themselves.
 - The reset ports' arcs in the functional views and the functional outputs' arcs in the shift views are not
   compared, because the block bounds those paths by exceptions that the model leaves out.
