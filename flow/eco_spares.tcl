@@ -30,14 +30,11 @@ foreach master_name [concat [dict values $spare_mix] [list $tie_low]] {
 }
 
 # GRID
-# The grid is regular and centred on the core. A point on a macro or its
-# halo is skipped. The macros take about half of the core, which leaves a
-# 50 um grid well short of half a percent of the base's standard-cell area,
-# so the pitch steps down from 50 um by 1 um, and the pitch whose groups
-# come nearest to that share is taken.
-set spare_share 0.005
-set spare_pitch_start 50
-set spare_pitch_least 25
+# One group every 50 um in both directions, centred on the core. A point on
+# a macro or its halo is moved to the nearest point beside it, because the
+# macros take about half of the core and a grid that left those points out
+# would hold well under half a percent of the cell area.
+set spare_pitch 50
 set core [$block getCoreArea]
 set halo [expr {round($::env(FLOW_MACRO_HALO) * $dbu)}]
 set edge_gap [expr {2 * $dbu}]
@@ -50,52 +47,69 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc spare_points {core pitch keep_out edge_gap} {
-  set pitch_dbu [expr {round($pitch * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set columns [expr {max(1, [$core dx] / $pitch_dbu)}]
-  set rows [expr {max(1, [$core dy] / $pitch_dbu)}]
-  set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
-  set points {}
-  for {set row 0} {$row < $rows} {incr row} {
-    set y [expr {round($center_y + ($row - ($rows - 1) / 2.0) * $pitch_dbu)}]
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {round($center_x + ($column - ($columns - 1) / 2.0) * $pitch_dbu)}]
-      if {$x < [$core xMin] + $edge_gap || $x > [$core xMax] - $edge_gap
-          || $y < [$core yMin] + $edge_gap || $y > [$core yMax] - $edge_gap} {
-        continue
-      }
-      set free 1
-      foreach box $keep_out {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        lappend points [list "r${row}c$column" $x $y]
-      }
+proc spare_is_free {x y core keep_out edge_gap} {
+  if {$x < [$core xMin] + $edge_gap || $x > [$core xMax] - $edge_gap
+      || $y < [$core yMin] + $edge_gap || $y > [$core yMax] - $edge_gap} {
+    return 0
+  }
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
     }
   }
-  return $points
+  return 1
 }
 
-set spare_target [expr {$spare_share * $start_area}]
-set spare_miss Inf
-for {set pitch $spare_pitch_start} {$pitch >= $spare_pitch_least} {incr pitch -1} {
-  set points [spare_points $core $pitch $keep_out $edge_gap]
-  set miss [expr {abs([llength $points] * $spare_group_area - $spare_target)}]
-  if {$miss < $spare_miss} {
-    set spare_miss $miss
-    set spare_pitch $pitch
-    set spare_grid $points
+# The nearest free point to the edges of the boxes that hold (x, y), or ""
+proc spare_free_point {x y core keep_out edge_gap} {
+  set candidates [list [list $x $y]]
+  set gap [expr {2 * $edge_gap}]
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend candidates [list [expr {$x0 - $gap}] $y] [list [expr {$x1 + $gap}] $y] \
+        [list $x [expr {$y0 - $gap}]] [list $x [expr {$y1 + $gap}]]
+    }
+  }
+  set best ""
+  set best_distance Inf
+  foreach candidate $candidates {
+    lassign $candidate cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance && [spare_is_free $cx $cy $core $keep_out $edge_gap]} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set pitch_dbu [expr {round($spare_pitch * $dbu)}]
+set columns [expr {max(1, round(double([$core dx]) / $pitch_dbu))}]
+set rows [expr {max(1, round(double([$core dy]) / $pitch_dbu))}]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set center_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set spare_grid {}
+set spare_moved 0
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {round($center_y + ($row - ($rows - 1) / 2.0) * $pitch_dbu)}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {round($center_x + ($column - ($columns - 1) / 2.0) * $pitch_dbu)}]
+    set point [spare_free_point $x $y $core $keep_out $edge_gap]
+    if {$point eq ""} {
+      utl::error FLW 992 "spares: no free point near grid point r${row}c$column"
+    }
+    if {$point ne [list $x $y]} {
+      incr spare_moved
+    }
+    lappend spare_grid [concat [list "r${row}c$column"] $point]
   }
 }
 set spare_group_count [llength $spare_grid]
 set spare_area [expr {$spare_group_count * $spare_group_area}]
-puts [format "spares: %d groups on a %d um grid, %.2f um2 each, %.1f um2 in all (%.2f%% of %.1f um2)" \
-  $spare_group_count $spare_pitch $spare_group_area $spare_area [expr {100.0 * $spare_area / $start_area}] $start_area]
+puts [format "spares: %d groups on a %d um grid, %d of them moved off a macro, %.2f um2 each, %.1f um2 in all (%.2f%% of %.1f um2)" \
+  $spare_group_count $spare_pitch $spare_moved $spare_group_area $spare_area [expr {100.0 * $spare_area / $start_area}] $start_area]
 
 # GROUPS
 # Spare gates and ties are dont_touch. The flops are not, since a
