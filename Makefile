@@ -140,7 +140,7 @@ signoff-level: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest bench-compare-selftest bench-compare-eco-selftest sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest)
+selftest: check-selftest bench-compare-selftest bench-compare-eco-selftest sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest flow-gate-spare-selftest)
 
 clean:
 	rm -rf $(BUILD)/*

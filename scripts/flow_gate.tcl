@@ -450,8 +450,36 @@ gate_item unconstrained_endpoints/$mode [llength $unconstrained] [expr {[llength
 gate_detail unconstrained_endpoints $unconstrained
 puts "flow_gate: bounded_by_max_delay [llength $bounded] info"
 gate_detail bounded_by_max_delay $bounded
-gate_item unclocked_pins/$mode [dict get $counts unclocked] [expr {[dict get $counts unclocked] == 0}]
-gate_detail unclocked_pins [dict get $names unclocked]
+# A spare flop's clock is tied low on purpose. It is counted apart where
+# its clock pin hangs on its group's tie cell, and fails like any other pin
+# where it does not.
+set unclocked {}
+set spare_unclocked {}
+foreach name [dict get $names unclocked] {
+  set tied 0
+  if {[regexp {^(spare_[^/]+)/CLK$} $name -> spare]} {
+    set inst [[ord::get_db_block] findInst $spare]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match spare_*_tielo [[$iterm getInst] getName]]} {
+          set tied 1
+        }
+      }
+    }
+  }
+  if {$tied} {
+    lappend spare_unclocked $name
+  } else {
+    lappend unclocked $name
+  }
+}
+if {[dict get $counts unclocked] != [llength [dict get $names unclocked]]} {
+  gate_error "check_setup counts [dict get $counts unclocked] unclocked pins and names [llength [dict get $names unclocked]]"
+}
+gate_item unclocked_pins/$mode [llength $unclocked] [expr {[llength $unclocked] == 0}]
+gate_detail unclocked_pins $unclocked
+puts "flow_gate: spare_flops_tied/$mode [llength $spare_unclocked] info"
 puts "flow_gate: check_setup_other [dict get $counts other] info"
 gate_detail check_setup_other [dict get $names other]
 
