@@ -157,3 +157,34 @@ flow-gate-selftest:
 	$(call gate_expect,$$log/func.log,^flow_gate: setup/func/FF -[0-9.]+ps pending $(LEVEL):slack:setup/func/\*,the pending row at FF); \
 	$(call gate_expect,$$log/layout.log,^flow_gate: router_drc 1 pending $(LEVEL):routing,the pending row for routing)
 	@echo "FLOW GATE SELFTEST PASS: an unrouted net, a misplaced cell, overlapping, turned and off-track macros, an unconnected supply pin, a router violation, an unmatched constraint, an unconstrained endpoint and negative setup slack fail, and pending rows for setup and routing are honoured"
+
+# At an ECO level, a spare flop whose clock is moved off its group's tie
+# cell onto a net of its own, which the gate must report as an unclocked
+# pin, while the other spare flops stay counted apart.
+define GATE_SPARE_DAMAGE
+read_db $$::env(GATE_DATABASE)
+set block [ord::get_db_block]
+set flop [$$block findInst spare_r0c0_flop0]
+if {$$flop eq "NULL"} {
+  error "selftest: no spare flop spare_r0c0_flop0"
+}
+set net [odb::dbNet_create $$block selftest_spare_clock]
+[$$flop findITerm CLK] connect $$net
+write_db $$::env(GATE_DAMAGED)
+endef
+export GATE_SPARE_DAMAGE
+
+.PHONY: flow-gate-spare-selftest
+
+flow-gate-spare-selftest:
+	rm -rf $(GATE_SELFTEST)/spare
+	mkdir -p $(GATE_SELFTEST)/spare
+	printf '%s\n' "$$GATE_SPARE_DAMAGE" > $(GATE_SELFTEST)/spare/damage.tcl
+	GATE_DATABASE=$(GATE_DATABASE) GATE_DAMAGED=$(GATE_SELFTEST)/spare/damaged.odb \
+	  $(GATE_SHELL) $(GATE_SELFTEST)/spare/damage.tcl > $(GATE_SELFTEST)/spare/damage.log 2>&1
+	@$(call gate_run,$(GATE_SELFTEST)/spare,$(GATE_SELFTEST)/spare/route.spef,$(GATE_SELFTEST)/spare/damaged.odb,$(GATE_PENDING),$(GATE_DRC_REPORT),$(GATE_ROUTE_LOG),layout::0 func:$(CURDIR)/constraints/func.sdc:1) > /dev/null; \
+	test $$status -eq 1 || { echo "FLOW GATE SELFTEST FAIL: the clocked spare flop gave status $$status, 1 expected"; exit 1; }
+	@log=$(GATE_SELFTEST)/spare/func.log; \
+	$(call gate_expect,$$log,^  unclocked_pins: spare_r0c0_flop0/CLK$$,the spare flop off its tie cell); \
+	$(call gate_expect,$$log,^flow_gate: spare_flops_tied/func [1-9][0-9]* info,the other spare flops counted apart)
+	@echo "FLOW GATE SELFTEST PASS: a spare flop off its tie cell is an unclocked pin, the tied ones are counted apart"
