@@ -287,8 +287,9 @@ The RTL works at two intervals and the tap pins fit the shorter edges.
        and takes its expected values for two and for four ranges. The bench takes the DUT and the count from
        its defines (``TLC_DUT``, ``TLC_INTERVALS``), whose defaults are ``whitethroat`` and 4. Run at two
        intervals unchanged, the 1.1 bench failed 15 checks.
-     - the nine bench runs of both levels, and ``make bench-compare``, which holds the default bench's printed
-       lines to those of the 1.1 bench (commit e400f99) run for run (``tests/cases/bench_1_1``)
+     - the nine bench runs of both levels, and ``make bench-compare``, which held the default bench's printed
+       lines to those of the 1.1 bench (commit e400f99) run for run in release 1.2, and since release 1.3 holds
+       each level's bench to the 1.2 bench's lines (``tests/cases/bench_1_2``)
    * - D2-3
      - The macro placement looks for lane 1 in every bank, the reset X check and the scan shift simulation
        instantiate ``whitethroat`` at four intervals, the macro clock check expects 48 checkers and the flow
@@ -330,7 +331,8 @@ ECO, the released project's registers unit, synthesis and scan scripts, constrai
 and the sign-off command's help on frozen designs and ECOs. The cases worked through were the counter and its
 read path, clear on read, reset, scan shift with new and spare flops, the new clock gate, the ``evt_tready``
 budget, hold, insertion and skew, area, and the frozen and equivalence checks. The fixes are those of the
-ECO's plan, and the last column names the check that covers each on both levels.
+ECO's plan, and the last column names the check that covers each on both levels, with the figures of run
+014 (``whitethroat_eco1``) from the clean-checkout sign-off of commit 18f5ad1.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +352,10 @@ ECO's plan, and the last column names the check that covers each on both levels.
      - serious
      - The stall is registered in an ungated flop beside the event queue, and the counter's gate is fed from
        the parent net of a leaf buffer of the registers unit's branch, level with the other gates.
-     - clock tree check and shift hold on both ECO layouts
+     - clock tree check and shift hold on both ECO layouts: at ``whitethroat_eco1`` (run 014) core skew 46.4 ps
+       and insertion 362.6 ps at SS, shift hold +15.1 ps at FF. The base's register gates hang on leaf nets, so
+       the parent net puts the counter flops 23.8 to 27.0 ps before the register mean, not at it; a trial with
+       the gate on the leaf net gave +8.8 ps (``runs/014-eco1.rst``)
    * - E1-2
      - The floorplan check counts every scan flop and reports those on no chain. About 49 spare groups of two
        flops each leave about 98 flops off the 16 chains, so the check fails, and their tied clocks and inputs
@@ -358,8 +363,9 @@ ECO's plan, and the last column names the check that covers each on both levels.
      - serious
      - The own checks count spare cells apart and require them unclocked and unloaded. Each ECO configuration
        lists them, with the reason, where its structure and equivalence settings need it.
-     - floorplan check and sign-off of both ECO configurations, and the floorplan check seen failing on a
-       clocked spare flop
+     - floorplan check (308 spare cells tied and unloaded at run 014) and sign-off of both ECO configurations
+       (structure and equivalence needed no entry for the spares), the floorplan check seen failing on a clocked
+       spare flop, and the flow gate, which counts tied spare flops apart and fails on one taken off its tie
    * - E1-3
      - The frozen table's placement item fails on any start cell that moves or is removed. STATUS bit 8 goes
        from 0 to 1 and address 0x04 leaves the read multiplexer's default branch, so some of its cells are
@@ -367,24 +373,29 @@ ECO's plan, and the last column names the check that covers each on both levels.
      - serious
      - The replaced cells stand in the frozen table's except list with their reason. Removed cells are held to
        that list and moved cells to none.
-     - frozen check of both ECO configurations
+     - frozen check of both ECO configurations: 435 cells removed at run 014, each listed in
+       ``signoff/whitethroat_eco1.removed.toml``, none moved
    * - E1-4
      - Synthesis flattens the design and maps plain flops, and the layout adds the scan flops, lockup latches,
        scan output gates, 767 gate copies and the clock and hold buffers. A netlist of the whole patched RTL
        given to the routed base therefore differs everywhere, and the cells that survive cannot be named in
        advance.
      - serious
-     - The patched registers unit is synthesized in a run of its own and spliced into the base's final netlist,
-       with the new flops as scan flops. Equivalence proves the ECO netlist against the whole patched RTL
-       synthesized afresh.
-     - equivalence check of both ECO configurations, and the ECO's figures of added and removed cells
+     - The patched RTL is synthesized in a run of its own, and ``scripts/eco_splice.py`` splices the next-state
+       cones of the new registers and of the 32 registers whose next state changes into the base's final
+       netlist, with the new flops as scan flops, and removes the cells that they leave dead. The base's read
+       multiplexer has no boundary of its own in the flat netlist, so the splice works at registers, not at the
+       unit's ports. Equivalence proves the ECO netlist against the whole patched RTL synthesized afresh.
+     - equivalence check of both ECO configurations (EQUIVALENT at run 014), and the ECO's figures of added and
+       removed cells
    * - E1-5
      - ``whitethroat`` signed off at 7,873.7 um2 of standard cells against its 8,000 um2 goal, which leaves
        126 um2. From the kit's cell sizes, 1% of spares take about 79 um2 and the counter about 43 um2 after
        1.1's growth from synthesis to sign-off, about 122 um2 together.
      - serious
      - Spares take about 0.5% of the standard-cell area, one group about every 50 um, and no goal moves.
-     - cell-area goals of both ECO configurations
+     - cell-area goals of both ECO configurations: 7,946.2 of 8,000 um2 at run 014 with 28 spare groups
+       (44.1 um2, 0.56%)
    * - E1-6
      - The lock requires each configuration to include the locked limits file of its own name, so an ECO
        configuration that includes its level's file fails.
@@ -392,7 +403,7 @@ ECO's plan, and the last column names the check that covers each on both levels.
      - ``signoff/whitethroat_eco1.toml`` and ``signoff/whitethroat_i2_eco1.toml`` include
        ``whitethroat_eco1.limits.toml`` and ``whitethroat_i2_eco1.limits.toml``, which equal their levels'
        files.
-     - lock check of both ECO configurations
+     - lock check of both ECO configurations (passed at run 014)
    * - E1-7
      - ``evt_tready`` leaves 364 ps (709 less 320 and 25 ps), and the read multiplexer stands by the ring at the
        north centre, about 180 um from the south port, so a counter beside it puts the port's path across the
@@ -400,11 +411,13 @@ ECO's plan, and the last column names the check that covers each on both levels.
      - minor
      - The stall is registered beside the event queue, and the count trails the ports by exactly two core
        cycles, as the interface specification states.
-     - path from ``evt_tready`` in the path report of both ECO layouts
+     - path from ``evt_tready`` in the path report of both ECO layouts, and ``make check-stall-trail``, which
+       proves the two-cycle trail on the RTL
    * - E1-8
      - The record check has no rows for the new configurations, and the testbench's checks of STATUS and of
        address 0x04 reading 0 change with the function.
      - minor
      - The first clean-checkout pass of each ECO configuration records its figures. The testbench patch changes
-       the two checks and moves the unused-address check to 0x05.
-     - record of the release run, and the patched testbench
+       the two checks and moves the unused-address check to 0x05 and 0x1F.
+     - the patched testbench (9 of 9 runs at both levels, ``make bench-compare-eco``) and the first
+       clean-checkout pass of each ECO configuration, which wrote its figures

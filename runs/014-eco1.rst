@@ -1,0 +1,69 @@
+Runs 014 and 015: ECO 1 on the released layouts
+===============================================
+
+ECO 1 adds the event stall counter, the revision field and spare cells to
+both released layouts as a change to a frozen design. Run 014 is
+``whitethroat_eco1`` on run 011 and run 015 is ``whitethroat_i2_eco1`` on run
+013. Both come from ``make LEVEL=... final``: the base is rebuilt, the patched
+copy of the RTL is synthesized in the ECO level's own folder, the splice
+writes the edit file and ``flow/eco.tcl`` applies it to the routed base.
+
+Splice
+------
+
+The base netlist is flat, so the read multiplexer of the registers unit has
+no boundary in it: its cells are merged with the ring bridge's response
+multiplexer into the next-state logic of ``u_ring_bridge.response_data``.
+``scripts/eco_splice.py`` therefore works at registers. It copies the
+next-state cones of the 35 new registers (the counter, its flag, its gate and
+the stall flop) and of the 32 registers whose next state changes
+(``response_data[63:32]``) from the patched netlist, back to registers, ports
+and macro pins of the base, and removes the base cells that are left with no
+load.
+
+=====================  =================  ===================
+figure                 whitethroat_eco1   whitethroat_i2_eco1
+=====================  =================  ===================
+new registers          35                 35
+changed registers      32                 32
+cells copied           564                610
+base cells removed     435                458
+=====================  =================  ===================
+
+Before any layout, the edit files applied as text to run 011's and run 013's
+final netlists proved EQUIVALENT to the patched RTL at both levels.
+
+Trials of the ECO stage
+-----------------------
+
+The trials ran on the released bases with the real edit files. Each problem
+below was fixed in ``flow/eco.tcl`` before the next trial.
+
+- Repair moved 4 start cells, although they were dont_touch, because the
+  resizer legalizes its own buffers. Start cells are now locked during repair
+  too, and the stage stops when a start cell has moved.
+- The netlist's ``ICGx1`` drove all 33 counter flops: 174 ps of delay, 348 ps
+  of slew, the flops 98 ps after the register mean and -35 ps of hold after
+  the route. The new gate is now copied for clusters of 12 flops by the flow's
+  own rule (``flow/gate_copies.tcl``), three copies, each with the master of
+  the base gate beside it.
+- Setup started at -168 ps (whitethroat) and -229 ps (derivative), because
+  every copied cone cell stood beside its ``response_data`` flop and 342 of 599
+  had an input more than 30 um away. New logic cells are now pulled toward
+  the cells on their nets, setup repair repeats while the worst slack is under
+  15 ps, and the last fix repairs setup again on the routed layout.
+- A 50 um grid that skips points on macros gave 9 spare groups at
+  whitethroat (0.18% of the cell area). Points on a macro now move to the
+  nearest free point, which gives 28 groups (0.56%) and 18 groups (0.46%).
+
+Clock gate feed
+---------------
+
+The gate is fed from the net above the leaf buffer of its anchor, the base
+gate ``u_registers.u_miss_b_gate``, as the plan sets. The base's register
+gates hang on leaf nets, so this puts the new gate one buffer earlier than
+them. In a trial at whitethroat the counter flops arrived 24.3 ps before the
+core clock's register mean at SS, against +8.8 ps with the gate on the leaf
+net. Skew stays inside the 50 ps build target either way (46.9 ps against
+run 011's 46.0 ps), so the plan's feed is kept and the early arrival is
+listed.
