@@ -1384,15 +1384,20 @@ rebuilds each base from them.
 
 - The RTL change is a patch in ``eco/`` on the event queue, the registers unit, the package and the top, and
   make applies it to a copy of the RTL. Both levels take the same patch.
-- The patched registers unit and the stall flop are synthesized in a run of their own and spliced into the
-  base's final netlist in place of the cells that they replace, with the new flops as scan flops. The rest of
-  the base netlist, with its scan chains, gate copies, clock tree and hold buffers, is kept. Equivalence is
-  proved between the ECO netlist and the whole patched RTL synthesized afresh.
+- The patched RTL is synthesized in a run of its own. The base's netlist is flat, and its read multiplexer is
+  merged with the ring bridge's response multiplexer into the next-state logic of the response word, so the
+  splice works at registers. It copies the next-state cones of the new registers and of the 32 response bits
+  whose next state changes (``u_ring_bridge.response_data[63:32]``) from the patched netlist into the base's
+  final netlist, with the new flops as scan flops, and removes the base cells that they leave with no load
+  (435 at ``whitethroat``, 458 at ``whitethroat_i2``). The rest of the base netlist, with its scan chains,
+  gate copies, clock tree and hold buffers, is kept. Equivalence is proved between the ECO netlist and the
+  whole patched RTL synthesized afresh.
 - The ECO script works on the routed base database. New cells go into free sites beside their loads, and the
   new flops join a ``core_clk`` chain near them. The counter's gate is fed from the parent net of a leaf
-  buffer of the registers unit's branch, level with the other gates, so that the counter's flops arrive at
-  the leaf mean and spend none of the skew and insertion that the base leaves (review finding E1-1). Repair
-  and the routing of the changed nets follow.
+  buffer of the registers unit's branch and copied for clusters of 12 flops, so that the counter spends none
+  of the insertion that the base leaves (review finding E1-1). The base's register gates hang on leaf nets,
+  so this puts the counter's flops about 24 ps before the register mean at SS in ``whitethroat``, and core
+  skew goes from 46.0 to 46.4 ps (run 014). Repair and the routing of the changed nets follow.
 - No start cell moves. A start cell is removed only where the change replaces it (the read multiplexer's cells
   for address 0x04 and STATUS bit 8, for example), and each removed cell is named in the sign-off
   configuration.
@@ -1401,6 +1406,52 @@ rebuilds each base from them.
 Each level has an ECO sign-off configuration with the level's limits and a frozen table that starts from its
 base. Its goals add the ECO's own targets (no start cell moved, no cell removed beyond the named ones) to the
 level's 1.2 goals.
+
+Timing of the new paths
+-----------------------
+
+The stall flop takes ``evt_tready`` from its port after the 320 ps input delay, and the counter's gate enable
+comes from the ring bridge's state and the registers unit's flag. The path report of each ECO layout
+(``make report-paths``) gives, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - whitethroat_eco1 (run 014), SS setup / hold
+     - FF setup / hold
+   * - ``evt_tready`` to ``u_event_queue.stall``
+     - +105.5 / +74.0 ps
+     - +229.6 / +26.4 ps
+   * - into the enables of ``u_registers.u_stall_gate`` and its copies
+     - +161.9 / +169.5 ps
+     - +398.6 / +81.3 ps
+
+Synchronizer chains
+-------------------
+
+Each synchronizer chain's stage-to-stage distances and its first stage's settling time, the setup slack at SS
+between its first and second stage, are listed per ECO layout in ``doc/sync_chains_eco1.rst`` and
+``doc/sync_chains_i2_eco1.rst`` (``make sync-report-doc``). Placement is frozen, so they equal the bases'. Two
+chains of ``whitethroat`` stand more than 50 um apart, both reset synchronizers of the core reset into a tap
+clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - distance of its two stages
+     - first stage's settling slack at SS
+   * - ``u_core_reset_tapa`` (``tapa_clk``)
+     - 115.2 um
+     - 663.8 ps
+   * - ``u_core_reset_tapb`` (``tapb_clk``)
+     - 54.9 um
+     - 858.4 ps
+
+The settling slack of every chain is above 500 ps, so neither distance is a fault today, but a long wire
+between two synchronizer stages lowers the time that metastability has to resolve. The next base layout
+must place each chain's stages side by side.
 
 Open points
 ===========
