@@ -50,6 +50,7 @@ help:
 	@echo "make power-report  the power table by group in doc/ from the sign-off run"
 	@echo "make hold-report  the per-corner hold-buffer report in doc/ from the routed layout"
 	@echo "make unit-picture  the layout picture by unit in doc/"
+	@echo "make eco-picture  at an ECO level, the layout picture of the cells added, removed and spare in doc/"
 	@echo "make selftest  the project's own checks, the flow gate and equivalence on damaged inputs"
 	@echo "make check-mutant-hidden  proofs about the derivative's surviving mutants (three of six claims fail)"
 
