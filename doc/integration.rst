@@ -146,12 +146,12 @@ Views against 1.2
 -----------------
 
 We built the views of each ECO layout with ``make views``, whose read-back passed at both levels, and compared
-them with the 1.2 views of the same part by ``make views-compare``. The 1.2 views were made again on the
-released layouts for this. The ECO layouts have no run record yet, so they are named by the first digits of
-the sha256 of their ``final.def``:
+them with the 1.2 views of the same part by ``make views-compare``. Both sets come from the clean-checkout
+build of commit 18f5ad1, which made the 1.2 views again on the released layouts. Each layout is named by its
+run and the first digits of the sha256 of its ``final.def``:
 
-- ``whitethroat``: ECO layout f59e6d0019051704 against run 011 (7b52ce408a810296),
-- ``whitethroat_i2``: ECO layout 84cf6e9c9aeed181 against run 013 (d254d63771a06d07).
+- ``whitethroat``: run 014 (ad2ce3ef1c7e85ee) against run 011 (7b52ce408a810296),
+- ``whitethroat_i2``: run 015 (4317d7a784c9c6f7) against run 013 (d254d63771a06d07).
 
 The comparison reads the LEF (size, pins, pin shapes and layers, obstructions), the netlist's ports, and
 every pin, arc and table of the six Liberty views. A table whose index points differ is read at both sets of
@@ -163,8 +163,8 @@ and the standalone SDCs are compared by content.
    :header-rows: 1
 
    * - view
-     - ``whitethroat``
-     - ``whitethroat_i2``
+     - ``whitethroat``, run 014
+     - ``whitethroat_i2``, run 015
      - reload
    * - ``NAME.lef``
      - The same text: 360.72 x 182.52 um, 581 pins with the same shapes and layers, obstructions on M1 to M8.
@@ -173,11 +173,11 @@ and the standalone SDCs are compared by content.
    * - ``NAME.gds``
      - Differs in the added, removed and spare cells and the rerouted nets. Outline and macros unchanged, 316
        child cells drawn (311 in 1.2).
-     - Differs in the same way, 303 child cells drawn (301 in 1.2).
+     - Differs in the same way, 305 child cells drawn (301 in 1.2).
      - yes
    * - ``NAME.v``
-     - The same 26 port declarations in the same order, directions and widths. 51,211 instances (50,714).
-     - The same ports. 37,827 instances (37,392).
+     - The same 26 port declarations in the same order, directions and widths. 51,212 instances (50,714).
+     - The same ports. 37,802 instances (37,392).
      - yes
    * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
      - Differ.
@@ -193,13 +193,14 @@ and the standalone SDCs are compared by content.
      - As for ``whitethroat``.
      - yes
    * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
-     - The same pins and arcs. The ``evt_tready`` setup and hold arcs change (below), and the capacitance of
-       ``evt_tdata[125]`` and ``scan_mode`` rises by 1.5% and 2%.
+     - The same pins and arcs. The setup and hold arcs of ``evt_tready`` and ``tapa_desc[48]`` change
+       (below), and the capacitance of ``evt_tdata[125]`` rises by 1.6%.
      - The same pins and arcs. Arcs of ``core_clk``, ``ring_clk``, ``evt_tready``, ``evt_tvalid``,
-       ``ring_in_frame`` and the core and ring resets change (below), and eight pin capacitances change.
+       ``ring_in_data``, ``ring_in_frame`` and the core and ring resets change (below), and four pin
+       capacitances change.
      - yes
    * - ``NAME_shift_ss.lib``, ``NAME_shift_tt.lib``, ``NAME_shift_ff.lib``
-     - The same pins and arcs. The arcs of chain 4 change, and two setup arcs of chains 5 and 6 by under 1 ps.
+     - The same pins and arcs. The arcs of chain 4 change.
      - The same pins and arcs. Arcs of ``scan_in[7]`` to ``[10]``, ``[12]`` and ``[15]``, of ``scan_out[6]``
        and ``[9]``, of ``scan_clk`` and of ``evt_tvalid`` change.
      - yes
@@ -209,7 +210,7 @@ ECO less 1.2. An entry "within" stays inside the tolerance at that corner. A ris
 asks more of the parent, and a rise in a clock-to-output figure makes the output later. The early
 clock-to-output arcs are those whose groups carry an ``sdf_cond``.
 
-.. list-table:: Arcs beyond the tolerance, ECO against 1.2
+.. list-table:: Arcs beyond the tolerance, runs 014 and 015 against 1.2
    :header-rows: 1
 
    * - level
@@ -221,182 +222,196 @@ clock-to-output arcs are those whose groups carry an ``sdf_cond``.
    * - ``whitethroat``
      - func
      - ``evt_tready`` setup
-     - +2.18 ps
-     - +1.14 ps
-     - +1.00 ps
+     - +2.65 ps
+     - +1.37 ps
+     - +1.21 ps
    * - ``whitethroat``
      - func
      - ``evt_tready`` hold
      - within
-     - +4.85 ps
-     - +3.29 ps
+     - +2.74 ps
+     - +1.75 ps
+   * - ``whitethroat``
+     - func
+     - ``tapa_desc[48]`` setup, hold
+     - +2.11, -2.01 ps
+     - +1.35, -1.22 ps
+     - +0.93, -0.82 ps
    * - ``whitethroat``
      - shift
      - ``scan_in[4]`` setup
-     - +21.75 ps
-     - +16.53 ps
-     - +11.65 ps
+     - +21.45 ps
+     - +16.28 ps
+     - +11.49 ps
    * - ``whitethroat``
      - shift
      - ``scan_in[4]`` hold
-     - -19.54 ps
-     - -14.86 ps
-     - -10.48 ps
-   * - ``whitethroat``
-     - shift
-     - ``scan_in[5]`` setup
-     - -0.86 ps
-     - -0.56 ps
-     - within
-   * - ``whitethroat``
-     - shift
-     - ``scan_in[6]`` setup
-     - -0.64 ps
-     - within
-     - within
+     - -19.31 ps
+     - -14.65 ps
+     - -10.35 ps
    * - ``whitethroat``
      - shift
      - ``scan_out[4]`` clock to output, late and early
-     - +10.74, +11.26 ps
-     - +7.15, +7.75 ps
-     - +4.93, +5.32 ps
+     - +10.15, +10.65 ps
+     - +6.77, +7.34 ps
+     - +4.66, +5.04 ps
    * - ``whitethroat_i2``
      - func
      - ``core_clk`` minimum period
-     - +18.27 ps (672.22 to 690.49 ps)
+     - +14.25 ps (672.22 to 686.47 ps)
      - within
      - within
    * - ``whitethroat_i2``
      - func
      - ``core_clk`` minimum pulse width
      - +1.58 ps
-     - +1.37 ps
-     - +0.71 ps
+     - +1.39 ps
+     - +0.69 ps
    * - ``whitethroat_i2``
      - func
      - ``core_clk`` latest clock tree path
      - within
      - within
-     - +3.04 ps
+     - +3.17 ps
    * - ``whitethroat_i2``
      - func
      - ``ring_clk`` minimum pulse width
      - within
      - within
-     - +1.15 ps
+     - +1.54 ps
    * - ``whitethroat_i2``
      - func
      - ``core_rst_n`` setup to ``core_clk``
-     - -1.06 ps
-     - -0.78 ps
-     - -0.72 ps
+     - +7.14 ps
+     - +4.13 ps
+     - +2.49 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``core_rst_n`` setup to ``ring_clk``
+     - +7.61 ps
+     - +4.78 ps
+     - +3.06 ps
+   * - ``whitethroat_i2``
+     - func
+     - ``core_rst_n`` setup to ``tapa_clk``
+     - within
+     - within
+     - -0.54 ps
    * - ``whitethroat_i2``
      - func
      - ``ring_rst_n`` setup to ``core_clk``
-     - -1.10 ps
-     - -0.81 ps
-     - -0.69 ps
+     - -1.21 ps
+     - -0.90 ps
+     - -0.78 ps
    * - ``whitethroat_i2``
      - func
      - ``ring_rst_n`` setup to ``ring_clk``
-     - -0.54 ps
+     - -0.67 ps
      - within
      - within
    * - ``whitethroat_i2``
      - func
      - ``evt_tready`` setup
-     - +0.99 ps
-     - +0.79 ps
+     - +0.90 ps
+     - +0.72 ps
      - within
    * - ``whitethroat_i2``
      - func
-     - ``ring_in_frame`` hold
-     - +0.53 ps
+     - ``ring_in_data[0]`` to ``[7]`` setup, hold (largest of the eight)
+     - -0.63, +0.64 ps
+     - within
+     - within
+   * - ``whitethroat_i2``
+     - func
+     - ``ring_in_frame`` setup, hold
+     - -0.64, +0.69 ps
      - within
      - within
    * - ``whitethroat_i2``
      - func and shift
      - ``evt_tvalid`` output transition, late and early
-     - -1.01, -3.53 ps
-     - -1.05, -2.82 ps
-     - -1.09, -2.43 ps
+     - -1.12, -3.68 ps
+     - -1.15, -2.93 ps
+     - -1.19, -2.55 ps
    * - ``whitethroat_i2``
      - shift
      - ``scan_clk`` minimum pulse width
      - +1.58 ps
-     - +1.38 ps
+     - +1.39 ps
      - within
    * - ``whitethroat_i2``
      - shift
      - ``scan_clk`` latest clock tree path
      - within
      - within
-     - +3.07 ps
+     - +3.21 ps
    * - ``whitethroat_i2``
      - shift
      - ``scan_in[7]`` setup, hold
-     - -4.17, +6.12 ps
-     - -2.77, +3.87 ps
-     - -2.11, +2.90 ps
+     - -4.32, +6.28 ps
+     - -2.86, +3.97 ps
+     - -2.18, +2.97 ps
    * - ``whitethroat_i2``
      - shift
      - ``scan_in[8]`` setup, hold
-     - +5.48, -4.92 ps
-     - +3.26, -2.95 ps
-     - +2.25, -2.03 ps
+     - +5.63, -5.05 ps
+     - +3.34, -3.04 ps
+     - +2.32, -2.08 ps
    * - ``whitethroat_i2``
      - shift
-     - ``scan_in[9]`` setup
-     - -0.61 ps
-     - within
-     - within
+     - ``scan_in[9]`` setup, hold
+     - +5.23, -4.53 ps
+     - +3.40, -3.00 ps
+     - +2.21, -1.90 ps
    * - ``whitethroat_i2``
      - shift
      - ``scan_in[10]`` setup, hold
-     - +4.90, -4.33 ps
-     - +2.71, -2.35 ps
-     - +1.76 ps, within
+     - +4.17, -3.64 ps
+     - +2.25, -1.91 ps
+     - +1.43 ps, within
    * - ``whitethroat_i2``
      - shift
      - ``scan_in[12]`` setup, hold
-     - +2.20, -1.70 ps
-     - +1.85, -1.51 ps
-     - +1.20, -0.96 ps
+     - +6.72, -5.75 ps
+     - +5.30, -4.61 ps
+     - +3.56, -3.08 ps
    * - ``whitethroat_i2``
      - shift
      - ``scan_in[15]`` setup, hold
-     - +2.39, -2.09 ps
-     - +1.56, -1.32 ps
-     - +0.99 ps, within
+     - +2.17, -1.87 ps
+     - +1.41, -1.17 ps
+     - +0.89 ps, within
    * - ``whitethroat_i2``
      - shift
      - ``scan_out[6]`` clock to output, late
-     - +5.84 ps
+     - +5.98 ps
      - within
      - within
    * - ``whitethroat_i2``
      - shift
      - ``scan_out[9]`` clock to output, late and early
-     - +14.60, +15.20 ps
-     - +8.47, +9.27 ps
-     - +5.99, +6.14 ps
+     - +17.55, +18.44 ps
+     - +10.34, +11.11 ps
+     - +7.29, +7.51 ps
 
-The pin capacitances that change at ``whitethroat_i2`` are those of ``evt_tvalid`` (1.39 to 4.02 fF at SS and
-4.23 fF at FF), ``ring_in_data[0]`` (+13%), ``scan_in[9]`` (+7%), ``scan_in[11]`` (+4.5%) and
-``evt_tdata[106]``, ``[109]``, ``[122]`` and ``[123]`` (-1.3% to +3.8%), in the views of both modes.
+The pin capacitances that change at ``whitethroat_i2`` are those of ``evt_tvalid`` (1.39 to 4.22 fF at SS,
+4.30 fF at TT and 4.43 fF at FF), ``scan_in[9]`` (+5.5%) and ``evt_tdata[106]`` and ``[109]`` (+1.5% and
+-1.3%), in the views of both modes.
 
 What does not change beyond the tolerance:
 
-- the tap A and tap B ports and clocks, whose functional arcs move by 0.01 ps at most at both levels, and
-  ``tapa_ready`` and ``tapb_ready`` in the shift views (0.24 ps at most),
-- the ring ports but the ``ring_in_frame`` hold at ``whitethroat_i2`` (0.59 ps at most), and ``evt_tdata``
-  (1.65 ps at most, within 1% of its clock-to-output),
-- every clock arc at ``whitethroat``. The largest change is the minimum period of ``core_clk`` at SS
-  (+5.12 ps, 0.7%),
-- the ``evt_tvalid`` clock-to-output delays at both levels (+3.07 ps at most, within 1%), while its output
-  transition at ``whitethroat_i2`` changes as listed,
-- every reset arc at ``whitethroat``, and at ``whitethroat_i2`` those of the tap resets and of ``core_rst_n``
-  to the tap and ring clocks.
+- the tap A and tap B ports and clocks, whose functional arcs move by 0.01 ps at most at both levels but for
+  ``tapa_desc[48]`` at ``whitethroat`` (above), and ``tapa_ready`` and ``tapb_ready`` in the shift views
+  (0.14 ps at most),
+- the ring outputs at both levels (0.76 ps at most, within 1% of their clock-to-output), the ring inputs at
+  ``whitethroat`` (0.02 ps at most) and at ``whitethroat_i2`` at TT and FF, and ``evt_tdata`` (1.78 ps at most,
+  within 1% of its clock-to-output),
+- every clock arc at ``whitethroat``. The largest change is the minimum period of ``ring_clk`` at TT
+  (+3.57 ps, 0.5%),
+- the ``evt_tvalid`` clock-to-output delays at both levels (within 1%, and +3.64 ps at most at
+  ``whitethroat``), while its output transition at ``whitethroat_i2`` changes as listed,
+- every reset arc at ``whitethroat`` (0.18 ps at most), and at ``whitethroat_i2`` those of the tap resets and
+  of ``core_rst_n`` to ``tapb_clk``.
 
 The full listing, with every arc group and the largest change within the tolerance, is written by
 ``make views-compare`` beside the views (``views_work/compare.txt``).
