@@ -117,7 +117,7 @@ test-level:
 # SIGN-OFF
 # Every level in turn, each with the whole command and then the targets that
 # it does not measure.
-own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-macro-clock $(if $(ECO_BASE_LEVEL),$(OWN_CHECKS_ECO))
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-window-next check-reset-delay check-macro-clock $(if $(ECO_BASE_LEVEL),$(OWN_CHECKS_ECO))
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
@@ -141,7 +141,7 @@ signoff-level: final
 
 # Each check of the project's own, the flow gate and equivalence on a
 # damaged input, which must fail.
-selftest: check-selftest bench-compare-selftest bench-compare-eco-selftest sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest flow-gate-spare-selftest)
+selftest: check-selftest bench-compare-selftest bench-compare-eco-selftest sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-window-next-selftest check-reset-delay-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest flow-gate-spare-selftest)
 
 clean:
 	rm -rf $(BUILD)/*

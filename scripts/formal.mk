@@ -335,3 +335,103 @@ check-compare-selftest:
 	    echo "COMPARE SELFTEST FAIL: the $$copy damage was not caught in $$task, see $$log"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# TAP FIFO POINTER-RESET DELAYS
+# Each side of a tap FIFO clears its pointers at the edge after D edges of
+# its synchronized reset (4 on the tap side, 8 on the core side), never
+# earlier, and from any power-up state. Proved by k-induction on the FIFO
+# alone with both clocks and resets free. The clear task is a bounded run
+# on the clear alone, without the lemmas on the shift registers.
+RESET_DELAY_DIR = $(BUILD)/checks/reset_delay
+RESET_DELAY_PROOF = tests/formal/tlc_tap_fifo_reset_delay.sby
+
+# reset_delay_prove(FIFO source, task, work folder)
+reset_delay_prove = sed 's|FIFO_SOURCE|$(abspath $(1))|' $(RESET_DELAY_PROOF) | sby -f -d $(3) -T $(2) > $(3).log 2>&1
+
+.PHONY: check-reset-delay check-reset-delay-selftest
+
+check-reset-delay: $(LEVEL_DESIGN)
+	rm -rf $(RESET_DELAY_DIR)/proof* && mkdir -p $(RESET_DELAY_DIR)
+	@$(call reset_delay_prove,$(CHECK_RTL)/tlc_tap_fifo.sv,prove,$(RESET_DELAY_DIR)/proof); log=$(RESET_DELAY_DIR)/proof.log; \
+	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; then \
+	  echo "RESET DELAY PASS: each side of a tap FIFO clears its pointers after exactly 4 tap or 8 core edges of its reset, proved by induction"; \
+	else \
+	  grep -E 'failed assertion|DONE|ERROR' $$log | sort -u; \
+	  echo "RESET DELAY FAIL: the delay proof did not succeed, see $$log"; exit 1; \
+	fi
+
+# The self-test is mutant 105 of release 1.3: bit 2 of the tap-side shift
+# register's value out of reset set, so the clear comes after one edge of
+# reset. The bench cannot see it, because the core side's write-pointer
+# synchronizer has as many stages as its reset synchronizer.
+RESET_DELAY_TAP_HOLD = s/^      tap_hold <= '0;$$/      tap_hold <= 4'b0100;/
+
+check-reset-delay-selftest: $(LEVEL_DESIGN)
+	rm -rf $(RESET_DELAY_DIR)/selftest && mkdir -p $(RESET_DELAY_DIR)/selftest
+	sed "$(RESET_DELAY_TAP_HOLD)" $(CHECK_RTL)/tlc_tap_fifo.sv > $(RESET_DELAY_DIR)/selftest/tap_hold.sv
+	@test "$$(diff $(CHECK_RTL)/tlc_tap_fifo.sv $(RESET_DELAY_DIR)/selftest/tap_hold.sv | grep -c '^>')" -eq 1 \
+	  || { echo "RESET DELAY SELFTEST FAIL: the damaged copy was not made"; exit 1; }
+	@status=0; \
+	for task in prove clear; do \
+	  $(call reset_delay_prove,$(RESET_DELAY_DIR)/selftest/tap_hold.sv,$$task,$(RESET_DELAY_DIR)/selftest/$$task); \
+	  log=$(RESET_DELAY_DIR)/selftest/$$task.log; \
+	  if grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'counterexample trace' $$log \
+	    && ! grep -q 'successful proof' $$log; then \
+	    echo "RESET DELAY SELFTEST PASS: the tap-side clear after one edge fails $$task, $$(grep -m 1 -o 'failed assertion .*' $$log)"; \
+	  else \
+	    echo "RESET DELAY SELFTEST FAIL: the tap-side clear after one edge was not caught in $$task, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# NEXT WINDOW COMPARE
+# The tap engine gives the classifier a next window of the segment end less
+# 2^30, so the compare of the segment start against it is always 0. Survivor
+# 27 of whitethroat (bit 14 of the inverted next window, in engine B's
+# seq_start_lt_next) is proved to leave that compare at 0, with the bit
+# flipped in the generate term, the propagate term or both. The self-test
+# flips bit 30 instead, which makes the compare 1 for any nonzero length.
+WINDOW_NEXT_DIR = $(BUILD)/checks/window_next
+WINDOW_NEXT_MITER = tests/formal/tlc_window_next_miter.sby
+WINDOW_NEXT_NAME = s/^module tlc_range_classify\b/module tlc_range_classify_mutant/
+WINDOW_NEXT_GENERATE = s/generate_bits = minuend\[30:0\] & ~subtrahend\[30:0\];/generate_bits = minuend[30:0] \& ~(subtrahend[30:0] ^ 31'(1 << 14));/
+WINDOW_NEXT_PROPAGATE = s/propagate_bits = minuend\[30:0\] | ~subtrahend\[30:0\];/propagate_bits = minuend[30:0] | ~(subtrahend[30:0] ^ 31'(1 << 14));/
+WINDOW_NEXT_BIT_30 = s/\(\(generate\|propagate\)_bits = minuend\[30:0\] [&|]\) ~subtrahend\[30:0\];/\1 ~(subtrahend[30:0] ^ 31'(1 << 30));/
+
+# window_next_copy(copy, changed lines, sed scripts)
+window_next_copy = sed -e "$(WINDOW_NEXT_NAME)" $(3) rtl/tlc_range_classify.sv > $(1) \
+  && test "$$(diff rtl/tlc_range_classify.sv $(1) | grep -c '^>')" -eq $(2)
+
+# window_next_prove(copy, work folder)
+window_next_prove = sed "s|MUTANT_COPY|$(1)|" $(WINDOW_NEXT_MITER) | sby -f -d $(2) > $(2).log 2>&1
+
+.PHONY: check-window-next check-window-next-selftest
+
+check-window-next:
+	rm -rf $(WINDOW_NEXT_DIR)/proof && mkdir -p $(WINDOW_NEXT_DIR)/proof
+	@$(call window_next_copy,$(WINDOW_NEXT_DIR)/proof/generate.sv,2,-e "$(WINDOW_NEXT_GENERATE)") \
+	  && $(call window_next_copy,$(WINDOW_NEXT_DIR)/proof/propagate.sv,2,-e "$(WINDOW_NEXT_PROPAGATE)") \
+	  && $(call window_next_copy,$(WINDOW_NEXT_DIR)/proof/both.sv,3,-e "$(WINDOW_NEXT_GENERATE)" -e "$(WINDOW_NEXT_PROPAGATE)") \
+	  || { echo "WINDOW NEXT FAIL: the copies of survivor 27 were not made"; exit 1; }
+	@status=0; \
+	for copy in generate propagate both; do \
+	  $(call window_next_prove,$(abspath $(WINDOW_NEXT_DIR))/proof/$$copy.sv,$(WINDOW_NEXT_DIR)/proof/$$copy); \
+	  log=$(WINDOW_NEXT_DIR)/proof/$$copy.log; \
+	  if grep -q 'DONE (PASS, rc=0)' $$log; then \
+	    echo "WINDOW NEXT PASS: survivor 27, flipped in $${copy/both/both terms}, leaves the start against the next window at 0 for every start and 16-bit length"; \
+	  else \
+	    grep -E 'failed assertion|DONE|ERROR' $$log | sort -u; \
+	    echo "WINDOW NEXT FAIL: survivor 27, flipped in $${copy/both/both terms}, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+check-window-next-selftest:
+	rm -rf $(WINDOW_NEXT_DIR)/selftest && mkdir -p $(WINDOW_NEXT_DIR)/selftest
+	@$(call window_next_copy,$(WINDOW_NEXT_DIR)/selftest/bit_30.sv,3,-e "$(WINDOW_NEXT_BIT_30)") \
+	  || { echo "WINDOW NEXT SELFTEST FAIL: the damaged copy was not made"; exit 1; }
+	@$(call window_next_prove,$(abspath $(WINDOW_NEXT_DIR))/selftest/bit_30.sv,$(WINDOW_NEXT_DIR)/selftest/bit_30); \
+	log=$(WINDOW_NEXT_DIR)/selftest/bit_30.log; \
+	if grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'failed assertion' $$log; then \
+	  echo "WINDOW NEXT SELFTEST PASS: bit 30 of the next window flipped is caught, $$(grep -m 1 -o 'failed assertion .*' $$log)"; \
+	else \
+	  echo "WINDOW NEXT SELFTEST FAIL: bit 30 of the next window flipped was not caught, see $$log"; exit 1; \
+	fi
