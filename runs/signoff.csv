@@ -13,6 +13,20 @@ whitethroat,setup_slack_ns,0.031224
 whitethroat,synth_cells,36770
 whitethroat,timed_endpoints,39379
 whitethroat,wire_length_um,800602
+whitethroat_eco1,bench_tap_rate_mps,705.22
+whitethroat_eco1,cell_area_um2,7946.17
+whitethroat_eco1,core_area_um2,63510.5
+whitethroat_eco1,die_area_um2,65838.6
+whitethroat_eco1,excepted_endpoints,10557
+whitethroat_eco1,exceptions,29
+whitethroat_eco1,hold_slack_ns,0.015131
+whitethroat_eco1,max_delays_ns,15.82
+whitethroat_eco1,period_ns,0.709
+whitethroat_eco1,power_mw,139.46
+whitethroat_eco1,setup_slack_ns,0.031178
+whitethroat_eco1,synth_cells,36920
+whitethroat_eco1,timed_endpoints,39489
+whitethroat_eco1,wire_length_um,806315
 whitethroat_i2,bench_tap_rate_mps,705.22
 whitethroat_i2,cell_area_um2,6177.94
 whitethroat_i2,core_area_um2,43465.3
@@ -27,3 +41,17 @@ whitethroat_i2,setup_slack_ns,0.038126
 whitethroat_i2,synth_cells,28340
 whitethroat_i2,timed_endpoints,33699
 whitethroat_i2,wire_length_um,508647
+whitethroat_i2_eco1,bench_tap_rate_mps,705.22
+whitethroat_i2_eco1,cell_area_um2,6236.16
+whitethroat_i2_eco1,core_area_um2,43465.3
+whitethroat_i2_eco1,die_area_um2,45394.5
+whitethroat_i2_eco1,excepted_endpoints,9481
+whitethroat_i2_eco1,exceptions,29
+whitethroat_i2_eco1,hold_slack_ns,0.013476
+whitethroat_i2_eco1,max_delays_ns,15.82
+whitethroat_i2_eco1,period_ns,0.709
+whitethroat_i2_eco1,power_mw,109.888
+whitethroat_i2_eco1,setup_slack_ns,0.038173
+whitethroat_i2_eco1,synth_cells,28247
+whitethroat_i2_eco1,timed_endpoints,33809
+whitethroat_i2_eco1,wire_length_um,513992
