@@ -1396,10 +1396,11 @@ rebuilds each base from them.
   new flops join a ``core_clk`` chain near them. The counter's gate is fed from the parent net of a leaf
   buffer of the registers unit's branch and copied for clusters of 12 flops, so that the counter spends none
   of the insertion that the base leaves (review finding E1-1). The base's register gates hang on leaf nets,
-  so this puts the counter's flops about 24 ps before the register mean at SS in ``whitethroat``, and core
-  skew goes from 46.0 to 46.4 ps (run 014). Repair and the routing of the changed nets follow.
-- No start cell moves. A start cell is removed only where the change replaces it (the read multiplexer's cells
-  for address 0x04 and STATUS bit 8, for example), and each removed cell is named in the sign-off
+  so this puts the counter's flops 23.8 to 27.0 ps before the register mean at SS in ``whitethroat`` (run 014,
+  core skew 46.4 ps against 46.0 ps in run 011) and 9.6 to 18.7 ps before it in ``whitethroat_i2`` (run 015,
+  37.0 ps as in run 013). Repair and the routing of the changed nets follow.
+- No start cell moves. A start cell is removed only where the change replaces it (the next-state logic of the
+  32 response bits, with the buffers that fed only it), and each removed cell is named in the sign-off
   configuration.
 - The same script places spare cells for later metal-only fixes, as the integration notes describe.
 
@@ -1420,21 +1421,30 @@ comes from the ring bridge's state and the registers unit's flag. The path repor
    * - path
      - whitethroat_eco1 (run 014), SS setup / hold
      - FF setup / hold
+     - whitethroat_i2_eco1 (run 015), SS setup / hold
+     - FF setup / hold
    * - ``evt_tready`` to ``u_event_queue.stall``
      - +105.5 / +74.0 ps
      - +229.6 / +26.4 ps
+     - +109.6 / +97.5 ps
+     - +221.7 / +43.1 ps
    * - into the enables of ``u_registers.u_stall_gate`` and its copies
      - +161.9 / +169.5 ps
      - +398.6 / +81.3 ps
+     - +38.8 / +186.7 ps
+     - +335.7 / +89.1 ps
+
+The derivative's gate enable at SS is its tightest new path, from the ring bridge's state register, and it
+keeps 28.8 ps above the 10 ps margin.
 
 Synchronizer chains
 -------------------
 
 Each synchronizer chain's stage-to-stage distances and its first stage's settling time, the setup slack at SS
 between its first and second stage, are listed per ECO layout in ``doc/sync_chains_eco1.rst`` and
-``doc/sync_chains_i2_eco1.rst`` (``make sync-report-doc``). Placement is frozen, so they equal the bases'. Two
-chains of ``whitethroat`` stand more than 50 um apart, both reset synchronizers of the core reset into a tap
-clock:
+``doc/sync_chains_i2_eco1.rst`` (``make sync-report-doc``). Placement is frozen, so the distances equal the
+bases', and the slacks moved by less than 2 ps. No chain of ``whitethroat_i2`` stands more than 50 um apart.
+Two chains of ``whitethroat`` do, both reset synchronizers of the core reset into a tap clock:
 
 .. list-table::
    :header-rows: 1
