@@ -67,3 +67,23 @@ core clock's register mean at SS, against +8.8 ps with the gate on the leaf
 net. Skew stays inside the 50 ps build target either way (46.9 ps against
 run 011's 46.0 ps), so the plan's feed is kept and the early arrival is
 listed.
+
+Final layouts
+-------------
+
+The clean-checkout sign-off of commit 18f5ad1 built run 014 (``final.def`` sha256 ad2ce3ef1c7e85ee) and
+run 015 (4317d7a784c9c6f7), and both passed (``signoff-014.rst``).
+
+=====================================  =================  ===================
+figure                                 run 014            run 015
+=====================================  =================  ===================
+cells added (splice, copies, spares,   933 (599, 3, 308,  868 (645, 3, 198,
+repair)                                23)                22)
+cells removed / resized / moved        435 / 0 / 0        458 / 0 / 0
+nets rerouted (sign-off)               1,920              2,037
+setup at SS, hold at FF (func)         +31.2, +16.7 ps    +38.2, +13.5 ps
+core skew and insertion at SS          46.4, 362.6 ps     37.0, 301.9 ps
+counter flops from the register mean   -27.0 to -23.8 ps  -18.7 to -9.6 ps
+stall flop from the register mean      -0.1 ps            +2.1 ps
+cell area (goal 8,000 / 6,500 um2)     7,946.2 um2        6,236.2 um2
+=====================================  =================  ===================

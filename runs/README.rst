@@ -22,6 +22,8 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 011    32f63c0, scan    final      +20.3 ps    0          +14.2 ps  118 (0)   0           7,843 um2
 012    c2402c9, i2      final      +27.0 ps    0          +14.1 ps  31 (0)    0           6,113 um2
 013    c2402c9, i2      final      +36.8 ps    0          +15.1 ps  34 (0)    0           6,147 um2
+014    18f5ad1, eco1    final      +31.2 ps    0          +15.1 ps  not read  0           7,946 um2
+015    18f5ad1, i2eco1  final      +38.2 ps    0          +13.5 ps  not read  0           6,236 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 In run 001 the only failing setup endpoint of the core clock is a scan shift
@@ -57,6 +59,12 @@ at SS and their hold that of the hold-buffer check at FF. Run 013, built again f
 ``make LEVEL=whitethroat_i2 final``, gives the same ``final.def`` (sha256 d254d63771a06d07), and every own
 check passes on it.
 
+Runs 014 and 015 are the ECO 1 layouts of release 1.3, ``whitethroat_eco1`` on run 011 and
+``whitethroat_i2_eco1`` on run 013, from the clean-checkout sign-off of commit 18f5ad1 (``014-eco1.rst``).
+Their setup and hold are the sign-off command's, and their area counts the spare cells. The ECO's
+incremental global route stores no congestion of its own (its report holds the base's markers), so its
+overflow is not read; the router left no violation.
+
 Sign-off runs
 -------------
 
@@ -70,6 +78,7 @@ record                  layout       verdict                                    
 ``signoff-013.rst``     013 and 011  PASS at both levels at 67e5042, release bars     ``signoff.csv`` (1.2)
                                      PASS at 0ba3c46 (whitethroat_i2) and at
                                      44874fa (whitethroat)
+``signoff-014.rst``     014 and 015  PASS at both ECO levels at 18f5ad1              ``signoff.csv`` (1.3)
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.
