@@ -332,7 +332,10 @@ and the sign-off command's help on frozen designs and ECOs. The cases worked thr
 read path, clear on read, reset, scan shift with new and spare flops, the new clock gate, the ``evt_tready``
 budget, hold, insertion and skew, area, and the frozen and equivalence checks. The fixes are those of the
 ECO's plan, and the last column names the check that covers each on both levels, with the figures of run
-014 (``whitethroat_eco1``) from the clean-checkout sign-off of commit 18f5ad1.
+014 (``whitethroat_eco1``) from the clean-checkout sign-off of commit 18f5ad1. Run 015
+(``whitethroat_i2_eco1``) of the same sign-off passed every one of these checks too: 458 cells removed and none
+moved, 6,236.2 of 6,500 um2 with 18 spare groups, core skew 37.0 ps with the counter flops 9.6 to 18.7 ps
+before the register mean.
 
 .. list-table::
    :header-rows: 1
