@@ -140,8 +140,11 @@ signoff-level: final
 	exit $$status
 
 # Each check of the project's own, the flow gate and equivalence on a
-# damaged input, which must fail.
-selftest: check-selftest bench-compare-selftest bench-compare-eco-selftest sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-window-next-selftest check-reset-delay-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest flow-gate-spare-selftest)
+# damaged input, which must fail. The bench comparisons belong to the
+# released levels, where each holds its own and the ECO bench. Some need a
+# run of their check first (make equiv, make views, make bench-compare) and
+# stop with an error where it is missing.
+selftest: check-selftest $(if $(ECO_BASE_LEVEL),,bench-compare-selftest bench-compare-eco-selftest) sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-window-next-selftest check-reset-delay-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest flow-gate-spare-selftest)
 
 clean:
 	rm -rf $(BUILD)/*
