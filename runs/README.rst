@@ -78,7 +78,8 @@ record                  layout       verdict                                    
 ``signoff-013.rst``     013 and 011  PASS at both levels at 67e5042, release bars     ``signoff.csv`` (1.2)
                                      PASS at 0ba3c46 (whitethroat_i2) and at
                                      44874fa (whitethroat)
-``signoff-014.rst``     014 and 015  PASS at both ECO levels at 18f5ad1              ``signoff.csv`` (1.3)
+``signoff-014.rst``     014 and 015  PASS at both ECO levels at 18f5ad1, release      ``signoff.csv`` (1.3)
+                                     bars PASS at 3e85c4f (whitethroat_i2_eco1)
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.

@@ -65,8 +65,15 @@ told apart by a proof: ``make check-saturation``, ``make check-window-next``, ``
 ``make check-ring-hold`` and ``make check-compare`` (``runs/mutants-1.3.rst``). The proofs of 27 and 105 were
 written after this run and pass at all four levels.
 
-Not run here
+Release bars
 ------------
 
-The release bars (``--release``) of both ECO configurations, and the views, which were built and compared on
-the same build after the run (integration notes).
+``signoff run signoff/whitethroat_i2_eco1.toml --release`` ran on the same build from commit 3e85c4f, which
+holds the recorded figures, and gave SIGNOFF PASS in 36 minutes::
+
+   PASS  goals        7 of 7 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS whitethroat_i2_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release bars of ``whitethroat_eco1`` have not been run. The views were built and compared on the same
+build after the sign-off (integration notes).
