@@ -94,4 +94,4 @@ The global route leaves 369 gcell edges over the derated capacity (42 in run 009
 ``signoff/pending``, and detailed routing ended with no violation. The cell area is 7,761.2 um2 in the flow's
 final report.
 
-Not run on this layout before the sign-off run: the flow gate, equivalence with eqcheck and the views.
+Not run on this layout before the sign-off run: the flow gate, the equivalence check and the views.
