@@ -51,6 +51,7 @@ help:
 	@echo "make hold-report  the per-corner hold-buffer report in doc/ from the routed layout"
 	@echo "make unit-picture  the layout picture by unit in doc/"
 	@echo "make eco-picture  at an ECO level, the layout picture of the cells added, removed and spare in doc/"
+	@echo "make route-congestion  global-route congestion of the routed layout, at an ECO level beside its base's"
 	@echo "make selftest  the project's own checks, the flow gate and equivalence on damaged inputs"
 	@echo "make check-mutant-hidden  proofs about the derivative's surviving mutants (three of six claims fail)"
 
@@ -144,7 +145,7 @@ signoff-level: final
 # released levels, where each holds its own and the ECO bench. Some need a
 # run of their check first (make equiv, make views, make bench-compare) and
 # stop with an error where it is missing.
-selftest: check-selftest $(if $(ECO_BASE_LEVEL),,bench-compare-selftest bench-compare-eco-selftest) sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-window-next-selftest check-reset-delay-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest flow-gate-spare-selftest)
+selftest: check-selftest $(if $(ECO_BASE_LEVEL),,bench-compare-selftest bench-compare-eco-selftest) sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-window-next-selftest check-reset-delay-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest route-congestion-selftest $(if $(ECO_BASE_LEVEL),check-stall-trail-selftest flow-gate-spare-selftest)
 
 clean:
 	rm -rf $(BUILD)/*
