@@ -87,3 +87,35 @@ counter flops from the register mean   -27.0 to -23.8 ps  -18.7 to -9.6 ps
 stall flop from the register mean      -0.1 ps            +2.1 ps
 cell area (goal 8,000 / 6,500 um2)     7,946.2 um2        6,236.2 um2
 =====================================  =================  ===================
+
+Global-route congestion
+-----------------------
+
+The ECO's incremental global route stores no congestion of its own: its
+report holds the base's markers. ``make route-congestion`` therefore takes the
+detailed wires off a copy of each final layout and routes every net globally
+again with the flow's settings (25% capacity adjustment on M2 to M7, clocks
+on M4 to M7), the ECO layout and its base alike. It fails only where an edge
+is short of tracks. Its self-test routes the layout on M2 to M5 alone and
+must fail, and a cut log must be refused; both were seen at
+``whitethroat_i2_eco1``. The figures below come from the layouts of the
+18f5ad1 build, read with commit 9116d24.
+
+=============================  ========================  ========================
+figure                         run 011 / run 014         run 013 / run 015
+=============================  ========================  ========================
+edges over derated capacity    75 / 76                   24 / 19
+by layer, base                 M2 10, M3 2, M4 19,       M2 1, M4 6, M6 17
+                               M6 41, M7 3
+by layer, ECO                  M2 14, M3 2, M4 14,       M2 2, M4 4, M6 13
+                               M5 1, M6 45
+edges short of tracks          0 / 0                     0 / 0
+demand (tracks)                1,408,685 / 1,418,701     896,757 / 905,320
+tightest gcell                 105% / 105%               98% / 97%
+=============================  ========================  ========================
+
+The ECO adds 0.7% and 1.0% of demand and one edge over at whitethroat, and
+takes five off at the derivative. The flow's own global route, before
+detailed routing, gave 118 and 34 edges on the bases (the pending rows); this
+route starts from the final placement with its fill and repair cells, so its
+counts are lower and are read only against each other.

@@ -62,8 +62,10 @@ check passes on it.
 Runs 014 and 015 are the ECO 1 layouts of release 1.3, ``whitethroat_eco1`` on run 011 and
 ``whitethroat_i2_eco1`` on run 013, from the clean-checkout sign-off of commit 18f5ad1 (``014-eco1.rst``).
 Their setup and hold are the sign-off command's, and their area counts the spare cells. The ECO's
-incremental global route stores no congestion of its own (its report holds the base's markers), so its
-overflow is not read; the router left no violation.
+incremental global route stores no congestion of its own (its report holds the base's markers), so
+``make route-congestion`` routes each final layout and its base globally again in the same way: 76 edges over
+derated capacity against 75 at whitethroat, 19 against 24 at the derivative, none short of tracks; the router
+left no violation.
 
 Sign-off runs
 -------------
