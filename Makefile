@@ -72,9 +72,14 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-# Every level in turn, the ECO levels after the released ones, then the
-# bench's lines against release 1.2's and the ECO bench's against the base
-# bench's (scripts/bench_compare.mk). At each level, the bench through the
+# Each released level starts a chain, and the two chains run side by side.
+# A chain holds the released level, its ECO level, then the bench's lines
+# against release 1.2's and the ECO bench's against the base bench's
+# (scripts/bench_compare.mk). Within a chain every make call waits for the
+# one before, so that no two calls share a level's build folder. The ECO
+# copy of the sources, which both chains read, is made before they start.
+# Each chain writes its own log, printed once both have ended, and a chain
+# that leaves no result counts as failed. At each level, the bench through the
 # sign-off command, then the flow through detailed routing, the early sign-off on the placed design, the gate on the routed
 # one, equivalence of its netlist and the floorplan and scan targets. Once
 # the route exists every step runs, so that one log shows all that failed.
@@ -98,12 +103,27 @@ EARLY_DEF = $(if $(ECO_BASE_LEVEL),$(BUILD)/flow/final.def,$(BUILD)/flow/place.d
 early:
 	$(SIGNOFF) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
+CI_LOGS = $(BUILD_ROOT)/ci
+
 test:
-	@failed=""; \
-	for level in $(LEVELS) $(ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level test-level || failed="$$failed $$level"; done; \
-	$(MAKE) --no-print-directory bench-compare || failed="$$failed bench-compare"; \
-	$(MAKE) --no-print-directory bench-compare-eco || failed="$$failed bench-compare-eco"; \
-	if test -z "$$failed"; then echo "CI PASS: $(LEVELS) $(ECO_LEVELS)"; else echo "CI FAIL:$$failed"; exit 1; fi
+	@$(MAKE) --no-print-directory LEVEL=$(firstword $(ECO_LEVELS)) eco-src || { echo "CI FAIL: eco-src"; exit 1; }
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
+	for base in $(LEVELS); do \
+	  ecos=$$(grep -l "^ECO_BASE_LEVEL *= *$$base *$$" $(ECO_LEVELS:%=levels/%.mk) | sed 's|levels/\(.*\)\.mk|\1|'); \
+	  ( failed=""; \
+	    for level in $$base $$ecos; do $(MAKE) --no-print-directory LEVEL=$$level test-level || failed="$$failed $$level"; done; \
+	    $(MAKE) --no-print-directory LEVEL=$$base bench-compare-level || failed="$$failed bench-compare:$$base"; \
+	    $(MAKE) --no-print-directory LEVEL=$$base bench-compare-eco-level || failed="$$failed bench-compare-eco:$$base"; \
+	    echo "$$failed" > $(CI_LOGS)/$$base.failed ) > $(CI_LOGS)/$$base.log 2>&1 & \
+	done; \
+	wait; \
+	failed=""; \
+	for base in $(LEVELS); do \
+	  echo "==== CI chain $$base"; cat $(CI_LOGS)/$$base.log; \
+	  if test -f $(CI_LOGS)/$$base.failed; then failed="$$failed$$(cat $(CI_LOGS)/$$base.failed)"; \
+	  else failed="$$failed chain:$$base"; fi; \
+	done; \
+	if test -z "$$failed"; then echo "CI PASS: $(LEVELS) $(ECO_LEVELS), bench lines of $(LEVELS)"; else echo "CI FAIL:$$failed"; exit 1; fi
 
 test-level:
 	@failed=""; \
