@@ -86,6 +86,7 @@ record                  layout       verdict                                    
                                      44874fa (whitethroat)
 ``signoff-014.rst``     014 and 015  PASS at both ECO levels at 18f5ad1, release      ``signoff.csv`` (1.3)
                                      bars PASS at 3e85c4f (whitethroat_i2_eco1)
+                                     and at adf36ca (whitethroat_eco1)
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.

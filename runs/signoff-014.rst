@@ -75,5 +75,14 @@ holds the recorded figures, and gave SIGNOFF PASS in 36 minutes::
    PASS  record       16 of 16 items passed
    SIGNOFF PASS whitethroat_i2_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release bars of ``whitethroat_eco1`` have not been run. The views were built and compared on the same
-build after the sign-off (integration notes).
+``signoff run signoff/whitethroat_eco1.toml --release`` then ran on the same build, from a checkout at
+commit adf36ca, whose sign-off inputs (configurations, constraints, RTL, patches, bench, levels and flow) are
+those of 18f5ad1, and gave SIGNOFF PASS in 47 minutes::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS whitethroat_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones (power 139.46 mW, cell area 7,946.2 um2, setup +31.2 ps, hold +15.1 ps).
+The views were built and compared on the same build after the sign-off (integration notes).
