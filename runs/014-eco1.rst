@@ -97,8 +97,8 @@ detailed wires off a copy of each final layout and routes every net globally
 again with the flow's settings (25% capacity adjustment on M2 to M7, clocks
 on M4 to M7), the ECO layout and its base alike. It fails only where an edge
 is short of tracks. Its self-test routes the layout on M2 to M5 alone and
-must fail, and a cut log must be refused; both were seen at
-``whitethroat_i2_eco1``. The figures below come from the layouts of the
+must fail, and a cut log must be refused; both were seen at both ECO
+levels. The figures below come from the layouts of the
 18f5ad1 build, read with commit 9116d24.
 
 =============================  ========================  ========================
