@@ -22,11 +22,11 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 011    32f63c0, scan    final      +20.3 ps    0          +14.2 ps  118 (0)   0           7,843 um2
 012    c2402c9, i2      final      +27.0 ps    0          +14.1 ps  31 (0)    0           6,113 um2
 013    c2402c9, i2      final      +36.8 ps    0          +15.1 ps  34 (0)    0           6,147 um2
-014    18f5ad1, eco1    final      +31.2 ps    0          +15.1 ps  76 (0)*   0           7,946 um2
-015    18f5ad1, i2eco1  final      +38.2 ps    0          +13.5 ps  19 (0)*   0           6,236 um2
+014    18f5ad1, eco1    final      +31.2 ps    0          +15.1 ps  76 (0)    0           7,946 um2
+015    18f5ad1, i2eco1  final      +38.2 ps    0          +13.5 ps  19 (0)    0           6,236 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
-The overflow of runs 014 and 015 (marked *) comes from ``make route-congestion``, a fresh global route of
+The overflow of runs 014 and 015 comes from ``make route-congestion``, a fresh global route of
 the final layout, which gives their bases 75 and 24 in the same way; it is not comparable with the flow's
 own counts above it.
 
