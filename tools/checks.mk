@@ -16,8 +16,9 @@ RESET_XCHECK_SEED ?= 1
 RESET_XCHECK_SOURCES = $(shell python3 -c 'import glob, json; files = []; [files.append(f) for p in json.load(open("$(LEVEL_DESIGN)"))["files"] for f in sorted(glob.glob(p)) if f not in files]; print(" ".join(files))') \
   $(sort $(wildcard macros/*.sv)) tests/reset_xcheck_gates.sv tests/reset_xcheck_tb.sv
 
-# The level's top, and at an ECO level the watch on the event stall counter.
-RESET_XCHECK_DEFINES = -DTLC_TOP=$(LEVEL_TOP) -DTLC_CORE=$(LEVEL_CORE) $(if $(ECO_BASE_LEVEL),-DTLC_EVENT_STALLS)
+# The level's top, and the watch on the event stall counter where the level
+# has one.
+RESET_XCHECK_DEFINES = -DTLC_TOP=$(LEVEL_TOP) -DTLC_CORE=$(LEVEL_CORE) $(if $(LEVEL_STALL_COUNTER),-DTLC_EVENT_STALLS)
 
 # Every clock gate of the level's RTL is watched, so another count means the
 # watch lost its binding or the simulation holds another level.
@@ -54,7 +55,7 @@ check-reset-x-selftest: $(LEVEL_DESIGN)
 	fi
 	$(MAKE) --no-print-directory check-reset-x-gate-selftest
 	$(MAKE) --no-print-directory check-reset-x-top-selftest
-	$(if $(ECO_BASE_LEVEL),$(MAKE) --no-print-directory check-reset-x-stall-selftest)
+	$(if $(LEVEL_STALL_COUNTER),$(MAKE) --no-print-directory check-reset-x-stall-selftest)
 
 # The other level's top in this level's check, which must fail on the gate
 # count: a reused check would otherwise pass on the wrong part.
@@ -67,7 +68,7 @@ check-reset-x-top-selftest:
 	mkdir -p $(RESET_XCHECK_DIR)/selftest_top
 	{ printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(RESET_XCHECK_ALL_SOURCES); } > $(RESET_XCHECK_DIR)/selftest_top/files.f
 	poppy sim -f $(RESET_XCHECK_DIR)/selftest_top/files.f --top reset_xcheck_tb -DTLC_TOP=$(RESET_XCHECK_OTHER) \
-	  -DTLC_CORE=$(shell sed -n 's/^LEVEL_CORE = //p' levels/$(RESET_XCHECK_OTHER).mk) $(if $(ECO_BASE_LEVEL),-DTLC_EVENT_STALLS) \
+	  -DTLC_CORE=$(shell sed -n 's/^LEVEL_CORE = //p' levels/$(RESET_XCHECK_OTHER).mk) $(if $(LEVEL_STALL_COUNTER),-DTLC_EVENT_STALLS) \
 	  --seed $(RESET_XCHECK_SEED) > $(RESET_XCHECK_DIR)/selftest_top/reset_xcheck.log 2>&1; \
 	log=$(RESET_XCHECK_DIR)/selftest_top/reset_xcheck.log; grep -E '^reset_xcheck: clock gate enables|^RESET XCHECK' $$log; \
 	if $(call reset_xcheck_gates,$$log); then \
@@ -98,14 +99,15 @@ check-reset-x-gate-selftest:
 	  echo "RESET XCHECK SELFTEST FAIL: an unknown clock gate enable was not caught (status $$status)"; exit 1; \
 	fi
 
-# At an ECO level, a copy of the patched RTL in which the core reset leaves
-# the event stall count as it was, so the count stays unknown.
+# At a level with the event stall counter, a copy of the patched RTL in which
+# the core reset leaves the event stall count as it was, so the count stays
+# unknown.
 RESET_XCHECK_STALL = $(RESET_XCHECK_DIR)/selftest_stall
 
 .PHONY: check-reset-x-stall-selftest
 
 check-reset-x-stall-selftest: $(LEVEL_DESIGN)
-	$(call check_need,$(ECO_BASE_LEVEL),RESET XCHECK,level $(LEVEL) has no event stall counter)
+	$(call check_need,$(LEVEL_STALL_COUNTER),RESET XCHECK,level $(LEVEL) has no event stall counter)
 	rm -rf $(RESET_XCHECK_STALL)
 	mkdir -p $(RESET_XCHECK_STALL)/rtl
 	cp -r $(CHECK_RTL)/. $(RESET_XCHECK_STALL)/rtl/

@@ -6,8 +6,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(LEVEL)/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(LEVEL)/base
-FLOW_NETLIST := $(abspath $(BUILD))/synth/$(LEVEL).v
-FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/$(LEVEL).sdc
+FLOW_NETLIST := $(abspath $(BUILD))/synth/$(LEVEL_TOP).v
+FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/$(LEVEL_TOP).sdc
 
 # The platform overwrites DONT_USE_CELLS, so it is set here, on the command
 # line, to the list in flow/config.mk. The netlist is copied in by the rules
