@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 709 [get_ports core_clk]
+# The level gives the core clock's period in ps.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tapa_clk -period 1111 [get_ports tapa_clk]
 create_clock -name tapb_clk -period 1111 [get_ports tapb_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]

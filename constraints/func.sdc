@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 709 [get_ports core_clk]
+# The level gives the core clock's period in ps.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tapa_clk -period 1111 [get_ports tapa_clk]
 create_clock -name tapb_clk -period 1111 [get_ports tapb_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
@@ -47,6 +49,6 @@ if {[llength $lockup_latches] > 0} {
   # A chain passes to another clock tree behind each lockup latch. Its next
   # SI pin loads nothing in this mode either, but the path crosses clocks, so
   # it is bounded by the shortest functional period, without hold.
-  set_max_delay -ignore_clock_latency 709 -from $lockup_latches
+  set_max_delay -ignore_clock_latency $core_period -from $lockup_latches
   set_false_path -hold -from $lockup_latches
 }

@@ -46,7 +46,7 @@ set ring_stages [first_stages ring_clk]
 # receiving clock, since the synchronizer resolves the sampling edge. A write
 # pointer moves at most once a tap period and a read pointer every other core
 # cycle, both longer than the bound, so a sample never mixes two codes.
-set_max_delay -ignore_clock_latency 709 -from [get_clocks {tapa_clk tapb_clk ring_clk}] -to $core_stages
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {tapa_clk tapb_clk ring_clk}] -to $core_stages
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to $tapa_stages
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to $tapb_stages
 set_max_delay -ignore_clock_latency 4000 -from [get_clocks core_clk] -to $ring_stages
@@ -62,7 +62,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [concat $tapa_stages $tapb_
 # next request, and the core loads it only once the toggle has passed three
 # stages, so the word needs no hold and one core period at most.
 set held_request [get_cells {*.request_opcode[*]* *.request_payload[*]*}]
-set_max_delay -ignore_clock_latency 709 -from $held_request -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from $held_request -to [get_clocks core_clk]
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 # The core's response word stands still until the next request, and the ring
 # side loads it only after its toggle has passed two stages.
@@ -73,7 +73,7 @@ set_false_path -hold -from $held_response -to [get_clocks ring_clk]
 # RESETS
 # The raw resets are asynchronous and reach only reset synchronizers, which
 # sample them within one period of their own clock.
-set_max_delay -ignore_clock_latency 709 -from [get_ports {core_rst_n tapa_rst_n tapb_rst_n ring_rst_n}] -to $core_stages
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n tapa_rst_n tapb_rst_n ring_rst_n}] -to $core_stages
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n tapa_rst_n}] -to $tapa_stages
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n tapb_rst_n}] -to $tapb_stages
 set_max_delay -ignore_clock_latency 4000 -from [get_ports {core_rst_n ring_rst_n}] -to $ring_stages

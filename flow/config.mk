@@ -2,14 +2,16 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 # DESIGN
-# The make call names the level, whitethroat or whitethroat_i2.
+# The make call names the level. The design is the level's top, whose name
+# a speed grade shares with the block, and the folders are the level's.
 LEVEL ?= whitethroat
 include $(PROJECT_DIR)/levels/$(LEVEL).mk
+LEVEL_TOP ?= $(LEVEL)
 export PLATFORM = asap7
-export DESIGN_NAME = $(LEVEL)
+export DESIGN_NAME = $(LEVEL_TOP)
 export DESIGN_NICKNAME = $(LEVEL)
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL).v
-export SDC_FILE ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL).sdc
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL_TOP).v
+export SDC_FILE ?= $(PROJECT_DIR)/build/$(LEVEL)/synth/$(LEVEL_TOP).sdc
 
 # The clock-tree hook reads the constraints again once the tree is built,
 # when the flow no longer exports SDC_FILE.
@@ -47,6 +49,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# A level that keeps another layout's outline names its pin and outline view.
+export FLOW_OUTLINE_DEF = $(if $(LEVEL_OUTLINE),$(PROJECT_DIR)/$(LEVEL_OUTLINE))
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 # The tap pins stand at the middle of the side edges (centre) or start at the
 # core's south edge (south).

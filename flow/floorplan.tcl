@@ -49,6 +49,25 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# OUTLINE OF ANOTHER LAYOUT
+# A level that replaces a released layout keeps its die, so that its pins
+# and outline stay those of the view.
+if {[info exists ::env(FLOW_OUTLINE_DEF)] && $::env(FLOW_OUTLINE_DEF) ne ""} {
+  set view [open $::env(FLOW_OUTLINE_DEF)]
+  set text [read $view]
+  close $view
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> view_dbu]
+      || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> view_width view_height]} {
+    utl::error FLW 902 "floorplan: no units or rectangular die from 0 0 in $::env(FLOW_OUTLINE_DEF)"
+  }
+  set die_width [expr {double($view_width) / $view_dbu}]
+  set die_height [expr {double($view_height) / $view_dbu}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  puts "floorplan: die of $::env(FLOW_OUTLINE_DEF)"
+}
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

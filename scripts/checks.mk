@@ -19,10 +19,11 @@ check_spef = spef=$(CHECK_FLOW)/final_$$corner.spef; test -f $$spef || spef=$(CH
 
 check_need = @test -n "$(1)" || { echo "$(2) ERROR: $(3)"; exit 2; }
 
-# ECO LEVELS
+# ECO LEVELS AND THE SPEED GRADE
 # An ECO level holds its base's design (LEVEL_TOP) with the patched copy of
 # the RTL, on the base's routed layout, whose floorplan stage is the base's.
-CHECK_RTL = $(if $(ECO_BASE_LEVEL),$(ECO_SRC)/rtl,rtl)
+# The speed grade has a patched copy of its own and its own layout.
+CHECK_RTL = $(if $(LEVEL_SRC),$(LEVEL_SRC)/rtl,rtl)
 CHECK_BASE_FLOW ?= $(or $(ECO_BASE_FLOW),$(BUILD_ROOT)/$(ECO_BASE_LEVEL)/flow)
 CHECK_FLOORPLAN_LOG = $(if $(ECO_BASE_LEVEL),$(CHECK_BASE_FLOW)/logs/asap7/$(ECO_BASE_LEVEL)/base,$(CHECK_FLOW_LOGS))/2_1_floorplan.log
 
@@ -30,9 +31,10 @@ CHECK_FLOORPLAN_LOG = $(if $(ECO_BASE_LEVEL),$(CHECK_BASE_FLOW)/logs/asap7/$(ECO
 CHECK_ECO_NEW = $(if $(ECO_BASE_LEVEL),$(shell sed -n 's/^new \([^ ]*\) .*/\1/p' eco/registers.txt))
 
 # The other level of the same kind, whose design must fail this level's
-# self-tests: the other base level, or at an ECO level the other ECO level.
+# self-tests: the other base level, at an ECO level the other ECO level, or
+# the level that the level file names.
 CHECK_ECO_LEVELS = $(patsubst levels/%.mk,%,$(shell grep -l '^ECO_BASE_LEVEL' levels/*.mk))
-CHECK_OTHER_LEVEL = $(firstword $(filter-out $(LEVEL),$(if $(ECO_BASE_LEVEL),$(CHECK_ECO_LEVELS),$(filter-out $(CHECK_ECO_LEVELS),$(LEVELS)))))
+CHECK_OTHER_LEVEL = $(or $(LEVEL_OTHER),$(firstword $(filter-out $(LEVEL),$(if $(ECO_BASE_LEVEL),$(CHECK_ECO_LEVELS),$(filter-out $(CHECK_ECO_LEVELS),$(LEVELS))))))
 CHECK_OTHER_TOP = $(or $(shell sed -n 's/^LEVEL_TOP *= *//p' levels/$(CHECK_OTHER_LEVEL).mk),$(CHECK_OTHER_LEVEL))
 
 .PHONY: check-hold check-vt check-clock check-floorplan check-scan check-selftest check-clock-gate-selftest
@@ -157,7 +159,7 @@ check-clock-gate-selftest:
 # An ECO level starts from its base's layout as make rebuilds it, which must
 # be the released one, byte for byte. The own checks of an ECO level add
 # OWN_CHECKS_ECO.
-OWN_CHECKS_ECO = check-base check-stall-trail
+OWN_CHECKS_ECO = check-base
 CHECK_BASE_DEF = $(CHECK_BASE_FLOW)/final.def
 
 check_base = sha=$$(sha256sum < $(1) | cut -d ' ' -f 1) && test -n "$$sha" \

@@ -1,12 +1,12 @@
 # MISS COUNT SATURATION PROOF
 # A miss count needs 2^32 misses to saturate, which no simulation reaches, so
 # the saturating count is proved by induction on the register block alone.
-# At an ECO level the register block is the patched one, whose event stall
-# count has a proof of its own below.
+# At a level with ECO 1's function the register block is the patched one,
+# whose event stall count has a proof of its own below.
 SATURATION_DIR = $(BUILD)/checks/saturation
 SATURATION_PROPERTIES = tests/formal/tlc_registers_saturation.sv
 SATURATION_ASSERTS = 6
-SATURATION_DEFINES = $(if $(ECO_BASE_LEVEL),-D TLC_EVENT_STALLS)
+SATURATION_DEFINES = $(if $(LEVEL_STALL_COUNTER),-D TLC_EVENT_STALLS)
 
 SATURATION_SOURCES = $(CHECK_RTL)/tlc_pkg.sv $(CHECK_RTL)/tlc_clock_gate.sv tests/formal/tlc_clock_gate_cell.sv
 
@@ -48,7 +48,7 @@ check-saturation: $(LEVEL_DESIGN)
 	  grep -E '^ERROR|proof failed|Induction step failed' $(SATURATION_DIR)/saturation.log | sort -u; \
 	  echo "SATURATION FAIL: the saturation proof did not succeed (status $$status)"; exit 1; \
 	fi
-	$(if $(ECO_BASE_LEVEL),@rm -rf $(SATURATION_DIR)/stalls; \
+	$(if $(LEVEL_STALL_COUNTER),@rm -rf $(SATURATION_DIR)/stalls; \
 	  $(call stall_saturation_prove,$(CHECK_RTL)/tlc_registers.sv,$(SATURATION_DIR)/stalls); \
 	  $(stall_saturation_verdict))
 
@@ -68,14 +68,14 @@ check-saturation-selftest: $(LEVEL_DESIGN)
 	else \
 	  echo "SATURATION SELFTEST FAIL: the stuck bit in the tap B compare was not caught (status $$status)"; exit 1; \
 	fi
-	$(if $(ECO_BASE_LEVEL),$(MAKE) --no-print-directory check-stall-saturation-selftest)
+	$(if $(LEVEL_STALL_COUNTER),$(MAKE) --no-print-directory check-stall-saturation-selftest)
 
 # The event stall count's flag is set one count early, so the count stops
 # at 0xFFFFFFFE. No bounded run reaches it, so the induction step must fail.
 .PHONY: check-stall-saturation-selftest
 
 check-stall-saturation-selftest: $(LEVEL_DESIGN)
-	$(call check_need,$(ECO_BASE_LEVEL),SATURATION,level $(LEVEL) has no event stall counter)
+	$(call check_need,$(LEVEL_STALL_COUNTER),SATURATION,level $(LEVEL) has no event stall counter)
 	rm -rf $(SATURATION_DIR)/selftest/stalls* && mkdir -p $(SATURATION_DIR)/selftest
 	sed "/stall_full <=/s/32'hFFFF_FFFE/32'hFFFF_FFFD/" $(CHECK_RTL)/tlc_registers.sv > $(SATURATION_DIR)/selftest/stalls_registers.sv
 	@test "$$(diff $(CHECK_RTL)/tlc_registers.sv $(SATURATION_DIR)/selftest/stalls_registers.sv | grep -c '^>')" -eq 1 \
@@ -108,7 +108,7 @@ stall_trail_prove = sed -e 's|RTL_DIR|$(abspath $(CHECK_RTL))|' -e "s|QUEUE_SOUR
 .PHONY: check-stall-trail check-stall-trail-selftest
 
 check-stall-trail: $(LEVEL_DESIGN)
-	$(call check_need,$(ECO_BASE_LEVEL),STALL TRAIL,level $(LEVEL) has no event stall counter)
+	$(call check_need,$(LEVEL_STALL_COUNTER),STALL TRAIL,level $(LEVEL) has no event stall counter)
 	rm -rf $(STALL_TRAIL_DIR)/proof* && mkdir -p $(STALL_TRAIL_DIR)
 	@$(call stall_trail_prove,$(CHECK_RTL)/tlc_event_queue.sv,prove,$(STALL_TRAIL_DIR)/proof); log=$(STALL_TRAIL_DIR)/proof.log; \
 	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; then \
@@ -138,7 +138,7 @@ stall_trail_selftest_verdict = proof_log=$(1)_prove.log; read_log=$(1)_read_valu
   fi
 
 check-stall-trail-selftest: $(LEVEL_DESIGN)
-	$(call check_need,$(ECO_BASE_LEVEL),STALL TRAIL,level $(LEVEL) has no event stall counter)
+	$(call check_need,$(LEVEL_STALL_COUNTER),STALL TRAIL,level $(LEVEL) has no event stall counter)
 	rm -rf $(STALL_TRAIL_DIR)/selftest && mkdir -p $(STALL_TRAIL_DIR)/selftest
 	sed '$(STALL_TRAIL_ONE_CYCLE)' $(CHECK_RTL)/tlc_event_queue.sv > $(STALL_TRAIL_DIR)/selftest/one_cycle.sv
 	sed -e '$(STALL_TRAIL_THREE_CYCLES)' -e '$(STALL_TRAIL_THREE_CYCLES_SHIFT)' $(CHECK_RTL)/tlc_event_queue.sv > $(STALL_TRAIL_DIR)/selftest/three_cycles.sv
@@ -266,7 +266,7 @@ ring_hold_prove = sed 's|NODE_SOURCE|$(abspath $(1))|' $(RING_HOLD_PROOF) | sby 
 
 check-ring-hold:
 	rm -rf $(RING_HOLD_DIR)/proof && mkdir -p $(RING_HOLD_DIR)
-	@$(call ring_hold_prove,rtl/tlc_ring_node.sv,$(RING_HOLD_DIR)/proof); log=$(RING_HOLD_DIR)/proof.log; \
+	@$(call ring_hold_prove,$(CHECK_RTL)/tlc_ring_node.sv,$(RING_HOLD_DIR)/proof); log=$(RING_HOLD_DIR)/proof.log; \
 	if grep -q 'DONE (PASS, rc=0)' $$log && grep -q 'successful proof by k-induction' $$log; then \
 	  echo "RING HOLD PASS: the request registers hold while the ring node is busy, proved by induction"; \
 	else \
@@ -277,8 +277,8 @@ check-ring-hold:
 check-ring-hold-selftest:
 	rm -rf $(RING_HOLD_DIR)/selftest && mkdir -p $(RING_HOLD_DIR)
 	sed "s/\.enable    (receiving & in_frame & (byte_count == 4'(index)))/.enable    ((index == 3 ? 1'b1 : receiving \& in_frame) \& (byte_count == 4'(index)))/" \
-	  rtl/tlc_ring_node.sv > $(RING_HOLD_DIR)/tlc_ring_node.sv
-	@test "$$(diff rtl/tlc_ring_node.sv $(RING_HOLD_DIR)/tlc_ring_node.sv | grep -c '^>')" -eq 1 \
+	  $(CHECK_RTL)/tlc_ring_node.sv > $(RING_HOLD_DIR)/tlc_ring_node.sv
+	@test "$$(diff $(CHECK_RTL)/tlc_ring_node.sv $(RING_HOLD_DIR)/tlc_ring_node.sv | grep -c '^>')" -eq 1 \
 	  || { echo "RING HOLD SELFTEST FAIL: the damaged copy was not made"; exit 1; }
 	@$(call ring_hold_prove,$(RING_HOLD_DIR)/tlc_ring_node.sv,$(RING_HOLD_DIR)/selftest); log=$(RING_HOLD_DIR)/selftest.log; \
 	if grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'counterexample trace \[basecase\]' $$log \
@@ -306,7 +306,7 @@ compare_prove = sed "s|CLASSIFY_SOURCE|$$(realpath $(1))|" $(COMPARE_PROOF) > $(
 
 check-compare:
 	rm -rf $(COMPARE_DIR)/proof* && mkdir -p $(COMPARE_DIR)
-	@$(call compare_prove,rtl/tlc_range_classify.sv,$(COMPARE_DIR)/proof,two_a two_b four_a four_b); status=$$?; \
+	@$(call compare_prove,$(CHECK_RTL)/tlc_range_classify.sv,$(COMPARE_DIR)/proof,two_a two_b four_a four_b); status=$$?; \
 	log=$(COMPARE_DIR)/proof.log; passed=$$(grep -c 'DONE (PASS, rc=0)' $$log); \
 	if test $$status -eq 0 && test $$passed -eq 4; then \
 	  echo "COMPARE PASS: every range compare equals modular subtraction, at 2 and 4 intervals on both taps"; \
@@ -318,11 +318,11 @@ check-compare:
 check-compare-selftest:
 	rm -rf $(COMPARE_DIR)/selftest && mkdir -p $(COMPARE_DIR)/selftest
 	sed 's/propagate_next\[i\] = propagate_bits\[i\] & propagate_bits\[i - span\];/propagate_next[i] = propagate_bits[i] \& ((span == 1 \&\& i == 28) ? 1'"'"'b1 : propagate_bits[i - span]);/' \
-	  rtl/tlc_range_classify.sv > $(COMPARE_DIR)/selftest/propagate.sv
+	  $(CHECK_RTL)/tlc_range_classify.sv > $(COMPARE_DIR)/selftest/propagate.sv
 	sed 's/propagate_bits = minuend\[30:0\] | ~subtrahend\[30:0\];/propagate_bits = minuend[30:0] | (~subtrahend[30:0] ^ 31'"'"'(1 << 14));/; s/generate_bits = minuend\[30:0\] & ~subtrahend\[30:0\];/generate_bits = minuend[30:0] \& (~subtrahend[30:0] ^ 31'"'"'(1 << 14));/' \
-	  rtl/tlc_range_classify.sv > $(COMPARE_DIR)/selftest/subtrahend.sv
-	@test "$$(diff rtl/tlc_range_classify.sv $(COMPARE_DIR)/selftest/propagate.sv | grep -c '^>')" -eq 1 \
-	  && test "$$(diff rtl/tlc_range_classify.sv $(COMPARE_DIR)/selftest/subtrahend.sv | grep -c '^>')" -eq 2 \
+	  $(CHECK_RTL)/tlc_range_classify.sv > $(COMPARE_DIR)/selftest/subtrahend.sv
+	@test "$$(diff $(CHECK_RTL)/tlc_range_classify.sv $(COMPARE_DIR)/selftest/propagate.sv | grep -c '^>')" -eq 1 \
+	  && test "$$(diff $(CHECK_RTL)/tlc_range_classify.sv $(COMPARE_DIR)/selftest/subtrahend.sv | grep -c '^>')" -eq 2 \
 	  || { echo "COMPARE SELFTEST FAIL: the damaged copies were not made"; exit 1; }
 	@status=0; \
 	for damage in propagate:two_a subtrahend:four_b; do \
@@ -398,8 +398,8 @@ WINDOW_NEXT_PROPAGATE = s/propagate_bits = minuend\[30:0\] | ~subtrahend\[30:0\]
 WINDOW_NEXT_BIT_30 = s/\(\(generate\|propagate\)_bits = minuend\[30:0\] [&|]\) ~subtrahend\[30:0\];/\1 ~(subtrahend[30:0] ^ 31'(1 << 30));/
 
 # window_next_copy(copy, changed lines, sed scripts)
-window_next_copy = sed -e "$(WINDOW_NEXT_NAME)" $(3) rtl/tlc_range_classify.sv > $(1) \
-  && test "$$(diff rtl/tlc_range_classify.sv $(1) | grep -c '^>')" -eq $(2)
+window_next_copy = sed -e "$(WINDOW_NEXT_NAME)" $(3) $(CHECK_RTL)/tlc_range_classify.sv > $(1) \
+  && test "$$(diff $(CHECK_RTL)/tlc_range_classify.sv $(1) | grep -c '^>')" -eq $(2)
 
 # window_next_prove(copy, work folder)
 window_next_prove = sed "s|MUTANT_COPY|$(1)|" $(WINDOW_NEXT_MITER) | sby -f -d $(2) > $(2).log 2>&1

@@ -14,6 +14,7 @@ gds = "$build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "709" }
 
 [[mode]]
 name = "shift"

@@ -18,6 +18,9 @@ gds = "$build/flow/final.gds"
 # ECO 1 keeps release 1.2's routed layout of this level. The cells that the
 # splice takes out, the old read multiplexer of the register read data, are
 # listed in the included file with the reason.
+# Netlist, logic and clock tree are not kept: the ECO changes the netlist
+# and its logic by the splice, and adds a clock gate with the new flops to
+# the tree, so only the placement of the base's cells and the outline hold.
 [frozen]
 start = "$base/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -25,6 +28,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "709" }
 
 [[mode]]
 name = "shift"
