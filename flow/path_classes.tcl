@@ -9,6 +9,8 @@ puts "path_classes: $corner corner, $mode mode, $def_file"
 check_read_liberty path_classes $corner
 set block [check_read_layout path_classes $def_file]
 check_read_timing path_classes $mode $spef_file
+puts "path_classes: clock periods [join [lmap clock [all_clocks] {format "%s %.0f" [get_name $clock] [get_property $clock period]}] {, }] ps"
+set errors {}
 
 proc latency {pin} {
   set early [get_property $pin arrival_min_rise]
@@ -41,17 +43,58 @@ proc clock_pin_of {pin} {
   return [lindex $clock_pins 0]
 }
 
-proc pin_latency {pin} {
+proc clock_arrival {pin} {
   set clock_pin [clock_pin_of $pin]
   if {$clock_pin eq ""} {
     return "port"
   }
   set value [latency $clock_pin]
-  return [expr {$value eq "" ? "none" : [format %.1f $value]}]
+  return [expr {$value eq "" ? "none" : $value}]
+}
+
+proc pin_latency {pin} {
+  set value [clock_arrival $pin]
+  return [expr {[string is double -strict $value] ? [format %.1f $value] : $value}]
+}
+
+# Slack without lead. A capture clock that arrives later than the launch
+# clock adds the difference to setup and takes it from hold, so it comes off
+# setup and goes back onto hold. On read data the lead equals that
+# difference, and on macro inputs its negative, so the setup of read data
+# loses the lead and that of macro inputs gains it. Across clocks and from a
+# lockup latch the bound ignores the clock arrival, and a port has none, so
+# those paths get no figure.
+proc slack_without_lead {path delay} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  set launch [clock_arrival $start]
+  set capture [clock_arrival $end]
+  if {"port" in [list $launch $capture]} {
+    return "n/a (port)"
+  }
+  if {"none" in [list $launch $capture]} {
+    return "n/a (no clock)"
+  }
+  if {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
+    return "n/a (crossing)"
+  }
+  if {[string match scan_lockup_* [get_full_name [get_cells -of_objects $start]]]} {
+    return "n/a (latch)"
+  }
+  set skew [expr {$capture - $launch}]
+  return [expr {$delay eq "max" ? [get_property $path slack] - $skew : [get_property $path slack] + $skew}]
+}
+
+proc path_ends {path} {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  return [format "%s (%s) -> %s (%s)" [get_full_name $start] [pin_latency $start] [get_full_name $end] [pin_latency $end]]
 }
 
 # One line a class: worst slack, its endpoints below the margin, the path's
-# ends and the clock arrival at each end.
+# ends and the clock arrival at each end, then that path's slack without
+# lead and the least slack without lead among the worst paths of the
+# endpoints, whose ends go to the log alone.
 proc report_class {name delay arguments} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -sort_by_slack {*}$arguments]
@@ -62,16 +105,25 @@ proc report_class {name delay arguments} {
   set path [lindex $paths 0]
   set slack [get_property $path slack]
   set below 0
+  set least ""
   foreach other $paths {
     if {[get_property $other slack] < 10.0} {
       incr below
     }
+    set value [slack_without_lead $other $delay]
+    if {[string is double -strict $value] && ($least eq "" || $value < $least)} {
+      set least $value
+      set least_path $other
+    }
   }
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  puts [format "path_classes: %-6s %-26s %8.1f ps  %5d ends  %4d under 10 ps  %s (%s) -> %s (%s)" \
-    $delay $name $slack [llength $paths] $below [get_full_name $start] [pin_latency $start] \
-    [get_full_name $end] [pin_latency $end]]
+  set without [slack_without_lead $path $delay]
+  puts [format "path_classes: %-6s %-26s %8.1f ps  %5d ends  %4d under 10 ps  %s  without lead %s, least %s" \
+    $delay $name $slack [llength $paths] $below [path_ends $path] \
+    [expr {[string is double -strict $without] ? [format "%.1f ps" $without] : $without}] \
+    [expr {$least eq "" ? "n/a" : [format "%.1f ps" $least]}]]
+  if {$least ne ""} {
+    puts [format "  least without lead %.1f ps: %s" $least [path_ends $least_path]]
+  }
   return [llength $paths]
 }
 
@@ -197,6 +249,113 @@ foreach launch [all_clocks] {
   }
 }
 
+# REGISTER TO REGISTER
+# Paths from the flops of each group to the data pins of every flop, with
+# no macro or port at either end. Engine cycles 7 and 8 are the flops named
+# *_s7 and *_s8 in both tap engines. A flop joins the first group that
+# matches it, and every group must hold flops at every level. Spare flops
+# join none.
+set register_groups {
+  "engine cycle 7"      {(^|\.)u_engine_[ab]\.[^.]*_s7(\[\d+\])*(\$[^.]*)?$}
+  "engine cycle 8"      {(^|\.)u_engine_[ab]\.[^.]*_s8(\[\d+\])*(\$[^.]*)?$}
+  "engine other"        {(^|\.)u_engine_[ab]\.}
+  "unit lookup"         {(^|\.)u_lookup\.}
+  "unit event_queue"    {(^|\.)u_event_queue\.}
+  "unit registers"      {(^|\.)u_registers\.}
+  "unit ring_bridge"    {(^|\.)u_ring_bridge\.}
+  "unit ring_node"      {(^|\.)u_ring_node\.}
+  "unit tapa_fifo"      {(^|\.)u_tapa_fifo\.}
+  "unit tapb_fifo"      {(^|\.)u_tapb_fifo\.}
+  "unit issue"          {(^|\.)u_issue\.}
+  "unit init"           {(^|\.)u_init\.}
+  "unit mark_store"     {(^|\.)u_mark_store\.}
+  "reset synchronizers" {(^|\.)u_[a-z]+_reset(_[a-z]+)?\.}
+}
+set spare_pattern {(^|\.)spare_[^.]*$}
+
+set flops {}
+foreach cell $registers {
+  if {[get_property $cell ref_name] ni $::check_macros} {
+    lappend flops $cell
+  }
+}
+set flop_data {}
+foreach pin $register_data {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $::check_macros} {
+    lappend flop_data $pin
+  }
+}
+set group_flops [dict create]
+foreach {name pattern} $register_groups {
+  dict set group_flops $name {}
+}
+set spares 0
+set unclassed {}
+foreach cell $flops {
+  set cell_name [get_full_name $cell]
+  set found 0
+  foreach {name pattern} $register_groups {
+    if {[regexp $pattern $cell_name]} {
+      dict lappend group_flops $name $cell
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    if {[regexp $spare_pattern $cell_name]} {
+      incr spares
+    } else {
+      lappend unclassed $cell_name
+    }
+  }
+}
+puts [format "path_classes: %d flops, %s, %d spare" [llength $flops] \
+  [join [lmap {name cells} $group_flops {format "%d %s" [llength $cells] $name}] ", "] $spares]
+if {[llength $unclassed] > 0} {
+  lappend errors "[llength $unclassed] flops in no register group, first [lindex $unclassed 0]"
+}
+
+# A class that finds no path in the functional mode is an error. The shift
+# mode leaves the sinks behind held gates untimed, as counted above.
+proc report_required {name delay arguments} {
+  set count [report_class $name $delay $arguments]
+  if {$count == 0 && $::mode eq "func"} {
+    lappend ::errors "$name: no $delay path in the functional mode"
+  }
+}
+
+foreach {name cells} $group_flops {
+  if {[llength $cells] == 0} {
+    lappend errors "$name: no flop matches [dict get $register_groups $name]"
+    continue
+  }
+  foreach delay {max min} {
+    report_required $name $delay [list -from $cells -to $flop_data]
+  }
+}
+
+# Interval read data into the range bases of cycle 7, the start-plus-length
+# path of the bank select, and the paths that the range ends start
+set bases {}
+set base_ends {}
+foreach cell [dict get $group_flops "engine cycle 7"] {
+  if {[regexp {\.base_(start|end)_s7[^.]*$} [get_full_name $cell] match side]} {
+    lappend bases $cell
+    if {$side eq "end"} {
+      lappend base_ends $cell
+    }
+  }
+}
+if {[llength [dict get $macro_cells interval]] == 0 || [llength $base_ends] == 0 || [llength $base_ends] == [llength $bases]} {
+  lappend errors "cycle 7 bases: [llength [dict get $macro_cells interval]] interval macros, [llength $bases] base flops, [llength $base_ends] of them ends"
+} else {
+  set base_data [get_pins -of_objects $bases -filter "lib_pin_name == D"]
+  foreach delay {max min} {
+    report_required "interval to cycle 7 bases" $delay [list -from [dict get $macro_cells interval] -to $base_data]
+    report_required "from cycle 7 base ends" $delay [list -from $base_ends -to $flop_data]
+  }
+}
+
 # ECO 1 ENDPOINTS
 # The event stall flop and the stall counter's gate, with the layout's
 # copies of the gate, come with ECO 1. Where the layout has neither, both
@@ -217,9 +376,8 @@ proc eco_cells {pattern expression} {
 set stall_flop [eco_cells *u_event_queue.stall* {(^|\.)u_event_queue\.stall(\$[^.]*)?$}]
 set stall_gate [eco_cells *u_registers.u_stall_gate.u_cell* {(^|\.)u_registers\.u_stall_gate\.u_cell(_copy_\d+)?$}]
 set eco_level [expr {[info exists ::env(CHECK_ECO)] && $::env(CHECK_ECO) eq "1"}]
-set eco_errors {}
 if {[llength $stall_flop] > 1 || ([llength $stall_flop] == 0) != ([llength $stall_gate] == 0)} {
-  lappend eco_errors "found [llength $stall_flop] stall flops and [llength $stall_gate] stall gates"
+  lappend errors "found [llength $stall_flop] stall flops and [llength $stall_gate] stall gates"
 }
 set eco_classes [list \
   "evt_tready to stall flop" $stall_flop D [list -from [get_ports evt_tready]] \
@@ -230,23 +388,23 @@ foreach {name cells pin_name arguments} $eco_classes {
       puts [format "path_classes: %-6s %-26s absent, no such endpoint at this level" $delay $name]
     }
     if {$eco_level} {
-      lappend eco_errors "$name: no endpoint at an ECO level"
+      lappend errors "$name: no endpoint at an ECO level"
     }
     continue
   }
   set endpoint [get_pins -quiet -of_objects $cells -filter "lib_pin_name == $pin_name"]
   if {[llength $endpoint] != [llength $cells]} {
-    lappend eco_errors "$name: [llength $endpoint] pins $pin_name on [lmap cell $cells {get_full_name $cell}]"
+    lappend errors "$name: [llength $endpoint] pins $pin_name on [lmap cell $cells {get_full_name $cell}]"
     continue
   }
   foreach delay {max min} {
     set count [report_class $name $delay [concat $arguments [list -to $endpoint]]]
     if {$count < [llength $endpoint] && $mode eq "func"} {
-      lappend eco_errors "$name: $delay paths to $count of [llength $endpoint] endpoints in the functional mode"
+      lappend errors "$name: $delay paths to $count of [llength $endpoint] endpoints in the functional mode"
     }
   }
 }
-foreach message $eco_errors {
+foreach message $errors {
   puts "path_classes: ERROR $message"
 }
-exit [expr {[llength $eco_errors] > 0 ? 2 : 0}]
+exit [expr {[llength $errors] > 0 ? 2 : 0}]
