@@ -163,7 +163,7 @@ test-level:
 # SIGN-OFF
 # Every level in turn, each with the whole command and then the targets that
 # it does not measure.
-own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-window-next check-reset-delay check-macro-clock $(if $(LEVEL_STALL_COUNTER),check-stall-trail) $(if $(ECO_BASE_LEVEL),$(OWN_CHECKS_ECO)) $(if $(LEVEL_OUTLINE),check-outline)
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-window-next check-reset-delay check-macro-clock $(if $(LEVEL_STALL_COUNTER),check-stall-trail) $(if $(ECO_BASE_LEVEL),$(OWN_CHECKS_ECO)) $(if $(LEVEL_OUTLINE),check-outline) $(if $(LEVEL_SYNC_SPAN_UM),sync-report)
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.

@@ -75,7 +75,7 @@ check-clock:
 	@status=0; rm -f $(CHECK_DIR)/clock_tree.txt; $(check_clock_eco) \
 	for corner in $(CHECK_CORNERS); do \
 	  $(check_spef); log=$(CHECK_DIR)/clock_tree_$$corner.log; \
-	  CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef \
+	  CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef CHECK_CLOCK_GATES_ONE_LEVEL=$(LEVEL_CLOCK_GATES_ONE_LEVEL) \
 	    $(CHECK_TCL_SHELL) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^clock_tree:|^CLOCK TREE' $$log >> $(CHECK_DIR)/clock_tree.txt || status=1; \
 	  grep -q '^CLOCK TREE PASS' $$log || status=1; \

@@ -320,6 +320,237 @@ foreach clock $reported {
   }
 }
 
+# TREE LEVELS
+# Each clock is traced from its port down the nets of its tree. A cell's
+# level is the number of tree cells between the port and the cell, so the
+# port's buffer stands at level 0. Buffers ahead of the clock mux belong to
+# the port, and a buffer behind a clock gate is below that gate. Arrivals
+# are taken at each cell's output and at each sink's clock pin.
+set one_level [expr {[info exists ::env(CHECK_CLOCK_GATES_ONE_LEVEL)] && $::env(CHECK_CLOCK_GATES_ONE_LEVEL) eq "1"}]
+set roles {{port buffers} {root mux} {tree buffers} {clock gates} {buffers below gates} sinks {other loads}}
+
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
+
+proc statistics {values} {
+  if {[llength $values] == 0} {
+    return "no arrival"
+  }
+  format "mean %6.1f, max %6.1f ps" [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]
+}
+
+proc levels_text {counts} {
+  join [lmap level [lsort -integer [dict keys $counts]] {format "%d: %d" $level [dict get $counts $level]}] ", "
+}
+
+set gate_level [dict create]
+foreach clock $reported {
+  set sources [get_property [get_clocks $clock] sources]
+  set bterm [expr {[llength $sources] == 1 ? [$block findBTerm [get_full_name $sources]] : "NULL"}]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    miss "$clock has no port on a net of the layout to trace its tree from"
+    continue
+  }
+
+  # Each net of the tree with its level, the kind of cells above it, the
+  # clock gate that drives it, where one does, and the nearest gate above.
+  set arrivals [dict create]
+  set counts [dict create]
+  set gates_by_level [dict create]
+  set gate_names [dict create]
+  set gate_loads [dict create]
+  set below_delays {}
+  set below_levels [dict create]
+  set traced_sinks 0
+  set visited [dict create]
+  set gate_buffers [dict create]
+  set series [dict create]
+  set frontier [list [list [$bterm getNet] 0 port "" ""]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net level above driving_gate gate_above
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        set pin [sta::db_to_sta_pin $term]
+        set outputs {}
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend outputs $output
+          }
+        }
+        if {[$master isBlock]} {
+          set role sinks
+        } elseif {[dict exists $visited $inst]} {
+          continue
+        } elseif {[string match ICG* [$master getName]] && [[$term getMTerm] getName] eq "CLK" && [llength $outputs] == 1} {
+          set role {clock gates}
+        } elseif {[dict exists $register_clock_pins [get_full_name $pin]]} {
+          set role sinks
+        } elseif {[llength $outputs] == 1 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set role [dict get {port {port buffers} tree {tree buffers} gated {buffers below gates}} $above]
+        } elseif {[llength $outputs] == 1} {
+          set role {root mux}
+        } else {
+          set role {other loads}
+        }
+        dict incr counts "$level,$role"
+        if {$role eq "sinks"} {
+          incr traced_sinks
+          if {$gate_above ne ""} {
+            dict incr series [expr {$level - [dict get $gate_level $gate_above] - 1}]
+          }
+        }
+        if {$driving_gate ne ""} {
+          dict set gate_loads $driving_gate [expr {$role eq "sinks" ? "sinks" : $role eq "buffers below gates" ? "buffers" : "other"}] 1
+        }
+        if {$role in {sinks {other loads}}} {
+          set value [expr {$role eq "sinks" ? [latency $pin] : ""}]
+          if {$value ne ""} {
+            dict lappend arrivals "$level,$role" $value
+          }
+          continue
+        }
+
+        dict set visited $inst 1
+        set output [lindex $outputs 0]
+        set value [latency [sta::db_to_sta_pin $output]]
+        if {$value ne ""} {
+          dict lappend arrivals "$level,$role" $value
+        }
+        set next_above $above
+        set next_gate ""
+        set next_gate_above $gate_above
+        switch -- $role {
+          {root mux} {
+            if {$above eq "port"} {
+              set next_above tree
+            }
+          }
+          {clock gates} {
+            set name [string map {\\ ""} [$inst getName]]
+            dict set gate_level $name $level
+            dict incr gates_by_level $level
+            dict set gate_loads $name {}
+            dict lappend gate_names $level $name
+            set next_above gated
+            set next_gate $name
+            set next_gate_above $name
+          }
+          {buffers below gates} {
+            set input [latency $pin]
+            if {$value ne "" && $input ne ""} {
+              lappend below_delays [expr {$value - $input}]
+            }
+            dict incr below_levels $level
+            dict incr gate_buffers $gate_above
+          }
+        }
+        lappend next [list [$output getNet] [expr {$level + 1}] $next_above $next_gate $next_gate_above]
+      }
+    }
+    set frontier $next
+  }
+
+  # One line for each role at each level, from the port down
+  set keys [lsort -command {apply {{a b} {
+    lassign [split $a ,] level_a role_a
+    lassign [split $b ,] level_b role_b
+    if {$level_a != $level_b} {
+      return [expr {$level_a - $level_b}]
+    }
+    expr {[lsearch -exact $::roles $role_a] - [lsearch -exact $::roles $role_b]}
+  }}} [dict keys $counts]]
+  foreach key $keys {
+    lassign [split $key ,] level role
+    set values [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : {}}]
+    puts [format "clock_tree: %-8s level %2d %-19s %5d %s, %s at %s" $clock $level $role [dict get $counts $key] \
+      [expr {$role eq "sinks" ? "pins" : "cells"}] [expr {$role eq "sinks" ? "clock pin" : "output"}] [statistics $values]]
+  }
+
+  set expected [expr {([info exists register_arrivals($clock)] ? [llength $register_arrivals($clock)] : 0)
+    + ([info exists macro_arrivals($clock)] ? [llength $macro_arrivals($clock)] : 0)}]
+  if {$traced_sinks != $expected} {
+    miss "$clock: the trace from its port reaches $traced_sinks sinks, the timer clocks $expected"
+  }
+
+  # Clock gates by level and by what their outputs drive
+  if {[dict size $gates_by_level] == 0} {
+    puts [format "clock_tree: %-8s no clock gate in the tree" $clock]
+    continue
+  }
+  set gate_count [tcl::mathop::+ {*}[dict values $gates_by_level]]
+  puts [format "clock_tree: %-8s %d clock gates at %d level%s (%s)" $clock $gate_count [dict size $gates_by_level] \
+    [expr {[dict size $gates_by_level] == 1 ? "" : "s"}] [levels_text $gates_by_level]]
+
+  # A unit is the first part of a gate's name below the part that all the
+  # clock's gates share.
+  set names [concat {*}[dict values $gate_names]]
+  set shared [lrange [split [lindex $names 0] .] 0 end-1]
+  foreach name $names {
+    set parts [split $name .]
+    set index 0
+    while {$index < [llength $shared] && $index < [llength $parts] - 1 && [lindex $shared $index] eq [lindex $parts $index]} {
+      incr index
+    }
+    set shared [lrange $shared 0 [expr {$index - 1}]]
+  }
+  set within [expr {[llength $shared] ? " in [join $shared .]" : ""}]
+  foreach level [lsort -integer [dict keys $gate_names]] {
+    set units [dict create]
+    foreach name [dict get $gate_names $level] {
+      dict incr units [lindex [split $name .] [llength $shared]]
+    }
+    puts [format "clock_tree: %-8s clock gates at level %d by unit%s: %s" $clock $level $within \
+      [join [lmap unit [lsort [dict keys $units]] {format "%s %d" $unit [dict get $units $unit]}] ", "]]
+  }
+
+  # The sinks behind each gate, as found from the sinks up
+  set fanouts [dict create sinks {} buffers {} both {}]
+  dict for {gate loads} $gate_loads {
+    set drives [expr {[dict exists $loads sinks] ? ([dict exists $loads buffers] ? "both" : "sinks") \
+      : ([dict exists $loads buffers] ? "buffers" : "")}]
+    if {$drives ne ""} {
+      dict lappend fanouts $drives [expr {[dict exists $gate_sinks $gate] ? [llength [dict get $gate_sinks $gate]] : 0}]
+    }
+  }
+  set parts {}
+  foreach {drives label} {sinks "sinks directly" buffers "buffers alone" both "sinks and buffers"} {
+    set values [dict get $fanouts $drives]
+    if {[llength $values] == 0} {
+      lappend parts "0 drive $label"
+      continue
+    }
+    lappend parts [format "%d drive %s (%d .. %.1f .. %d sinks behind each)" [llength $values] $label \
+      [tcl::mathfunc::min {*}$values] [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+  puts [format "clock_tree: %-8s clock gates: %s" $clock [join $parts ", "]]
+  if {[dict size $gate_buffers] > 0} {
+    set per_gate [dict values $gate_buffers]
+    set buffer_count [tcl::mathop::+ {*}$per_gate]
+    puts [format "clock_tree: %-8s %d buffers below %d clock gates (%d .. %.1f .. %d each) at levels %s, delay %s (min, mean, max)" \
+      $clock $buffer_count [llength $per_gate] [tcl::mathfunc::min {*}$per_gate] \
+      [expr {double($buffer_count) / [llength $per_gate]}] [tcl::mathfunc::max {*}$per_gate] \
+      [join [lsort -integer [dict keys $below_levels]] ", "] [expr {[llength $below_delays] == 0 ? "not timed" \
+      : [format "%.1f .. %.1f .. %.1f ps" [tcl::mathfunc::min {*}$below_delays] \
+      [expr {[tcl::mathop::+ {*}$below_delays] / [llength $below_delays]}] [tcl::mathfunc::max {*}$below_delays]]}]]
+  } else {
+    puts [format "clock_tree: %-8s no buffer below a gate" $clock]
+  }
+  puts [format "clock_tree: %-8s sinks behind gates by buffers between: %s" $clock [levels_text $series]]
+  if {$one_level && $clock in $judged && [dict size $gates_by_level] > 1} {
+    miss "$clock clock gates hang at [dict size $gates_by_level] levels ([levels_text $gates_by_level]), not one"
+  }
+}
+
 # Each new cell with its arrival, and the registers with their offset from
 # the register mean of their clock, the mean that the new gate was placed to
 # meet. The limits above judge them with the rest of their domain.
@@ -334,6 +565,7 @@ foreach {pattern expression} $new_expressions {
   set clocks {}
   set kind ""
   set sinks 0
+  set levels [dict create]
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     if {![regexp $expression $name]} {
@@ -346,6 +578,9 @@ foreach {pattern expression} $new_expressions {
     }
     if {[dict exists $gate_cells $name]} {
       set kind "clock gates"
+      if {[dict exists $gate_level $name]} {
+        dict incr levels [dict get $gate_level $name]
+      }
       set pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock"]
       incr sinks [expr {[dict exists $gate_sinks $name] ? [llength [dict get $gate_sinks $name]] : 0}]
       set value [expr {[llength $pin] == 1 ? [latency $pin] : ""}]
@@ -397,8 +632,8 @@ foreach {pattern expression} $new_expressions {
     }
     set others_text [expr {[llength $others] == 0 ? "no other gate of $clocks" : [format "the other %d gates of %s %s, mean %.1f ps" \
       [llength $others] $clocks [spread $others] [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]]}]
-    puts [format "clock_tree: new %s: %d clock gates with the copies, clock pins at %s, %d sinks; %s" $pattern \
-      [llength $arrivals] [spread $arrivals] $sinks $others_text]
+    puts [format "clock_tree: new %s: %d clock gates with the copies, clock pins at %s, at tree levels (%s), %d sinks; %s" \
+      $pattern [llength $arrivals] [spread $arrivals] [levels_text $levels] $sinks $others_text]
   } else {
     puts [format "clock_tree: new %s: %d registers on %s, insertion %s, %+.1f .. %+.1f ps from the register mean, %s" \
       $pattern [llength $arrivals] [join $clocks {, }] [spread $arrivals] [tcl::mathfunc::min {*}$offsets] \

@@ -278,10 +278,53 @@ def damage_clock(def_text):
     return replace_section(def_text, "NETS", nets), expected
 
 
+# CLOCK LEVEL DAMAGE
+# The clock pin of an engine A clock gate moves from its net onto the net
+# just below the core clock mux, so that gate hangs at the level right after
+# the port's buffers and the mux, above every other gate of the tree.
+def damage_clock_levels(def_text):
+    components = section(def_text, "COMPONENTS").group(1)
+    masters = dict(re.findall(r"^ *- (\S+) (\S+) ", components, re.M))
+    nets = section(def_text, "NETS").group(1)
+    entries = {match.group(1): match for match in re.finditer(r"^ *- (\S+)((?:\s+\( \S+ \S+ \))*)", nets, re.M)}
+    pins = {name: re.findall(r"\( (\S+) (\S+) \)", match.group(2)) for name, match in entries.items()}
+    net_of = {pin: name for name, connections in pins.items() for pin in connections}
+
+    net = next((name for name, connections in pins.items() if ("PIN", "core_clk") in connections), None)
+    level = 0
+    driver = "PIN"
+    while net is not None:
+        cells = sorted({instance for instance, pin in pins[net] if instance != driver})
+        if len(cells) != 1 or (cells[0], "Y") not in net_of:
+            raise SelftestError(f"net {net} of the core clock ahead of its mux has loads {cells}, not one cell with Y")
+        driver = cells[0]
+        net = net_of[(driver, "Y")]
+        level += 1
+        if not re.match(r"(BUF|INV|HB)", masters.get(driver, "")):
+            break
+    if net is None:
+        raise SelftestError("no net with PIN core_clk")
+
+    gate = re.search(r"^ *- (\S*u_engine_a\S*) ICG\w+ ", components, re.M)
+    if not gate or (gate.group(1), "CLK") not in net_of:
+        raise SelftestError("no engine A clock gate with its CLK on a net")
+    name = gate.group(1)
+    old_net = entries[net_of[(name, "CLK")]]
+    root_net = entries[net]
+    cut = old_net.group(0).replace(f" ( {name} CLK )", "", 1)
+    added = root_net.group(0) + f" ( {name} CLK )"
+    spans = sorted([(old_net.start(), old_net.end(), cut), (root_net.start(), root_net.end(), added)])
+    for start, end, text in reversed(spans):
+        nets = nets[:start] + text + nets[end:]
+    expected = [rf"MISS core_clk clock gates hang at \d+ levels \((?:\d+: \d+, )*{level}: 1[,)]"]
+    return replace_section(def_text, "NETS", nets), expected
+
+
 # SPARE DAMAGE
 # The clock pin of the first spare flop leaves its tie net for the clock net
-# of the first other flop, so the spare is clocked. None where the layout
-# has no spare flop.
+# of the first other flop, so the spare is clocked, and the clock check's
+# trace counts a sink that the timer leaves out. None where the layout has
+# no spare flop.
 def damage_spare(def_text, check):
     nets = section(def_text, "NETS").group(1)
     spare = re.search(r"\( (spare_\S+) CLK \)", nets)
@@ -294,6 +337,9 @@ def damage_spare(def_text, check):
     name = escape(spare.group(1))
     if check == "floorplan":
         expected = [rf"MISS spare {name} \(\S+\) is clocked: CLK is on net "]
+    elif check == "clock":
+        expected = [rf"MISS spare {name}/CLK is clocked by \w+",
+                    r"MISS \w+: the trace from its port reaches \d+ sinks, the timer clocks \d+"]
     else:
         expected = [rf"MISS spare {name} input CLK is not on a tie cell", rf"MISS spare {name} {name}/CLK is clocked",
                     r"HOLD BUFFERS FAIL: \d+ faults of spare cells"]
@@ -326,20 +372,25 @@ def main():
     environment = dict(os.environ)
     row_case = None
     spare_case = None
+    levels_case = None
     try:
         def_text = read(arguments.def_file)
         if os.path.isdir(arguments.work):
             shutil.rmtree(arguments.work)
         os.makedirs(arguments.work)
         damaged_def = os.path.join(arguments.work, "damaged.def")
-        if arguments.check in ("floorplan", "hold"):
-            spare_damage = damage_spare(def_text, arguments.check)
-            if spare_damage:
-                spare_def = os.path.join(arguments.work, "damaged_spare.def")
-                write(spare_def, spare_damage[0])
-                spare_case = (dict(os.environ, CHECK_DEF=spare_def), spare_damage[1])
-            else:
-                print(f"layout_selftest: {arguments.check} spare: the layout has no spare flop, no spare damage")
+        if arguments.check == "clock":
+            levels_def = os.path.join(arguments.work, "damaged_levels.def")
+            levels_text, levels_expected = damage_clock_levels(def_text)
+            write(levels_def, levels_text)
+            levels_case = (dict(os.environ, CHECK_DEF=levels_def, CHECK_CLOCK_GATES_ONE_LEVEL="1"), levels_expected)
+        spare_damage = damage_spare(def_text, arguments.check)
+        if spare_damage:
+            spare_def = os.path.join(arguments.work, "damaged_spare.def")
+            write(spare_def, spare_damage[0])
+            spare_case = (dict(os.environ, CHECK_DEF=spare_def), spare_damage[1])
+        else:
+            print(f"layout_selftest: {arguments.check} spare: the layout has no spare flop, no spare damage")
         if arguments.check == "floorplan":
             if not arguments.floorplan_log:
                 raise SelftestError("--floorplan-log is needed")
@@ -367,8 +418,9 @@ def main():
             damaged_spef = os.path.join(arguments.work, "damaged.spef")
             shutil.copyfile(arguments.spef, damaged_spef)
             environment["CHECK_SPEF"] = damaged_spef
-            if spare_case:
-                spare_case[0]["CHECK_SPEF"] = damaged_spef
+            for case in (spare_case, levels_case):
+                if case:
+                    case[0]["CHECK_SPEF"] = damaged_spef
         elif spare_case:
             spare_case[0]["CHECK_FLOORPLAN_LOG"] = arguments.floorplan_log
     except (SelftestError, OSError, KeyError) as error:
@@ -378,6 +430,8 @@ def main():
     passed = run(shlex.split(arguments.run), environment, expected, arguments.check)
     if row_case:
         passed = run(shlex.split(arguments.run), row_case[0], row_case[1], "floorplan row") and passed
+    if levels_case:
+        passed = run(shlex.split(arguments.run), levels_case[0], levels_case[1], "clock levels") and passed
     if spare_case:
         passed = run(shlex.split(arguments.run), spare_case[0], spare_case[1], f"{arguments.check} spare") and passed
     if passed:

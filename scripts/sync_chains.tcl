@@ -1,14 +1,25 @@
 source [file join [file dirname [info script]] check_load.tcl]
 
-# Stages further apart than this are listed as a weakness, not a miss,
-# because placement is frozen from release 1.2 on.
+# Consecutive stages further apart than this are listed as a weakness, not
+# a miss, because placement is frozen from release 1.2 on. A level with a
+# layout of its own may bound the span of every chain, the largest distance
+# between any two of its stages, and a chain that spans more is a miss.
 set distance_limit 50.0
+set span_limit ""
+if {[info exists ::env(CHECK_SYNC_SPAN_UM)] && $::env(CHECK_SYNC_SPAN_UM) ne ""} {
+  set span_limit $::env(CHECK_SYNC_SPAN_UM)
+  if {![string is double -strict $span_limit] || $span_limit <= 0} {
+    check_error sync_chains "CHECK_SYNC_SPAN_UM is $span_limit, not a distance in um"
+  }
+}
 
 set corner [check_corner sync_chains]
 set def_file [check_env sync_chains CHECK_DEF]
 set spef_file [check_env sync_chains CHECK_SPEF]
 set config_file [check_file sync_chains [check_env sync_chains CHECK_CONFIG]]
 puts "sync_chains: $corner corner, func mode, $def_file, $spef_file"
+puts [expr {$span_limit eq "" ? "sync_chains: no bound on a chain's span at this level" \
+  : [format "sync_chains: a chain's span is bounded to %.1f um at this level" $span_limit]}]
 
 check_read_liberty sync_chains $corner
 set block [check_read_layout sync_chains $def_file]
@@ -29,17 +40,17 @@ proc read_text {path} {
 
 # SYNCHRONIZERS IN THE RTL
 # Instance names and stage counts of tlc_sync and tlc_reset_sync. An
-# instance that sets no STAGES takes its module's default. The checkout's
-# RTL serves the ECO levels too, because ECO 1 leaves the synchronizers as
-# they are.
+# instance that sets no STAGES takes its module's default. A level built
+# from a patched copy names that copy's RTL.
+set rtl_dir [expr {[info exists ::env(CHECK_RTL)] && $::env(CHECK_RTL) ne "" ? $::env(CHECK_RTL) : [file join $::check_root rtl]}]
 set modules {tlc_sync tlc_reset_sync}
 foreach module $modules {
-  set text [read_text [file join $::check_root rtl $module.sv]]
+  set text [read_text [file join $rtl_dir $module.sv]]
   if {![regexp {parameter\s+int\s+STAGES\s*=\s*(\d+)} $text -> default_stages($module)]} {
-    check_error sync_chains "no STAGES default in rtl/$module.sv"
+    check_error sync_chains "no STAGES default in $rtl_dir/$module.sv"
   }
 }
-set rtl_files [lsort [glob -nocomplain [file join $::check_root rtl *.sv] [file join $::check_root rtl levels *.sv]]]
+set rtl_files [lsort [glob -nocomplain [file join $rtl_dir *.sv] [file join $rtl_dir levels *.sv]]]
 set instance_pattern {\m(tlc_sync|tlc_reset_sync)\s*(?:#\s*\(((?:[^()]|\([^()]*\))*)\))?\s*(\w+)\s*\(}
 set rtl_stages [dict create]
 foreach file $rtl_files {
@@ -50,9 +61,9 @@ foreach file $rtl_files {
   }
 }
 if {[dict size $rtl_stages] == 0} {
-  check_error sync_chains "no instance of [join $modules { or }] in rtl/"
+  check_error sync_chains "no instance of [join $modules { or }] in $rtl_dir"
 }
-puts "sync_chains: [dict size $rtl_stages] synchronizer instance names in rtl/: [lsort [dict keys $rtl_stages]]"
+puts "sync_chains: [dict size $rtl_stages] synchronizer instance names in $rtl_dir: [lsort [dict keys $rtl_stages]]"
 
 # STAGE REGISTERS
 # Synthesis keeps the RTL's path in each flop's name, as stage[k] in a reset
@@ -153,8 +164,9 @@ dict for {target stages} $crossing_stages {
 }
 
 # DISTANCES AND SETTLING
-# The first stage settles in the setup slack of the path from its output to
-# the second stage's D pin at this corner.
+# Distances are Manhattan distances between the stage flops' centres. The
+# first stage settles in the setup slack of the path from its output to the
+# second stage's D pin at this corner.
 proc centre {cell} {
   set box [[sta::sta_to_db_inst $cell] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -163,6 +175,7 @@ proc centre {cell} {
 
 set rows {}
 set weak {}
+set wide {}
 foreach chain [lsort -dictionary [dict keys $chains]] {
   set stage_cells [dict get $chains $chain stages]
   set count [dict size $stage_cells]
@@ -181,15 +194,31 @@ foreach chain [lsort -dictionary [dict keys $chains]] {
     miss "$chain has $count stages, its RTL $expected"
   }
 
+  set centres [lmap index $indices {centre [dict get $stage_cells $index]}]
   set distances {}
+  set span 0.0
+  set span_pair {0 1}
   for {set stage 1} {$stage < $count} {incr stage} {
-    lassign [centre [dict get $stage_cells [expr {$stage - 1}]]] x0 y0
-    lassign [centre [dict get $stage_cells $stage]] x1 y1
-    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    lappend distances [format %.1f $distance]
-    if {$distance > $distance_limit} {
-      lappend weak [list $chain [expr {$stage - 1}] $stage $distance]
+    for {set other 0} {$other < $stage} {incr other} {
+      lassign [lindex $centres $other] x0 y0
+      lassign [lindex $centres $stage] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance > $span} {
+        set span $distance
+        set span_pair [list $other $stage]
+      }
+      if {$other != $stage - 1} {
+        continue
+      }
+      lappend distances [format %.1f $distance]
+      if {$distance > $distance_limit} {
+        lappend weak [list $chain $other $stage $distance]
+      }
     }
+  }
+  if {$span_limit ne "" && $span > $span_limit} {
+    lappend wide [list $chain $span]
+    miss [format "%s spans %.1f um between stages %d and %d, over the bound of %.1f um" $chain $span {*}$span_pair $span_limit]
   }
 
   set first [dict get $stage_cells 0]
@@ -209,9 +238,9 @@ foreach chain [lsort -dictionary [dict keys $chains]] {
     miss "$chain: no timed path from its first stage to [get_full_name $second_d]"
     continue
   }
-  puts [format "sync_chain: %s clock %s stages %d distances %s um first_stage_slack_ps %.1f" \
-    $chain [lindex $clocks 0] $count [join $distances ,] $slack]
-  lappend rows [list $chain [lindex $clocks 0] $count $distances $slack]
+  puts [format "sync_chain: %s clock %s stages %d distances %s um span %.1f um first_stage_slack_ps %.1f" \
+    $chain [lindex $clocks 0] $count [join $distances ,] $span $slack]
+  lappend rows [list $chain [lindex $clocks 0] $count $distances $span $slack]
 }
 
 # WEAKNESSES
@@ -221,10 +250,12 @@ foreach entry $weak {
     $chain $from $to $distance $distance_limit]
 }
 set synchronizers [llength $found_instances]
-puts [format "sync_chains: %d chains in %d synchronizers, %d timed, %d stage pairs over %.0f um" \
-  [dict size $chains] $synchronizers [llength $rows] [llength $weak] $distance_limit]
+puts [format "sync_chains: %d chains in %d synchronizers, %d timed, %d stage pairs over %.0f um%s" \
+  [dict size $chains] $synchronizers [llength $rows] [llength $weak] $distance_limit \
+  [expr {$span_limit eq "" ? "" : [format ", %d chains span over %.1f um" [llength $wide] $span_limit]}]]
 if {[llength $failures] > 0} {
-  puts "SYNC CHAINS FAIL: $corner, [llength $failures] misses"
+  set wide_text [join [lmap entry $wide {format "%s %.1f um" {*}$entry}] ", "]
+  puts "SYNC CHAINS FAIL: $corner, [llength $failures] misses[expr {[llength $wide] ? ", over the span bound: $wide_text" : ""}]"
   exit 1
 }
 
@@ -297,9 +328,17 @@ if {[info exists ::env(CHECK_DOC)] && $::env(CHECK_DOC) ne ""} {
   }
   set table_rows {}
   foreach row $rows {
-    lassign $row chain clock count distances slack
-    lappend table_rows [list "``$chain``" $clock $count [join $distances ", "] [format %.1f $slack]]
+    lassign $row chain clock count distances span slack
+    lappend table_rows [list "``$chain``" $clock $count [join $distances ", "] [format %.1f $span] [format %.1f $slack]]
   }
+  if {$span_limit eq ""} {
+    set judgement "We list every chain with two consecutive stages more than [format %.0f $distance_limit] um apart\
+      as a weakness. Placement is frozen from release 1.2 on, so such a chain is not a failure."
+  } else {
+    set judgement "At this level the span of every chain, the largest distance between any two of its stages,\
+      must be at most [format %.1f $span_limit] um, and this report is written only when it is."
+  }
+  set rtl_shown [expr {[file normalize $rtl_dir] eq [file join $::check_root rtl] ? "rtl/" : "$rtl_dir/"}]
 
   set doc {}
   lappend doc ".. Generated by scripts/sync_chains.tcl (make sync-report-doc) from a routed layout." \
@@ -308,18 +347,18 @@ if {[info exists ::env(CHECK_DOC)] && $::env(CHECK_DOC) ne ""} {
     $synchronizers synchronizers. A reset synchronizer is one chain, and a synchronizer of a word is one chain\
     for each bit. The first stage of a chain samples a signal of another clock or an asynchronous reset, and it\
     settles in the time left before the second stage samples it. That time is the setup slack at $tag of the\
-    path between the two stages, and it shrinks as the stages stand further apart. We list every chain whose\
-    stages stand more than [format %.0f $distance_limit] um apart as a weakness. Placement is frozen from\
-    release 1.2 on, so such a chain is not a failure."] ""
+    path between the two stages, and it shrinks as the stages stand further apart. $judgement"] ""
   lappend doc [wrap "This report was generated $origin from $layout_name. The files read were:"] ""
   lappend doc [wrap "- layout [file_record $def_file $build]" "  "]
   lappend doc [wrap "- extraction [file_record $spef_file $build]" "  "]
-  lappend doc "- crossings of ``$config_file`` and the synchronizer instances in ``rtl/``" ""
+  lappend doc [wrap "- crossings of ``$config_file`` and the synchronizer instances in ``$rtl_shown``" "  "] ""
   lappend doc [wrap "The timing was run in one session, with the $tag cell views, the functional constraints\
     as after the clock tree, propagated clocks and the derates of the constraints. A distance is the Manhattan\
-    distance between the centres of two consecutive stage flops."] ""
+    distance between the centres of two consecutive stage flops, and a chain's span is the largest such distance\
+    between any two of its stage flops."] ""
   lappend doc "Chains" "------" ""
-  lappend doc [table [list chain clock stages "distances (um)" "first stage slack at $tag (ps)"] $table_rows] ""
+  lappend doc [table [list chain clock stages "distances (um)" "span (um)" "first stage slack at $tag (ps)"] \
+    $table_rows] ""
   lappend doc "Weaknesses" "----------" ""
   if {[llength $weak] == 0} {
     lappend doc [wrap "No two consecutive stages stand more than [format %.0f $distance_limit] um apart."]
@@ -328,7 +367,7 @@ if {[info exists ::env(CHECK_DOC)] && $::env(CHECK_DOC) ne ""} {
       lassign $entry chain from to distance
       set row [lsearch -index 0 -inline $rows $chain]
       lappend doc [wrap [format "- Stages %d and %d of ``%s`` stand %.1f um apart, and the first stage has\
-        %.1f ps to settle at %s." $from $to $chain $distance [lindex $row 4] $tag] "  "]
+        %.1f ps to settle at %s." $from $to $chain $distance [lindex $row 5] $tag] "  "]
     }
   }
   set channel [open $::env(CHECK_DOC) w]
@@ -337,6 +376,7 @@ if {[info exists ::env(CHECK_DOC)] && $::env(CHECK_DOC) ne ""} {
   puts "sync_chains: report written to $::env(CHECK_DOC)"
 }
 
-puts [format "SYNC CHAINS PASS: %s, %d chains found and timed, %d over %.0f um listed as weaknesses" \
-  $corner [llength $rows] [llength [lsort -unique [lmap entry $weak {lindex $entry 0}]]] $distance_limit]
+puts [format "SYNC CHAINS PASS: %s, %d chains found and timed, %d over %.0f um listed as weaknesses%s" \
+  $corner [llength $rows] [llength [lsort -unique [lmap entry $weak {lindex $entry 0}]]] $distance_limit \
+  [expr {$span_limit eq "" ? "" : [format ", every span within %.1f um" $span_limit]}]]
 exit 0
