@@ -163,7 +163,7 @@ test-level:
 # SIGN-OFF
 # Every level in turn, each with the whole command and then the targets that
 # it does not measure.
-own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-window-next check-reset-delay check-macro-clock $(if $(LEVEL_STALL_COUNTER),check-stall-trail) $(if $(ECO_BASE_LEVEL),$(OWN_CHECKS_ECO)) $(if $(LEVEL_OUTLINE),check-outline) $(if $(LEVEL_SYNC_SPAN_UM),sync-report)
+own-checks: check-hold check-vt check-clock check-reset-x check-floorplan check-scan check-saturation check-ring-hold check-compare check-window-next check-reset-delay check-macro-clock $(if $(LEVEL_STALL_COUNTER),check-stall-trail) $(if $(ECO_BASE_LEVEL),$(OWN_CHECKS_ECO)) $(if $(LEVEL_OUTLINE),check-outline) $(if $(LEVEL_SYNC_SPAN_UM),sync-report) $(if $(filter $(LEVEL),$(SPEED_LEVELS)),check-interval-word)
 
 # The hold-buffer report in doc/ is written again from the sign-off
 # command's own extraction of the routed layout.
@@ -190,7 +190,7 @@ signoff-level: final
 # released levels, where each holds its own and the ECO bench. Some need a
 # run of their check first (make equiv, make views, make bench-compare) and
 # stop with an error where it is missing.
-selftest: check-selftest $(if $(filter $(LEVEL),$(LEVELS)),bench-compare-selftest bench-compare-eco-selftest) sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-window-next-selftest check-reset-delay-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest route-congestion-selftest $(if $(LEVEL_STALL_COUNTER),check-stall-trail-selftest) $(if $(ECO_BASE_LEVEL),flow-gate-spare-selftest) $(if $(LEVEL_OUTLINE),check-outline-selftest)
+selftest: check-selftest $(if $(filter $(LEVEL),$(LEVELS)),bench-compare-selftest bench-compare-eco-selftest) sync-report-selftest flow-gate-selftest equiv-selftest hold-report-selftest views-selftest check-saturation-selftest check-ring-hold-selftest check-compare-selftest check-window-next-selftest check-reset-delay-selftest check-mutant-hidden-selftest check-macro-clock-selftest gate-copies-selftest views-compare-selftest route-congestion-selftest $(if $(LEVEL_STALL_COUNTER),check-stall-trail-selftest) $(if $(ECO_BASE_LEVEL),flow-gate-spare-selftest) $(if $(LEVEL_OUTLINE),check-outline-selftest) $(if $(filter $(LEVEL),$(SPEED_LEVELS)),check-interval-word-selftest)
 
 clean:
 	rm -rf $(BUILD)/*

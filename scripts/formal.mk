@@ -435,3 +435,43 @@ check-window-next-selftest:
 	else \
 	  echo "WINDOW NEXT SELFTEST FAIL: bit 30 of the next window flipped was not caught, see $$log"; exit 1; \
 	fi
+
+# INTERVAL WORD OF THE SPEED GRADE
+# The grade's interval macros hold a range's end in place of its length.
+# The write and read expressions of release 1.3's engine (rtl/) and of the
+# level's copy are taken from the sources into one proof, which must show
+# that every written word reads back the same start, end, flag and valid.
+INTERVAL_WORD_DIR = $(BUILD)/checks/interval_word
+INTERVAL_WORD_REFERENCE = rtl/tlc_tap_engine.sv
+
+# interval_word_prove(level's engine, work folder)
+interval_word_prove = mkdir -p $(2) && python3 scripts/interval_word.py $(INTERVAL_WORD_REFERENCE) $(1) $(2)/proof.sv > $(2)/expressions.txt \
+  && yosys -q -l $(2)/proof.log -p 'read_slang $(2)/proof.sv --top tlc_interval_word; prep -top tlc_interval_word; flatten; \
+  chformal -lower; select -assert-count 2 t:$$assert; sat -prove-asserts -verify -show-inputs' > /dev/null 2>&1
+
+.PHONY: check-interval-word check-interval-word-selftest
+
+check-interval-word: $(LEVEL_DESIGN)
+	rm -rf $(INTERVAL_WORD_DIR)/proof
+	@$(call interval_word_prove,$(CHECK_RTL)/tlc_tap_engine.sv,$(INTERVAL_WORD_DIR)/proof); status=$$?; \
+	cat $(INTERVAL_WORD_DIR)/proof/expressions.txt 2>/dev/null; \
+	if test $$status -eq 0 && grep -q 'SAT proof finished - no model found: SUCCESS' $(INTERVAL_WORD_DIR)/proof/proof.log; then \
+	  echo "INTERVAL WORD PASS: every written word reads back release 1.3's start, end, flag and valid, proved by SAT"; \
+	else \
+	  echo "INTERVAL WORD FAIL: the proof did not succeed (status $$status), see $(INTERVAL_WORD_DIR)/proof"; exit 1; \
+	fi
+
+# The end's top bit flips also where the low bits are equal.
+check-interval-word-selftest: $(LEVEL_DESIGN)
+	rm -rf $(INTERVAL_WORD_DIR)/selftest && mkdir -p $(INTERVAL_WORD_DIR)/selftest
+	sed 's/(range_word\[62:32\] < range_word\[30:0\])/(range_word[62:32] <= range_word[30:0])/' \
+	  $(CHECK_RTL)/tlc_tap_engine.sv > $(INTERVAL_WORD_DIR)/selftest/tlc_tap_engine.sv
+	@test "$$(diff $(CHECK_RTL)/tlc_tap_engine.sv $(INTERVAL_WORD_DIR)/selftest/tlc_tap_engine.sv | grep -c '^>')" -eq 1 \
+	  || { echo "INTERVAL WORD SELFTEST FAIL: no damaged copy of tlc_tap_engine.sv"; exit 1; }
+	@$(call interval_word_prove,$(INTERVAL_WORD_DIR)/selftest/tlc_tap_engine.sv,$(INTERVAL_WORD_DIR)/selftest/proof); status=$$?; \
+	log=$(INTERVAL_WORD_DIR)/selftest/proof/proof.log; \
+	if test $$status -ne 0 && grep -q 'SAT proof finished - model found: FAIL' $$log; then \
+	  echo "INTERVAL WORD SELFTEST PASS: an end whose top bit flips at equal low bits fails the proof"; \
+	else \
+	  echo "INTERVAL WORD SELFTEST FAIL: the damaged read was not caught (status $$status)"; exit 1; \
+	fi
