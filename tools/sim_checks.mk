@@ -51,15 +51,19 @@ check-macro-clock: $(LEVEL_DESIGN)
 	  exit 1; \
 	fi
 
-# Two damaged copies of the RTL: the clock into the 256 x 128 SRAM's gate is
-# inverted, and a FIFO register file's read gate takes the write enable.
+# Three damaged copies of the RTL: the clock into the 256 x 128 SRAM's gate
+# is inverted, the gated clock at the SRAM's pin is inverted (mutant 24 of
+# the speed grade, on one of those SRAMs), and a FIFO register file's read
+# gate takes the write enable.
 MACRO_CLOCK_SELFTEST = $(MACRO_CLOCK_DIR)/selftest
 MACRO_CLOCK_INVERT = 's/^\( *\.clk *\)(clk)/\1(~clk)/'
+MACRO_CLOCK_PIN_INVERT = 's/^\( *\.clk *\)(macro_clk)/\1(~macro_clk)/'
 MACRO_CLOCK_WRONG_ENABLE = '/u_read_gate/,/gated_clk/s/(read_enable)/(write_enable)/'
 
 check-macro-clock-selftest: $(LEVEL_DESIGN)
 	$(call check_need,$(SIM_CELL_MODELS),MACRO CLOCK,no model of the kit's clock gate in $(SIM_CELL_DIR))
 	$(call macro_clock_damage,$(MACRO_CLOCK_SELFTEST)/inverted,$(MACRO_CLOCK_INVERT),tlc_sram_256x128.sv)
+	$(call macro_clock_damage,$(MACRO_CLOCK_SELFTEST)/pin,$(MACRO_CLOCK_PIN_INVERT),tlc_sram_256x128.sv)
 	$(call macro_clock_damage,$(MACRO_CLOCK_SELFTEST)/enable,$(MACRO_CLOCK_WRONG_ENABLE),tlc_rf_64x64.sv)
 	@status=0; \
 	$(call macro_clock_sim,$(MACRO_CLOCK_SELFTEST)/inverted/files.f,$(MACRO_CLOCK_SELFTEST)/inverted/macro_clock.log); \
@@ -71,6 +75,15 @@ check-macro-clock-selftest: $(LEVEL_DESIGN)
 	else \
 	  echo "MACRO CLOCK SELFTEST: the inverted SRAM clock was not caught (status $$code)"; status=1; \
 	fi; \
+	$(call macro_clock_sim,$(MACRO_CLOCK_SELFTEST)/pin/files.f,$(MACRO_CLOCK_SELFTEST)/pin/macro_clock.log); \
+	code=$$?; log=$(MACRO_CLOCK_SELFTEST)/pin/macro_clock.log; \
+	bench=$$(grep -q '^BENCH PASS' $$log && echo passed || echo failed); \
+	grep -m 2 'u_sram.u_clock_check: ' $$log; \
+	if test $$code -ne 0 && grep -q 'u_sram.u_clock_check: the gated clk rose away from a rising edge of clk' $$log; then \
+	  echo "MACRO CLOCK SELFTEST: the SRAM clock inverted at its pin was caught, the bench alone $$bench"; \
+	else \
+	  echo "MACRO CLOCK SELFTEST: the SRAM clock inverted at its pin was not caught (status $$code)"; status=1; \
+	fi; \
 	$(call macro_clock_sim,$(MACRO_CLOCK_SELFTEST)/enable/files.f,$(MACRO_CLOCK_SELFTEST)/enable/macro_clock.log); \
 	code=$$?; log=$(MACRO_CLOCK_SELFTEST)/enable/macro_clock.log; \
 	bench=$$(grep -q '^BENCH PASS' $$log && echo passed || echo failed); \
@@ -80,5 +93,5 @@ check-macro-clock-selftest: $(LEVEL_DESIGN)
 	else \
 	  echo "MACRO CLOCK SELFTEST: the FIFO read gate on the write enable was not caught (status $$code)"; status=1; \
 	fi; \
-	if test $$status -eq 0; then echo "MACRO CLOCK SELFTEST PASS: both damaged copies failed"; \
+	if test $$status -eq 0; then echo "MACRO CLOCK SELFTEST PASS: all three damaged copies failed"; \
 	else echo "MACRO CLOCK SELFTEST FAIL"; exit 1; fi
