@@ -23,7 +23,9 @@ check_need = @test -n "$(1)" || { echo "$(2) ERROR: $(3)"; exit 2; }
 # An ECO level holds its base's design (LEVEL_TOP) with the patched copy of
 # the RTL, on the base's routed layout, whose floorplan stage is the base's.
 # The speed grade has a patched copy of its own and its own layout.
-CHECK_RTL = $(if $(LEVEL_SRC),$(LEVEL_SRC)/rtl,rtl)
+# A copy's design names its files by absolute path, and so does CHECK_RTL,
+# so that the self-tests can swap a file of the list for a damaged one.
+CHECK_RTL = $(if $(LEVEL_SRC),$(abspath $(LEVEL_SRC))/rtl,rtl)
 CHECK_BASE_FLOW ?= $(or $(ECO_BASE_FLOW),$(BUILD_ROOT)/$(ECO_BASE_LEVEL)/flow)
 CHECK_FLOORPLAN_LOG = $(if $(ECO_BASE_LEVEL),$(CHECK_BASE_FLOW)/logs/asap7/$(ECO_BASE_LEVEL)/base,$(CHECK_FLOW_LOGS))/2_1_floorplan.log
 
