@@ -394,6 +394,13 @@ kept sorted with the lowest range in position 0 and the empty ranges in the top 
 len is at most 2^30, so 31 bits suffice. Storing the length rather than the end leaves bit 63 free for the flag.
 The flag of position 0 describes no hole and is kept as the rules below leave it.
 
+The speed grade ``whitethroat_1500`` holds the low 31 bits of the end in bits 62:32 in place of len, so that
+the read of a list needs no add behind the bank select. Because len is below 2^31, the end's bit 31 is the
+start's bit 31, inverted where the low 31 bits of the end are below those of the start, and the range is empty
+where the two sets of low bits are equal. A word written this way reads back the start, end and flag that the
+length form gives, and ``make check-interval-word`` proves that for every word from the engine's own
+expressions. The macros keep their size.
+
 Counter half
 ------------
 
