@@ -89,7 +89,7 @@ check-floorplan:
 	$(call check_need,$(CHECK_TCL_SHELL),FLOORPLAN CHECK,no Tcl session for the layout checks)
 	$(call check_need,$(CHECK_LAYOUT),FLOORPLAN CHECK,no placed DEF in $(CHECK_FLOW))
 	mkdir -p $(CHECK_DIR)
-	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_FLOORPLAN_LOG=$(CHECK_FLOORPLAN_LOG) \
+	@CHECK_DEF=$(CHECK_LAYOUT) CHECK_FLOORPLAN_LOG=$(CHECK_FLOORPLAN_LOG) CHECK_LEVEL=$(LEVEL) \
 	  $(CHECK_TCL_SHELL) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check.log 2>&1; status=$$?; \
 	grep -E '^floorplan_check:|^FLOORPLAN CHECK' $(CHECK_DIR)/floorplan_check.log; \
 	test $$status -eq 0 && grep -q '^FLOORPLAN CHECK PASS' $(CHECK_DIR)/floorplan_check.log
@@ -121,7 +121,7 @@ check-selftest: check-reset-x-selftest $(if $(ECO_BASE_LEVEL),check-base-selftes
 	$(call check_need,$(CHECK_LAYOUT),SELFTEST,no placed DEF in $(CHECK_FLOW))
 	$(call check_need,$(CHECK_ROUTED),SELFTEST,no routed DEF in $(CHECK_FLOW))
 	python3 scripts/vt_share.py --selftest $(CHECK_LAYOUT)
-	python3 scripts/layout_selftest.py floorplan --def $(CHECK_LAYOUT) \
+	CHECK_LEVEL=$(LEVEL) python3 scripts/layout_selftest.py floorplan --def $(CHECK_LAYOUT) \
 	  --floorplan-log $(CHECK_FLOORPLAN_LOG) --work $(CHECK_DIR)/selftest/floorplan \
 	  --run "$(CHECK_TCL_SHELL) scripts/floorplan_check.tcl"
 	corner=fast; $(check_spef); CHECK_CORNER=fast CHECK_MODE=func python3 scripts/layout_selftest.py hold \

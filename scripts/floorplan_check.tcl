@@ -124,15 +124,40 @@ if {[llength $macros] == 0} {
   check_error floorplan_check "$def_file has no macros"
 }
 
-# The layout's design names its level, whose settings give its macro count,
-# so that the layout of another level cannot pass for this one.
-set level [$block getName]
-set level_file [check_file floorplan_check [file join $::check_root levels $level.mk]]
-set level_settings [open $level_file r]
-set level_text [read $level_settings]
-close $level_settings
-if {![regexp -line {^\s*LEVEL_MACROS\s*\??=\s*(\d+)\s*$} $level_text -> level_macros]} {
+# The make call names the level. Its settings, after those of the files it
+# includes, give the macro count and the top that the layout's design must
+# have, so that the layout of another level cannot pass for this one.
+set level [check_env floorplan_check CHECK_LEVEL]
+proc level_text {level} {
+  set file [check_file floorplan_check [file join $::check_root levels $level.mk]]
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  set included ""
+  foreach {line name} [regexp -all -inline -line {^\s*include\s+levels/(\S+)\.mk\s*$} $text] {
+    append included [level_text $name] "\n"
+  }
+  return "$included$text"
+}
+proc level_setting {text name} {
+  set found ""
+  foreach {line value} [regexp -all -inline -line "^\\s*$name\\s*\\??=(.*)$" $text] {
+    set found [string trim $value]
+  }
+  return $found
+}
+set level_file [file join $::check_root levels $level.mk]
+set level_text [level_text $level]
+set level_macros [level_setting $level_text LEVEL_MACROS]
+if {![string is integer -strict $level_macros]} {
   check_error floorplan_check "$level_file does not set LEVEL_MACROS to a number"
+}
+set level_top [level_setting $level_text LEVEL_TOP]
+if {$level_top eq ""} {
+  set level_top $level
+}
+if {[$block getName] ne $level_top} {
+  miss "the layout's design is [$block getName], the top of level $level is $level_top"
 }
 puts "floorplan_check: level $level, [llength $macros] macros, $level_macros in its settings"
 if {[llength $macros] != $level_macros} {
@@ -276,8 +301,9 @@ set row_names {LEVEL_ROW_MASTER LEVEL_ROW_MACROS LEVEL_ROW_CHANNEL LEVEL_ROW_BAC
   LEVEL_BAND_SOUTH_STRIP}
 set row_settings {}
 foreach name $row_names {
-  if {[regexp -line "^\\s*$name\\s*\\??=(.*)$" $level_text -> value]} {
-    dict set row_settings $name [string trim $value]
+  set value [level_setting $level_text $name]
+  if {$value ne ""} {
+    dict set row_settings $name $value
   }
 }
 

@@ -45,7 +45,7 @@ def escape(name):
 # One fault of each kind that the check judges: a macro turned over, a cell
 # inside a halo, a tap A port on the east edge, a scan input cut off its
 # chain, a start utilization off target in the floorplan log, and the design
-# renamed to a level with another macro count.
+# renamed to another level's top.
 def damage_floorplan(def_text, log_text):
     components = section(def_text, "COMPONENTS").group(1)
     expected = []
@@ -114,7 +114,7 @@ def damage_floorplan(def_text, log_text):
     if own is None or not others:
         raise SelftestError(f"no level beside {design.group(1)} with another macro count in {levels_dir}")
     def_text = def_text.replace(design.group(0), f"DESIGN {others[0]} ;", 1)
-    expected.append(rf"MISS the layout holds \d+ macros, the level {escape(others[0])} has {macro_counts[others[0]]}")
+    expected.append(rf"MISS the layout's design is {escape(others[0])}, the top of level \S+ is {escape(design.group(1))}")
 
     figures = re.search(r"floorplan: (\d+) cells, ([\d.]+) um2", log_text)
     if not figures:
