@@ -15,10 +15,11 @@ FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/$(LEVEL_TOP).sdc
 #
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. It
 # keeps 30 ps for the tree and its routing, under the 60 ps of the
-# specification, and -latency_as_skew builds the latency that flow/cts.tcl
-# asks of the macro clock pins as skew, then takes it off the pins.
+# specification, unless the level gives its own bound (LEVEL_CTS_MAX_SKEW),
+# and -latency_as_skew builds the latency that flow/cts.tcl asks of the
+# macro clock pins as skew, then takes it off the pins.
 FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
-	-max_skew 30 -latency_as_skew
+	-max_skew $(or $(LEVEL_CTS_MAX_SKEW),30) -latency_as_skew
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
