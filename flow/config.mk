@@ -80,10 +80,20 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 LEVEL_ENGINE_BANDS ?= 4
 export FLOW_ENGINE_BANDS = $(LEVEL_ENGINE_BANDS)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+# The stages of each synchronizer chain are moved together after global
+# placement (1), and spare groups are placed once the chains are stitched (1).
+LEVEL_SYNC_STAGES ?= 0
+export FLOW_SYNC_STAGES = $(LEVEL_SYNC_STAGES)
+LEVEL_SPARES ?= 0
+export FLOW_SPARES = $(LEVEL_SPARES)
 # Flops behind one clock gate copy, which stands at their centre. Copies of
 # 24 flops needed a buffer below most gates, which took the core insertion
 # to 393 ps at SS.
 export FLOW_GATE_CLUSTER ?= 12
+# A level may also split each cluster whose box is wider and taller than
+# this many um together (0: no limit).
+LEVEL_GATE_SPAN ?= 0
+export FLOW_GATE_SPAN = $(LEVEL_GATE_SPAN)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 
@@ -96,7 +106,18 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 # constraints, so that port delays follow the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Clock gates drive their sinks with no buffer below them, sized for their
+# loads (1), and the flow table's macro clock pins are asked for this lead
+# in ps in place of the 20 ps of the other macros (empty: 20).
+LEVEL_GATE_LEAVES ?= 0
+export FLOW_GATE_LEAVES = $(LEVEL_GATE_LEAVES)
+LEVEL_TABLE_LEAD ?=
+export FLOW_TABLE_LEAD = $(LEVEL_TABLE_LEAD)
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# A macro clock pin that leads its registers by more than this many ps once
+# the tree is built gets a buffer ahead of its gate (empty: none).
+LEVEL_LEAD_LIMIT ?=
+export FLOW_LEAD_LIMIT = $(LEVEL_LEAD_LIMIT)
 # Setup is repaired to 15 ps and hold to 15 ps beyond the constraints'
 # uncertainty. The specification derives margins of 10 ps for both, and hold
 # gets 5 ps more because the routed gated trees left the delay cells' paths

@@ -59,6 +59,66 @@ foreach port {core_clk tapa_clk tapb_clk ring_clk} {
   [[lindex $loads 0] getInst] setDoNotTouch 1
 }
 
+# CLOCK GATES AS LEAVES
+# Where the level asks for it, every clock gate drives its sinks without a
+# buffer below it, and takes the smallest size whose rising edge at SS stays
+# within 37.5 ps at its load, the slew that the tree builder aims at on its
+# own leaves. The limits come from the kit's tables at a 20 ps input edge,
+# and the load is the sinks' pins with 1.5 times the net's bounding box of
+# wire. A gate that no size serves, such as one on a macro's 25 fF clock
+# pin, takes the largest. LVT gates, about a fifth slower, took the core
+# clock's skew from 44.5 to 57.3 ps.
+if {$::env(FLOW_GATE_LEAVES)} {
+  set gate_sizes {
+    ICGx1_ASAP7_75t_SL  3.3
+    ICGx2_ASAP7_75t_SL  6.6
+    ICGx3_ASAP7_75t_SL  9.6
+    ICGx4_ASAP7_75t_SL 12.6
+    ICGx5_ASAP7_75t_SL 15.0
+  }
+  set wire_capacitance 0.17   ;# fF/um, the platform's signal wire estimate
+  set db [ord::get_db]
+  set clock_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set load 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal]} {
+        set pattern "*/[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+        set load [expr {$load + [tcl::mathfunc::max {*}[lmap pin [get_lib_pins $pattern] {get_property $pin capacitance}]]}]
+      }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set load [expr {$load + 1.5 * $wire_capacitance * double($span) / $dbu}]
+    foreach {size limit} $gate_sizes {
+      if {$load <= $limit} {
+        break
+      }
+    }
+    dict incr gate_size_count $size
+    $inst swapMaster [$db findMaster $size]
+    lappend clock_gates [$inst getName]
+  }
+  puts "clock tree: [llength $clock_gates] clock gates sized as leaves ([join [lmap {size count} $gate_size_count {format "%s %d" $size $count}] {, }])"
+  source [file join [file dirname [info script]] .. tools cts_leaf_gates.tcl]
+}
+
 # MACRO CLOCK GATES AT THEIR PINS
 # Each macro clock pin has a gate of its own, which goes to the row beside
 # the pin, just outside the macro's halo, so that the gated wire is short.
@@ -107,6 +167,11 @@ detailed_placement
 set macro_leads {
   {engine_[ab]\.g_bank}  -26
   {.}                    -20
+}
+# The speed grade asks less of the flow table, whose inputs lose setup to
+# the lead at 667 ps.
+if {$::env(FLOW_TABLE_LEAD) ne ""} {
+  set macro_leads [linsert $macro_leads 0 {u_lookup\.u_table\.} -$::env(FLOW_TABLE_LEAD)]
 }
 set macro_clock_pins {}
 foreach cell [get_cells -hierarchical *] {

@@ -45,3 +45,39 @@ foreach corner {slow fast} {
 }
 close $summary
 puts [exec cat $report_dir/final_summary.txt]
+
+# SPARE CELL TABLE
+# One line a group: its name, the middle of its cells, its area and its
+# cells, from the final placement.
+if {$::env(FLOW_SPARES)} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(r\d+c\d+)_} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  if {[dict size $groups] == 0} {
+    utl::error FLW 938 "spares: no spare group in the final layout"
+  }
+  set spare_table [open [file join $::env(WORK_HOME) spare_cells.csv] w]
+  puts $spare_table "group,x_um,y_um,area_um2,cells"
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    set x_total 0.0
+    set y_total 0.0
+    set area 0.0
+    set cells {}
+    set members [dict get $groups $group]
+    foreach inst $members {
+      set box [$inst getBBox]
+      set master [$inst getMaster]
+      set x_total [expr {$x_total + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y_total [expr {$y_total + ([$box yMin] + [$box yMax]) / 2.0}]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      lappend cells "[$inst getName] [$master getName]"
+    }
+    puts $spare_table [format "%s,%.2f,%.2f,%.2f,%s" $group [expr {$x_total / [llength $members] / $dbu}] \
+      [expr {$y_total / [llength $members] / $dbu}] $area [join $cells {; }]]
+  }
+  close $spare_table
+  puts [format "spares: %d groups written to %s" [dict size $groups] [file join $::env(WORK_HOME) spare_cells.csv]]
+}
