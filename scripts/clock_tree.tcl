@@ -186,6 +186,7 @@ foreach inst [$block getInsts] {
     if {$gate ne ""} {
       incr gated_macro_pins($clock)
       dict lappend gate_sinks $gate [get_full_name $pin]
+      dict set macro_gates [string map {\\ ""} $gate] 1
     }
   }
   if {$clock_pins == 0} {
@@ -546,8 +547,23 @@ foreach clock $reported {
     puts [format "clock_tree: %-8s no buffer below a gate" $clock]
   }
   puts [format "clock_tree: %-8s sinks behind gates by buffers between: %s" $clock [levels_text $series]]
-  if {$one_level && $clock in $judged && [dict size $gates_by_level] > 1} {
-    miss "$clock clock gates hang at [dict size $gates_by_level] levels ([levels_text $gates_by_level]), not one"
+  # The macro clock pins are asked for a lead, which the tree builds by
+  # hanging their gates higher, so the rule holds the register gates alone.
+  set register_gates_by_level [dict create]
+  set macro_gates_by_level [dict create]
+  dict for {level names} $gate_names {
+    foreach name $names {
+      if {[info exists macro_gates] && [dict exists $macro_gates $name]} {
+        dict incr macro_gates_by_level $level
+      } else {
+        dict incr register_gates_by_level $level
+      }
+    }
+  }
+  puts [format "clock_tree: %-8s register clock gates at levels (%s), macro clock gates at levels (%s)" $clock \
+    [levels_text $register_gates_by_level] [levels_text $macro_gates_by_level]]
+  if {$one_level && $clock in $judged && [dict size $register_gates_by_level] > 1} {
+    miss "$clock register clock gates hang at [dict size $register_gates_by_level] levels ([levels_text $register_gates_by_level]), not one"
   }
 }
 

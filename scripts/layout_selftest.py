@@ -279,9 +279,9 @@ def damage_clock(def_text):
 
 
 # CLOCK LEVEL DAMAGE
-# The clock pin of an engine A clock gate moves from its net onto the net
-# just below the core clock mux, so that gate hangs at the level right after
-# the port's buffers and the mux, above every other gate of the tree.
+# The clock pin of an engine A register clock gate moves from its net onto
+# the net just below the core clock mux, so that gate hangs at the level
+# right after the port's buffers and the mux, above every other gate.
 def damage_clock_levels(def_text):
     components = section(def_text, "COMPONENTS").group(1)
     masters = dict(re.findall(r"^ *- (\S+) (\S+) ", components, re.M))
@@ -305,9 +305,9 @@ def damage_clock_levels(def_text):
     if net is None:
         raise SelftestError("no net with PIN core_clk")
 
-    gate = re.search(r"^ *- (\S*u_engine_a\S*) ICG\w+ ", components, re.M)
+    gate = re.search(r"^ *- ((?:(?!u_sram)\S)*u_engine_a(?:(?!u_sram)\S)*) ICG\w+ ", components, re.M)
     if not gate or (gate.group(1), "CLK") not in net_of:
-        raise SelftestError("no engine A clock gate with its CLK on a net")
+        raise SelftestError("no engine A register clock gate with its CLK on a net")
     name = gate.group(1)
     old_net = entries[net_of[(name, "CLK")]]
     root_net = entries[net]
@@ -316,7 +316,7 @@ def damage_clock_levels(def_text):
     spans = sorted([(old_net.start(), old_net.end(), cut), (root_net.start(), root_net.end(), added)])
     for start, end, text in reversed(spans):
         nets = nets[:start] + text + nets[end:]
-    expected = [rf"MISS core_clk clock gates hang at \d+ levels \((?:\d+: \d+, )*{level}: 1[,)]"]
+    expected = [rf"MISS core_clk register clock gates hang at \d+ levels \((?:\d+: \d+, )*{level}: 1[,)]"]
     return replace_section(def_text, "NETS", nets), expected
 
 
