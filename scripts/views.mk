@@ -111,3 +111,17 @@ else \
   grep -E '^(difference|VIEWS)' $$log | head -n 5; exit 1; \
 fi;
 endef
+
+# SUMMARY FOR THE INTEGRATION NOTES
+# The comparison above by port group, arc and view, with what the two sets
+# of views were made from (VIEWS_SUMMARY_SOURCE).
+VIEWS_SUMMARY_DOC = doc/views$(LEVEL_DOC_SUFFIX).rst
+VIEWS_SUMMARY_BASE ?= the base views
+VIEWS_SUMMARY_SOURCE ?= $(LEVEL)'s views against $(VIEWS_SUMMARY_BASE)
+
+.PHONY: views-summary
+
+views-summary:
+	@test -s $(VIEWS_COMPARE_OUT) || { echo "VIEWS SUMMARY ERROR: no comparison in $(VIEWS_COMPARE_OUT); run make views-compare"; exit 2; }
+	python3 scripts/views_summary.py $(VIEWS_COMPARE_OUT) $(VIEWS_DESIGN) "Views of $(LEVEL) against $(VIEWS_SUMMARY_BASE)" \
+	  "$(VIEWS_SUMMARY_SOURCE)" $(VIEWS_SUMMARY_DOC)
