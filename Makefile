@@ -6,6 +6,9 @@ SHELL := /bin/bash
 # LEVELS
 # Each level is a setting of the one flow and set of checks, in levels/.
 LEVELS  = whitethroat whitethroat_i2
+# A speed grade is a layout of its own of an ECO level's function at
+# another core clock (scripts/speed_src.mk).
+SPEED_LEVELS = whitethroat_1500
 LEVEL  ?= whitethroat
 include levels/$(LEVEL).mk
 LEVEL_TOP ?= $(LEVEL)
@@ -202,10 +205,6 @@ clean:
 # (scripts/eco.mk) and the ECO stage of the flow applies it (tools/eco.mk).
 ECO_LEVELS = whitethroat_eco1 whitethroat_i2_eco1
 
-# SPEED GRADES
-# A speed grade is a layout of its own of an ECO level's function at
-# another core clock (scripts/speed_src.mk).
-SPEED_LEVELS = whitethroat_1500
 
 ifneq ($(ECO_BASE_LEVEL),)
 .PHONY: route final
