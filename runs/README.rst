@@ -24,7 +24,15 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 013    c2402c9, i2      final      +36.8 ps    0          +15.1 ps  34 (0)    0           6,147 um2
 014    18f5ad1, eco1    final      +31.2 ps    0          +15.1 ps  76 (0)    0           7,946 um2
 015    18f5ad1, i2eco1  final      +38.2 ps    0          +13.5 ps  19 (0)    0           6,236 um2
+017    310265c, 1500    final      +13.1 ps    0          +18.1 ps  148 (0)   0           8,002 um2
+018    7614a83, 1500    final      +25.7 ps    0          +15.5 ps  117 (0)   0           7,734 um2
+019    f5192a5, 1500    final      +35.9 ps    0          +1.7 ps   118 (0)   0           7,759 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
+
+Runs 017 to 019 are the speed grade at 0.667 ns. Their setup and hold are the path class report's (one
+corner a session), their overflow the flow's global route, and their area the flow's final count. Run 016
+timed run 014 at 0.667 ns and made no layout. Run 019's hold is on the ``evt_tready`` paths into the event
+register (``runs/019-speed-grade-layout.rst``).
 
 The overflow of runs 014 and 015 comes from ``make route-congestion``, a fresh global route of
 the final layout, which gives their bases 75 and 24 in the same way; it is not comparable with the flow's
