@@ -1470,6 +1470,80 @@ The settling slack of every chain is above 500 ps, so neither distance is a faul
 between two synchronizer stages lowers the time that metastability has to resolve. The next base layout
 must place each chain's stages side by side.
 
+Speed grade whitethroat_1500 (release 1.4)
+==========================================
+
+The speed grade runs the core clock at 667 ps (1.5 GHz) with every other clock, budget and exception of
+``whitethroat``. Its RTL is release 1.3's with one timing change, and its layout is new, in run 014's outline
+and pins. The constraints take the core period from the level's design description (``CORE_PERIOD_PS``), so
+the crossings into the core clock and the lockup latches are bounded by 667 ps at this level.
+
+Timing budget
+-------------
+
+At 667 ps every path inside the core clock loses 42 ps. Timed at the new period, run 014 left the interval
+read data at -21.7 ps, -38.0 ps without lead, and put the event stall counter, the register read multiplexer,
+the overflow slot and engine cycles 7 and 8 within 10 ps or below (``runs/016-speed-grade-classes.rst``). A
+start-plus-length add moved into cycle 7 does not fit, since the compares behind ``base_end_s7`` keep only
++3.0 to +37.9 ps there. The budget of the interval read data is the flow's report without lead, so:
+
+- The interval macros hold each range's end in place of its length (Range word), and the read keeps only the
+  bank select, a compare of the low 31 bits for the end's top bit, and the bypass multiplexer.
+- The interval macros keep their lead request of 26 ps. The tree builds a lead one level above the registers
+  and overshoots it by up to 11 ps, so the flow gives a macro pin that leads its registers by more than 25 ps,
+  as it reads both corners at once (about 28 ps at SS), a buffer ahead of its gate.
+- The flow table's macros are asked for 8 ps of lead. Their inputs keep about +30 ps of setup without lead,
+  and the 12 ps less lead on their hold at FF is not needed.
+- Synthesis at the new period closes the other classes of run 016, all at +37 ps or more in run 018.
+
+The worst class paths at SS in func, run 014 timed at 667 ps against the grade's layout, run 019, with the
+slack without lead in brackets (``runs/019-speed-grade-layout.rst``):
+
+==========================  =================  =================
+class                       run 014 at 667 ps  run 019
+==========================  =================  =================
+interval to cycle 7 bases   -21.7 (-38.0)      +35.9 (+27.8)
+unit registers              -17.4 (-15.3)      +75.0 (+75.6)
+unit ring_bridge            -9.5 (-14.6)       +103.0 (+92.5)
+unit lookup                 -8.4 (+1.2)        +62.7 (+59.9)
+engine cycle 7              +3.0 (+4.2)        +54.8 (+54.8)
+engine cycle 8              +1.8 (+12.5)       +55.6 (+64.7)
+table inputs                +3.9 (+19.4)       +53.2 (+65.3)
+==========================  =================  =================
+
+The interval read data keeps at least +12.1 ps without lead over all its endpoints, above the 10 ps margin.
+Hold at FF keeps +14.5 ps or more in every class but the ``evt_tready`` paths into the event register, which
+come to +1.7 ps. Their setup at SS, on the long branches of the same port's fan-out, is within 35 ps, and a
+hold margin of 25 ps in the flow took back its fixes from 27 endpoints for that setup, so these paths stay
+below the 10 ps margin (``signoff/pending``).
+
+Clock trees
+-----------
+
+Every clock gate drives its registers or its macro pin directly: the gates are sized for a 37.5 ps edge at
+their load and are the tree builder's leaves, and gate clusters wider than 45 um are split. The core clock's
+register gates hang at two levels of the tree, 888 at level 8 with the event stall counter's gate and 82 small
+engine clusters at level 9, one buffer lower, where the tree builder balances their delay. The macro gates
+stand one level higher for their lead. The plan's single level is not reached (``signoff/pending``).
+
+The trees of run 019 at SS, from the clock tree check, with 380 ps allowed and skew built to 50 ps:
+
+===========  =========  =====
+clock        insertion  skew
+===========  =========  =====
+core_clk     359.8 ps   42.3 ps
+tapa_clk     174.5 ps   18.8 ps
+tapb_clk     179.3 ps   16.8 ps
+===========  =========  =====
+
+Synchronizer chains
+-------------------
+
+The flow gathers each chain's stages at its last stage after global placement, so every chain of the grade
+spans at most 2.6 um, against the 20 um allowed and run 014's 115.2 um. The chain report fails a chain over
+20 um at this level. Each chain's distances and first-stage settling slack at SS are in
+``doc/sync_chains_1500.rst``. The smallest settling slack is 353.2 ps, for ``u_tapa_reset_core`` into the core clock, which samples the raw tap A reset.
+
 Open points
 ===========
 
