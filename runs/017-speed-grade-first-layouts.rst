@@ -51,3 +51,8 @@ workload, IR drop 1.34% on VDD and 1.36% on VSS, and the clocks check's 19 items
 Not done on these two runs: the chain span and clock-level checks (the flow kept none of the chains together
 yet), spare cells (none placed), the lower lead of the flow table (SG-2), the full sign-off, and the own checks
 other than equivalence and the frozen view.
+
+Run 017's ``final.def`` has sha256 f7ddfe69aa1fbbb2 (rebuilt by ``make`` from commit 310265c, with the same
+figures) and run 018's 48b6d5ab52500fd0. ``doc/layout_017.png`` and ``doc/layout_018.png`` show their routed
+wiring and ``doc/layout_units_017.png`` and ``doc/layout_units_018.png`` their units, with the macros where run
+011 has them.
