@@ -424,3 +424,83 @@ before the register mean.
        the two checks and moves the unused-address check to 0x05 and 0x1F.
      - the patched testbench (9 of 9 runs at both levels, ``make bench-compare-eco``) and the first
        clean-checkout pass of each ECO configuration, which wrote its figures
+
+Release 1.4 review
+==================
+
+The speed grade was reviewed from the requirements, the plan with its section on the grade, the earlier
+findings, the run records 009 to 014, the specification (timing budgets, macro clock lead, margins,
+synchronizer chains, ECO 1), constraints, sign-off configurations, levels, ECO patches, testbench, flow
+settings, the locked limits and the sign-off command's help, with the faster clock worked through them. The
+last column names the run or check that covers each finding at ``whitethroat_1500``. Run 016 is run 014 timed
+at 0.667 ns, runs 017 and 018 are the first layouts of the grade, and run 019 is the grade's layout from the
+clean-checkout sign-off of commit f5192a5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - The interval read data lands at about -38 ps without lead at 0.667 ns on the flow's report, and the
+       lead, which moves by up to 10 ps between builds, can give none of it.
+     - serious
+     - The interval macros hold each range's end in place of its length, so the start-plus-length add leaves
+       the read path, inside the latency and the loop. The lead request stays at 26 ps, and a pin that leads
+       by more than 25 ps as the flow reads it gets a buffer ahead of its gate.
+     - run 016 (-21.7 ps, -38.0 ps without lead on run 014), run 018 (+42.6 ps, +10.6 ps without lead),
+       run 019 (+35.9 ps, +27.8 ps without lead, the least over its endpoints +12.1 ps); ``make check-interval-word`` proves the read value of every written word unchanged
+   * - SG-2
+     - The flow-table inputs land at +7 ps, under the 10 ps margin.
+     - serious
+     - The flow table's macro clock pins are asked for 8 ps of lead in place of 20 ps.
+     - class table of run 019 (+53.2 ps at SS, +65.3 ps without lead, hold at FF +22.4 ps) and the hold report (hold cells 3.76% at every corner)
+   * - SG-3
+     - Rewriting ``rtl/`` and ``tb/`` for the grade breaks 1.3's rebuild at the head and the lock at its
+       commit.
+     - serious
+     - The released levels keep ``rtl/``, ``tb/`` and ``eco/``. The grade is built from its own copy with
+       ECO 1's patches and then ``speed/rtl.patch`` (``make speed-src``), and the constraints take the period
+       from the level.
+     - clean-checkout ``make signoff`` of commit f5192a5: runs 011, 013, 014 and 015 rebuilt byte for byte, and
+       the lock check of every configuration
+   * - SG-4
+     - Run 011's class report has no register-to-register class.
+     - minor
+     - The path class report gains classes for engine cycles 7 and 8, the engine's other flops, each unit and
+       the reset synchronizers, each with the slack without lead.
+     - run 016 (the class table of run 014 at 0.667 ns) and the same table of run 019
+   * - SG-5
+     - The bench's cycle checks stood in files that the lock did not hold.
+     - minor
+     - The lock holds ``tb/whitethroat_tb.sv``, ``eco/tb.patch`` and the model's own check, and the grade's
+       bench is its copy's, unchanged.
+     - lock check of every configuration; the bench of run 019 (9 runs, 749.63 M/s)
+   * - SG-6
+     - A cell-area goal of 8,500 um2 contradicted "every target of 1.3".
+     - minor
+     - 8,500 um2 is the grade's own goal, run 014's 7,946.2 um2 and about 7%.
+     - goals of ``signoff/whitethroat_1500.toml`` (7,791.3 um2 at run 019)
+   * - SG-7
+     - The buffer below each gate was measured on the tap FIFO branches only.
+     - minor
+     - The clock tree check traces every tree by level. The flow makes every clock gate a leaf of the tree,
+       sized for its load, so no buffer stands below a gate.
+     - clock tree check of run 014 (564 buffers below 214 core gates, 19.5 to 32.3 ps) and of run 019 (none);
+       the register gates hang at two levels at run 019, listed in ``signoff/pending``
+   * - SG-8
+     - The flow's IR report has little headroom at a faster clock.
+     - minor
+     - The drop is read in each trial. It stayed under 2.8% on both rails, so the grid is unchanged.
+     - IR of runs 017 (2.72 / 2.91%), 018 (2.25 / 2.27%) and 019 (2.21 / 2.21% by the flow, 0.97 / 1.39% at sign-off)
+   * - SG-9
+     - The flow names the design after the level, and the floorplan check finds its level file by the block's
+       name.
+     - minor
+     - The design and the LEF macro keep the name ``whitethroat``, and the flow's folders and the floorplan
+       check take the level from the make call.
+     - LEF comparison with 1.3's views (pins and outline equal) and the floorplan check of run 019

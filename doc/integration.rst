@@ -432,6 +432,54 @@ own checks count them apart from the functional cells. The list of groups with t
 the ECO stage and written by ``make spare-cells-doc`` into ``doc/spare_cells_eco1.rst`` and ``doc/spare_cells_i2_eco1.rst``.
 
 
+Speed grade whitethroat_1500 (release 1.4)
+==========================================
+
+Release 1.4 adds a faster grade of ``whitethroat``: the same function as release 1.3 with the core clock at
+1.5 GHz (``core_clk`` at 667 ps), for 750 M descriptors/s per tap. It is a new layout, ``whitethroat_1500``,
+of release 1.3's RTL with timing changes of its own, in release 1.3's outline and pins, so the chip swaps one
+grade for the other without touching its top. The cell and its views keep the name ``whitethroat``.
+
+What stays:
+
+- Outline and pins. The die (360.72 x 182.52 um), the core, every pin with its shape, layer and place, and
+  the pins' order are those of run 014. The LEF of run 019 equals that of run 014 in size, pins, pin shapes
+  and obstruction layers, and the sign-off's frozen check holds the layout to run 014's pin and outline view.
+- Function and registers. The registers, the event format, the ring protocol, the 13-cycle latency, the
+  two-cycle interval loop and the event stall count's two-cycle trail are those of release 1.3, and STATUS
+  reads revision 1. The locked testbench passes on the grade's RTL unchanged.
+- Ports, modes and budgets. The tap, ring and scan clocks, every port budget and the constraints' exceptions
+  are unchanged. Only the core clock's period and the bounds that follow it move (667 ps for the crossings
+  into the core clock and the lockup latches).
+
+What differs:
+
+- Clock. ``core_clk`` at 667 ps. The rate is 749.63 M/s per tap on the workload run, against 705.22 at 709 ps.
+  The same layout serves at 709 ps, since setup only gains there and hold does not depend on the period.
+- Interval memories. Each range word holds the low 31 bits of its end in place of its length (specification,
+  Range word). The words are internal, and the macros keep their size.
+- Timing views. Every Liberty view differs: the arcs and pin capacitances of nearly every port move, since
+  the port logic, its buffering and the trees are new. The LEF does not. ``doc/views_1500.rst`` lists every
+  arc table beyond the tolerance with its largest change in each view, from ``make views-compare`` of run 019's
+  views against run 014's.
+- Clock trees. Every clock gate drives its registers or macro pin with no buffer below it. The insertion at SS
+  is 359.8 ps on ``core_clk`` (skew 42.3 ps), 174.5 ps on ``tapa_clk`` and 179.3 ps on ``tapb_clk``, within
+  the 380 ps that the shared roots allow, so a chip balanced to release 1.3 (362.6 ps on ``core_clk``) stays
+  balanced. The chip must take the latencies of the grade's timing views.
+- Power and IR. 143.8 mW on the workload run (139.5 mW for run 014), of which 113.2 mW is the macros' estimate
+  (``doc/power_groups_1500.rst``). The sign-off's static drop is 0.97% on VDD and 1.39% on VSS (0.93% and
+  1.34% for run 014), and the flow's own report gives 2.21% on both rails. The chip's share of the 3% limit
+  is therefore about the same as for release 1.3.
+- Spare cells. The grade's flow places release 1.3's spare groups before the clock tree, on the same 50 um
+  grid and with the same mix (Spare cells, above): 28 groups, 308 cells, 44.0 um2. The table is ``doc/spare_cells_1500.rst``.
+- Synchronizers. Every chain's stages stand together, within 3 um of each other (20 um allowed), where run 014
+  had ``u_core_reset_tapa`` 115.2 um apart. The distances and the first stages' settling slack at SS are in
+  ``doc/sync_chains_1500.rst``.
+- Hold. The sign-off gives +13.7 ps of hold at FF in both modes. The project's own timing sessions read the
+  ``evt_tready`` paths into the event register 12 to 15 ps lower than the sign-off, so the chip should keep
+  ``evt_tready`` at or after its minimum budget of 0 ns at the block's pin with no early margin taken from it.
+
+
 Pins
 ====
 

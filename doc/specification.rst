@@ -1512,10 +1512,10 @@ table inputs                +3.9 (+19.4)       +53.2 (+65.3)
 ==========================  =================  =================
 
 The interval read data keeps at least +12.1 ps without lead over all its endpoints, above the 10 ps margin.
-Hold at FF keeps +14.5 ps or more in every class but the ``evt_tready`` paths into the event register, which
-come to +1.7 ps. Their setup at SS, on the long branches of the same port's fan-out, is within 35 ps, and a
-hold margin of 25 ps in the flow took back its fixes from 27 endpoints for that setup, so these paths stay
-below the 10 ps margin (``signoff/pending``).
+The sign-off gives +13.7 ps as the worst hold of run 019, at FF in both modes. The project's own timing
+sessions read the ``evt_tready`` paths into the event register lower, at +1.7 ps with the flow's extraction and
+-0.8 ps with the sign-off's, and every other class at +14.5 ps or more. The two timers take the port's
+reference arrival differently, and the difference is not settled.
 
 Clock trees
 -----------

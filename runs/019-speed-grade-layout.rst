@@ -95,7 +95,10 @@ Not met
   other cluster settings, one gate size or LVT gates for every cluster (core skew up to 57.3 ps), and gates
   moved to one level after the tree (core skew 56 to 89 ps) each failed to close it. The macro gates stand
   one level up by design, for the lead asked of their pins. The miss is in ``signoff/pending``.
-- Hold on ``evt_tready``. The port's paths into the event register and ``evt_tvalid`` meet setup at SS by
-  24 to 34 ps on the flow's report and hold at FF by +7.3 ps there, +1.7 ps one corner a session. A hold
-  margin of 25 ps in place of 15 ps took the hold back from 27 endpoints, because each fix cost the setup of
-  the same path at SS, and the flow's hold then ended at -28.1 ps at FF, so that trial was dropped.
+- Hold on ``evt_tready``, read by the project's timing sessions. The port's paths into the event register
+  hold at FF by +1.7 ps in the path class report (the flow's extraction) and by -0.8 ps at 5 endpoints in the
+  hold-buffer report (the sign-off's extraction), where the sign-off command gives +13.7 ps as the worst hold of
+  run 019 in both modes. The two timers take the port's reference arrival differently, and the cause is not
+  settled; the sign-off's figure is the one that counts. A hold margin of 25 ps in the flow, tried to lift
+  these paths, had its fixes on 27 of their endpoints taken back for the setup of the port's long branches at
+  SS, which left the flow's hold at -28.1 ps at FF, so that trial was dropped.

@@ -95,6 +95,8 @@ record                  layout       verdict                                    
 ``signoff-014.rst``     014 and 015  PASS at both ECO levels at 18f5ad1, release      ``signoff.csv`` (1.3)
                                      bars PASS at 3e85c4f (whitethroat_i2_eco1)
                                      and at adf36ca (whitethroat_eco1)
+``signoff-019.rst``     019, 014     PASS at both ECO levels and whitethroat_1500     ``signoff.csv`` (1.4)
+                        and 015      at f5192a5; the grade's clock tree check open
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.
