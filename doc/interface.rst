@@ -316,10 +316,12 @@ The ring runs on ``ring_clk``. Bytes are sampled and driven at its rising edge.
   cycles. ``ring_out_data`` has no meaning while the flag is low.
 - One request is outstanding at a time, from the cycle in which its flag falls until the last byte of its
   response has been sent. A request that begins while another is outstanding is dropped without a response. The
-  next request may begin in the cycle after the last response byte.
+  next request may begin in the cycle of the last response byte, so that its first byte is sampled at the same
+  edge as that byte.
 - Once the init sequencer has finished, the response begins within 16 ring cycles of the request's last byte.
   Requests that use the pipe (WRITE_ENTRY, LOAD_FLOW, READ_COUNTERS, WRITE_OVERFLOW, LOAD_OVERFLOW) wait for the
-  init to end. READ_REG does not.
+  init to end and are answered within 16 ring cycles of its end (STATUS bit 0 rising, at most 260 core cycles
+  after ``core_rst_n`` rises). READ_REG does not.
 
 Requests and responses
 ----------------------
@@ -629,6 +631,8 @@ Where requests meet
    * - A ring request under way or outstanding when ``ring_rst_n`` or ``core_rst_n`` falls
      - No response. After ``ring_rst_n`` alone, an op that the core has already captured still takes effect
        (a READ_COUNTERS still clears its counts, and so does a READ_REG of MISS_A, MISS_B or EVENT_STALLS).
-       After ``core_rst_n`` the init sequencer clears everything.
+       A request whose last byte was sampled at least 3 ring cycles before ``ring_rst_n`` falls has been
+       captured. For a later one, the op may or may not take effect. After ``core_rst_n`` the init sequencer
+       clears everything.
    * - A pipe request while the init sequencer runs
      - It waits and issues after the init, so the init never overwrites it.

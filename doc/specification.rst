@@ -70,6 +70,9 @@ Clocks and modes
      - 120
      - shift mode only
 
+Every functional clock runs within 2 % of its period in this table. Other frequencies are outside this
+specification.
+
 Hold uncertainty is 8 ps on every clock. The 120 ps on ``scan_clk`` is our own figure, since the requirements
 leave it open.
 
@@ -136,9 +139,11 @@ A descriptor op issues at E0 only when all of these hold:
 - no ring op claims the cycle.
 
 The event queue has 16 entries. Its credits are 16 minus the ops in flight that will write an event minus the
-events queued. A credit is held for at most 13 cycles when ``evt_tready`` stays high, and both taps together
-issue one descriptor a cycle, so 16 credits keep both taps at full rate. Only descriptor ops take a credit,
-because ring ops produce no event. No stall signal runs back through the pipeline.
+events queued. The skid and output registers behind the queue hold two more events without a credit, so with
+``evt_tready`` low 18 descriptors issue before issue stops. A credit is held for at most 13 cycles when
+``evt_tready`` stays high, and both taps together issue one descriptor a cycle, so 16 credits keep both taps at
+full rate. Only descriptor ops take a credit, because ring ops produce no event. No stall signal runs back through
+the pipeline.
 
 A ring op that uses the pipe claims a pair of cycles: an even cycle (tap A's slot) and the odd cycle after it
 (tap B's slot). It claims the first such pair after the core has captured the request and the init sequencer has
@@ -227,8 +232,12 @@ At minimum frame size, 400GbE carries 64-byte frames with 20 bytes of preamble a
    \frac{400 \times 10^{9}}{84 \times 8} = 595\ \mathrm{M\ frames/s}
 
 Each tap has 18% headroom over line rate. A tap link takes one transfer per ``tapX_clk`` cycle, 900 M/s, so a
-burst faster than 705 M/s fills the FIFO at 195 M/s. The 64 entries absorb a burst of about 295 descriptors at
-the link's full rate before ``tapX_ready`` drops.
+burst faster than 705 M/s fills the FIFO at 195 M/s. The 64 entries absorb a burst of about 270 descriptors at
+the link's full rate before ``tapX_ready`` drops. Without lags this would be 64 / (1 - 705/900) = 295. The first
+read waits for the write pointer's synchronizer, and the tap side counts against a synchronized copy of the read
+pointer, so about five entries fewer are free than the reads alone give. Each entry is worth 900/195 = 4.6
+descriptors of burst, and a burst into an empty FIFO is taken for 267 to 271 descriptors at 0.709 ns, by clock
+phase.
 
 A ring request that uses the pipe takes one issue slot from each tap. The shortest is READ_COUNTERS, 3 bytes in
 and 9 out, and only one request is outstanding at a time, so a request takes at least 12 ring cycles (68 core
