@@ -13,7 +13,8 @@ module tlc_event_queue
   output logic                 evt_tvalid,
   input  logic                 evt_tready,
   output logic [EVT_WIDTH-1:0] evt_tdata,
-  output logic                 pop
+  output logic                 pop,
+  output logic                 stall         // registered, one cycle after the ports
 );
 
   localparam int DEPTH = 16;
@@ -140,6 +141,17 @@ module tlc_event_queue
 
   always_ff @(posedge skid_clk) begin
     skid_data <= head;
+  end
+
+  // STALL
+  // Registered here, beside the output register, so that the late tready crosses no more than this flop's
+  // input path. The counter in the registers unit then works from a full cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= evt_tvalid & ~evt_tready;
+    end
   end
 
   // INTERFACE RULES

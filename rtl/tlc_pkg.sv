@@ -79,7 +79,9 @@ package tlc_pkg;
   localparam logic [7:0] REG_STATUS = 8'h01;
   localparam logic [7:0] REG_MISS_A = 8'h02;
   localparam logic [7:0] REG_MISS_B = 8'h03;
+  localparam logic [7:0] REG_EVENT_STALLS = 8'h04;
   localparam logic [31:0] ID_VALUE = 32'h5754_4C43;
+  localparam logic [3:0] REVISION = 4'd1;  // STATUS[11:8]
   localparam logic [2:0] REG_OVERFLOW_PAGE = 3'b001;  // 0x20 + 4 x entry + field
 
   // OVERFLOW TABLE

@@ -10,6 +10,7 @@ module tlc_registers
   input  logic        init_done,
   input  logic        miss_a,      // cycle 5
   input  logic        miss_b,
+  input  logic        stall,       // registered event stall
   input  logic        read,
   input  logic [7:0]  address,
   input  logic [31:0] overflow_data,
@@ -72,13 +73,43 @@ module tlc_registers
     end
   end
 
+  // EVENT STALL COUNTER
+  // Counts like the miss counters, so a stall in the cycle of its clearing read is the first count after it
+  logic [31:0] stall_count;
+  logic        stall_full;
+  logic        clear_stall;
+  logic        stall_clk;
+
+  assign clear_stall = read && address == REG_EVENT_STALLS;
+
+  tlc_clock_gate u_stall_gate (
+    .clk       (clk),
+    .enable    (rst | clear_stall | (stall & ~stall_full)),
+    .scan_en   (scan_en),
+    .gated_clk (stall_clk)
+  );
+
+  always_ff @(posedge stall_clk) begin
+    if (rst) begin
+      stall_count <= '0;
+      stall_full <= 1'b0;
+    end else if (clear_stall) begin
+      stall_count <= {31'd0, stall};
+      stall_full <= 1'b0;
+    end else begin
+      stall_count <= stall_count + 32'd1;
+      stall_full <= stall_count == 32'hFFFF_FFFE;
+    end
+  end
+
   // READ
   always_comb begin
     case (address)
       REG_ID: data = ID_VALUE;
-      REG_STATUS: data = {24'd0, 4'(INTERVALS), 3'd0, init_done};
+      REG_STATUS: data = {20'd0, REVISION, 4'(INTERVALS), 3'd0, init_done};
       REG_MISS_A: data = miss_a_count;
       REG_MISS_B: data = miss_b_count;
+      REG_EVENT_STALLS: data = stall_count;
       default: data = address[7:5] == REG_OVERFLOW_PAGE ? overflow_data : '0;
     endcase
   end

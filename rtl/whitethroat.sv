@@ -284,6 +284,7 @@ module whitethroat
 
   // ISSUE
   logic       event_pop;
+  logic       event_stall;
   logic [1:0] issued_op;
   logic       issued_tap;
   logic       issued_table_write;
@@ -444,6 +445,7 @@ module whitethroat
     .init_done     (init_done),
     .miss_a        (op_a == OP_DESC && !hit),
     .miss_b        (op_b == OP_DESC && !hit),
+    .stall         (event_stall),
     .read          (register_read),
     .address       (register_address),
     .overflow_data (overflow_data),
@@ -463,7 +465,8 @@ module whitethroat
     .evt_tvalid (evt_tvalid),
     .evt_tready (evt_tready),
     .evt_tdata  (evt_tdata),
-    .pop        (event_pop)
+    .pop        (event_pop),
+    .stall      (event_stall)
   );
 
   // SCAN

@@ -11,6 +11,15 @@ synth = "$build/synth/whitethroat.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
 
+# FROZEN OUTLINE
+# The layout replaces release 1.3's in the chip without a change to its top,
+# so the die, the pins and their order are those of the committed view.
+# Placement, netlist, logic and clock tree are not kept: the layout is a new
+# one of the mended function.
+[frozen]
+start = "outline/whitethroat.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -39,10 +48,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 [power]
 workload = "test=workload"
 
-# RELEASE 1.1 GOALS
-# Clock gating is to bring the power on the workload run and the cell area down,
-# and the outline derived from the gated netlist is to come out smaller than
-# release 1.0's die of 67,020 um2.
+# GOALS
+# Power on the workload run, cell area after layout with the spare cells,
+# and the die of the released layout.
 [[goal]]
 figure = "power_mw"
 max = 180.0
@@ -53,7 +61,8 @@ max = 8000.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 67019.0
+min = 65838.0
+max = 65839.0
 
 [[inserted]]
 hold = { scan_en = 0 }

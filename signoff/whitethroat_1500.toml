@@ -21,7 +21,7 @@ gds = "$build/flow/final.gds"
 # timing changes, and its macros, cells, trees and chains may move where the
 # paths ask.
 [frozen]
-start = "speed/outline.def"
+start = "outline/whitethroat.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]

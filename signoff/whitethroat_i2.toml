@@ -11,6 +11,15 @@ synth = "$build/synth/whitethroat_i2.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
 
+# FROZEN OUTLINE
+# The layout replaces release 1.3's in the chip without a change to its top,
+# so the die, the pins and their order are those of the committed view.
+# Placement, netlist, logic and clock tree are not kept: the layout is a new
+# one of the mended function.
+[frozen]
+start = "outline/whitethroat_i2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -40,8 +49,8 @@ model = ["macros/fakeregfile_64x64.sv"]
 workload = "test=workload"
 
 # DERIVATIVE GOALS
-# Power on the workload run and cell area after layout, and the die that the
-# outline rule gives on the synthesized netlist.
+# Power on the workload run, cell area after layout with the spare cells,
+# and the die of the released layout.
 [[goal]]
 figure = "power_mw"
 max = 125.0
@@ -50,10 +59,9 @@ max = 125.0
 figure = "cell_area_um2"
 max = 6500.0
 
-# The outline rule on the synthesized netlist gives a core of 294.84 x 147.42 um
-# and, with the 2.16 um margin, a die of 299.16 x 151.74 um.
 [[goal]]
 figure = "die_area_um2"
+min = 45394.0
 max = 45395.0
 
 [[inserted]]
