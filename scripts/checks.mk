@@ -6,6 +6,7 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_FLOW = $(BUILD)/flow
 CHECK_FLOW_LOGS = $(CHECK_FLOW)/logs/asap7/$(LEVEL)/base
 CHECK_FLOW_RESULTS = $(CHECK_FLOW)/results/asap7/$(LEVEL)/base
+CHECK_FLOORPLAN_LOG = $(CHECK_FLOW_LOGS)/2_1_floorplan.log
 CHECK_CORNERS = slow typical fast
 CHECK_MODES = func shift
 
@@ -19,24 +20,15 @@ check_spef = spef=$(CHECK_FLOW)/final_$$corner.spef; test -f $$spef || spef=$(CH
 
 check_need = @test -n "$(1)" || { echo "$(2) ERROR: $(3)"; exit 2; }
 
-# ECO LEVELS AND THE SPEED GRADE
-# An ECO level holds its base's design (LEVEL_TOP) with the patched copy of
-# the RTL, on the base's routed layout, whose floorplan stage is the base's.
-# The speed grade has a patched copy of its own and its own layout.
-# A copy's design names its files by absolute path, and so does CHECK_RTL,
-# so that the self-tests can swap a file of the list for a damaged one.
+# SPEED GRADE COPY
+# The speed grade is built from a patched copy of its own. A copy's design
+# names its files by absolute path, and so does CHECK_RTL, so that the
+# self-tests can swap a file of the list for a damaged one.
 CHECK_RTL = $(if $(LEVEL_SRC),$(abspath $(LEVEL_SRC))/rtl,rtl)
-CHECK_BASE_FLOW ?= $(or $(ECO_BASE_FLOW),$(BUILD_ROOT)/$(ECO_BASE_LEVEL)/flow)
-CHECK_FLOORPLAN_LOG = $(if $(ECO_BASE_LEVEL),$(CHECK_BASE_FLOW)/logs/asap7/$(ECO_BASE_LEVEL)/base,$(CHECK_FLOW_LOGS))/2_1_floorplan.log
 
-# The registers and clock gate that the ECO adds, as name patterns
-CHECK_ECO_NEW = $(if $(ECO_BASE_LEVEL),$(shell sed -n 's/^new \([^ ]*\) .*/\1/p' eco/registers.txt))
-
-# The other level of the same kind, whose design must fail this level's
-# self-tests: the other base level, at an ECO level the other ECO level, or
-# the level that the level file names.
-CHECK_ECO_LEVELS = $(patsubst levels/%.mk,%,$(shell grep -l '^ECO_BASE_LEVEL' levels/*.mk))
-CHECK_OTHER_LEVEL = $(or $(LEVEL_OTHER),$(firstword $(filter-out $(LEVEL),$(if $(ECO_BASE_LEVEL),$(CHECK_ECO_LEVELS),$(filter-out $(CHECK_ECO_LEVELS),$(LEVELS))))))
+# The other level, whose design must fail this level's self-tests: the one
+# that the level file names, else the first other level in LEVELS.
+CHECK_OTHER_LEVEL = $(or $(LEVEL_OTHER),$(firstword $(filter-out $(LEVEL),$(LEVELS))))
 CHECK_OTHER_TOP = $(or $(shell sed -n 's/^LEVEL_TOP *= *//p' levels/$(CHECK_OTHER_LEVEL).mk),$(CHECK_OTHER_LEVEL))
 
 .PHONY: check-hold check-vt check-clock check-floorplan check-scan check-selftest check-clock-gate-selftest
@@ -62,19 +54,11 @@ check-vt:
 	python3 scripts/vt_share.py $(CHECK_LAYOUT)
 
 # CLOCK TREES, EVERY CORNER
-# At an ECO level the check also reports the cells that the ECO adds, and
-# holds the clock gates to the base layout's and the new ones with their
-# copies.
-check_clock_eco = $(if $(ECO_BASE_LEVEL),sed -n 's/^ *- \([^ ]*\) ICG.*/\1/p' $(CHECK_BASE_FLOW)/final.def | tr -d '\\' \
-  > $(CHECK_DIR)/base_clock_gates.txt && test -s $(CHECK_DIR)/base_clock_gates.txt \
-  || { echo "CLOCK TREE ERROR: no clock gates found in $(CHECK_BASE_FLOW)/final.def"; exit 2; }; \
-  export CHECK_CLOCK_BASE_GATES=$(abspath $(CHECK_DIR))/base_clock_gates.txt CHECK_CLOCK_NEW="$(CHECK_ECO_NEW)";)
-
 check-clock:
 	$(call check_need,$(CHECK_TCL_SHELL),CLOCK TREE,no Tcl session for the layout checks)
 	$(call check_need,$(CHECK_ROUTED),CLOCK TREE,no routed DEF in $(CHECK_FLOW))
 	mkdir -p $(CHECK_DIR)
-	@status=0; rm -f $(CHECK_DIR)/clock_tree.txt; $(check_clock_eco) \
+	@status=0; rm -f $(CHECK_DIR)/clock_tree.txt; \
 	for corner in $(CHECK_CORNERS); do \
 	  $(check_spef); log=$(CHECK_DIR)/clock_tree_$$corner.log; \
 	  CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef CHECK_CLOCK_GATES_ONE_LEVEL=$(LEVEL_CLOCK_GATES_ONE_LEVEL) \
@@ -105,10 +89,9 @@ check-scan:
 # SELFTESTS
 # Each check runs on a damaged copy of its real input and must fail on it.
 # The scan check is also given the other level's top for this level's
-# netlist. At an ECO level its damaged netlists also have one of the new
-# flops taken off its chain.
-check-selftest: check-reset-x-selftest $(if $(ECO_BASE_LEVEL),check-base-selftest)
-	$(check_scan) --work $(CHECK_DIR)/scan_selftest --selftest $(if $(ECO_BASE_LEVEL),--bypass "$(CHECK_ECO_NEW)")
+# netlist.
+check-selftest: check-reset-x-selftest
+	$(check_scan) --work $(CHECK_DIR)/scan_selftest --selftest
 	@FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift.tcl --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
 	  --threads $(THREADS) --top $(CHECK_OTHER_TOP) --work $(CHECK_DIR)/scan_selftest_top \
 	  > $(CHECK_DIR)/scan_selftest_top.log 2>&1; status=$$?; grep -E '^SCAN' $(CHECK_DIR)/scan_selftest_top.log; \
@@ -155,43 +138,4 @@ check-clock-gate-selftest:
 	  echo "CLOCK GATE SELFTEST PASS: the gate cut from its clock and the macro pin behind it were reported"; \
 	else \
 	  echo "CLOCK GATE SELFTEST FAIL: status $$status, the cut gate was not reported as expected"; exit 1; \
-	fi
-
-# ECO BASE
-# An ECO level starts from its base's layout as make rebuilds it, which must
-# be the released one, byte for byte. The own checks of an ECO level add
-# OWN_CHECKS_ECO.
-OWN_CHECKS_ECO = check-base
-CHECK_BASE_DEF = $(CHECK_BASE_FLOW)/final.def
-
-check_base = sha=$$(sha256sum < $(1) | cut -d ' ' -f 1) && test -n "$$sha" \
-  || { echo "BASE ERROR: $(1) could not be read"; exit 2; }; \
-  if test "$$sha" = "$(ECO_BASE_DEF_SHA256)"; then \
-    echo "BASE PASS: $(1) has sha256 $$sha, the released $(ECO_BASE_LEVEL)"; \
-  else \
-    echo "BASE FAIL: $(1) has sha256 $$sha, the released $(ECO_BASE_LEVEL) has $(ECO_BASE_DEF_SHA256)"; exit 1; \
-  fi
-
-.PHONY: check-base check-base-selftest
-
-check-base:
-	$(call check_need,$(ECO_BASE_LEVEL),BASE,level $(LEVEL) has no base layout)
-	$(call check_need,$(ECO_BASE_DEF_SHA256),BASE,level $(LEVEL) gives no sha256 of its base layout)
-	$(call check_need,$(wildcard $(CHECK_BASE_DEF)),BASE,no base layout $(CHECK_BASE_DEF))
-	@$(call check_base,$(CHECK_BASE_DEF))
-
-# A copy of the base layout with its first placed cell fixed must fail.
-check-base-selftest:
-	$(call check_need,$(ECO_BASE_LEVEL),BASE,level $(LEVEL) has no base layout)
-	$(call check_need,$(wildcard $(CHECK_BASE_DEF)),BASE,no base layout $(CHECK_BASE_DEF))
-	mkdir -p $(CHECK_DIR)/selftest/base
-	sed '0,/ + PLACED /s// + FIXED /' $(CHECK_BASE_DEF) > $(CHECK_DIR)/selftest/base/final.def
-	@cmp -s $(CHECK_BASE_DEF) $(CHECK_DIR)/selftest/base/final.def \
-	  && { echo "BASE SELFTEST FAIL: no changed copy of $(CHECK_BASE_DEF)"; exit 1; }; \
-	( $(call check_base,$(CHECK_DIR)/selftest/base/final.def) ) > $(CHECK_DIR)/selftest/base/check.log 2>&1; status=$$?; \
-	cat $(CHECK_DIR)/selftest/base/check.log; \
-	if test $$status -eq 1 && grep -q '^BASE FAIL' $(CHECK_DIR)/selftest/base/check.log; then \
-	  echo "BASE SELFTEST PASS: a copy with one cell fixed fails"; \
-	else \
-	  echo "BASE SELFTEST FAIL: a changed copy gave status $$status"; exit 1; \
 	fi

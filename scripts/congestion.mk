@@ -1,13 +1,11 @@
 # GLOBAL-ROUTE CONGESTION
 # scripts/route_congestion.tcl routes the level's routed layout globally
-# again, and at an ECO level its base's too, so that both are read in the
-# same way (an ECO's incremental global route stores no congestion). The
-# figures come from the router's final congestion table in each log:
-# gcell edges over the derated capacity per layer, edges short of tracks,
-# demand and the tightest gcell. The target fails where an edge is short of
-# tracks or where the log holds no table.
+# again. The figures come from the router's final congestion table in the
+# log: gcell edges over the derated capacity per layer, edges short of
+# tracks, demand and the tightest gcell. The target fails where an edge is
+# short of tracks or where the log holds no table.
 CONGESTION_DIR = $(BUILD)/checks/route_congestion
-CONGESTION_LAYOUTS = $(LEVEL):$(CHECK_ROUTED) $(if $(ECO_BASE_LEVEL),$(ECO_BASE_LEVEL):$(firstword $(wildcard $(CHECK_BASE_FLOW)/final.def)))
+CONGESTION_LAYOUTS = $(LEVEL):$(CHECK_ROUTED)
 CONGESTION_READ = python3 scripts/route_congestion.py
 
 # Routes one layout into DIR/NAME.log: $(call congestion_session,NAME,DEF,DIR,SETTINGS)

@@ -1,8 +1,7 @@
 # MISS COUNT SATURATION PROOF
 # A miss count needs 2^32 misses to saturate, which no simulation reaches, so
 # the saturating count is proved by induction on the register block alone.
-# At a level with ECO 1's function the register block is the patched one,
-# whose event stall count has a proof of its own below.
+# The event stall count (LEVEL_STALL_COUNTER) has a proof of its own below.
 SATURATION_DIR = $(BUILD)/checks/saturation
 SATURATION_PROPERTIES = tests/formal/tlc_registers_saturation.sv
 SATURATION_ASSERTS = 6
@@ -22,8 +21,8 @@ saturation_prove = yosys -q -l $(2) -p 'read_slang $(SATURATION_DEFINES) $(SATUR
   sat -tempinduct -prove-asserts -seq 1 -set-at 1 rst 1 -set-at 1 clk 0 -set-at 2 clk 1 -maxsteps 4 -verify' > /dev/null 2>&1
 
 # EVENT STALL COUNT SATURATION PROOF
-# The same on the patched register block of an ECO level, as a k-induction
-# in SBY on z3, with the clock free and the reset held until its first edge.
+# The same for the event stall count, as a k-induction in SBY on z3, with
+# the clock free and the reset held until its first edge.
 STALL_SATURATION_PROOF = tests/formal/tlc_event_stalls_saturation.sby
 
 stall_saturation_prove = sed -e 's|RTL_DIR|$(abspath $(CHECK_RTL))|' -e 's|REGISTERS_SOURCE|$(abspath $(1))|' \
@@ -92,11 +91,11 @@ check-stall-saturation-selftest: $(LEVEL_DESIGN)
 # EVENT STALL TRAIL
 # A read of EVENT_STALLS in core cycle c returns the port stalls up to cycle
 # c - 2 since the previous clear, and the bench cannot see cycle c at the
-# ports. The event queue and the registers unit of the patched copy are
-# proved together against a reference count by k-induction in SBY on z3,
-# with the clock and every input free after the first reset. The queue's own
-# interface checks are left out of the model, so its inputs need no rules.
-# A level without the counter has nothing to prove and stops with an error.
+# ports. The event queue and the registers unit are proved together against
+# a reference count by k-induction in SBY on z3, with the clock and every
+# input free after the first reset. The queue's own interface checks are
+# left out of the model, so its inputs need no rules. A level without the
+# counter has nothing to prove and stops with an error.
 STALL_TRAIL_DIR = $(BUILD)/checks/stall_trail
 STALL_TRAIL_PROOF = tests/formal/tlc_event_stall_trail.sby
 STALL_TRAIL_TIMEOUT = 600

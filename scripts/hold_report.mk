@@ -5,10 +5,9 @@
 # place of the flow's. HOLD_REPORT_LAYOUT says where the layout came from.
 HOLD_REPORT_DIR = $(BUILD)/checks/hold_report
 HOLD_REPORT_DOC = doc/hold_buffers$(LEVEL_DOC_SUFFIX).rst
-# An ECO adds no crossing, so an ECO level reads its base's list, and a
-# speed grade, whose RTL differs from whitethroat's by ECO 1 and timing
-# changes alone, reads whitethroat's.
-HOLD_REPORT_CROSSINGS_SUFFIX = $(if $(ECO_BASE_LEVEL),$(shell sed -n 's/^LEVEL_DOC_SUFFIX *= *//p' levels/$(ECO_BASE_LEVEL).mk),$(if $(filter $(LEVEL),$(SPEED_LEVELS)),,$(LEVEL_DOC_SUFFIX)))
+# A speed grade, whose RTL differs from whitethroat's by timing changes
+# alone, reads whitethroat's crossing list.
+HOLD_REPORT_CROSSINGS_SUFFIX = $(if $(filter $(LEVEL),$(SPEED_LEVELS)),,$(LEVEL_DOC_SUFFIX))
 HOLD_REPORT_CROSSINGS = crossings/crossings$(HOLD_REPORT_CROSSINGS_SUFFIX).tsv
 HOLD_REPORT_LIMIT = 6.0
 HOLD_REPORT_PARASITICS ?=
