@@ -99,8 +99,8 @@ check-reset-x-gate-selftest:
 	  echo "RESET XCHECK SELFTEST FAIL: an unknown clock gate enable was not caught (status $$status)"; exit 1; \
 	fi
 
-# At a level with the event stall counter, a copy of the patched RTL in which
-# the core reset leaves the event stall count as it was, so the count stays
+# At a level with the event stall counter, a copy of the RTL in which the
+# core reset leaves the event stall count as it was, so the count stays
 # unknown.
 RESET_XCHECK_STALL = $(RESET_XCHECK_DIR)/selftest_stall
 

@@ -10,19 +10,10 @@ GATE_SHELL = $(or $(LAYPNR),laypnr) -exit -no_splash -threads $(THREADS)
 GATE_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 GATE_PENDING = $(CURDIR)/signoff/pending
-ifeq ($(ECO_BASE_LEVEL),)
 GATE_DATABASE = $(GATE_RESULTS)/5_route.odb
 GATE_DRC_REPORT = $(GATE_FLOW)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt
 GATE_ROUTE_LOG = $(GATE_FLOW)/logs/asap7/$(LEVEL)/base/5_2_route.log
 GATE_FLOW_SDC = $(GATE_RESULTS)/1_2_yosys.sdc
-else
-# An ECO level's routed and filled database, the router's report and log of
-# its last detailed route, and the flow constraints of its base.
-GATE_DATABASE = $(GATE_RESULTS)/6_1_fill.odb
-GATE_DRC_REPORT = $(GATE_FLOW)/reports/asap7/$(LEVEL)/base/eco_route_drc.rpt
-GATE_ROUTE_LOG = $(GATE_FLOW)/logs/asap7/$(LEVEL)/base/eco.log
-GATE_FLOW_SDC = $(ECO_BASE_RESULTS)/1_2_yosys.sdc
-endif
 
 # laypnr's extraction stops on shorts and opens. Where the router left
 # violations, the gate extracts again with this option, which keeps them.
@@ -158,9 +149,9 @@ flow-gate-selftest:
 	$(call gate_expect,$$log/layout.log,^flow_gate: router_drc 1 pending $(LEVEL):routing,the pending row for routing)
 	@echo "FLOW GATE SELFTEST PASS: an unrouted net, a misplaced cell, overlapping, turned and off-track macros, an unconnected supply pin, a router violation, an unmatched constraint, an unconstrained endpoint and negative setup slack fail, and pending rows for setup and routing are honoured"
 
-# At an ECO level, a spare flop whose clock is moved off its group's tie
-# cell onto a net of its own, which the gate must report as an unclocked
-# pin, while the other spare flops stay counted apart.
+# A spare flop whose clock is moved off its group's tie cell onto a net of
+# its own, which the gate must report as an unclocked pin, while the other
+# spare flops stay counted apart.
 define GATE_SPARE_DAMAGE
 read_db $$::env(GATE_DATABASE)
 set block [ord::get_db_block]

@@ -38,10 +38,6 @@ flow_def = FLOW_DATABASE=$(1) FLOW_DEF_FILE=$(2) $(LAYPNR) -exit -no_splash -thr
 
 .PHONY: floorplan place cts route final flow-clean
 
-# An ECO level has its own route and final (tools/eco.mk and the Makefile).
-ifeq ($(ECO_BASE_LEVEL),)
-
-
 # A netlist or SDC of new content drops every stage built from the old one.
 # A synthesis that gives the same files again keeps them (scripts/stamps.mk).
 $(eval $(call content_stamp,flow_netlist,$(FLOW_NETLIST) $(FLOW_NETLIST_SDC)))
@@ -88,16 +84,12 @@ final: route
 	cp -p $(FLOW_RESULTS)/6_final.v $(FLOW_WORK)/final.v
 	for corner in $(FLOW_SPEF_CORNERS); do cp $(FLOW_RESULTS)/6_final.spef $(FLOW_WORK)/final_$$corner.spef; done
 
-endif
-
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
 # WORST PATH OF EACH CLASS
 # One session a corner and mode on the routed layout, as the checks read it.
-# At an ECO level the classes of the ECO's new endpoints must be found.
 PATH_CLASSES_DIR = $(BUILD)/checks/path_classes
-PATH_CLASSES_ECO = $(if $(ECO_BASE_LEVEL),1,0)
 
 .PHONY: report-paths
 
@@ -107,7 +99,7 @@ report-paths:
 	@status=0; rm -f $(PATH_CLASSES_DIR)/path_classes.txt; \
 	for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  $(check_spef); log=$(PATH_CLASSES_DIR)/$${corner}_$$mode.log; \
-	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef CHECK_ECO=$(PATH_CLASSES_ECO) \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(CHECK_ROUTED) CHECK_SPEF=$$spef \
 	    $(CHECK_TCL_SHELL) flow/path_classes.tcl > $$log 2>&1 || status=1; \
 	  grep '^path_classes:' $$log >> $(PATH_CLASSES_DIR)/path_classes.txt || status=1; \
 	done; done; \

@@ -20,8 +20,8 @@ MACRO_CLOCK_DEFINES = $(shell python3 -c 'import json; defines = json.load(open(
 macro_clock_sim = poppy sim -f $(1) --top whitethroat_tb $(MACRO_CLOCK_DEFINES) --seed $(MACRO_CLOCK_SEED) --threads 2 --build-threads 2 \
   $(MACRO_CLOCK_TEST) > $(2) 2>&1
 
-# A copy of the level's RTL (the patched copy at an ECO level) in folder $(1)
-# with file $(3) edited by the sed command $(2), and its file list.
+# A copy of the level's RTL in folder $(1) with file $(3) edited by the sed
+# command $(2), and its file list.
 macro_clock_damage = rm -rf $(1) && mkdir -p $(1)/rtl && cp -r $(CHECK_RTL)/. $(1)/rtl/ && sed -i $(2) $(1)/rtl/$(3) \
   && { ! cmp -s $(CHECK_RTL)/$(3) $(1)/rtl/$(3) || { echo "MACRO CLOCK SELFTEST FAIL: no damaged copy of $(3)"; exit 1; }; } \
   && { printf -- '-v\n%s\n' $(SIM_CELL_MODELS); printf '%s\n' $(MACRO_CLOCK_SOURCES) | sed 's\#^$(CHECK_RTL)/\#$(1)/rtl/\#'; } \

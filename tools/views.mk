@@ -3,8 +3,8 @@
 # the final database (scripts/views_write.tcl) and reads each view back in a
 # session of its own (scripts/views_read.tcl). The GDS, the netlist and the
 # extraction are the flow's own files, copied under the design's name.
-# An ECO level keeps the design of its base (whitethroat_eco1 holds the cell
-# whitethroat), so the views and the cell take LEVEL_TOP, and only the
+# The speed grade keeps the block's cell name (whitethroat_1500 holds the
+# cell whitethroat), so the views and the cell take LEVEL_TOP, and only the
 # results folder takes the level's own name.
 VIEWS_DESIGN = $(LEVEL_TOP)
 VIEWS_DIR = $(abspath $(BUILD))/views
