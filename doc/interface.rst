@@ -632,7 +632,8 @@ Where requests meet
      - No response. After ``ring_rst_n`` alone, an op that the core has already captured still takes effect
        (a READ_COUNTERS still clears its counts, and so does a READ_REG of MISS_A, MISS_B or EVENT_STALLS).
        A request whose last byte was sampled at least 3 ring cycles before ``ring_rst_n`` falls has been
-       captured. For a later one, the op may or may not take effect. After ``core_rst_n`` the init sequencer
-       clears everything.
+       captured. For a later one, the op may or may not take effect. A request sent after ``ring_rst_n`` rises
+       is taken once the captured op has completed, which can be just after the init ends. After
+       ``core_rst_n`` the init sequencer clears everything.
    * - A pipe request while the init sequencer runs
      - It waits and issues after the init, so the init never overwrites it.

@@ -81,6 +81,18 @@ module tlc_ring_bridge
     end
   end
 
+  // A response is owed only for a request captured since the last bridge reset. An op captured before a
+  // ring reset still runs to its end, but its response is not announced.
+  logic answer_owed;
+
+  always_ff @(posedge clk) begin
+    if (bridge_reset) begin
+      answer_owed <= 1'b0;
+    end else if (capture) begin
+      answer_owed <= 1'b1;
+    end
+  end
+
   logic request_clk;
 
   tlc_clock_gate u_request_gate (
@@ -220,7 +232,7 @@ module tlc_ring_bridge
   always_ff @(posedge clk) begin
     if (clear) begin
       response_toggle <= 1'b0;
-    end else if (respond && !bridge_reset) begin
+    end else if (respond && answer_owed && !bridge_reset) begin
       response_toggle <= ~response_toggle;
     end
   end

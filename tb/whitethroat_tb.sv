@@ -2978,6 +2978,139 @@ module whitethroat_tb;
     reset_wind_down();
   endtask
 
+  // RING RESET DURING THE INIT
+  // A READ_COUNTERS sent during the init is captured and waits for the init to end, and a ring reset then drops
+  // its response. The READ_REG sent after that reset must get its own response and no other. Each phase starts
+  // the core reset a further eighth of a ring period after a falling ring edge that a rising core edge closely
+  // follows, so that the end of the init lands at every place in the ring cycle.
+  localparam int CLOCK_PHASES = 8;
+  int ring_frame_bytes = 0;
+
+  always @(negedge ring_clk)
+    if (powered_up && !scan_mode && ring_out_frame === 1'b1)
+      ring_frame_bytes++;
+
+  task automatic start_in_clock_phase(int phase);
+    realtime ahead = core_period;
+    for (int ring_edges = 0; ring_edges < 2000 && ahead >= core_period / 8.0; ring_edges++) begin
+      @(ring_tick);
+      ahead = core_rise_time + core_period - $realtime;
+    end
+    if (ahead >= core_period / 8.0)
+      fail("no falling ring edge with a rising core edge just after it");
+    #(RING_PERIOD * (real'(phase) + 0.5) / real'(CLOCK_PHASES));
+  endtask
+
+  // A READ_REG of ID, every byte of its response compared
+  task automatic expect_id_bytes(string name, int wait_cycles, bit immediate, output bit answered);
+    logic [7:0] request[$] = '{8'h04, 8'h00};
+    logic [39:0] expected = {8'h84, REG_ID_VALUE};
+    string bytes = "";
+    bit wrong = 1'b0;
+    ring_request(request, 5, answered, wait_cycles, immediate);
+    if (!answered) begin
+      fail($sformatf("%s got no response", name));
+      return;
+    end
+    foreach (ring_response[i]) begin
+      bytes = {bytes, $sformatf(" %02h", ring_response[i])};
+      if (i >= 5 || ring_response[i] !== expected[39 - 8*i -: 8])
+        wrong = 1'b1;
+    end
+    if (wrong)
+      fail($sformatf("%s was answered%s, expected %010h", name, bytes, expected));
+  endtask
+
+  task automatic ring_reset_in_init(int phase);
+    logic [7:0] counters_request[$] = '{8'h03, 8'h00, 8'h00};
+    logic [7:0] status_request[$] = '{8'h04, 8'h01};
+    string name = $sformatf("phase %0d of %0d", phase, CLOCK_PHASES);
+    logic [63:0] counts;
+    bit answered;
+    int bytes_before;
+    longint id_cycle;
+
+    // a count on tap A's half of slot 0 (flow 0) that stands at the core reset
+    if (!placer.is_placed(0))
+      load_flows(0, 1);
+    for (int i = 0; i < 2; i++)
+      send_wait(0, next_segment(0, 0, MODE_CONTIGUOUS));
+    read_counters(0, flow_slot[0], counts, answered);
+    if (answered && counts[15:0] == 16'd0)
+      fail($sformatf("%s: no segment counted on tap A's slot 0", name));
+    for (int i = 0; i < 2; i++)
+      send_wait(0, next_segment(0, 0, MODE_CONTIGUOUS));
+
+    // core reset at its minimum, READ_COUNTERS on the sixth ring edge after it
+    bytes_before = ring_frame_bytes;
+    start_in_clock_phase(phase);
+    core_rst_n = 1'b0;
+    #36.0;
+    core_rst_n = 1'b1;
+    repeat (5)
+      @(ring_tick);
+
+    // ring reset at its minimum, four ring cycles after the request's last byte
+    fork
+      begin
+        ring_request(counters_request, 9, answered, 200, 1'b1);
+        if (answered)
+          fail($sformatf("%s: the READ_COUNTERS sent in the init was answered across a ring reset", name));
+      end
+      begin
+        @(ring_tick);
+        while (ring_transmit.size() > 0)
+          @(ring_tick);
+        repeat (4)
+          @(ring_tick);
+        ring_rst_n = 1'b0;
+        repeat (16)
+          @(ring_tick);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    // ID on the sixth ring edge after the release, still in the init, and 400 core cycles later
+    repeat (5)
+      @(ring_tick);
+    id_cycle = core_cycles;
+    expect_id_bytes($sformatf("%s: READ_REG of ID in the init after the ring reset", name), 60, 1'b1, answered);
+    while (core_cycles < id_cycle + 400)
+      @(negedge core_clk);
+    expect_id_bytes($sformatf("%s: READ_REG of ID after the init", name), RING_RESPONSE_CYCLES + 2, 1'b0,
+                    answered);
+    if (answered && ring_response_start - ring_last_byte > RING_RESPONSE_CYCLES)
+      fail($sformatf("%s: READ_REG of ID after the init answered %0d ring cycles after the request", name,
+                     ring_response_start - ring_last_byte));
+    repeat (RING_RESPONSE_CYCLES)
+      @(ring_tick);
+    if (ring_frame_bytes - bytes_before != 10)
+      fail($sformatf("%s: %0d response bytes on the ring since the core reset, 10 expected", name,
+                     ring_frame_bytes - bytes_before));
+
+    // a further request after the init, and the captured op's slot
+    ring_request(status_request, 5, answered, RING_RESPONSE_CYCLES + 2);
+    if (!answered) begin
+      fail($sformatf("%s: READ_REG of STATUS after the init got no response", name));
+      // A stuck ring node waits for a reset, so the host gives it one before the next phase.
+      pulse_ring_reset(64.0);
+    end
+    wait_init();
+    // The init zeroes the count too, so a read of 0 shows that no count survived and that the captured op left
+    // the half at 0, not the clear itself.
+    read_counters(0, flow_slot[0], counts, answered);
+    if (answered && counts !== 64'd0)
+      fail($sformatf("%s: tap A's counter half of slot 0 reads %016h after the captured READ_COUNTERS", name,
+                     counts));
+  endtask
+
+  task automatic ring_reset_in_init_cases();
+    for (int phase = 0; phase < CLOCK_PHASES; phase++)
+      ring_reset_in_init(phase);
+    drain();
+    $display("ring reset in the init: %0d clock phases, two ID reads in each", CLOCK_PHASES);
+  endtask
+
   bit counts_reported = 1'b0;
 
   task automatic report_counts();
@@ -3015,6 +3148,9 @@ module whitethroat_tb;
       end
       "backpressure": begin
         event_stall_cases();
+      end
+      "reset_sweep": begin
+        ring_reset_in_init_cases();
       end
       "loss_split": begin
         if (INTERVALS != 2) begin
