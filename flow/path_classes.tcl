@@ -356,14 +356,12 @@ if {[llength [dict get $macro_cells interval]] == 0 || [llength $base_ends] == 0
   }
 }
 
-# ECO 1 ENDPOINTS
+# EVENT STALL ENDPOINTS
 # The event stall flop and the stall counter's gate, with the layout's
-# copies of the gate, come with ECO 1. Where the layout has neither, both
-# classes are reported absent. The session stops where only one is found,
-# where one is missing at an ECO level (CHECK_ECO=1), or where an endpoint
-# has no path in the functional mode. The shift mode holds evt_tready at 0,
-# so that class has no path there.
-proc eco_cells {pattern expression} {
+# copies of the gate. The session stops where either is missing, or where an
+# endpoint has no path in the functional mode. The shift mode holds
+# evt_tready at 0, so that class has no path there.
+proc stall_cells {pattern expression} {
   set found {}
   foreach cell [get_cells -quiet $pattern] {
     if {[regexp $expression [get_full_name $cell]]} {
@@ -373,23 +371,17 @@ proc eco_cells {pattern expression} {
   return $found
 }
 
-set stall_flop [eco_cells *u_event_queue.stall* {(^|\.)u_event_queue\.stall(\$[^.]*)?$}]
-set stall_gate [eco_cells *u_registers.u_stall_gate.u_cell* {(^|\.)u_registers\.u_stall_gate\.u_cell(_copy_\d+)?$}]
-set eco_level [expr {[info exists ::env(CHECK_ECO)] && $::env(CHECK_ECO) eq "1"}]
+set stall_flop [stall_cells *u_event_queue.stall* {(^|\.)u_event_queue\.stall(\$[^.]*)?$}]
+set stall_gate [stall_cells *u_registers.u_stall_gate.u_cell* {(^|\.)u_registers\.u_stall_gate\.u_cell(_copy_\d+)?$}]
 if {[llength $stall_flop] > 1 || ([llength $stall_flop] == 0) != ([llength $stall_gate] == 0)} {
   lappend errors "found [llength $stall_flop] stall flops and [llength $stall_gate] stall gates"
 }
-set eco_classes [list \
+set stall_classes [list \
   "evt_tready to stall flop" $stall_flop D [list -from [get_ports evt_tready]] \
   "stall gate enables" $stall_gate ENA {}]
-foreach {name cells pin_name arguments} $eco_classes {
+foreach {name cells pin_name arguments} $stall_classes {
   if {[llength $cells] == 0} {
-    foreach delay {max min} {
-      puts [format "path_classes: %-6s %-26s absent, no such endpoint at this level" $delay $name]
-    }
-    if {$eco_level} {
-      lappend errors "$name: no endpoint at an ECO level"
-    }
+    lappend errors "$name: no endpoint"
     continue
   }
   set endpoint [get_pins -quiet -of_objects $cells -filter "lib_pin_name == $pin_name"]
