@@ -27,7 +27,14 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 017    310265c, 1500    final      +13.1 ps    0          +18.1 ps  148 (0)   0           8,002 um2
 018    7614a83, 1500    final      +25.7 ps    0          +15.5 ps  117 (0)   0           7,734 um2
 019    f5192a5, 1500    final      +35.9 ps    0          +1.7 ps   118 (0)   0           7,759 um2
+020    ac40ac2, scan    final      +24.6 ps    0          +13.1 ps  397 (0)   0           7,891 um2
+021    ac40ac2, i2      final      +33.3 ps    0          +13.7 ps  18 (0)    0           6,156 um2
+022    ac40ac2, 1500    final      +22.2 ps    0          +3.3 ps   66 (0)    0           7,837 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
+
+Runs 020 to 022 are release 1.5, each level laid out anew from the mended RTL
+(``runs/020-release-1.5-layouts.rst``). Their figures are the flow's final report, and run 022's hold is on
+``evt_tvalid``.
 
 Runs 017 to 019 are the speed grade at 0.667 ns. Their setup and hold are the path class report's (one
 corner a session), their overflow the flow's global route, and their area the flow's final count. Run 016
