@@ -117,337 +117,27 @@ a hole only when a fifth is needed. On a flow with reordering, holes that later 
 lost sooner and more often, and tap B's split of loss into between the taps and upstream sees fewer holes
 under the mark. The event format is unchanged, and the status register's interval field reads 2.
 
-The rest of these notes give the figures of 1.0 (run 009) wherever the sections on releases 1.1 to 1.3 do not
+The rest of these notes give the figures of 1.0 (run 009) wherever the sections on releases 1.1 to 1.5 do not
 restate them.
-
-
-ECO 1 (release 1.3)
-===================
-
-Release 1.3 changes both parts by an ECO on their 1.2 layouts (run 011 for ``whitethroat``, run 013 for
-``whitethroat_i2``), so that the block keeps its outline, pins, placement and clock roots. The function gains
-one register and one field, the same in both parts:
-
-- EVENT_STALLS at register address 0x04 counts the core cycles in which ``evt_tvalid`` is high and
-  ``evt_tready`` low. It has 32 bits, saturates at 0xFFFF_FFFF, is cleared when read and by ``core_rst_n``,
-  and trails the ports by two core cycles, as the interface specification states.
-- STATUS bits 11:8 read the revision, 1 from release 1.3 and 0 in releases 1.0 to 1.2.
-
-What changes for the chip:
-
-- Software. A driver that serves every release reads the STATUS revision before it uses EVENT_STALLS, because
-  1.2 and earlier read 0 at address 0x04. The other registers are unchanged, and the unused addresses (0x05,
-  for example) still read 0. A chip testbench that checks STATUS or address 0x04 takes the new values.
-- Hardware. No port, pin, outline or clock root changes, and the protocols, modes, constraints, port budgets,
-  event format, 13-cycle latency and rate of 705 M/s stay as they are. The LEF is unchanged, and every other
-  view must be reloaded (Views against 1.2, below).
-
-Views against 1.2
------------------
-
-We built the views of each ECO layout with ``make views``, whose read-back passed at both levels, and compared
-them with the 1.2 views of the same part by ``make views-compare``. Both sets come from the clean-checkout
-build of commit 18f5ad1, which made the 1.2 views again on the released layouts. Each layout is named by its
-run and the first digits of the sha256 of its ``final.def``:
-
-- ``whitethroat``: run 014 (ad2ce3ef1c7e85ee) against run 011 (7b52ce408a810296),
-- ``whitethroat_i2``: run 015 (4317d7a784c9c6f7) against run 013 (d254d63771a06d07).
-
-The comparison reads the LEF (size, pins, pin shapes and layers, obstructions), the netlist's ports, and
-every pin, arc and table of the six Liberty views. A table whose index points differ is read at both sets of
-points. A timing figure counts as changed where it moves by more than the larger of 1% and 0.5 ps, and any
-other number (a pin capacitance, say) where it moves by more than 1%. The GDS, the netlist, the extractions
-and the standalone SDCs are compared by content.
-
-.. list-table:: ECO views against 1.2
-   :header-rows: 1
-
-   * - view
-     - ``whitethroat``, run 014
-     - ``whitethroat_i2``, run 015
-     - reload
-   * - ``NAME.lef``
-     - The same text: 360.72 x 182.52 um, 581 pins with the same shapes and layers, obstructions on M1 to M8.
-     - The same text: 299.16 x 151.74 um, as for ``whitethroat``.
-     - no
-   * - ``NAME.gds``
-     - Differs in the added, removed and spare cells and the rerouted nets. Outline and macros unchanged, 316
-       child cells drawn (311 in 1.2).
-     - Differs in the same way, 305 child cells drawn (301 in 1.2).
-     - yes
-   * - ``NAME.v``
-     - The same 26 port declarations in the same order, directions and widths. 51,212 instances (50,714).
-     - The same ports. 37,802 instances (37,392).
-     - yes
-   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
-     - Differ.
-     - Differ.
-     - yes
-   * - ``NAME_func.sdc``
-     - The same clocks, delays and exceptions. The event and ring port delays name another reference
-       register, and the scan data exception lists the 34 new flops.
-     - As for ``whitethroat``.
-     - yes
-   * - ``NAME_shift.sdc``
-     - The same constraints. The scan port delays name another reference register.
-     - As for ``whitethroat``.
-     - yes
-   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
-     - The same pins and arcs. The setup and hold arcs of ``evt_tready`` and ``tapa_desc[48]`` change
-       (below), and the capacitance of ``evt_tdata[125]`` rises by 1.6%.
-     - The same pins and arcs. Arcs of ``core_clk``, ``ring_clk``, ``evt_tready``, ``evt_tvalid``,
-       ``ring_in_data``, ``ring_in_frame`` and the core and ring resets change (below), and four pin
-       capacitances change.
-     - yes
-   * - ``NAME_shift_ss.lib``, ``NAME_shift_tt.lib``, ``NAME_shift_ff.lib``
-     - The same pins and arcs. The arcs of chain 4 change.
-     - The same pins and arcs. Arcs of ``scan_in[7]`` to ``[10]``, ``[12]`` and ``[15]``, of ``scan_out[6]``
-       and ``[9]``, of ``scan_clk`` and of ``evt_tvalid`` change.
-     - yes
-
-Every arc whose figure changes beyond the tolerance is listed below, with its largest change over its tables,
-ECO less 1.2. An entry "within" stays inside the tolerance at that corner. A rise in a setup or hold figure
-asks more of the parent, and a rise in a clock-to-output figure makes the output later. The early
-clock-to-output arcs are those whose groups carry an ``sdf_cond``.
-
-.. list-table:: Arcs beyond the tolerance, runs 014 and 015 against 1.2
-   :header-rows: 1
-
-   * - level
-     - views
-     - arc
-     - SS
-     - TT
-     - FF
-   * - ``whitethroat``
-     - func
-     - ``evt_tready`` setup
-     - +2.65 ps
-     - +1.37 ps
-     - +1.21 ps
-   * - ``whitethroat``
-     - func
-     - ``evt_tready`` hold
-     - within
-     - +2.74 ps
-     - +1.75 ps
-   * - ``whitethroat``
-     - func
-     - ``tapa_desc[48]`` setup, hold
-     - +2.11, -2.01 ps
-     - +1.35, -1.22 ps
-     - +0.93, -0.82 ps
-   * - ``whitethroat``
-     - shift
-     - ``scan_in[4]`` setup
-     - +21.45 ps
-     - +16.28 ps
-     - +11.49 ps
-   * - ``whitethroat``
-     - shift
-     - ``scan_in[4]`` hold
-     - -19.31 ps
-     - -14.65 ps
-     - -10.35 ps
-   * - ``whitethroat``
-     - shift
-     - ``scan_out[4]`` clock to output, late and early
-     - +10.15, +10.65 ps
-     - +6.77, +7.34 ps
-     - +4.66, +5.04 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``core_clk`` minimum period
-     - +14.25 ps (672.22 to 686.47 ps)
-     - within
-     - within
-   * - ``whitethroat_i2``
-     - func
-     - ``core_clk`` minimum pulse width
-     - +1.58 ps
-     - +1.39 ps
-     - +0.69 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``core_clk`` latest clock tree path
-     - within
-     - within
-     - +3.17 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``ring_clk`` minimum pulse width
-     - within
-     - within
-     - +1.54 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``core_rst_n`` setup to ``core_clk``
-     - +7.14 ps
-     - +4.13 ps
-     - +2.49 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``core_rst_n`` setup to ``ring_clk``
-     - +7.61 ps
-     - +4.78 ps
-     - +3.06 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``core_rst_n`` setup to ``tapa_clk``
-     - within
-     - within
-     - -0.54 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``ring_rst_n`` setup to ``core_clk``
-     - -1.21 ps
-     - -0.90 ps
-     - -0.78 ps
-   * - ``whitethroat_i2``
-     - func
-     - ``ring_rst_n`` setup to ``ring_clk``
-     - -0.67 ps
-     - within
-     - within
-   * - ``whitethroat_i2``
-     - func
-     - ``evt_tready`` setup
-     - +0.90 ps
-     - +0.72 ps
-     - within
-   * - ``whitethroat_i2``
-     - func
-     - ``ring_in_data[0]`` to ``[7]`` setup, hold (largest of the eight)
-     - -0.63, +0.64 ps
-     - within
-     - within
-   * - ``whitethroat_i2``
-     - func
-     - ``ring_in_frame`` setup, hold
-     - -0.64, +0.69 ps
-     - within
-     - within
-   * - ``whitethroat_i2``
-     - func and shift
-     - ``evt_tvalid`` output transition, late and early
-     - -1.12, -3.68 ps
-     - -1.15, -2.93 ps
-     - -1.19, -2.55 ps
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_clk`` minimum pulse width
-     - +1.58 ps
-     - +1.39 ps
-     - within
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_clk`` latest clock tree path
-     - within
-     - within
-     - +3.21 ps
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_in[7]`` setup, hold
-     - -4.32, +6.28 ps
-     - -2.86, +3.97 ps
-     - -2.18, +2.97 ps
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_in[8]`` setup, hold
-     - +5.63, -5.05 ps
-     - +3.34, -3.04 ps
-     - +2.32, -2.08 ps
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_in[9]`` setup, hold
-     - +5.23, -4.53 ps
-     - +3.40, -3.00 ps
-     - +2.21, -1.90 ps
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_in[10]`` setup, hold
-     - +4.17, -3.64 ps
-     - +2.25, -1.91 ps
-     - +1.43 ps, within
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_in[12]`` setup, hold
-     - +6.72, -5.75 ps
-     - +5.30, -4.61 ps
-     - +3.56, -3.08 ps
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_in[15]`` setup, hold
-     - +2.17, -1.87 ps
-     - +1.41, -1.17 ps
-     - +0.89 ps, within
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_out[6]`` clock to output, late
-     - +5.98 ps
-     - within
-     - within
-   * - ``whitethroat_i2``
-     - shift
-     - ``scan_out[9]`` clock to output, late and early
-     - +17.55, +18.44 ps
-     - +10.34, +11.11 ps
-     - +7.29, +7.51 ps
-
-The pin capacitances that change at ``whitethroat_i2`` are those of ``evt_tvalid`` (1.39 to 4.22 fF at SS,
-4.30 fF at TT and 4.43 fF at FF), ``scan_in[9]`` (+5.5%) and ``evt_tdata[106]`` and ``[109]`` (+1.5% and
--1.3%), in the views of both modes.
-
-What does not change beyond the tolerance:
-
-- the tap A and tap B ports and clocks, whose functional arcs move by 0.01 ps at most at both levels but for
-  ``tapa_desc[48]`` at ``whitethroat`` (above), and ``tapa_ready`` and ``tapb_ready`` in the shift views
-  (0.14 ps at most),
-- the ring outputs at both levels (0.76 ps at most, within 1% of their clock-to-output), the ring inputs at
-  ``whitethroat`` (0.02 ps at most) and at ``whitethroat_i2`` at TT and FF, and ``evt_tdata`` (1.78 ps at most,
-  within 1% of its clock-to-output),
-- every clock arc at ``whitethroat``. The largest change is the minimum period of ``ring_clk`` at TT
-  (+3.57 ps, 0.5%),
-- the ``evt_tvalid`` clock-to-output delays at both levels (within 1%, and +3.64 ps at most at
-  ``whitethroat``), while its output transition at ``whitethroat_i2`` changes as listed,
-- every reset arc at ``whitethroat`` (0.18 ps at most), and at ``whitethroat_i2`` those of the tap resets and
-  of ``core_rst_n`` to ``tapb_clk``.
-
-The full listing, with every arc group and the largest change within the tolerance, is written by
-``make views-compare`` beside the views (``views_work/compare.txt``).
-
-Spare cells
------------
-
-Each ECO layout holds spare cells for later fixes in metal alone. The ECO script places them in groups on a
-regular grid, about one group every 50 um over the core's free rows, for about 0.5% of the standard-cell area.
-Every group holds the same mix:
-
-- inverters, NAND2, NOR2, AOI22, OAI22 and XOR2 gates, and a buffer,
-- two scan flops.
-
-The cells are named ``spare_*``. Their inputs are on tie cells, their outputs are unloaded and the flops'
-clocks are tied, so they switch in no mode. They are on no scan chain and in no clock tree, and the block's
-own checks count them apart from the functional cells. The list of groups with their places is generated by
-the ECO stage and written by ``make spare-cells-doc`` into ``doc/spare_cells_eco1.rst`` and ``doc/spare_cells_i2_eco1.rst``.
 
 
 Speed grade whitethroat_1500 (release 1.4)
 ==========================================
 
-Release 1.4 adds a faster grade of ``whitethroat``: the same function as release 1.3 with the core clock at
-1.5 GHz (``core_clk`` at 667 ps), for 750 M descriptors/s per tap. It is a new layout, ``whitethroat_1500``,
-of release 1.3's RTL with timing changes of its own, in release 1.3's outline and pins, so the chip swaps one
-grade for the other without touching its top. The cell and its views keep the name ``whitethroat``.
+Release 1.4 adds a faster grade of ``whitethroat``: the same function with the core clock at 1.5 GHz
+(``core_clk`` at 667 ps), for 750 M descriptors/s per tap. It is a layout of its own, ``whitethroat_1500``, of
+the RTL of ``whitethroat`` with one timing change, in the outline and pins of ``whitethroat``, so the chip swaps
+one grade for the other without touching its top. The cell and its views keep the name ``whitethroat``. Its
+current layout is run 022 of release 1.5.
 
 What stays:
 
 - Outline and pins. The die (360.72 x 182.52 um), the core, every pin with its shape, layer and place, and
-  the pins' order are those of run 014. The LEF of run 019 equals that of run 014 in size, pins, pin shapes
-  and obstruction layers, and the sign-off's frozen check holds the layout to run 014's pin and outline view.
+  the pins' order are those of the committed view ``outline/whitethroat.def`` (run 014), which the sign-off's
+  frozen check holds at both grades.
 - Function and registers. The registers, the event format, the ring protocol, the 13-cycle latency, the
-  two-cycle interval loop and the event stall count's two-cycle trail are those of release 1.3, and STATUS
-  reads revision 1. The locked testbench passes on the grade's RTL unchanged.
+  two-cycle interval loop and the event stall count's two-cycle trail are those of ``whitethroat``, and STATUS
+  reads revision 1.
 - Ports, modes and budgets. The tap, ring and scan clocks, every port budget and the constraints' exceptions
   are unchanged. Only the core clock's period and the bounds that follow it move (667 ps for the crossings
   into the core clock and the lockup latches).
@@ -458,26 +148,84 @@ What differs:
   The same layout serves at 709 ps, since setup only gains there and hold does not depend on the period.
 - Interval memories. Each range word holds the low 31 bits of its end in place of its length (specification,
   Range word). The words are internal, and the macros keep their size.
-- Timing views. Every Liberty view differs: the arcs and pin capacitances of nearly every port move, since
-  the port logic, its buffering and the trees are new. The LEF does not. ``doc/views_1500.rst`` lists every
-  arc table beyond the tolerance with its largest change in each view, from ``make views-compare`` of run 019's
-  views against run 014's.
-- Clock trees. Every clock gate drives its registers or macro pin with no buffer below it. The insertion at SS
-  is 359.8 ps on ``core_clk`` (skew 42.3 ps), 174.5 ps on ``tapa_clk`` and 179.3 ps on ``tapb_clk``, within
-  the 380 ps that the shared roots allow, so a chip balanced to release 1.3 (362.6 ps on ``core_clk``) stays
-  balanced. The chip must take the latencies of the grade's timing views.
-- Power and IR. 143.8 mW on the workload run (139.5 mW for run 014), of which 113.2 mW is the macros' estimate
-  (``doc/power_groups_1500.rst``). The sign-off's static drop is 0.97% on VDD and 1.39% on VSS (0.93% and
-  1.34% for run 014), and the flow's own report gives 2.21% on both rails. The chip's share of the 3% limit
-  is therefore about the same as for release 1.3.
-- Spare cells. The grade's flow places release 1.3's spare groups before the clock tree, on the same 50 um
-  grid and with the same mix (Spare cells, above): 28 groups, 308 cells, 44.0 um2. The table is ``doc/spare_cells_1500.rst``.
-- Synchronizers. Every chain's stages stand together, within 3 um of each other (20 um allowed), where run 014
-  had ``u_core_reset_tapa`` 115.2 um apart. The distances and the first stages' settling slack at SS are in
-  ``doc/sync_chains_1500.rst``.
-- Hold. The sign-off gives +13.7 ps of hold at FF in both modes. The project's own timing sessions read the
-  ``evt_tready`` paths into the event register 12 to 15 ps lower than the sign-off, so the chip should keep
-  ``evt_tready`` at or after its minimum budget of 0 ns at the block's pin with no early margin taken from it.
+- Timing views. The Liberty views are the grade's own, since its port logic, buffering and trees are.
+  ``doc/views_1500.rst`` compares the views of run 022 with those of run 014 (the same LEF, every Liberty view
+  changed).
+- Clock trees. Every clock gate drives its registers or macro pin with no buffer below it. In run 022 the
+  insertion at SS is 383.5 ps on ``core_clk`` (skew 43.6 ps), 188.3 ps on ``tapa_clk`` and 179.4 ps on
+  ``tapb_clk`` (clock tree check). The core clock is 3.5 ps over the 380 ps that the shared roots allow, which
+  is a miss of run 022, and it arrives 42.3 ps later than in ``whitethroat`` run 020 (341.2 ps). A chip that
+  swaps the grades must take the latencies of each grade's timing views.
+- Power and IR. Run 019, the grade's layout of release 1.4, gave 143.8 mW on the workload run, of which
+  113.2 mW is the macros' estimate (``doc/power_groups_1500.rst``), and a sign-off static drop of 0.97% on VDD
+  and 1.39% on VSS. The sign-off of run 022 is recorded in ``runs/signoff-020.rst``.
+- Hold. The ``evt_tready`` paths into the event register hold least. In run 022 the flow's final report gives
+  +3.3 ps at FF on ``evt_tvalid``, and the path class report +6.4 ps. The sign-off command has read these paths
+  12 to 15 ps higher than the project's own sessions (run 019), and the difference is not settled, so the
+  chip should keep ``evt_tready`` at or after its minimum budget of 0 ns at the block's pin with no early
+  margin taken from it.
+
+
+Release 1.5
+===========
+
+Release 1.5 mends the ring bridge, and every level is laid out anew from RTL that holds the function of
+release 1.3: ``whitethroat`` in run 020, ``whitethroat_i2`` in run 021 and the speed grade in run 022. The
+ports, protocols, modes, constraints, port budgets, event format, 13-cycle latency and rate stay as they are.
+What changes for the chip:
+
+- Ring reset during the init. A pipe request that the core captured before ``ring_rst_n`` fell still takes
+  effect, and its response is now dropped. A request sent after ``ring_rst_n`` rises is taken once that op
+  has completed, which can be just after the init ends (interface specification, the ring reset row of
+  Where requests meet). Before release 1.5 the ring node could take the old op's response as the answer to
+  the new request, or drop every request until the next reset.
+- Layouts. No port, pin or outline changes, and the clock pins stay in place: each part and the speed grade
+  keep the die, rows and pins of their released layout from a committed view, which the sign-off's frozen
+  check holds. Placement, trees and routing are new, so every view but the LEF must be reloaded. ``make
+  views-compare`` against release 1.3's views (runs 014 and 015, rebuilt at commit 8059167) found the LEF and
+  the netlist's 26 port declarations unchanged and every Liberty view changed. ``doc/views.rst`` and
+  ``doc/views_i2.rst`` list every changed arc table (``make views-summary``).
+- Clock insertion. The trees are new, so the insertion to the block's registers and macro pins moves (clock
+  tree check, which passes at every corner at both levels):
+
+  ==========  ====================================  =======================================
+  clock       whitethroat, run 020 (SS, TT, FF)     whitethroat_i2, run 021 (SS, TT, FF)
+  ==========  ====================================  =======================================
+  core_clk    341.2, 260.5, 216.6 ps                294.8, 226.3, 188.5 ps
+  tapa_clk    172.2, 128.0, 104.3 ps                189.2, 144.4, 119.7 ps
+  tapb_clk    191.1, 143.9, 118.1 ps                201.9, 151.7, 123.5 ps
+  ==========  ====================================  =======================================
+
+  Release 1.3 had 362.6 ps on ``core_clk`` at SS in ``whitethroat`` (run 014) and 301.9 ps in
+  ``whitethroat_i2`` (run 015), and kept the tap trees of releases 1.1 and 1.2, above. The chip balances its
+  own registers on each root to these insertions again. Skew inside the block is 36.7 ps or less on
+  ``core_clk`` and 21.4 ps or less on the tap clocks at SS.
+- Software. EVENT_STALLS at register address 0x04 counts the core cycles in which ``evt_tvalid`` is high and
+  ``evt_tready`` low, as the interface specification states. STATUS bits 11:8 read revision 1 from release
+  1.3 and 0 in releases 1.0 to 1.2. Release 1.5 changes no register, so it keeps revision 1 and cannot be told
+  from 1.3 by STATUS. A driver that serves every release reads the revision before it uses EVENT_STALLS,
+  because 1.2 and earlier read 0 at address 0x04.
+
+The sign-off of runs 020 to 022 is recorded in ``runs/signoff-020.rst``. These notes give no power or IR
+figures of release 1.5 yet.
+
+Spare cells
+-----------
+
+Every layout holds spare cells for later fixes in metal alone. The flow places them before the clock tree in
+groups on a regular grid, about one group every 50 um over the core's free rows, for 0.5 to 0.6% of the
+standard-cell area at placement: 28 groups (308 cells) in ``whitethroat`` and the speed grade, and 18 groups
+(198 cells) in ``whitethroat_i2`` (floorplan check of runs 020 and 021, clock tree check of run 022). Every
+group holds the same mix:
+
+- inverters, NAND2, NOR2, AOI22, OAI22 and XOR2 gates, and a buffer,
+- two scan flops.
+
+The cells are named ``spare_*``. Their inputs are on tie cells, their outputs are unloaded and the flops'
+clocks are tied, so they switch in no mode. They are on no scan chain and in no clock tree, and the block's
+own checks count them apart from the functional cells. The list of groups with their places is generated by
+the flow and written by ``make spare-cells-doc`` into ``doc/spare_cells.rst``, ``doc/spare_cells_i2.rst`` and
+``doc/spare_cells_1500.rst``.
 
 
 Pins

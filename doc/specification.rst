@@ -1389,103 +1389,15 @@ it, because each bank now has one lane and the engine's read mux is half as wide
 macro pins lie 12.4 to 23.5 ps ahead of the register mean at SS, and the tap FIFOs' write pins 14.6 to 16.5 ps
 ahead.
 
-ECO 1 (release 1.3)
-===================
-
-Release 1.3 adds the event stall counter and the STATUS revision to both parts as an ECO on their released
-layouts, so that a chip keeps each part's outline, pins, placement and clock roots. The bases are the 1.2
-layouts, run 011 for ``whitethroat`` (``final.def`` sha256 7b52ce408a810296) and run 013 for
-``whitethroat_i2`` (d254d63771a06d07). The frozen design's RTL and scripts stay as they are, so that make
-rebuilds each base from them.
-
-- The RTL change is a patch in ``eco/`` on the event queue, the registers unit, the package and the top, and
-  make applies it to a copy of the RTL. Both levels take the same patch.
-- The patched RTL is synthesized in a run of its own. The base's netlist is flat, and its read multiplexer is
-  merged with the ring bridge's response multiplexer into the next-state logic of the response word, so the
-  splice works at registers. It copies the next-state cones of the new registers and of the 32 response bits
-  whose next state changes (``u_ring_bridge.response_data[63:32]``) from the patched netlist into the base's
-  final netlist, with the new flops as scan flops, and removes the base cells that they leave with no load
-  (435 at ``whitethroat``, 458 at ``whitethroat_i2``). The rest of the base netlist, with its scan chains,
-  gate copies, clock tree and hold buffers, is kept. Equivalence is proved between the ECO netlist and the
-  whole patched RTL synthesized afresh.
-- The ECO script works on the routed base database. New cells go into free sites beside their loads, and the
-  new flops join a ``core_clk`` chain near them. The counter's gate is fed from the parent net of a leaf
-  buffer of the registers unit's branch and copied for clusters of 12 flops, so that the counter spends none
-  of the insertion that the base leaves (review finding E1-1). The base's register gates hang on leaf nets,
-  so this puts the counter's flops 23.8 to 27.0 ps before the register mean at SS in ``whitethroat`` (run 014,
-  core skew 46.4 ps against 46.0 ps in run 011) and 9.6 to 18.7 ps before it in ``whitethroat_i2`` (run 015,
-  37.0 ps as in run 013). Repair and the routing of the changed nets follow.
-- No start cell moves. A start cell is removed only where the change replaces it (the next-state logic of the
-  32 response bits, with the buffers that fed only it), and each removed cell is named in the sign-off
-  configuration.
-- The same script places spare cells for later metal-only fixes, as the integration notes describe.
-
-Each level has an ECO sign-off configuration with the level's limits and a frozen table that starts from its
-base. Its goals add the ECO's own targets (no start cell moved, no cell removed beyond the named ones) to the
-level's 1.2 goals.
-
-Timing of the new paths
------------------------
-
-The stall flop takes ``evt_tready`` from its port after the 320 ps input delay, and the counter's gate enable
-comes from the ring bridge's state and the registers unit's flag. The path report of each ECO layout
-(``make report-paths``) gives, in the functional mode:
-
-.. list-table::
-   :header-rows: 1
-
-   * - path
-     - whitethroat_eco1 (run 014), SS setup / hold
-     - FF setup / hold
-     - whitethroat_i2_eco1 (run 015), SS setup / hold
-     - FF setup / hold
-   * - ``evt_tready`` to ``u_event_queue.stall``
-     - +105.5 / +74.0 ps
-     - +229.6 / +26.4 ps
-     - +109.6 / +97.5 ps
-     - +221.7 / +43.1 ps
-   * - into the enables of ``u_registers.u_stall_gate`` and its copies
-     - +161.9 / +169.5 ps
-     - +398.6 / +81.3 ps
-     - +38.8 / +186.7 ps
-     - +335.7 / +89.1 ps
-
-The derivative's gate enable at SS is its tightest new path, from the ring bridge's state register, and it
-keeps 28.8 ps above the 10 ps margin.
-
-Synchronizer chains
--------------------
-
-Each synchronizer chain's stage-to-stage distances and its first stage's settling time, the setup slack at SS
-between its first and second stage, are listed per ECO layout in ``doc/sync_chains_eco1.rst`` and
-``doc/sync_chains_i2_eco1.rst`` (``make sync-report-doc``). Placement is frozen, so the distances equal the
-bases', and the slacks moved by less than 2 ps. No chain of ``whitethroat_i2`` stands more than 50 um apart.
-Two chains of ``whitethroat`` do, both reset synchronizers of the core reset into a tap clock:
-
-.. list-table::
-   :header-rows: 1
-
-   * - chain
-     - distance of its two stages
-     - first stage's settling slack at SS
-   * - ``u_core_reset_tapa`` (``tapa_clk``)
-     - 115.2 um
-     - 663.8 ps
-   * - ``u_core_reset_tapb`` (``tapb_clk``)
-     - 54.9 um
-     - 858.4 ps
-
-The settling slack of every chain is above 500 ps, so neither distance is a fault today, but a long wire
-between two synchronizer stages lowers the time that metastability has to resolve. The next base layout
-must place each chain's stages side by side.
-
 Speed grade whitethroat_1500 (release 1.4)
 ==========================================
 
 The speed grade runs the core clock at 667 ps (1.5 GHz) with every other clock, budget and exception of
-``whitethroat``. Its RTL is release 1.3's with one timing change, and its layout is new, in run 014's outline
-and pins. The constraints take the core period from the level's design description (``CORE_PERIOD_PS``), so
-the crossings into the core clock and the lockup latches are bounded by 667 ps at this level.
+``whitethroat``. Its RTL is ``rtl/`` with one timing change (``speed/rtl.patch``), which make applies to a copy.
+Its layout, run 022, keeps the die, rows and pins of the committed view ``outline/whitethroat.def``, as
+``whitethroat`` does. The constraints take the core period from the level's design description
+(``CORE_PERIOD_PS``), so the crossings into the core clock and the lockup latches are bounded by 667 ps at this
+level.
 
 Timing budget
 -------------
@@ -1505,53 +1417,158 @@ start-plus-length add moved into cycle 7 does not fit, since the compares behind
   and the 12 ps less lead on their hold at FF is not needed.
 - Synthesis at the new period closes the other classes of run 016, all at +37 ps or more in run 018.
 
-The worst class paths at SS in func, run 014 timed at 667 ps against the grade's layout, run 019, with the
-slack without lead in brackets (``runs/019-speed-grade-layout.rst``):
+The worst class paths at SS in func, run 014 timed at 667 ps against the grade's layout of run 022 (path class
+report, ``make report-paths``), with the slack without lead in brackets:
 
 ==========================  =================  =================
-class                       run 014 at 667 ps  run 019
+class                       run 014 at 667 ps  run 022
 ==========================  =================  =================
-interval to cycle 7 bases   -21.7 (-38.0)      +35.9 (+27.8)
-unit registers              -17.4 (-15.3)      +75.0 (+75.6)
-unit ring_bridge            -9.5 (-14.6)       +103.0 (+92.5)
-unit lookup                 -8.4 (+1.2)        +62.7 (+59.9)
-engine cycle 7              +3.0 (+4.2)        +54.8 (+54.8)
-engine cycle 8              +1.8 (+12.5)       +55.6 (+64.7)
-table inputs                +3.9 (+19.4)       +53.2 (+65.3)
+interval to cycle 7 bases   -21.7 (-38.0)      +39.6 (+32.9)
+unit registers              -17.4 (-15.3)      +41.0 (+42.0)
+unit ring_bridge            -9.5 (-14.6)       +69.0 (+66.5)
+unit lookup                 -8.4 (+1.2)        +33.1 (+34.3)
+engine cycle 7              +3.0 (+4.2)        +39.0 (+41.4)
+engine cycle 8              +1.8 (+12.5)       +37.2 (+31.1)
+table inputs                +3.9 (+19.4)       +54.0 (+60.9)
 ==========================  =================  =================
 
-The interval read data keeps at least +12.1 ps without lead over all its endpoints, above the 10 ps margin.
-The sign-off gives +13.7 ps as the worst hold of run 019, at FF in both modes. The project's own timing
-sessions read the ``evt_tready`` paths into the event register lower, at +1.7 ps with the flow's extraction and
--0.8 ps with the sign-off's, and every other class at +14.5 ps or more. The two timers take the port's
-reference arrival differently, and the difference is not settled.
+Without lead, every interval output of run 022 keeps at least +26.5 ps, above the 10 ps margin.
+
+Hold is tightest on the ``evt_tready`` paths into the event register. In run 022 the flow's final report gives
++3.3 ps at FF on ``evt_tvalid``, and the path class report, on the flow's extraction, gives +6.4 ps on that
+path with 6 endpoints of the core clock under 10 ps. Every other class of the functional mode holds at FF by
++15.9 ps or more, and the event stall flop by +35.4 ps. The sign-off command has read these paths 12 to 15 ps
+higher than the project's own sessions (run 019), because the two timers take the port's reference arrival
+differently, and the difference is not settled. The sign-off of run 022 is recorded in
+``runs/signoff-020.rst``.
 
 Clock trees
 -----------
 
 Every clock gate drives its registers or its macro pin directly: the gates are sized for a 37.5 ps edge at
-their load and are the tree builder's leaves, and gate clusters wider than 45 um are split. The core clock's
-register gates hang at two levels of the tree, 888 at level 8 with the event stall counter's gate and 82 small
-engine clusters at level 9, one buffer lower, where the tree builder balances their delay. The macro gates
-stand one level higher for their lead. The plan's single level is not reached (``signoff/pending``).
+their load and are the tree builder's leaves, and gate clusters wider than 45 um are split. In run 022 the core
+clock's 1,068 gates hang at three levels of the tree. The register gates stand 16 at level 9, 576 at level 10
+and 434 at level 11, and the macro gates 27 at level 9 and 15 at level 10, for the lead asked of their pins.
+The plan's single level is not reached, and the clock tree check fails that rule at every corner
+(``signoff/pending``).
 
-The trees of run 019 at SS, from the clock tree check, with 380 ps allowed and skew built to 50 ps:
+The trees of run 022 at SS, from the clock tree check, with 380 ps allowed and skew built to 50 ps:
 
-===========  =========  =====
+===========  =========  =======
 clock        insertion  skew
-===========  =========  =====
-core_clk     359.8 ps   42.3 ps
-tapa_clk     174.5 ps   18.8 ps
-tapb_clk     179.3 ps   16.8 ps
-===========  =========  =====
+===========  =========  =======
+core_clk     383.5 ps   43.6 ps
+tapa_clk     188.3 ps   18.4 ps
+tapb_clk     179.4 ps   18.7 ps
+===========  =========  =======
+
+The core clock's insertion is 3.5 ps over the 380 ps limit at SS, so the clock tree check of run 022 fails at SS
+on two counts, and at TT and FF on the gate levels alone. At TT and FF the core insertion is 295.8 ps and
+247.9 ps.
+
+Layouts of release 1.5
+======================
+
+Release 1.5 lays out every level anew from ``rtl/``, which holds the event stall counter, the STATUS revision
+and the mended ring bridge: ``whitethroat`` in run 020, ``whitethroat_i2`` in run 021 and the speed grade in
+run 022. Each layout keeps the die, the rows and the pins of its released layout, read from a committed view,
+and the frozen check of its sign-off holds the ports, pins, pin order and outline to that view:
+
+- ``whitethroat`` and ``whitethroat_1500``: ``outline/whitethroat.def``, from run 014,
+- ``whitethroat_i2``: ``outline/whitethroat_i2.def``, from run 013, which run 015 kept.
+
+Placement, clock trees and routing are new. At every level the flow:
+
+- places release 1.3's spare groups on a 50 um grid before the clock tree, 28 groups (308 cells) in
+  ``whitethroat`` and the speed grade and 18 groups (198 cells) in ``whitethroat_i2`` (floorplan check of runs
+  020 and 021, clock tree check of run 022), as the integration notes describe,
+- gathers the stages of every synchronizer chain at its last stage after global placement (Synchronizer
+  chains, below).
+
+``whitethroat`` builds its trees with the speed grade's settings (Speed grade whitethroat_1500, Clock trees),
+with the tree builder's skew bound at 35 ps and a buffer ahead of the gate of a macro pin that leads its
+registers by more than 25 ps. ``whitethroat_i2`` keeps the tree settings of run 013, because in a trial the
+grade's settings cost it 13.7 ps of setup at SS and 55 um2 of cells (``runs/020-release-1.5-layouts.rst``).
+The trees at SS, from the clock tree check, which passes at every corner at both levels:
+
+===========  ======================  =========================
+clock        whitethroat, run 020    whitethroat_i2, run 021
+===========  ======================  =========================
+core_clk     341.2 ps, skew 35.7 ps  294.8 ps, skew 36.7 ps
+tapa_clk     172.2 ps, skew 21.4 ps  189.2 ps, skew 21.1 ps
+tapb_clk     191.1 ps, skew 18.1 ps  201.9 ps, skew 17.6 ps
+===========  ======================  =========================
+
+Timing of the new paths
+-----------------------
+
+The stall flop takes ``evt_tready`` from its port after the 320 ps input delay, and the counter's gate enable
+comes from the ring bridge's state and the registers unit's flag. The path class report of each layout
+(``make report-paths``, on the flow's extraction) gives, in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - path
+     - SS setup / hold
+     - FF setup / hold
+   * - ``whitethroat``, run 020
+     - ``evt_tready`` to ``u_event_queue.stall``
+     - +83.7 / +92.1 ps
+     - +202.6 / +53.6 ps
+   * - ``whitethroat``, run 020
+     - into the enables of ``u_registers.u_stall_gate`` and its copies
+     - +191.5 / +141.9 ps
+     - +401.3 / +66.9 ps
+   * - ``whitethroat_i2``, run 021
+     - ``evt_tready`` to ``u_event_queue.stall``
+     - +58.3 / +132.4 ps
+     - +196.5 / +68.9 ps
+   * - ``whitethroat_i2``, run 021
+     - into the enables of ``u_registers.u_stall_gate`` and its copies
+     - +171.8 / +153.9 ps
+     - +402.5 / +73.2 ps
+   * - ``whitethroat_1500``, run 022
+     - ``evt_tready`` to ``u_event_queue.stall``
+     - +65.3 / +76.1 ps
+     - +176.9 / +35.4 ps
+   * - ``whitethroat_1500``, run 022
+     - into the enables of ``u_registers.u_stall_gate`` and its copies
+     - +163.7 / +132.3 ps
+     - +381.8 / +54.0 ps
+
+The shift mode holds ``evt_tready`` at 0, so the stall flop has no path there, and the gate enables keep their
+functional hold figures. The tightest new path keeps +35.4 ps, well above the 10 ps margin.
 
 Synchronizer chains
 -------------------
 
-The flow gathers each chain's stages at its last stage after global placement, so every chain of the grade
-spans at most 2.6 um, against the 20 um allowed and run 014's 115.2 um. The chain report fails a chain over
-20 um at this level. Each chain's distances and first-stage settling slack at SS are in
-``doc/sync_chains_1500.rst``. The smallest settling slack is 353.2 ps, for ``u_tapa_reset_core`` into the core clock, which samples the raw tap A reset.
+Every chain of every level is gathered, and the chain report (``make sync-report``) fails a level where the
+stages of a chain stand more than 20 um apart. Each level holds 40 chains in 16 synchronizers. The report gives
+each chain's stage distances and its first stage's settling time, the setup slack at SS between its first and
+second stage, and ``make sync-report-doc`` writes it into ``doc/sync_chains.rst``, ``doc/sync_chains_i2.rst``
+and ``doc/sync_chains_1500.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - widest chain
+     - smallest settling slack at SS
+   * - ``whitethroat``, run 020
+     - 2.3 um (``u_tapa_fifo.u_write_sync[3]``)
+     - 277.4 ps (``u_tapa_reset_core``)
+   * - ``whitethroat_i2``, run 021
+     - 2.7 um (``u_tlc.u_core_reset``)
+     - 385.3 ps (``u_tlc.u_tapb_reset_core``)
+   * - ``whitethroat_1500``, run 019
+     - 2.6 um
+     - 353.2 ps (``u_tapa_reset_core``)
+
+The chain report has not been run on run 022, so the speed grade's row is that of run 019, its layout of
+release 1.4. In each layout the smallest settling slack is that of a tap reset's synchronizer into the core
+clock, whose first stage samples the raw tap reset.
 
 Open points
 ===========
