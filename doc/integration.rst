@@ -156,14 +156,14 @@ What differs:
   ``tapb_clk`` (clock tree check). The core clock is 3.5 ps over the 380 ps that the shared roots allow, which
   is a miss of run 022, and it arrives 42.3 ps later than in ``whitethroat`` run 020 (341.2 ps). A chip that
   swaps the grades must take the latencies of each grade's timing views.
-- Power and IR. Run 019, the grade's layout of release 1.4, gave 143.8 mW on the workload run, of which
-  113.2 mW is the macros' estimate (``doc/power_groups_1500.rst``), and a sign-off static drop of 0.97% on VDD
-  and 1.39% on VSS. The sign-off of run 022 is recorded in ``runs/signoff-020.rst``.
+- Power and IR. Run 022 gave 143.7 mW on the workload run, of which 113.3 mW is the macros' estimate
+  (``doc/power_groups_1500.rst``), and a sign-off static drop of 1.01% on VDD and 1.66% on VSS
+  (``runs/signoff-020.rst``).
 - Hold. The ``evt_tready`` paths into the event register hold least. In run 022 the flow's final report gives
-  +3.3 ps at FF on ``evt_tvalid``, and the path class report +6.4 ps. The sign-off command has read these paths
-  12 to 15 ps higher than the project's own sessions (run 019), and the difference is not settled, so the
-  chip should keep ``evt_tready`` at or after its minimum budget of 0 ns at the block's pin with no early
-  margin taken from it.
+  +3.3 ps at FF on ``evt_tvalid``, and the path class report +6.4 ps. The sign-off gives +14.8 ps in func and
+  +13.9 ps in shift as its worst hold at FF, so it reads these paths at least 7 ps higher than the project's
+  own sessions. The difference is not settled, and the chip should keep ``evt_tready`` at or after its minimum
+  budget of 0 ns at the block's pin with no early margin taken from it.
 
 
 Release 1.5

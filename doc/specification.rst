@@ -1437,10 +1437,10 @@ Without lead, every interval output of run 022 keeps at least +26.5 ps, above th
 Hold is tightest on the ``evt_tready`` paths into the event register. In run 022 the flow's final report gives
 +3.3 ps at FF on ``evt_tvalid``, and the path class report, on the flow's extraction, gives +6.4 ps on that
 path with 6 endpoints of the core clock under 10 ps. Every other class of the functional mode holds at FF by
-+15.9 ps or more, and the event stall flop by +35.4 ps. The sign-off command has read these paths 12 to 15 ps
-higher than the project's own sessions (run 019), because the two timers take the port's reference arrival
-differently, and the difference is not settled. The sign-off of run 022 is recorded in
-``runs/signoff-020.rst``.
++15.9 ps or more, and the event stall flop by +35.4 ps. The sign-off of run 022 gives +14.8 ps in func and
++13.9 ps in shift as its worst hold at FF (``runs/signoff-020.rst``), so it reads these paths higher than the
+project's own sessions. The two timers take the port's reference arrival differently, and the difference is
+not settled.
 
 Clock trees
 -----------
@@ -1562,13 +1562,12 @@ and ``doc/sync_chains_1500.rst``.
    * - ``whitethroat_i2``, run 021
      - 2.7 um (``u_tlc.u_core_reset``)
      - 385.3 ps (``u_tlc.u_tapb_reset_core``)
-   * - ``whitethroat_1500``, run 019
-     - 2.6 um
-     - 353.2 ps (``u_tapa_reset_core``)
+   * - ``whitethroat_1500``, run 022
+     - 2.4 um (``u_tapb_reset_core``)
+     - 243.5 ps (``u_core_reset``)
 
-The chain report has not been run on run 022, so the speed grade's row is that of run 019, its layout of
-release 1.4. In each layout the smallest settling slack is that of a tap reset's synchronizer into the core
-clock, whose first stage samples the raw tap reset.
+In each layout the smallest settling slack is that of a reset synchronizer into the core clock, whose first
+stage samples the raw reset.
 
 Open points
 ===========

@@ -76,6 +76,13 @@ run    level             final.def sha256    setup     hold      edges over  cel
 Run 022's flow hold is on ``evt_tvalid``, the ``evt_tready`` paths into the event register that runs 019's
 records discuss; the sign-off reads them one corner a session.
 
+Run 022's tree came out two buffer levels deeper than run 019's with the same settings: core insertion
+383.5 ps at SS (skew 43.6 ps) against 359.8 ps, 3.5 ps over the check's 380 ps, and the register gates at
+three levels (16, 576 and 434 at levels 9 to 11). Skew bounds of 40 and 45 ps gave the same layout byte for
+byte, since the built skew of 29.4 ps never reached the bound, and gate clusters split at 30 um gave 390.9 ps
+and three levels again (setup +17.8 ps, 7,931 um2). Both misses stand in ``signoff/pending``, and run 022 is
+kept.
+
 Clock trees at SS from the clock tree check, with 380 ps allowed and skew built to 50 ps:
 
 ================  =====================  =====================

@@ -104,6 +104,9 @@ record                  layout       verdict                                    
                                      and at adf36ca (whitethroat_eco1)
 ``signoff-019.rst``     019, 014     PASS at both ECO levels and whitethroat_1500     ``signoff.csv`` (1.4)
                         and 015      at f5192a5; the grade's clock tree check open
+``signoff-020.rst``     020, 021     PASS at all three levels (make signoff-level);  ``signoff.csv`` (1.5)
+                        and 022      the grade's clock tree check open, release
+                                     bars not run
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.
