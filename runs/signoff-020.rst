@@ -53,7 +53,9 @@ macro clock check, and the chain report (40 chains each, every span within 20 um
 At the speed grade every own check passed but the clock tree check, which fails at SS on the core clock's
 insertion (383.5 ps against 380 ps) and at every corner on its one-level rule (register gates at three
 levels). Both stand in ``signoff/pending``. Its hold buffers take 5.68% of the cell area, SLVT 21.34% of the
-cells, and every chain spans at most 2.4 um. The interval word proof passed.
+cells, and every chain spans at most 2.4 um. The interval word proof passed. The hold report, one timing
+session a corner on the sign-off's extraction, gives +4.0 ps as its worst hold at FF, on the ``evt_tready``
+paths, where the sign-off gives +14.8 ps in func; the cause of the gap is not settled.
 
 .. code-block:: text
 
