@@ -64,6 +64,7 @@ paths, where the sign-off gives +14.8 ps in func; the cause of the gap is not se
      clock_tree: MISS core_clk register clock gates hang at 3 levels (9: 16, 10: 576, 11: 434), not one
 
 Not run: the release bars (``--release``) at any level, since the three whole sign-off runs, one at a time,
-took the session. A clean-checkout ``make signoff`` was not run either. In its place, ``.ci/run`` on a clean
+took the session. One ``--release`` run at ``whitethroat`` was started from commit b605657 and stopped after
+22 minutes, before its timing and clock checks, so that the session could end between runs; it gave no verdict. A clean-checkout ``make signoff`` was not run either. In its place, ``.ci/run`` on a clean
 clone of commit aaf4a4e with an empty HOME gave CI PASS at all three levels in 19.9 minutes, and routed each
 layout byte for byte as runs 020 to 022.
