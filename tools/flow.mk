@@ -17,9 +17,13 @@ FLOW_NETLIST_SDC := $(abspath $(BUILD))/synth/$(LEVEL_TOP).sdc
 # keeps 30 ps for the tree and its routing, under the 60 ps of the
 # specification, unless the level gives its own bound (LEVEL_CTS_MAX_SKEW),
 # and -latency_as_skew builds the latency that flow/cts.tcl asks of the
-# macro clock pins as skew, then takes it off the pins.
-FLOW_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
-	-max_skew $(or $(LEVEL_CTS_MAX_SKEW),30) -latency_as_skew
+# macro clock pins as skew, then takes it off the pins. Where the level
+# gives a span in um (LEVEL_CTS_LEAF_SPAN), -sink_clustering_max_diameter
+# holds each leaf cluster of the tree within it; otherwise the builder fills
+# its clusters by its own limits.
+FLOW_CTS_ARGS = $(strip -sink_clustering_enable -repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
+	-max_skew $(or $(LEVEL_CTS_MAX_SKEW),30) -latency_as_skew \
+	$(if $(LEVEL_CTS_LEAF_SPAN),-sink_clustering_max_diameter $(LEVEL_CTS_LEAF_SPAN)))
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
