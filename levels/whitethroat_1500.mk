@@ -11,3 +11,8 @@ LEVEL_DOC_SUFFIX = _1500
 LEVEL_OTHER = whitethroat_i2
 # Own check: every clock gate of the core and tap trees at one level
 LEVEL_CLOCK_GATES_ONE_LEVEL = 1
+# The tree builder's leaf clusters at most 45 um across, as the gate
+# clusters, so that no leaf net joins clock gates in different macro
+# channels or drives a wide group of flops. Such leaves are the slowest
+# stage of the core clock's tree, and the tree is balanced to them.
+LEVEL_CTS_LEAF_SPAN = 45
