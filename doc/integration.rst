@@ -128,7 +128,7 @@ Release 1.4 adds a faster grade of ``whitethroat``: the same function with the c
 (``core_clk`` at 667 ps), for 750 M descriptors/s per tap. It is a layout of its own, ``whitethroat_1500``, of
 the RTL of ``whitethroat`` with one timing change, in the outline and pins of ``whitethroat``, so the chip swaps
 one grade for the other without touching its top. The cell and its views keep the name ``whitethroat``. Its
-current layout is run 022 of release 1.5.
+current layout is run 023 of release 1.5.
 
 What stays:
 
@@ -149,28 +149,27 @@ What differs:
 - Interval memories. Each range word holds the low 31 bits of its end in place of its length (specification,
   Range word). The words are internal, and the macros keep their size.
 - Timing views. The Liberty views are the grade's own, since its port logic, buffering and trees are.
-  ``doc/views_1500.rst`` compares the views of run 022 with those of run 014 (the same LEF, every Liberty view
+  ``doc/views_1500.rst`` compares the views of run 023 with those of run 014 (the same LEF, every Liberty view
   changed).
-- Clock trees. Every clock gate drives its registers or macro pin with no buffer below it. In run 022 the
-  insertion at SS is 383.5 ps on ``core_clk`` (skew 43.6 ps), 188.3 ps on ``tapa_clk`` and 179.4 ps on
-  ``tapb_clk`` (clock tree check). The core clock is 3.5 ps over the 380 ps that the shared roots allow, which
-  is a miss of run 022, and it arrives 42.3 ps later than in ``whitethroat`` run 020 (341.2 ps). A chip that
-  swaps the grades must take the latencies of each grade's timing views.
-- Power and IR. Run 022 gave 143.7 mW on the workload run, of which 113.3 mW is the macros' estimate
-  (``doc/power_groups_1500.rst``), and a sign-off static drop of 1.01% on VDD and 1.66% on VSS
-  (``runs/signoff-020.rst``).
-- Hold. The ``evt_tready`` paths into the event register hold least. In run 022 the flow's final report gives
-  +3.3 ps at FF on ``evt_tvalid``, and the path class report +6.4 ps. The sign-off gives +14.8 ps in func and
-  +13.9 ps in shift as its worst hold at FF, so it reads these paths at least 7 ps higher than the project's
-  own sessions. The difference is not settled, and the chip should keep ``evt_tready`` at or after its minimum
-  budget of 0 ns at the block's pin with no early margin taken from it.
+- Clock trees. Every clock gate drives its registers or macro pin with no buffer below it. In run 023 the
+  insertion at SS is 369.8 ps on ``core_clk`` (skew 39.1 ps), 180.5 ps on ``tapa_clk`` and 184.0 ps on
+  ``tapb_clk``, and 282.2 and 235.7 ps on ``core_clk`` at TT and FF (clock tree check), within the 380 ps that
+  the shared roots allow at every corner. The core clock arrives 28.6 ps later than in ``whitethroat`` run
+  020 (341.2 ps at SS). A chip that swaps the grades must take the latencies of each grade's timing views.
+- Power and IR. Run 023 gave 143.4 mW on the workload run, of which 113.3 mW is the macros' estimate
+  (``doc/power_groups_1500.rst``), and a sign-off static drop of 0.90% on VDD and 1.04% on VSS
+  (``runs/signoff-023.rst``).
+- Hold. In run 023 the sign-off gives +17.4 ps in func and +16.0 ps in shift as its worst hold at FF, and the
+  hold report on its extraction +17.2 and +16.0 ps. The ``evt_tready`` paths into the event register hold by
+  +18.9 ps at FF in the path class report. The chip should keep ``evt_tready`` at or after its minimum budget
+  of 0 ns at the block's pin with no early margin taken from it.
 
 
 Release 1.5
 ===========
 
 Release 1.5 mends the ring bridge, and every level is laid out anew from RTL that holds the function of
-release 1.3: ``whitethroat`` in run 020, ``whitethroat_i2`` in run 021 and the speed grade in run 022. The
+release 1.3: ``whitethroat`` in run 020, ``whitethroat_i2`` in run 021 and the speed grade in run 023. The
 ports, protocols, modes, constraints, port budgets, event format, 13-cycle latency and rate stay as they are.
 What changes for the chip:
 
@@ -206,8 +205,9 @@ What changes for the chip:
   from 1.3 by STATUS. A driver that serves every release reads the revision before it uses EVENT_STALLS,
   because 1.2 and earlier read 0 at address 0x04.
 
-The sign-off of runs 020 to 022 is recorded in ``runs/signoff-020.rst``. These notes give no power or IR
-figures of release 1.5 yet.
+The sign-off of runs 020 and 021 is recorded in ``runs/signoff-020.rst``, and that of the speed grade's run
+023 in ``runs/signoff-023.rst``. These notes give no power or IR figures of release 1.5 at ``whitethroat`` and
+``whitethroat_i2`` yet.
 
 Spare cells
 -----------
@@ -215,7 +215,7 @@ Spare cells
 Every layout holds spare cells for later fixes in metal alone. The flow places them before the clock tree in
 groups on a regular grid, about one group every 50 um over the core's free rows, for 0.5 to 0.6% of the
 standard-cell area at placement: 28 groups (308 cells) in ``whitethroat`` and the speed grade, and 18 groups
-(198 cells) in ``whitethroat_i2`` (floorplan check of runs 020 and 021, clock tree check of run 022). Every
+(198 cells) in ``whitethroat_i2`` (floorplan check of runs 020 and 021, clock tree check of run 023). Every
 group holds the same mix:
 
 - inverters, NAND2, NOR2, AOI22, OAI22 and XOR2 gates, and a buffer,

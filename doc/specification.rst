@@ -1394,7 +1394,7 @@ Speed grade whitethroat_1500 (release 1.4)
 
 The speed grade runs the core clock at 667 ps (1.5 GHz) with every other clock, budget and exception of
 ``whitethroat``. Its RTL is ``rtl/`` with one timing change (``speed/rtl.patch``), which make applies to a copy.
-Its layout, run 022, keeps the die, rows and pins of the committed view ``outline/whitethroat.def``, as
+Its layout, run 023, keeps the die, rows and pins of the committed view ``outline/whitethroat.def``, as
 ``whitethroat`` does. The constraints take the core period from the level's design description
 (``CORE_PERIOD_PS``), so the crossings into the core clock and the lockup latches are bounded by 667 ps at this
 level.
@@ -1417,61 +1417,64 @@ start-plus-length add moved into cycle 7 does not fit, since the compares behind
   and the 12 ps less lead on their hold at FF is not needed.
 - Synthesis at the new period closes the other classes of run 016, all at +37 ps or more in run 018.
 
-The worst class paths at SS in func, run 014 timed at 667 ps against the grade's layout of run 022 (path class
+The worst class paths at SS in func, run 014 timed at 667 ps against the grade's layout of run 023 (path class
 report, ``make report-paths``), with the slack without lead in brackets:
 
 ==========================  =================  =================
-class                       run 014 at 667 ps  run 022
+class                       run 014 at 667 ps  run 023
 ==========================  =================  =================
-interval to cycle 7 bases   -21.7 (-38.0)      +39.6 (+32.9)
-unit registers              -17.4 (-15.3)      +41.0 (+42.0)
-unit ring_bridge            -9.5 (-14.6)       +69.0 (+66.5)
-unit lookup                 -8.4 (+1.2)        +33.1 (+34.3)
-engine cycle 7              +3.0 (+4.2)        +39.0 (+41.4)
-engine cycle 8              +1.8 (+12.5)       +37.2 (+31.1)
-table inputs                +3.9 (+19.4)       +54.0 (+60.9)
+interval to cycle 7 bases   -21.7 (-38.0)      +34.5 (+4.2)
+unit registers              -17.4 (-15.3)      +64.3 (+62.0)
+unit ring_bridge            -9.5 (-14.6)       +95.6 (+93.8)
+unit lookup                 -8.4 (+1.2)        +47.9 (+52.2)
+engine cycle 7              +3.0 (+4.2)        +47.3 (+54.5)
+engine cycle 8              +1.8 (+12.5)       +53.0 (+34.2)
+table inputs                +3.9 (+19.4)       +43.8 (+48.2)
 ==========================  =================  =================
 
-Without lead, every interval output of run 022 keeps at least +26.5 ps, above the 10 ps margin.
+Without lead, the interval outputs of run 023 keep at least +4.2 ps, under the 10 ps margin: the read of
+``u_engine_a.g_bank[0].g_lane[0]`` into ``base_end_s7[63]`` meets by +34.5 ps only with its macro's lead of
+30.3 ps over that register. The path meets at sign-off, and its margin rests on the lead that the tree
+builds.
 
-Hold is tightest on the ``evt_tready`` paths into the event register. In run 022 the flow's final report gives
-+3.3 ps at FF on ``evt_tvalid``, and the path class report, on the flow's extraction, gives +6.4 ps on that
-path with 6 endpoints of the core clock under 10 ps. Every other class of the functional mode holds at FF by
-+15.9 ps or more, and the event stall flop by +35.4 ps. The sign-off of run 022 gives +14.8 ps in func and
-+13.9 ps in shift as its worst hold at FF (``runs/signoff-020.rst``), so it reads these paths higher than the
-project's own sessions. The two timers take the port's reference arrival differently, and the difference is
-not settled.
+Hold at FF is tightest on the ``evt_tready`` paths into the event register and on the tap FIFO macros'
+write inputs. In run 023 the path class report, on the flow's extraction, gives +18.9 ps on ``evt_tready`` into
+``evt_tdata[35]`` as the worst hold of the core clock, with no endpoint under 10 ps, and the event stall flop
+holds by +35.3 ps. The hold report on the sign-off's extraction, one timing session a corner, gives +17.2 ps
+as its worst in func (``u_lookup.desc_2[120]``) and +16.0 ps in shift, and the sign-off gives +17.4 ps in
+func (a write address of ``u_tapa_fifo``) and +16.0 ps in shift (``runs/signoff-023.rst``). The flow's final
+report, with both corners loaded in one session, reads the ``evt_tready`` path at +10.5 ps.
 
 Clock trees
 -----------
 
 Every clock gate drives its registers or its macro pin directly: the gates are sized for a 37.5 ps edge at
-their load and are the tree builder's leaves, and gate clusters wider than 45 um are split. In run 022 the core
-clock's 1,068 gates hang at three levels of the tree. The register gates stand 16 at level 9, 576 at level 10
-and 434 at level 11, and the macro gates 27 at level 9 and 15 at level 10, for the lead asked of their pins.
-The plan's single level is not reached, and the clock tree check fails that rule at every corner
-(``signoff/pending``).
+their load and are the tree builder's leaves, and gate clusters wider than 45 um are split. The tree builder's
+own leaf clusters are held within the same 45 um, so that no leaf joins clock gates in different macro
+channels or drives a wide group of flops (``runs/023-speed-grade-tree.rst``). In run 023 the core clock's
+1,068 gates hang at three levels of the tree. The register gates stand 1,014 at level 9 and 12 at level 10,
+and the macro gates 41 at level 8 and 1 at level 9, for the lead asked of their pins. The plan's single level
+is not reached, and the clock tree check fails that rule at every corner (``signoff/pending``).
 
-The trees of run 022 at SS, from the clock tree check, with 380 ps allowed and skew built to 50 ps:
+The trees of run 023 at SS, from the clock tree check, with 380 ps allowed and skew built to 50 ps:
 
 ===========  =========  =======
 clock        insertion  skew
 ===========  =========  =======
-core_clk     383.5 ps   43.6 ps
-tapa_clk     188.3 ps   18.4 ps
-tapb_clk     179.4 ps   18.7 ps
+core_clk     369.8 ps   39.1 ps
+tapa_clk     180.5 ps   19.1 ps
+tapb_clk     184.0 ps   22.6 ps
 ===========  =========  =======
 
-The core clock's insertion is 3.5 ps over the 380 ps limit at SS, so the clock tree check of run 022 fails at SS
-on two counts, and at TT and FF on the gate levels alone. At TT and FF the core insertion is 295.8 ps and
-247.9 ps.
+The insertion is within 380 ps at every corner (core clock 282.2 ps at TT and 235.7 ps at FF), and the clock
+tree check of run 023 fails on the gate levels alone.
 
 Layouts of release 1.5
 ======================
 
 Release 1.5 lays out every level anew from ``rtl/``, which holds the event stall counter, the STATUS revision
 and the mended ring bridge: ``whitethroat`` in run 020, ``whitethroat_i2`` in run 021 and the speed grade in
-run 022. Each layout keeps the die, the rows and the pins of its released layout, read from a committed view,
+run 023. Each layout keeps the die, the rows and the pins of its released layout, read from a committed view,
 and the frozen check of its sign-off holds the ports, pins, pin order and outline to that view:
 
 - ``whitethroat`` and ``whitethroat_1500``: ``outline/whitethroat.def``, from run 014,
@@ -1481,7 +1484,7 @@ Placement, clock trees and routing are new. At every level the flow:
 
 - places release 1.3's spare groups on a 50 um grid before the clock tree, 28 groups (308 cells) in
   ``whitethroat`` and the speed grade and 18 groups (198 cells) in ``whitethroat_i2`` (floorplan check of runs
-  020 and 021, clock tree check of run 022), as the integration notes describe,
+  020 and 021, clock tree check of run 023), as the integration notes describe,
 - gathers the stages of every synchronizer chain at its last stage after global placement (Synchronizer
   chains, below).
 
@@ -1529,17 +1532,17 @@ comes from the ring bridge's state and the registers unit's flag. The path class
      - into the enables of ``u_registers.u_stall_gate`` and its copies
      - +171.8 / +153.9 ps
      - +402.5 / +73.2 ps
-   * - ``whitethroat_1500``, run 022
+   * - ``whitethroat_1500``, run 023
      - ``evt_tready`` to ``u_event_queue.stall``
-     - +65.3 / +76.1 ps
-     - +176.9 / +35.4 ps
-   * - ``whitethroat_1500``, run 022
+     - +81.6 / +61.6 ps
+     - +178.5 / +35.3 ps
+   * - ``whitethroat_1500``, run 023
      - into the enables of ``u_registers.u_stall_gate`` and its copies
-     - +163.7 / +132.3 ps
-     - +381.8 / +54.0 ps
+     - +184.7 / +143.3 ps
+     - +381.6 / +68.3 ps
 
 The shift mode holds ``evt_tready`` at 0, so the stall flop has no path there, and the gate enables keep their
-functional hold figures. The tightest new path keeps +35.4 ps, well above the 10 ps margin.
+functional hold figures. The tightest new path keeps +35.3 ps, well above the 10 ps margin.
 
 Synchronizer chains
 -------------------
@@ -1562,9 +1565,9 @@ and ``doc/sync_chains_1500.rst``.
    * - ``whitethroat_i2``, run 021
      - 2.7 um (``u_tlc.u_core_reset``)
      - 385.3 ps (``u_tlc.u_tapb_reset_core``)
-   * - ``whitethroat_1500``, run 022
+   * - ``whitethroat_1500``, run 023
      - 2.4 um (``u_tapb_reset_core``)
-     - 243.5 ps (``u_core_reset``)
+     - 250.7 ps (``u_tapa_reset_core``)
 
 In each layout the smallest settling slack is that of a reset synchronizer into the core clock, whose first
 stage samples the raw reset.

@@ -30,11 +30,14 @@ run    netlist          stage      setup WNS   setup TNS  hold WNS  overflow  ro
 020    ac40ac2, scan    final      +24.6 ps    0          +13.1 ps  397 (0)   0           7,891 um2
 021    ac40ac2, i2      final      +33.3 ps    0          +13.7 ps  18 (0)    0           6,156 um2
 022    ac40ac2, 1500    final      +22.2 ps    0          +3.3 ps   66 (0)    0           7,837 um2
+023    8653c46, 1500    final      +24.8 ps    0          +10.5 ps  67 (0)    0           7,780 um2
 =====  ===============  =========  ==========  =========  ========  ========  ==========  =========
 
 Runs 020 to 022 are release 1.5, each level laid out anew from the mended RTL
 (``runs/020-release-1.5-layouts.rst``). Their figures are the flow's final report, and run 022's hold is on
-``evt_tvalid``.
+``evt_tvalid``. Run 023 is the speed grade laid out again with the tree builder's leaf clusters held within
+45 um, which brought the core clock's insertion within 380 ps (``runs/023-speed-grade-tree.rst``); its figures
+are the flow's final report, and its hold is on ``evt_tready`` into ``evt_tdata[35]``. It replaces run 022.
 
 Runs 017 to 019 are the speed grade at 0.667 ns. Their setup and hold are the path class report's (one
 corner a session), their overflow the flow's global route, and their area the flow's final count. Run 016
@@ -107,6 +110,8 @@ record                  layout       verdict                                    
 ``signoff-020.rst``     020, 021     PASS at all three levels (make signoff-level);  ``signoff.csv`` (1.5)
                         and 022      the grade's clock tree check open, release
                                      bars not run
+``signoff-023.rst``     023          PASS at whitethroat_1500 at 8653c46; the        ``signoff.csv`` (1.5,
+                                     clock tree check's gate rule open               whitethroat_1500)
 ======================  ===========  ==============================================  =====================
 
 The two runs on run 009 were clean-checkout ``make signoff`` runs, and each rebuilt run 009 byte for byte.

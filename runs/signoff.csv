@@ -14,19 +14,19 @@ whitethroat,synth_cells,36779
 whitethroat,timed_endpoints,39722
 whitethroat,wire_length_um,822304
 whitethroat_1500,bench_tap_rate_mps,749.63
-whitethroat_1500,cell_area_um2,7869.61
+whitethroat_1500,cell_area_um2,7812.14
 whitethroat_1500,core_area_um2,63510.5
 whitethroat_1500,die_area_um2,65838.6
 whitethroat_1500,excepted_endpoints,10558
 whitethroat_1500,exceptions,29
-whitethroat_1500,hold_slack_ns,0.013902
+whitethroat_1500,hold_slack_ns,0.015984
 whitethroat_1500,max_delays_ns,15.778
 whitethroat_1500,period_ns,0.667
-whitethroat_1500,power_mw,143.698
-whitethroat_1500,setup_slack_ns,0.038711
+whitethroat_1500,power_mw,143.372
+whitethroat_1500,setup_slack_ns,0.037813
 whitethroat_1500,synth_cells,35954
 whitethroat_1500,timed_endpoints,39886
-whitethroat_1500,wire_length_um,816152
+whitethroat_1500,wire_length_um,808009
 whitethroat_eco1,bench_tap_rate_mps,705.22
 whitethroat_eco1,cell_area_um2,7946.17
 whitethroat_eco1,core_area_um2,63510.5
